@@ -1,0 +1,537 @@
+Centralia-RSE interface
+=======================
+
+Centralia-RSE keeps the part of the register stack that the core's working file has no room for. This
+document gives what you see at every port and register of the block, fully enough to build a partner or a
+testbench from it. Internal stages appear only where they fix a latency that you can observe.
+
+Terms
+-----
+
+A *register* is 65 bits: 64 data bits and the deferred-exception bit (NaT). A *position* is a logical stack
+slot, counted by a 16-bit number that rises towards younger frames. Every position in use stays within
+32,768 of position 0, so positions never wrap. The store slot of position ``p`` is ``p[10:0]``, in bank
+``p[2:0]`` at row ``p[10:3]``. A *group* is four positions ``4k`` to ``4k+3``, and a working-file beat
+always belongs to one group. A *tag* is the 5-bit checkpoint tag of the branch/frame port.
+
+Cycle ``c`` is the clock period that ends with rising edge ``c+1`` of ``clk``. A signal *presented in cycle
+c* is sampled at edge ``c+1``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core-domain reset, active low, asynchronous to everything
+   * - ``rse_ready``
+     - out
+     - 1
+     - the block accepts transfers on ``wf_``, ``l2_`` and ``br_``
+   * - ``pclk``, ``presetn``
+     - in
+     - 1
+     - APB clock (100 MHz, asynchronous to ``clk``) and its reset
+   * - ``wf_spill_valid``, ``wf_spill_ready``
+     - in, out
+     - 1
+     - spill channel handshake (working file to block)
+   * - ``wf_spill_mask``
+     - in
+     - 4
+     - lanes that carry a register
+   * - ``wf_spill_tag``
+     - in
+     - 20
+     - tag of each lane, bits ``5i+4:5i``
+   * - ``wf_spill_commit``
+     - in
+     - 4
+     - lane's tag has retired
+   * - ``wf_spill_data``
+     - in
+     - 260
+     - lane ``i`` is bits ``65i+64:65i`` as ``{nat, data}``
+   * - ``wf_fill_valid``, ``wf_fill_ready``
+     - out, in
+     - 1
+     - fill channel handshake (block to working file)
+   * - ``wf_fill_mask``, ``wf_fill_tag``, ``wf_fill_commit``, ``wf_fill_data``
+     - out
+     - 4, 20, 4, 260
+     - as on the spill channel
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - one request, taking one request credit
+   * - ``l2_req_write``
+     - out
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``l2_req_addr``
+     - out
+     - 43
+     - address bits 47:5 of a 32-byte beat
+   * - ``l2_req_mask``
+     - out
+     - 4
+     - slot enables of a write, slots wanted by a read
+   * - ``l2_req_data``
+     - out
+     - 256
+     - slot ``i`` is bits ``64i+63:64i``, at byte ``8i`` of the beat
+   * - ``l2_req_credit``
+     - in
+     - 1
+     - one request credit returned
+   * - ``l2_rsp_valid``, ``l2_rsp_data``, ``l2_rsp_error``
+     - in
+     - 1, 256, 1
+     - one read response, in request order
+   * - ``l2_rsp_credit``
+     - out
+     - 1
+     - one response credit returned
+   * - ``br_valid``, ``br_op``, ``br_sof``, ``br_sol``, ``br_tag``
+     - in
+     - 1, 2, 7, 7, 5
+     - one branch/frame event
+   * - ``br_mispredict``, ``br_mispredict_tag``
+     - in
+     - 1, 5
+     - mispredict of a live tag
+   * - ``br_retire``, ``br_retire_tag``
+     - in
+     - 1, 5
+     - retire of the oldest live tag
+   * - ``apb_psel`` .. ``apb_pslverr``
+     - 
+     - 
+     - 32-bit APB with a 12-bit address, on ``pclk``
+   * - ``mbist_en``
+     - in
+     - 1
+     - collars on their BIST side, static in each mode
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 1
+     - result of the last BIST run
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - scan test controls, low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - scan chains
+
+The working-file port is on the north edge, the L2 channel on the south edge, and the rest on the west
+edge. Every port is registered next to its pins.
+
+Reset and clock domains
+-----------------------
+
+The core domain holds everything but the APB slave. ``rst_n`` is synchronized inside the block, so the core
+domain enters reset two to three cycles after ``rst_n`` falls and leaves it two to three cycles after
+``rst_n`` rises. ``rse_ready`` rises in the first cycle in which the core domain has left reset and
+``mbist_en`` is low, and falls within three cycles of ``rst_n`` falling or ``mbist_en`` rising. While
+``rse_ready`` is low the block accepts nothing: ``wf_spill_ready`` is low, ``wf_fill_valid``,
+``l2_req_valid`` and ``l2_rsp_credit`` are low, and branch/frame events, retires and mispredicts are
+ignored. The front end, the working file and the L2 must send nothing until they see ``rse_ready`` high.
+Because the L2 is reset with ``rst_n``, both credit counters start from their parameters (below) with no
+credit pulses.
+
+A reset of the core domain alone clears all store, front-end and checkpoint state, the L2 port and every
+core-domain register (setup values return to their reset values). The store's contents are not cleared,
+but nothing refers to them afterwards. An APB access to a core-domain register that finds the core domain in
+reset completes with ``apb_pslverr`` and changes nothing.
+
+A reset of the APB domain alone (``presetn`` low) resets only the APB slave. It aborts the access in
+progress: a write that the core side has already taken completes there, and one that it has not taken is
+dropped. No setup value changes otherwise. The first access after ``presetn`` rises is served normally.
+
+Stack model
+-----------
+
+The block follows the front end's view of the stack in its *front-end state*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - meaning
+   * - ``bof``
+     - first position of the current frame
+   * - ``sof``, ``sol``
+     - size of the current frame and of its locals
+   * - ``top_fe``
+     - lowest position held by the working file once all work ordered so far is done
+   * - ``top_fe_addr``
+     - backing-store address of ``top_fe``
+
+The working file holds positions ``[top_fe, bof + sof)``, at most ``WF_SIZE`` of them (an APB setup value
+from 128 to 255). At reset every field is 0.
+
+The *store state* records work that has been done: ``top`` (lowest position held by the working file),
+``dirty`` (positions at or above it are not yet in the backing store) and ``bottom`` (lowest position held
+in the on-die store). Positions ``[bottom, top)`` are in the store, and ``top - bottom`` is at most 2,048.
+Positions ``[0, dirty)`` are in the backing store in L2.
+
+Branch/frame port
+-----------------
+
+An event is presented with ``br_valid`` high for one cycle, at most one a cycle. ``br_op`` selects it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - event
+     - ``br_op``
+     - effect on the front-end state, in order
+   * - branch
+     - 0
+     - writes checkpoint ``br_tag``; nothing else
+   * - call
+     - 1
+     - writes checkpoint ``br_tag``; ``bof += sol``; ``sof, sol = br_sof, br_sol`` (the callee's frame);
+       then the spill rule
+   * - return
+     - 2
+     - writes checkpoint ``br_tag``; ``sof, sol = br_sof, br_sol`` (the frame returned to);
+       ``bof -= br_sol``; then the fill rule
+   * - frame marker
+     - 3
+     - ``sof, sol = br_sof, br_sol``; then the spill rule. It writes no checkpoint.
+
+A checkpoint holds the front-end state from before its event. Fill rule: if ``bof < top_fe``, the block
+orders a fill of ``[bof, top_fe)`` and sets ``top_fe = bof``. Spill rule: if ``bof + sof - top_fe`` exceeds
+``WF_SIZE``, the block orders a spill of ``[top_fe, bof + sof - WF_SIZE)`` and moves ``top_fe`` to its end.
+``br_sof`` is at most 127 and ``br_sol`` at most ``br_sof``, so one event orders at most one spill or one
+fill.
+
+Tags
+~~~~
+
+Branches, calls and returns allocate tags in order: ``br_tag`` must be the next tag, one above the last
+one allocated (modulo 32). At most 32 tags are live. A frame marker allocates no tag. It carries the tag of
+the newest allocated branch, which it uses only for cancellation. A retire (``br_retire``) names the oldest
+live tag and frees it. Work of a retired tag is *committed*: it is older than every live tag and no
+mispredict cancels it. The *age* of a live tag is its distance above the oldest live tag.
+
+Mispredict
+~~~~~~~~~~
+
+A mispredict of live tag ``T`` restores the front-end state from checkpoint ``T`` and cancels every
+uncommitted order, store access, fill lane and L2 read whose tag has an age at or above that of ``T``, that
+is the event of ``T`` itself and everything after it. Tags ``T`` and above are freed, so the next tag to
+allocate is ``T``. Older work goes on. The restored state is in use three cycles after the mispredict is
+presented, and the front end must present no event in the cycle of a mispredict or in the cycle after it.
+
+If work that the mispredict cancels had already moved ``top``, the block sets ``top`` to the restored
+``top_fe`` once all older work is done. The working file must therefore keep the registers that it spilled
+recoverable until the spilling event's tag retires, because after a mispredict it is again said to hold
+them.
+
+In one cycle, a retire is applied before a mispredict, and a mispredict before an event, which is dropped
+because it is younger than the mispredicted tag.
+
+Working-file port
+-----------------
+
+Both channels use valid/ready. A beat transfers at the edge where valid and ready are both high. Valid never
+waits for ready, and a beat, once presented, stays unchanged until it transfers, with two exceptions: at a
+retire the sender raises the commit bit of lanes of the retired tag, and at a mispredict the sender clears
+the mask bits of the lanes that it discards and may drop valid on a beat left empty. Ready may fall at any
+time.
+
+Each beat carries up to four registers of one group. Lane ``i`` holds position ``4k+i``, and the group
+``k`` is not on the port: both sides derive it from the order of the stream.
+
+Spill stream
+~~~~~~~~~~~~
+
+The working file sends the registers of each spill order in program order, each order in rising
+positions. Registers of consecutive orders share a beat when they are consecutive positions of one group,
+so a run of calls moves four registers a cycle. Each lane carries the tag of its order's event and its
+commit bit. A register may be presented from the cycle after its event. The block checks every lane against
+its orders. A lane that matches no order, or whose tag differs from the order's, is dropped and logged as
+protocol error 1.
+
+``wf_spill_ready`` can be low for the following reasons, which you see only as back-pressure:
+
+* A hold rule. A spill to position ``q`` waits while a live checkpoint older than the spilling event holds
+  a ``top_fe`` above ``q``, because the write would destroy a register that the checkpoint exposes again.
+  Younger checkpoints are ignored, and committed lanes are never held.
+* The store is full and no register is clean. The oldest clean registers are dropped as needed. With none
+  clean, the spill waits until background spill has cleaned some, which it does whatever the water marks
+  say.
+* An earlier fill order is still being served, because orders are carried out in program order.
+
+Fill stream
+~~~~~~~~~~~
+
+The block sends the registers of each fill order in program order, each order from its highest position
+down. Registers of consecutive orders share a beat when they are consecutive positions of one group, so a
+stream of returns moves four registers a cycle whatever their frame sizes. In a beat, lane ``i`` holds
+position ``4k+i`` whatever the order of sending.
+
+A return whose frame is in the store and that meets no other work shows its first beat in cycle ``c+5``
+when it is presented in cycle ``c``. If part of the order lies below ``bottom``, the block first reads it
+from L2 into the store, and the beats follow when it arrives. A parity error in a register read for the
+fill sets that register's NaT bit as delivered.
+
+The block's fill output queue absorbs every beat in flight when ``wf_fill_ready`` falls, so ready may be
+held low for any time.
+
+Discard rule
+~~~~~~~~~~~~
+
+Both sides see a mispredict of ``T`` presented in cycle ``c`` at edge ``c+1``. A lane that is not committed
+and whose tag's age is at or above ``T``'s is then discarded on both sides: a receiver drops such a lane of
+a beat that transfers at edge ``c+1``, and a sender removes it from a beat still waiting. Ages are taken
+after a retire of the same cycle. Likewise, a lane of a tag retired in cycle ``c`` that transfers at edge
+``c+1`` with its commit bit low counts as committed.
+
+L2 channel
+----------
+
+Requests
+~~~~~~~~
+
+A request is presented with ``l2_req_valid`` high for one cycle and takes one request credit. The block
+starts with ``L2_REQUEST_CREDITS`` (8 by default), and each ``l2_req_credit`` pulse returns one. A credit
+returned in cycle ``c`` can be used from cycle ``c+1``. More pulses than requests are logged as protocol
+error 7. The L2 serves requests in order, returns read responses in request order, and answers a read
+behind an earlier write to the same address with the written data. At most ``L2_MAX_READS`` (16) reads are
+outstanding.
+
+Writes carry the slots given by ``l2_req_mask``. A read asks for the whole beat, and its mask names the
+slots that the block will use.
+
+Responses
+~~~~~~~~~
+
+The L2 may present a response (``l2_rsp_valid`` for one cycle) only while it holds a response credit. It
+starts with ``BUFFER_DEPTH`` credits (a parameter of the block, 4 by default, from 2 to 6), and the block
+returns one with an ``l2_rsp_credit`` pulse in the cycle that it moves the response from its fill buffer
+into the store. A response with no outstanding read or no credit is logged as protocol error 6 and dropped.
+``l2_rsp_error`` marks a beat whose data can't be trusted: every register taken from it gets its NaT bit
+set, and if the beat holds a collection word, every register of that group filled with that word gets its
+NaT bit set too. The error is logged in ``ERROR_STATUS``. Responses to reads that a mispredict cancelled,
+or that a spill overtook, are dropped when they arrive, and their credits still return.
+
+Backing-store format
+~~~~~~~~~~~~~~~~~~~~
+
+Registers sit in 8-byte slots at rising addresses from ``BSP_BASE``, which is aligned to 512 bytes. Every
+slot whose address bits 8:3 are all ones holds the collection word of the 63 registers below it: bit ``s``
+is the NaT bit of the register in slot ``s`` of the group, and bit 63 is 0. Position ``p`` therefore lies
+at byte address ``BSP_BASE + 8 (p + floor(p / 63))``, and a 32-byte beat holds four registers, or three and
+a collection word in its last slot.
+
+Background spill writes the oldest dirty registers to L2 and advances ``dirty``. It runs while
+``top - dirty`` exceeds ``HIGH_WATER`` and background work is enabled, and whenever a spill waits for room.
+A group's collection slot is written with the beat that carries it, with the NaT bits of all 63 registers of
+the group. When ``dirty`` moves back into a group whose collection word is already in memory, the block
+takes that word again (from its own copy or by a read) before it writes any more of the group.
+
+Background fill reads registers below ``bottom`` from L2, highest first, and lowers ``bottom`` as they are
+written into the store. It runs while ``top - bottom`` is below ``LOW_WATER``, ``bottom`` is above 0 and
+background work is enabled. A fill that enters a group reads its collection word first, unless the group is
+the one being spilled, whose word is not yet in memory and is taken from the spill's copy. A background fill
+to position ``q`` waits while any live checkpoint holds a ``top_fe`` above ``q + 2048``. If a spill needs a
+slot that an outstanding background fill will write, the block cancels every outstanding background-fill
+read and keeps ``bottom`` above them.
+
+The block moves at most one 32-byte beat a cycle in each direction. With the working-file port idle it
+sustains one beat a cycle of background spill or fill against an L2 with a 14-cycle round trip.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - a spill beat and a fill beat in one cycle
+     - Both channels transfer. The store serves one group a cycle in program order of the orders, so a fill
+       of positions that an earlier spill writes delivers the spilled values.
+   * - retire and mispredict of one tag in one cycle
+     - The retire is applied first, so the tag is no longer live. The mispredict is ignored and logged as
+       protocol error 4.
+   * - an event in the cycle of a mispredict
+     - The event is dropped.
+   * - a frame marker whose tag retires in the same cycle
+     - Its work is committed.
+   * - an L2 response for a read cancelled in the same cycle
+     - The response is dropped and its credit returns.
+   * - two spills of one position
+     - The later one wins in the store and in L2.
+   * - an APB write during BIST
+     - Setup registers are written as usual. ``BIST_CONTROL`` is ignored while a run is busy.
+   * - an APB access while the core domain is in reset
+     - Completes with ``apb_pslverr`` and changes nothing.
+   * - a parity error on a register of a beat that carries a collection word
+     - The register's NaT bit is set in the collection word written with that beat.
+   * - ``l2_rsp_error`` on a beat that carries a collection word
+     - Every register of that group filled with that word gets its NaT bit set.
+   * - a parity error in a checkpoint read at a mispredict
+     - The state is restored as read, and the error is logged with the tag in ``PARITY_INFO``.
+
+Registers
+---------
+
+APB uses a 12-bit byte address and 32-bit registers at word addresses. An unmapped address completes with
+``apb_pslverr``. ``ID`` and ``CORE_STATUS`` live in the APB domain and always answer. The others live in the
+core domain, are reset only by ``rst_n``, and are reached through a request/acknowledge handshake with held
+data, so ``apb_pready`` stays low for a few cycles of each clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 67
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5253_4501
+   * - 0x004
+     - ``CORE_STATUS``
+     - RO
+     - [0] core domain out of reset
+   * - 0x010
+     - ``WF_SIZE``
+     - RW
+     - [7:0] working-file size in registers. Bit 7 always reads 1. Reset 0x80.
+   * - 0x014
+     - ``BSP_BASE_LO``
+     - RW
+     - [31:9] backing-store base address bits 31:9. Bits 8:0 read 0. Reset 0.
+   * - 0x018
+     - ``BSP_BASE_HI``
+     - RW
+     - [15:0] base address bits 47:32. Reset 0.
+   * - 0x01C
+     - ``HIGH_WATER``
+     - RW
+     - [11:0] background spill runs while ``top - dirty`` exceeds it. Reset 512.
+   * - 0x020
+     - ``LOW_WATER``
+     - RW
+     - [11:0] background fill runs while ``top - bottom`` is below it. Reset 256.
+   * - 0x024
+     - ``CONTROL``
+     - RW
+     - [0] background work enabled, reset 1. [1] parity poison armed: writing 1 arms it, and the block
+       clears it when the next working-file spill beat is written into the store. That beat's lowest valid
+       lane is stored with its low-macro parity bit inverted.
+   * - 0x028
+     - ``ERROR_STATUS``
+     - RW1C
+     - [0] parity error, [1] L2 response error, [2] protocol error, all sticky. [15:8] parity errors seen,
+       saturating at 255, cleared with bit 0. [19:16] code of the first protocol error since bit 2 was
+       cleared.
+   * - 0x02C
+     - ``PARITY_INFO``
+     - RO
+     - [10:0] store slot of the first parity error since ``ERROR_STATUS[0]`` was cleared. [16] the error was
+       in the checkpoint store, and [4:0] hold the tag. [31] valid.
+   * - 0x030
+     - ``BIST_CONTROL``
+     - WO
+     - [0] start a run. Ignored unless ``mbist_en`` is high and no run is busy.
+   * - 0x034
+     - ``BIST_STATUS``
+     - RO
+     - [0] busy, [1] done, [2] fail. [28:16] cycles of the last run.
+   * - 0x038
+     - ``BIST_FAIL``
+     - RO
+     - [4:0] first failing macro: bank ``b``'s low macro is ``2b`` and its high macro ``2b+1``, the
+       checkpoint macros are 16 (low) and 17 (high). [15:8] its address. [31] valid.
+   * - 0x040
+     - ``TOP_FE``
+     - RO
+     - [15:0] front-end ``top_fe``
+   * - 0x044
+     - ``TOP``
+     - RO
+     - [15:0] store-state ``top``
+   * - 0x048
+     - ``DIRTY``
+     - RO
+     - [15:0] ``dirty``
+   * - 0x04C
+     - ``BOTTOM``
+     - RO
+     - [15:0] ``bottom``
+   * - 0x050
+     - ``TAGS``
+     - RO
+     - [4:0] oldest live tag, [12:8] next tag, [21:16] live count
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - code
+     - cause
+   * - 1
+     - a spill lane with no matching order, or with another tag than its order
+   * - 2
+     - an event that would overflow the order queue (eight orders outstanding)
+   * - 3
+     - a retire of a tag that is not the oldest live tag
+   * - 4
+     - a mispredict of a tag that is not live
+   * - 5
+     - a tag that is not the next one (branch, call, return) or not the newest (frame marker), or a 33rd
+       live tag
+   * - 6
+     - an L2 response with no outstanding read or no response credit
+   * - 7
+     - more request credits returned than taken
+
+An event that would overflow the order queue is dropped. The front end keeps at most eight orders
+outstanding: an order is outstanding from its event until its last register has crossed the working-file
+port or it has been cancelled.
+
+Memory BIST
+-----------
+
+With ``mbist_en`` high, every collar takes its macro from the BIST controller, and ``rse_ready`` is low.
+Writing 1 to ``BIST_CONTROL[0]`` starts a run of March C- (ten operations a word) over all 18 macros at the
+full clock, in three groups so that at most eight macros are active in a cycle: banks 0 to 3, banks 4 to 7,
+then the two checkpoint macros. A run takes about 5,460 cycles and at most 6,500. ``mbist_done`` and
+``BIST_STATUS[1]`` rise when it ends, and ``mbist_fail`` and ``BIST_STATUS[2]`` say whether any macro
+failed, with the first failing macro and address in ``BIST_FAIL``. Both outputs hold until the next start or
+a core reset. A run destroys the store and the checkpoints, so leave BIST mode through a core reset.
+
+Scan
+----
+
+``test_mode`` high puts the block in scan test: every collar passes its macro's write data to the read side,
+so capture never sees a macro output, and both resets follow their pins. ``scan_en`` selects shift. The
+block has 12 chains, ``scan_in[i]`` to ``scan_out[i]``, balanced within 5%. Both are low in functional use
+and in BIST.

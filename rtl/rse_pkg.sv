@@ -1,0 +1,31 @@
+// Centralia-RSE shared parameters
+
+package rse_pkg;
+
+  // store geometry
+  localparam int STORE_REGS  = 2048;
+  localparam int BANKS       = 8;
+  localparam int BANK_ROWS   = 256;
+  localparam int LANES       = 4;
+  localparam int REG_BITS    = 65;
+  localparam int POS_BITS    = 16;
+  localparam int SLOT_BITS   = 11;
+  localparam int ROW_BITS    = 8;
+
+  // branch/frame port
+  localparam int TAG_BITS    = 5;
+  localparam int TAGS        = 32;
+  localparam int FRAME_BITS  = 7;
+
+  // branch operations
+  localparam logic [1:0] OP_BRANCH = 2'd0;
+  localparam logic [1:0] OP_CALL   = 2'd1;
+  localparam logic [1:0] OP_RETURN = 2'd2;
+  localparam logic [1:0] OP_FRAME  = 2'd3;
+
+  // L2 channel
+  localparam int ADDR_BITS   = 48;
+  localparam int BEAT_BITS   = 256;
+  localparam int L2_MAX_READS = 16;
+
+endpackage
