@@ -523,7 +523,7 @@ Memory BIST
 With ``mbist_en`` high, every collar takes its macro from the BIST controller, and ``rse_ready`` is low.
 Writing 1 to ``BIST_CONTROL[0]`` starts a run of March C- (ten operations a word) over all 18 macros at the
 full clock, in three groups so that at most eight macros are active in a cycle: banks 0 to 3, banks 4 to 7,
-then the two checkpoint macros. A run takes about 5,460 cycles and at most 6,500. ``mbist_done`` and
+then the two checkpoint macros. A run takes at most 6,500 cycles. ``mbist_done`` and
 ``BIST_STATUS[1]`` rise when it ends, and ``mbist_fail`` and ``BIST_STATUS[2]`` say whether any macro
 failed, with the first failing macro and address in ``BIST_FAIL``. Both outputs hold until the next start or
 a core reset. A run destroys the store and the checkpoints, so leave BIST mode through a core reset.

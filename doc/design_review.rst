@@ -1,0 +1,171 @@
+Centralia-RSE design review
+===========================
+
+The plan of Centralia-RSE was reviewed against the requirements before design work began, by working
+concrete cases through it and recomputing its budgets. Each finding below has a failing case that was shown
+step by step, and the plan was changed to fix it. The Centralia-RSE specification and the Centralia-RSE
+interface describe the design as fixed. No requirement was eased.
+
+A second review found six further cases in the fixed plan (S1 to S6), which are fixed in the same way.
+
+The last column names the testbench run that covers each case, by its plusargs, and the case within the
+run, or the check that covers it. Where no test of its own exists yet, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A branch taken while an alloc's spill is still moving ``top`` saves the old ``top``. After its
+       mispredict every later fill is off by the spill's size.
+     - high
+     - Checkpoints save the front-end state, which every event updates at E1. The store pointers trail it.
+     - ``test=review``, case ``R1_mid_spill_checkpoint``
+   * - R2
+     - A younger branch mispredicts while an older return's fill beats are queued behind a low
+       ``wf_fill_ready``. An epoch compare kills them, and the working file waits forever.
+     - high
+     - Every order, lane and L2 read carries its event's tag. A mispredict cancels only work at or after
+       the mispredicted tag, by age from the oldest live tag.
+     - ``test=review``, case ``R2_older_fill_survives``
+   * - R3
+     - A call's spill is held by the checkpoint of the callee's first branch, which can't retire before
+       the call completes. Deadlock.
+     - high
+     - A spill is held only by checkpoints older than the spilling event.
+     - ``test=review``, case ``R3_spill_not_held_by_successors``
+   * - R4
+     - A spill beat held at the port by ``wf_spill_ready`` low can't be cancelled and is written later
+       over protected registers. A fill beat held by ``wf_fill_ready`` low escapes the cancel.
+     - high
+     - Both working-file channels carry a lane mask and a tag for each lane. Both sides discard lanes at
+       the mispredict edge, and valid may fall on an emptied beat.
+     - ``test=review``, case ``R4_held_beats_cancelled``
+   * - R5
+     - A fill-buffer entry reserved from read issue to store write gives 0.8 beats a cycle at best and 0.29
+       with a 10-cycle L2.
+     - high
+     - The response direction uses credits too, one for each fill-buffer entry, and a credit returns when
+       its entry goes into the store. The loop is four cycles, and up to 16 reads may be outstanding.
+     - ``test=workload`` (figure ``l2_read_beats_per_cycle``) and ``test=backpressure``. No review case of
+       its own.
+   * - R6
+     - A background fill enters the group that background spill stopped in and reads its collection slot
+       from L2 before it is written. NaT bits set at spill come back clear.
+     - high
+     - A fill entering the group being spilled takes the spill's copy of the collection word.
+     - ``test=review``, case ``R6_collection_word_of_spilled_group``
+   * - R7
+     - Two different ``bof`` values fit one saved ``top``, ``sof`` and ``sol``. After a mispredict the
+       next return fills too many or too few registers.
+     - high
+     - The checkpoint entry holds ``bof`` as well as ``top_fe``, its address and the frame marker.
+     - No case of its own yet. ``R1_mid_spill_checkpoint`` in ``test=review`` checks a return after a
+       mispredict.
+   * - R8
+     - Returns of six locals each fill in beats of four and two, three registers a cycle.
+     - medium
+     - Fill beats pack the registers of consecutive returns, with a tag for each lane.
+     - ``test=workload`` (figure ``wf_fill_regs_per_cycle``, returns of 2 to 12 registers). No review case
+       of its own.
+   * - R9
+     - Registers filled back to the working file, changed and spilled again lie below a stale ``dirty``.
+       They count as clean, are dropped when the store is full, and the changes are lost.
+     - high
+     - ``dirty`` and ``bottom`` are clamped to at most ``top`` whenever ``top`` moves down.
+     - ``test=review``, case ``R9_dirty_clamp_with_store_full``
+   * - R10
+     - The L2 sends its initial credits as pulses while the block's reset synchronizer still holds it in
+       reset. Credits are lost, and background spill never starts. A branch event in the same window is
+       lost too.
+     - high
+     - Credit counters start from parameters with no pulses. ``rse_ready`` tells the partners when the
+       block accepts transfers.
+     - ``test=review``, case ``R10_ready_and_credits``, and ``test=core_reset``
+   * - R11
+     - ``WF_SIZE`` changing from 192 to 191 crosses bit by bit and can read anything from 128 to 255 for a
+       cycle. An APB reset alone returns setup values to defaults under a running engine. A write during a
+       core reset is lost silently.
+     - medium
+     - Setup registers live in the core domain, reset by ``rst_n`` only, written through a handshake with
+       held data. Accesses during a core reset end with ``apb_pslverr``. An APB reset aborts only the
+       access in progress.
+     - ``test=review``, case ``R11_setup_values_cross_whole``, and ``test=apb_reset``
+   * - R12
+     - With the store full at a branch, wrong-path returns let background fill overwrite slots of the
+       highest positions. After the mispredict the store claims more than 2,048 registers. Returns that
+       span 4,064 positions also overflow a 12-bit compare.
+     - medium
+     - A background fill to ``q`` is held while a live checkpoint's ``top_fe`` is above ``q + 2048``.
+       Positions are 16-bit counters, and live checkpoint tops are kept in flops.
+     - ``test=review``, case ``R12_background_fill_held_by_checkpoint``
+   * - R13
+     - The planned 345 x 69 um outline gives 48.3% utilization, not 52%. The sign-off figure counts each
+       bank as a whole block, so a check against 52% at either level fails or proves nothing.
+     - medium
+     - The strip is about 333 x 66.5 um. The 52% is computed flat over all levels at the first placement
+       by a script of the project, and the per-level figures are expected values.
+     - the floorplan check at the first placement of the top (flat utilization within 3 points of 52%)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spill lane of a tag that has retired still waits at the port. Once the tag numbers wrap it looks
+       like the youngest work, and a mispredict cancels it although it is committed.
+     - high
+     - Committed work is older than every live tag. Each lane of both working-file channels carries a
+       commit bit.
+     - ``test=review2``, case ``retired_work_older_than_live_tags``
+   * - S2
+     - ``dirty`` moves back into a group whose collection word is already in memory. The re-spilled beat
+       writes the collection slot with only the NaT bits the engine still holds, and those of the registers
+       below ``dirty`` are lost.
+     - high
+     - The spill copy of the collection word is reloaded from the fill copy or from memory before any more
+       of the group is written.
+     - ``test=review2``, case ``nat_kept_when_dirty_moves_back``
+   * - S3
+     - A background fill read is outstanding when a spill fills the store and writes a newer register into
+       the same slot. The late response overwrites it.
+     - high
+     - A spill that needs a slot of an outstanding background fill cancels all outstanding background-fill
+       reads and keeps ``bottom`` above them.
+     - ``test=review2``, case ``background_fill_in_flight_overtaken``
+   * - S4
+     - A mispredicted call cancels only younger work, and its spill still reaches the store, or a
+       mispredicted return still delivers its fill.
+     - high
+     - A mispredict of ``T`` cancels work stamped ``T`` as well as younger work, on both sides of the
+       working-file port.
+     - ``test=review2``, case ``mispredict_cancels_own_transfer``
+   * - S5
+     - A wrong-path spill has already been written when its branch mispredicts. The front-end state is
+       restored, but ``top`` keeps the wrong-path value.
+     - high
+     - Once older work is done, ``top`` is set to the restored ``top_fe``. The working file keeps spilled
+       registers recoverable until the spilling tag retires.
+     - ``test=review2``, case ``mispredict_after_wrong_path_transfers``
+   * - S6
+     - A frame marker after a branch writes the branch's checkpoint entry with the state after the branch.
+       A mispredict of that branch then restores the wrong frame.
+     - high
+     - A frame marker carries the newest branch's tag for cancellation only and writes no checkpoint.
+     - ``test=review2``, case ``frame_marker_tag_and_no_checkpoint``

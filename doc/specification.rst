@@ -1,0 +1,617 @@
+Centralia-RSE specification
+===========================
+
+Centralia-RSE is the register stack engine of one core of a 16-core server processor, with its on-die
+register store. The core's working file holds the current frame and the frame that called it. Centralia-RSE
+holds the rest of the register stack, up to 2,048 registers in a circular store on die and the remainder in
+a backing store in L2 memory. It moves registers to and from the working file four at a time, and spills and
+fills the backing store in the background at one 32-byte L2 beat a cycle. The block is built in ASAP7 for
+an 850 MHz core clock (period 1.176 ns) and sits in a 5:1 strip between the core's execution partition to
+the north and its L2 pipeline to the south. There is one instance for each core.
+
+What you see at the ports and registers is given in the Centralia-RSE interface, which wins wherever it
+differs from this document. This document describes how the block is built to meet it, and derives its
+sizes and margins.
+
+Levels and names
+----------------
+
+The design has two levels. Each level has a sign-off configuration and limits, named after its module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 44
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - ``rse``
+     - one
+     - engine, crossbars, port registers, L2 write and fill buffers, checkpoint store, BIST controller,
+       APB slave and registers
+   * - hardened partition
+     - ``rse_bank``
+     - ``u_bank_0`` to ``u_bank_7``
+     - one store bank: two 256x34 SRAMs with their collars, parity, request and read registers, and
+       the BIST broadcast and result registers
+
+SRAMs, clock gates and synchronizers sit behind wrappers, and each macro has a test collar.
+
+========================  =======================================================================
+module                    purpose
+========================  =======================================================================
+``rse_sram_256x34``       store macro (``fakeram7_256x34``), two in each bank
+``rse_regfile_32x46``     checkpoint macro (``fakeregfile_32x46``), two at the top
+``rse_sram_collar``       BIST and scan multiplexers and the compare beside a store macro
+``rse_regfile_collar``    the same beside a checkpoint macro
+``rse_reset_sync``        reset synchronizer, one for each clock domain
+``rse_sync``              two-flop synchronizer for a signal that crosses between ``clk`` and ``pclk``
+``rse_clock_gate``        clock gate around the kit's integrated clock gate cell
+========================  =======================================================================
+
+The RTL holds one module per file, and the file is named after the module. Shared parameters are in the
+package ``rse_pkg``. The project writes behavioural models of both macros, because the kit ships no
+usable model of the register file.
+
+The block has three modes. The corners are the kit's SS (0.63 V, 100 C) for setup and hold, FF for hold,
+and TT for power and IR drop.
+
+==========  ==========  ====================  ==============================  ==========================
+mode        ``clk``     ``pclk``              test controls                   use
+==========  ==========  ====================  ==============================  ==========================
+``func``    1.176 ns    10 ns, asynchronous   all low                         normal operation
+``bist``    1.176 ns    10 ns, asynchronous   ``mbist_en`` high               memory BIST at full speed
+``shift``   10 ns       10 ns, timed with     ``test_mode`` and ``scan_en``   scan shift from the tester
+                        ``clk``               high
+==========  ==========  ====================  ==============================  ==========================
+
+Store organisation
+------------------
+
+The store holds 2,048 registers of 65 bits (64 data bits and the NaT bit) in eight banks. Position ``p`` is
+kept in bank ``p[2:0]`` at row ``p[10:3]``, so any four consecutive positions fall in four different banks,
+and one access of four registers takes four banks and eight macros. The store makes at most one such access
+a cycle, read or write, which is also the functional power peak. A working-file beat holds an aligned group
+(positions ``4k`` to ``4k+3``) and so takes banks 0 to 3 or banks 4 to 7. A background beat follows the
+backing-store slots and can start at any position, which is why both crossbars rotate.
+
+Each bank has two ``fakeram7_256x34`` macros, and all 68 bits of a row are used.
+
+=======  ==================================  ==================================  ==================
+macro    bit 33                              bit 32                              bits 31:0
+=======  ==================================  ==================================  ==================
+low      parity over bits 32:0               NaT                                 data[31:0]
+high     parity over data bits 63, 61 .. 33  parity over data bits 62, 60 .. 32  data[63:32]
+=======  ==================================  ==================================  ==================
+
+Each parity bit is even: it and the bits it covers XOR to 0. Parity is checked at the read register of the
+bank (stage E4). An error sets the NaT bit of the register as delivered, so that software takes a deferred
+exception instead of using corrupt data, and it is logged in ``ERROR_STATUS`` and ``PARITY_INFO``. To test
+this path, ``CONTROL[1]`` inverts the low parity bit of the next spill beat written into the store.
+
+Checkpoint store
+~~~~~~~~~~~~~~~~
+
+The checkpoints sit in two ``fakeregfile_32x46`` macros, one 92-bit entry for each tag, with both clocks of
+each macro tied to ``clk``. The checkpoint store takes 90 bits from the engine, writes bits 44:0 into the
+low macro and bits 89:45 into the high macro, and adds an even parity bit to each half in bit 45. An entry
+holds the front-end state from before its event:
+
+================  =======  ================================================================
+field             bits     meaning
+================  =======  ================================================================
+``top_fe``        15:0     front-end top position
+``bof - top_fe``  25:16    first position of the frame, as an offset above ``top_fe``
+``sof``           32:26    size of frame
+``sol``           39:33    size of locals
+                  89:40    written as 0
+================  =======  ================================================================
+
+The backing-store address of ``top_fe`` is not stored, because it follows from ``top_fe`` and ``BSP_BASE``.
+``bof`` is stored as an offset, which is at most 255 because the working file holds ``[top_fe, bof + sof)``
+and at most ``WF_SIZE`` registers after each call and frame marker, and a return only lowers ``bof``.
+
+A flop copy of ``top_fe`` for each of the 32 tags (512 flops) serves the hold rules, because those compare
+against every live checkpoint in the same cycle.
+
+Backing-store format
+~~~~~~~~~~~~~~~~~~~~
+
+The slot layout and the address of a position are given in the Centralia-RSE interface, section
+Backing-store format. Every 64th slot holds the collection word of the NaT bits of the 63 registers below
+it, so a 32-byte beat carries four registers, or three and the collection word.
+
+The engine keeps two collection-word registers, each with the number of its group:
+
+* the spill copy, which gathers the NaT bits of the group being written by background spill and goes out
+  with the beat that carries the collection slot, and
+* the fill copy, which holds the collection word of the group being read by background fill and supplies
+  the NaT bit of each register taken from that group.
+
+Engine
+------
+
+The engine follows the branch/frame port in program order. Its state, the event rules and the tag rules are
+defined in the Centralia-RSE interface, sections Stack model and Branch/frame port. This section describes
+how the engine carries them out.
+
+Front-end and store state
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front-end state (``top_fe``, ``top_fe_addr``, ``bof``, ``sof``, ``sol``) is updated at E1 by each
+event, and each tagged event writes the state from before it into its checkpoint entry. The store state
+(``top``, ``dirty``, ``bottom``) trails it as work completes. Positions are 16-bit counters. All live
+pointers and checkpoints then compare without ambiguity, including 32 returns of 127 registers that span
+4,064 positions.
+
+Whenever ``top`` moves down, ``dirty`` and ``bottom`` are clamped to at most ``top``. A register that goes
+back to the working file can be changed there before it is spilled again. Its old copy in L2 or in the
+store is then no longer valid.
+
+Orders
+~~~~~~
+
+An event that needs work places a spill or fill order in one of two queues, one for spills and one for
+fills. At most eight orders are outstanding in all. An order holds its range of positions, its tag, a commit
+bit and a sequence number, and the sequence numbers keep program order between the two queues. Orders are
+carried out in program order. A fill of positions that an earlier spill writes therefore delivers the
+spilled values.
+
+A spill order is served as the working file sends its registers. Each lane is checked against the order at
+the head of the queue, written at ``top`` and ``top`` advances. When the store is full, ``bottom`` advances
+over the oldest clean registers. When none is clean, ``wf_spill_ready`` falls and background spill runs
+until it has cleaned enough, whatever the water marks say.
+
+A fill order is served from its highest position down, one group a cycle. Beats of consecutive fill orders
+are packed, so that a stream of returns moves four registers a cycle whatever the frame sizes. If part of
+the order lies below ``bottom``, the engine first reads that part from L2 into the store through the fill
+buffer, and ``top`` moves down as the registers are sent. The fill output queue holds all beats that are in
+flight when ``wf_fill_ready`` falls, because a macro read can't be held.
+
+Background spill and fill
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Background spill writes the oldest dirty registers to L2 and advances ``dirty``. It reads the four
+positions that make up the next backing-store beat, inserts the spill copy of the collection word where the
+beat carries the collection slot, and sends the beat through the write buffer. It runs while
+``top - dirty`` exceeds ``HIGH_WATER`` and ``CONTROL[0]`` is set, and also whenever a spill waits for room.
+
+Background fill reads registers below ``bottom`` from L2, highest first, and lowers ``bottom`` as each beat
+is written into the store. It runs while ``top - bottom`` is below ``LOW_WATER``, ``bottom`` is above 0 and
+``CONTROL[0]`` is set. On entering a group, it reads the group's collection word into the fill copy first.
+The group being spilled is the exception: its collection slot is not yet in memory, so the fill takes the
+spill copy instead.
+
+Background work uses the store only in cycles that the working-file orders leave free. It reaches one
+beat a cycle while the working-file port is idle.
+
+Checkpoints and mispredicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Branches, calls and returns each write checkpoint ``br_tag``. A frame marker writes no checkpoint. It
+carries the newest branch's tag, which marks its work for cancellation, and that checkpoint stays as the
+branch wrote it.
+
+The age of a tag is its distance above the oldest live tag (modulo 32). Each order, store access, fill
+lane and outstanding L2 read carries the tag of its event. At a mispredict of tag ``T``:
+
+#. E1: the mispredict is registered at the west edge.
+#. E2: the checkpoint entry ``T`` is read. Every uncommitted order, store access, fill lane and L2 read
+   whose age is at or above that of ``T`` is cancelled, whether it is queued, in the store pipeline, in the
+   fill output queue or outstanding at L2. Cancelled L2 responses are dropped when they arrive, and their
+   credits still return.
+#. E3: the front-end state is restored from the entry, and tags ``T`` and above are freed.
+
+Work of older events goes on. The cancel covers the work of ``T`` itself. A mispredicted call or return
+therefore loses its spill or fill, on both sides of the working-file port.
+
+Committed work
+~~~~~~~~~~~~~~
+
+A retire frees the oldest live tag. Work of a retired tag is committed, counts as older than every live
+tag, and no mispredict cancels it. The engine sets the commit bit of the orders of the retired tag, and both
+working-file channels carry a commit bit for each lane. Without these bits a retired tag would be taken for
+the youngest once the tag numbers wrap, and a mispredict would cancel committed work.
+
+Top repair after a mispredict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cancelled work may already have moved ``top``, for example a wrong-path spill that has been written into the
+store. Once all older work is done, the engine sets ``top`` to the restored ``top_fe`` and clamps ``dirty``
+and ``bottom`` as usual. After a cancelled spill the working file is again said to hold those registers,
+which is why it keeps spilled registers recoverable until the spilling tag retires. After a cancelled fill
+the registers are still in the store, because reads never destroy store contents.
+
+Hold rules
+~~~~~~~~~~
+
+A store write could destroy a register that a live checkpoint would expose again after a mispredict. Two
+rules prevent this, using the flop copies of ``top_fe``:
+
+* A spill to position ``q`` is held while a live checkpoint older than the spilling event holds a
+  ``top_fe`` above ``q``. Younger checkpoints are ignored, because their branches can't retire before the
+  spill completes, and waiting on them would deadlock. Committed lanes are never held.
+* A background fill to position ``q`` is held while any live checkpoint holds a ``top_fe`` above
+  ``q + 2048``.
+
+Background fills overtaken by a spill
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A background fill read that is outstanding at L2 will write the store slot of a position below ``bottom``.
+A spill that fills the store raises ``bottom`` and can need that same slot for a newer register. When a
+spill needs a slot of any outstanding background fill, the engine cancels all outstanding background-fill
+reads and keeps ``bottom`` above them. Their responses are dropped on arrival, and none of them overwrites
+the newer spilled register.
+
+Collection word after ``dirty`` moves back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``top`` moves down, the clamp can move ``dirty`` back into a group whose collection word is already in
+memory. The registers of that group below ``dirty`` are not spilled again, but the collection slot written
+later must still carry their NaT bits. Before background spill writes any more of the group, the engine
+reloads the spill copy, from the fill copy when it holds that group and otherwise by an L2 read of the
+group's collection slot. If ``dirty`` moves back within the group that is being spilled, the spill copy is
+still correct and is kept.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The ordering rules between the engine, the working file and the L2 (orders, cancellation by age, spill
+before fill of the same slots, credits and reset) are checked by the Murphi models that ``make model``
+runs, at the smallest sizes at which requests collide. What they find, and what their writer had to decide,
+is recorded here when they have run. They have not been run yet.
+
+Pipelines and latency budgets
+-----------------------------
+
+Stage numbers count rising edges of ``clk``, starting with the edge that registers the request at the pins.
+Each stage has one full cycle, wire included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 20 14 16 16
+
+   * - path
+     - E1
+     - E2
+     - E3
+     - E4
+     - E5
+   * - return fill
+     - branch port register, next fill group precomputed every cycle
+     - bank request register
+     - macro read
+     - bank read register, parity check
+     - read crossbar and fill register, ``wf_fill_valid`` high
+   * - mispredict
+     - branch port register
+     - checkpoint read, work of ``T`` and younger cancelled
+     - front-end state restored
+     -
+     -
+
+The results against the requirements are below. The measured column is filled from the testbench's
+sustained and latency runs.
+
+==============================  ===========  ===========  ==============================
+latency without contention      required     planned      measured
+==============================  ===========  ===========  ==============================
+return, first beat              6 cycles     5 cycles     at simulation, see the README
+mispredict, top restored        5 cycles     3 cycles     at simulation, see the README
+==============================  ===========  ===========  ==============================
+
+The return path leaves one spare cycle for a repeater stage if the strip's length needs it. Wrong-path fills
+stop at E2.
+
+The other paths are not bound by a latency requirement. Each step is registered.
+
+=================  ==========================================================================================
+path               stages
+=================  ==========================================================================================
+spill              working-file input register, write crossbar, bank request register, macro write
+background spill   bank request register, macro read, bank read register, read crossbar and collection-word
+                   insert, write buffer, L2 request register
+background fill    L2 response register, fill-buffer entry, collection-word extract, write crossbar, bank
+                   request register, macro write
+=================  ==========================================================================================
+
+Stage timing
+~~~~~~~~~~~~
+
+A cycle is 1,176 ps, and 1,141 ps remain after the setup uncertainty of 35 ps. The longest stages are wire
+stages across the strip. The estimates below are for the SS corner.
+
+=====================  ==========================================================  ==============
+stage                  path                                                         estimate
+=====================  ==========================================================  ==============
+E1 to E2               engine at the west end to the request register of bank 7,   665 ps
+                       about 300 um
+E4 to E5               read register of the farthest bank through an 8-to-1        750 ps
+                       rotation to the fill register, about 170 um
+=====================  ==========================================================  ==============
+
+The bank's constraints split both stages at its pins. The top gets 750 ps outside the bank, which is the
+estimate plus 85 ps of margin for E1 to E2, and the bank keeps 391 ps (1,141 less 750) from pin to register
+and from register to pin. The ports are registered next to their pins, so the input and output delays of
+the requirements leave 671 ps at the working-file port, 551 ps at the L2 channel, 501 ps at the branch/frame
+port and 5.5 ns at APB.
+
+L2 buffers and credits
+----------------------
+
+The write buffer and the fill buffer each hold ``BUFFER_DEPTH`` beats. Both directions of the L2 channel
+use credits. The L2 grants request credits (``L2_REQUEST_CREDITS``), and the block grants response credits,
+one for each fill-buffer entry. Both counters start from their parameters at reset, with no credit pulses,
+so that neither side can lose a credit while the other is still in reset. Reads are issued while request
+credits last, up to ``L2_MAX_READS`` (16) outstanding, which covers an L2 round trip of 14 cycles at one
+beat a cycle.
+
+A response passes the response register next to the pins and is written into a free fill-buffer entry. When
+the entry is read into the store, its credit goes back to the L2. With an L2 that can present a response in
+the cycle after it receives a credit, one response credit goes round this loop:
+
+========  ==========================================================================
+cycle     step
+========  ==========================================================================
+``c``     ``l2_rsp_credit`` is presented, because an entry left for the store
+``c+1``   the L2 presents a response on ``l2_rsp_*``
+``c+2``   the response is in the response register and is written into the free entry
+``c+3``   the entry is read into the store
+``c+4``   ``l2_rsp_credit`` is presented again
+========  ==========================================================================
+
+A credit therefore comes round every four cycles, and sustaining one beat a cycle takes four credits. The
+write buffer has a loop of about the same length, from the store read that reserves an entry, through the
+store read pipeline, to the L2 request that frees it. This gives ``BUFFER_DEPTH = 4``.
+
+The requirements accept any depth from 2 to 6, and the RTL takes any depth in that range as a parameter.
+Below 4, background fill reaches at most ``BUFFER_DEPTH / 4`` beats a cycle (0.5 at 2, 0.75 at 3), and
+background spill stalls in the same way as soon as the L2 holds back request credits. Depths of 5 and 6
+absorb an L2 that takes one or two more cycles to answer a credit, and cycles in which the working-file port
+takes the store. Each entry holds a 256-bit beat, and the depth moves the cell count more than any other
+parameter.
+
+=====================================  ===============================
+figure                                 value
+=====================================  ===============================
+``BUFFER_DEPTH`` chosen                4, confirmed at synthesis, see the README
+cells of both buffers at depth 4       measured at synthesis, see the README
+background beats a cycle, sustained    measured in simulation, see the README
+=====================================  ===============================
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+``clk`` clocks the whole block except the APB slave, which runs on ``pclk``. ``pclk`` is asynchronous to
+``clk`` in ``func`` and ``bist``. In ``shift`` both run at 10 ns from the tester and are timed together.
+Clock gates are ``rse_clock_gate`` instances, also enabled by ``scan_en`` so that shift reaches the
+flops behind them. In each bank the request and read registers are gated with their valid bits.
+
+Resets
+~~~~~~
+
+Each clock domain has an active-low reset that passes through an ``rse_reset_sync``. The synchronizer
+samples the raw reset twice, and its output resets the domain's flops synchronously, because the kit's scan
+flops have no asynchronous reset. The clock must therefore run while a reset is asserted. The core domain
+enters reset two to three cycles after ``rst_n`` falls and leaves it two to three cycles after ``rst_n``
+rises. In ``test_mode`` both resets follow their pins.
+
+=====================  ============================================================================
+reset                  effect
+=====================  ============================================================================
+``rst_n`` alone        Clears the front-end and store state, the order queues, the tags, the L2 port
+                       and its credit counters (to their parameters), and all core-domain registers,
+                       setup values and BIST results included. The store and checkpoint macros keep
+                       their contents, but nothing refers to them afterwards. ``rse_ready`` is low.
+``presetn`` alone      Resets the APB slave only. The access in progress is aborted. A write that the
+                       core side has already taken completes there, and one that it has not taken is
+                       dropped. No setup value changes, and the engine is not disturbed.
+=====================  ============================================================================
+
+No port accepts a transfer while the logic behind it is in reset. ``rse_ready`` rises in the first cycle
+in which the core domain is out of reset and ``mbist_en`` is low. While it is low, ``wf_spill_ready``,
+``wf_fill_valid``, ``l2_req_valid`` and ``l2_rsp_credit`` are low, and branch/frame events, retires and
+mispredicts are ignored. An APB access to a core-domain register while the core domain is in reset
+completes with ``apb_pslverr`` and changes nothing. The APB slave learns the core domain's reset state
+through a synchronizer, which also drives ``CORE_STATUS``.
+
+Crossings
+~~~~~~~~~
+
+Every signal that crosses between ``clk`` and ``pclk`` passes an ``rse_sync`` or is data held stable under
+a synchronized request.
+
+==================================  =============  ==========================================================
+crossing                            direction      scheme
+==================================  =============  ==========================================================
+APB access to a core-domain         ``pclk`` to    request level through ``rse_sync``, address and write data
+register                            ``clk``        held in ``pclk`` registers while the request is high
+acknowledge and read data           ``clk`` to     acknowledge level through ``rse_sync``, read data held in a
+                                    ``pclk``       ``clk`` register while the acknowledge is high
+core domain out of reset            ``clk`` to     ``rse_sync``
+                                    ``pclk``
+``rst_n``, ``presetn``              pin to domain  ``rse_reset_sync``
+``mbist_en``, ``test_mode``         pin to both    not synchronized, held static in each mode
+==================================  =============  ==========================================================
+
+The handshake has four phases, and a new request waits until the last acknowledge has fallen. The held data
+settles long before the synchronized request arrives, so the constraints bound each crossing path by one
+core period instead of timing it as a synchronous path. ``mbist_en`` is set by case analysis in
+each mode, and the block is taken out of BIST mode through a core reset.
+
+Memory BIST
+-----------
+
+The BIST controller sits at the west end and is started over APB. It runs March C- on all 18 macros at the
+full core clock:
+
+======  ==========================  ==========
+step    elements                    operations
+======  ==========================  ==========
+1       any order: write 0          1
+2       up: read 0, write 1         2
+3       up: read 1, write 0         2
+4       down: read 0, write 1       2
+5       down: read 1, write 0       2
+6       any order: read 0           1
+======  ==========================  ==========
+
+The controller broadcasts the valid, write, row, data polarity and check bits down the strip. Each bank
+registers them once, drives both collars from that register, compares the read word locally against the
+expected polarity and returns one fail flag a macro through a register. BIST address and data therefore
+reach each bank in one registered hop. The controller knows the depth of this pipeline and records the
+first failing macro and address.
+
+The run goes in three groups so that no more than eight macros are active in a cycle, which is the
+functional peak that the power grid is sized for.
+
+==================  ========================  =====  =====================  ======
+group               macros                    words  operations per word    cycles
+==================  ========================  =====  =====================  ======
+banks 0 to 3        8 of 256x34               256    10                     2,560
+banks 4 to 7        8 of 256x34               256    10                     2,560
+checkpoints         2 of 32x46                32     10                     320
+total                                                                       5,440
+==================  ========================  =====  =====================  ======
+
+The controller issues one operation a cycle with no gap between groups. After the last operation it waits
+for the result pipeline (broadcast register, bank register, macro, result register), so a run takes 5,445
+cycles against the limit of 6,500. The count of the last run is in ``BIST_STATUS[28:16]``, and the figure
+from the BIST simulation is in the README.
+
+Scan
+----
+
+The block has 12 scan chains, balanced within 5%, built from the kit's scan flops. Each bank declares its
+scan ports in its RTL and carries a segment of about 157 flops, which the top stitches into the 12
+chains together with the top's flops. Lockup latches are placed where a chain passes from one clock to the
+other. Chain lengths are measured at scan insertion, see the README.
+
+In ``test_mode`` each collar disables its macro and passes the macro's write data to the read side, so that
+capture never sees a macro output. The collars add multiplexers on the macro inputs and comparators on the
+outputs, but no register on any functional path.
+
+Partition and floorplan
+-----------------------
+
+Bank
+~~~~
+
+Each ``rse_bank`` is about 26 x 48 um (25.92 x 48.06 um, on the site and M5 track grid). Its two macros
+(8.93 x 42.0 um each) stand upright, the low one at the west edge mirrored and the high one at the east
+edge, so that their pin edges face a central channel of 8.06 um. The channel holds the collars, parity
+logic, request and read registers, and the hold buffers on the 88 macro inputs. The bank routes signals on
+M1 to M5. Its write-side pins are on its north edge and its read-side pins on its south edge, both on M5. On
+both edges the low half of the word is at the west and the high half at the east, so that each bit enters
+the channel beside its collar. The bank's grid ends in M5 straps, which are its supply pins, so the top can
+route and strap over it on M6 and M7.
+
+Strip
+~~~~~
+
+The top is laid out west to east as:
+
+#. the west end, with the branch/frame, APB, clock and test pins, the engine, the checkpoint macros, the
+   BIST controller, the APB slave and the reset synchronizers
+#. banks 0 to 3
+#. the central datapath column
+#. banks 4 to 7
+
+The west end is 43.2 um wide and the central column 82.08 um. The bank row lies on the strip's centre line
+with the banks upright and abutted. The checkpoint macros stand one above the other near the west edge,
+mirrored so that their pins face east towards the engine.
+
+The central column holds the working-file input and fill registers under the north pins, the L2 request
+register, write buffer, fill buffer and response registers over the south pins, and both crossbars between
+them. Its pins stay in the centre third of each long edge. Buses to the banks run east-west in the bands
+above and below the bank row and over the banks on M6.
+
+=====  ==================================================  ================
+edge   pins                                                layers
+=====  ==================================================  ================
+north  working-file port, centre third                     M5, M7
+south  L2 channel, centre third                            M5, M7
+west   branch/frame port, APB, clocks, resets, scan, BIST  M4, M6
+=====  ==================================================  ================
+
+The pin order along each edge is given in the Centralia-RSE integration notes, section Pin order.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry power only. The top grid has the cell rails, sparse M5 and M6
+straps, and an M8 and M9 mesh whose M9 straps are the block's supply pins. The static IR-drop limit of 3%
+is shared out between the levels, because their drops add: 2% at the top and 1% inside each bank. At the
+TT corner's 0.70 V that is 14 mV and 7 mV. Macro power for IR drop is 2.0 mW for each 256x34 and 1.0 mW for
+each 32x46, as the requirements state, 34 mW for all 18.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the west edge on the strip's centre line and runs east on a trunk along that line, with a
+tap for the west end, each bank and the central column. The top balances its leaves to each bank's clock
+pin latency, so that the bank's registers and the top's registers see the same edge.
+
+Sizes and margins
+-----------------
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The cell estimate is about 1,000 cells a bank (8,000 in all) and 40,000 at the top, 48,000 together. At
+about 0.11 um2 a cell that is about 5,300 um2 of standard cells. The macros add 16 x 375.1 um2 for the
+store and 2 x 102.1 um2 for the checkpoints, 6,205 um2 in all.
+
+The 52% starting utilization is counted flat, as the standard cells of all levels plus all 18 macros over
+the top's core area at the first placement. For ``N`` cells the core area is
+
+   A = (0.11 N + 6,205) / 0.52 um2,
+
+and the 5:1 outline is ``sqrt(5 A)`` by ``sqrt(A / 5)``. At 48,000 cells that gives about 22,100 um2 and a
+strip of about 333 x 66.5 um, set as 332.64 x 66.42 um on the site and row grid. The sign-off utilization
+figure counts each bank as a whole block, so it reads about 66% at the top and about 69% inside a bank.
+These per-level figures are expected values, not targets, and a script of the project measures the flat
+figure.
+
+===================================  ================  ===============================
+figure                               planned           measured
+===================================  ================  ===============================
+cells, one bank                      1,000             at synthesis, see the README
+cells, top                           40,000            at synthesis, see the README
+cells, all levels                    48,000            at synthesis, see the README
+flat utilization, first placement    52%               at placement, see the README
+core outline                         333 x 66.5 um     set at RTL freeze, see the README
+===================================  ================  ===============================
+
+The specification's limits set the planned size of the top at 80,000 cells and of a bank at 2,000, and
+sign-off holds the synthesized count of each level to at most 1.5 times that. These settings bound the
+count and are not the estimate.
+
+Floorplan margins
+~~~~~~~~~~~~~~~~~
+
+The bank row is 48 um high in a strip 66.5 um high, which leaves a band of about 9 um above and below it for
+the buses. Eight banks take 207.36 um of the 332.64 um length, which leaves 125.28 um for the west end and
+the central column together. The central column gets the larger share (82.08 um), because it holds both
+crossbars and the L2 buffers, and the west end gets 43.2 um. With the column between 146.88 and 228.96 um,
+the centre of the farthest bank is about 132 um from the centre of the column. The wire from its read
+register east-west and then north to the fill register is about 170 um, which is the wire of the E4 to E5
+estimate. The bank channel is about 8 um wide, the bank's width less two macros.
+
+The working-file port has 580 pins and the L2 channel 565. In the centre third of a 333 um edge, 111 um,
+that is one pin every 0.19 um. Alternated between M5 (0.048 um pitch) and M7 (0.064 um pitch), each layer
+carries a pin every 0.38 um, on every eighth M5 track and every sixth M7 track. The west edge carries 149
+pins over 66.5 um on M4 and M6.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The worst stage estimate, 750 ps from E4 to E5, leaves about 390 ps of the 1,141 ps cycle. The return
+latency has one cycle spare and the mispredict two. The BIST run has 1,055 cycles spare against 6,500.
+SLVT cells are held to at most 25% of cells. The flow loads only the LVT and RVT libraries, so SLVT stays at
+0%.
