@@ -1,0 +1,25 @@
+# Tool commands
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+
+# Layout runs the flow's make with laypnr in place of openroad
+PNR_EXE := $(shell command -v laypnr)
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) FLOW_HOME=$(FLOW_HOME)
+
+# Synthesis runs gatesyn on the flow's variables of one level, as the flow's yosys target
+SYNTHESIZE = yosys YOSYS_EXE="gatesyn $(TOOLS_DIR)/synth.tcl"
+
+# Layout hooks that use laypnr's own options
+PNR_HOOKS := $(TOOLS_DIR)/hooks
+
+# Equivalence of a level's netlist and its RTL; eqcheck refuses paths through links
+# and inputs in its working folder, so it runs in the real build folder of the level.
+define EQUIVALENCE
+cd $(realpath $(1)) && eqcheck --config synth/equivalence.yaml
+endef
+
+# Layout commands for scripts of the flow
+PNR_BATCH = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
