@@ -1,0 +1,150 @@
+# Layout flow of both levels
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+include $(PROJECT_DIR)/tools/tools.mk
+
+# Cells without a scan twin join the platform's own list
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# Run the flow's make for one level
+# $(1) level
+define level_make
+$(LAYOUT) DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) FLOW_BUILD=$(FLOW_BUILD) \
+	RESULTS_DIR=$(FLOW_BUILD)/$(1)/results LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+	REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS)
+endef
+
+results = $(FLOW_BUILD)/$(1)/results
+
+# Redo a stage when the content of its settings changes
+# $(1) level, $(2) stage result, $(3) files the stage reads
+define refresh_stage
+@mkdir -p $(call results,$(1)); \
+sum=$$(cat $(3) | sha256sum | cut -c1-16); stamp=$(call results,$(1))/$(2).inputs; \
+if [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
+	echo "flow: settings of $(1) $(2) changed, the stage runs again"; \
+	rm -f $(call results,$(1))/$(2).odb; echo $$sum > $$stamp; \
+fi
+endef
+
+# Hand the netlist and constraints to the flow when their content changes
+# $(1) level
+define take_netlist
+@if ! cmp -s $(FLOW_BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v || \
+    ! cmp -s $(PROJECT_DIR)/constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc; then \
+	echo "flow: new netlist or constraints for $(1)"; \
+	$(call level_make,$(1)) do-yosys; \
+fi
+endef
+
+# Keep the flow from synthesizing again
+keep_synthesis = -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+
+# Place a level through detailed placement and write its DEF
+# $(1) level
+define place_level
+$(call take_netlist,$(1))
+$(call refresh_stage,$(1),2_1_floorplan,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scan_swap.tcl)
+$(call refresh_stage,$(1),3_1_place_gp_skip_io,$(FLOW_DIR)/$(1)/config.mk)
+$(call refresh_stage,$(1),3_2_place_iop,$(FLOW_DIR)/$(1)/pins.tcl)
+$(call refresh_stage,$(1),3_3_place_gp,$(FLOW_DIR)/scan_stitch.tcl $(PNR_HOOKS)/test_nets.tcl)
+$(call level_make,$(1)) $(call keep_synthesis,$(1)) place
+$(call level_make,$(1)) $(call keep_synthesis,$(1)) 3_place.odb.def
+endef
+
+BANK_SOURCES = $(addprefix $(PROJECT_DIR)/rtl/, rse_pkg.sv rse_bank.sv rse_sram_collar.sv rse_sram_256x34.sv rse_clock_gate.sv)
+TOP_SOURCES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
+BANK_VIEWS = $(addprefix $(FLOW_BUILD)/rse_bank/views/, rse_bank.lef rse_bank_slow.lib rse_bank_fast.lib)
+
+FLOW_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
+
+.PHONY: synth-bank place-bank bank-views synth-top place-top ci-flow equivalence-bank equivalence-top \
+	check-floorplan-bank check-floorplan-top test-check-floorplan
+
+# Synthesize a level and count its cells
+# $(1) level
+define synthesize_level
+@mkdir -p $(FLOW_BUILD)/$(1)
+$(call level_make,$(1)) $(SYNTHESIZE) > $(FLOW_BUILD)/$(1)/synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/$(1)/synth.log; exit 1)
+@grep -A5 "^cells" $(FLOW_BUILD)/$(1)/synth.log
+endef
+
+# Store bank
+synth-bank: $(FLOW_BUILD)/rse_bank/synth/rse_bank.v
+
+$(FLOW_BUILD)/rse_bank/synth/rse_bank.v: $(BANK_SOURCES) $(PROJECT_DIR)/constraints/rse_bank.sdc $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/rse_bank/config.mk
+	$(call synthesize_level,rse_bank)
+
+place-bank: synth-bank
+	$(call place_level,rse_bank)
+
+$(BANK_VIEWS) &: $(call results,rse_bank)/3_place.odb $(PROJECT_DIR)/constraints/rse_bank.sdc $(FLOW_DIR)/block_views.tcl
+	for corner in slow fast; do \
+		$(call level_make,rse_bank) run RUN_SCRIPT=$(FLOW_DIR)/block_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner BLOCK_VIEWS=1 VIEW_DIR=$(FLOW_BUILD)/rse_bank/views \
+			VIEW_DATABASE=$(call results,rse_bank)/3_place.odb > /dev/null || exit 1; \
+	done
+
+bank-views: place-bank
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(BANK_VIEWS)
+
+# Hold a placed level to the floorplan and scan targets
+# $(1) level
+define check_floorplan
+$(call level_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	CHECK_LEVEL=$(1) CHECK_DATABASE=$(call results,$(1))/3_place.odb CHECK_BANK_AREA=$(call results,rse_bank)/cell_area.txt
+endef
+
+check-floorplan-bank: place-bank
+	$(call check_floorplan,rse_bank)
+
+check-floorplan-top: place-top
+	$(call check_floorplan,rse)
+
+# Show that the floorplan check fails on a bank with planted faults
+test-check-floorplan: place-bank
+	$(call level_make,rse_bank) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/bank_floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults \
+		CASE_INPUT=$(call results,rse_bank)/3_place.odb CASE_OUTPUT=$(FLOW_BUILD)/rse_bank/faults.odb
+	@if $(call level_make,rse_bank) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_faults \
+		CHECK_LEVEL=rse_bank CHECK_DATABASE=$(FLOW_BUILD)/rse_bank/faults.odb > $(FLOW_BUILD)/rse_bank/check_faults.log 2>&1; then \
+		echo "test-check-floorplan: the check passed a bank with planted faults"; exit 1; fi
+	@grep -q "FAIL u_sram_low.u_macro is R0" $(FLOW_BUILD)/rse_bank/check_faults.log
+	@grep -q "FAIL pin rd_parity_error" $(FLOW_BUILD)/rse_bank/check_faults.log
+	@echo "test-check-floorplan: the check found both planted faults"
+
+# Continuous integration: both levels through global placement, their checks and the equivalence proofs
+# $(1) level
+define ci_checks
+$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_grid \
+	CHECK_STAGE=floorplan CHECK_DATABASE=$(call results,$(1))/2_floorplan.odb
+$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	CHECK_STAGE=placement CHECK_DATABASE=$(call results,$(1))/3_3_place_gp.odb
+endef
+
+ci-flow: bank-views
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(FLOW_BUILD)/rse/synth/rse.v
+	$(call take_netlist,rse)
+	$(call level_make,rse) $(call keep_synthesis,rse) $(call results,rse)/3_3_place_gp.odb
+	$(call ci_checks,rse_bank)
+	$(call ci_checks,rse)
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse_bank)
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse)
+
+equivalence-bank: synth-bank
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse_bank)
+
+# Top level
+synth-top: bank-views
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(FLOW_BUILD)/rse/synth/rse.v
+
+$(FLOW_BUILD)/rse/synth/rse.v: $(TOP_SOURCES) $(BANK_VIEWS) $(PROJECT_DIR)/constraints/rse.sdc $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/rse/config.mk
+	$(call synthesize_level,rse)
+
+place-top: synth-top
+	$(call place_level,rse)
+
+equivalence-top: synth-top
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse)

@@ -1,0 +1,60 @@
+# Register stack engine layout settings
+
+export DESIGN_NAME = rse
+export DESIGN_NICKNAME = rse
+export PLATFORM = asap7
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BANK_VIEWS = $(FLOW_BUILD)/rse_bank/views
+
+# Libraries and corners
+# LVT sets the flops and clock buffers. RVT has to be loaded for the port driver and the clock gate, and
+# synthesis picks it wherever the clock allows. SLVT is not loaded, so it stays at 0% of the cells.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(BANK_VIEWS)/rse_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BANK_VIEWS)/rse_bank_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BANK_VIEWS)/rse_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BANK_VIEWS)/rse_bank_fast.lib
+
+# Synthesis, with the bank as a hardened block
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/rse_pkg.sv $(filter-out %/rse_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_BLACKBOXES = rse_bank
+export SDC_FILE = $(PROJECT_DIR)/constraints/rse.sdc
+export SYNTH_DIR = $(WORK_HOME)/synth
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/rse.v
+export EQUIVALENCE_RESETS = rst_n presetn
+
+# Floorplan
+# Synthesis gives 6,629 um2 of top cells, the scan flops add 684 and taps and port buffers about 400. With
+# the banks' 1,037 um2 of cells and the 6,205 um2 of the 18 macros that is 14,955 um2, which at 52% needs
+# 28,760 um2: 878 x 0.432 um by 281 rows. The bank row is 8 x 25.92 um long, and the 171.94 um left over
+# go to the west end (43.2 um) and the central column (128.736 um).
+export DIE_AREA = 0 0 379.296 75.87
+export CORE_AREA = 0 0 379.296 75.87
+export WEST_END_WIDTH = 43.2
+export CENTRAL_COLUMN_WIDTH = 128.736
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rse/macros.tcl
+export MACRO_PLACE_HALO = 0.54 0.54
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_DIR)/rse/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Scan
+export SCAN_CHAINS = 12
+export SCAN_SEGMENTS = rse_bank $(FLOW_BUILD)/rse_bank/results/scan_chains.txt
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rse/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PNR_HOOKS)/test_nets.tcl
