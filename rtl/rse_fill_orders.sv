@@ -1,0 +1,400 @@
+// Fill order queue and group iterator
+
+module rse_fill_orders (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // new fill order
+  input  logic        push,
+  input  logic [4:0]  push_tag,
+  input  logic        push_commit,
+  input  logic [15:0] push_low,
+  input  logic [15:0] push_high,
+  input  logic [5:0]  push_seq,
+  input  logic        push_fast,
+  input  logic [15:0] fast_base,
+
+  // return in E1, known before it is accepted
+  input  logic        early_valid,
+  input  logic [15:0] early_low,
+  input  logic [15:0] early_high,
+
+  // tag events
+  input  logic        retire_now,
+  input  logic [4:0]  retire_tag,
+  input  logic [31:0] cancel_tags,
+
+  // program order and store state
+  input  logic [15:0] bottom,
+  input  logic        spill_pending,
+  input  logic [5:0]  spill_seq,
+  input  logic        repair_pending,
+  input  logic [5:0]  repair_seq,
+
+  // next group to read
+  output logic        issue_valid,
+  output logic [15:0] issue_base,
+  output logic [3:0]  issue_mask,
+  output logic [19:0] issue_tag,
+  output logic [3:0]  issue_commit,
+  output logic [3:0]  issue_last,
+  output logic [15:0] issue_low,
+  input  logic        issue_grant,
+
+  // orders not yet read
+  output logic        unissued,
+  output logic [5:0]  unissued_seq,
+  output logic        idle,
+  output logic        demand_valid,
+  output logic [15:0] demand_position,
+
+  // orders fully delivered at the port
+  input  logic [2:0]  deliver_count,
+  output logic [3:0]  count
+);
+
+  function automatic logic older(input logic [5:0] a, input logic [5:0] b);
+    return 6'(a - b) >= 6'd32;
+  endfunction
+
+  logic [15:0] low    [8];
+  logic [15:0] high   [8];
+  logic [4:0]  tag    [8];
+  logic        commit [8];
+  logic [5:0]  seq    [8];
+  logic [3:0]  head;
+  logic [3:0]  issue_pointer;
+  logic [3:0]  tail;
+  logic [15:0] cursor;
+  logic        cursor_valid;
+
+  assign count = tail - head;
+
+  // Registered group
+  logic        group_valid;
+  logic [15:0] group_base;
+  logic [3:0]  group_mask;
+  logic [4:0]  group_tag [4];
+  logic [3:0]  group_commit;
+  logic [3:0]  group_last;
+  logic [15:0] group_low;
+  logic [5:0]  group_seq;
+
+  // Read the window at the iterator
+  logic [3:0]  pending;
+  logic [3:0]  window_valid;
+  logic [15:0] window_low  [4];
+  logic [15:0] window_high [4];
+  logic [4:0]  window_tag  [4];
+  logic [3:0]  window_commit;
+  logic [5:0]  window_seq  [4];
+
+  assign pending = tail - issue_pointer;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [2:0] index;
+      index = issue_pointer[2:0] + 3'(j);
+      window_valid[j]  = 4'(j) < pending;
+      window_low[j]    = low[index];
+      window_high[j]   = high[index];
+      window_tag[j]    = tag[index];
+      window_commit[j] = commit[index];
+      window_seq[j]    = seq[index];
+    end
+  end
+
+  // Find the next group and its lanes
+  logic [15:0] start;
+  logic [15:0] last_position;
+  logic [15:0] base;
+  logic        eligible;
+  logic [3:0]  included;
+  logic [3:0]  lane_ok;
+  logic [1:0]  lane_owner [4];
+  logic [3:0]  lane_last;
+  logic [1:0]  lowest_lane;
+  logic [15:0] new_cursor;
+  logic [3:0]  completed;
+  logic [2:0]  pops;
+  logic        continuing;
+
+  assign start         = cursor_valid ? cursor : window_high[0];
+  assign last_position = start - 16'd1;
+  assign base          = {last_position[15:2], 2'b00};
+
+  assign eligible = window_valid[0]
+                  & (~spill_pending | older(window_seq[0], spill_seq))
+                  & (~repair_pending | older(window_seq[0], repair_seq));
+
+  // Pack later orders that continue in the same group
+  logic [3:1] joins;
+
+  always_comb begin
+    for (int j = 1; j < 4; j++)
+      joins[j] = window_valid[j] & (window_high[j] == window_low[j-1]) & (window_low[j-1] > base);
+  end
+
+  assign included[0] = eligible;
+  assign included[1] = included[0] & joins[1];
+  assign included[2] = included[1] & joins[2];
+  assign included[3] = included[2] & joins[3];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] position;
+      logic        found;
+      position      = base + 16'(i);
+      found         = 1'b0;
+      lane_owner[i] = 2'd0;
+      for (int j = 3; j >= 0; j--)
+        if (included[j] && position >= window_low[j]) begin
+          found         = 1'b1;
+          lane_owner[i] = 2'(j);
+        end
+      lane_ok[i]   = found & (2'(i) <= last_position[1:0]) & (position >= bottom);
+      lane_last[i] = lane_ok[i] & (position == window_low[lane_owner[i]]);
+    end
+  end
+
+  always_comb begin
+    lowest_lane = 2'd3;
+    for (int i = 3; i >= 0; i--)
+      if (lane_ok[i])
+        lowest_lane = 2'(i);
+  end
+
+  assign new_cursor = base + {14'd0, lowest_lane};
+
+  always_comb begin
+    pops = 3'd0;
+    for (int j = 0; j < 4; j++) begin
+      completed[j] = included[j] & (window_low[j] >= new_cursor);
+      if (completed[j] && pops == 3'(j))
+        pops = pops + 3'd1;
+    end
+    continuing = (pops < 3'd4) && included[pops[1:0]] && !completed[pops[1:0]];
+  end
+
+  // Load a new group when the registered one issues
+  logic load;
+
+  assign load = ~group_valid | issue_grant;
+
+  // Extend an open group with the return now in E1
+  // The group would otherwise end short of lane 0 and the same group would be
+  // read twice. The extension is kept only if the return is accepted as a fill.
+  logic [1:0]  last_included;
+  logic        open_group;
+  logic [3:0]  early_lanes;
+  logic [3:0]  early_last;
+  logic [1:0]  early_lowest;
+  logic [15:0] early_cursor;
+  logic        early_done;
+  logic        extend;
+
+  always_comb begin
+    last_included = 2'd0;
+    for (int j = 0; j < 4; j++)
+      if (included[j])
+        last_included = 2'(j);
+  end
+
+  assign open_group = (lane_ok != 4'd0) && ({2'd0, last_included} + 4'd1 == pending) && (pending < 4'd4)
+                    && (window_low[last_included] > base) && !repair_pending
+                    && early_valid && (early_high == window_low[last_included]);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] position;
+      position       = base + 16'(i);
+      early_lanes[i] = open_group & (position < window_low[last_included]) & (position >= early_low)
+                     & (position >= bottom);
+      early_last[i]  = early_lanes[i] & (position == early_low);
+    end
+    early_lowest = 2'd3;
+    for (int i = 3; i >= 0; i--)
+      if (early_lanes[i])
+        early_lowest = 2'(i);
+  end
+
+  assign early_cursor = base + {14'd0, early_lowest};
+  assign early_done   = early_low >= early_cursor;
+  assign extend       = load & (early_lanes != 4'd0) & push & ~push_fast;
+
+  // Ask for a demand fill when the first order reaches below bottom
+  logic [15:0] first_needed;
+
+  assign first_needed    = (window_low[0] > base) ? window_low[0] : base;
+  assign demand_valid    = eligible & (first_needed < bottom);
+  assign demand_position = first_needed;
+
+  // Drop cancelled lanes from the new group
+  logic [3:0] found_mask;
+  logic [3:0] found_commit;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [4:0] owner_tag;
+      logic       owner_commit;
+      owner_tag       = window_tag[lane_owner[i]];
+      owner_commit    = window_commit[lane_owner[i]] | (retire_now & (owner_tag == retire_tag));
+      found_commit[i] = owner_commit;
+      found_mask[i]   = lane_ok[i] & ~(cancel_tags[owner_tag] & ~owner_commit);
+    end
+  end
+
+  // Find the cancelled suffix
+  logic [3:0] survivors;
+  logic [3:0] new_tail;
+
+  always_comb begin
+    survivors = 4'd0;
+    for (int j = 0; j < 8; j++) begin
+      logic [2:0] index;
+      index = head[2:0] + 3'(j);
+      if (4'(j) < count && !(cancel_tags[tag[index]] && !commit[index]))
+        survivors = survivors + 4'd1;
+    end
+  end
+
+  assign new_tail = (|cancel_tags) ? head + survivors : tail + {3'd0, push};
+
+  // Advance the iterator
+  logic [3:0]  issue_pointer_next;
+  logic [15:0] cursor_next;
+  logic        cursor_valid_next;
+
+  always_comb begin
+    issue_pointer_next = issue_pointer;
+    cursor_next        = cursor;
+    cursor_valid_next  = cursor_valid;
+    if (push && push_fast) begin
+      if (push_low >= fast_base) begin
+        issue_pointer_next = tail + 4'd1;
+        cursor_valid_next  = 1'b0;
+      end else begin
+        issue_pointer_next = tail;
+        cursor_next        = fast_base;
+        cursor_valid_next  = 1'b1;
+      end
+    end else if (extend) begin
+      issue_pointer_next = early_done ? tail + 4'd1 : tail;
+      cursor_next        = early_cursor;
+      cursor_valid_next  = ~early_done;
+    end else if (load && lane_ok != 4'd0) begin
+      issue_pointer_next = issue_pointer + {1'b0, pops};
+      cursor_next        = new_cursor;
+      cursor_valid_next  = continuing;
+    end
+    // Restart at the new tail when a mispredict cancels the order being read
+    if (4'(issue_pointer_next - head) > 4'(new_tail - head)
+        || ((|cancel_tags) && 4'(issue_pointer_next - head) == 4'(new_tail - head))) begin
+      issue_pointer_next = new_tail;
+      cursor_valid_next  = 1'b0;
+    end
+  end
+
+  // Update the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head          <= 4'd0;
+      issue_pointer <= 4'd0;
+      tail          <= 4'd0;
+      cursor        <= 16'd0;
+      cursor_valid  <= 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        low[e]    <= 16'd0;
+        high[e]   <= 16'd0;
+        tag[e]    <= 5'd0;
+        commit[e] <= 1'b0;
+        seq[e]    <= 6'd0;
+      end
+    end else begin
+      for (int e = 0; e < 8; e++)
+        if (retire_now && tag[e] == retire_tag)
+          commit[e] <= 1'b1;
+
+      head          <= head + {1'b0, deliver_count};
+      issue_pointer <= issue_pointer_next;
+      cursor        <= cursor_next;
+      cursor_valid  <= cursor_valid_next;
+
+      if (|cancel_tags) begin
+        tail <= new_tail;
+      end else if (push) begin
+        low[tail[2:0]]    <= push_low;
+        high[tail[2:0]]   <= push_high;
+        tag[tail[2:0]]    <= push_tag;
+        commit[tail[2:0]] <= push_commit;
+        seq[tail[2:0]]    <= push_seq;
+        tail              <= tail + 4'd1;
+      end
+    end
+  end
+
+  // Cancel lanes of the registered group
+  logic [3:0] group_killed;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      group_killed[i] = cancel_tags[group_tag[i]] & ~group_commit[i];
+  end
+
+  // Register the group
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid  <= 1'b0;
+      group_base   <= 16'd0;
+      group_mask   <= 4'd0;
+      group_commit <= 4'd0;
+      group_last   <= 4'd0;
+      group_low    <= 16'd0;
+      group_seq    <= 6'd0;
+      for (int i = 0; i < 4; i++)
+        group_tag[i] <= 5'd0;
+    end else if (load) begin
+      group_valid  <= found_mask != 4'd0;
+      group_base   <= base;
+      group_mask   <= found_mask;
+      group_commit <= found_commit;
+      group_last   <= lane_last & found_mask;
+      group_low    <= new_cursor;
+      group_seq    <= window_seq[0];
+      for (int i = 0; i < 4; i++)
+        group_tag[i] <= window_tag[lane_owner[i]];
+      if (extend) begin
+        group_mask <= found_mask | early_lanes;
+        group_last <= (lane_last & found_mask) | early_last;
+        group_low  <= early_cursor;
+        for (int i = 0; i < 4; i++)
+          if (early_lanes[i]) begin
+            group_tag[i]    <= push_tag;
+            group_commit[i] <= push_commit;
+          end
+      end
+    end else begin
+      group_valid  <= |(group_mask & ~group_killed);
+      group_mask   <= group_mask & ~group_killed;
+      for (int i = 0; i < 4; i++)
+        group_commit[i] <= group_commit[i] | (retire_now & (group_tag[i] == retire_tag));
+    end
+  end
+
+  assign issue_valid  = group_valid;
+  assign issue_base   = group_base;
+  assign issue_mask   = group_mask;
+  assign issue_commit = group_commit;
+  assign issue_last   = group_last;
+  assign issue_low    = group_low;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      issue_tag[5*i +: 5] = group_tag[i];
+  end
+
+  assign unissued     = group_valid | (issue_pointer != tail);
+  assign unissued_seq = group_valid ? group_seq : window_seq[0];
+  assign idle         = ~group_valid & (issue_pointer == tail);
+
+endmodule

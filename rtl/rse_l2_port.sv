@@ -1,0 +1,301 @@
+// L2 channel port
+
+module rse_l2_port
+  import rse_pkg::*;
+#(
+  parameter int BUFFER_DEPTH       = 4,
+  parameter int L2_REQUEST_CREDITS = 8,
+  parameter int INFO_BITS          = 40
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 accept,
+  input  logic                 accept_next,
+
+  // L2 channel
+  output logic                 l2_req_valid,
+  output logic                 l2_req_write,
+  output logic [42:0]          l2_req_addr,
+  output logic [3:0]           l2_req_mask,
+  output logic [255:0]         l2_req_data,
+  input  logic                 l2_req_credit,
+  input  logic                 l2_rsp_valid,
+  input  logic [255:0]         l2_rsp_data,
+  input  logic                 l2_rsp_error,
+  output logic                 l2_rsp_credit,
+
+  // requests from the engine, one a cycle
+  input  logic                 reserve,
+  input  logic                 push_valid,
+  input  logic                 push_write,
+  input  logic [42:0]          push_addr,
+  input  logic [3:0]           push_mask,
+  input  logic [255:0]         push_data,
+  input  logic [INFO_BITS-1:0] push_info,
+  output logic                 space_ok,
+  output logic                 read_ok,
+
+  // responses that a cancel has overtaken
+  input  logic                 cancel_fills,
+  input  logic [1:0]           fill_epoch,
+
+  // oldest response
+  output logic                 head_valid,
+  output logic [255:0]         head_data,
+  output logic                 head_error,
+  output logic                 head_drop,
+  output logic [INFO_BITS-1:0] head_info,
+  input  logic                 head_pop,
+
+  output logic                 protocol_event,
+  output logic [3:0]           protocol_code
+);
+
+  localparam int BW = $clog2(BUFFER_DEPTH + 1) + 1;
+  localparam int IW = $clog2(BUFFER_DEPTH);
+  localparam int CW = $clog2(L2_REQUEST_CREDITS + 1);
+
+  // Request buffer
+  logic         queue_write [BUFFER_DEPTH];
+  logic [42:0]  queue_addr  [BUFFER_DEPTH];
+  logic [3:0]   queue_mask  [BUFFER_DEPTH];
+  logic [255:0] queue_data  [BUFFER_DEPTH];
+  logic [BW-1:0] queue_count;
+  logic [IW-1:0] queue_head;
+  logic [IW-1:0] queue_tail;
+  logic [BW-1:0] reserved;
+  logic [CW-1:0] credits;
+  logic          credit_in;
+  logic          send;
+  logic          read_push;
+
+  assign read_push = push_valid & ~push_write;
+
+  // Count a request leaving this cycle as free room
+  // Reserving from issue to send would take one cycle more than the buffer
+  // depth allows at one beat a cycle.
+  logic          head_read;
+  logic          read_room;
+
+  assign head_read = ~queue_write[queue_head];
+  assign send      = accept & accept_next & (queue_count != '0) & (credits != '0)
+                   & (~head_read | read_room);
+  assign space_ok = (reserved - BW'(send)) < BW'(BUFFER_DEPTH);
+
+  function automatic logic [IW-1:0] wrap(input logic [IW-1:0] index);
+    return (index == IW'(BUFFER_DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      reserved    <= '0;
+    end else begin
+      if (push_valid)
+        queue_tail <= wrap(queue_tail);
+      if (send)
+        queue_head <= wrap(queue_head);
+      queue_count <= queue_count + BW'(push_valid) - BW'(send);
+      reserved    <= reserved + BW'(reserve) + BW'(read_push) - BW'(send);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid) begin
+      queue_write[queue_tail] <= push_write;
+      queue_addr[queue_tail]  <= push_addr;
+      queue_mask[queue_tail]  <= push_mask;
+      queue_data[queue_tail]  <= push_write ? push_data : {{(256-INFO_BITS){1'b0}}, push_info};
+    end
+  end
+
+  // Request credits
+  logic credit_overflow;
+
+  logic credit_accepted;
+
+  assign credit_overflow = credit_in & ~send & (credits == CW'(L2_REQUEST_CREDITS));
+  assign credit_accepted = credit_in & ~credit_overflow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits   <= CW'(L2_REQUEST_CREDITS);
+      credit_in <= 1'b0;
+    end else begin
+      credit_in <= l2_req_credit & accept;
+      credits   <= credits - CW'(send) + CW'(credit_accepted);
+    end
+  end
+
+  // Request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_req_valid <= 1'b0;
+      l2_req_write <= 1'b0;
+      l2_req_mask  <= 4'd0;
+    end else begin
+      l2_req_valid <= send;
+      if (send) begin
+        l2_req_write <= queue_write[queue_head];
+        l2_req_mask  <= queue_mask[queue_head];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send)
+      l2_req_addr <= queue_addr[queue_head];
+    if (send && !head_read)
+      l2_req_data <= queue_data[queue_head];
+  end
+
+  // Outstanding reads, in request order
+  // A read counts from its request to the cycle after its response, and the
+  // response of this cycle already frees its place, so that 16 places cover
+  // an L2 round trip of 14 cycles at one read a cycle.
+  logic [INFO_BITS-1:0] track_info [L2_MAX_READS];
+  logic [4:0]           track_head;
+  logic [4:0]           track_tail;
+  logic [4:0]           track_count;
+  logic                 track_pop;
+  logic                 track_push;
+
+  assign track_count = track_tail - track_head;
+  assign read_room   = (track_count - 5'(track_pop)) < 5'(L2_MAX_READS);
+  assign track_push  = send & head_read;
+  assign read_ok     = space_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_head <= 5'd0;
+      track_tail <= 5'd0;
+    end else begin
+      if (track_push)
+        track_tail <= track_tail + 5'd1;
+      if (track_pop)
+        track_head <= track_head + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_push)
+      track_info[track_tail[3:0]] <= queue_data[queue_head][INFO_BITS-1:0];
+  end
+
+  // Response register
+  logic         response_valid;
+  logic [255:0] response_data;
+  logic         response_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      response_valid <= l2_rsp_valid & accept;
+      response_error <= l2_rsp_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_rsp_valid)
+      response_data <= l2_rsp_data;
+  end
+
+  // Check the response against credits and reads
+  // Each read carries the fill epoch of its issue, and a read issued before the
+  // last cancel is dropped here, with its credit returned as usual.
+  logic [BW-1:0]        held_credits;
+  logic                 no_credit;
+  logic                 no_read;
+  logic                 stale;
+  logic                 store_response;
+  logic [INFO_BITS-1:0] response_info;
+
+  assign response_info  = track_info[track_head[3:0]];
+  assign no_credit      = response_valid & (held_credits == '0);
+  assign no_read        = response_valid & ~no_credit & (track_count == 5'd0);
+  assign track_pop      = response_valid & ~no_credit & ~no_read;
+  assign stale          = response_info[1] & ((response_info[3:2] != fill_epoch) | cancel_fills);
+  assign store_response = response_valid & ~no_credit;
+
+  // Fill buffer
+  logic [255:0]         buffer_data  [BUFFER_DEPTH];
+  logic                 buffer_error [BUFFER_DEPTH];
+  logic                 buffer_drop  [BUFFER_DEPTH];
+  logic [INFO_BITS-1:0] buffer_info  [BUFFER_DEPTH];
+  logic [IW-1:0]        buffer_head;
+  logic [IW-1:0]        buffer_tail;
+  logic [BW-1:0]        buffer_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_head  <= '0;
+      buffer_tail  <= '0;
+      buffer_count <= '0;
+    end else begin
+      if (store_response)
+        buffer_tail <= wrap(buffer_tail);
+      if (head_pop)
+        buffer_head <= wrap(buffer_head);
+      buffer_count <= buffer_count + BW'(store_response) - BW'(head_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        buffer_drop[e]  <= 1'b1;
+        buffer_error[e] <= 1'b0;
+        buffer_info[e]  <= '0;
+      end
+    end else begin
+      if (cancel_fills)
+        for (int e = 0; e < BUFFER_DEPTH; e++)
+          if (buffer_info[e][1])
+            buffer_drop[e] <= 1'b1;
+      if (store_response) begin
+        buffer_drop[buffer_tail]  <= no_read | stale;
+        buffer_error[buffer_tail] <= response_error;
+        buffer_info[buffer_tail]  <= response_info;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_response)
+      buffer_data[buffer_tail] <= response_data;
+  end
+
+  assign head_valid = buffer_count != '0;
+  assign head_data  = buffer_data[buffer_head];
+  assign head_error = buffer_error[buffer_head];
+  assign head_drop  = buffer_drop[buffer_head];
+  assign head_info  = buffer_info[buffer_head];
+
+  // Response credits held by the L2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_credits  <= BW'(BUFFER_DEPTH);
+      l2_rsp_credit <= 1'b0;
+    end else begin
+      l2_rsp_credit <= head_pop & accept_next;
+      held_credits  <= held_credits - BW'(store_response) + BW'(l2_rsp_credit);
+    end
+  end
+
+  // Report protocol errors
+  always_comb begin
+    protocol_event = 1'b1;
+    protocol_code  = 4'd0;
+    if (no_credit | no_read)
+      protocol_code = 4'd6;
+    else if (credit_overflow)
+      protocol_code = 4'd7;
+    else
+      protocol_event = 1'b0;
+  end
+
+endmodule

@@ -1,0 +1,301 @@
+// Working-file spill input
+
+module rse_spill_input #(
+  parameter int DEPTH = 4
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         accept_next,
+
+  // working-file spill channel
+  input  logic         wf_spill_valid,
+  output logic         wf_spill_ready,
+  input  logic [3:0]   wf_spill_mask,
+  input  logic [19:0]  wf_spill_tag,
+  input  logic [3:0]   wf_spill_commit,
+  input  logic [259:0] wf_spill_data,
+
+  // tag events and checkpoint tops
+  input  logic         retire_now,
+  input  logic [4:0]   retire_tag,
+  input  logic [31:0]  retire_onehot,
+  input  logic [31:0]  cancel_tags,
+  input  logic [31:0]  live_tags,
+  input  logic [4:0]   oldest_tag,
+  input  logic [511:0] checkpoint_tops,
+
+  // spill orders
+  input  logic [3:0]   window_valid,
+  input  logic [15:0]  window_low [4],
+  input  logic [15:0]  window_high [4],
+  input  logic [4:0]   window_tag [4],
+  input  logic [3:0]   window_commit,
+  input  logic [5:0]   window_seq [4],
+  output logic [2:0]   pop_count,
+  output logic         progress_write,
+  output logic [15:0]  progress_value,
+  output logic         protocol_error,
+
+  // oldest matched beat
+  output logic         head_valid,
+  output logic [15:0]  head_base,
+  output logic [3:0]   head_mask,
+  output logic [19:0]  head_tag,
+  output logic [3:0]   head_commit,
+  output logic [259:0] head_data,
+  output logic [5:0]   head_seq,
+  output logic         head_held,
+  output logic [15:0]  head_low,
+  output logic [15:0]  head_high,
+  input  logic         head_pop,
+
+  output logic         fifo_busy
+);
+
+  localparam int PW = $clog2(DEPTH) + 1;
+
+  // Input register
+  logic         ready;
+  logic         transfer;
+  logic         input_valid;
+  logic [3:0]   input_mask;
+  logic [4:0]   input_tag [4];
+  logic [3:0]   input_commit;
+  logic [259:0] input_data;
+
+  assign transfer       = wf_spill_valid & ready;
+  assign wf_spill_ready = ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid  <= 1'b0;
+      input_mask   <= 4'd0;
+      input_commit <= 4'd0;
+      for (int i = 0; i < 4; i++)
+        input_tag[i] <= 5'd0;
+    end else begin
+      input_valid <= transfer;
+      if (transfer) begin
+        input_mask   <= wf_spill_mask;
+        input_commit <= wf_spill_commit;
+        for (int i = 0; i < 4; i++)
+          input_tag[i] <= wf_spill_tag[5*i +: 5];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer)
+      input_data <= wf_spill_data;
+  end
+
+  // Apply this cycle's retire and mispredict
+  logic [3:0] lane_commit;
+  logic [3:0] lane_live;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_commit[i] = input_commit[i] | (retire_now & (input_tag[i] == retire_tag));
+      lane_live[i]   = input_valid & input_mask[i] & ~(cancel_tags[input_tag[i]] & ~lane_commit[i]);
+    end
+  end
+
+  // Match lanes to the oldest spill orders
+  logic [15:0] expected;
+  logic [13:0] group;
+  logic [3:0]  chained;
+  logic [3:0]  lane_ok;
+  logic [1:0]  lane_owner [4];
+
+  assign expected = window_low[0];
+  assign group    = expected[15:2];
+
+  assign chained[0] = window_valid[0];
+  assign chained[1] = chained[0] & window_valid[1] & (window_low[1] == window_high[0]);
+  assign chained[2] = chained[1] & window_valid[2] & (window_low[2] == window_high[1]);
+  assign chained[3] = chained[2] & window_valid[3] & (window_low[3] == window_high[2]);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [15:0] position;
+      logic        found;
+      position      = {group, 2'(i)};
+      found         = 1'b0;
+      lane_owner[i] = 2'd0;
+      for (int j = 3; j >= 0; j--)
+        if (chained[j] && position < window_high[j]) begin
+          found         = 1'b1;
+          lane_owner[i] = 2'(j);
+        end
+      lane_ok[i] = lane_live[i] & found & (position >= expected)
+                 & (input_tag[i] == window_tag[lane_owner[i]]);
+    end
+  end
+
+  assign protocol_error = |(lane_live & ~lane_ok);
+
+  // Advance the expected position
+  logic [1:0]  highest_lane;
+  logic [1:0]  lowest_lane;
+  logic [15:0] received;
+
+  always_comb begin
+    highest_lane = 2'd0;
+    lowest_lane  = 2'd3;
+    for (int i = 0; i < 4; i++)
+      if (lane_ok[i])
+        highest_lane = 2'(i);
+    for (int i = 3; i >= 0; i--)
+      if (lane_ok[i])
+        lowest_lane = 2'(i);
+  end
+
+  assign received = {group, highest_lane} + 16'd1;
+
+  always_comb begin
+    pop_count = 3'd0;
+    if (lane_ok != 4'd0)
+      for (int j = 0; j < 4; j++)
+        if (chained[j] && window_high[j] <= received && pop_count == 3'(j))
+          pop_count = pop_count + 3'd1;
+    progress_write = (lane_ok != 4'd0) && (pop_count < 3'd4) && chained[pop_count[1:0]]
+                   && (received > window_low[pop_count[1:0]]);
+    progress_value = received;
+  end
+
+  // Find older checkpoints that hold each lane
+  logic [31:0] older_than_oldest;
+  logic [31:0] hold_vector;
+
+  always_comb begin
+    logic [31:0] above;
+    logic [31:0] equal;
+    logic [15:0] top [32];
+    for (int t = 0; t < 32; t++) begin
+      top[t]               = checkpoint_tops[16*t +: 16];
+      above[t]             = top[t][15:2] > group;
+      equal[t]             = top[t][15:2] == group;
+      older_than_oldest[t] = 5'(t) >= oldest_tag;
+    end
+    hold_vector = 32'd0;
+    for (int i = 0; i < 4; i++) begin
+      logic [4:0]  owner_tag;
+      logic        wraps;
+      owner_tag = input_tag[i];
+      wraps     = owner_tag < oldest_tag;
+      for (int t = 0; t < 32; t++) begin
+        logic in_window;
+        logic up_to_owner;
+        up_to_owner = 5'(t) <= owner_tag;
+        in_window   = wraps ? (older_than_oldest[t] | up_to_owner) : (older_than_oldest[t] & up_to_owner);
+        if (lane_ok[i] && !(lane_commit[i] | window_commit[lane_owner[i]]) && in_window
+            && (above[t] || (equal[t] && top[t][1:0] > 2'(i))))
+          hold_vector[t] = 1'b1;
+      end
+    end
+    hold_vector = hold_vector & live_tags & ~retire_onehot & ~cancel_tags;
+  end
+
+  // Matched beat FIFO
+  logic [13:0]  fifo_group  [DEPTH];
+  logic [3:0]   fifo_mask   [DEPTH];
+  logic [4:0]   fifo_tag    [DEPTH][4];
+  logic [3:0]   fifo_commit [DEPTH];
+  logic [259:0] fifo_data   [DEPTH];
+  logic [5:0]   fifo_seq    [DEPTH];
+  logic [31:0]  fifo_hold   [DEPTH];
+  logic [PW-1:0] fifo_head;
+  logic [PW-1:0] fifo_tail;
+  logic [PW-1:0] fifo_count;
+  logic          push;
+  logic [PW-1:0] count_next;
+
+  assign fifo_count = fifo_tail - fifo_head;
+  assign push       = lane_ok != 4'd0;
+  assign count_next = fifo_count + PW'(push) - PW'(head_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        fifo_mask[e]   <= 4'd0;
+        fifo_commit[e] <= 4'd0;
+        fifo_hold[e]   <= 32'd0;
+        fifo_group[e]  <= 14'd0;
+        fifo_seq[e]    <= 6'd0;
+        for (int i = 0; i < 4; i++)
+          fifo_tag[e][i] <= 5'd0;
+      end
+    end else begin
+      for (int e = 0; e < DEPTH; e++) begin
+        for (int i = 0; i < 4; i++) begin
+          logic committed;
+          committed = fifo_commit[e][i] | (retire_now & (fifo_tag[e][i] == retire_tag));
+          fifo_commit[e][i] <= committed;
+          if (cancel_tags[fifo_tag[e][i]] && !committed)
+            fifo_mask[e][i] <= 1'b0;
+        end
+        fifo_hold[e] <= fifo_hold[e] & ~retire_onehot & ~cancel_tags;
+      end
+      if (head_pop)
+        fifo_head <= fifo_head + 1'b1;
+      if (push) begin
+        fifo_group[fifo_tail[PW-2:0]]  <= group;
+        fifo_mask[fifo_tail[PW-2:0]]   <= lane_ok;
+        fifo_seq[fifo_tail[PW-2:0]]    <= window_seq[lane_owner[lowest_lane]];
+        fifo_hold[fifo_tail[PW-2:0]]   <= hold_vector;
+        for (int i = 0; i < 4; i++) begin
+          fifo_tag[fifo_tail[PW-2:0]][i]    <= input_tag[i];
+          fifo_commit[fifo_tail[PW-2:0]][i] <= lane_commit[i] | window_commit[lane_owner[i]];
+        end
+        fifo_tail <= fifo_tail + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push)
+      fifo_data[fifo_tail[PW-2:0]] <= input_data;
+  end
+
+  // Keep room for every beat that can still arrive
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready <= 1'b0;
+    else
+      ready <= accept_next & ((count_next + PW'(ready) + PW'(1)) <= PW'(DEPTH));
+  end
+
+  // Present the head
+  logic [PW-2:0] head_index;
+  logic [1:0]    head_top_lane;
+  logic [1:0]    head_bottom_lane;
+
+  assign head_index  = fifo_head[PW-2:0];
+  assign head_valid  = fifo_count != '0;
+  assign head_base   = {fifo_group[head_index], 2'b00};
+  assign head_mask   = fifo_mask[head_index];
+  assign head_commit = fifo_commit[head_index];
+  assign head_data   = fifo_data[head_index];
+  assign head_seq    = fifo_seq[head_index];
+  assign head_held   = |fifo_hold[head_index];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      head_tag[5*i +: 5] = fifo_tag[head_index][i];
+    head_top_lane    = 2'd0;
+    head_bottom_lane = 2'd3;
+    for (int i = 0; i < 4; i++)
+      if (head_mask[i])
+        head_top_lane = 2'(i);
+    for (int i = 3; i >= 0; i--)
+      if (head_mask[i])
+        head_bottom_lane = 2'(i);
+  end
+
+  assign head_low  = {fifo_group[head_index], head_bottom_lane};
+  assign head_high = {fifo_group[head_index], head_top_lane} + 16'd1;
+  assign fifo_busy = head_valid | input_valid;
+
+endmodule

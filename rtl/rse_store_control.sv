@@ -1,0 +1,823 @@
+// Store pointers, access arbitration and background traffic
+
+module rse_store_control (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // setup
+  input  logic [47:9]  cfg_bsp_base,
+  input  logic [11:0]  cfg_high_water,
+  input  logic [11:0]  cfg_low_water,
+  input  logic         cfg_background_enable,
+  input  logic         cfg_poison_arm,
+  output logic         poison_taken,
+
+  // front end
+  input  logic         return_present,
+  input  logic [15:0]  top_fe_below,
+  input  logic         order_valid,
+  input  logic         order_spill,
+  input  logic [4:0]   order_tag,
+  input  logic [15:0]  order_low,
+  input  logic         retire_now,
+  input  logic [4:0]   retire_tag,
+  input  logic [31:0]  cancel_tags,
+  input  logic [5:0]   seq_next,
+  input  logic         restore_valid,
+  input  logic [15:0]  restore_top_fe,
+  input  logic [15:0]  hold_top_max,
+  output logic         fast_taken,
+  output logic [15:0]  fast_base,
+
+  // matched spill beats
+  input  logic         spill_valid,
+  input  logic [15:0]  spill_base,
+  input  logic [3:0]   spill_mask,
+  input  logic [19:0]  spill_tag,
+  input  logic [3:0]   spill_commit,
+  input  logic [259:0] spill_data,
+  input  logic [5:0]   spill_seq,
+  input  logic         spill_held,
+  input  logic [15:0]  spill_low,
+  input  logic [15:0]  spill_high,
+  output logic         spill_pop,
+  input  logic         spill_pending,
+  input  logic [5:0]   spill_oldest_seq,
+
+  // fill groups
+  input  logic         fill_valid,
+  input  logic [15:0]  fill_base,
+  input  logic [3:0]   fill_mask,
+  input  logic [19:0]  fill_tag,
+  input  logic [3:0]   fill_commit,
+  input  logic [3:0]   fill_last,
+  input  logic [15:0]  fill_low,
+  output logic         fill_grant,
+  input  logic         fill_unissued,
+  input  logic [5:0]   fill_unissued_seq,
+  input  logic         fill_idle,
+  input  logic         demand_valid,
+  input  logic [15:0]  demand_position,
+  output logic         repair_pending,
+  output logic [5:0]   repair_seq,
+  output logic [15:0]  bottom_position,
+
+  // fill output
+  input  logic         reserve_ok,
+  output logic         read_issue,
+  output logic         arrive_valid,
+  output logic [3:0]   arrive_mask,
+  output logic [19:0]  arrive_tag,
+  output logic [3:0]   arrive_commit,
+  output logic [3:0]   arrive_last,
+  output logic [259:0] arrive_data,
+
+  // L2 port
+  input  logic         l2_space_ok,
+  input  logic         l2_read_ok,
+  output logic         l2_reserve,
+  output logic         l2_push_valid,
+  output logic         l2_push_write,
+  output logic [42:0]  l2_push_addr,
+  output logic [3:0]   l2_push_mask,
+  output logic [255:0] l2_push_data,
+  output logic [39:0]  l2_push_info,
+  output logic         cancel_fills,
+  output logic [1:0]   fill_epoch,
+  input  logic         response_valid,
+  input  logic [255:0] response_data,
+  input  logic         response_error,
+  input  logic         response_drop,
+  input  logic [39:0]  response_info,
+  output logic         response_pop,
+
+  // banks
+  output logic [7:0]   bank_valid,
+  output logic [7:0]   bank_write,
+  output logic [63:0]  bank_row,
+  output logic [519:0] bank_data,
+  output logic [7:0]   bank_poison,
+  input  logic [519:0] bank_rd_data,
+  input  logic [7:0]   bank_rd_parity_error,
+
+  // reports
+  output logic         parity_event,
+  output logic [10:0]  parity_slot,
+  output logic         l2_error_event,
+  output logic [15:0]  stat_top,
+  output logic [15:0]  stat_dirty,
+  output logic [15:0]  stat_bottom
+);
+
+  localparam logic [1:0] DIRTY_READY  = 2'd0;
+  localparam logic [1:0] DIRTY_DRAIN  = 2'd1;
+  localparam logic [1:0] DIRTY_DECIDE = 2'd2;
+  localparam logic [1:0] DIRTY_RELOAD = 2'd3;
+
+  function automatic logic older(input logic [5:0] a, input logic [5:0] b);
+    return 6'(a - b) >= 6'd32;
+  endfunction
+
+  // Slot of a position: p + floor(p / 63)
+  // The estimate (p + p/64 + p/4096) / 64 is at most one short of the quotient.
+  function automatic logic [16:0] slot_of(input logic [15:0] position);
+    logic [16:0] estimate;
+    logic [16:0] remainder;
+    estimate  = ({1'b0, position} + {7'd0, position[15:6]} + {13'd0, position[15:12]}) >> 6;
+    remainder = {1'b0, position} - ((estimate << 6) - estimate);
+    if (remainder >= 17'd63)
+      estimate = estimate + 17'd1;
+    return {1'b0, position} + estimate;
+  endfunction
+
+  function automatic logic [3:0] low_lanes(input logic [2:0] count);
+    return 4'((5'd1 << count) - 5'd1);
+  endfunction
+
+  // Store pointers
+  logic [15:0] top;
+  logic [15:0] dirty;
+  logic [15:0] bottom;
+  logic [15:0] fill_pointer;
+  logic [16:0] dirty_slot;
+  logic [16:0] fill_slot;
+  logic [1:0]  dirty_state;
+  logic        fill_sync;
+
+  // Collection word copies
+  logic [62:0] spill_word;
+  logic [10:0] spill_word_group;
+  logic        spill_word_valid;
+  logic [62:0] fill_word;
+  logic [10:0] fill_word_group;
+  logic        fill_word_valid;
+  logic        fill_word_error;
+  logic [10:0] fill_issue_group;
+  logic        fill_issue_valid;
+
+  // Fill reads and their cancel
+  logic [1:0]  epoch;
+  logic [4:0]  fill_reads;
+  logic        fill_draining;
+
+  // Repair of top after a mispredict
+  logic [15:0] repair_value;
+
+  // Fast return fill
+  logic        quiet;
+  logic        fast_ok;
+  logic [13:0] fast_group;
+  logic [1:0]  fast_top_lane;
+
+  assign fast_group    = top_fe_below[15:2];
+  assign fast_top_lane = top_fe_below[1:0];
+
+  // Read pipeline from the request to the read register
+  typedef struct packed {
+    logic        valid;
+    logic        to_wf;
+    logic [15:0] base;
+    logic [3:0]  lanes;
+    logic [19:0] tags;
+    logic [3:0]  commits;
+    logic [3:0]  last;
+    logic        word;
+    logic [3:0]  beat;
+    logic [10:0] group;
+    logic [42:0] addr;
+  } read_stage_t;
+
+  read_stage_t stage [3];
+  read_stage_t issue_stage;
+
+  logic [42:0] base_beat;
+
+  assign base_beat = {cfg_bsp_base, 4'b0000};
+
+  // Lanes that this cycle's mispredict cancels
+  function automatic logic [3:0] killed(input logic [19:0] tags, input logic [3:0] commits,
+                                        input logic [31:0] cancel, input logic retire,
+                                        input logic [4:0] retired_tag);
+    logic [3:0] result;
+    for (int i = 0; i < 4; i++)
+      result[i] = cancel[tags[5*i +: 5]] & ~(commits[i] | (retire & (tags[5*i +: 5] == retired_tag)));
+    return result;
+  endfunction
+
+  function automatic logic [3:0] committed(input logic [19:0] tags, input logic [3:0] commits,
+                                           input logic retire, input logic [4:0] retired_tag);
+    logic [3:0] result;
+    for (int i = 0; i < 4; i++)
+      result[i] = commits[i] | (retire & (tags[5*i +: 5] == retired_tag));
+    return result;
+  endfunction
+
+  // Background spill beat at dirty
+  logic [1:0]  spill_offset;
+  logic [3:0]  spill_beat;
+  logic [2:0]  spill_room_in_beat;
+  logic [15:0] dirty_count;
+  logic [2:0]  background_count;
+  logic        background_word;
+  logic [15:0] background_base;
+  logic [3:0]  background_lanes;
+  logic        background_run;
+
+  assign spill_offset       = dirty_slot[1:0];
+  assign spill_beat         = dirty_slot[5:2];
+  assign spill_room_in_beat = ((spill_beat == 4'd15) ? 3'd3 : 3'd4) - {1'b0, spill_offset};
+  assign dirty_count        = top - dirty;
+  assign background_count   = (dirty_count < {13'd0, spill_room_in_beat}) ? dirty_count[2:0] : spill_room_in_beat;
+  assign background_word    = (spill_beat == 4'd15) & ({1'b0, spill_offset} + background_count == 3'd3);
+  assign background_base    = dirty - {14'd0, spill_offset};
+  assign background_lanes   = low_lanes(background_count) << spill_offset;
+
+  // Background fill beat below fill_pointer
+  logic [16:0] fill_top_slot;
+  logic [2:0]  fill_count;
+  logic [15:0] fill_lowest;
+  logic [10:0] fill_group;
+  logic [3:0]  fill_beat;
+  logic        fill_needed;
+  logic        fill_fits;
+
+  assign fill_top_slot = fill_slot - 17'd1 - {16'd0, fill_slot[5:0] == 6'd0};
+  assign fill_count    = {1'b0, fill_top_slot[1:0]} + 3'd1;
+  assign fill_lowest   = fill_pointer - {13'd0, fill_count};
+  assign fill_group    = fill_top_slot[16:6];
+  assign fill_beat     = fill_top_slot[5:2];
+
+  assign fill_needed = (fill_pointer != 16'd0) & ~fill_sync & ~fill_draining
+                     & ((cfg_background_enable & ((top - fill_pointer) < {4'd0, cfg_low_water}))
+                        | (demand_valid & (fill_pointer > demand_position)));
+  assign fill_fits   = ({1'b0, fill_lowest} + 17'd2048 >= {1'b0, top})
+                     & ({1'b0, fill_lowest} + 17'd2048 >= {1'b0, hold_top_max});
+
+  // Decode the oldest response
+  logic        response_word;
+  logic        response_fill;
+  logic        response_data_beat;
+  logic [15:0] response_low;
+  logic [2:0]  response_count;
+  logic [3:0]  response_beat;
+  logic [10:0] response_group;
+  logic [62:0] response_slot_word;
+
+  assign response_word      = response_info[0];
+  assign response_fill      = response_info[1];
+  assign response_data_beat = response_info[4];
+  assign response_low       = response_info[20:5];
+  assign response_count     = response_info[23:21];
+  assign response_beat      = response_info[27:24];
+  assign response_group     = response_info[38:28];
+  assign response_slot_word = response_data[254:192];
+
+  // The L2 port checks the epoch itself
+  logic [2:0] response_info_unused;
+
+  assign response_info_unused = {response_info[39], response_info[3:2]};
+
+  // Arbitrate the store, one access a cycle
+  logic       fast_try;
+  logic       fast_real;
+  logic       fill_go;
+  logic [3:0] spill_killed;
+  logic       spill_ready;
+  logic       spill_room;
+  logic       spill_go;
+  logic       room_wait;
+  logic       write_ready;
+  logic       write_go;
+  logic       response_other;
+  logic       background_go;
+  logic       background_in_flight;
+  logic       repair_apply;
+
+  // Read the first group of a return from the front-end top when no older work
+  // is left. A pending top repair is then folded into the read, because it
+  // would have set top to the same restored top_fe.
+  assign fast_ok   = {fast_group, 2'b00} >= bottom;
+  assign fast_try  = return_present & quiet & reserve_ok;
+  assign fast_real = fast_try & fast_ok & order_valid & ~order_spill;
+
+  assign fill_go = ~fast_try & fill_valid & reserve_ok & (killed(fill_tag, fill_commit, cancel_tags, retire_now, retire_tag) & fill_mask) == 4'd0;
+
+  assign spill_killed = killed(spill_tag, spill_commit, cancel_tags, retire_now, retire_tag) & spill_mask;
+  assign spill_ready  = spill_valid & (spill_mask != 4'd0) & ~spill_held & (spill_killed == 4'd0)
+                      & (~fill_unissued | older(spill_seq, fill_unissued_seq))
+                      & (~repair_pending | older(spill_seq, repair_seq));
+  assign spill_room   = {1'b0, spill_high} <= {1'b0, dirty} + 17'd2048;
+  assign spill_go     = ~fast_try & ~fill_go & spill_ready & spill_room;
+  assign room_wait    = spill_ready & ~spill_room;
+  assign spill_pop    = spill_go | (spill_valid & (spill_mask == 4'd0));
+
+  assign write_ready    = response_valid & ~response_drop & response_fill & response_data_beat
+                        & ({1'b0, response_low} + 17'd2048 >= {1'b0, top})
+                        & (response_low + {13'd0, response_count} == bottom);
+  assign write_go       = ~fast_try & ~fill_go & ~spill_go & write_ready & ~repair_apply;
+  assign response_other = response_valid & ~(response_fill & response_data_beat & ~response_drop);
+  assign response_pop   = write_go | response_other
+                        | (response_valid & ~response_drop & response_fill & response_data_beat & ~write_ready);
+
+  assign background_run = (cfg_background_enable & (dirty_count > {4'd0, cfg_high_water})) | room_wait;
+  assign background_go  = ~fast_try & ~fill_go & ~spill_go & ~write_go & background_run
+                        & (top > dirty) & (dirty_state == DIRTY_READY) & l2_space_ok;
+
+  assign background_in_flight = (stage[0].valid & ~stage[0].to_wf) | (stage[1].valid & ~stage[1].to_wf)
+                              | (stage[2].valid & ~stage[2].to_wf);
+
+  assign repair_apply = repair_pending & ~restore_valid & ~fast_real
+                      & ~(spill_pending & older(spill_oldest_seq, repair_seq))
+                      & ~(fill_unissued & older(fill_unissued_seq, repair_seq));
+
+  assign fill_grant   = fill_go;
+  assign read_issue   = fast_real | fill_go;
+  assign fast_taken   = fast_real;
+  assign fast_base    = {fast_group, 2'b00};
+  assign poison_taken = spill_go & cfg_poison_arm;
+
+  // Describe the store access
+  logic         access_valid;
+  logic         access_write;
+  logic [15:0]  access_base;
+  logic [3:0]   access_lanes;
+  logic [259:0] access_data;
+  logic [3:0]   access_poison;
+  logic [259:0] response_lanes;
+
+  // Take NaT bits for a filled beat from its collection word
+  always_comb begin
+    logic [63:0] word;
+    logic        untrusted;
+    word      = {1'b0, response_word ? response_slot_word : fill_word};
+    untrusted = response_error | (response_word ? 1'b0 : fill_word_error);
+    for (int t = 0; t < 4; t++)
+      response_lanes[65*t +: 65] = {word[{response_beat, 2'(t)}] | untrusted, response_data[64*t +: 64]};
+  end
+
+  always_comb begin
+    access_valid  = fast_try | fill_go | spill_go | write_go | background_go;
+    access_write  = spill_go | write_go;
+    access_base   = background_base;
+    access_lanes  = background_lanes;
+    access_data   = response_lanes;
+    access_poison = 4'd0;
+    if (fast_try) begin
+      access_base  = {fast_group, 2'b00};
+      access_lanes = 4'b1111;
+    end else if (fill_go) begin
+      access_base  = fill_base;
+      access_lanes = 4'b1111;
+    end else if (spill_go) begin
+      access_base  = spill_base;
+      access_lanes = spill_mask;
+      access_data  = spill_data;
+      if (cfg_poison_arm)
+        access_poison = spill_mask & ~(spill_mask - 4'd1);
+    end else if (write_go) begin
+      access_base  = response_low;
+      access_lanes = low_lanes(response_count);
+    end
+  end
+
+  rse_write_crossbar u_write_crossbar (
+    .valid       (access_valid),
+    .write       (access_write),
+    .base        (access_base[10:0]),
+    .lanes       (access_lanes),
+    .lane_data   (access_data),
+    .lane_poison (access_poison),
+    .bank_valid  (bank_valid),
+    .bank_write  (bank_write),
+    .bank_row    (bank_row),
+    .bank_data   (bank_data),
+    .bank_poison (bank_poison)
+  );
+
+  // Describe the read for the pipeline
+  logic [3:0]  fast_lanes;
+  logic [3:0]  fast_last;
+  logic [15:0] fast_low;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      fast_lanes[i] = (2'(i) <= fast_top_lane) & ({fast_group, 2'(i)} >= order_low);
+      fast_last[i]  = {fast_group, 2'(i)} == order_low;
+    end
+    fast_low = (order_low > {fast_group, 2'b00}) ? order_low : {fast_group, 2'b00};
+  end
+
+  always_comb begin
+    issue_stage         = '0;
+    issue_stage.base    = access_base;
+    issue_stage.beat    = spill_beat;
+    issue_stage.group   = dirty_slot[16:6];
+    issue_stage.addr    = base_beat + {28'd0, dirty_slot[16:2]};
+    issue_stage.word    = background_word;
+    if (fast_real) begin
+      issue_stage.valid   = 1'b1;
+      issue_stage.to_wf   = 1'b1;
+      issue_stage.lanes   = fast_lanes;
+      issue_stage.tags    = {4{order_tag}};
+      issue_stage.last    = fast_last;
+    end else if (fill_go) begin
+      issue_stage.valid   = 1'b1;
+      issue_stage.to_wf   = 1'b1;
+      issue_stage.lanes   = fill_mask;
+      issue_stage.tags    = fill_tag;
+      issue_stage.commits = committed(fill_tag, fill_commit, retire_now, retire_tag);
+      issue_stage.last    = fill_last;
+    end else if (background_go) begin
+      issue_stage.valid   = 1'b1;
+      issue_stage.lanes   = background_lanes;
+    end
+  end
+
+  // Advance the read pipeline, clearing cancelled lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 3; s++)
+        stage[s] <= '0;
+    end else begin
+      stage[0] <= issue_stage;
+      for (int s = 1; s < 3; s++) begin
+        stage[s] <= stage[s-1];
+        if (stage[s-1].to_wf) begin
+          stage[s].lanes   <= stage[s-1].lanes & ~killed(stage[s-1].tags, stage[s-1].commits, cancel_tags, retire_now, retire_tag);
+          stage[s].commits <= committed(stage[s-1].tags, stage[s-1].commits, retire_now, retire_tag);
+        end
+      end
+    end
+  end
+
+  // Rotate the read data
+  logic [259:0] read_lanes;
+  logic [3:0]   read_parity;
+  read_stage_t  done;
+
+  assign done = stage[2];
+
+  rse_read_crossbar u_read_crossbar (
+    .bank_data         (bank_rd_data),
+    .bank_parity_error (bank_rd_parity_error),
+    .base              (done.base[2:0]),
+    .lane_data         (read_lanes),
+    .lane_parity_error (read_parity)
+  );
+
+  // Deliver a fill beat
+  always_comb begin
+    arrive_valid  = done.valid & done.to_wf;
+    arrive_mask   = done.lanes;
+    arrive_tag    = done.tags;
+    arrive_commit = done.commits;
+    arrive_last   = done.last;
+    for (int i = 0; i < 4; i++)
+      arrive_data[65*i +: 65] = {read_lanes[65*i+64] | read_parity[i], read_lanes[65*i +: 64]};
+  end
+
+  // Insert NaT bits into the spill copy of the collection word
+  logic         background_done;
+  logic [62:0]  spill_word_updated;
+  logic [255:0] background_data;
+
+  assign background_done = done.valid & ~done.to_wf;
+
+  always_comb begin
+    spill_word_updated = spill_word;
+    for (int t = 0; t < 4; t++)
+      if (done.lanes[t])
+        spill_word_updated[{done.beat, 2'(t)}] = read_lanes[65*t+64] | read_parity[t];
+    for (int t = 0; t < 4; t++)
+      background_data[64*t +: 64] = read_lanes[65*t +: 64];
+    if (done.word)
+      background_data[255:192] = {1'b0, spill_word_updated};
+  end
+
+  // Report the first parity error of a read
+  always_comb begin
+    parity_event = 1'b0;
+    parity_slot  = 11'd0;
+    for (int t = 3; t >= 0; t--)
+      if (done.valid && done.lanes[t] && read_parity[t]) begin
+        parity_event = 1'b1;
+        parity_slot  = 11'(done.base + 16'(t));
+      end
+  end
+
+  // Choose the L2 request of this cycle
+  logic        read_port_free;
+  logic        reload_wanted;
+  logic        reload_go;
+  logic        snapshot;
+  logic        word_only;
+  logic        with_word;
+  logic        fill_read_go;
+  logic        snapshot_go;
+  logic        have_word;
+  logic        fill_reset;
+
+  assign read_port_free = ~background_done & ~background_go & l2_read_ok & ~fill_reset;
+
+  assign reload_wanted = (dirty_state == DIRTY_DECIDE)
+                       & ~(spill_word_valid & (spill_word_group == dirty_slot[16:6]))
+                       & (dirty_slot[5:0] != 6'd0)
+                       & ~(fill_word_valid & (fill_word_group == dirty_slot[16:6]))
+                       & background_run & (top > dirty);
+  assign reload_go     = reload_wanted & read_port_free;
+
+  assign have_word    = fill_issue_valid & (fill_issue_group == fill_group);
+  assign snapshot     = ~have_word & spill_word_valid & (spill_word_group == fill_group)
+                      & (dirty_state == DIRTY_READY) & ~background_in_flight & ~background_go;
+  assign with_word    = ~have_word & ~snapshot & (fill_beat == 4'd15);
+  assign word_only    = ~have_word & ~snapshot & (fill_beat != 4'd15);
+  assign snapshot_go  = fill_needed & fill_fits & snapshot & ~fill_reset;
+  assign fill_read_go = fill_needed & fill_fits & ~snapshot & read_port_free & ~reload_go;
+
+  always_comb begin
+    l2_push_valid = background_done | reload_go | fill_read_go;
+    l2_push_write = background_done;
+    l2_push_addr  = done.addr;
+    l2_push_mask  = done.lanes | {done.word, 3'b000};
+    l2_push_data  = background_data;
+    l2_push_info  = '0;
+    if (!background_done && reload_go) begin
+      l2_push_addr       = base_beat + {28'd0, dirty_slot[16:6], 4'b1111};
+      l2_push_mask       = 4'b1000;
+      l2_push_info[0]    = 1'b1;
+      l2_push_info[38:28] = dirty_slot[16:6];
+    end else if (!background_done && fill_read_go) begin
+      l2_push_info[1]     = 1'b1;
+      l2_push_info[3:2]   = epoch;
+      l2_push_info[38:28] = fill_group;
+      if (word_only) begin
+        l2_push_addr    = base_beat + {28'd0, fill_group, 4'b1111};
+        l2_push_mask    = 4'b1000;
+        l2_push_info[0] = 1'b1;
+      end else begin
+        l2_push_addr        = base_beat + {28'd0, fill_top_slot[16:2]};
+        l2_push_mask        = low_lanes(fill_count) | {with_word, 3'b000};
+        l2_push_info[0]     = with_word;
+        l2_push_info[4]     = 1'b1;
+        l2_push_info[20:5]  = fill_lowest;
+        l2_push_info[23:21] = fill_count;
+        l2_push_info[27:24] = fill_beat;
+      end
+    end
+  end
+
+  assign l2_reserve = background_go;
+
+  // Compute the new pointers
+  logic [15:0] top_next;
+  logic [15:0] dirty_next;
+  logic [15:0] bottom_next;
+  logic        dirty_lowered;
+  logic        bottom_moved;
+
+  always_comb begin
+    top_next      = top;
+    dirty_next    = dirty;
+    bottom_next   = bottom;
+    dirty_lowered = 1'b0;
+    bottom_moved  = 1'b0;
+    fill_reset    = 1'b0;
+
+    if (fast_real)
+      top_next = fast_low;
+    if (fill_go)
+      top_next = fill_low;
+
+    // Drop the oldest clean registers for a spill, and cancel fills in the way
+    if (spill_go) begin
+      top_next = spill_high;
+      if (spill_low < dirty) begin
+        dirty_next    = spill_low;
+        dirty_lowered = 1'b1;
+      end
+      if (spill_high > 16'd2048 && spill_high - 16'd2048 > bottom) begin
+        bottom_next  = spill_high - 16'd2048;
+        bottom_moved = 1'b1;
+      end
+      if (fill_pointer < bottom && {1'b0, spill_high} > {1'b0, fill_pointer} + 17'd2048)
+        fill_reset = 1'b1;
+    end
+
+    if (write_go)
+      bottom_next = response_low;
+    if (background_go)
+      dirty_next = dirty + {13'd0, background_count};
+
+    if (repair_apply) begin
+      top_next = repair_value;
+      if (repair_value > 16'd2048 && repair_value - 16'd2048 > bottom_next) begin
+        bottom_next  = repair_value - 16'd2048;
+        bottom_moved = 1'b1;
+      end
+    end
+
+    // Clamp dirty and bottom under top
+    if (dirty_next > top_next) begin
+      dirty_next    = top_next;
+      dirty_lowered = 1'b1;
+    end
+    if (bottom_next > top_next) begin
+      bottom_next  = top_next;
+      bottom_moved = 1'b1;
+    end
+    if (bottom_moved)
+      fill_reset = 1'b1;
+  end
+
+  assign cancel_fills = fill_reset;
+  assign fill_epoch   = epoch;
+
+  // Update the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      top          <= 16'd0;
+      dirty        <= 16'd0;
+      bottom       <= 16'd0;
+      fill_pointer <= 16'd0;
+      dirty_slot   <= 17'd0;
+      fill_slot    <= 17'd0;
+      dirty_state  <= DIRTY_READY;
+      fill_sync    <= 1'b0;
+    end else begin
+      top    <= top_next;
+      dirty  <= dirty_next;
+      bottom <= bottom_next;
+
+      // Follow dirty in backing-store slots
+      if (dirty_lowered)
+        dirty_state <= DIRTY_DRAIN;
+      else begin
+        case (dirty_state)
+          DIRTY_READY:
+            if (background_go)
+              dirty_slot <= dirty_slot + {14'd0, background_count} + {16'd0, background_word};
+          DIRTY_DRAIN:
+            if (!background_in_flight) begin
+              dirty_slot  <= slot_of(dirty);
+              dirty_state <= DIRTY_DECIDE;
+            end
+          DIRTY_DECIDE:
+            if ((spill_word_valid && spill_word_group == dirty_slot[16:6]) || dirty_slot[5:0] == 6'd0
+                || (fill_word_valid && fill_word_group == dirty_slot[16:6]))
+              dirty_state <= DIRTY_READY;
+            else if (reload_go)
+              dirty_state <= DIRTY_RELOAD;
+          default:
+            if (response_pop && !response_drop && !response_fill
+                && response_group == dirty_slot[16:6])
+              dirty_state <= DIRTY_READY;
+        endcase
+      end
+
+      // Follow the lowest fill read in backing-store slots
+      if (fill_reset) begin
+        fill_pointer <= bottom_next;
+        fill_sync    <= 1'b1;
+      end else if (fill_sync) begin
+        fill_slot <= slot_of(fill_pointer);
+        fill_sync <= 1'b0;
+      end else if (fill_read_go && !word_only) begin
+        fill_pointer <= fill_lowest;
+        fill_slot    <= {fill_top_slot[16:2], 2'b00};
+      end
+    end
+  end
+
+  // Keep the collection word copies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_word       <= 63'd0;
+      spill_word_group <= 11'd0;
+      spill_word_valid <= 1'b1;
+      fill_word        <= 63'd0;
+      fill_word_group  <= 11'd0;
+      fill_word_valid  <= 1'b0;
+      fill_word_error  <= 1'b0;
+      fill_issue_group <= 11'd0;
+      fill_issue_valid <= 1'b0;
+    end else begin
+      // Insert the NaT bits of a background spill beat
+      if (background_done) begin
+        if (done.word) begin
+          spill_word       <= 63'd0;
+          spill_word_group <= done.group + 11'd1;
+        end else begin
+          spill_word <= spill_word_updated;
+        end
+      end
+
+      // Take a word for dirty's group when dirty moved back
+      if (dirty_state == DIRTY_DECIDE && !dirty_lowered
+          && !(spill_word_valid && spill_word_group == dirty_slot[16:6])) begin
+        if (dirty_slot[5:0] == 6'd0) begin
+          spill_word       <= 63'd0;
+          spill_word_group <= dirty_slot[16:6];
+          spill_word_valid <= 1'b1;
+        end else if (fill_word_valid && fill_word_group == dirty_slot[16:6]) begin
+          spill_word       <= fill_word_error ? {63{1'b1}} : fill_word;
+          spill_word_group <= dirty_slot[16:6];
+          spill_word_valid <= 1'b1;
+        end else if (reload_go) begin
+          spill_word_valid <= 1'b0;
+        end
+      end
+
+      // Load a reloaded spill word
+      if (response_pop && !response_drop && !response_fill && dirty_state == DIRTY_RELOAD
+          && response_group == dirty_slot[16:6]) begin
+        spill_word       <= response_error ? {63{1'b1}} : response_slot_word;
+        spill_word_group <= response_group;
+        spill_word_valid <= 1'b1;
+      end
+
+      // Load the fill word from a response or from the spill copy
+      if (response_pop && !response_drop && response_fill && response_word) begin
+        fill_word       <= response_slot_word;
+        fill_word_group <= response_group;
+        fill_word_valid <= 1'b1;
+        fill_word_error <= response_error;
+      end else if (snapshot_go) begin
+        fill_word       <= spill_word;
+        fill_word_group <= fill_group;
+        fill_word_valid <= 1'b1;
+        fill_word_error <= 1'b0;
+      end
+
+      // Keep the fill copy equal to a word that background spill rewrites
+      if (background_done && done.word && fill_word_valid && fill_word_group == done.group) begin
+        fill_word       <= spill_word_updated;
+        fill_word_error <= 1'b0;
+      end
+
+      // Track the word that the issued reads will use
+      if (fill_reset)
+        fill_issue_valid <= 1'b0;
+      else if (snapshot_go || (fill_read_go && (word_only || with_word))) begin
+        fill_issue_group <= fill_group;
+        fill_issue_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Cancel outstanding fill reads
+  // New fill reads wait until the cancelled ones have come back, so that an
+  // epoch is never reused while a read of it is outstanding.
+  logic fill_read_pushed;
+  logic fill_read_returned;
+
+  assign fill_read_pushed   = fill_read_go;
+  assign fill_read_returned = response_pop & response_info[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch         <= 2'd0;
+      fill_reads    <= 5'd0;
+      fill_draining <= 1'b0;
+    end else begin
+      fill_reads <= fill_reads + 5'(fill_read_pushed) - 5'(fill_read_returned);
+      if (fill_reset) begin
+        epoch         <= epoch + 2'd1;
+        fill_draining <= 1'b1;
+      end else if (fill_reads == 5'(fill_read_returned)) begin
+        fill_draining <= 1'b0;
+      end
+    end
+  end
+
+  // Report L2 errors on used responses
+  assign l2_error_event = response_pop & ~response_drop & response_error;
+
+  // Hold the top repair until older work is done
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      repair_pending <= 1'b0;
+      repair_value   <= 16'd0;
+      repair_seq     <= 6'd0;
+    end else if (restore_valid && !fast_real) begin
+      repair_pending <= 1'b1;
+      repair_value   <= restore_top_fe;
+      repair_seq     <= seq_next;
+    end else if (repair_apply || fast_real) begin
+      repair_pending <= 1'b0;
+    end
+  end
+
+  // Find cycles with no order work left for the next one
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      quiet <= 1'b0;
+    else
+      quiet <= ~spill_pending & fill_idle & ~order_valid & ~fast_real & ~fill_go & ~spill_go;
+  end
+
+  assign bottom_position = bottom;
+  assign stat_top        = top;
+  assign stat_dirty      = dirty;
+  assign stat_bottom     = bottom;
+
+endmodule
