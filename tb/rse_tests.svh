@@ -1,0 +1,1095 @@
+// Centralia-RSE testbench runs
+
+  // Shared steps
+
+  task automatic fresh_start();
+    default_partners();
+    core_reset(8);
+  endtask
+
+  task automatic apb_start(bit write, logic [11:0] address, logic [31:0] data);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_done = 0;
+    apb_request = 1;
+  endtask
+
+  task automatic apb_wait();
+    int guard = 0;
+    while (!apb_done && guard < 5000) begin
+      step();
+      guard++;
+    end
+  endtask
+
+  task automatic read_store_state(output int top, output int dirty, output int bottom);
+    logic [31:0] value;
+    apb_read(REG_TOP, value);
+    top = int'(value[15:0]);
+    apb_read(REG_DIRTY, value);
+    dirty = int'(value[15:0]);
+    apb_read(REG_BOTTOM, value);
+    bottom = int'(value[15:0]);
+    $display("cycle %0d: top %0d dirty %0d bottom %0d", cycle, top, dirty, bottom);
+  endtask
+
+  // 1. Sustained workload
+
+  task automatic test_workload();
+    longint count0, count1, cycle0, cycle1, start, waiting0, idle0, held0;
+    real figure;
+    start = cycle;
+    model.nat_permille = 100;
+
+    $display("cycle %0d: filling the store with background spill off", cycle);
+    apb_write(REG_HIGH_WATER, 4095);
+    call_chain(500);
+    drain();
+
+    $display("cycle %0d: background spill with the working-file port idle", cycle);
+    apb_write(REG_HIGH_WATER, 0);
+    idle(100);
+    count0 = l2_write_beats_total;
+    cycle0 = cycle;
+    idle(300);
+    count1 = l2_write_beats_total;
+    cycle1 = cycle;
+    figure = real'(count1 - count0) / real'(cycle1 - cycle0);
+    $display("FIGURE l2_write_beats_per_cycle %0.3f", figure);
+    settle_l2();
+
+    // Background spill stays off while the store absorbs the stream, because it would share the store's one
+    // group access a cycle with the working-file port.
+    $display("cycle %0d: call stream spilling four registers an event", cycle);
+    apb_write(REG_HIGH_WATER, 4095);
+    for (int n = 0; n < 500; n++) begin
+      if (n == 50) begin
+        count0 = spill_lanes_total;
+        cycle0 = cycle;
+        waiting0 = spill_waiting_cycles;
+        idle0 = spill_idle_cycles;
+        held0 = event_held_cycles;
+      end
+      if (n == 450) begin
+        count1 = spill_lanes_total;
+        cycle1 = cycle;
+        $display("cycle %0d: spill window of %0d cycles: %0d with a beat waiting for ready, %0d with no beat, %0d with an event held",
+                 cycle, cycle1 - cycle0, spill_waiting_cycles - waiting0, spill_idle_cycles - idle0,
+                 event_held_cycles - held0);
+      end
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      call(124, 4);
+    end
+    figure = real'(count1 - count0) / real'(cycle1 - cycle0);
+    $display("FIGURE wf_spill_regs_per_cycle %0.3f", figure);
+    drain();
+    retire_all();
+
+    $display("cycle %0d: call stream with background spill at the reset water mark", cycle);
+    apb_write(REG_HIGH_WATER, 512);
+    call_chain(700);
+    drain();
+    retire_all();
+    settle_l2();
+
+    $display("cycle %0d: return stream of mixed frame sizes", cycle);
+    for (int n = 0; n < 300; n++) begin
+      int size = pick(2, 12);
+      if (n == 50) begin
+        count0 = fill_lanes_total;
+        cycle0 = cycle;
+        idle0 = fill_idle_cycles;
+        held0 = event_held_cycles;
+        waiting0 = fill_partial_beats;
+      end
+      if (n == 250) begin
+        count1 = fill_lanes_total;
+        cycle1 = cycle;
+        $display("cycle %0d: fill window of %0d cycles: %0d with no fill beat, %0d beats not full, %0d with an event held",
+                 cycle, cycle1 - cycle0, fill_idle_cycles - idle0, fill_partial_beats - waiting0,
+                 event_held_cycles - held0);
+      end
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      return_to(pick(size, 127), size);
+    end
+    figure = real'(count1 - count0) / real'(cycle1 - cycle0);
+    $display("FIGURE wf_fill_regs_per_cycle %0.3f", figure);
+    drain();
+    retire_all();
+    idle(50);
+
+    $display("cycle %0d: background fill with the working-file port idle", cycle);
+    apb_write(REG_LOW_WATER, 4095);
+    idle(100);
+    count0 = l2_read_beats_total;
+    cycle0 = cycle;
+    waiting0 = response_starved_cycles;
+    idle0 = reads_outstanding;
+    idle(300);
+    count1 = l2_read_beats_total;
+    cycle1 = cycle;
+    $display("cycle %0d: fill window: %0d cycles with a response due but no response credit",
+             cycle, response_starved_cycles - waiting0);
+    figure = real'(count1 - count0) / real'(cycle1 - cycle0);
+    $display("FIGURE l2_read_beats_per_cycle %0.3f", figure);
+    apb_write(REG_LOW_WATER, 256);
+
+    check_quiet();
+    unwind_to(model.fe.bof > 2200 ? model.fe.bof - 2000 : 0);
+    check_quiet();
+    $display("FIGURE cycles %0d", cycle - start);
+  endtask
+
+  // 2. Return and mispredict latency
+
+  task automatic test_latency();
+    longint presented, mispredict_cycle;
+    int latency, worst, cancel_delay, restore_delay, branch_tag, figure;
+
+    call_chain(60);
+    drain();
+    retire_all();
+    idle(50);
+
+    worst = 0;
+    for (int k = 0; k < 4; k++) begin
+      first_fill_cycle = -1;
+      return_to(124, 12 + 4 * k);
+      presented = last_event_cycle;
+      drain();
+      latency = int'(first_fill_cycle - presented);
+      $display("cycle %0d: return in cycle %0d, first fill beat in cycle %0d, latency %0d",
+               cycle, presented, first_fill_cycle, latency);
+      if (latency != 5)
+        model.fail($sformatf("return latency %0d cycles, the specification gives 5", latency));
+      if (latency > worst)
+        worst = latency;
+      retire_all();
+      idle(30);
+    end
+    $display("FIGURE return_latency_cycles %0d", worst);
+
+    // A mispredict cancels queued fill beats and the next return uses the restored state
+    branch();
+    branch_tag = last_event_tag;
+    fill_hold = 1;
+    return_to(124, 24);
+    idle(12);
+    if (wf_fill_valid !== 1'b1)
+      model.fail("no fill beat is waiting before the mispredict");
+    mispredict(branch_tag);
+    mispredict_cycle = cycle;
+    step();
+    cancel_delay = (wf_fill_valid === 1'b1 && wf_fill_mask != 0) ? 2 : 1;
+    fill_hold = 0;
+    first_fill_cycle = -1;
+    cmd_event = 1;
+    cmd_op = OP_RETURN;
+    cmd_sof = 124;
+    cmd_sol = 16;
+    step();
+    if (last_event_cycle != mispredict_cycle + 2)
+      model.fail("the return was not presented two cycles after the mispredict");
+    drain();
+    restore_delay = int'(first_fill_cycle - mispredict_cycle) - 4;
+    $display("cycle %0d: mispredict in cycle %0d, cancelled beats gone after %0d, restored state in use after %0d",
+             cycle, mispredict_cycle, cancel_delay, restore_delay);
+    figure = cancel_delay > restore_delay ? cancel_delay : restore_delay;
+    $display("FIGURE mispredict_latency_cycles %0d", figure);
+    if (figure > 5)
+      model.fail($sformatf("mispredict latency %0d cycles exceeds 5", figure));
+    retire_all();
+    check_quiet();
+
+    // Show how the first return after a mispredict depends on its distance from it
+    for (int gap = 3; gap <= 7; gap++) begin
+      branch();
+      branch_tag = last_event_tag;
+      fill_hold = 1;
+      return_to(124, 12);
+      idle(12);
+      mispredict(branch_tag);
+      mispredict_cycle = cycle;
+      fill_hold = 0;
+      idle(gap - 1);
+      first_fill_cycle = -1;
+      return_to(124, 8);
+      drain();
+      $display("cycle %0d: return %0d cycles after a mispredict shows its first beat after %0d cycles", cycle, gap,
+               first_fill_cycle - last_event_cycle);
+      retire_all();
+      idle(20);
+    end
+    check_quiet();
+  endtask
+
+  // 3. Memory BIST
+
+  task automatic test_bist();
+    logic [31:0] status;
+    longint enabled, started, guard;
+    int run_cycles;
+
+    $display("cycle %0d: start without mbist_en is ignored", cycle);
+    apb_write(REG_BIST_CONTROL, 1);
+    idle(40);
+    apb_expect(REG_BIST_STATUS, 0, 32'h7, "BIST_STATUS after a start without mbist_en");
+    if (mbist_done !== 1'b0)
+      model.fail("mbist_done rose without mbist_en");
+
+    $display("cycle %0d: entering BIST mode", cycle);
+    mbist_request = 1;
+    step();
+    enabled = cycle;
+    while (rse_ready === 1'b1 && cycle < enabled + 10)
+      step();
+    if (cycle > enabled + 3)
+      model.fail($sformatf("rse_ready fell %0d cycles after mbist_en rose", cycle - enabled));
+
+    apb_write(REG_BIST_CONTROL, 1);
+    started = cycle;
+    apb_expect(REG_BIST_STATUS, 1, 32'h1, "BIST_STATUS busy during a run");
+    apb_write(REG_WF_SIZE, 32'hC3);
+    apb_expect(REG_WF_SIZE, 32'hC3, 32'hFF, "WF_SIZE written during BIST");
+    apb_write(REG_BIST_CONTROL, 1);
+    guard = 0;
+    while (mbist_done !== 1'b1 && guard < 9000) begin
+      step();
+      guard++;
+    end
+    if (mbist_done !== 1'b1)
+      model.fail("BIST run did not end");
+    $display("cycle %0d: first run ended %0d cycles after its start was written", cycle, cycle - started);
+    if (cycle - started > 6500)
+      model.fail("first BIST run took longer than 6500 cycles, or a start during the run was taken");
+    if (mbist_fail !== 1'b0)
+      model.fail("mbist_fail is set after the first run");
+    apb_read(REG_BIST_STATUS, status);
+    if (status[2:0] != 3'b010)
+      model.fail($sformatf("BIST_STATUS reads %h after a passing run", status));
+    apb_expect(REG_BIST_FAIL, 0, 32'h8000_0000, "BIST_FAIL valid after a passing run");
+
+    $display("cycle %0d: second run measured at mbist_done", cycle);
+    done_fall_cycle = -1;
+    done_rise_cycle = -1;
+    apb_write(REG_BIST_CONTROL, 1);
+    guard = 0;
+    while (done_rise_cycle < 0 && guard < 9000) begin
+      step();
+      guard++;
+    end
+    if (done_fall_cycle < 0 || done_rise_cycle < 0) begin
+      model.fail("second BIST run not seen on mbist_done");
+    end
+    else begin
+      run_cycles = int'(done_rise_cycle - done_fall_cycle);
+      apb_read(REG_BIST_STATUS, status);
+      $display("cycle %0d: BIST_STATUS %h, run of %0d cycles at the port, %0d in the register",
+               cycle, status, run_cycles, status[28:16]);
+      $display("FIGURE bist_cycles %0d", run_cycles);
+      if (run_cycles > 6500)
+        model.fail($sformatf("BIST run of %0d cycles exceeds 6500", run_cycles));
+      if (status[2:0] != 3'b010 || mbist_fail !== 1'b0)
+        model.fail("second BIST run did not pass");
+      if (int'(status[28:16]) < run_cycles - 8 || int'(status[28:16]) > run_cycles + 8)
+        model.fail("BIST_STATUS cycle count disagrees with the run seen at mbist_done");
+    end
+
+    $display("cycle %0d: leaving BIST mode through a core reset", cycle);
+    mbist_request = 0;
+    core_reset(10);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      model.fail("mbist_done or mbist_fail still set after the core reset");
+    apb_expect(REG_WF_SIZE, 32'h80, 32'hFF, "WF_SIZE after the core reset");
+    call_chain(80);
+    drain();
+    retire_all();
+    unwind_to(40, 30);
+    check_quiet();
+  endtask
+
+  // 4. Back-pressure on every channel
+
+  task automatic test_backpressure();
+    drain_retires = 1;
+    apb_write(REG_HIGH_WATER, 64);
+    apb_write(REG_LOW_WATER, 1024);
+    response_latency = round_trip + 16;
+    response_jitter = 50;
+    credit_delay = 4;
+    credit_jitter = 30;
+    withhold_permille = 4;
+    withhold_min = 50;
+    withhold_max = 400;
+    fill_ready_permille = 700;
+    fill_stall_permille = 4;
+    fill_stall_min = 100;
+    fill_stall_max = 700;
+    random_frontend = 1;
+    mispredict_permille = 6;
+    idle(4000);
+
+    $display("cycle %0d: request credits withheld", cycle);
+    credit_withhold = 1;
+    idle(1500);
+    credit_withhold = 0;
+    $display("cycle %0d: responses held, fill ready low", cycle);
+    response_hold = 1;
+    fill_hold = 1;
+    idle(1500);
+    response_hold = 0;
+    fill_hold = 0;
+    idle(2500);
+    random_frontend = 0;
+    withhold_permille = 0;
+    fill_stall_permille = 0;
+    retire_all();
+    check_quiet();
+  endtask
+
+  // 5. Registers
+
+  task automatic test_registers();
+    $display("cycle %0d: reset values", cycle);
+    apb_expect(REG_ID, 32'h5253_4501, 32'hFFFF_FFFF, "ID");
+    apb_expect(REG_CORE_STATUS, 1, 1, "CORE_STATUS");
+    apb_expect(REG_WF_SIZE, 32'h80, 32'hFF, "WF_SIZE");
+    apb_expect(REG_BSP_BASE_LO, 0, 32'hFFFF_FFFF, "BSP_BASE_LO");
+    apb_expect(REG_BSP_BASE_HI, 0, 32'hFFFF, "BSP_BASE_HI");
+    apb_expect(REG_HIGH_WATER, 512, 32'hFFF, "HIGH_WATER");
+    apb_expect(REG_LOW_WATER, 256, 32'hFFF, "LOW_WATER");
+    apb_expect(REG_CONTROL, 1, 32'h3, "CONTROL");
+    apb_expect(REG_ERROR_STATUS, 0, 32'h000F_FF07, "ERROR_STATUS");
+    apb_expect(REG_PARITY_INFO, 0, 32'h8000_0000, "PARITY_INFO");
+    apb_expect(REG_BIST_STATUS, 0, 32'h7, "BIST_STATUS");
+    apb_expect(REG_BIST_FAIL, 0, 32'h8000_0000, "BIST_FAIL");
+    apb_expect(REG_TOP_FE, 0, 32'hFFFF, "TOP_FE");
+    apb_expect(REG_TOP, 0, 32'hFFFF, "TOP");
+    apb_expect(REG_DIRTY, 0, 32'hFFFF, "DIRTY");
+    apb_expect(REG_BOTTOM, 0, 32'hFFFF, "BOTTOM");
+    apb_expect(REG_TAGS, 0, 32'h003F_1F00, "TAGS");
+
+    $display("cycle %0d: read and write", cycle);
+    apb_write(REG_WF_SIZE, 32'h05);
+    apb_expect(REG_WF_SIZE, 32'h85, 32'hFF, "WF_SIZE after writing 0x05");
+    apb_write(REG_WF_SIZE, 32'h7F);
+    apb_expect(REG_WF_SIZE, 32'hFF, 32'hFF, "WF_SIZE after writing 0x7F");
+    apb_write(REG_WF_SIZE, 32'hC4);
+    apb_expect(REG_WF_SIZE, 32'hC4, 32'hFF, "WF_SIZE after writing 0xC4");
+    apb_write(REG_BSP_BASE_LO, 32'hFFFF_FFFF);
+    apb_expect(REG_BSP_BASE_LO, 32'hFFFF_FE00, 32'hFFFF_FFFF, "BSP_BASE_LO after writing ones");
+    apb_write(REG_BSP_BASE_LO, 32'hA5A5_A5A5);
+    apb_expect(REG_BSP_BASE_LO, 32'hA5A5_A400, 32'hFFFF_FFFF, "BSP_BASE_LO after writing A5A5A5A5");
+    apb_write(REG_BSP_BASE_HI, 32'hFFFF_5AC3);
+    apb_expect(REG_BSP_BASE_HI, 32'h5AC3, 32'hFFFF, "BSP_BASE_HI");
+    apb_write(REG_HIGH_WATER, 32'hABC);
+    apb_expect(REG_HIGH_WATER, 32'hABC, 32'hFFF, "HIGH_WATER");
+    apb_write(REG_LOW_WATER, 32'h543);
+    apb_expect(REG_LOW_WATER, 32'h543, 32'hFFF, "LOW_WATER");
+    apb_write(REG_CONTROL, 0);
+    apb_expect(REG_CONTROL, 0, 32'h3, "CONTROL after writing 0");
+    apb_write(REG_CONTROL, 1);
+    apb_expect(REG_CONTROL, 1, 32'h3, "CONTROL after writing 1");
+    apb_write(REG_BSP_BASE_LO, 0);
+    apb_write(REG_BSP_BASE_HI, 0);
+    apb_write(REG_HIGH_WATER, 512);
+    apb_write(REG_LOW_WATER, 256);
+    apb_write(REG_WF_SIZE, 32'h80);
+
+    $display("cycle %0d: sticky protocol errors and RW1C", cycle);
+    cmd_retire = 1;
+    cmd_retire_tag = 5;
+    step();
+    idle(10);
+    apb_expect(REG_ERROR_STATUS, 32'h0003_0004, 32'h000F_0007, "ERROR_STATUS after a retire of a tag that is not live");
+    mispredict(9);
+    idle(10);
+    apb_expect(REG_ERROR_STATUS, 32'h0003_0004, 32'h000F_0007, "ERROR_STATUS keeps the first code");
+    apb_write(REG_ERROR_STATUS, 0);
+    apb_expect(REG_ERROR_STATUS, 32'h0003_0004, 32'h000F_0007, "ERROR_STATUS after writing 0");
+    apb_write(REG_ERROR_STATUS, 32'h4);
+    apb_expect(REG_ERROR_STATUS, 0, 32'h0000_0007, "ERROR_STATUS after clearing bit 2");
+    mispredict(9);
+    idle(10);
+    apb_expect(REG_ERROR_STATUS, 32'h0004_0004, 32'h000F_0007, "ERROR_STATUS after a mispredict of a tag that is not live");
+    apb_write(REG_ERROR_STATUS, 32'h7);
+    apb_expect(REG_TAGS, 0, 32'h003F_1F00, "TAGS after ignored retire and mispredicts");
+    bogus_spill = 1;
+    idle(30);
+    if (bogus_spill)
+      model.fail("a spill lane with no order was not taken");
+    apb_expect(REG_ERROR_STATUS, 32'h0001_0004, 32'h000F_0007, "ERROR_STATUS after a spill lane with no order");
+    apb_write(REG_ERROR_STATUS, 32'h7);
+    apb_expect(REG_ERROR_STATUS, 0, 32'h0000_0007, "ERROR_STATUS cleared");
+
+    $display("cycle %0d: unmapped addresses", cycle);
+    apb_expect_error(0, 12'h008, "read of 0x008");
+    apb_expect_error(1, 12'h00C, "write of 0x00C");
+    apb_expect_error(0, 12'h03C, "read of 0x03C");
+    apb_expect_error(0, 12'h054, "read of 0x054");
+    apb_expect_error(1, 12'h400, "write of 0x400");
+    apb_expect_error(0, 12'hFFC, "read of 0xFFC");
+    apb_expect(REG_WF_SIZE, 32'h80, 32'hFF, "WF_SIZE after unmapped writes");
+
+    $display("cycle %0d: traffic with the restored setup", cycle);
+    call_chain(60);
+    drain();
+    retire_all();
+    unwind_to(20, 40);
+    check_quiet();
+  endtask
+
+  // 6. Core reset alone in mid-traffic
+
+  task automatic test_core_reset();
+    longint rise, first;
+    int guard;
+    drain_retires = 1;
+
+    set_wf_size(8'hA0);
+    apb_write(REG_HIGH_WATER, 100);
+    apb_write(REG_LOW_WATER, 600);
+    fill_ready_permille = 800;
+    random_frontend = 1;
+    idle(3000);
+
+    $display("cycle %0d: core reset in mid-traffic", cycle);
+    reset_request = 400;
+    step();
+    random_frontend = 0;
+    idle(10);
+    apb_expect_error(0, REG_WF_SIZE, "read of WF_SIZE during the core reset");
+    apb_expect_error(1, REG_HIGH_WATER, "write of HIGH_WATER during the core reset");
+    apb_expect(REG_ID, 32'h5253_4501, 32'hFFFF_FFFF, "ID during the core reset");
+    apb_expect(REG_CORE_STATUS, 0, 1, "CORE_STATUS during the core reset");
+    if (reset_request == 0)
+      model.fail("core reset ended before the APB accesses");
+
+    // present a call in the first cycle the block accepts
+    cmd_event = 1;
+    cmd_op = OP_CALL;
+    cmd_sof = 120;
+    cmd_sol = 60;
+    while (reset_request > 0)
+      step();
+    rise = cycle + 1;
+    guard = 0;
+    while (!in_service && guard < 100) begin
+      step();
+      guard++;
+    end
+    first = cycle;
+    $display("cycle %0d: block ready %0d cycles after rst_n rose, first event in cycle %0d", cycle, first - rise,
+             last_event_cycle);
+    if (first > rise + 4)
+      model.fail("rse_ready rose late after the core reset");
+    if (last_event_cycle != first)
+      model.fail("the first event was not presented in the first cycle with rse_ready high");
+    call(120, 60);
+    call(120, 60);
+    apb_expect(REG_WF_SIZE, 32'h80, 32'hFF, "WF_SIZE after the core reset");
+    apb_expect(REG_HIGH_WATER, 512, 32'hFFF, "HIGH_WATER after the core reset");
+    apb_expect(REG_CORE_STATUS, 1, 1, "CORE_STATUS after the core reset");
+    drain();
+
+    random_frontend = 1;
+    idle(3000);
+    random_frontend = 0;
+    check_quiet();
+  endtask
+
+  // 7. APB reset alone in mid-access
+
+  task automatic test_apb_reset();
+    logic [31:0] value;
+    longint base = 64'h0000_1234_5678_9A00;
+
+    drain_retires = 1;
+    set_wf_size(8'hB0);
+    set_bsp_base(base);
+    apb_write(REG_HIGH_WATER, 32'h345);
+    apb_write(REG_LOW_WATER, 32'h0AB);
+    random_frontend = 1;
+    idle(1500);
+
+    for (int round = 0; round < 3; round++) begin
+      logic [31:0] old_value, new_value;
+      old_value = 32'h345;
+      new_value = round == 1 ? 32'h1C7 : 32'h2AA;
+      $display("cycle %0d: APB reset during the %s phase of a write", cycle, round == 2 ? "setup" : "access");
+      apb_start(1, REG_HIGH_WATER, new_value);
+      while (apb_phase != (round == 2 ? 1 : 2))
+        step();
+      apb_reset_cycles = 3;
+      while (!apb_done)
+        step();
+      apb_start(0, REG_HIGH_WATER, 0);
+      apb_wait();
+      value = apb_response_data;
+      if (!apb_done || apb_response_error) begin
+        model.fail($sformatf("first access after the APB reset was not served (pslverr %0b)", apb_response_error));
+        apb_read(REG_HIGH_WATER, value);
+      end
+      $display("cycle %0d: HIGH_WATER reads %h after the aborted write of %h", cycle, value[11:0], new_value[11:0]);
+      if (value[11:0] != old_value[11:0] && value[11:0] != new_value[11:0])
+        model.fail($sformatf("HIGH_WATER reads %h, neither the old %h nor the new value %h", value[11:0],
+                             old_value[11:0], new_value[11:0]));
+      if (value[11:0] != 12'h345)
+        apb_write(REG_HIGH_WATER, 32'h345);
+      apb_expect(REG_WF_SIZE, 32'hB0, 32'hFF, "WF_SIZE after the APB reset");
+      apb_expect(REG_LOW_WATER, 32'h0AB, 32'hFFF, "LOW_WATER after the APB reset");
+      apb_expect(REG_BSP_BASE_LO, base[31:0], 32'hFFFF_FFFF, "BSP_BASE_LO after the APB reset");
+      apb_expect(REG_BSP_BASE_HI, 32'(base[47:32]), 32'hFFFF, "BSP_BASE_HI after the APB reset");
+      apb_expect(REG_CONTROL, 1, 32'h3, "CONTROL after the APB reset");
+      idle(500);
+    end
+
+    $display("cycle %0d: APB reset during a read", cycle);
+    apb_start(0, REG_TOP, 0);
+    while (apb_phase != 2)
+      step();
+    apb_reset_cycles = 2;
+    while (!apb_done)
+      step();
+    apb_start(0, REG_ID, 0);
+    apb_wait();
+    if (apb_response_error || apb_response_data != 32'h5253_4501)
+      model.fail("ID read right after the APB reset failed");
+    idle(1000);
+    random_frontend = 0;
+    check_quiet();
+  endtask
+
+  // 8. Parity and L2 response errors
+
+  task automatic test_parity();
+    logic [31:0] value;
+    int position;
+
+    $display("cycle %0d: poisoned register returned to the working file", cycle);
+    call_chain(10);
+    drain();
+    retire_all();
+    apb_write(REG_CONTROL, 3);
+    model.poison_armed = 1;
+    apb_expect(REG_CONTROL, 3, 3, "CONTROL while poison is armed");
+    call(124, 4);
+    drain();
+    position = model.poisoned.size() > 0 ? model.poisoned[0] : -1;
+    $display("cycle %0d: poison written at position %0d", cycle, position);
+    apb_expect(REG_CONTROL, 1, 3, "CONTROL after the poisoned write");
+    apb_expect(REG_ERROR_STATUS, 0, 32'h7, "ERROR_STATUS before the poisoned register is read");
+    return_to(124, 8);
+    drain();
+    apb_expect(REG_ERROR_STATUS, 32'h0000_0101, 32'h0000_FF03, "ERROR_STATUS after one parity error");
+    apb_expect(REG_PARITY_INFO, 32'h8000_0000 | 32'(position & 32'h7FF), 32'h8001_07FF, "PARITY_INFO");
+    apb_write(REG_ERROR_STATUS, 1);
+    apb_expect(REG_ERROR_STATUS, 0, 32'h0000_FF03, "ERROR_STATUS after clearing the parity error");
+    apb_expect(REG_PARITY_INFO, 0, 32'h8000_0000, "PARITY_INFO after clearing the parity error");
+    retire_all();
+    unwind_to(0, 40);
+    check_quiet();
+
+    $display("cycle %0d: poisoned register written to L2 by background spill", cycle);
+    fresh_start();
+    model.nat_permille = 0;
+    call_chain(10);
+    drain();
+    retire_all();
+    apb_write(REG_CONTROL, 3);
+    model.poison_armed = 1;
+    call(124, 4);
+    call_chain(12);
+    drain();
+    retire_all();
+    position = model.poisoned.size() > 0 ? model.poisoned[0] : -1;
+    apb_write(REG_HIGH_WATER, 0);
+    settle_l2();
+    apb_expect(REG_ERROR_STATUS, 32'h0000_0001, 32'h0000_0003, "ERROR_STATUS after background spill read the poison");
+    apb_expect(REG_PARITY_INFO, 32'h8000_0000 | 32'(position & 32'h7FF), 32'h8001_07FF, "PARITY_INFO after background spill");
+    apb_write(REG_ERROR_STATUS, 1);
+    check_quiet();
+    unwind_to(0, 40);
+    check_quiet(1);
+
+    $display("cycle %0d: L2 response error on a data beat", cycle);
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 0);
+    for (int n = 0; n < 42; n++) begin
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      call(127, 64);
+    end
+    drain();
+    retire_all();
+    settle_l2();
+    error_next_read = 1;
+    unwind_to(64, 64);
+    if (l2_errors_injected == 0)
+      model.fail("no L2 read took the injected response error");
+    apb_expect(REG_ERROR_STATUS, 32'h2, 32'h3, "ERROR_STATUS after an L2 response error");
+    apb_write(REG_ERROR_STATUS, 2);
+    apb_expect(REG_ERROR_STATUS, 0, 32'h3, "ERROR_STATUS after clearing the L2 error");
+    check_quiet();
+  endtask
+
+  // 9 and 10. Random traffic
+
+  task automatic random_setup();
+    longint base;
+    int size, high, low;
+    size = pick(128, 255);
+    base = {16'(random32()), random32() & 32'hFFFF_FE00};
+    high = pick(0, 1500);
+    low = pick(0, 1200);
+    $display("cycle %0d: WF_SIZE %0d, BSP_BASE %h, HIGH_WATER %0d, LOW_WATER %0d", cycle, size, base, high, low);
+    set_wf_size(size);
+    set_bsp_base(base);
+    apb_write(REG_HIGH_WATER, 32'(high));
+    apb_write(REG_LOW_WATER, 32'(low));
+    fill_ready_permille = pick(500, 1000);
+    response_latency = pick(round_trip, round_trip + 26);
+    response_jitter = pick(0, 20);
+    credit_delay = pick(1, 8);
+    credit_jitter = pick(0, 6);
+    spill_gap_permille = pick(0, 200);
+    model.spill_delay = pick(0, 2);
+    mispredict_permille = 12;
+    retire_permille = pick(150, 400);
+    event_permille = pick(500, 900);
+    depth_limit = pick(3000, 12000);
+  endtask
+
+  task automatic test_random();
+    random_setup();
+    drain_retires = 1;
+    for (int segment = 0; segment < 3; segment++) begin
+      $display("cycle %0d: random segment %0d", cycle, segment);
+      random_frontend = 1;
+      idle(10000);
+      random_frontend = 0;
+      check_quiet();
+    end
+    $display("cycle %0d: %0d orders cancelled by mispredicts", cycle, model.cancelled_orders);
+  endtask
+
+  // 11. Review cases, first set
+
+  task automatic test_review();
+    int tag, top, dirty, bottom, start_errors;
+
+    // R1: a branch during a spill checkpoints the front-end top
+    case_begin("R1_mid_spill_checkpoint");
+    fresh_start();
+    call(120, 8);
+    call(120, 8);
+    drain();
+    model.spill_delay = 3;
+    frame_marker(127, 8);
+    branch();
+    tag = last_event_tag;
+    call(120, 8);
+    model.spill_delay = 0;
+    drain();
+    mispredict(tag);
+    drain();
+    check_quiet();
+    return_to(120, 8);
+    drain();
+    check_quiet();
+    case_end();
+
+    // R2: a younger mispredict leaves an older return's queued beats alone
+    case_begin("R2_older_fill_survives");
+    fresh_start();
+    call_chain(60);
+    drain();
+    retire_all();
+    begin
+      longint earlier = fill_lanes_total;
+      return_to(124, 20);
+      while (fill_lanes_total == earlier)
+        step();
+      fill_hold = 1;
+    end
+    branch();
+    tag = last_event_tag;
+    idle(3);
+    mispredict(tag);
+    idle(10);
+    fill_hold = 0;
+    drain(300);
+    retire_all();
+    check_quiet();
+    case_end();
+
+    // R3: a spill is not held by checkpoints younger than its own call
+    case_begin("R3_spill_not_held_by_successors");
+    fresh_start();
+    call_chain(25);
+    drain();
+    retire_all();
+    frame_marker(124, 8);
+    model.spill_delay = 2;
+    call(124, 8);
+    branch();
+    branch();
+    model.spill_delay = 0;
+    drain(200);
+    if (model.live.size() != 3)
+      model.fail("the branches were not left live");
+    retire_all();
+    check_quiet();
+    case_end();
+
+    // R4: beats held at the port are cancelled on both channels
+    case_begin("R4_held_beats_cancelled");
+    fresh_start();
+    call_chain(40);
+    drain();
+    retire_all();
+    branch();
+    return_to(124, 20);
+    tag = last_event_tag;
+    drain();
+    call(124, 20);
+    idle(20);
+    mispredict(tag);
+    idle(5);
+    branch();
+    tag = last_event_tag;
+    fill_hold = 1;
+    return_to(124, 20);
+    idle(15);
+    mispredict(tag);
+    idle(5);
+    fill_hold = 0;
+    retire_all();
+    drain();
+    check_quiet();
+    unwind_to(20, 30);
+    check_quiet();
+    case_end();
+
+    // R6: background fill into the group being spilled takes the spill's collection word
+    case_begin("R6_collection_word_of_spilled_group");
+    fresh_start();
+    model.nat_permille = 500;
+    apb_write(REG_HIGH_WATER, 4095);
+    call_chain(1154);
+    drain();
+    retire_all();
+    read_store_state(top, dirty, bottom);
+    if (dirty % 63 == 0 || bottom > dirty || dirty - bottom > 4)
+      $display("cycle %0d: note: dirty %0d and bottom %0d are not in the middle of one group", cycle, dirty, bottom);
+    return_chain(19, 124, 100);
+    drain();
+    retire_all();
+    idle(400);
+    read_store_state(top, dirty, bottom);
+    unwind_to(dirty > 300 ? dirty - 300 : 0, 60);
+    check_quiet();
+    case_end();
+
+    // R9: registers that return to the working file become dirty again
+    case_begin("R9_dirty_clamp_with_store_full");
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 0);
+    call_chain(600);
+    drain();
+    retire_all();
+    settle_l2();
+    model.modify_permille = 1000;
+    return_chain(1, 124, 104);
+    drain();
+    retire_all();
+    model.modify_permille = 500;
+    apb_write(REG_HIGH_WATER, 4095);
+    call_chain(600);
+    drain();
+    retire_all();
+    unwind_to(2000, 100);
+    check_quiet();
+    case_end();
+
+    // R10: nothing crosses before rse_ready, and both credit counts start from their parameters
+    case_begin("R10_ready_and_credits");
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 0);
+    credit_withhold = 1;
+    begin
+      longint earlier = l2_write_beats_total + l2_read_beats_total;
+      call_chain(100);
+      idle(300);
+      if (block_credits != 0)
+        model.fail($sformatf("block stopped with %0d request credits unused", block_credits));
+      $display("cycle %0d: %0d requests made without a returned credit", cycle,
+               l2_write_beats_total - earlier);
+    end
+    credit_withhold = 0;
+    call_chain(600);
+    drain();
+    retire_all();
+    settle_l2();
+    apb_write(REG_LOW_WATER, 2000);
+    response_hold = 1;
+    return_chain(12, 124, 127);
+    idle(200);
+    $display("cycle %0d: %0d responses held back", cycle, responses.size());
+    response_hold = 0;
+    drain();
+    retire_all();
+    unwind_to(0, 120);
+    check_quiet();
+    case_end();
+
+    // R11: a setup value changes whole under running events
+    case_begin("R11_setup_values_cross_whole");
+    fresh_start();
+    set_wf_size(8'hAA);
+    call(127, 40);
+    call(120, 0);
+    for (int round = 0; round < 2; round++) begin
+      int count = 0;
+      apb_start(1, REG_WF_SIZE, round == 0 ? 32'hD5 : 32'hAA);
+      while (!apb_done || count < 40) begin
+        frame_marker(count % 2 == 0 ? 110 : 120, 0);
+        if (apb_done)
+          count++;
+      end
+      model.wf_size = round == 0 ? 8'hD5 : 8'hAA;
+      drain();
+      check_quiet();
+    end
+    call_chain(40, 127, 20);
+    drain();
+    retire_all();
+    unwind_to(10, 30);
+    check_quiet();
+    case_end();
+
+    // R12: background fill waits for a live checkpoint that exposes the slots again
+    case_begin("R12_background_fill_held_by_checkpoint");
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 0);
+    call_chain(650);
+    drain();
+    retire_all();
+    settle_l2();
+    apb_write(REG_LOW_WATER, 4095);
+    branch();
+    tag = last_event_tag;
+    return_chain(3, 124, 100);
+    drain();
+    idle(400);
+    mispredict(tag);
+    drain();
+    idle(100);
+    check_quiet();
+    unwind_to(model.fe.bof - 600, 100);
+    check_quiet();
+    case_end();
+
+    if (cases_failed > 0)
+      $display("%0d review cases failed", cases_failed);
+  endtask
+
+  // 12. Review cases, second set
+
+  task automatic test_review2();
+    int tag, oldest;
+
+    // Retired work is older than every live tag, whatever its tag value
+    case_begin("retired_work_older_than_live_tags");
+    fresh_start();
+    call_chain(60);
+    drain();
+    retire_all();
+    fill_hold = 1;
+    return_to(124, 24);
+    idle(10);
+    retire_all();
+    for (int n = 0; n < TAGS; n++)
+      branch();
+    oldest = model.oldest_tag();
+    mispredict(oldest);
+    idle(5);
+    fill_hold = 0;
+    drain(200);
+    model.spill_delay = 30;
+    call(124, 40);
+    retire_all();
+    for (int n = 0; n < TAGS; n++)
+      branch();
+    model.spill_delay = 0;
+    mispredict(model.oldest_tag());
+    drain(300);
+    check_quiet();
+    unwind_to(20, 40);
+    check_quiet();
+    case_end();
+
+    // NaT bits survive when dirty moves back into a group already in L2
+    case_begin("nat_kept_when_dirty_moves_back");
+    fresh_start();
+    model.nat_permille = 500;
+    apb_write(REG_HIGH_WATER, 0);
+    call_chain(102);
+    drain();
+    retire_all();
+    settle_l2();
+    model.modify_permille = 1000;
+    return_chain(1, 124, 70);
+    drain();
+    model.modify_permille = 500;
+    retire_all();
+    call_chain(30);
+    drain();
+    retire_all();
+    settle_l2();
+    check_quiet();
+    case_end();
+
+    // A background fill in flight never overwrites newer spilled registers
+    case_begin("background_fill_in_flight_overtaken");
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 0);
+    call_chain(650);
+    drain();
+    retire_all();
+    settle_l2();
+    return_chain(15, 124, 100);
+    drain();
+    retire_all();
+    response_hold = 1;
+    apb_write(REG_LOW_WATER, 1024);
+    idle(100);
+    $display("cycle %0d: %0d background-fill reads held at L2", cycle, responses.size());
+    call_chain(420);
+    drain();
+    retire_all();
+    response_hold = 0;
+    idle(200);
+    check_quiet();
+    unwind_to(model.fe.bof > 2400 ? model.fe.bof - 2300 : 0, 100);
+    check_quiet();
+    case_end();
+
+    // A mispredicted call or return cancels its own transfer
+    case_begin("mispredict_cancels_own_transfer");
+    fresh_start();
+    call_chain(60);
+    drain();
+    retire_all();
+    model.spill_delay = 10;
+    frame_marker(124, 8);
+    call(124, 8);
+    tag = last_event_tag;
+    step();
+    mispredict(tag);
+    for (int n = 0; n < MAX_ORDERS; n++)
+      call(124, 4);
+    model.spill_delay = 0;
+    drain(300);
+    retire_all();
+    fill_hold = 1;
+    return_to(124, 20);
+    tag = last_event_tag;
+    idle(12);
+    mispredict(tag);
+    idle(5);
+    fill_hold = 0;
+    drain(300);
+    check_quiet();
+    unwind_to(20, 40);
+    check_quiet();
+    case_end();
+
+    // A return stream meets background spill for the store
+    case_begin("fill_meets_background_spill");
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 4095);
+    call_chain(500);
+    drain();
+    apb_write(REG_HIGH_WATER, 0);
+    settle_l2();
+    apb_write(REG_HIGH_WATER, 4095);
+    call_chain(500);
+    drain();
+    apb_write(REG_HIGH_WATER, 512);
+    call_chain(700);
+    drain();
+    retire_all();
+    idle(300);
+    for (int n = 0; n < 120; n++) begin
+      int size = pick(2, 12);
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      return_to(pick(size, 127), size);
+    end
+    drain();
+    retire_all();
+    check_quiet();
+    unwind_to(model.fe.bof - 400, 50);
+    check_quiet();
+    case_end();
+
+    // Completed wrong-path transfers are undone by the mispredict
+    case_begin("mispredict_after_wrong_path_transfers");
+    fresh_start();
+    call_chain(60);
+    drain();
+    retire_all();
+    branch();
+    tag = last_event_tag;
+    call(124, 16);
+    call(124, 16);
+    drain();
+    return_to(124, 40);
+    return_to(124, 20);
+    drain();
+    call(124, 30);
+    drain();
+    mispredict(tag);
+    drain();
+    check_quiet();
+    unwind_to(20, 40);
+    check_quiet();
+    case_end();
+
+    // A frame marker carries the newest tag and writes no checkpoint
+    case_begin("frame_marker_tag_and_no_checkpoint");
+    fresh_start();
+    call_chain(60);
+    drain();
+    retire_all();
+    call(120, 8);
+    tag = last_event_tag;
+    frame_marker(127, 16);
+    frame_marker(127, 12);
+    drain();
+    mispredict(tag);
+    drain();
+    check_quiet();
+    model.spill_delay = 20;
+    frame_marker(100, 20);
+    call(100, 24);
+    cmd_retire = 1;
+    frame_marker(127, 24);
+    retire_all();
+    for (int n = 0; n < TAGS; n++)
+      branch();
+    model.spill_delay = 0;
+    mispredict(model.oldest_tag());
+    drain(300);
+    check_quiet();
+    unwind_to(20, 40);
+    check_quiet();
+    case_end();
+
+    if (cases_failed > 0)
+      $display("%0d review cases failed", cases_failed);
+  endtask
