@@ -226,7 +226,7 @@ Tags
 ~~~~
 
 Branches, calls and returns allocate tags in order: ``br_tag`` must be the next tag, one above the last
-one allocated (modulo 32). At most 32 tags are live. A frame marker allocates no tag. It carries the tag of
+one allocated (modulo 32). The first tag after a core reset is 0. At most 32 tags are live. A frame marker allocates no tag. It carries the tag of
 the newest allocated branch, which it uses only for cancellation. A retire (``br_retire``) names the oldest
 live tag and frees it. Work of a retired tag is *committed*: it is older than every live tag and no
 mispredict cancels it. The *age* of a live tag is its distance above the oldest live tag.
@@ -235,8 +235,9 @@ Mispredict
 ~~~~~~~~~~
 
 A mispredict of live tag ``T`` restores the front-end state from checkpoint ``T`` and cancels every
-uncommitted order, store access, fill lane and L2 read whose tag has an age at or above that of ``T``, that
-is the event of ``T`` itself and everything after it. Tags ``T`` and above are freed, so the next tag to
+uncommitted order, store access and fill lane whose tag has an age at or above that of ``T``, that is the
+event of ``T`` itself and everything after it. L2 reads are not cancelled, because what they bring is valid
+backing-store content: it is written into the store as background fill, unless a spill has overtaken it. Tags ``T`` and above are freed, so the next tag to
 allocate is ``T``. Older work goes on. The restored state is in use three cycles after the mispredict is
 presented, and the front end must present no event in the cycle of a mispredict or in the cycle after it.
 
@@ -270,7 +271,9 @@ commit bit. A register may be presented from the cycle after its event. The bloc
 its orders. A lane that matches no order, or whose tag differs from the order's, is dropped and logged as
 protocol error 1.
 
-``wf_spill_ready`` can be low for the following reasons, which you see only as back-pressure:
+A spill beat can wait inside the block, in a buffer of five beats behind the input register, before its
+registers are written into the store. You see the following reasons only as back-pressure, once that buffer
+is full, and in ``TOP``, which moves when the registers are written:
 
 * A hold rule. A spill to position ``q`` waits while a live checkpoint older than the spilling event holds
   a ``top_fe`` above ``q``, because the write would destroy a register that the checkpoint exposes again.
@@ -313,7 +316,7 @@ Requests
 
 A request is presented with ``l2_req_valid`` high for one cycle and takes one request credit. The block
 starts with ``L2_REQUEST_CREDITS`` (8 by default), and each ``l2_req_credit`` pulse returns one. A credit
-returned in cycle ``c`` can be used from cycle ``c+1``. More pulses than requests are logged as protocol
+returned in cycle ``c`` can be used from cycle ``c+2``. More pulses than requests are logged as protocol
 error 7. The L2 serves requests in order, returns read responses in request order, and answers a read
 behind an earlier write to the same address with the written data. At most ``L2_MAX_READS`` (16) reads are
 outstanding.
@@ -326,12 +329,12 @@ Responses
 
 The L2 may present a response (``l2_rsp_valid`` for one cycle) only while it holds a response credit. It
 starts with ``BUFFER_DEPTH`` credits (a parameter of the block, 4 by default, from 2 to 6), and the block
-returns one with an ``l2_rsp_credit`` pulse in the cycle that it moves the response from its fill buffer
+returns one with an ``l2_rsp_credit`` pulse in the cycle after it moves the response from its fill buffer
 into the store. A response with no outstanding read or no credit is logged as protocol error 6 and dropped.
 ``l2_rsp_error`` marks a beat whose data can't be trusted: every register taken from it gets its NaT bit
 set, and if the beat holds a collection word, every register of that group filled with that word gets its
-NaT bit set too. The error is logged in ``ERROR_STATUS``. Responses to reads that a mispredict cancelled,
-or that a spill overtook, are dropped when they arrive, and their credits still return.
+NaT bit set too. The error is logged in ``ERROR_STATUS``. Responses to reads that a spill overtook are dropped
+when they arrive, and their credits still return.
 
 Backing-store format
 ~~~~~~~~~~~~~~~~~~~~
@@ -396,10 +399,12 @@ Where requests meet
 Registers
 ---------
 
-APB uses a 12-bit byte address and 32-bit registers at word addresses. An unmapped address completes with
-``apb_pslverr``. ``ID`` and ``CORE_STATUS`` live in the APB domain and always answer. The others live in the
+APB uses a 12-bit byte address and 32-bit registers at word addresses. An unmapped or misaligned address completes with
+``apb_pslverr``, and a write to a read-only register is ignored. ``ID`` and ``CORE_STATUS`` live in the APB domain and always answer. The others live in the
 core domain, are reset only by ``rst_n``, and are reached through a request/acknowledge handshake with held
-data, so ``apb_pready`` stays low for a few cycles of each clock.
+data, so ``apb_pready`` stays low for a few cycles of each clock. After a core reset, wait for
+``CORE_STATUS[0]`` before you access them, because the handshake answers with ``apb_pslverr`` until the
+core domain's state has reached the APB domain.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +479,8 @@ data, so ``apb_pready`` stays low for a few cycles of each clock.
    * - 0x044
      - ``TOP``
      - RO
-     - [15:0] store-state ``top``
+     - [15:0] store-state ``top``. It equals ``TOP_FE`` once every ordered spill and fill has been written
+       or read, which can take until the checkpoints that hold a spill's write have retired.
    * - 0x048
      - ``DIRTY``
      - RO
@@ -513,7 +519,9 @@ Protocol errors
    * - 7
      - more request credits returned than taken
 
-An event that would overflow the order queue is dropped. The front end keeps at most eight orders
+An event that would overflow the order queue is dropped whole, with no checkpoint and no tag. An event
+with a wrong tag is logged as protocol error 5 and carried out with the tag that it should have had, except
+a 33rd live tag, which drops the event. The front end keeps at most eight orders
 outstanding: an order is outstanding from its event until its last register has crossed the working-file
 port or it has been cancelled.
 
