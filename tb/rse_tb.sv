@@ -1156,6 +1156,17 @@ module rse_tb;
     apb_read(REG_CONTROL, control);
     apb_write(REG_CONTROL, 0);
     settle_now();
+
+    // Retire tags until spill writes that live checkpoints hold inside the block are done
+    apb_read(REG_TOP, top);
+    while (drain_retires && int'(top[15:0]) != model.fe.top_fe && model.live.size() > 0) begin
+      cmd_retire = 1;
+      repeat (64) step();
+      apb_read(REG_TOP, top);
+    end
+    if (int'(top[15:0]) != model.fe.top_fe)
+      settle_now();
+
     apb_read(REG_TOP_FE, top_fe);
     apb_read(REG_TOP, top);
     apb_read(REG_DIRTY, dirty);
