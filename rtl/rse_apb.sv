@@ -49,11 +49,13 @@ module rse_apb (
     .q     (ack)
   );
 
+  // Keep following core_ready through an APB reset, so that the first access
+  // after presetn rises finds the core side ready.
   rse_sync #(
     .WIDTH (1)
   ) u_ready_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_ready),
     .q     (ready)
   );
