@@ -98,7 +98,12 @@ module rse_engine #(
   logic [15:0]  order_high;
   logic [5:0]   order_seq;
   logic         return_present;
-  logic [15:0]  top_fe_below;
+  logic         return_port;
+  logic [15:0]  fast_below;
+  logic         mispredict_now;
+  logic [31:0]  port_cancel;
+  logic         port_retire;
+  logic [4:0]   port_retire_tag;
   logic [15:0]  return_low;
   logic [15:0]  return_high;
   logic         retire_now;
@@ -145,13 +150,18 @@ module rse_engine #(
     .order_high           (order_high),
     .order_seq            (order_seq),
     .return_present       (return_present),
-    .top_fe_below         (top_fe_below),
+    .return_port          (return_port),
+    .fast_below           (fast_below),
+    .mispredict_now       (mispredict_now),
     .return_low           (return_low),
     .return_high          (return_high),
     .retire_now           (retire_now),
     .retire_tag           (retire_tag),
     .retire_onehot        (retire_onehot),
     .cancel_tags          (cancel_tags),
+    .port_cancel          (port_cancel),
+    .port_retire          (port_retire),
+    .port_retire_tag      (port_retire_tag),
     .live_tags            (live_tags),
     .oldest_tag           (oldest_tag),
     .seq_next             (seq_next),
@@ -217,8 +227,6 @@ module rse_engine #(
   logic         spill_valid;
   logic [15:0]  spill_base;
   logic [3:0]   spill_mask;
-  logic [19:0]  spill_tag;
-  logic [3:0]   spill_commit;
   logic [259:0] spill_data;
   logic [5:0]   spill_seq;
   logic         spill_held;
@@ -257,8 +265,6 @@ module rse_engine #(
     .head_valid      (spill_valid),
     .head_base       (spill_base),
     .head_mask       (spill_mask),
-    .head_tag        (spill_tag),
-    .head_commit     (spill_commit),
     .head_data       (spill_data),
     .head_seq        (spill_seq),
     .head_held       (spill_held),
@@ -336,7 +342,8 @@ module rse_engine #(
 
   // Fill output
   logic         reserve_ok;
-  logic         read_issue;
+  logic [1:0]   read_issue;
+  logic         read_pending;
   logic         arrive_valid;
   logic [3:0]   arrive_mask;
   logic [19:0]  arrive_tag;
@@ -357,7 +364,11 @@ module rse_engine #(
     .retire_now     (retire_now),
     .retire_tag     (retire_tag),
     .cancel_tags    (cancel_tags),
+    .port_cancel    (port_cancel),
+    .port_retire    (port_retire),
+    .port_retire_tag (port_retire_tag),
     .issue          (read_issue),
+    .pending        (read_pending),
     .reserve_ok     (reserve_ok),
     .wf_fill_valid  (wf_fill_valid),
     .wf_fill_ready  (wf_fill_ready),
@@ -442,8 +453,9 @@ module rse_engine #(
     .cfg_background_enable (cfg_background_enable),
     .cfg_poison_arm        (cfg_poison_arm),
     .poison_taken          (poison_taken),
-    .return_present        (return_present),
-    .top_fe_below          (top_fe_below),
+    .return_port           (return_port),
+    .fast_below            (fast_below),
+    .mispredict_now        (mispredict_now),
     .order_valid           (order_valid),
     .order_spill           (order_spill),
     .order_tag             (order_tag),
@@ -460,8 +472,6 @@ module rse_engine #(
     .spill_valid           (spill_valid),
     .spill_base            (spill_base),
     .spill_mask            (spill_mask),
-    .spill_tag             (spill_tag),
-    .spill_commit          (spill_commit),
     .spill_data            (spill_data),
     .spill_seq             (spill_seq),
     .spill_held            (spill_held),
@@ -488,6 +498,7 @@ module rse_engine #(
     .bottom_position       (bottom_position),
     .reserve_ok            (reserve_ok),
     .read_issue            (read_issue),
+    .read_pending          (read_pending),
     .arrive_valid          (arrive_valid),
     .arrive_mask           (arrive_mask),
     .arrive_tag            (arrive_tag),

@@ -1,7 +1,7 @@
 // Working-file fill output
 
 module rse_fill_output #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,9 +19,13 @@ module rse_fill_output #(
   input  logic         retire_now,
   input  logic [4:0]   retire_tag,
   input  logic [31:0]  cancel_tags,
+  input  logic [31:0]  port_cancel,
+  input  logic         port_retire,
+  input  logic [4:0]   port_retire_tag,
 
   // reservation for reads in flight
-  input  logic         issue,
+  input  logic [1:0]   issue,
+  input  logic         pending,
   output logic         reserve_ok,
 
   // working-file fill channel
@@ -36,7 +40,12 @@ module rse_fill_output #(
   output logic [2:0]   deliver_count
 );
 
-  localparam int PW = $clog2(DEPTH) + 1;
+  localparam int PW = $clog2(DEPTH + 1);
+  localparam int IW = $clog2(DEPTH);
+
+  function automatic logic [IW-1:0] wrap(input logic [IW-1:0] index);
+    return (index == IW'(DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
 
   function automatic logic [3:0] survivors(input logic [3:0] mask, input logic [19:0] tags,
                                            input logic [3:0] commits, input logic [31:0] cancel);
@@ -65,12 +74,13 @@ module rse_fill_output #(
   // Clear lanes that a mispredict of the last cycle discards
   // The port registers see the mispredict at the same edge as the working file,
   // so the beat presented in the next cycle is gated here and not in the register.
+  // The gating uses the lane vector that the front end registers from the pins.
   logic [3:0] out_mask_live;
   logic [3:0] out_commit_live;
   logic       transfer;
 
-  assign out_mask_live   = survivors(out_mask, out_tag, out_commit, cancel_tags);
-  assign out_commit_live = retired(out_tag, out_commit, retire_now, retire_tag);
+  assign out_mask_live   = survivors(out_mask, out_tag, out_commit, port_cancel);
+  assign out_commit_live = retired(out_tag, out_commit, port_retire, port_retire_tag);
   assign wf_fill_valid   = accept & out_valid & (out_mask_live != 4'd0);
   assign wf_fill_mask    = out_mask_live;
   assign wf_fill_tag     = out_tag;
@@ -91,13 +101,14 @@ module rse_fill_output #(
   logic [3:0]    queue_commit [DEPTH];
   logic [3:0]    queue_last   [DEPTH];
   logic [259:0]  queue_data   [DEPTH];
-  logic [PW-1:0] queue_head;
-  logic [PW-1:0] queue_tail;
+  logic [IW-1:0] queue_head;
+  logic [IW-1:0] queue_tail;
+  logic [PW-1:0] queue_count;
   logic          queue_empty;
-  logic [PW-2:0] head_index;
+  logic [IW-1:0] head_index;
 
-  assign queue_empty = queue_head == queue_tail;
-  assign head_index  = queue_head[PW-2:0];
+  assign queue_empty = queue_count == '0;
+  assign head_index  = queue_head;
 
   // Decide the moves of this cycle
   logic [3:0] arrive_mask_live;
@@ -150,10 +161,12 @@ module rse_fill_output #(
   end
 
   // Update the queue
+  // The tail entry is written in every cycle that it is free and counted only when pushed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
       for (int e = 0; e < DEPTH; e++) begin
         queue_mask[e]   <= 4'd0;
         queue_tag[e]    <= 20'd0;
@@ -166,20 +179,22 @@ module rse_fill_output #(
         queue_commit[e] <= retired(queue_tag[e], queue_commit[e], retire_now, retire_tag);
       end
       if (take_queue)
-        queue_head <= queue_head + 1'b1;
-      if (push) begin
-        queue_mask[queue_tail[PW-2:0]]   <= arrive_mask_live;
-        queue_tag[queue_tail[PW-2:0]]    <= arrive_tag;
-        queue_commit[queue_tail[PW-2:0]] <= retired(arrive_tag, arrive_commit, retire_now, retire_tag);
-        queue_last[queue_tail[PW-2:0]]   <= arrive_last;
-        queue_tail                       <= queue_tail + 1'b1;
+        queue_head <= wrap(queue_head);
+      if (queue_count != PW'(DEPTH)) begin
+        queue_mask[queue_tail]   <= arrive_mask_live;
+        queue_tag[queue_tail]    <= arrive_tag;
+        queue_commit[queue_tail] <= retired(arrive_tag, arrive_commit, retire_now, retire_tag);
+        queue_last[queue_tail]   <= arrive_last;
       end
+      if (push)
+        queue_tail <= wrap(queue_tail);
+      queue_count <= queue_count + PW'(push) - PW'(take_queue);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push)
-      queue_data[queue_tail[PW-2:0]] <= arrive_data;
+    if (queue_count != PW'(DEPTH))
+      queue_data[queue_tail] <= arrive_data;
   end
 
   // Reserve queue space before a read issues
@@ -194,6 +209,7 @@ module rse_fill_output #(
       reserved <= reserved + PW'(issue) - PW'(take_queue) - PW'(take_arrival) - PW'(drop_arrival);
   end
 
-  assign reserve_ok = reserved < PW'(DEPTH);
+  // A fast read taken at the port is counted from its E1 cycle on
+  assign reserve_ok = (reserved + PW'(pending)) < PW'(DEPTH);
 
 endmodule

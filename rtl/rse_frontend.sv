@@ -31,7 +31,9 @@ module rse_frontend
   output logic [15:0]  order_high,
   output logic [5:0]   order_seq,
   output logic         return_present,
-  output logic [15:0]  top_fe_below,
+  output logic         return_port,
+  output logic [15:0]  fast_below,
+  output logic         mispredict_now,
   output logic [15:0]  return_low,
   output logic [15:0]  return_high,
 
@@ -40,6 +42,9 @@ module rse_frontend
   output logic [4:0]   retire_tag,
   output logic [31:0]  retire_onehot,
   output logic [31:0]  cancel_tags,
+  output logic [31:0]  port_cancel,
+  output logic         port_retire,
+  output logic [4:0]   port_retire_tag,
   output logic [31:0]  live_tags,
   output logic [4:0]   oldest_tag,
   output logic [5:0]   seq_next,
@@ -125,25 +130,39 @@ module rse_frontend
   assign live_after_vector = live_vector & ~retire_onehot;
 
   // Then the mispredict
-  logic [4:0] mispredict_age;
-  logic       mispredict_ok;
+  // Ages are compared against the oldest tag before the retire. That gives the
+  // same order for every tag that is still live after it.
+  logic [4:0]  mispredict_age;
+  logic        mispredict_ok;
+  logic        mispredict_wraps;
 
-  assign mispredict_age = mispredict_tag - oldest_after;
-  assign mispredict_ok  = mispredict_valid & ({1'b0, mispredict_age} < live_after);
+  assign mispredict_age   = mispredict_tag - oldest_after;
+  assign mispredict_wraps = mispredict_tag < oldest;
+  assign mispredict_ok    = mispredict_valid & live_vector[mispredict_tag]
+                          & ~(retire_ok & (mispredict_tag == oldest));
 
   always_comb begin
     for (int t = 0; t < 32; t++) begin
-      logic [4:0] age;
-      age = 5'(t) - oldest_after;
-      cancel_tags[t] = mispredict_ok & live_after_vector[t] & (age >= mispredict_age);
+      logic at_or_above;
+      logic below_oldest;
+      logic younger;
+      at_or_above  = 5'(t) >= mispredict_tag;
+      below_oldest = 5'(t) < oldest;
+      younger      = mispredict_wraps ? (at_or_above & below_oldest) : (at_or_above | below_oldest);
+      cancel_tags[t] = mispredict_ok & live_after_vector[t] & younger;
     end
   end
 
   // Front-end state
+  logic [15:0] top_fe_below;
+
+  // offset is bof - top_fe. It stays below 256, so the spill and fill tests
+  // work on short sums beside the 16-bit pointer adders.
   logic [15:0] bof;
   logic [6:0]  sof;
   logic [6:0]  sol;
   logic [15:0] top_fe;
+  logic [9:0]  offset;
 
   // Drop events while a mispredict restores the state
   logic restoring;
@@ -156,34 +175,51 @@ module rse_frontend
   assign expected_tag = allocating ? next_tag : next_tag - 5'd1;
 
   // Compute the event's new state
+  logic        calling;
+  logic        returning;
+  logic [9:0]  frame_need;
+  logic [9:0]  wf_size;
+  logic        spill;
+  logic        fill;
   logic [15:0] bof_new;
   logic [6:0]  sof_new;
   logic [6:0]  sol_new;
-  logic [15:0] frame_end;
   logic [15:0] spill_end;
-  logic        spill;
-  logic        fill;
   logic [15:0] top_fe_new;
+  logic [9:0]  offset_new;
+
+  assign calling    = event_op == OP_CALL;
+  assign returning  = event_op == OP_RETURN;
+  assign wf_size    = {2'd0, cfg_wf_size};
+  assign frame_need = offset + (calling ? {3'd0, sol} : 10'd0) + {3'd0, event_sof};
+  assign spill      = (calling | (event_op == OP_FRAME)) & (frame_need > wf_size);
+  assign fill       = returning & (offset < {3'd0, event_sol});
+  assign spill_end  = top_fe + {6'd0, frame_need} - {8'd0, cfg_wf_size};
 
   always_comb begin
-    bof_new = bof;
-    sof_new = event_sof;
-    sol_new = event_sol;
+    bof_new    = bof;
+    sof_new    = event_sof;
+    sol_new    = event_sol;
+    offset_new = offset;
     case (event_op)
       OP_BRANCH: begin
         sof_new = sof;
         sol_new = sol;
       end
-      OP_CALL:   bof_new = bof + {9'd0, sol};
-      OP_RETURN: bof_new = bof - {9'd0, event_sol};
-      default:   bof_new = bof;
+      OP_CALL: begin
+        bof_new    = bof + {9'd0, sol};
+        offset_new = offset + {3'd0, sol};
+      end
+      OP_RETURN: begin
+        bof_new    = bof - {9'd0, event_sol};
+        offset_new = fill ? 10'd0 : offset - {3'd0, event_sol};
+      end
+      default: ;
     endcase
+    if (spill)
+      offset_new = wf_size - {3'd0, event_sof};
   end
 
-  assign frame_end  = bof_new + {9'd0, sof_new};
-  assign spill_end  = frame_end - {8'd0, cfg_wf_size};
-  assign spill      = ((event_op == OP_CALL) | (event_op == OP_FRAME)) & (frame_end > top_fe + {8'd0, cfg_wf_size});
-  assign fill       = (event_op == OP_RETURN) & (bof_new < top_fe);
   assign top_fe_new = spill ? spill_end : (fill ? bof_new : top_fe);
 
   // Check the event
@@ -209,23 +245,22 @@ module rse_frontend
   assign order_seq      = seq;
   assign seq_next       = seq;
   assign return_present = event_valid & (event_op == OP_RETURN);
-  assign return_low     = bof - {9'd0, event_sol};
+  assign return_low     = bof_new;
   assign return_high    = top_fe;
+  assign return_port    = br_valid & (br_op == OP_RETURN) & accept;
 
   // Write the checkpoint
-  logic [9:0] frame_offset;
-
-  assign frame_offset = 10'(bof - top_fe);
+  // The entry also keeps the group below top_fe for a return right after a restore.
   assign ckpt_wr_en   = accepted & allocating;
   assign ckpt_wr_tag  = next_tag;
-  assign ckpt_wr_data = {50'd0, sol, sof, frame_offset, top_fe};
+  assign ckpt_wr_data = {34'd0, top_fe_below, sol, sof, offset, top_fe};
 
   // Read the checkpoint of a mispredict
-  logic [49:0] ckpt_spare_unused;
+  logic [33:0] ckpt_spare_unused;
 
   assign ckpt_rd_en        = mispredict_ok;
   assign ckpt_rd_tag       = mispredict_tag;
-  assign ckpt_spare_unused = ckpt_rd_data[89:40];
+  assign ckpt_spare_unused = ckpt_rd_data[89:56];
 
   // Update tags
   logic [31:0] allocate_onehot;
@@ -252,6 +287,46 @@ module rse_frontend
       end
       if (order_valid)
         seq <= seq + 6'd1;
+    end
+  end
+
+  // Find the fill lanes that a mispredict at the port discards
+  // This repeats the retire and mispredict checks one cycle early on the state
+  // that the tag registers take next, so that the fill output gates its lanes
+  // with a register. A tag allocated by the event now in E1 is left out,
+  // because no fill lane of it can be in the output register yet.
+  logic [31:0] live_keep;
+  logic [5:0]  count_keep;
+  logic        early_retire;
+  logic [31:0] early_retire_onehot;
+  logic        early_mispredict;
+  logic        early_wraps;
+
+  assign live_keep           = live_after_vector & ~cancel_tags;
+  assign count_keep          = mispredict_ok ? {1'b0, mispredict_age} : live_after;
+  assign early_retire        = br_retire & accept & (count_keep != 6'd0) & (br_retire_tag == oldest_after);
+  assign early_retire_onehot = early_retire ? (32'd1 << oldest_after) : 32'd0;
+  assign early_mispredict    = br_mispredict & accept & live_keep[br_mispredict_tag]
+                             & ~(early_retire & (br_mispredict_tag == oldest_after));
+  assign early_wraps         = br_mispredict_tag < oldest_after;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_cancel     <= 32'd0;
+      port_retire     <= 1'b0;
+      port_retire_tag <= 5'd0;
+    end else begin
+      for (int t = 0; t < 32; t++) begin
+        logic at_or_above;
+        logic below_oldest;
+        logic younger;
+        at_or_above  = 5'(t) >= br_mispredict_tag;
+        below_oldest = 5'(t) < oldest_after;
+        younger      = early_wraps ? (at_or_above & below_oldest) : (at_or_above | below_oldest);
+        port_cancel[t] <= early_mispredict & live_keep[t] & ~early_retire_onehot[t] & younger;
+      end
+      port_retire     <= early_retire;
+      port_retire_tag <= oldest_after;
     end
   end
 
@@ -307,15 +382,18 @@ module rse_frontend
       sof    <= 7'd0;
       sol    <= 7'd0;
       top_fe <= 16'd0;
+      offset <= 10'd0;
     end else if (restore_read) begin
       top_fe <= top_fe_next;
       bof    <= ckpt_rd_data[15:0] + {6'd0, ckpt_rd_data[25:16]};
+      offset <= ckpt_rd_data[25:16];
       sof    <= ckpt_rd_data[32:26];
       sol    <= ckpt_rd_data[39:33];
     end else if (accepted) begin
       bof    <= bof_new;
       sof    <= sof_new;
       sol    <= sol_new;
+      offset <= offset_new;
       top_fe <= top_fe_next;
     end
   end
@@ -327,6 +405,10 @@ module rse_frontend
     else
       top_fe_below <= top_fe_next - 16'd1;
   end
+
+  // Take it from the checkpoint while the state is restored
+  assign fast_below     = restore_read ? ckpt_rd_data[55:40] : top_fe_below;
+  assign mispredict_now = mispredict_valid;
 
   assign restore_top_fe = top_fe;
 

@@ -51,18 +51,25 @@ module rse_l2_port
   output logic [3:0]           protocol_code
 );
 
-  localparam int BW = $clog2(BUFFER_DEPTH + 1) + 1;
+  localparam int BW = $clog2(BUFFER_DEPTH + 2) + 1;
   localparam int IW = $clog2(BUFFER_DEPTH);
   localparam int CW = $clog2(L2_REQUEST_CREDITS + 1);
 
   // Request buffer
-  logic         queue_write [BUFFER_DEPTH];
-  logic [42:0]  queue_addr  [BUFFER_DEPTH];
-  logic [3:0]   queue_mask  [BUFFER_DEPTH];
-  logic [255:0] queue_data  [BUFFER_DEPTH];
+  // It holds one beat more than BUFFER_DEPTH. A background spill beat is
+  // reserved when its store read starts, and the read takes one cycle longer
+  // than the buffer depth covers at one beat a cycle, because the store
+  // request is registered in front of the banks.
+  localparam int REQUEST_DEPTH = BUFFER_DEPTH + 1;
+  localparam int RW = $clog2(REQUEST_DEPTH);
+
+  logic         queue_write [REQUEST_DEPTH];
+  logic [42:0]  queue_addr  [REQUEST_DEPTH];
+  logic [3:0]   queue_mask  [REQUEST_DEPTH];
+  logic [255:0] queue_data  [REQUEST_DEPTH];
   logic [BW-1:0] queue_count;
-  logic [IW-1:0] queue_head;
-  logic [IW-1:0] queue_tail;
+  logic [RW-1:0] queue_head;
+  logic [RW-1:0] queue_tail;
   logic [BW-1:0] reserved;
   logic [CW-1:0] credits;
   logic          credit_in;
@@ -80,10 +87,14 @@ module rse_l2_port
   assign head_read = ~queue_write[queue_head];
   assign send      = accept & accept_next & (queue_count != '0) & (credits != '0)
                    & (~head_read | read_room);
-  assign space_ok = (reserved - BW'(send)) < BW'(BUFFER_DEPTH);
+  assign space_ok = (reserved - BW'(send)) < BW'(REQUEST_DEPTH);
 
   function automatic logic [IW-1:0] wrap(input logic [IW-1:0] index);
     return (index == IW'(BUFFER_DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [RW-1:0] wrap_request(input logic [RW-1:0] index);
+    return (index == RW'(REQUEST_DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -94,16 +105,22 @@ module rse_l2_port
       reserved    <= '0;
     end else begin
       if (push_valid)
-        queue_tail <= wrap(queue_tail);
+        queue_tail <= wrap_request(queue_tail);
       if (send)
-        queue_head <= wrap(queue_head);
+        queue_head <= wrap_request(queue_head);
       queue_count <= queue_count + BW'(push_valid) - BW'(send);
       reserved    <= reserved + BW'(reserve) + BW'(read_push) - BW'(send);
     end
   end
 
+  // Write the tail entry in every cycle that it is free, and count it only when pushed
+  // A full buffer frees its tail entry in a cycle that sends the head.
+  logic queue_full;
+
+  assign queue_full = queue_count == BW'(REQUEST_DEPTH);
+
   always_ff @(posedge clk) begin
-    if (push_valid) begin
+    if (!queue_full || send) begin
       queue_write[queue_tail] <= push_write;
       queue_addr[queue_tail]  <= push_addr;
       queue_mask[queue_tail]  <= push_mask;
@@ -200,8 +217,7 @@ module rse_l2_port
   end
 
   always_ff @(posedge clk) begin
-    if (l2_rsp_valid)
-      response_data <= l2_rsp_data;
+    response_data <= l2_rsp_data;
   end
 
   // Check the response against credits and reads

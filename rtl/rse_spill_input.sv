@@ -40,8 +40,6 @@ module rse_spill_input #(
   output logic         head_valid,
   output logic [15:0]  head_base,
   output logic [3:0]   head_mask,
-  output logic [19:0]  head_tag,
-  output logic [3:0]   head_commit,
   output logic [259:0] head_data,
   output logic [5:0]   head_seq,
   output logic         head_held,
@@ -66,37 +64,34 @@ module rse_spill_input #(
   assign transfer       = wf_spill_valid & ready;
   assign wf_spill_ready = ready;
 
+  // Capture every cycle and keep only the valid flag behind the handshake
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      input_valid  <= 1'b0;
-      input_mask   <= 4'd0;
-      input_commit <= 4'd0;
-      for (int i = 0; i < 4; i++)
-        input_tag[i] <= 5'd0;
-    end else begin
+    if (!rst_n)
+      input_valid <= 1'b0;
+    else
       input_valid <= transfer;
-      if (transfer) begin
-        input_mask   <= wf_spill_mask;
-        input_commit <= wf_spill_commit;
-        for (int i = 0; i < 4; i++)
-          input_tag[i] <= wf_spill_tag[5*i +: 5];
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
-    if (transfer)
-      input_data <= wf_spill_data;
+    input_mask   <= wf_spill_mask;
+    input_commit <= wf_spill_commit;
+    input_data   <= wf_spill_data;
+    for (int i = 0; i < 4; i++)
+      input_tag[i] <= wf_spill_tag[5*i +: 5];
   end
 
   // Apply this cycle's retire and mispredict
+  // Lanes that the mispredict cancels still match their orders, which the order
+  // queue cuts in the same cycle, and are cleared on the way into the buffer.
   logic [3:0] lane_commit;
   logic [3:0] lane_live;
+  logic [3:0] lane_cancel;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       lane_commit[i] = input_commit[i] | (retire_now & (input_tag[i] == retire_tag));
-      lane_live[i]   = input_valid & input_mask[i] & ~(cancel_tags[input_tag[i]] & ~lane_commit[i]);
+      lane_live[i]   = input_valid & input_mask[i];
+      lane_cancel[i] = cancel_tags[input_tag[i]] & ~lane_commit[i];
     end
   end
 
@@ -132,7 +127,7 @@ module rse_spill_input #(
     end
   end
 
-  assign protocol_error = |(lane_live & ~lane_ok);
+  assign protocol_error = |(lane_live & ~lane_ok & ~lane_cancel);
 
   // Advance the expected position
   logic [1:0]  highest_lane;
@@ -163,39 +158,6 @@ module rse_spill_input #(
     progress_value = received;
   end
 
-  // Find older checkpoints that hold each lane
-  logic [31:0] older_than_oldest;
-  logic [31:0] hold_vector;
-
-  always_comb begin
-    logic [31:0] above;
-    logic [31:0] equal;
-    logic [15:0] top [32];
-    for (int t = 0; t < 32; t++) begin
-      top[t]               = checkpoint_tops[16*t +: 16];
-      above[t]             = top[t][15:2] > group;
-      equal[t]             = top[t][15:2] == group;
-      older_than_oldest[t] = 5'(t) >= oldest_tag;
-    end
-    hold_vector = 32'd0;
-    for (int i = 0; i < 4; i++) begin
-      logic [4:0]  owner_tag;
-      logic        wraps;
-      owner_tag = input_tag[i];
-      wraps     = owner_tag < oldest_tag;
-      for (int t = 0; t < 32; t++) begin
-        logic in_window;
-        logic up_to_owner;
-        up_to_owner = 5'(t) <= owner_tag;
-        in_window   = wraps ? (older_than_oldest[t] | up_to_owner) : (older_than_oldest[t] & up_to_owner);
-        if (lane_ok[i] && !(lane_commit[i] | window_commit[lane_owner[i]]) && in_window
-            && (above[t] || (equal[t] && top[t][1:0] > 2'(i))))
-          hold_vector[t] = 1'b1;
-      end
-    end
-    hold_vector = hold_vector & live_tags & ~retire_onehot & ~cancel_tags;
-  end
-
   // Matched beat FIFO
   logic [13:0]  fifo_group  [DEPTH];
   logic [3:0]   fifo_mask   [DEPTH];
@@ -204,26 +166,79 @@ module rse_spill_input #(
   logic [259:0] fifo_data   [DEPTH];
   logic [5:0]   fifo_seq    [DEPTH];
   logic [31:0]  fifo_hold   [DEPTH];
+  logic [DEPTH-1:0] fifo_fresh;
   logic [PW-1:0] fifo_head;
   logic [PW-1:0] fifo_tail;
   logic [PW-1:0] fifo_count;
+  logic          fifo_full;
   logic          push;
   logic [PW-1:0] count_next;
+  logic [PW-2:0] tail_index;
 
   assign fifo_count = fifo_tail - fifo_head;
+  assign fifo_full  = fifo_count == PW'(DEPTH);
+  assign tail_index = fifo_tail[PW-2:0];
   assign push       = lane_ok != 4'd0;
   assign count_next = fifo_count + PW'(push) - PW'(head_pop);
 
+  // Find older checkpoints that hold the newest beat, one cycle after it arrives
+  // The 32 top compares run on the buffer entry, so the match above stays short.
+  // The beat can't leave before its hold is known.
+  logic          hold_valid;
+  logic [PW-2:0] hold_index;
+  logic [31:0]   hold_vector;
+
+  always_comb begin
+    logic [13:0] beat_group;
+    logic [31:0] above;
+    logic [31:0] equal;
+    logic [31:0] older_than_oldest;
+    logic [15:0] top [32];
+    beat_group = fifo_group[hold_index];
+    for (int t = 0; t < 32; t++) begin
+      top[t]               = checkpoint_tops[16*t +: 16];
+      above[t]             = top[t][15:2] > beat_group;
+      equal[t]             = top[t][15:2] == beat_group;
+      older_than_oldest[t] = 5'(t) >= oldest_tag;
+    end
+    hold_vector = 32'd0;
+    for (int i = 0; i < 4; i++) begin
+      logic [4:0] owner_tag;
+      logic       wraps;
+      owner_tag = fifo_tag[hold_index][i];
+      wraps     = owner_tag < oldest_tag;
+      for (int t = 0; t < 32; t++) begin
+        logic in_window;
+        logic up_to_owner;
+        up_to_owner = 5'(t) <= owner_tag;
+        in_window   = wraps ? (older_than_oldest[t] | up_to_owner) : (older_than_oldest[t] & up_to_owner);
+        if (fifo_mask[hold_index][i] && !fifo_commit[hold_index][i] && in_window
+            && (above[t] || (equal[t] && top[t][1:0] > 2'(i))))
+          hold_vector[t] = 1'b1;
+      end
+    end
+    hold_vector = hold_vector & live_tags & ~retire_onehot & ~cancel_tags;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_head <= '0;
-      fifo_tail <= '0;
+      hold_valid <= 1'b0;
+      hold_index <= '0;
+    end else begin
+      hold_valid <= push;
+      hold_index <= tail_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_head  <= '0;
+      fifo_tail  <= '0;
+      fifo_fresh <= '0;
       for (int e = 0; e < DEPTH; e++) begin
         fifo_mask[e]   <= 4'd0;
         fifo_commit[e] <= 4'd0;
         fifo_hold[e]   <= 32'd0;
-        fifo_group[e]  <= 14'd0;
-        fifo_seq[e]    <= 6'd0;
         for (int i = 0; i < 4; i++)
           fifo_tag[e][i] <= 5'd0;
       end
@@ -238,25 +253,33 @@ module rse_spill_input #(
         end
         fifo_hold[e] <= fifo_hold[e] & ~retire_onehot & ~cancel_tags;
       end
+      if (hold_valid) begin
+        fifo_hold[hold_index]  <= hold_vector;
+        fifo_fresh[hold_index] <= 1'b0;
+      end
       if (head_pop)
         fifo_head <= fifo_head + 1'b1;
-      if (push) begin
-        fifo_group[fifo_tail[PW-2:0]]  <= group;
-        fifo_mask[fifo_tail[PW-2:0]]   <= lane_ok;
-        fifo_seq[fifo_tail[PW-2:0]]    <= window_seq[lane_owner[lowest_lane]];
-        fifo_hold[fifo_tail[PW-2:0]]   <= hold_vector;
+      if (!fifo_full) begin
+        fifo_mask[tail_index] <= lane_ok & ~lane_cancel;
         for (int i = 0; i < 4; i++) begin
-          fifo_tag[fifo_tail[PW-2:0]][i]    <= input_tag[i];
-          fifo_commit[fifo_tail[PW-2:0]][i] <= lane_commit[i] | window_commit[lane_owner[i]];
+          fifo_tag[tail_index][i]    <= input_tag[i];
+          fifo_commit[tail_index][i] <= lane_commit[i] | window_commit[lane_owner[i]];
         end
-        fifo_tail <= fifo_tail + 1'b1;
+      end
+      if (push) begin
+        fifo_fresh[tail_index] <= 1'b1;
+        fifo_tail              <= fifo_tail + 1'b1;
       end
     end
   end
 
+  // Write the tail entry in every cycle that it is free
   always_ff @(posedge clk) begin
-    if (push)
-      fifo_data[fifo_tail[PW-2:0]] <= input_data;
+    if (!fifo_full) begin
+      fifo_group[tail_index] <= group;
+      fifo_seq[tail_index]   <= window_seq[lane_owner[lowest_lane]];
+      fifo_data[tail_index]  <= input_data;
+    end
   end
 
   // Keep room for every beat that can still arrive
@@ -276,14 +299,11 @@ module rse_spill_input #(
   assign head_valid  = fifo_count != '0;
   assign head_base   = {fifo_group[head_index], 2'b00};
   assign head_mask   = fifo_mask[head_index];
-  assign head_commit = fifo_commit[head_index];
   assign head_data   = fifo_data[head_index];
   assign head_seq    = fifo_seq[head_index];
-  assign head_held   = |fifo_hold[head_index];
+  assign head_held   = (|fifo_hold[head_index]) | fifo_fresh[head_index];
 
   always_comb begin
-    for (int i = 0; i < 4; i++)
-      head_tag[5*i +: 5] = fifo_tag[head_index][i];
     head_top_lane    = 2'd0;
     head_bottom_lane = 2'd3;
     for (int i = 0; i < 4; i++)

@@ -33,27 +33,23 @@ module rse_spill_orders (
   output logic [3:0]  count
 );
 
+  // Orders stay in program order from entry 0, so the lane match reads them
+  // straight from registers and completed orders shift out.
   logic [15:0] low    [8];
   logic [15:0] high   [8];
   logic [4:0]  tag    [8];
   logic        commit [8];
   logic [5:0]  seq    [8];
-  logic [3:0]  head;
-  logic [3:0]  tail;
-
-  assign count = tail - head;
 
   // Read the window
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [2:0] index;
-      index = head[2:0] + 3'(j);
       window_valid[j]  = 4'(j) < count;
-      window_low[j]    = low[index];
-      window_high[j]   = high[index];
-      window_tag[j]    = tag[index];
-      window_commit[j] = commit[index] | (retire_now & (tag[index] == retire_tag));
-      window_seq[j]    = seq[index];
+      window_low[j]    = low[j];
+      window_high[j]   = high[j];
+      window_tag[j]    = tag[j];
+      window_commit[j] = commit[j] | (retire_now & (tag[j] == retire_tag));
+      window_seq[j]    = seq[j];
     end
   end
 
@@ -62,19 +58,23 @@ module rse_spill_orders (
 
   always_comb begin
     survivors = 4'd0;
-    for (int j = 0; j < 8; j++) begin
-      logic [2:0] index;
-      index = head[2:0] + 3'(j);
-      if (4'(j) < count && !(cancel_tags[tag[index]] && !commit[index]))
+    for (int e = 0; e < 8; e++)
+      if (4'(e) < count && !(cancel_tags[tag[e]] && !commit[e]))
         survivors = survivors + 4'd1;
-    end
   end
 
-  // Update the queue
+  // Count the orders left after this cycle
+  // Lanes of a cancelled order may complete it in the cycle of the cancel.
+  logic [3:0] kept;
+  logic [3:0] remaining;
+
+  assign kept      = (|cancel_tags) ? ((4'(pop_count) > survivors) ? 4'(pop_count) : survivors) : count;
+  assign remaining = kept - 4'(pop_count);
+
+  // Shift out completed orders and append the new one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= 4'd0;
-      tail <= 4'd0;
+      count <= 4'd0;
       for (int e = 0; e < 8; e++) begin
         low[e]    <= 16'd0;
         high[e]   <= 16'd0;
@@ -83,25 +83,29 @@ module rse_spill_orders (
         seq[e]    <= 6'd0;
       end
     end else begin
-      for (int e = 0; e < 8; e++)
-        if (retire_now && tag[e] == retire_tag)
-          commit[e] <= 1'b1;
+      for (int e = 0; e < 8; e++) begin
+        logic [3:0] from;
+        from = 4'(e) + 4'(pop_count);
+        if (from < 4'd8) begin
+          low[e]    <= low[from[2:0]];
+          high[e]   <= high[from[2:0]];
+          tag[e]    <= tag[from[2:0]];
+          commit[e] <= commit[from[2:0]] | (retire_now & (tag[from[2:0]] == retire_tag));
+          seq[e]    <= seq[from[2:0]];
+        end
+        if (push && !(|cancel_tags) && 4'(e) == remaining) begin
+          low[e]    <= push_low;
+          high[e]   <= push_high;
+          tag[e]    <= push_tag;
+          commit[e] <= push_commit;
+          seq[e]    <= push_seq;
+        end
+      end
 
       if (progress_write)
-        low[head[2:0] + pop_count] <= progress_value;
+        low[0] <= progress_value;
 
-      head <= head + {1'b0, pop_count};
-
-      if (|cancel_tags) begin
-        tail <= head + survivors;
-      end else if (push) begin
-        low[tail[2:0]]    <= push_low;
-        high[tail[2:0]]   <= push_high;
-        tag[tail[2:0]]    <= push_tag;
-        commit[tail[2:0]] <= push_commit;
-        seq[tail[2:0]]    <= push_seq;
-        tail              <= tail + 4'd1;
-      end
+      count <= remaining + {3'd0, push & ~(|cancel_tags)};
     end
   end
 

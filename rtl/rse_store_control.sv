@@ -13,8 +13,9 @@ module rse_store_control (
   output logic         poison_taken,
 
   // front end
-  input  logic         return_present,
-  input  logic [15:0]  top_fe_below,
+  input  logic         return_port,
+  input  logic [15:0]  fast_below,
+  input  logic         mispredict_now,
   input  logic         order_valid,
   input  logic         order_spill,
   input  logic [4:0]   order_tag,
@@ -33,8 +34,6 @@ module rse_store_control (
   input  logic         spill_valid,
   input  logic [15:0]  spill_base,
   input  logic [3:0]   spill_mask,
-  input  logic [19:0]  spill_tag,
-  input  logic [3:0]   spill_commit,
   input  logic [259:0] spill_data,
   input  logic [5:0]   spill_seq,
   input  logic         spill_held,
@@ -64,7 +63,8 @@ module rse_store_control (
 
   // fill output
   input  logic         reserve_ok,
-  output logic         read_issue,
+  output logic [1:0]   read_issue,
+  output logic         read_pending,
   output logic         arrive_valid,
   output logic [3:0]   arrive_mask,
   output logic [19:0]  arrive_tag,
@@ -164,13 +164,37 @@ module rse_store_control (
   logic [15:0] repair_value;
 
   // Fast return fill
+  // A return at the port reads the group below top_fe straight into the request
+  // registers, so that its first beat leaves in the fifth cycle. It needs no
+  // order work ahead of it. An access chosen in the same cycle waits one cycle
+  // in the deferred request.
   logic        quiet;
+  logic        fast_port;
+  logic        fast_q;
+  logic [15:0] fast_below_q;
+  logic [15:0] bottom_prev;
   logic        fast_ok;
   logic [13:0] fast_group;
   logic [1:0]  fast_top_lane;
 
-  assign fast_group    = top_fe_below[15:2];
-  assign fast_top_lane = top_fe_below[1:0];
+  assign quiet     = ~spill_pending & fill_idle & ~order_valid & reserve_ok;
+  assign fast_port = return_port & quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fast_q       <= 1'b0;
+      fast_below_q <= 16'd0;
+      bottom_prev  <= 16'd0;
+    end else begin
+      fast_q       <= fast_port;
+      fast_below_q <= fast_below;
+      bottom_prev  <= bottom;
+    end
+  end
+
+  assign fast_group    = fast_below_q[15:2];
+  assign fast_top_lane = fast_below_q[1:0];
+  assign read_pending  = fast_q;
 
   // Read pipeline from the request to the read register
   typedef struct packed {
@@ -189,6 +213,18 @@ module rse_store_control (
 
   read_stage_t stage [3];
   read_stage_t issue_stage;
+  read_stage_t fast_stage;
+  read_stage_t request_stage;
+
+  // Access displaced by a fast read
+  logic         deferred_valid;
+  logic         deferred_write;
+  logic [10:0]  deferred_base;
+  logic [3:0]   deferred_lanes;
+  logic [259:0] deferred_data;
+  logic [3:0]   deferred_poison;
+  read_stage_t  deferred_stage;
+
 
   logic [42:0] base_beat;
 
@@ -278,52 +314,61 @@ module rse_store_control (
   assign response_info_unused = {response_info[39], response_info[3:2]};
 
   // Arbitrate the store, one access a cycle
-  logic       fast_try;
+  // No spill write or fill read starts in the cycle of a mispredict, so that the
+  // lanes it cancels never need to be found in front of the request registers.
   logic       fast_real;
   logic       fill_go;
-  logic [3:0] spill_killed;
   logic       spill_ready;
   logic       spill_room;
   logic       spill_go;
   logic       room_wait;
+  logic       room_wait_q;
   logic       write_ready;
   logic       write_go;
   logic       response_other;
+  logic       background_want;
   logic       background_go;
   logic       background_in_flight;
   logic       repair_apply;
 
-  // Read the first group of a return from the front-end top when no older work
-  // is left. A pending top repair is then folded into the read, because it
-  // would have set top to the same restored top_fe.
-  assign fast_ok   = {fast_group, 2'b00} >= bottom;
-  assign fast_try  = return_present & quiet & reserve_ok;
-  assign fast_real = fast_try & fast_ok & order_valid & ~order_spill;
+  // Read the first group of a return from the front-end top. A pending top
+  // repair is then folded into the read, because it would have set top to the
+  // same restored top_fe.
+  assign fast_ok   = {fast_group, 2'b00} >= bottom_prev;
+  assign fast_real = fast_q & fast_ok & order_valid & ~order_spill;
 
-  assign fill_go = ~fast_try & fill_valid & reserve_ok & (killed(fill_tag, fill_commit, cancel_tags, retire_now, retire_tag) & fill_mask) == 4'd0;
+  assign fill_go = ~deferred_valid & ~mispredict_now & fill_valid & reserve_ok;
 
-  assign spill_killed = killed(spill_tag, spill_commit, cancel_tags, retire_now, retire_tag) & spill_mask;
-  assign spill_ready  = spill_valid & (spill_mask != 4'd0) & ~spill_held & (spill_killed == 4'd0)
-                      & (~fill_unissued | older(spill_seq, fill_unissued_seq))
-                      & (~repair_pending | older(spill_seq, repair_seq));
-  assign spill_room   = {1'b0, spill_high} <= {1'b0, dirty} + 17'd2048;
-  assign spill_go     = ~fast_try & ~fill_go & spill_ready & spill_room;
-  assign room_wait    = spill_ready & ~spill_room;
-  assign spill_pop    = spill_go | (spill_valid & (spill_mask == 4'd0));
+  assign spill_ready = spill_valid & (spill_mask != 4'd0) & ~spill_held & ~mispredict_now
+                     & (~fill_unissued | older(spill_seq, fill_unissued_seq))
+                     & (~repair_pending | older(spill_seq, repair_seq));
+  assign spill_room  = {1'b0, spill_high} <= {1'b0, dirty} + 17'd2048;
+  assign spill_go    = ~deferred_valid & ~fill_go & spill_ready & spill_room;
+  assign room_wait   = spill_ready & ~spill_room;
+  assign spill_pop   = spill_go | (spill_valid & (spill_mask == 4'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      room_wait_q <= 1'b0;
+    else
+      room_wait_q <= room_wait;
+  end
 
   assign write_ready    = response_valid & ~response_drop & response_fill & response_data_beat
                         & ({1'b0, response_low} + 17'd2048 >= {1'b0, top})
                         & (response_low + {13'd0, response_count} == bottom);
-  assign write_go       = ~fast_try & ~fill_go & ~spill_go & write_ready & ~repair_apply;
+  assign write_go       = ~deferred_valid & ~fill_go & ~spill_go & write_ready & ~repair_apply;
   assign response_other = response_valid & ~(response_fill & response_data_beat & ~response_drop);
   assign response_pop   = write_go | response_other
                         | (response_valid & ~response_drop & response_fill & response_data_beat & ~write_ready);
 
-  assign background_run = (cfg_background_enable & (dirty_count > {4'd0, cfg_high_water})) | room_wait;
-  assign background_go  = ~fast_try & ~fill_go & ~spill_go & ~write_go & background_run
-                        & (top > dirty) & (dirty_state == DIRTY_READY) & l2_space_ok;
+  assign background_run  = (cfg_background_enable & (dirty_count > {4'd0, cfg_high_water})) | room_wait_q;
+  assign background_want = background_run & (top > dirty) & (dirty_state == DIRTY_READY) & l2_space_ok;
+  assign background_go   = ~deferred_valid & ~fill_go & ~spill_go & ~write_go & background_want;
 
-  assign background_in_flight = (stage[0].valid & ~stage[0].to_wf) | (stage[1].valid & ~stage[1].to_wf)
+  assign background_in_flight = (deferred_valid & deferred_stage.valid & ~deferred_stage.to_wf)
+                              | (request_stage.valid & ~request_stage.to_wf)
+                              | (stage[0].valid & ~stage[0].to_wf) | (stage[1].valid & ~stage[1].to_wf)
                               | (stage[2].valid & ~stage[2].to_wf);
 
   assign repair_apply = repair_pending & ~restore_valid & ~fast_real
@@ -331,7 +376,7 @@ module rse_store_control (
                       & ~(fill_unissued & older(fill_unissued_seq, repair_seq));
 
   assign fill_grant   = fill_go;
-  assign read_issue   = fast_real | fill_go;
+  assign read_issue   = {1'b0, fast_real} + {1'b0, fill_go};
   assign fast_taken   = fast_real;
   assign fast_base    = {fast_group, 2'b00};
   assign poison_taken = spill_go & cfg_poison_arm;
@@ -356,16 +401,13 @@ module rse_store_control (
   end
 
   always_comb begin
-    access_valid  = fast_try | fill_go | spill_go | write_go | background_go;
+    access_valid  = fill_go | spill_go | write_go | background_go;
     access_write  = spill_go | write_go;
     access_base   = background_base;
     access_lanes  = background_lanes;
     access_data   = response_lanes;
     access_poison = 4'd0;
-    if (fast_try) begin
-      access_base  = {fast_group, 2'b00};
-      access_lanes = 4'b1111;
-    end else if (fill_go) begin
+    if (fill_go) begin
       access_base  = fill_base;
       access_lanes = 4'b1111;
     end else if (spill_go) begin
@@ -380,19 +422,92 @@ module rse_store_control (
     end
   end
 
+  // Hold an access that a fast read displaces
+
+  logic         chosen_valid;
+  logic         chosen_write;
+  logic [10:0]  chosen_base;
+  logic [3:0]   chosen_lanes;
+  logic [259:0] chosen_data;
+  logic [3:0]   chosen_poison;
+  read_stage_t  chosen_stage;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      deferred_valid <= 1'b0;
+    else
+      deferred_valid <= fast_port & (deferred_valid | access_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!deferred_valid) begin
+      deferred_write  <= access_write;
+      deferred_base   <= access_base[10:0];
+      deferred_lanes  <= access_lanes;
+      deferred_data   <= access_data;
+      deferred_poison <= access_poison;
+      deferred_stage  <= issue_stage;
+    end
+  end
+
+  always_comb begin
+    chosen_valid  = access_valid;
+    chosen_write  = access_write;
+    chosen_base   = access_base[10:0];
+    chosen_lanes  = access_lanes;
+    chosen_data   = access_data;
+    chosen_poison = access_poison;
+    chosen_stage  = issue_stage;
+    if (deferred_valid) begin
+      chosen_valid  = 1'b1;
+      chosen_write  = deferred_write;
+      chosen_base   = deferred_base;
+      chosen_lanes  = deferred_lanes;
+      chosen_data   = deferred_data;
+      chosen_poison = deferred_poison;
+      chosen_stage  = deferred_stage;
+    end
+  end
+
+  logic [7:0]   cross_valid;
+  logic [7:0]   cross_write;
+  logic [63:0]  cross_row;
+  logic [519:0] cross_data;
+  logic [7:0]   cross_poison;
+
   rse_write_crossbar u_write_crossbar (
-    .valid       (access_valid),
-    .write       (access_write),
-    .base        (access_base[10:0]),
-    .lanes       (access_lanes),
-    .lane_data   (access_data),
-    .lane_poison (access_poison),
-    .bank_valid  (bank_valid),
-    .bank_write  (bank_write),
-    .bank_row    (bank_row),
-    .bank_data   (bank_data),
-    .bank_poison (bank_poison)
+    .valid       (chosen_valid),
+    .write       (chosen_write),
+    .base        (chosen_base),
+    .lanes       (chosen_lanes),
+    .lane_data   (chosen_data),
+    .lane_poison (chosen_poison),
+    .bank_valid  (cross_valid),
+    .bank_write  (cross_write),
+    .bank_row    (cross_row),
+    .bank_data   (cross_data),
+    .bank_poison (cross_poison)
   );
+
+  // Register the store request, with nothing but wire between it and the banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_valid <= 8'd0;
+      bank_write <= 8'd0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        bank_valid[b] <= fast_port ? (b / 4 == int'(fast_below[2])) : cross_valid[b];
+        bank_write[b] <= ~fast_port & cross_write[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++)
+      bank_row[8*b +: 8] <= fast_port ? fast_below[10:3] : cross_row[8*b +: 8];
+    bank_data   <= cross_data;
+    bank_poison <= cross_poison;
+  end
 
   // Describe the read for the pipeline
   logic [3:0]  fast_lanes;
@@ -414,13 +529,7 @@ module rse_store_control (
     issue_stage.group   = dirty_slot[16:6];
     issue_stage.addr    = base_beat + {28'd0, dirty_slot[16:2]};
     issue_stage.word    = background_word;
-    if (fast_real) begin
-      issue_stage.valid   = 1'b1;
-      issue_stage.to_wf   = 1'b1;
-      issue_stage.lanes   = fast_lanes;
-      issue_stage.tags    = {4{order_tag}};
-      issue_stage.last    = fast_last;
-    end else if (fill_go) begin
+    if (fill_go) begin
       issue_stage.valid   = 1'b1;
       issue_stage.to_wf   = 1'b1;
       issue_stage.lanes   = fill_mask;
@@ -433,13 +542,35 @@ module rse_store_control (
     end
   end
 
+  always_comb begin
+    fast_stage       = '0;
+    fast_stage.valid = fast_real;
+    fast_stage.to_wf = 1'b1;
+    fast_stage.base  = {fast_group, 2'b00};
+    fast_stage.lanes = fast_lanes;
+    fast_stage.tags  = {4{order_tag}};
+    fast_stage.last  = fast_last;
+  end
+
   // Advance the read pipeline, clearing cancelled lanes
+  // The request stage sits beside the request registers. A fast read learns its
+  // lanes in E1 and joins at the next stage.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      request_stage <= '0;
       for (int s = 0; s < 3; s++)
         stage[s] <= '0;
     end else begin
-      stage[0] <= issue_stage;
+      request_stage <= fast_port ? '0 : chosen_stage;
+      if (fast_q) begin
+        stage[0] <= fast_stage;
+      end else begin
+        stage[0] <= request_stage;
+        if (request_stage.to_wf) begin
+          stage[0].lanes   <= request_stage.lanes & ~killed(request_stage.tags, request_stage.commits, cancel_tags, retire_now, retire_tag);
+          stage[0].commits <= committed(request_stage.tags, request_stage.commits, retire_now, retire_tag);
+        end
+      end
       for (int s = 1; s < 3; s++) begin
         stage[s] <= stage[s-1];
         if (stage[s-1].to_wf) begin
@@ -517,7 +648,8 @@ module rse_store_control (
   logic        have_word;
   logic        fill_reset;
 
-  assign read_port_free = ~background_done & ~background_go & l2_read_ok & ~fill_reset;
+  // A fill read issued beside a cancel carries the old epoch and is dropped on return.
+  assign read_port_free = ~background_done & ~background_want & l2_read_ok;
 
   assign reload_wanted = (dirty_state == DIRTY_DECIDE)
                        & ~(spill_word_valid & (spill_word_group == dirty_slot[16:6]))
@@ -528,7 +660,7 @@ module rse_store_control (
 
   assign have_word    = fill_issue_valid & (fill_issue_group == fill_group);
   assign snapshot     = ~have_word & spill_word_valid & (spill_word_group == fill_group)
-                      & (dirty_state == DIRTY_READY) & ~background_in_flight & ~background_go;
+                      & (dirty_state == DIRTY_READY) & ~background_in_flight & ~background_want;
   assign with_word    = ~have_word & ~snapshot & (fill_beat == 4'd15);
   assign word_only    = ~have_word & ~snapshot & (fill_beat != 4'd15);
   assign snapshot_go  = fill_needed & fill_fits & snapshot & ~fill_reset;
@@ -541,12 +673,13 @@ module rse_store_control (
     l2_push_mask  = done.lanes | {done.word, 3'b000};
     l2_push_data  = background_data;
     l2_push_info  = '0;
-    if (!background_done && reload_go) begin
+    // The request buffer takes this word whether or not it is pushed
+    if (!background_done && reload_wanted) begin
       l2_push_addr       = base_beat + {28'd0, dirty_slot[16:6], 4'b1111};
       l2_push_mask       = 4'b1000;
       l2_push_info[0]    = 1'b1;
       l2_push_info[38:28] = dirty_slot[16:6];
-    end else if (!background_done && fill_read_go) begin
+    end else if (!background_done) begin
       l2_push_info[1]     = 1'b1;
       l2_push_info[3:2]   = epoch;
       l2_push_info[38:28] = fill_group;
@@ -807,17 +940,10 @@ module rse_store_control (
     end
   end
 
-  // Find cycles with no order work left for the next one
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      quiet <= 1'b0;
-    else
-      quiet <= ~spill_pending & fill_idle & ~order_valid & ~fast_real & ~fill_go & ~spill_go;
-  end
-
   assign bottom_position = bottom;
   assign stat_top        = top;
   assign stat_dirty      = dirty;
   assign stat_bottom     = bottom;
+
 
 endmodule
