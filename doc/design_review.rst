@@ -7,81 +7,96 @@ step by step, and the plan was changed to fix it. The Centralia-RSE specificatio
 interface describe the design as fixed. No requirement was eased.
 
 A second review found six further cases in the fixed plan (S1 to S6), which are fixed in the same way.
+The protocol models then found six more (M1 to M5 and P1), listed in the last table.
 
-The last column names the testbench run that covers each case, by its plusargs, and the case within the
-run, or the check that covers it. Where no test of its own exists yet, the row says so.
+The column "covered by" names the testbench run that covers each case, by its plusargs as listed in the
+testbench's runs, and the case within the run, or the check that covers it. Where no test of its own exists
+yet, the row says so. The result is that of the committed testbench on the committed RTL, in which all
+twelve runs pass at the time of writing.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 32 22
+   :widths: 5 29 8 28 20 10
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - R1
      - A branch taken while an alloc's spill is still moving ``top`` saves the old ``top``. After its
        mispredict every later fill is off by the spill's size.
      - high
      - Checkpoints save the front-end state, which every event updates at E1. The store pointers trail it.
-     - ``test=review``, case ``R1_mid_spill_checkpoint``
+     - ``+test=review``, case ``R1_mid_spill_checkpoint``
+     - passes
    * - R2
      - A younger branch mispredicts while an older return's fill beats are queued behind a low
        ``wf_fill_ready``. An epoch compare kills them, and the working file waits forever.
      - high
      - Every order, lane and L2 read carries its event's tag. A mispredict cancels only work at or after
        the mispredicted tag, by age from the oldest live tag.
-     - ``test=review``, case ``R2_older_fill_survives``
+     - ``+test=review``, case ``R2_older_fill_survives``
+     - passes
    * - R3
      - A call's spill is held by the checkpoint of the callee's first branch, which can't retire before
        the call completes. Deadlock.
      - high
      - A spill is held only by checkpoints older than the spilling event.
-     - ``test=review``, case ``R3_spill_not_held_by_successors``
+     - ``+test=review``, case ``R3_spill_not_held_by_successors``
+     - passes
    * - R4
      - A spill beat held at the port by ``wf_spill_ready`` low can't be cancelled and is written later
        over protected registers. A fill beat held by ``wf_fill_ready`` low escapes the cancel.
      - high
      - Both working-file channels carry a lane mask and a tag for each lane. Both sides discard lanes at
        the mispredict edge, and valid may fall on an emptied beat.
-     - ``test=review``, case ``R4_held_beats_cancelled``
+     - ``+test=review``, case ``R4_held_beats_cancelled``
+     - passes
    * - R5
      - A fill-buffer entry reserved from read issue to store write gives 0.8 beats a cycle at best and 0.29
        with a 10-cycle L2.
      - high
      - The response direction uses credits too, one for each fill-buffer entry, and a credit returns when
        its entry goes into the store. The loop is four cycles, and up to 16 reads may be outstanding.
-     - ``test=workload`` (figure ``l2_read_beats_per_cycle``) and ``test=backpressure``. No review case of
-       its own.
+     - ``+test=workload`` (figure ``l2_read_beats_per_cycle``) and ``+test=backpressure``. No review case
+       of its own.
+     - both runs pass, figure in the README
    * - R6
      - A background fill enters the group that background spill stopped in and reads its collection slot
        from L2 before it is written. NaT bits set at spill come back clear.
      - high
      - A fill entering the group being spilled takes the spill's copy of the collection word.
-     - ``test=review``, case ``R6_collection_word_of_spilled_group``
+     - ``+test=review``, case ``R6_collection_word_of_spilled_group``
+     - passes
    * - R7
      - Two different ``bof`` values fit one saved ``top``, ``sof`` and ``sol``. After a mispredict the
        next return fills too many or too few registers.
      - high
-     - The checkpoint entry holds ``bof`` as well as ``top_fe``, its address and the frame marker.
-     - No case of its own yet. ``R1_mid_spill_checkpoint`` in ``test=review`` checks a return after a
+     - The checkpoint entry holds ``bof`` (as an offset above ``top_fe``) as well as ``top_fe`` and the
+       frame marker. The address of ``top_fe`` is derived from the position.
+     - No case of its own yet. ``R1_mid_spill_checkpoint`` in ``+test=review`` checks a return after a
        mispredict.
+     - passes (indirectly)
    * - R8
      - Returns of six locals each fill in beats of four and two, three registers a cycle.
      - medium
      - Fill beats pack the registers of consecutive returns, with a tag for each lane.
-     - ``test=workload`` (figure ``wf_fill_regs_per_cycle``, returns of 2 to 12 registers). No review case
-       of its own.
+     - ``+test=workload`` (figure ``wf_fill_regs_per_cycle``, returns of 2 to 12 registers). No review
+       case of its own.
+     - passes, figure in the README. Other seeds give slightly less than four registers a cycle (see the
+       specification, section Known limits).
    * - R9
      - Registers filled back to the working file, changed and spilled again lie below a stale ``dirty``.
        They count as clean, are dropped when the store is full, and the changes are lost.
      - high
      - ``dirty`` and ``bottom`` are clamped to at most ``top`` whenever ``top`` moves down.
-     - ``test=review``, case ``R9_dirty_clamp_with_store_full``
+     - ``+test=review``, case ``R9_dirty_clamp_with_store_full``
+     - passes
    * - R10
      - The L2 sends its initial credits as pulses while the block's reset synchronizer still holds it in
        reset. Credits are lost, and background spill never starts. A branch event in the same window is
@@ -89,7 +104,8 @@ First review
      - high
      - Credit counters start from parameters with no pulses. ``rse_ready`` tells the partners when the
        block accepts transfers.
-     - ``test=review``, case ``R10_ready_and_credits``, and ``test=core_reset``
+     - ``+test=review``, case ``R10_ready_and_credits``, and ``+test=core_reset``
+     - both pass
    * - R11
      - ``WF_SIZE`` changing from 192 to 191 crosses bit by bit and can read anything from 128 to 255 for a
        cycle. An APB reset alone returns setup values to defaults under a running engine. A write during a
@@ -98,7 +114,8 @@ First review
      - Setup registers live in the core domain, reset by ``rst_n`` only, written through a handshake with
        held data. Accesses during a core reset end with ``apb_pslverr``. An APB reset aborts only the
        access in progress.
-     - ``test=review``, case ``R11_setup_values_cross_whole``, and ``test=apb_reset``
+     - ``+test=review``, case ``R11_setup_values_cross_whole``, and ``+test=apb_reset``
+     - both pass
    * - R12
      - With the store full at a branch, wrong-path returns let background fill overwrite slots of the
        highest positions. After the mispredict the store claims more than 2,048 registers. Returns that
@@ -106,7 +123,8 @@ First review
      - medium
      - A background fill to ``q`` is held while a live checkpoint's ``top_fe`` is above ``q + 2048``.
        Positions are 16-bit counters, and live checkpoint tops are kept in flops.
-     - ``test=review``, case ``R12_background_fill_held_by_checkpoint``
+     - ``+test=review``, case ``R12_background_fill_held_by_checkpoint``
+     - passes, checked through the data only
    * - R13
      - The planned 345 x 69 um outline gives 48.3% utilization, not 52%. The sign-off figure counts each
        bank as a whole block, so a check against 52% at either level fails or proves nothing.
@@ -114,26 +132,29 @@ First review
      - The strip is about 333 x 66.5 um. The 52% is computed flat over all levels at the first placement
        by a script of the project, and the per-level figures are expected values.
      - the floorplan check at the first placement of the top (flat utilization within 3 points of 52%)
+     - fails: 55.1% on the third placement of the top (see the run record Top level, first placements)
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 32 22
+   :widths: 5 29 8 28 20 10
 
    * - id
      - failing case
      - severity
      - fix
      - covered by
+     - result
    * - S1
      - A spill lane of a tag that has retired still waits at the port. Once the tag numbers wrap it looks
        like the youngest work, and a mispredict cancels it although it is committed.
      - high
      - Committed work is older than every live tag. Each lane of both working-file channels carries a
        commit bit.
-     - ``test=review2``, case ``retired_work_older_than_live_tags``
+     - ``+test=review2 +seed=4``, case ``retired_work_older_than_live_tags``
+     - passes
    * - S2
      - ``dirty`` moves back into a group whose collection word is already in memory. The re-spilled beat
        writes the collection slot with only the NaT bits the engine still holds, and those of the registers
@@ -141,31 +162,101 @@ Second review
      - high
      - The spill copy of the collection word is reloaded from the fill copy or from memory before any more
        of the group is written.
-     - ``test=review2``, case ``nat_kept_when_dirty_moves_back``
+     - ``+test=review2 +seed=4``, case ``nat_kept_when_dirty_moves_back``
+     - passes
    * - S3
      - A background fill read is outstanding when a spill fills the store and writes a newer register into
        the same slot. The late response overwrites it.
      - high
      - A spill that needs a slot of an outstanding background fill cancels all outstanding background-fill
        reads and keeps ``bottom`` above them.
-     - ``test=review2``, case ``background_fill_in_flight_overtaken``
+     - ``+test=review2 +seed=4``, case ``background_fill_in_flight_overtaken``
+     - passes
    * - S4
      - A mispredicted call cancels only younger work, and its spill still reaches the store, or a
        mispredicted return still delivers its fill.
      - high
      - A mispredict of ``T`` cancels work stamped ``T`` as well as younger work, on both sides of the
        working-file port.
-     - ``test=review2``, case ``mispredict_cancels_own_transfer``
+     - ``+test=review2 +seed=4``, case ``mispredict_cancels_own_transfer``
+     - passes
    * - S5
      - A wrong-path spill has already been written when its branch mispredicts. The front-end state is
        restored, but ``top`` keeps the wrong-path value.
      - high
      - Once older work is done, ``top`` is set to the restored ``top_fe``. The working file keeps spilled
        registers recoverable until the spilling tag retires.
-     - ``test=review2``, case ``mispredict_after_wrong_path_transfers``
+     - ``+test=review2 +seed=4``, case ``mispredict_after_wrong_path_transfers``
+     - passes
    * - S6
      - A frame marker after a branch writes the branch's checkpoint entry with the state after the branch.
        A mispredict of that branch then restores the wrong frame.
      - high
      - A frame marker carries the newest branch's tag for cancellation only and writes no checkpoint.
-     - ``test=review2``, case ``frame_marker_tag_and_no_checkpoint``
+     - ``+test=review2 +seed=4``, case ``frame_marker_tag_and_no_checkpoint``
+     - passes
+
+Protocol models
+---------------
+
+The Murphi models of the ordering and replay rules found these cases in the fixed rules. Each fix below
+now stands in the Centralia-RSE interface, and the Centralia-RSE specification, section Protocol models,
+says how the engine meets it. Their testbench cases are not written yet, so no testbench run covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 8 28 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - M1
+     - A return orders a position filled, and the next call spills it again. The working file presents
+       the spill lane before the fill of that position has reached it, so it sends a register that it does
+       not hold.
+     - high
+     - The working file presents a spill register only after every earlier fill of its position has
+       delivered it.
+     - the message model in ``make model``; testbench case not written yet
+     - no test yet
+   * - M2
+     - A call with a reused tag completes its spill, and a mispredict of an older tag cancels it. No order
+       is left that shows ``top`` moved, so ``top`` stays above the restored ``top_fe``.
+     - high
+     - Once no older order is left, ``top`` is set to the restored ``top_fe``.
+     - the message model in ``make model``; testbench case not written yet
+     - no test yet
+   * - M3
+     - A fill read is outstanding when a top repair lowers ``top`` below ``bottom``. The late response
+       lands below a gap, on a register that the working file holds again.
+     - high
+     - When ``top`` moves below ``bottom``, every outstanding fill read is cancelled.
+     - the message model in ``make model``; testbench case not written yet
+     - no test yet
+   * - M4
+     - The fill keeps its copy of a collection word while a register of the group returns, changes its NaT
+       bit, is spilled, dropped from the full store and filled again with the old NaT bit.
+     - high
+     - A fill takes the collection word again after ``dirty`` moves down.
+     - the message model in ``make model``; testbench case not written yet
+     - no test yet
+   * - M5
+     - Returns take a position from L2 into the slot of a position that an older return's checkpoint still
+       exposes. Its mispredict leaves more positions than slots. At full size this needs a return with the
+       store full and 17 or more returns of 127 registers before it retires.
+     - high
+     - A demand read of ``q`` waits while a live checkpoint older than the return holds a ``top_fe`` above
+       ``q + 2048``.
+     - a larger run of the message model outside ``make model``; testbench case not written yet
+     - no test yet
+   * - P1
+     - A wrong-path fill beat enters the output register at the edge of a mispredict and transfers one edge
+       later, after the working file has discarded its lanes.
+     - high
+     - The fill port's mask, valid and commit bits pass one gate after their register, which applies the
+       registered mispredict and retire. The working file does the same on its spill beat.
+     - the pipeline model in ``make model``; testbench case not written yet
+     - no test yet

@@ -67,9 +67,10 @@ West edge
 Timing at the pins
 ------------------
 
-Each port is registered next to its pins. The block is timed against these budgets, given as the time
-that the outside takes within the cycle. Port drivers are taken as ``BUFx2_ASAP7_75t_R`` and loads as
-4 fF.
+Each port is registered next to its pins, except ``wf_fill_mask``, ``wf_fill_valid`` and
+``wf_fill_commit``, which pass one gate after their register. The block is timed against these budgets,
+given as the time that the outside takes within the cycle. Port drivers are taken as ``BUFx2_ASAP7_75t_R``
+and loads as 4 fF.
 
 ==================================  ===========  ============  ===========
 ports                               clock        input, max    output, max
@@ -144,9 +145,11 @@ Working file
 
 The working file sends the registers of each spill order in program order and in rising positions, and
 takes fill beats from the block. Both channels are valid/ready, with a mask, a tag and a commit bit for
-each lane. Present a register for spilling only once you hold it, because a fill of the same position may
-still be on its way. Three duties are easy to miss:
+each lane. These duties are easy to miss:
 
+* Present a register for spilling only after every earlier fill of its position has transferred to you.
+  After a return, the next call can spill positions that the return has just ordered filled, and the
+  block serves that fill first, so waiting for it never deadlocks.
 * Keep each register that you spilled recoverable until the tag of the spilling event retires. If that
   event is cancelled by a mispredict, the working file is said to hold those registers again, and the block
   does not send them back.
@@ -156,6 +159,10 @@ still be on its way. Three duties are easy to miss:
   falls before a transfer.
 * Raise the commit bit of each waiting lane whose tag retires. A lane whose tag retired in the cycle
   before it transfers counts as committed even if its bit is still low.
+* Apply a mispredict or retire presented in cycle ``c`` to the spill beat that you present in cycle
+  ``c+1``. If that beat comes straight from a register, gate its mask, valid and commit bits after the
+  register with your own registered copy of the mispredict and retire, as the block does on its fill port.
+  The fill beat that you see in cycle ``c+1`` has been treated the same way.
 
 ``wf_fill_ready`` may be held low for as long as you need, because the block absorbs all fill beats in
 flight. The full rules are in the Centralia-RSE interface, section Working-file port.

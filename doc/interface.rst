@@ -138,7 +138,9 @@ Ports
      - scan chains
 
 The working-file port is on the north edge, the L2 channel on the south edge, and the rest on the west
-edge. Every port is registered next to its pins.
+edge. Every port is registered next to its pins, except that ``wf_fill_mask``, ``wf_fill_valid`` and
+``wf_fill_commit`` pass one gate after their register. In the cycle after a retire or a mispredict is
+presented, that gate applies it to the beat on the port (see Discard rule).
 
 Reset and clock domains
 -----------------------
@@ -187,7 +189,9 @@ from 128 to 255). At reset every field is 0.
 The *store state* records work that has been done: ``top`` (lowest position held by the working file),
 ``dirty`` (positions at or above it are not yet in the backing store) and ``bottom`` (lowest position held
 in the on-die store). Positions ``[bottom, top)`` are in the store, and ``top - bottom`` is at most 2,048.
-Positions ``[0, dirty)`` are in the backing store in L2.
+Positions ``[0, dirty)`` are in the backing store in L2. Whenever ``top`` moves down, ``dirty`` and
+``bottom`` are clamped to at most ``top``. When ``top`` moves below ``bottom``, every outstanding fill read
+is cancelled.
 
 Branch/frame port
 -----------------
@@ -237,14 +241,14 @@ Mispredict
 A mispredict of live tag ``T`` restores the front-end state from checkpoint ``T`` and cancels every
 uncommitted order, store access and fill lane whose tag has an age at or above that of ``T``, that is the
 event of ``T`` itself and everything after it. L2 reads are not cancelled, because what they bring is valid
-backing-store content: it is written into the store as background fill, unless a spill has overtaken it. Tags ``T`` and above are freed, so the next tag to
-allocate is ``T``. Older work goes on. The restored state is in use three cycles after the mispredict is
-presented, and the front end must present no event in the cycle of a mispredict or in the cycle after it.
+backing-store content: it is written into the store as background fill, unless a spill has overtaken it or
+``top`` has moved below ``bottom``. Tags ``T`` and above are freed, so the next tag to allocate is ``T``.
+Older work goes on. The restored state is in use three cycles after the mispredict is presented, and the
+front end must present no event in the cycle of a mispredict or in the cycle after it.
 
-If work that the mispredict cancels had already moved ``top``, the block sets ``top`` to the restored
-``top_fe`` once all older work is done. The working file must therefore keep the registers that it spilled
-recoverable until the spilling event's tag retires, because after a mispredict it is again said to hold
-them.
+Once no older order is left, the block sets ``top`` to the restored ``top_fe``. The working file must
+therefore keep the registers that it spilled recoverable until the spilling event's tag retires, because
+after a mispredict it is again said to hold them.
 
 In one cycle, a retire is applied before a mispredict, and a mispredict before an event, which is dropped
 because it is younger than the mispredicted tag.
@@ -267,11 +271,11 @@ Spill stream
 The working file sends the registers of each spill order in program order, each order in rising
 positions. Registers of consecutive orders share a beat when they are consecutive positions of one group,
 so a run of calls moves four registers a cycle. Each lane carries the tag of its order's event and its
-commit bit. A register may be presented from the cycle after its event. The block checks every lane against
-its orders. A lane that matches no order, or whose tag differs from the order's, is dropped and logged as
-protocol error 1.
+commit bit. A register may be presented from the cycle after its event, and not before every earlier fill
+of its position has delivered it. The block checks every lane against its orders. A lane that matches no
+order, or whose tag differs from the order's, is dropped and logged as protocol error 1.
 
-A spill beat can wait inside the block, in a buffer of five beats behind the input register, before its
+A spill beat can wait inside the block, in a buffer of four beats behind the input register, before its
 registers are written into the store. You see the following reasons only as back-pressure, once that buffer
 is full, and in ``TOP``, which moves when the registers are written:
 
@@ -293,8 +297,9 @@ position ``4k+i`` whatever the order of sending.
 
 A return whose frame is in the store and that meets no other work shows its first beat in cycle ``c+5``
 when it is presented in cycle ``c``. If part of the order lies below ``bottom``, the block first reads it
-from L2 into the store, and the beats follow when it arrives. A parity error in a register read for the
-fill sets that register's NaT bit as delivered.
+from L2 into the store, and the beats follow when it arrives. Such a read of position ``q`` waits while a
+live checkpoint older than the return holds a ``top_fe`` above ``q + 2048``. A parity error in a register
+read for the fill sets that register's NaT bit as delivered.
 
 The block's fill output queue absorbs every beat in flight when ``wf_fill_ready`` falls, so ready may be
 held low for any time.
@@ -307,6 +312,11 @@ and whose tag's age is at or above ``T``'s is then discarded on both sides: a re
 a beat that transfers at edge ``c+1``, and a sender removes it from a beat still waiting. Ages are taken
 after a retire of the same cycle. Likewise, a lane of a tag retired in cycle ``c`` that transfers at edge
 ``c+1`` with its commit bit low counts as committed.
+
+A sender presents its beat of cycle ``c+1`` already without the lanes that it discards, so that none of
+them transfers at edge ``c+2`` or later, and with the commit bit set on every lane of a tag retired in cycle
+``c``. The block does this with the gate after its fill register, and the working file must do the same
+for its spill beat.
 
 L2 channel
 ----------
@@ -333,8 +343,9 @@ returns one with an ``l2_rsp_credit`` pulse in the cycle after it moves the resp
 into the store. A response with no outstanding read or no credit is logged as protocol error 6 and dropped.
 ``l2_rsp_error`` marks a beat whose data can't be trusted: every register taken from it gets its NaT bit
 set, and if the beat holds a collection word, every register of that group filled with that word gets its
-NaT bit set too. The error is logged in ``ERROR_STATUS``. Responses to reads that a spill overtook are dropped
-when they arrive, and their credits still return.
+NaT bit set too. The error is logged in ``ERROR_STATUS``. Responses to reads that were cancelled, because a
+spill overtook them or ``top`` moved below ``bottom``, are dropped when they arrive, and their credits still
+return.
 
 Backing-store format
 ~~~~~~~~~~~~~~~~~~~~
@@ -354,10 +365,10 @@ takes that word again (from its own copy or by a read) before it writes any more
 Background fill reads registers below ``bottom`` from L2, highest first, and lowers ``bottom`` as they are
 written into the store. It runs while ``top - bottom`` is below ``LOW_WATER``, ``bottom`` is above 0 and
 background work is enabled. A fill that enters a group reads its collection word first, unless the group is
-the one being spilled, whose word is not yet in memory and is taken from the spill's copy. A background fill
-to position ``q`` waits while any live checkpoint holds a ``top_fe`` above ``q + 2048``. If a spill needs a
-slot that an outstanding background fill will write, the block cancels every outstanding background-fill
-read and keeps ``bottom`` above them.
+the one being spilled, whose word is not yet in memory and is taken from the spill's copy. A fill takes the
+collection word again after ``dirty`` moves down. A background fill to position ``q`` waits while any live
+checkpoint holds a ``top_fe`` above ``q + 2048``. If a spill needs a slot that an outstanding background
+fill will write, the block cancels every outstanding background-fill read and keeps ``bottom`` above them.
 
 The block moves at most one 32-byte beat a cycle in each direction. With the working-file port idle it
 sustains one beat a cycle of background spill or fill against an L2 with a 14-cycle round trip.

@@ -97,7 +97,7 @@ Checkpoint store
 The checkpoints sit in two ``fakeregfile_32x46`` macros, one 92-bit entry for each tag, with both clocks of
 each macro tied to ``clk``. The checkpoint store takes 90 bits from the engine, writes bits 44:0 into the
 low macro and bits 89:45 into the high macro, and adds an even parity bit to each half in bit 45. An entry
-holds the front-end state from before its event:
+holds the front-end state from before its event in 56 of the 90 bits:
 
 ================  =======  ================================================================
 field             bits     meaning
@@ -106,12 +106,16 @@ field             bits     meaning
 ``bof - top_fe``  25:16    first position of the frame, as an offset above ``top_fe``
 ``sof``           32:26    size of frame
 ``sol``           39:33    size of locals
-                  89:40    written as 0
+``top_fe - 1``    55:40    first position of a fast return read (see Store access)
+                  89:56    written as 0
 ================  =======  ================================================================
 
-The backing-store address of ``top_fe`` is not stored, because it follows from ``top_fe`` and ``BSP_BASE``.
-``bof`` is stored as an offset, which is at most 255 because the working file holds ``[top_fe, bof + sof)``
-and at most ``WF_SIZE`` registers after each call and frame marker, and a return only lowers ``bof``.
+The backing-store address of ``top_fe`` is not stored. The engine derives the slot of any position ``p``
+from the position alone, as ``p + floor(p / 63)`` slots above ``BSP_BASE``. ``bof`` is stored as an offset,
+which is at most 255 because the working file holds ``[top_fe, bof + sof)`` and at most ``WF_SIZE``
+registers after each call and frame marker, and a return only lowers ``bof``. ``top_fe - 1`` is stored so
+that a return presented in the first cycle allowed after a mispredict can take the fast return read, which
+starts before the restored ``top_fe`` reaches its register.
 
 A flop copy of ``top_fe`` for each of the 32 tags (512 flops) serves the hold rules, because those compare
 against every live checkpoint in the same cycle.
@@ -140,11 +144,14 @@ how the engine carries them out.
 Front-end and store state
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The front-end state (``top_fe``, ``top_fe_addr``, ``bof``, ``sof``, ``sol``) is updated at E1 by each
-event, and each tagged event writes the state from before it into its checkpoint entry. The store state
-(``top``, ``dirty``, ``bottom``) trails it as work completes. Positions are 16-bit counters. All live
-pointers and checkpoints then compare without ambiguity, including 32 returns of 127 registers that span
-4,064 positions.
+The front-end state (``top_fe``, ``bof``, ``sof``, ``sol``) is updated at E1 by each event, and each tagged
+event writes the state from before it into its checkpoint entry. The store state (``top``, ``dirty``,
+``bottom``) trails it as work completes. Positions are 16-bit counters. All live pointers and checkpoints
+then compare without ambiguity, including 32 returns of 127 registers that span 4,064 positions.
+
+The front end keeps ``bof - top_fe`` as a 10-bit offset beside the 16-bit pointers, so that the spill and
+fill tests of an event work on short sums and the update loop fits in one cycle. It also registers
+``top_fe - 1`` in every cycle for the fast return read.
 
 Whenever ``top`` moves down, ``dirty`` and ``bottom`` are clamped to at most ``top``. A register that goes
 back to the working file can be changed there before it is spilled again. Its old copy in L2 or in the
@@ -154,35 +161,75 @@ Orders
 ~~~~~~
 
 An event that needs work places a spill or fill order in one of two queues, one for spills and one for
-fills. At most eight orders are outstanding in all. An order holds its range of positions, its tag, a commit
-bit and a sequence number, and the sequence numbers keep program order between the two queues. Orders are
-carried out in program order. A fill of positions that an earlier spill writes therefore delivers the
-spilled values.
+fills. At most eight orders are outstanding in all, and the front end drops an event that would need a
+ninth, as the Centralia-RSE interface describes under Protocol errors. An order holds its range of
+positions, its tag, a commit bit and a 6-bit sequence number, and the sequence numbers keep program order
+between the two queues. Orders are carried out in program order. A fill of positions that an earlier spill
+writes therefore delivers the spilled values. The spill queue keeps its orders in program order from its
+first entry and shifts completed orders out, so that the lane match reads the four oldest orders straight
+from registers.
 
-A spill order is served as the working file sends its registers. Each lane is checked against the order at
-the head of the queue, written at ``top`` and ``top`` advances. When the store is full, ``bottom`` advances
-over the oldest clean registers. When none is clean, ``wf_spill_ready`` falls and background spill runs
-until it has cleaned enough, whatever the water marks say.
+A spill beat passes three steps before the store:
 
-A fill order is served from its highest position down, one group a cycle. Beats of consecutive fill orders
-are packed, so that a stream of returns moves four registers a cycle whatever the frame sizes. If part of
-the order lies below ``bottom``, the engine first reads that part from L2 into the store through the fill
-buffer, and ``top`` moves down as the registers are sent. The fill output queue holds all beats that are in
-flight when ``wf_fill_ready`` falls, because a macro read can't be held.
+#. The input register at the pins captures the port in every cycle and keeps only its valid bit behind the
+   handshake.
+#. In the next cycle its lanes are matched against the oldest spill orders, lanes that the mispredict of
+   that cycle cancels are cleared, and the beat enters the spill buffer of four beats.
+#. One cycle after entry, the 32 hold compares run on the buffer entry. The beat can't leave the buffer
+   before its hold is known.
+
+``wf_spill_ready`` is registered, and it is high only while the buffer has room for every beat that can
+still arrive. A lane can therefore cross the port while its store write is held, as the interface allows.
+The beat at the head of the buffer is written at ``top``, and ``top`` advances. When the store is full,
+``bottom`` advances over the oldest clean registers. When none is clean, background spill runs until it has
+cleaned enough, whatever the water marks say, and the spill waits.
+
+A fill order is served from its highest position down, one group a cycle. The fill queue's iterator packs
+the lanes of up to four consecutive orders into one group. It also extends an open group with a return that
+is still in E1, and keeps the extension only if that return is accepted as a fill. If part of an order lies
+below ``bottom``, the queue asks for a demand fill, the engine reads that part from L2 into the store
+through the fill buffer, and ``top`` moves down as the registers are sent. Every read for the working file
+reserves an entry in the fill output queue when it is issued, because a macro read can't be held. The
+queue holds five beats behind the output register.
+
+Store access
+~~~~~~~~~~~~
+
+The store takes one access a cycle. The top registers each access (valid, write, row, data and poison for
+every bank) in store request flops that drive the banks through wire alone, because the stage from E1 to E2
+already carries about 300 um of wire. An access is chosen in this order:
+
+#. an access deferred by a fast return read
+#. a fill read for the working file
+#. a spill write
+#. a write of an L2 response from the fill buffer
+#. a background-spill read
+
+No spill write or fill read starts in the cycle of a mispredict, so that the lanes it cancels never need to
+be found in front of the request flops.
+
+The fast return read keeps the return latency at five cycles. A return at the branch-port pins, with no
+order work pending and room in the fill output queue, loads the group of ``top_fe - 1`` into the store
+request flops at the edge that registers the return (E1). During a restore the group comes from the
+checkpoint entry instead. The read is speculative. It is kept only if in E1 the event is accepted as a fill
+and the group lies wholly at or above ``bottom``. Otherwise its data is dropped and the order is served
+like any other. An access chosen in the same cycle waits one cycle in a deferred request register. A pending
+top repair is folded into a fast read, because it would have set ``top`` to the same restored ``top_fe``.
 
 Background spill and fill
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Background spill writes the oldest dirty registers to L2 and advances ``dirty``. It reads the four
 positions that make up the next backing-store beat, inserts the spill copy of the collection word where the
-beat carries the collection slot, and sends the beat through the write buffer. It runs while
-``top - dirty`` exceeds ``HIGH_WATER`` and ``CONTROL[0]`` is set, and also whenever a spill waits for room.
+beat carries the collection slot, and sends the beat through the L2 request buffer, in which it reserves an
+entry when its store read starts. It runs while ``top - dirty`` exceeds ``HIGH_WATER`` and ``CONTROL[0]`` is
+set, and also whenever a spill waits for room.
 
 Background fill reads registers below ``bottom`` from L2, highest first, and lowers ``bottom`` as each beat
 is written into the store. It runs while ``top - bottom`` is below ``LOW_WATER``, ``bottom`` is above 0 and
 ``CONTROL[0]`` is set. On entering a group, it reads the group's collection word into the fill copy first.
 The group being spilled is the exception: its collection slot is not yet in memory, so the fill takes the
-spill copy instead.
+spill copy instead. Demand fill uses the same reads.
 
 Background work uses the store only in cycles that the working-file orders leave free. It reaches one
 beat a cycle while the working-file port is idle.
@@ -194,18 +241,20 @@ Branches, calls and returns each write checkpoint ``br_tag``. A frame marker wri
 carries the newest branch's tag, which marks its work for cancellation, and that checkpoint stays as the
 branch wrote it.
 
-The age of a tag is its distance above the oldest live tag (modulo 32). Each order, store access, fill
-lane and outstanding L2 read carries the tag of its event. At a mispredict of tag ``T``:
+The age of a tag is its distance above the oldest live tag (modulo 32). Each order, store access and fill
+lane carries the tag of its event. The front end turns a mispredict into a vector of cancelled tags with two
+compares a tag, against the mispredicted tag and the oldest live tag. At a mispredict of tag ``T``:
 
-#. E1: the mispredict is registered at the west edge.
-#. E2: the checkpoint entry ``T`` is read. Every uncommitted order, store access, fill lane and L2 read
-   whose age is at or above that of ``T`` is cancelled, whether it is queued, in the store pipeline, in the
-   fill output queue or outstanding at L2. Cancelled L2 responses are dropped when they arrive, and their
-   credits still return.
+#. E1: the mispredict is registered at the west edge. From the pins, the front end also registers the
+   vector that the fill port's gate uses in the next cycle.
+#. E2: the checkpoint entry ``T`` is read. Every uncommitted order, store access and fill lane whose age is
+   at or above that of ``T`` is cancelled, whether it is queued, in the store pipeline or in the fill
+   output queue.
 #. E3: the front-end state is restored from the entry, and tags ``T`` and above are freed.
 
 Work of older events goes on. The cancel covers the work of ``T`` itself. A mispredicted call or return
-therefore loses its spill or fill, on both sides of the working-file port.
+therefore loses its spill or fill, on both sides of the working-file port. Reads outstanding at L2 carry no
+tag and are not cancelled by a mispredict (see L2 reads and their cancel).
 
 Committed work
 ~~~~~~~~~~~~~~
@@ -213,16 +262,22 @@ Committed work
 A retire frees the oldest live tag. Work of a retired tag is committed, counts as older than every live
 tag, and no mispredict cancels it. The engine sets the commit bit of the orders of the retired tag, and both
 working-file channels carry a commit bit for each lane. Without these bits a retired tag would be taken for
-the youngest once the tag numbers wrap, and a mispredict would cancel committed work.
+the youngest once the tag numbers wrap, and a mispredict would cancel committed work. A frame marker
+presented while no tag is live is committed at once.
 
 Top repair after a mispredict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cancelled work may already have moved ``top``, for example a wrong-path spill that has been written into the
-store. Once all older work is done, the engine sets ``top`` to the restored ``top_fe`` and clamps ``dirty``
-and ``bottom`` as usual. After a cancelled spill the working file is again said to hold those registers,
-which is why it keeps spilled registers recoverable until the spilling tag retires. After a cancelled fill
-the registers are still in the store, because reads never destroy store contents.
+Cancelled work may already have moved ``top``, for example a wrong-path spill that has been written into
+the store. At E3 the engine records the restored ``top_fe`` and the sequence number of the next order. It
+sets ``top`` to that value once no older spill or fill order is left, which can be at once, and clamps
+``dirty`` and ``bottom`` as usual. Cancelled work can have moved ``top`` only when all older work was done,
+so no repair is needed while older work is pending. The repair writes absolute positions, and a later
+mispredict replaces a repair that is still pending.
+
+After a cancelled spill the working file is again said to hold those registers, which is why it keeps
+spilled registers recoverable until the spilling tag retires. After a cancelled fill the registers are
+still in the store, because reads never destroy store contents.
 
 Hold rules
 ~~~~~~~~~~
@@ -232,36 +287,156 @@ rules prevent this, using the flop copies of ``top_fe``:
 
 * A spill to position ``q`` is held while a live checkpoint older than the spilling event holds a
   ``top_fe`` above ``q``. Younger checkpoints are ignored, because their branches can't retire before the
-  spill completes, and waiting on them would deadlock. Committed lanes are never held.
-* A background fill to position ``q`` is held while any live checkpoint holds a ``top_fe`` above
-  ``q + 2048``.
+  spill completes, and waiting on them would deadlock. Committed lanes are never held. The compares run on
+  the spill buffer entry, one cycle after the beat enters.
+* A fill read of position ``q`` from L2 is held while ``q + 2048`` is below the highest live checkpoint
+  top. The engine takes that maximum in two register stages and joins it with the three latest front-end
+  tops to cover checkpoints written meanwhile, so the hold can only last too long.
 
-Background fills overtaken by a spill
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The second rule serves background fill and demand fill alike. For a demand read it takes every live
+checkpoint, where the interface names only those older than the return, and it still can't wait on a
+younger one for good. A younger checkpoint can lie above the return's ``bof`` only through spill orders
+that follow the return. Each raises ``top_fe`` by at most 127, and at most seven can be outstanding behind
+it, so every younger top stays within ``bof + 889``, below ``q + 2048``.
 
-A background fill read that is outstanding at L2 will write the store slot of a position below ``bottom``.
-A spill that fills the store raises ``bottom`` and can need that same slot for a newer register. When a
-spill needs a slot of any outstanding background fill, the engine cancels all outstanding background-fill
-reads and keeps ``bottom`` above them. Their responses are dropped on arrival, and none of them overwrites
-the newer spilled register.
+L2 reads and their cancel
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L2 fill reads, demand or background, carry no tag, and a mispredict never cancels them, because the data
+that they bring is valid backing-store content. They are cancelled instead whenever ``bottom`` moves by
+anything but a fill write:
+
+* a spill raises ``bottom`` over the oldest clean registers, or needs a slot that an outstanding read
+  will write,
+* a top repair raises ``bottom``, or
+* ``top`` moves below ``bottom`` and the clamp lowers ``bottom``.
+
+A cancel takes every outstanding fill read, so that ``bottom`` never passes a gap, and the engine keeps
+``bottom`` above them. Each read carries the 2-bit epoch of its issue, and a cancel advances the epoch. The
+L2 port drops a response of an old epoch when it arrives, and its credit returns as usual. New fill reads
+wait until every cancelled read has come back, so that an epoch is never reused while a read of it is
+outstanding.
 
 Collection word after ``dirty`` moves back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When ``top`` moves down, the clamp can move ``dirty`` back into a group whose collection word is already in
 memory. The registers of that group below ``dirty`` are not spilled again, but the collection slot written
-later must still carry their NaT bits. Before background spill writes any more of the group, the engine
-reloads the spill copy, from the fill copy when it holds that group and otherwise by an L2 read of the
-group's collection slot. If ``dirty`` moves back within the group that is being spilled, the spill copy is
-still correct and is kept.
+later must still carry their NaT bits. When background spill next runs, and before it writes any more of the
+group, the engine reloads the spill copy, from the fill copy when it holds that group and otherwise by an L2
+read of the group's collection slot. Background spill waits while that read is outstanding. If ``dirty``
+moves back within the group that is being spilled, the spill copy is still correct and is kept.
+
+The fill copy must also be taken again after ``dirty`` moves down. A register that has gone back to the
+working file can be filled from L2 again only after ``bottom`` has risen over it. That move cancels the
+fill reads and drops the word that they use, so the next fill into the group takes its word again from
+memory or from the spill copy. The engine also keeps the fill copy equal to a collection word that
+background spill rewrites.
+
+Errors
+~~~~~~
+
+The engine reports at most one parity error a cycle. A store read reports its lowest failing lane, and a
+checkpoint error that meets a store error is reported in the next cycle. When several lanes of one read
+fail, ``ERROR_STATUS[15:8]`` therefore counts one. Of several protocol errors in one cycle, the lowest code
+is reported.
+
+Known limits
+~~~~~~~~~~~~
+
+* A group can still be read in two beats when the order that completes it reaches the fill queue after the
+  group has been issued. A stream of short returns can then move slightly fewer than four registers a
+  cycle. The testbench's figures are in the README.
+* A request credit returned in cycle ``c`` is counted at edge ``c+2`` and can carry a request presented in
+  cycle ``c+3``, one cycle later than the interface allows. The limit of 16 outstanding reads counts a read
+  from the cycle in which its request is sent.
+* Sequence numbers are compared by their difference, which is correct while fewer than 32 orders are
+  placed during the life of any one order.
 
 Protocol models
-~~~~~~~~~~~~~~~
+---------------
 
-The ordering rules between the engine, the working file and the L2 (orders, cancellation by age, spill
-before fill of the same slots, credits and reset) are checked by the Murphi models that ``make model``
-runs, at the smallest sizes at which requests collide. What they find, and what their writer had to decide,
-is recorded here when they have run. They have not been run yet.
+Two Murphi models check the ordering and replay rules between the engine, the working file and the L2. The
+message model takes every transfer as one atomic step, so that it explores every interleaving. The
+pipeline model steps the engine one cycle at a time, with the checkpoint table, the hold rules and the
+stalls and bypasses that the interface states. Both run at the smallest sizes at which requests collide,
+and ``make model`` runs them outside continuous integration. Their sizes, invariants and run times are in
+the Protocol models document.
+
+The models found six faults in the rules as first written. Each forced a rule that now stands in the
+Centralia-RSE interface, and each counterexample is to become a testbench case, listed in the
+Centralia-RSE design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 30 32
+
+   * - case
+     - counterexample
+     - rule forced (interface section)
+     - how the engine meets it
+   * - M1
+     - A return orders position ``p`` filled and the next call spills ``p`` again. The working file
+       presents ``p`` before the fill of ``p`` has reached it.
+     - The working file presents a spill register only after every earlier fill of its position has
+       delivered it (Spill stream).
+     - The fill order is older, so the engine serves it first, and the spill beat waits in the spill
+       buffer.
+   * - M2
+     - A call with a reused tag completes its spill, and a mispredict of an older tag cancels it. No
+       order is left that shows ``top`` has moved.
+     - Once no older order is left, ``top`` is set to the restored ``top_fe`` (Mispredict).
+     - The repair waits on sequence numbers, not on cancelled orders (see Top repair after a
+       mispredict).
+   * - M3
+     - A fill read is outstanding when a repair lowers ``top`` below ``bottom``. Its late response lands
+       below a gap, on a register that the working file holds again.
+     - When ``top`` moves below ``bottom``, every outstanding fill read is cancelled (Stack model).
+     - Every move of ``bottom`` other than a fill write cancels all fill reads.
+   * - M4
+     - The fill copy of a collection word is kept while a register of its group returns, changes its NaT
+       bit, is spilled, dropped from the full store and filled again with the old NaT bit.
+     - A fill takes the collection word again after ``dirty`` moves down (Backing-store format).
+     - The register can be filled again only after ``bottom`` has risen over it, which drops the fill's
+       word.
+   * - M5
+     - Three returns take a position from L2 into the slot of a position that the first return's
+       checkpoint still exposes. Its mispredict leaves three positions in two slots.
+     - A demand read of ``q`` waits while an older live checkpoint holds a ``top_fe`` above ``q + 2048``
+       (Fill stream).
+     - The demand read shares the background-fill bound (see Hold rules).
+   * - P1
+     - A wrong-path fill beat enters the output register at the mispredict's edge and transfers one edge
+       later, after the working file has discarded its lanes.
+     - The fill mask, valid and commit bits pass one gate after their register (Ports, Discard rule).
+     - The gate takes a vector of cancelled tags that the front end registers from the pins.
+
+Where the interface was silent, the models made these choices:
+
+* Cancelling a fill read cancels every fill read issued after it, because reads go highest first.
+* A spill that needs a slot of an outstanding fill read cancels the reads before it drops the oldest clean
+  register.
+* A fill enters the group being spilled only once its older reads have landed, and then takes a snapshot of
+  the spill copy. A word read from L2 replaces the fill copy when its response moves into the store.
+* Background spill waits while the reload of a collection word is outstanding, and may take the fill copy of
+  the same group instead of a read.
+* A frame marker presented while no tag is live is committed at once.
+* The spill of a frame marker is never held by the checkpoint of its own tag, because only frame markers,
+  which don't lower ``top_fe``, can lie between that branch and the marker.
+* A return meets ``c+5`` only because its first group is read in the cycle of the front-end update, which
+  the fast return read does.
+
+The models leave out the following, so these points rest on the testbench alone:
+
+* The message model has no clock, so every transfer and store access is atomic. It has no NaT values,
+  parity errors or ``l2_rsp_error``, and its partners never break the protocol.
+* The pipeline model has no L2, background work, store capacity or register data, and it shares the
+  functions that apply an event, a retire and a mispredict with its reference.
+* Neither model has APB, BIST, scan, clock crossings, bank mapping or position wrap.
+* At these sizes the background-fill hold and the spill hold never act in the message model. The spill
+  hold is checked for deadlock only.
+* M5 needs three tags and was found in a larger run that exceeds the time limit of ``make model``. With
+  the rule in place that run found no error in the states that it reached, which is no proof.
 
 Pipelines and latency budgets
 -----------------------------
@@ -280,13 +455,14 @@ Each stage has one full cycle, wire included.
      - E4
      - E5
    * - return fill
-     - branch port register, next fill group precomputed every cycle
+     - branch port register, and the store request flops loaded from the pins with the group of
+       ``top_fe - 1``
      - bank request register
      - macro read
      - bank read register, parity check
      - read crossbar and fill register, ``wf_fill_valid`` high
    * - mispredict
-     - branch port register
+     - branch port register, and the cancel vector for the fill port's gate
      - checkpoint read, work of ``T`` and younger cancelled
      - front-end state restored
      -
@@ -302,19 +478,21 @@ return, first beat              6 cycles     5 cycles     at simulation, see the
 mispredict, top restored        5 cycles     3 cycles     at simulation, see the README
 ==============================  ===========  ===========  ==============================
 
-The return path leaves one spare cycle for a repeater stage if the strip's length needs it. Wrong-path fills
-stop at E2.
+The return path leaves one spare cycle for a repeater stage if the strip's length needs it. Wrong-path
+lanes leave the fill port from the cycle after the mispredict's edge, through the gate after the fill
+register, and stop inside the block at E2.
 
 The other paths are not bound by a latency requirement. Each step is registered.
 
 =================  ==========================================================================================
 path               stages
 =================  ==========================================================================================
-spill              working-file input register, write crossbar, bank request register, macro write
-background spill   bank request register, macro read, bank read register, read crossbar and collection-word
-                   insert, write buffer, L2 request register
-background fill    L2 response register, fill-buffer entry, collection-word extract, write crossbar, bank
-                   request register, macro write
+spill              working-file input register, lane match into the spill buffer, hold compare on the
+                   buffer entry, write crossbar and store request flops, bank request register, macro write
+background spill   store request flops, bank request register, macro read, bank read register, read
+                   crossbar and collection-word insert, L2 request buffer, L2 request register
+background fill    L2 response register, fill-buffer entry, collection-word extract, write crossbar and
+                   store request flops, bank request register, macro write
 =================  ==========================================================================================
 
 Stage timing
@@ -326,8 +504,8 @@ stages across the strip. The estimates below are for the SS corner.
 =====================  ==========================================================  ==============
 stage                  path                                                         estimate
 =====================  ==========================================================  ==============
-E1 to E2               engine at the west end to the request register of bank 7,   665 ps
-                       about 300 um
+E1 to E2               store request flops to the request register of bank 7,      665 ps
+                       wire only, about 300 um
 E4 to E5               read register of the farthest bank through an 8-to-1        750 ps
                        rotation to the fill register, about 170 um
 =====================  ==========================================================  ==============
@@ -336,17 +514,25 @@ The bank's constraints split both stages at its pins. The top gets 750 ps outsid
 estimate plus 85 ps of margin for E1 to E2, and the bank keeps 391 ps (1,141 less 750) from pin to register
 and from register to pin. The ports are registered next to their pins, so the input and output delays of
 the requirements leave 671 ps at the working-file port, 551 ps at the L2 channel, 501 ps at the branch/frame
-port and 5.5 ns at APB.
+port and 5.5 ns at APB. The fill port's mask, valid and commit bits spend part of their 671 ps in the gate
+after their register.
+
+The first placement of the top missed the clock on engine paths of 30 to 45 logic stages, not on wire. The
+store request flops, the fast return read, the offset in the front-end loop, the cancel vector by compares,
+the shifted spill queue and the hold compares on the buffer entry were added to shorten them, and port and
+buffer data registers capture in every cycle so that no wide enable sits on those paths. Placed timing is
+given in the run records and the README.
 
 L2 buffers and credits
 ----------------------
 
-The write buffer and the fill buffer each hold ``BUFFER_DEPTH`` beats. Both directions of the L2 channel
-use credits. The L2 grants request credits (``L2_REQUEST_CREDITS``), and the block grants response credits,
-one for each fill-buffer entry. Both counters start from their parameters at reset, with no credit pulses,
-so that neither side can lose a credit while the other is still in reset. Reads are issued while request
-credits last, up to ``L2_MAX_READS`` (16) outstanding, which covers an L2 round trip of 14 cycles at one
-beat a cycle.
+The L2 request buffer holds ``BUFFER_DEPTH + 1`` beats and the fill buffer ``BUFFER_DEPTH`` beats. The
+request buffer carries reads as well as writes, so that the L2 sees every request in the block's order, and
+a read waits there behind earlier writes. Both directions of the L2 channel use credits. The L2 grants
+request credits (``L2_REQUEST_CREDITS``), and the block grants response credits, one for each fill-buffer
+entry. Both counters start from their parameters at reset, with no credit pulses, so that neither side can
+lose a credit while the other is still in reset. Reads are issued while request credits last, up to
+``L2_MAX_READS`` (16) outstanding, which covers an L2 round trip of 14 cycles at one beat a cycle.
 
 A response passes the response register next to the pins and is written into a free fill-buffer entry. When
 the entry is read into the store, its credit goes back to the L2. With an L2 that can present a response in
@@ -363,8 +549,9 @@ cycle     step
 ========  ==========================================================================
 
 A credit therefore comes round every four cycles, and sustaining one beat a cycle takes four credits. The
-write buffer has a loop of about the same length, from the store read that reserves an entry, through the
-store read pipeline, to the L2 request that frees it. This gives ``BUFFER_DEPTH = 4``.
+request buffer has a loop of about the same length, from the store read that reserves an entry, through the
+store read pipeline, to the L2 request that frees it. The store request flops in front of the banks add one
+cycle to that loop, which is why the request buffer holds one beat more. This gives ``BUFFER_DEPTH = 4``.
 
 The requirements accept any depth from 2 to 6, and the RTL takes any depth in that range as a parameter.
 Below 4, background fill reaches at most ``BUFFER_DEPTH / 4`` beats a cycle (0.5 at 2, 0.75 at 3), and
@@ -372,6 +559,20 @@ background spill stalls in the same way as soon as the L2 holds back request cre
 absorb an L2 that takes one or two more cycles to answer a credit, and cycles in which the working-file port
 takes the store. Each entry holds a 256-bit beat, and the depth moves the cell count more than any other
 parameter.
+
+The engine's other buffers have fixed depths:
+
+=================  =================================  =====================================================
+buffer             depth                              holds
+=================  =================================  =====================================================
+spill buffer       4 beats, behind the input          matched spill beats that wait for the store or a
+                   register                           hold rule
+fill output queue  5 beats, behind the output         every read in flight when ``wf_fill_ready`` falls
+                   register
+L2 request buffer  ``BUFFER_DEPTH + 1`` beats         background-spill writes and fill reads, in request
+                                                      order
+fill buffer        ``BUFFER_DEPTH`` beats             L2 responses, one for each response credit
+=================  =================================  =====================================================
 
 =====================================  ===============================
 figure                                 value
@@ -522,12 +723,13 @@ The top is laid out west to east as:
 #. the central datapath column
 #. banks 4 to 7
 
-The west end is 43.2 um wide and the central column 82.08 um. The bank row lies on the strip's centre line
+The west end is 43.2 um wide. The central column is 82.08 um wide in the planned outline and 128.736 um in
+the outline now in use (see Outline after the first placement). The bank row lies on the strip's centre line
 with the banks upright and abutted. The checkpoint macros stand one above the other near the west edge,
 mirrored so that their pins face east towards the engine.
 
 The central column holds the working-file input and fill registers under the north pins, the L2 request
-register, write buffer, fill buffer and response registers over the south pins, and both crossbars between
+register, request buffer, fill buffer and response registers over the south pins, and both crossbars between
 them. Its pins stay in the centre third of each long edge. Buses to the banks run east-west in the bands
 above and below the bank row and over the banks on M6.
 
@@ -607,6 +809,33 @@ The working-file port has 580 pins and the L2 channel 565. In the centre third o
 that is one pin every 0.19 um. Alternated between M5 (0.048 um pitch) and M7 (0.064 um pitch), each layer
 carries a pin every 0.38 um, on every eighth M5 track and every sixth M7 track. The west edge carries 149
 pins over 66.5 um on M4 and M6.
+
+Outline after the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placement of the top on the planned outline read 71.2% flat, because the synthesized top held
+6,629 um2 of cells, 2,736 um2 of them in flops, where the estimate took 0.11 um2 a cell. The outline is
+therefore derived from the synthesized area by the same rule:
+
+=====================================  ==========
+area                                   um2
+=====================================  ==========
+top cells after synthesis              6,629
+scan flops, added over plain flops     684
+taps and port buffers                  about 400
+cells of the eight banks               1,037
+18 macros                              6,205
+total                                  14,955
+core area at 52%                       28,760
+=====================================  ==========
+
+On the site and row grid that is 379.296 x 75.87 um (878 sites by 281 rows), still 5:1. The bank row keeps
+its 207.36 um and the west end its 43.2 um, and the central column takes the remaining 128.736 um. The
+bands above and below the bank row grow to about 13.9 um. The column then lies between 146.88 and
+275.616 um, and the centre of the farthest bank is about 155 um from the centre of the column, which adds
+about 23 um to the wire of the E4 to E5 stage. The centre third of a long edge becomes 126 um, one pin
+every 0.22 um. The flat utilization measured on this outline and the outline frozen with the RTL are in
+the README.
 
 Timing margins
 ~~~~~~~~~~~~~~
