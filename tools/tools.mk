@@ -11,14 +11,17 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Synthesis runs gatesyn on the flow's variables of one level, as the flow's yosys target
 SYNTHESIZE = yosys YOSYS_EXE="gatesyn $(TOOLS_DIR)/synth.tcl"
+SYNTHESIS_SCRIPTS = $(TOOLS_DIR)/synth.tcl
 
 # Layout hooks that use laypnr's own options
 PNR_HOOKS := $(TOOLS_DIR)/hooks
 
-# Equivalence of a level's netlist and its RTL; eqcheck refuses paths through links
-# and inputs in its working folder, so it runs in the real build folder of the level.
+# Equivalence of a level's netlist and its RTL, by a job that synthesis wrote
+# $(1) level build folder, $(2) job name
+# eqcheck refuses paths through links and inputs in its working folder, so it runs in the real build
+# folder of the level, and only its exit code 0 counts as a proof.
 define EQUIVALENCE
-cd $(realpath $(1)) && eqcheck --config synth/equivalence.yaml
+cd $(realpath $(1)) && eqcheck --config synth/$(2).yaml
 endef
 
 # Layout commands for scripts of the flow
