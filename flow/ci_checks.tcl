@@ -1,66 +1,114 @@
-# Checks of a floorplan or a globally placed level
+# Checks of a floorplan or a placed level
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CHECK_DATABASE)
-set block [ord::get_db_block]
+set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan placement constraints}} {
+    error "ci_checks: unknown stage $stage"
+}
 set failures 0
 proc fail {text} {
     global failures
     puts "ci_checks: FAIL $text"
     incr failures
 }
-
-# Check that the grid holds together before any cell is placed
-if {$::env(CHECK_STAGE) eq "floorplan"} {
-    foreach net {VDD VSS} {
-        if {[catch {check_power_grid -net $net -floorplanning} message]} {
-            fail "power grid of $net: $message"
-        } else {
-            puts "ci_checks: ok   grid of $net connected"
-        }
-    }
+proc pass {text} {
+    puts "ci_checks: ok   $text"
+}
+proc finish {what} {
+    global failures
     if {$failures} {
+        puts "ci_checks: $::env(DESIGN_NAME) $what FAILED with $failures findings"
         exit 1
     }
+    puts "ci_checks: $::env(DESIGN_NAME) $what PASSED"
     exit 0
 }
 
-# Count queries in the constraints that match nothing
-# Each query command is wrapped while the level's own constraints are read, so that a pattern without a
-# match fails here and not only as a warning.
-set ::empty_queries {}
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    rename $command ::ci_$command
-    proc ::$command {args} [string map [list COMMAND $command] {
-        set found [::ci_COMMAND {*}$args]
-        if {![llength $found]} {
-            lappend ::empty_queries "COMMAND $args"
+# Check each supply net of the grid, before cells or with them
+proc check_grid {options} {
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net {*}$options} message]} {
+            fail "power grid of $net: $message"
+        } else {
+            pass "grid of $net connected"
         }
-        return $found
-    }]
+    }
 }
-puts "ci_checks: reading $::env(SDC_FILE)"
-read_sdc $::env(SDC_FILE)
-foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    rename ::$command {}
-    rename ::ci_$command ::$command
-}
-foreach query $::empty_queries {
-    fail "constraint query matches nothing: $query"
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
-# Look for unconstrained endpoints
-set report [with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }]
-if {[regexp -nocase {unconstrained} $text]} {
-    fail "unconstrained endpoints:\n[string range $text 0 2000]"
-} else {
-    puts "ci_checks: ok   every endpoint is constrained"
+# Check that the grid holds together before any cell is placed
+if {$stage eq "floorplan"} {
+    read_db $::env(CHECK_DATABASE)
+    check_grid -floorplanning
+    finish "floorplan"
+}
+
+# Read the constraints of one mode and count queries that match nothing
+# Each query command is wrapped while the level's own constraints are read, so that a pattern without a
+# match fails here and not only as a warning. Every pattern of a query is tried alone as well, because a
+# query of several patterns returns the matches of the others.
+if {$stage eq "constraints"} {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $::env(CHECK_DATABASE)
+    set mode $::env(SIGNOFF_MODE)
+    set ::empty_queries {}
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename $command ::ci_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [::ci_COMMAND {*}$args]
+            set options {}
+            set patterns {}
+            for {set i 0} {$i < [llength $args]} {incr i} {
+                set word [lindex $args $i]
+                if {$word in {-filter -of_objects -hsc}} {
+                    lappend options $word [lindex $args [incr i]]
+                } elseif {[string match -* $word]} {
+                    if {$word ne "-quiet"} {
+                        lappend options $word
+                    }
+                } else {
+                    lappend patterns {*}$word
+                }
+            }
+            if {![llength $found]} {
+                lappend ::empty_queries "COMMAND $args"
+            } else {
+                foreach pattern $patterns {
+                    if {![llength [::ci_COMMAND -quiet {*}$options $pattern]]} {
+                        lappend ::empty_queries "COMMAND $options $pattern"
+                    }
+                }
+            }
+            return $found
+        }]
+    }
+    puts "ci_checks: reading $::env(SDC_FILE) in mode $mode"
+    read_sdc $::env(SDC_FILE)
+    foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$command {}
+        rename ::ci_$command ::$command
+    }
+    foreach query $::empty_queries {
+        fail "constraint query matches nothing in mode $mode: $query"
+    }
+    if {![llength $::empty_queries]} {
+        pass "every constraint query matches in mode $mode"
+    }
+
+    # Look for unconstrained endpoints
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+    if {[regexp -nocase {unconstrained} $text]} {
+        fail "unconstrained endpoints in mode $mode:\n[string range $text 0 2000]"
+    } else {
+        pass "every endpoint is constrained in mode $mode"
+    }
+    finish "constraints in mode $mode"
 }
 
 # Check that every macro is placed legally
+read_db $::env(CHECK_DATABASE)
+set block [ord::get_db_block]
 set die [$block getDieArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -69,9 +117,11 @@ foreach inst [$block getInsts] {
     }
 }
 set grid [expr {[[$block getTech] getManufacturingGrid]}]
+set illegal 0
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
+    set before $failures
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         fail "macro $name is [$inst getPlacementStatus], not fixed"
     }
@@ -91,8 +141,11 @@ foreach inst $macros {
             fail "macros $name and [$other getName] overlap"
         }
     }
+    incr illegal [expr {$failures > $before}]
 }
-puts "ci_checks: checked [llength $macros] macros"
+if {!$illegal} {
+    pass "[llength $macros] macros fixed, inside the die, on the grid and apart"
+}
 
 # Check that every supply pin is on its net
 set open_supplies 0
@@ -112,12 +165,9 @@ foreach inst [$block getInsts] {
     }
 }
 if {$open_supplies == 0} {
-    puts "ci_checks: ok   every supply pin is connected"
+    pass "every supply pin is connected"
 }
 
-# Report
-if {$failures} {
-    puts "ci_checks: $::env(DESIGN_NAME) FAILED with $failures findings"
-    exit 1
-}
-puts "ci_checks: $::env(DESIGN_NAME) PASSED"
+# Check that the placed cells reach the grid
+check_grid {}
+finish "placement"

@@ -3,6 +3,7 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+override FLOW_BUILD := $(abspath $(FLOW_BUILD))
 include $(PROJECT_DIR)/tools/tools.mk
 
 # Cells without a scan twin join the platform's own list
@@ -31,11 +32,14 @@ fi
 endef
 
 # Hand the netlist and constraints to the flow when their content changes
+# The layout stages run with the netlist marked old (keep_synthesis), so a new one would never reach the
+# database. Removing the first database makes every stage after it run again.
 # $(1) level
 define take_netlist
 @if ! cmp -s $(FLOW_BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v || \
     ! cmp -s $(PROJECT_DIR)/constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc; then \
 	echo "flow: new netlist or constraints for $(1)"; \
+	rm -f $(call results,$(1))/1_synth.odb; \
 	$(call level_make,$(1)) do-yosys; \
 fi
 endef
@@ -49,7 +53,7 @@ define place_level
 $(call take_netlist,$(1))
 $(call refresh_stage,$(1),2_1_floorplan,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scan_swap.tcl)
 $(call refresh_stage,$(1),3_1_place_gp_skip_io,$(FLOW_DIR)/$(1)/config.mk)
-$(call refresh_stage,$(1),3_2_place_iop,$(FLOW_DIR)/$(1)/pins.tcl)
+$(call refresh_stage,$(1),3_2_place_iop,$(wildcard $(FLOW_DIR)/$(1)/pin*.tcl))
 $(call refresh_stage,$(1),3_3_place_gp,$(FLOW_DIR)/scan_stitch.tcl $(PNR_HOOKS)/test_nets.tcl)
 $(call level_make,$(1)) $(call keep_synthesis,$(1)) place
 $(call level_make,$(1)) $(call keep_synthesis,$(1)) 3_place.odb.def
@@ -57,11 +61,11 @@ endef
 
 BANK_SOURCES = $(addprefix $(PROJECT_DIR)/rtl/, rse_pkg.sv rse_bank.sv rse_sram_collar.sv rse_sram_256x34.sv rse_clock_gate.sv)
 TOP_SOURCES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
-BANK_VIEWS = $(addprefix $(FLOW_BUILD)/rse_bank/views/, rse_bank.lef rse_bank_slow.lib rse_bank_fast.lib)
+BANK_VIEWS = $(addprefix $(FLOW_BUILD)/rse_bank/views/, rse_bank.lef rse_bank_slow.lib rse_bank_fast.lib rse_bank_typical.lib)
 
 FLOW_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 
-.PHONY: synth-bank place-bank bank-views synth-top place-top ci-flow equivalence-bank equivalence-top \
+.PHONY: synth-bank place-bank bank-views synth-top place-top timing-top ci-flow equivalence-bank equivalence-top \
 	check-floorplan-bank check-floorplan-top test-check-floorplan
 
 # Synthesize a level and count its cells
@@ -75,14 +79,14 @@ endef
 # Store bank
 synth-bank: $(FLOW_BUILD)/rse_bank/synth/rse_bank.v
 
-$(FLOW_BUILD)/rse_bank/synth/rse_bank.v: $(BANK_SOURCES) $(PROJECT_DIR)/constraints/rse_bank.sdc $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/rse_bank/config.mk
+$(FLOW_BUILD)/rse_bank/synth/rse_bank.v: $(BANK_SOURCES) $(PROJECT_DIR)/constraints/rse_bank.sdc $(SYNTHESIS_SCRIPTS) $(FLOW_DIR)/rse_bank/config.mk
 	$(call synthesize_level,rse_bank)
 
 place-bank: synth-bank
 	$(call place_level,rse_bank)
 
 $(BANK_VIEWS) &: $(call results,rse_bank)/3_place.odb $(PROJECT_DIR)/constraints/rse_bank.sdc $(FLOW_DIR)/block_views.tcl
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		$(call level_make,rse_bank) run RUN_SCRIPT=$(FLOW_DIR)/block_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner BLOCK_VIEWS=1 VIEW_DIR=$(FLOW_BUILD)/rse_bank/views \
 			VIEW_DATABASE=$(call results,rse_bank)/3_place.odb > /dev/null || exit 1; \
@@ -115,36 +119,77 @@ test-check-floorplan: place-bank
 	@grep -q "FAIL pin rd_parity_error" $(FLOW_BUILD)/rse_bank/check_faults.log
 	@echo "test-check-floorplan: the check found both planted faults"
 
-# Continuous integration: both levels through global placement, their checks and the equivalence proofs
+# Checks of a level's floorplan, its placement, and its constraints in every mode
 # $(1) level
 define ci_checks
-$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_grid \
+$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_floorplan \
 	CHECK_STAGE=floorplan CHECK_DATABASE=$(call results,$(1))/2_floorplan.odb
-$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
-	CHECK_STAGE=placement CHECK_DATABASE=$(call results,$(1))/3_3_place_gp.odb
+$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_placement \
+	CHECK_STAGE=placement CHECK_DATABASE=$(call results,$(1))/3_place.odb
+for mode in func bist shift; do \
+	SIGNOFF_MODE=$$mode $(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_constraints_$$mode \
+		CHECK_STAGE=constraints CHECK_DATABASE=$(call results,$(1))/3_place.odb || exit 1; \
+done
 endef
 
-ci-flow: bank-views
+# Write the synthesized and the placed netlist of a level in the same form for their proof
+# $(1) level
+define placed_netlist
+$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/placed_netlist.tcl RUN_LOG_NAME_STEM=synthesized_netlist \
+	NETLIST_DATABASE=$(call results,$(1))/1_synth.odb NETLIST_FILE=$(FLOW_BUILD)/$(1)/placed/synthesized.v
+$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/placed_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
+	NETLIST_DATABASE=$(call results,$(1))/3_place.odb NETLIST_FILE=$(FLOW_BUILD)/$(1)/placed/$(1).v
+endef
+
+# Continuous integration
+# The top goes on from global to detailed placement, which costs well under a minute, so that its floorplan
+# check and early sign-off read the same legal placement as a full run.
+.PHONY: ci-layout ci-flow ci-early ci-floorplan
+ci-layout: bank-views
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(FLOW_BUILD)/rse/synth/rse.v
-	$(call take_netlist,rse)
-	$(call level_make,rse) $(call keep_synthesis,rse) $(call results,rse)/3_3_place_gp.odb
+	$(call place_level,rse)
+
+ci-flow: ci-layout
 	$(call ci_checks,rse_bank)
 	$(call ci_checks,rse)
-	$(call EQUIVALENCE,$(FLOW_BUILD)/rse_bank)
-	$(call EQUIVALENCE,$(FLOW_BUILD)/rse)
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse_bank,equivalence)
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse,equivalence)
+	$(call placed_netlist,rse_bank)
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse_bank,placed_equivalence)
+	$(call placed_netlist,rse)
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse,placed_equivalence)
+
+# Early sign-off of constraints and taps on the placed levels
+SIGNOFF_THREADS ?= $(FLOW_THREADS)
+SIGNOFF_BUILD = $(patsubst $(PROJECT_DIR)/%,%,$(FLOW_BUILD))
+ci-early: ci-layout
+	cd $(PROJECT_DIR) && signoff run signoff/rse_bank.toml -j $(SIGNOFF_THREADS) -D build=$(SIGNOFF_BUILD) \
+		--early $(call results,rse_bank)/3_place.odb.def --out $(FLOW_BUILD)/early_bank
+	cd $(PROJECT_DIR) && signoff run signoff/rse.toml -j $(SIGNOFF_THREADS) -D build=$(SIGNOFF_BUILD) \
+		--early $(call results,rse)/3_place.odb.def --out $(FLOW_BUILD)/early_top
+
+# Floorplan and scan targets of both placed levels, and the check's own test
+ci-floorplan: ci-layout test-check-floorplan
+	$(call check_floorplan,rse_bank)
+	$(call check_floorplan,rse)
 
 equivalence-bank: synth-bank
-	$(call EQUIVALENCE,$(FLOW_BUILD)/rse_bank)
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse_bank,equivalence)
 
 # Top level
 synth-top: bank-views
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(FLOW_BUILD)/rse/synth/rse.v
 
-$(FLOW_BUILD)/rse/synth/rse.v: $(TOP_SOURCES) $(BANK_VIEWS) $(PROJECT_DIR)/constraints/rse.sdc $(TOOLS_DIR)/synth.tcl $(FLOW_DIR)/rse/config.mk
+$(FLOW_BUILD)/rse/synth/rse.v: $(TOP_SOURCES) $(BANK_VIEWS) $(PROJECT_DIR)/constraints/rse.sdc $(SYNTHESIS_SCRIPTS) $(FLOW_DIR)/rse/config.mk
 	$(call synthesize_level,rse)
 
 place-top: synth-top
 	$(call place_level,rse)
 
+# Timing summary of the placed top at both corners
+timing-top: place-top
+	$(call level_make,rse) run RUN_SCRIPT=$(FLOW_DIR)/report_timing.tcl RUN_LOG_NAME_STEM=report_timing \
+		REPORT_DATABASE=$(call results,rse)/3_place.odb
+
 equivalence-top: synth-top
-	$(call EQUIVALENCE,$(FLOW_BUILD)/rse)
+	$(call EQUIVALENCE,$(FLOW_BUILD)/rse,equivalence)

@@ -226,6 +226,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set latches 0
 set report {}
+set functional_inputs {}
 for {set index 0} {$index < $chain_count} {incr index} {
     set input [$block findBTerm [::scan_port in $index]]
     set previous [$input getNet]
@@ -254,6 +255,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
             set previous [::scan_output_net [$inst findITerm QN] scan_net_[$inst getId]]
             set previous_clock_net [[$inst findITerm CLK] getNet]
         } else {
+            set functional [[$inst findITerm scan_in] getNet]
+            if {$functional ne "NULL"} {
+                lappend functional_inputs [list [$inst getName] scan_in [$functional getName]]
+            }
             ::scan_connect [$inst findITerm scan_in] $previous
             set out [$inst findITerm scan_out]
             if {[$out getNet] ne "NULL"} {
@@ -318,6 +323,13 @@ foreach chain $report {
     lassign $chain index count names
     puts $stream "chain $index $count [join $names { }]"
     puts "scan stitch: chain $index holds $count flops"
+}
+close $stream
+
+# Write the nets that the block scan inputs had before stitching, for the equivalence proof
+set stream [open $::env(RESULTS_DIR)/scan_block_inputs.txt w]
+foreach entry $functional_inputs {
+    puts $stream $entry
 }
 close $stream
 puts "scan stitch: $chain_count chains, $total flops, $latches lockup latches, $removed cells removed"

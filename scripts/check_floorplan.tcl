@@ -136,7 +136,7 @@ if {$level eq "rse_bank"} {
         if {abs($gap - $::env(CENTRAL_COLUMN_WIDTH)) > 0.01} {
             fail "central column is $gap um wide"
         } else {
-            pass "banks 0 to 7 in a row on the centre line, central column $gap um"
+            pass [format "banks 0 to 7 in a row on the centre line, central column %.3f um" $gap]
         }
     }
 }
@@ -183,11 +183,11 @@ foreach bterm [$block getBTerms] {
         if {$supply} {
             set want [list M9 any]
         } elseif {[string match wf_* $name]} {
-            set want [list M5 north_third]
+            set want [list {M5 M7} north_third]
         } elseif {[string match l2_* $name]} {
-            set want [list M5 south_third]
+            set want [list {M5 M7} south_third]
         } else {
-            set want [list M4 west]
+            set want [list {M4 M6} west]
         }
     }
     lassign $want want_layer side
@@ -200,7 +200,7 @@ foreach bterm [$block getBTerms] {
         west { set good [expr {$x < 0.5}] }
         default { set good 1 }
     }
-    if {!$good || ($supply ? $want_layer ni $layer : $layer ne $want_layer)} {
+    if {!$good || ($supply ? $want_layer ni $layer : $layer ni $want_layer)} {
         incr misplaced
         if {$misplaced <= 5} {
             fail "pin $name on $layer at ($x, $y), expected $want_layer $side"
@@ -209,6 +209,46 @@ foreach bterm [$block getBTerms] {
 }
 if {$misplaced == 0} {
     pass "every pin on its edge and layer"
+}
+
+# Check the pin order of the integration notes at the top
+# Pins must follow the listed order along each edge and take the edge's two layers in turn.
+if {$level eq "rse"} {
+    source $::env(FLOW_DIR)/rse/pin_order.tcl
+    foreach {edge order axis direction} [list north $north_order 0 1 south $south_order 0 1 west $west_order 1 -1] {
+        set layers [dict get $edge_layers $edge]
+        set previous ""
+        set faults 0
+        set index 0
+        foreach name $order {
+            set bterm [$block findBTerm $name]
+            set place [expr {$bterm eq "NULL" ? {} : [pin_place $bterm]}]
+            if {![llength $place]} {
+                incr faults
+                fail "pin $name of the $edge order is missing"
+                continue
+            }
+            set position [expr {$direction * [lindex $place $axis]}]
+            set want_layer [lindex $layers [expr {$index % 2}]]
+            if {($previous ne "" && $position <= $previous) || [lindex $place 2] ne $want_layer} {
+                incr faults
+                if {$faults <= 5} {
+                    fail "pin $name is out of the $edge order on [lindex $place 2] at ([lindex $place 0], [lindex $place 1])"
+                }
+            }
+            set previous $position
+            incr index
+        }
+        if {$faults == 0} {
+            pass "[llength $order] pins of the $edge edge in order on [join $layers { and }]"
+        }
+    }
+    set clock_y [lindex [pin_place [$block findBTerm clk]] 1]
+    if {abs($clock_y - $die_height / 2) > 1.0} {
+        fail "clk at y $clock_y is off the centre line"
+    } else {
+        pass "clk on the centre line at y $clock_y"
+    }
 }
 
 # Check the routing layers of the settings

@@ -27,14 +27,15 @@ export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/rse.v
 export EQUIVALENCE_RESETS = rst_n presetn
 
 # Floorplan
-# Synthesis gives 6,629 um2 of top cells, the scan flops add 684 and taps and port buffers about 400. With
-# the banks' 1,037 um2 of cells and the 6,205 um2 of the 18 macros that is 14,955 um2, which at 52% needs
-# 28,760 um2: 878 x 0.432 um by 281 rows. The bank row is 8 x 25.92 um long, and the 171.94 um left over
-# go to the west end (43.2 um) and the central column (128.736 um).
-export DIE_AREA = 0 0 379.296 75.87
-export CORE_AREA = 0 0 379.296 75.87
-export WEST_END_WIDTH = 43.2
-export CENTRAL_COLUMN_WIDTH = 128.736
+# The placed netlist of the RTL at 51,752 cells and 11,582 scan flops held 10,230 um2 of top
+# cells after repair, which with the banks' 1,037 um2 of cells and the macros makes 17,468 um2 flat. At 52%
+# that needs 33,592 um2, so the strip is 950 sites of 0.432 um by 304 rows of 0.27 um, 410.4 x 82.08 um. The
+# bank row takes 8 x 25.92 um, and the 203.04 um left over keep the earlier split of about one part west
+# end (51.84 um) to three parts central column (151.2 um).
+export DIE_AREA = 0 0 410.4 82.08
+export CORE_AREA = 0 0 410.4 82.08
+export WEST_END_WIDTH = 51.84
+export CENTRAL_COLUMN_WIDTH = 151.2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rse/macros.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54
