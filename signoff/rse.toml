@@ -1,0 +1,85 @@
+# Top level sign-off
+
+include = "signoff/rse.limits.toml"
+design = "designs/rse.json"
+patience = 4
+
+# Layout build folder, which CI gives with -D
+[vars]
+build = "build/flow"
+
+[files]
+synth = "$build/rse/synth/rse.v"
+def = "$build/rse/results/6_final.def"
+gds = "$build/rse/results/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "rse_bank"
+lef = "$build/rse_bank/views/rse_bank.lef"
+gds = "$build/rse_bank/results/6_final.gds"
+lib = { slow = "$build/rse_bank/views/rse_bank_slow.lib", fast = "$build/rse_bank/views/rse_bank_fast.lib", typical = "$build/rse_bank/views/rse_bank_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rse.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse.sdc"]
+
+# West-edge status outputs, timed as far as the branch port
+[[timing.port]]
+name = ["rse_ready", "mbist_done", "mbist_fail"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.64]
+
+# Scan ports, a quarter of the core period outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.294]
+output_ns = [0.0, 0.294]
+
+# Scan shift at 10 ns, with the functional ports at their own budgets
+[[timing.port]]
+name = "wf_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["br_*", "rse_ready", "mbist_done", "mbist_fail"]
+modes = ["shift"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Test controls and resets in shift, a quarter of the shift period outside
+[[timing.port]]
+name = ["test_mode", "scan_en", "mbist_en", "scan_in*", "scan_out*", "rst_n", "presetn"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
