@@ -123,6 +123,9 @@ module rse_tb;
   longint   last_event_cycle;
   int       last_event_tag;
   int       event_wait;
+  bit       cmd_drop;
+  bit       event_dropped;
+  bit       test_mode_request;
 
   // random front end
   bit       random_frontend;
@@ -187,6 +190,8 @@ module rse_tb;
   int        withhold_max;
   int        withhold_left;
   bit        error_next_read;
+  bit        extra_credit;
+  bit        extra_credit_now;
   longint    last_l2_request_cycle;
   int        l2_errors_injected;
 
@@ -326,6 +331,7 @@ module rse_tb;
 
   task automatic drive_cycle();
     mbist_en = mbist_request;
+    test_mode = test_mode_request;
     rst_n = reset_request > 0 ? 1'b0 : 1'b1;
     if (reset_request > 0)
       reset_request--;
@@ -359,6 +365,7 @@ module rse_tb;
     responses.delete();
     withhold_left = 0;
     cmd_event = 0;
+    cmd_drop = 0;
     cmd_retire = 0;
     cmd_mispredict = 0;
     last_mispredict_cycle = -10;
@@ -376,6 +383,7 @@ module rse_tb;
     br_retire_tag = 0;
     br_mispredict = 0;
     br_mispredict_tag = 0;
+    event_dropped = 0;
     if (!in_service)
       return;
     if (random_frontend && !cmd_event && !cmd_retire && !cmd_mispredict)
@@ -389,16 +397,21 @@ module rse_tb;
       br_mispredict_tag = 5'(cmd_mispredict_tag);
       last_mispredict_cycle = cycle;
     end
-    if (cmd_event && !event_allowed(cmd_op, cmd_sof, cmd_sol)) begin
+    if (cmd_event && !cmd_drop && !event_allowed(cmd_op, cmd_sof, cmd_sol)) begin
       event_wait++;
       if (event_wait == 20000) begin
-        model.fail("front end could not present an event for 20000 cycles");
+        model.fail($sformatf({"front end could not present an event for 20000 cycles: %0d live tags, %0d orders, ",
+                              "%0d spill lanes, %0d fill lanes, spill beat waiting %0b, wf_spill_ready %b"},
+                             model.live.size(), model.outstanding(), model.spill_queue.size(),
+                             model.fill_queue.size(), spill_beat.valid, wf_spill_ready));
         finish_run();
       end
     end
     else if (cmd_event) begin
       event_wait = 0;
       cmd_event = 0;
+      event_dropped = cmd_drop;
+      cmd_drop = 0;
       br_valid = 1;
       br_op = 2'(cmd_op);
       br_sof = 7'(cmd_sof);
@@ -569,8 +582,14 @@ module rse_tb;
     l2_rsp_valid = 0;
     l2_rsp_data = 0;
     l2_rsp_error = 0;
+    extra_credit_now = 0;
     if (!in_service)
       return;
+    if (extra_credit && credit_due.size() == 0) begin
+      l2_req_credit = 1;
+      extra_credit = 0;
+      extra_credit_now = 1;
+    end
     if (withhold_left > 0)
       withhold_left--;
     else if (withhold_permille > 0 && chance(withhold_permille))
@@ -650,7 +669,7 @@ module rse_tb;
       end
       credit_due.push_back(cycle + credit_delay + pick(0, credit_jitter));
     end
-    if (l2_req_credit)
+    if (l2_req_credit && !extra_credit_now)
       block_credits++;
     if (l2_rsp_credit === 1'b1) begin
       response_credits++;
@@ -829,8 +848,8 @@ module rse_tb;
       end
     end
 
-    // event, unless a mispredict came in the same cycle
-    if (br_valid && !br_mispredict) begin
+    // event, unless a mispredict came in the same cycle or the block must drop it
+    if (br_valid && !br_mispredict && !event_dropped) begin
       void'(model.apply_event(int'(br_op), int'(br_sof), int'(br_sol)));
       last_event_cycle = cycle;
     end
@@ -888,6 +907,12 @@ module rse_tb;
     present_event(OP_MARKER, sof, sol);
   endtask
 
+  // Present an event that the block must drop whole, so the model leaves it out
+  task automatic present_dropped(int op, int sof, int sol);
+    cmd_drop = 1;
+    present_event(op, sof, sol);
+  endtask
+
   task automatic retire_one();
     cmd_retire = 1;
     step();
@@ -918,10 +943,23 @@ module rse_tb;
     apb_request_data = data;
     apb_done = 0;
     apb_request = 1;
-    wait (apb_done);
+    wait_apb_done();
     step();
     read_data = apb_response_data;
     error = apb_response_error;
+  endtask
+
+  // An access that never completes ends the run, because every later step waits for it
+  task automatic wait_apb_done();
+    int guard = 0;
+    while (!apb_done && guard < 20000) begin
+      step();
+      guard++;
+    end
+    if (!apb_done) begin
+      model.fail($sformatf("APB access to %h did not complete", apb_request_address));
+      finish_run();
+    end
   endtask
 
   task automatic apb_read(logic [11:0] address, output logic [31:0] data);
@@ -1293,6 +1331,11 @@ module rse_tb;
     done_rise_cycle = -1;
     bogus_spill = 0;
     cmd_event = 0;
+    cmd_drop = 0;
+    event_dropped = 0;
+    test_mode_request = 0;
+    extra_credit = 0;
+    extra_credit_now = 0;
     cmd_retire = 0;
     cmd_mispredict = 0;
     cmd_tag = -1;

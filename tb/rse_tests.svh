@@ -224,6 +224,35 @@
       idle(20);
     end
     check_quiet();
+
+    // A return soon after an event that orders no work still reads the group below top_fe at once
+    for (int kind = 0; kind < 3; kind++)
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int n = 0; n < 3; n++)
+          call(124, 4);
+        drain();
+        retire_all();
+        idle(10);
+        case (kind)
+          0: branch();
+          1: frame_marker(120, 4);
+          default: call(100, 4);
+        endcase
+        idle(gap);
+        first_fill_cycle = -1;
+        return_to(124, 12);
+        presented = last_event_cycle;
+        drain();
+        latency = int'(first_fill_cycle - presented);
+        $display("cycle %0d: return %0d cycles after event kind %0d shows its first beat after %0d cycles", cycle,
+                 gap + 1, kind, latency);
+        if (latency != 5)
+          model.fail($sformatf("return latency %0d cycles after an event that orders no work, the specification gives 5",
+                               latency));
+        retire_all();
+        idle(10);
+      end
+    check_quiet();
   endtask
 
   // 3. Memory BIST
@@ -440,6 +469,81 @@
     retire_all();
     unwind_to(20, 40);
     check_quiet();
+
+    order_queue_overflow();
+
+    $display("cycle %0d: wrong tag and a credit too many", cycle);
+    cmd_tag = (model.next_tag + 3) % TAGS;
+    branch();
+    idle(10);
+    apb_expect(REG_ERROR_STATUS, 32'h0005_0004, 32'h000F_0007, "ERROR_STATUS after a branch with a wrong tag");
+    apb_expect(REG_TAGS, {10'd0, 6'(model.live.size()), 3'd0, 5'(model.next_tag), 8'd0}, 32'h003F_1F00,
+               "TAGS after a branch with a wrong tag");
+    apb_write(REG_ERROR_STATUS, 32'h7);
+    retire_all();
+    settle_l2();
+    extra_credit = 1;
+    idle(10);
+    apb_expect(REG_ERROR_STATUS, 32'h0007_0004, 32'h000F_0007, "ERROR_STATUS after a credit with no request");
+    apb_write(REG_ERROR_STATUS, 32'h7);
+    call_chain(20);
+    drain();
+    retire_all();
+    unwind_to(20, 40);
+    check_quiet();
+  endtask
+
+  // Fill the order queue with held work, then present events that would overflow it
+  task automatic expect_overflow_dropped(int op, int sof, int sol, string what);
+    int top_fe = model.fe.top_fe;
+    if (model.order_kind(op, sof, sol) == KIND_NONE)
+      model.fail($sformatf("%s would order no work", what));
+    present_dropped(op, sof, sol);
+    idle(10);
+    apb_expect(REG_ERROR_STATUS, 32'h0002_0004, 32'h000F_0007, {"ERROR_STATUS after ", what});
+    apb_expect(REG_TOP_FE, 32'(top_fe), 32'hFFFF, {"TOP_FE after ", what});
+    apb_expect(REG_TAGS, {10'd0, 6'(model.live.size()), 3'd0, 5'(model.next_tag), 3'd0, 5'(model.oldest_tag())},
+               model.live.size() > 0 ? 32'h003F_1F1F : 32'h003F_1F00, {"TAGS after ", what});
+    apb_write(REG_ERROR_STATUS, 32'h7);
+  endtask
+
+  task automatic order_queue_overflow();
+    // Hold eight spill orders
+    $display("cycle %0d: eight spill orders held at the working file", cycle);
+    call_chain(40);
+    drain();
+    retire_all();
+    spill_pause = 1;
+    while (model.outstanding() < MAX_ORDERS) begin
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      call(124, 4);
+    end
+    branch();
+    expect_overflow_dropped(OP_CALL, 124, 4, "a call that overflows the order queue");
+    expect_overflow_dropped(OP_MARKER, 127, 20, "a frame marker that overflows the order queue");
+    expect_overflow_dropped(OP_RETURN, 124, 40, "a return that overflows the order queue");
+    spill_pause = 0;
+    drain();
+    retire_all();
+
+    // Hold eight fill orders
+    $display("cycle %0d: eight fill orders held at the working file", cycle);
+    fill_hold = 1;
+    while (model.outstanding() < MAX_ORDERS) begin
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      return_to(124, 8);
+    end
+    idle(40);
+    expect_overflow_dropped(OP_RETURN, 124, 8, "a return while eight fills wait");
+    expect_overflow_dropped(OP_CALL, 124, 127, "a call while eight fills wait");
+    fill_hold = 0;
+    drain();
+    retire_all();
+    check_quiet();
+    unwind_to(20, 40);
+    check_quiet();
   endtask
 
   // 6. Core reset alone in mid-traffic
@@ -498,6 +602,73 @@
     random_frontend = 1;
     idle(3000);
     random_frontend = 0;
+    check_quiet();
+
+    scan_test_resets();
+  endtask
+
+  // In test_mode both resets bypass their synchronizers, and only the output register delays rse_ready
+  task automatic scan_test_resets();
+    longint fell, rose;
+    int guard;
+
+    $display("cycle %0d: test_mode with both resets high", cycle);
+    retire_all();
+    drain();
+    set_wf_size(8'hB3);
+
+    // Stop background work first, because in test_mode the store reads return write data
+    apb_write(REG_CONTROL, 0);
+    settle_l2();
+    test_mode_request = 1;
+    idle(20);
+    apb_expect(REG_CORE_STATUS, 1, 1, "CORE_STATUS in test_mode");
+    apb_expect(REG_WF_SIZE, 32'hB3, 32'hFF, "WF_SIZE in test_mode");
+
+    $display("cycle %0d: core reset in test_mode", cycle);
+    reset_request = 6;
+    step();
+    fell = cycle;
+    guard = 0;
+    while (rse_ready === 1'b1 && guard < 10) begin
+      step();
+      guard++;
+    end
+    $display("cycle %0d: rse_ready low %0d cycles after rst_n fell in test_mode", cycle, cycle - fell);
+    if (cycle > fell + 1)
+      model.fail($sformatf("rse_ready fell %0d cycles after rst_n in test_mode, the reset must follow its pin", cycle - fell));
+    while (reset_request > 0)
+      step();
+    rose = cycle + 1;
+    guard = 0;
+    while (rse_ready !== 1'b1 && guard < 10) begin
+      step();
+      guard++;
+    end
+    $display("cycle %0d: rse_ready high %0d cycles after rst_n rose in test_mode", cycle, cycle - rose);
+    if (cycle > rose + 1)
+      model.fail($sformatf("rse_ready rose %0d cycles after rst_n in test_mode, the reset must follow its pin", cycle - rose));
+    while (!in_service)
+      step();
+    wait_core_status();
+    apb_expect(REG_WF_SIZE, 32'h80, 32'hFF, "WF_SIZE after a core reset in test_mode");
+
+    $display("cycle %0d: APB reset in test_mode", cycle);
+    apb_reset_cycles = 2;
+    idle(30);
+    apb_start(0, REG_ID, 0);
+    apb_wait();
+    if (apb_response_error || apb_response_data != 32'h5253_4501)
+      model.fail("ID read right after an APB reset in test_mode failed");
+    apb_expect(REG_CORE_STATUS, 1, 1, "CORE_STATUS after an APB reset in test_mode");
+
+    $display("cycle %0d: back to functional use", cycle);
+    test_mode_request = 0;
+    core_reset(8);
+    call_chain(60);
+    drain();
+    retire_all();
+    unwind_to(20, 40);
     check_quiet();
   endtask
 
@@ -1090,6 +1261,202 @@
     check_quiet();
     case_end();
 
+    // Lanes of up to four spill orders share one beat, at every group of a 64-register block
+    case_begin("spill_orders_share_a_beat");
+    fresh_start();
+    call_chain(60);
+    drain();
+    retire_all();
+    call(124, 1);
+    while (model.fe.top_fe % 64 != 0) begin
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      call(124, 1);
+    end
+    drain();
+    begin
+      int sizes[$] = '{1, 1, 1, 1,  1, 2, 1,  1, 1, 2,  1, 3,  2, 1, 1,  2, 2,  3, 1,  4,  1, 1, 1, 1};
+      int index = 1;
+      for (int group = 0; group < 16; group++) begin
+        int filled = 0;
+        spill_pause = 1;
+        while (filled < 4) begin
+          filled += model.fe.sol;
+          if (model.live.size() > 8)
+            cmd_retire = 1;
+          call(124, sizes[index % sizes.size()]);
+          index++;
+        end
+        idle(2);
+        spill_pause = 0;
+        idle(4);
+      end
+    end
+    drain();
+    retire_all();
+    check_quiet();
+    unwind_to(20, 40);
+    check_quiet();
+    case_end();
+
+    // A mispredict after a tag comes round again leaves the committed lanes of its first use alone
+    case_begin("committed_lanes_kept_across_tag_reuse");
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 4095);
+    call_chain(530);
+    drain();
+    retire_all();
+    credit_withhold = 1;
+    idle(200);
+    for (int n = 0; n < 12; n++)
+      call(124, 4);
+    idle(30);
+    $display("cycle %0d: %0d spill lanes wait for room, wf_spill_ready %b", cycle, model.spill_queue.size(),
+             wf_spill_ready);
+    retire_all();
+    for (int n = 0; n < TAGS - 1; n++)
+      branch();
+    retire_one();
+    branch();
+    mispredict(model.tag_of[model.live[0]]);
+    idle(20);
+    credit_withhold = 0;
+    drain();
+    retire_all();
+    check_quiet();
+    unwind_to(model.fe.bof > 1500 ? model.fe.bof - 1500 : 0, 100);
+    check_quiet();
+    case_end();
+
+    collection_word_reload(0);
+    collection_word_reload(1);
+
+    // A retire of an older tag leaves a held spill uncommitted, so a mispredict still cancels it
+    case_begin("held_spill_cancelled_after_older_retire");
+    fresh_start();
+    call_chain(60);
+    drain();
+    retire_all();
+    for (int wait_cycles = 4; wait_cycles <= 36; wait_cycles += 16) begin
+      branch();
+      branch();
+      tag = last_event_tag;
+      return_to(124, 12);
+      drain();
+      call(124, 4);
+      idle(wait_cycles);
+      retire_one();
+      idle(4);
+      mispredict(tag);
+      drain();
+      retire_all();
+      check_quiet();
+      return_chain(2, 124, 12);
+      drain();
+      retire_all();
+      call_chain(4);
+      drain();
+      retire_all();
+    end
+    unwind_to(20, 40);
+    check_quiet();
+    case_end();
+
+    // Background fill takes back registers that a background beat cleaned for a spill into the full store
+    case_begin("store_full_spill_meets_background_fill");
+    for (int episode = 0; episode < 4; episode++) begin
+      fresh_start();
+      model.nat_permille = 1000;
+      apb_write(REG_HIGH_WATER, 4095);
+      apb_write(REG_LOW_WATER, 4095);
+      call_chain(520);
+      drain();
+      retire_all();
+      // Retire at once, because a live return holds both the next spill and the background fill
+      for (int n = 0; n < 3; n++) begin
+        call(124, 8);
+        call(124, 4);
+        retire_all();
+        idle(episode);
+        return_to(124, 8);
+        retire_all();
+        idle(8);
+      end
+      drain();
+      $display("cycle %0d: %0d L2 writes and %0d L2 reads so far", cycle, l2_write_beats_total, l2_read_beats_total);
+      unwind_to(model.fe.bof > 2300 ? model.fe.bof - 2300 : 0, 120);
+    end
+    apb_write(REG_LOW_WATER, 256);
+    check_quiet();
+    case_end();
+
+    // Cases from the protocol models' counterexamples
+    spill_waits_for_earlier_fill();
+    top_repaired_after_cancelled_spill();
+    late_fill_responses_dropped();
+    nat_follows_refilled_group();
+    demand_fill_held_by_older_checkpoint();
+    fill_lane_gated_at_port();
+
     if (cases_failed > 0)
       $display("%0d review cases failed", cases_failed);
   endtask
+
+  // Dirty moves back into a group while background-fill reads of that group are still out at L2
+  task automatic collection_word_reload(bit saturate);
+    int top, dirty, bottom, target;
+    case_begin(saturate ? "collection_word_reload_with_reads_full" : "collection_word_reload_beside_fill_reads");
+    fresh_start();
+    model.nat_permille = 500;
+    apb_write(REG_HIGH_WATER, 0);
+    call_chain(600);
+    drain();
+    retire_all();
+    settle_l2();
+    apb_write(REG_LOW_WATER, 0);
+    read_store_state(top, dirty, bottom);
+
+    // Lower top to the group above bottom
+    target = (bottom / 63 + 1) * 63 + 20;
+    while (model.fe.top_fe > target + 8) begin
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      return_to(124, 8);
+    end
+    drain();
+    retire_all();
+    idle(20);
+
+    // Hold a background fill at L2
+    response_hold = 1;
+    read_store_state(top, dirty, bottom);
+    apb_write(REG_LOW_WATER, 32'(top - bottom + (saturate ? 300 : 6)));
+    idle(40);
+    apb_write(REG_LOW_WATER, 0);
+    $display("cycle %0d: %0d background-fill reads held at L2", cycle, responses.size());
+
+    // Move dirty back into that group
+    while (model.fe.top_fe > bottom + 12) begin
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      return_to(124, 4);
+    end
+    drain();
+    retire_all();
+    for (int n = 0; n < 6; n++)
+      call(124, 4);
+    idle(60);
+    response_hold = 0;
+    drain();
+    retire_all();
+    call_chain(40);
+    drain();
+    retire_all();
+    settle_l2();
+    check_quiet();
+    unwind_to(model.fe.bof > 300 ? model.fe.bof - 300 : 0, 60);
+    check_quiet();
+    case_end();
+  endtask
+
+`include "tb/rse_model_cases.svh"
