@@ -89,6 +89,23 @@ module rse_engine #(
   output logic [5:0]   stat_live_count
 );
 
+  // Take setup values into local registers
+  // The register block sits at the west end, so its outputs reach the engine
+  // through long wires. A setup value then takes effect one cycle later.
+  logic [7:0]   wf_size;
+  logic [47:9]  bsp_base;
+  logic [11:0]  high_water;
+  logic [11:0]  low_water;
+  logic         background_enable;
+
+  always_ff @(posedge clk) begin
+    wf_size           <= cfg_wf_size;
+    bsp_base          <= cfg_bsp_base;
+    high_water        <= cfg_high_water;
+    low_water         <= cfg_low_water;
+    background_enable <= cfg_background_enable;
+  end
+
   // Front end
   logic         order_valid;
   logic         order_spill;
@@ -101,15 +118,15 @@ module rse_engine #(
   logic         return_port;
   logic [15:0]  fast_below;
   logic         mispredict_now;
-  logic [31:0]  port_cancel;
-  logic         port_retire;
-  logic [4:0]   port_retire_tag;
   logic [15:0]  return_low;
   logic [15:0]  return_high;
   logic         retire_now;
   logic [4:0]   retire_tag;
   logic [31:0]  retire_onehot;
   logic [31:0]  cancel_tags;
+  logic         cancel_any;
+  logic [31:0]  port_candidates;
+  logic         port_mispredict;
   logic [31:0]  live_tags;
   logic [4:0]   oldest_tag;
   logic [5:0]   seq_next;
@@ -131,7 +148,7 @@ module rse_engine #(
     .clk                  (clk),
     .rst_n                (rst_n),
     .accept               (accept),
-    .cfg_wf_size          (cfg_wf_size),
+    .cfg_wf_size          (wf_size),
     .br_valid             (br_valid),
     .br_op                (br_op),
     .br_sof               (br_sof),
@@ -159,9 +176,9 @@ module rse_engine #(
     .retire_tag           (retire_tag),
     .retire_onehot        (retire_onehot),
     .cancel_tags          (cancel_tags),
-    .port_cancel          (port_cancel),
-    .port_retire          (port_retire),
-    .port_retire_tag      (port_retire_tag),
+    .cancel_any           (cancel_any),
+    .port_candidates      (port_candidates),
+    .port_mispredict      (port_mispredict),
     .live_tags            (live_tags),
     .oldest_tag           (oldest_tag),
     .seq_next             (seq_next),
@@ -210,6 +227,7 @@ module rse_engine #(
     .retire_now     (retire_now),
     .retire_tag     (retire_tag),
     .cancel_tags    (cancel_tags),
+    .cancel_any     (cancel_any),
     .window_valid   (spill_window_valid),
     .window_low     (spill_window_low),
     .window_high    (spill_window_high),
@@ -318,6 +336,7 @@ module rse_engine #(
     .retire_now      (retire_now),
     .retire_tag      (retire_tag),
     .cancel_tags     (cancel_tags),
+    .cancel_any      (cancel_any),
     .bottom          (bottom_position),
     .spill_pending   (spill_pending),
     .spill_seq       (spill_oldest_seq),
@@ -364,9 +383,8 @@ module rse_engine #(
     .retire_now     (retire_now),
     .retire_tag     (retire_tag),
     .cancel_tags    (cancel_tags),
-    .port_cancel    (port_cancel),
-    .port_retire    (port_retire),
-    .port_retire_tag (port_retire_tag),
+    .port_candidates (port_candidates),
+    .port_mispredict (port_mispredict),
     .issue          (read_issue),
     .pending        (read_pending),
     .reserve_ok     (reserve_ok),
@@ -447,10 +465,10 @@ module rse_engine #(
   rse_store_control u_store_control (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .cfg_bsp_base          (cfg_bsp_base),
-    .cfg_high_water        (cfg_high_water),
-    .cfg_low_water         (cfg_low_water),
-    .cfg_background_enable (cfg_background_enable),
+    .cfg_bsp_base          (bsp_base),
+    .cfg_high_water        (high_water),
+    .cfg_low_water         (low_water),
+    .cfg_background_enable (background_enable),
     .cfg_poison_arm        (cfg_poison_arm),
     .poison_taken          (poison_taken),
     .return_port           (return_port),

@@ -23,6 +23,7 @@ module rse_fill_orders (
   input  logic        retire_now,
   input  logic [4:0]  retire_tag,
   input  logic [31:0] cancel_tags,
+  input  logic        cancel_any,
 
   // program order and store state
   input  logic [15:0] bottom,
@@ -57,15 +58,16 @@ module rse_fill_orders (
     return 6'(a - b) >= 6'd32;
   endfunction
 
-  logic [15:0] low    [8];
-  logic [15:0] high   [8];
-  logic [4:0]  tag    [8];
-  logic        commit [8];
-  logic [5:0]  seq    [8];
+  logic [15:0] low     [8];
+  logic [15:0] high    [8];
+  logic [15:0] highest [8];
+  logic [4:0]  tag     [8];
+  logic        commit  [8];
+  logic [5:0]  seq     [8];
   logic [3:0]  head;
   logic [3:0]  issue_pointer;
   logic [3:0]  tail;
-  logic [15:0] cursor;
+  logic [15:0] cursor_highest;
   logic        cursor_valid;
 
   assign count = tail - head;
@@ -85,6 +87,7 @@ module rse_fill_orders (
   logic [3:0]  window_valid;
   logic [15:0] window_low  [4];
   logic [15:0] window_high [4];
+  logic [15:0] window_highest;
   logic [4:0]  window_tag  [4];
   logic [3:0]  window_commit;
   logic [5:0]  window_seq  [4];
@@ -102,12 +105,15 @@ module rse_fill_orders (
       window_commit[j] = commit[index];
       window_seq[j]    = seq[index];
     end
+    window_highest = highest[issue_pointer[2:0]];
   end
 
   // Find the next group and its lanes
-  logic [15:0] start;
+  // Each order keeps its highest position, and the cursor the highest one
+  // still to read, so that no decrement stands in front of the lane search.
   logic [15:0] last_position;
   logic [15:0] base;
+  logic [15:0] base_below;
   logic        eligible;
   logic [3:0]  included;
   logic [3:0]  lane_ok;
@@ -115,24 +121,29 @@ module rse_fill_orders (
   logic [3:0]  lane_last;
   logic [1:0]  lowest_lane;
   logic [15:0] new_cursor;
+  logic [15:0] new_highest;
   logic [3:0]  completed;
   logic [2:0]  pops;
   logic        continuing;
 
-  assign start         = cursor_valid ? cursor : window_high[0];
-  assign last_position = start - 16'd1;
+  assign last_position = cursor_valid ? cursor_highest : window_highest;
   assign base          = {last_position[15:2], 2'b00};
+  assign base_below    = {last_position[15:2] - 14'd1, 2'b11};
 
   assign eligible = window_valid[0]
                   & (~spill_pending | older(window_seq[0], spill_seq))
                   & (~repair_pending | older(window_seq[0], repair_seq));
 
   // Pack later orders that continue in the same group
+  // An order after a pending top repair stays out, because the repair must
+  // come between it and the older orders even when a restored top_fe makes
+  // the positions continue.
   logic [3:1] joins;
 
   always_comb begin
     for (int j = 1; j < 4; j++)
-      joins[j] = window_valid[j] & (window_high[j] == window_low[j-1]) & (window_low[j-1] > base);
+      joins[j] = window_valid[j] & (window_high[j] == window_low[j-1]) & (window_low[j-1] > base)
+               & (~repair_pending | older(window_seq[j], repair_seq));
   end
 
   assign included[0] = eligible;
@@ -164,12 +175,22 @@ module rse_fill_orders (
         lowest_lane = 2'(i);
   end
 
-  assign new_cursor = base + {14'd0, lowest_lane};
+  assign new_cursor  = {base[15:2], lowest_lane};
+  assign new_highest = (lowest_lane == 2'd0) ? base_below : {base[15:2], lowest_lane - 2'd1};
+
+  // Compare each order's low end with every lane before the lowest lane is known
+  logic [3:0] low_at_or_above [4];
+
+  always_comb begin
+    for (int j = 0; j < 4; j++)
+      for (int i = 0; i < 4; i++)
+        low_at_or_above[j][i] = window_low[j] >= {base[15:2], 2'(i)};
+  end
 
   always_comb begin
     pops = 3'd0;
     for (int j = 0; j < 4; j++) begin
-      completed[j] = included[j] & (window_low[j] >= new_cursor);
+      completed[j] = included[j] & low_at_or_above[j][lowest_lane];
       if (completed[j] && pops == 3'(j))
         pops = pops + 3'd1;
     end
@@ -190,6 +211,7 @@ module rse_fill_orders (
   logic [3:0]  early_last;
   logic [1:0]  early_lowest;
   logic [15:0] early_cursor;
+  logic [15:0] early_highest;
   logic        early_done;
   logic        extend;
 
@@ -218,16 +240,30 @@ module rse_fill_orders (
         early_lowest = 2'(i);
   end
 
-  assign early_cursor = base + {14'd0, early_lowest};
-  assign early_done   = early_low >= early_cursor;
-  assign extend       = load & (early_lanes != 4'd0) & push & ~push_fast;
+  assign early_cursor  = {base[15:2], early_lowest};
+  assign early_highest = (early_lowest == 2'd0) ? base_below : {base[15:2], early_lowest - 2'd1};
+  assign early_done    = early_low >= early_cursor;
+  assign extend        = load & (early_lanes != 4'd0) & push & ~push_fast;
 
   // Ask for a demand fill when the first order reaches below bottom
+  // The request is registered, because it only starts an L2 read. It is
+  // dropped in the cycle of a cancel, which may have removed its order.
   logic [15:0] first_needed;
+  logic        demand_seen;
 
-  assign first_needed    = (window_low[0] > base) ? window_low[0] : base;
-  assign demand_valid    = eligible & (first_needed < bottom);
-  assign demand_position = first_needed;
+  assign first_needed = (window_low[0] > base) ? window_low[0] : base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      demand_seen     <= 1'b0;
+      demand_position <= 16'd0;
+    end else begin
+      demand_seen     <= eligible & (first_needed < bottom);
+      demand_position <= first_needed;
+    end
+  end
+
+  assign demand_valid = demand_seen & ~cancel_any;
 
   // Drop cancelled lanes from the new group
   logic [3:0] found_mask;
@@ -258,16 +294,29 @@ module rse_fill_orders (
     end
   end
 
-  assign new_tail = (|cancel_tags) ? head + survivors : tail + {3'd0, push};
+  assign new_tail = cancel_any ? head + survivors : tail + {3'd0, push};
 
   // Advance the iterator
+  // A cancel cuts a suffix of the queue, and the iterator restarts at the new
+  // tail if it would stand in that suffix. No order is pushed in the cycle of a
+  // cancel, so the test is made for every number of orders that can complete
+  // and the count only picks one.
   logic [3:0]  issue_pointer_next;
   logic [15:0] cursor_next;
   logic        cursor_valid_next;
+  logic [4:0]  beyond_survivors;
+  logic        restart;
+
+  always_comb begin
+    for (int k = 0; k < 5; k++)
+      beyond_survivors[k] = 4'(issue_pointer - head) + 4'(k) >= survivors;
+  end
+
+  assign restart = cancel_any & ((load && lane_ok != 4'd0) ? beyond_survivors[pops] : beyond_survivors[0]);
 
   always_comb begin
     issue_pointer_next = issue_pointer;
-    cursor_next        = cursor;
+    cursor_next        = cursor_highest;
     cursor_valid_next  = cursor_valid;
     if (push && push_fast) begin
       if (push_low >= fast_base) begin
@@ -275,21 +324,19 @@ module rse_fill_orders (
         cursor_valid_next  = 1'b0;
       end else begin
         issue_pointer_next = tail;
-        cursor_next        = fast_base;
+        cursor_next        = fast_base - 16'd1;
         cursor_valid_next  = 1'b1;
       end
     end else if (extend) begin
       issue_pointer_next = early_done ? tail + 4'd1 : tail;
-      cursor_next        = early_cursor;
+      cursor_next        = early_highest;
       cursor_valid_next  = ~early_done;
     end else if (load && lane_ok != 4'd0) begin
       issue_pointer_next = issue_pointer + {1'b0, pops};
-      cursor_next        = new_cursor;
+      cursor_next        = new_highest;
       cursor_valid_next  = continuing;
     end
-    // Restart at the new tail when a mispredict cancels the order being read
-    if (4'(issue_pointer_next - head) > 4'(new_tail - head)
-        || ((|cancel_tags) && 4'(issue_pointer_next - head) == 4'(new_tail - head))) begin
+    if (restart) begin
       issue_pointer_next = new_tail;
       cursor_valid_next  = 1'b0;
     end
@@ -298,37 +345,39 @@ module rse_fill_orders (
   // Update the queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head          <= 4'd0;
-      issue_pointer <= 4'd0;
-      tail          <= 4'd0;
-      cursor        <= 16'd0;
-      cursor_valid  <= 1'b0;
+      head           <= 4'd0;
+      issue_pointer  <= 4'd0;
+      tail           <= 4'd0;
+      cursor_highest <= 16'd0;
+      cursor_valid   <= 1'b0;
       for (int e = 0; e < 8; e++) begin
-        low[e]    <= 16'd0;
-        high[e]   <= 16'd0;
-        tag[e]    <= 5'd0;
-        commit[e] <= 1'b0;
-        seq[e]    <= 6'd0;
+        low[e]     <= 16'd0;
+        high[e]    <= 16'd0;
+        highest[e] <= 16'd0;
+        tag[e]     <= 5'd0;
+        commit[e]  <= 1'b0;
+        seq[e]     <= 6'd0;
       end
     end else begin
       for (int e = 0; e < 8; e++)
         if (retire_now && tag[e] == retire_tag)
           commit[e] <= 1'b1;
 
-      head          <= head + {1'b0, deliver_count};
-      issue_pointer <= issue_pointer_next;
-      cursor        <= cursor_next;
-      cursor_valid  <= cursor_valid_next;
+      head           <= head + {1'b0, deliver_count};
+      issue_pointer  <= issue_pointer_next;
+      cursor_highest <= cursor_next;
+      cursor_valid   <= cursor_valid_next;
 
-      if (|cancel_tags) begin
+      if (cancel_any) begin
         tail <= new_tail;
       end else if (push) begin
-        low[tail[2:0]]    <= push_low;
-        high[tail[2:0]]   <= push_high;
-        tag[tail[2:0]]    <= push_tag;
-        commit[tail[2:0]] <= push_commit;
-        seq[tail[2:0]]    <= push_seq;
-        tail              <= tail + 4'd1;
+        low[tail[2:0]]     <= push_low;
+        high[tail[2:0]]    <= push_high;
+        highest[tail[2:0]] <= push_high - 16'd1;
+        tag[tail[2:0]]     <= push_tag;
+        commit[tail[2:0]]  <= push_commit;
+        seq[tail[2:0]]     <= push_seq;
+        tail               <= tail + 4'd1;
       end
     end
   end

@@ -1,7 +1,7 @@
 // Working-file fill output
 
 module rse_fill_output #(
-  parameter int DEPTH = 5
+  parameter int DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,9 +19,8 @@ module rse_fill_output #(
   input  logic         retire_now,
   input  logic [4:0]   retire_tag,
   input  logic [31:0]  cancel_tags,
-  input  logic [31:0]  port_cancel,
-  input  logic         port_retire,
-  input  logic [4:0]   port_retire_tag,
+  input  logic [31:0]  port_candidates,
+  input  logic         port_mispredict,
 
   // reservation for reads in flight
   input  logic [1:0]   issue,
@@ -42,6 +41,7 @@ module rse_fill_output #(
 
   localparam int PW = $clog2(DEPTH + 1);
   localparam int IW = $clog2(DEPTH);
+  localparam int RW = $clog2(2 * DEPTH + 4);
 
   function automatic logic [IW-1:0] wrap(input logic [IW-1:0] index);
     return (index == IW'(DEPTH - 1)) ? '0 : index + 1'b1;
@@ -63,39 +63,62 @@ module rse_fill_output #(
     return result;
   endfunction
 
-  // Output register
-  logic         out_valid;
-  logic [3:0]   out_mask;
-  logic [19:0]  out_tag;
-  logic [3:0]   out_commit;
-  logic [3:0]   out_last;
-  logic [259:0] out_data;
+  // Output pair
+  // The port shows one of two output registers. A beat is loaded only into a
+  // register that is already free, so wf_fill_ready reaches the pointer and the
+  // valid flags but no data enable.
+  logic         pair_valid  [2];
+  logic [3:0]   pair_mask   [2];
+  logic [19:0]  pair_tag    [2];
+  logic [3:0]   pair_commit [2];
+  logic [3:0]   pair_last   [2];
+  logic [259:0] pair_data   [2];
+  logic         shown;
+  logic [3:0]   shown_lane;
 
-  // Clear lanes that a mispredict of the last cycle discards
-  // The port registers see the mispredict at the same edge as the working file,
-  // so the beat presented in the next cycle is gated here and not in the register.
-  // The gating uses the lane vector that the front end registers from the pins.
-  logic [3:0] out_mask_live;
-  logic [3:0] out_commit_live;
+  // Clear lanes that this cycle's mispredict discards
+  // The cancel vector is registered from the pins at the same edge as the
+  // working file sees the mispredict, so the beat on the port loses them now.
+  logic [3:0] live_mask   [2];
+  logic [3:0] live_commit [2];
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      for (int i = 0; i < 4; i++)
+        live_mask[k][i] = pair_mask[k][i]
+                        & ~(port_mispredict & port_candidates[pair_tag[k][5*i +: 5]] & ~pair_commit[k][i]);
+      live_commit[k] = retired(pair_tag[k], pair_commit[k], retire_now, retire_tag);
+    end
+  end
+
+  // Drive the port
+  logic [3:0] shown_mask;
+  logic       shown_empty;
   logic       transfer;
 
-  assign out_mask_live   = survivors(out_mask, out_tag, out_commit, port_cancel);
-  assign out_commit_live = retired(out_tag, out_commit, port_retire, port_retire_tag);
-  assign wf_fill_valid   = accept & out_valid & (out_mask_live != 4'd0);
-  assign wf_fill_mask    = out_mask_live;
-  assign wf_fill_tag     = out_tag;
-  assign wf_fill_commit  = out_commit_live;
-  assign wf_fill_data    = out_data;
-  assign transfer        = wf_fill_valid & wf_fill_ready;
+  assign shown_mask     = shown ? live_mask[1] : live_mask[0];
+  assign shown_empty    = shown_mask == 4'd0;
+  assign wf_fill_valid  = accept & (shown ? pair_valid[1] : pair_valid[0]) & ~shown_empty;
+  assign wf_fill_mask   = shown_mask;
+  assign wf_fill_tag    = shown ? pair_tag[1] : pair_tag[0];
+  assign wf_fill_commit = shown ? live_commit[1] : live_commit[0];
+
+  // Each lane of data has its own copy of the pointer
+  always_comb begin
+    for (int i = 0; i < 4; i++)
+      wf_fill_data[65*i +: 65] = shown_lane[i] ? pair_data[1][65*i +: 65] : pair_data[0][65*i +: 65];
+  end
+
+  assign transfer = wf_fill_valid & wf_fill_ready;
 
   // Count orders whose last register leaves
   logic [3:0] delivered_last;
 
-  assign delivered_last = transfer ? (out_last & out_mask_live) : 4'd0;
+  assign delivered_last = transfer ? ((shown ? pair_last[1] : pair_last[0]) & shown_mask) : 4'd0;
   assign deliver_count  = 3'(delivered_last[0]) + 3'(delivered_last[1])
                         + 3'(delivered_last[2]) + 3'(delivered_last[3]);
 
-  // Queue behind the output register
+  // Queue behind the output pair
   logic [3:0]    queue_mask   [DEPTH];
   logic [19:0]   queue_tag    [DEPTH];
   logic [3:0]    queue_commit [DEPTH];
@@ -105,63 +128,84 @@ module rse_fill_output #(
   logic [IW-1:0] queue_tail;
   logic [PW-1:0] queue_count;
   logic          queue_empty;
-  logic [IW-1:0] head_index;
+  logic          queue_full;
 
   assign queue_empty = queue_count == '0;
-  assign head_index  = queue_head;
+  assign queue_full  = queue_count == PW'(DEPTH);
 
   // Decide the moves of this cycle
+  // Every choice but the release of the shown register depends on flops only.
+  logic       shown_valid;
+  logic       shown_done;
+  logic       target;
+  logic       room;
   logic [3:0] arrive_mask_live;
-  logic       out_free;
   logic       take_queue;
   logic       take_arrival;
-  logic       push;
   logic       drop_arrival;
+  logic       push;
 
+  assign shown_valid      = shown ? pair_valid[1] : pair_valid[0];
+  assign shown_done       = shown_valid & (transfer | shown_empty);
+  assign target           = shown_valid ? ~shown : shown;
+  assign room             = ~(target ? pair_valid[1] : pair_valid[0]);
   assign arrive_mask_live = survivors(arrive_mask, arrive_tag, arrive_commit, cancel_tags);
-  assign out_free         = ~out_valid | transfer | (out_mask_live == 4'd0);
-  assign take_queue       = out_free & ~queue_empty;
+  assign take_queue       = room & ~queue_empty;
   assign drop_arrival     = arrive_valid & (arrive_mask_live == 4'd0);
-  assign take_arrival     = out_free & queue_empty & arrive_valid & ~drop_arrival;
+  assign take_arrival     = room & queue_empty & arrive_valid & ~drop_arrival;
   assign push             = arrive_valid & ~drop_arrival & ~take_arrival;
 
-  // Update the output register
+  // Update the output pair
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      out_mask   <= 4'd0;
-      out_tag    <= 20'd0;
-      out_commit <= 4'd0;
-      out_last   <= 4'd0;
-    end else if (take_queue) begin
-      out_mask   <= survivors(queue_mask[head_index], queue_tag[head_index], queue_commit[head_index], cancel_tags);
-      out_valid  <= survivors(queue_mask[head_index], queue_tag[head_index], queue_commit[head_index], cancel_tags) != 4'd0;
-      out_tag    <= queue_tag[head_index];
-      out_commit <= retired(queue_tag[head_index], queue_commit[head_index], retire_now, retire_tag);
-      out_last   <= queue_last[head_index];
-    end else if (take_arrival) begin
-      out_valid  <= 1'b1;
-      out_mask   <= arrive_mask_live;
-      out_tag    <= arrive_tag;
-      out_commit <= retired(arrive_tag, arrive_commit, retire_now, retire_tag);
-      out_last   <= arrive_last;
-    end else if (out_free) begin
-      out_valid <= 1'b0;
+      shown      <= 1'b0;
+      shown_lane <= 4'd0;
+      for (int k = 0; k < 2; k++) begin
+        pair_valid[k]  <= 1'b0;
+        pair_mask[k]   <= 4'd0;
+        pair_tag[k]    <= 20'd0;
+        pair_commit[k] <= 4'd0;
+        pair_last[k]   <= 4'd0;
+      end
     end else begin
-      out_mask   <= out_mask_live;
-      out_commit <= out_commit_live;
+      shown      <= shown ^ shown_done;
+      shown_lane <= {4{shown ^ shown_done}};
+      for (int k = 0; k < 2; k++) begin
+        if (take_queue && target == 1'(k)) begin
+          pair_mask[k]   <= survivors(queue_mask[queue_head], queue_tag[queue_head], queue_commit[queue_head], cancel_tags);
+          pair_valid[k]  <= survivors(queue_mask[queue_head], queue_tag[queue_head], queue_commit[queue_head], cancel_tags) != 4'd0;
+          pair_tag[k]    <= queue_tag[queue_head];
+          pair_commit[k] <= retired(queue_tag[queue_head], queue_commit[queue_head], retire_now, retire_tag);
+          pair_last[k]   <= queue_last[queue_head];
+        end else if (take_arrival && target == 1'(k)) begin
+          pair_valid[k]  <= 1'b1;
+          pair_mask[k]   <= arrive_mask_live;
+          pair_tag[k]    <= arrive_tag;
+          pair_commit[k] <= retired(arrive_tag, arrive_commit, retire_now, retire_tag);
+          pair_last[k]   <= arrive_last;
+        end else begin
+          if (shown_done && shown == 1'(k))
+            pair_valid[k] <= 1'b0;
+          pair_mask[k]   <= live_mask[k];
+          pair_commit[k] <= live_commit[k];
+        end
+      end
     end
   end
 
+  // Write a free register every cycle, from the queue head or the arrival
   always_ff @(posedge clk) begin
-    if (take_queue)
-      out_data <= queue_data[head_index];
-    else if (take_arrival)
-      out_data <= arrive_data;
+    for (int k = 0; k < 2; k++)
+      if (!pair_valid[k])
+        pair_data[k] <= queue_empty ? arrive_data : queue_data[queue_head];
   end
 
   // Update the queue
   // The tail entry is written in every cycle that it is free and counted only when pushed.
+  logic tail_free;
+
+  assign tail_free = ~queue_full | take_queue;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head  <= '0;
@@ -180,7 +224,7 @@ module rse_fill_output #(
       end
       if (take_queue)
         queue_head <= wrap(queue_head);
-      if (queue_count != PW'(DEPTH)) begin
+      if (tail_free) begin
         queue_mask[queue_tail]   <= arrive_mask_live;
         queue_tag[queue_tail]    <= arrive_tag;
         queue_commit[queue_tail] <= retired(arrive_tag, arrive_commit, retire_now, retire_tag);
@@ -193,23 +237,27 @@ module rse_fill_output #(
   end
 
   always_ff @(posedge clk) begin
-    if (queue_count != PW'(DEPTH))
+    if (tail_free)
       queue_data[queue_tail] <= arrive_data;
   end
 
-  // Reserve queue space before a read issues
-  // A macro read can't be held, so every beat in flight owns a queue entry
-  // until it reaches the output register.
-  logic [PW-1:0] reserved;
+  // Reserve space before a read issues
+  // A macro read can't be held, so every beat in flight owns a place in the
+  // queue or the pair until it reaches the port. The pair is counted from its
+  // flags, so a beat leaving the port frees its place one cycle later.
+  logic [RW-1:0] reserved;
+  logic [RW-1:0] pair_count;
+
+  assign pair_count = RW'(pair_valid[0]) + RW'(pair_valid[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       reserved <= '0;
     else
-      reserved <= reserved + PW'(issue) - PW'(take_queue) - PW'(take_arrival) - PW'(drop_arrival);
+      reserved <= reserved + RW'(issue) - RW'(take_queue) - RW'(take_arrival) - RW'(drop_arrival);
   end
 
   // A fast read taken at the port is counted from its E1 cycle on
-  assign reserve_ok = (reserved + PW'(pending)) < PW'(DEPTH);
+  assign reserve_ok = (reserved + pair_count + RW'(pending)) < RW'(DEPTH + 2);
 
 endmodule

@@ -42,9 +42,9 @@ module rse_frontend
   output logic [4:0]   retire_tag,
   output logic [31:0]  retire_onehot,
   output logic [31:0]  cancel_tags,
-  output logic [31:0]  port_cancel,
-  output logic         port_retire,
-  output logic [4:0]   port_retire_tag,
+  output logic         cancel_any,
+  output logic [31:0]  port_candidates,
+  output logic         port_mispredict,
   output logic [31:0]  live_tags,
   output logic [4:0]   oldest_tag,
   output logic [5:0]   seq_next,
@@ -85,7 +85,6 @@ module rse_frontend
   logic        mispredict_valid;
   logic [4:0]  mispredict_tag;
   logic        retire_valid;
-  logic [4:0]  retire_tag_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,7 +96,6 @@ module rse_frontend
       mispredict_valid <= 1'b0;
       mispredict_tag   <= 5'd0;
       retire_valid     <= 1'b0;
-      retire_tag_q     <= 5'd0;
     end else begin
       event_valid      <= br_valid & accept;
       event_op         <= br_op;
@@ -107,7 +105,6 @@ module rse_frontend
       mispredict_valid <= br_mispredict & accept;
       mispredict_tag   <= br_mispredict_tag;
       retire_valid     <= br_retire & accept;
-      retire_tag_q     <= br_retire_tag;
     end
   end
 
@@ -117,41 +114,23 @@ module rse_frontend
   logic [5:0]  live_count;
   logic [31:0] live_vector;
 
-  // Apply the retire first
+  // Retire and mispredict decisions of the events in the port registers
+  // They are taken one cycle early from the pins, on the tag state that the
+  // registers take next, so that the cancel vector leaves a flop.
   logic        retire_ok;
+  logic        mispredict_ok;
+  logic [4:0]  mispredict_age;
+
+  // Apply the retire first
   logic [4:0]  oldest_after;
   logic [5:0]  live_after;
   logic [31:0] live_after_vector;
 
-  assign retire_ok         = retire_valid & (live_count != 6'd0) & (retire_tag_q == oldest);
   assign oldest_after      = oldest + {4'd0, retire_ok};
   assign live_after        = live_count - {5'd0, retire_ok};
   assign retire_onehot     = retire_ok ? (32'd1 << oldest) : 32'd0;
   assign live_after_vector = live_vector & ~retire_onehot;
-
-  // Then the mispredict
-  // Ages are compared against the oldest tag before the retire. That gives the
-  // same order for every tag that is still live after it.
-  logic [4:0]  mispredict_age;
-  logic        mispredict_ok;
-  logic        mispredict_wraps;
-
-  assign mispredict_age   = mispredict_tag - oldest_after;
-  assign mispredict_wraps = mispredict_tag < oldest;
-  assign mispredict_ok    = mispredict_valid & live_vector[mispredict_tag]
-                          & ~(retire_ok & (mispredict_tag == oldest));
-
-  always_comb begin
-    for (int t = 0; t < 32; t++) begin
-      logic at_or_above;
-      logic below_oldest;
-      logic younger;
-      at_or_above  = 5'(t) >= mispredict_tag;
-      below_oldest = 5'(t) < oldest;
-      younger      = mispredict_wraps ? (at_or_above & below_oldest) : (at_or_above | below_oldest);
-      cancel_tags[t] = mispredict_ok & live_after_vector[t] & younger;
-    end
-  end
+  assign cancel_any        = mispredict_ok;
 
   // Front-end state
   logic [15:0] top_fe_below;
@@ -262,10 +241,18 @@ module rse_frontend
   assign ckpt_rd_tag       = mispredict_tag;
   assign ckpt_spare_unused = ckpt_rd_data[89:56];
 
-  // Update tags
+  // Compute the next tag state
   logic [31:0] allocate_onehot;
+  logic        allocate;
+  logic [31:0] live_next;
+  logic [5:0]  count_next;
+  logic [4:0]  next_tag_next;
 
-  assign allocate_onehot = (accepted & allocating) ? (32'd1 << next_tag) : 32'd0;
+  assign allocate        = accepted & allocating;
+  assign allocate_onehot = allocate ? (32'd1 << next_tag) : 32'd0;
+  assign live_next       = (live_after_vector & ~cancel_tags) | allocate_onehot;
+  assign count_next      = mispredict_ok ? {1'b0, mispredict_age} : live_after + {5'd0, allocate};
+  assign next_tag_next   = mispredict_ok ? mispredict_tag : next_tag + {4'd0, allocate};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -275,60 +262,69 @@ module rse_frontend
       live_vector <= 32'd0;
       seq         <= 6'd0;
     end else begin
-      oldest <= oldest_after;
-      if (mispredict_ok) begin
-        next_tag    <= mispredict_tag;
-        live_count  <= {1'b0, mispredict_age};
-        live_vector <= live_after_vector & ~cancel_tags;
-      end else begin
-        next_tag    <= next_tag + {4'd0, accepted & allocating};
-        live_count  <= live_after + {5'd0, accepted & allocating};
-        live_vector <= live_after_vector | allocate_onehot;
-      end
+      oldest      <= oldest_after;
+      next_tag    <= next_tag_next;
+      live_count  <= count_next;
+      live_vector <= live_next;
       if (order_valid)
         seq <= seq + 6'd1;
     end
   end
 
-  // Find the fill lanes that a mispredict at the port discards
-  // This repeats the retire and mispredict checks one cycle early on the state
-  // that the tag registers take next, so that the fill output gates its lanes
-  // with a register. A tag allocated by the event now in E1 is left out,
-  // because no fill lane of it can be in the output register yet.
-  logic [31:0] live_keep;
-  logic [5:0]  count_keep;
+  // Decide the retire and mispredict at the pins
+  // A retire is applied before a mispredict of the same cycle, and ages are
+  // taken from the oldest tag before that retire, which orders every tag that
+  // stays live the same way.
   logic        early_retire;
   logic [31:0] early_retire_onehot;
   logic        early_mispredict;
   logic        early_wraps;
+  logic [4:0]  early_age;
+  logic [31:0] early_cancel;
 
-  assign live_keep           = live_after_vector & ~cancel_tags;
-  assign count_keep          = mispredict_ok ? {1'b0, mispredict_age} : live_after;
-  assign early_retire        = br_retire & accept & (count_keep != 6'd0) & (br_retire_tag == oldest_after);
+  assign early_retire        = br_retire & accept & (count_next != 6'd0) & (br_retire_tag == oldest_after);
   assign early_retire_onehot = early_retire ? (32'd1 << oldest_after) : 32'd0;
-  assign early_mispredict    = br_mispredict & accept & live_keep[br_mispredict_tag]
+  assign early_mispredict    = br_mispredict & accept & live_next[br_mispredict_tag]
                              & ~(early_retire & (br_mispredict_tag == oldest_after));
   assign early_wraps         = br_mispredict_tag < oldest_after;
+  assign early_age           = br_mispredict_tag - oldest_after - {4'd0, early_retire};
+
+  always_comb begin
+    for (int t = 0; t < 32; t++) begin
+      logic at_or_above;
+      logic below_oldest;
+      logic younger;
+      at_or_above     = 5'(t) >= br_mispredict_tag;
+      below_oldest    = 5'(t) < oldest_after;
+      younger         = early_wraps ? (at_or_above & below_oldest) : (at_or_above | below_oldest);
+      early_cancel[t] = live_next[t] & ~early_retire_onehot[t] & younger;
+    end
+  end
+
+  // The candidates leave the check of the mispredicted tag out of their path.
+  // The fill output port has its own copy, so that its gating sees a flop with
+  // a small load.
+  logic [31:0] cancel_candidates;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_cancel     <= 32'd0;
-      port_retire     <= 1'b0;
-      port_retire_tag <= 5'd0;
+      retire_ok         <= 1'b0;
+      mispredict_ok     <= 1'b0;
+      mispredict_age    <= 5'd0;
+      cancel_candidates <= 32'd0;
+      port_candidates   <= 32'd0;
+      port_mispredict   <= 1'b0;
     end else begin
-      for (int t = 0; t < 32; t++) begin
-        logic at_or_above;
-        logic below_oldest;
-        logic younger;
-        at_or_above  = 5'(t) >= br_mispredict_tag;
-        below_oldest = 5'(t) < oldest_after;
-        younger      = early_wraps ? (at_or_above & below_oldest) : (at_or_above | below_oldest);
-        port_cancel[t] <= early_mispredict & live_keep[t] & ~early_retire_onehot[t] & younger;
-      end
-      port_retire     <= early_retire;
-      port_retire_tag <= oldest_after;
+      retire_ok         <= early_retire;
+      mispredict_ok     <= early_mispredict;
+      mispredict_age    <= early_age;
+      cancel_candidates <= early_cancel;
+      port_candidates   <= early_cancel;
+      port_mispredict   <= early_mispredict;
     end
   end
+
+  assign cancel_tags = cancel_candidates & {32{mispredict_ok}};
 
   // Keep the live checkpoint tops in flops
   logic [15:0] tops [32];
@@ -399,11 +395,28 @@ module rse_frontend
   end
 
   // Keep the first fill position of the next return ready
+  // Each candidate is decremented before the choice, which comes late.
+  logic [15:0] below_restored;
+  logic [15:0] below_spill;
+  logic [15:0] below_fill;
+  logic [15:0] below_kept;
+
+  assign below_restored = ckpt_rd_data[15:0] - 16'd1;
+  assign below_spill    = top_fe + {6'd0, frame_need} - {8'd0, cfg_wf_size} - 16'd1;
+  assign below_fill     = bof - {9'd0, event_sol} - 16'd1;
+  assign below_kept     = top_fe - 16'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       top_fe_below <= 16'hFFFF;
+    else if (restore_read)
+      top_fe_below <= below_restored;
+    else if (accepted && spill)
+      top_fe_below <= below_spill;
+    else if (accepted && fill)
+      top_fe_below <= below_fill;
     else
-      top_fe_below <= top_fe_next - 16'd1;
+      top_fe_below <= below_kept;
   end
 
   // Take it from the checkpoint while the state is restored
@@ -424,50 +437,48 @@ module rse_frontend
   end
 
   // Bound the live checkpoint tops for the background fill hold
-  // The maximum takes two cycles, so the three latest front-end tops join it
-  // to cover checkpoints written in that time.
+  // The maximum is a tree of three register stages. The front-end tops of
+  // this cycle and the last four join it to cover checkpoints written in that
+  // time, so the bound can only be too high, and then a fill waits longer.
+  function automatic logic [15:0] larger(input logic [15:0] a, input logic [15:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
   logic [15:0] quarter_max [8];
+  logic [15:0] half_max [2];
   logic [15:0] tree_max;
-  logic [15:0] top_fe_delay [2];
+  logic [15:0] top_fe_delay [3];
+  logic [15:0] recent_max;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int g = 0; g < 8; g++)
         quarter_max[g] <= 16'd0;
-      tree_max        <= 16'd0;
-      top_fe_delay[0] <= 16'd0;
-      top_fe_delay[1] <= 16'd0;
+      half_max[0] <= 16'd0;
+      half_max[1] <= 16'd0;
+      tree_max    <= 16'd0;
+      recent_max  <= 16'd0;
+      for (int d = 0; d < 3; d++)
+        top_fe_delay[d] <= 16'd0;
     end else begin
       for (int g = 0; g < 8; g++) begin
-        logic [15:0] best;
-        best = 16'd0;
+        logic [15:0] live_top [4];
         for (int i = 0; i < 4; i++)
-          if (live_vector[4*g+i] && tops[4*g+i] > best)
-            best = tops[4*g+i];
-        quarter_max[g] <= best;
+          live_top[i] = live_vector[4*g+i] ? tops[4*g+i] : 16'd0;
+        quarter_max[g] <= larger(larger(live_top[0], live_top[1]), larger(live_top[2], live_top[3]));
       end
-      begin
-        logic [15:0] best;
-        best = 16'd0;
-        for (int g = 0; g < 8; g++)
-          if (quarter_max[g] > best)
-            best = quarter_max[g];
-        tree_max <= best;
-      end
+      for (int h = 0; h < 2; h++)
+        half_max[h] <= larger(larger(quarter_max[4*h], quarter_max[4*h+1]),
+                              larger(quarter_max[4*h+2], quarter_max[4*h+3]));
+      tree_max   <= larger(half_max[0], half_max[1]);
+      recent_max <= larger(larger(top_fe, top_fe_delay[0]), larger(top_fe_delay[1], top_fe_delay[2]));
       top_fe_delay[0] <= top_fe;
-      top_fe_delay[1] <= top_fe_delay[0];
+      for (int d = 1; d < 3; d++)
+        top_fe_delay[d] <= top_fe_delay[d-1];
     end
   end
 
-  always_comb begin
-    hold_top_max = tree_max;
-    if (top_fe > hold_top_max)
-      hold_top_max = top_fe;
-    if (top_fe_delay[0] > hold_top_max)
-      hold_top_max = top_fe_delay[0];
-    if (top_fe_delay[1] > hold_top_max)
-      hold_top_max = top_fe_delay[1];
-  end
+  assign hold_top_max = larger(larger(tree_max, recent_max), top_fe);
 
   // Report protocol errors, lowest code first
   logic retire_error;

@@ -222,7 +222,9 @@ module rse_l2_port
 
   // Check the response against credits and reads
   // Each read carries the fill epoch of its issue, and a read issued before the
-  // last cancel is dropped here, with its credit returned as usual.
+  // last cancel is dropped, with its credit returned as usual. The epoch moves
+  // at the edge after a cancel, so an entry of the old epoch is dropped by the
+  // compare at once and by its own flag from the cycle after.
   logic [BW-1:0]        held_credits;
   logic                 no_credit;
   logic                 no_read;
@@ -234,7 +236,7 @@ module rse_l2_port
   assign no_credit      = response_valid & (held_credits == '0);
   assign no_read        = response_valid & ~no_credit & (track_count == 5'd0);
   assign track_pop      = response_valid & ~no_credit & ~no_read;
-  assign stale          = response_info[1] & ((response_info[3:2] != fill_epoch) | cancel_fills);
+  assign stale          = response_info[1] & (response_info[3:2] != fill_epoch);
   assign store_response = response_valid & ~no_credit;
 
   // Fill buffer
@@ -245,19 +247,32 @@ module rse_l2_port
   logic [IW-1:0]        buffer_head;
   logic [IW-1:0]        buffer_tail;
   logic [BW-1:0]        buffer_count;
+  logic [BUFFER_DEPTH-1:0] data_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_head  <= '0;
       buffer_tail  <= '0;
       buffer_count <= '0;
+      data_head    <= BUFFER_DEPTH'(1);
     end else begin
       if (store_response)
         buffer_tail <= wrap(buffer_tail);
-      if (head_pop)
+      if (head_pop) begin
         buffer_head <= wrap(buffer_head);
+        data_head   <= {data_head[BUFFER_DEPTH-2:0], data_head[BUFFER_DEPTH-1]};
+      end
       buffer_count <= buffer_count + BW'(store_response) - BW'(head_pop);
     end
+  end
+
+  logic cancel_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cancel_late <= 1'b0;
+    else
+      cancel_late <= cancel_fills;
   end
 
   always_ff @(posedge clk) begin
@@ -268,7 +283,7 @@ module rse_l2_port
         buffer_info[e]  <= '0;
       end
     end else begin
-      if (cancel_fills)
+      if (cancel_late)
         for (int e = 0; e < BUFFER_DEPTH; e++)
           if (buffer_info[e][1])
             buffer_drop[e] <= 1'b1;
@@ -285,11 +300,62 @@ module rse_l2_port
       buffer_data[buffer_tail] <= response_data;
   end
 
-  assign head_valid = buffer_count != '0;
-  assign head_data  = buffer_data[buffer_head];
-  assign head_error = buffer_error[buffer_head];
-  assign head_drop  = buffer_drop[buffer_head];
-  assign head_info  = buffer_info[buffer_head];
+  // Read the data of the head entry with a one-hot pointer
+  always_comb begin
+    head_data = '0;
+    for (int e = 0; e < BUFFER_DEPTH; e++)
+      if (data_head[e])
+        head_data = head_data | buffer_data[e];
+  end
+
+  // Keep the head entry's flags and information in their own register
+  // The engine decodes them in front of its store arbitration, so they come
+  // from flops and not through the head pointer's multiplexer. The register
+  // takes the entry that is head after this cycle's pop and write.
+  logic [IW-1:0]        second;
+  logic                 refill_from_response;
+  logic                 next_valid;
+  logic                 next_error;
+  logic                 next_drop;
+  logic [INFO_BITS-1:0] next_info;
+
+  assign second               = wrap(buffer_head);
+  assign refill_from_response = store_response & ((buffer_count == '0) | ((buffer_count == BW'(1)) & head_pop));
+
+  always_comb begin
+    next_valid = (buffer_count + BW'(store_response) - BW'(head_pop)) != '0;
+    if (refill_from_response) begin
+      next_error = response_error;
+      next_drop  = no_read | stale;
+      next_info  = response_info;
+    end else if (head_pop) begin
+      next_error = buffer_error[second];
+      next_drop  = buffer_drop[second] | (cancel_late & buffer_info[second][1]);
+      next_info  = buffer_info[second];
+    end else begin
+      next_error = buffer_error[buffer_head];
+      next_drop  = buffer_drop[buffer_head] | (cancel_late & buffer_info[buffer_head][1]);
+      next_info  = buffer_info[buffer_head];
+    end
+  end
+
+  logic head_flag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_error <= 1'b0;
+      head_flag  <= 1'b1;
+      head_info  <= '0;
+    end else begin
+      head_valid <= next_valid;
+      head_error <= next_error;
+      head_flag  <= next_drop;
+      head_info  <= next_info;
+    end
+  end
+
+  assign head_drop = head_flag | (head_info[1] & (head_info[3:2] != fill_epoch));
 
   // Response credits held by the L2
   always_ff @(posedge clk) begin

@@ -95,12 +95,15 @@ module rse_spill_input #(
     end
   end
 
-  // Match lanes to the oldest spill orders
+  // Compare the window with the positions of the beat's group
+  // The compares depend on the order registers alone, so they run beside the
+  // lane match, and the match only picks among their results.
   logic [15:0] expected;
   logic [13:0] group;
+  logic [15:0] position [5];
   logic [3:0]  chained;
-  logic [3:0]  lane_ok;
-  logic [1:0]  lane_owner [4];
+  logic [4:0]  below_high [4];
+  logic [4:0]  at_high [4];
 
   assign expected = window_low[0];
   assign group    = expected[15:2];
@@ -111,18 +114,31 @@ module rse_spill_input #(
   assign chained[3] = chained[2] & window_valid[3] & (window_low[3] == window_high[2]);
 
   always_comb begin
+    for (int p = 0; p < 4; p++)
+      position[p] = {group, 2'(p)};
+    position[4] = {group + 14'd1, 2'b00};
+    for (int j = 0; j < 4; j++)
+      for (int p = 0; p < 5; p++) begin
+        below_high[j][p] = position[p] < window_high[j];
+        at_high[j][p]    = position[p] == window_high[j];
+      end
+  end
+
+  // Match lanes to the oldest spill orders
+  logic [3:0] lane_ok;
+  logic [1:0] lane_owner [4];
+
+  always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [15:0] position;
-      logic        found;
-      position      = {group, 2'(i)};
+      logic found;
       found         = 1'b0;
       lane_owner[i] = 2'd0;
       for (int j = 3; j >= 0; j--)
-        if (chained[j] && position < window_high[j]) begin
+        if (chained[j] && below_high[j][i]) begin
           found         = 1'b1;
           lane_owner[i] = 2'(j);
         end
-      lane_ok[i] = lane_live[i] & found & (position >= expected)
+      lane_ok[i] = lane_live[i] & found & (2'(i) >= expected[1:0])
                  & (input_tag[i] == window_tag[lane_owner[i]]);
     end
   end
@@ -132,7 +148,7 @@ module rse_spill_input #(
   // Advance the expected position
   logic [1:0]  highest_lane;
   logic [1:0]  lowest_lane;
-  logic [15:0] received;
+  logic [3:0]  completed;
 
   always_comb begin
     highest_lane = 2'd0;
@@ -145,17 +161,18 @@ module rse_spill_input #(
         lowest_lane = 2'(i);
   end
 
-  assign received = {group, highest_lane} + 16'd1;
-
+  // An order is complete when its end is at or below the position after the highest lane
   always_comb begin
+    for (int j = 0; j < 4; j++)
+      completed[j] = chained[j] & ~below_high[j][3'(highest_lane) + 3'd1];
     pop_count = 3'd0;
     if (lane_ok != 4'd0)
       for (int j = 0; j < 4; j++)
-        if (chained[j] && window_high[j] <= received && pop_count == 3'(j))
+        if (completed[j] && pop_count == 3'(j))
           pop_count = pop_count + 3'd1;
     progress_write = (lane_ok != 4'd0) && (pop_count < 3'd4) && chained[pop_count[1:0]]
-                   && (received > window_low[pop_count[1:0]]);
-    progress_value = received;
+                   && ((pop_count == 3'd0) || !at_high[pop_count[1:0] - 2'd1][3'(highest_lane) + 3'd1]);
+    progress_value = position[3'(highest_lane) + 3'd1];
   end
 
   // Matched beat FIFO
@@ -230,6 +247,42 @@ module rse_spill_input #(
     end
   end
 
+  // Compute the next state of every entry
+  logic [3:0]       mask_next   [DEPTH];
+  logic [3:0]       commit_next [DEPTH];
+  logic [31:0]      hold_next   [DEPTH];
+  logic [13:0]      group_next  [DEPTH];
+  logic [5:0]       seq_next    [DEPTH];
+  logic [DEPTH-1:0] fresh_next;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int i = 0; i < 4; i++) begin
+        logic committed;
+        committed         = fifo_commit[e][i] | (retire_now & (fifo_tag[e][i] == retire_tag));
+        commit_next[e][i] = committed;
+        mask_next[e][i]   = fifo_mask[e][i] & ~(cancel_tags[fifo_tag[e][i]] & ~committed);
+      end
+      hold_next[e]  = fifo_hold[e] & ~retire_onehot & ~cancel_tags;
+      fresh_next[e] = fifo_fresh[e];
+      group_next[e] = fifo_group[e];
+      seq_next[e]   = fifo_seq[e];
+    end
+    if (hold_valid) begin
+      hold_next[hold_index]  = hold_vector;
+      fresh_next[hold_index] = 1'b0;
+    end
+    if (!fifo_full) begin
+      mask_next[tail_index]  = lane_ok & ~lane_cancel;
+      group_next[tail_index] = group;
+      seq_next[tail_index]   = window_seq[lane_owner[lowest_lane]];
+      for (int i = 0; i < 4; i++)
+        commit_next[tail_index][i] = lane_commit[i] | window_commit[lane_owner[i]];
+    end
+    if (push)
+      fresh_next[tail_index] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_head  <= '0;
@@ -243,33 +296,17 @@ module rse_spill_input #(
           fifo_tag[e][i] <= 5'd0;
       end
     end else begin
-      for (int e = 0; e < DEPTH; e++) begin
-        for (int i = 0; i < 4; i++) begin
-          logic committed;
-          committed = fifo_commit[e][i] | (retire_now & (fifo_tag[e][i] == retire_tag));
-          fifo_commit[e][i] <= committed;
-          if (cancel_tags[fifo_tag[e][i]] && !committed)
-            fifo_mask[e][i] <= 1'b0;
-        end
-        fifo_hold[e] <= fifo_hold[e] & ~retire_onehot & ~cancel_tags;
-      end
-      if (hold_valid) begin
-        fifo_hold[hold_index]  <= hold_vector;
-        fifo_fresh[hold_index] <= 1'b0;
-      end
+      fifo_mask   <= mask_next;
+      fifo_commit <= commit_next;
+      fifo_hold   <= hold_next;
+      fifo_fresh  <= fresh_next;
+      if (!fifo_full)
+        for (int i = 0; i < 4; i++)
+          fifo_tag[tail_index][i] <= input_tag[i];
       if (head_pop)
         fifo_head <= fifo_head + 1'b1;
-      if (!fifo_full) begin
-        fifo_mask[tail_index] <= lane_ok & ~lane_cancel;
-        for (int i = 0; i < 4; i++) begin
-          fifo_tag[tail_index][i]    <= input_tag[i];
-          fifo_commit[tail_index][i] <= lane_commit[i] | window_commit[lane_owner[i]];
-        end
-      end
-      if (push) begin
-        fifo_fresh[tail_index] <= 1'b1;
-        fifo_tail              <= fifo_tail + 1'b1;
-      end
+      if (push)
+        fifo_tail <= fifo_tail + 1'b1;
     end
   end
 
@@ -291,31 +328,63 @@ module rse_spill_input #(
   end
 
   // Present the head
+  // Everything but the data comes from a register that takes the entry that is
+  // head after this cycle, because the store arbitration starts from it. Both
+  // candidates are read from flops, and the pop only picks one.
   logic [PW-2:0] head_index;
-  logic [1:0]    head_top_lane;
-  logic [1:0]    head_bottom_lane;
+  logic [PW-2:0] second_index;
+  logic [15:0]   entry_low  [DEPTH];
+  logic [15:0]   entry_high [DEPTH];
 
-  assign head_index  = fifo_head[PW-2:0];
-  assign head_valid  = fifo_count != '0;
-  assign head_base   = {fifo_group[head_index], 2'b00};
-  assign head_mask   = fifo_mask[head_index];
-  assign head_data   = fifo_data[head_index];
-  assign head_seq    = fifo_seq[head_index];
-  assign head_held   = (|fifo_hold[head_index]) | fifo_fresh[head_index];
+  assign head_index   = fifo_head[PW-2:0];
+  assign second_index = head_index + (PW-1)'(1);
 
   always_comb begin
-    head_top_lane    = 2'd0;
-    head_bottom_lane = 2'd3;
-    for (int i = 0; i < 4; i++)
-      if (head_mask[i])
-        head_top_lane = 2'(i);
-    for (int i = 3; i >= 0; i--)
-      if (head_mask[i])
-        head_bottom_lane = 2'(i);
+    for (int e = 0; e < DEPTH; e++) begin
+      logic [1:0] top_lane;
+      logic [1:0] bottom_lane;
+      top_lane    = 2'd0;
+      bottom_lane = 2'd3;
+      for (int i = 0; i < 4; i++)
+        if (mask_next[e][i])
+          top_lane = 2'(i);
+      for (int i = 3; i >= 0; i--)
+        if (mask_next[e][i])
+          bottom_lane = 2'(i);
+      entry_low[e]  = {group_next[e], bottom_lane};
+      entry_high[e] = {group_next[e], top_lane} + 16'd1;
+    end
   end
 
-  assign head_low  = {fifo_group[head_index], head_bottom_lane};
-  assign head_high = {fifo_group[head_index], head_top_lane} + 16'd1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_base  <= 16'd0;
+      head_mask  <= 4'd0;
+      head_seq   <= 6'd0;
+      head_held  <= 1'b0;
+      head_low   <= 16'd0;
+      head_high  <= 16'd0;
+    end else if (head_pop) begin
+      head_valid <= count_next != '0;
+      head_base  <= {group_next[second_index], 2'b00};
+      head_mask  <= mask_next[second_index];
+      head_seq   <= seq_next[second_index];
+      head_held  <= (|hold_next[second_index]) | fresh_next[second_index];
+      head_low   <= entry_low[second_index];
+      head_high  <= entry_high[second_index];
+    end else begin
+      head_valid <= count_next != '0;
+      head_base  <= {group_next[head_index], 2'b00};
+      head_mask  <= mask_next[head_index];
+      head_seq   <= seq_next[head_index];
+      head_held  <= (|hold_next[head_index]) | fresh_next[head_index];
+      head_low   <= entry_low[head_index];
+      head_high  <= entry_high[head_index];
+    end
+  end
+
+  assign head_data = fifo_data[head_index];
   assign fifo_busy = head_valid | input_valid;
 
 endmodule

@@ -16,6 +16,7 @@ module rse_spill_orders (
   input  logic        retire_now,
   input  logic [4:0]  retire_tag,
   input  logic [31:0] cancel_tags,
+  input  logic        cancel_any,
 
   // oldest four orders; entry 0 gives its next expected position
   output logic [3:0]  window_valid,
@@ -68,7 +69,7 @@ module rse_spill_orders (
   logic [3:0] kept;
   logic [3:0] remaining;
 
-  assign kept      = (|cancel_tags) ? ((4'(pop_count) > survivors) ? 4'(pop_count) : survivors) : count;
+  assign kept      = cancel_any ? ((4'(pop_count) > survivors) ? 4'(pop_count) : survivors) : count;
   assign remaining = kept - 4'(pop_count);
 
   // Shift out completed orders and append the new one
@@ -93,7 +94,7 @@ module rse_spill_orders (
           commit[e] <= commit[from[2:0]] | (retire_now & (tag[from[2:0]] == retire_tag));
           seq[e]    <= seq[from[2:0]];
         end
-        if (push && !(|cancel_tags) && 4'(e) == remaining) begin
+        if (push && !cancel_any && 4'(e) == remaining) begin
           low[e]    <= push_low;
           high[e]   <= push_high;
           tag[e]    <= push_tag;
@@ -105,7 +106,7 @@ module rse_spill_orders (
       if (progress_write)
         low[0] <= progress_value;
 
-      count <= remaining + {3'd0, push & ~(|cancel_tags)};
+      count <= remaining + {3'd0, push & ~cancel_any};
     end
   end
 

@@ -172,7 +172,6 @@ module rse_store_control (
   logic        fast_port;
   logic        fast_q;
   logic [15:0] fast_below_q;
-  logic [15:0] bottom_prev;
   logic        fast_ok;
   logic [13:0] fast_group;
   logic [1:0]  fast_top_lane;
@@ -184,11 +183,11 @@ module rse_store_control (
     if (!rst_n) begin
       fast_q       <= 1'b0;
       fast_below_q <= 16'd0;
-      bottom_prev  <= 16'd0;
+      fast_ok      <= 1'b0;
     end else begin
       fast_q       <= fast_port;
       fast_below_q <= fast_below;
-      bottom_prev  <= bottom;
+      fast_ok      <= {fast_below[15:2], 2'b00} >= bottom;
     end
   end
 
@@ -313,6 +312,22 @@ module rse_store_control (
 
   assign response_info_unused = {response_info[39], response_info[3:2]};
 
+  // Let spills see the unissued fills one cycle late
+  // A new fill order is always younger than every spill waiting in the block, so
+  // the late view can only hold a spill for one more cycle.
+  logic       fill_unissued_q;
+  logic [5:0] fill_unissued_seq_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_unissued_q     <= 1'b0;
+      fill_unissued_seq_q <= 6'd0;
+    end else begin
+      fill_unissued_q     <= fill_unissued;
+      fill_unissued_seq_q <= fill_unissued_seq;
+    end
+  end
+
   // Arbitrate the store, one access a cycle
   // No spill write or fill read starts in the cycle of a mispredict, so that the
   // lanes it cancels never need to be found in front of the request registers.
@@ -334,13 +349,12 @@ module rse_store_control (
   // Read the first group of a return from the front-end top. A pending top
   // repair is then folded into the read, because it would have set top to the
   // same restored top_fe.
-  assign fast_ok   = {fast_group, 2'b00} >= bottom_prev;
   assign fast_real = fast_q & fast_ok & order_valid & ~order_spill;
 
   assign fill_go = ~deferred_valid & ~mispredict_now & fill_valid & reserve_ok;
 
   assign spill_ready = spill_valid & (spill_mask != 4'd0) & ~spill_held & ~mispredict_now
-                     & (~fill_unissued | older(spill_seq, fill_unissued_seq))
+                     & (~fill_unissued_q | older(spill_seq, fill_unissued_seq_q))
                      & (~repair_pending | older(spill_seq, repair_seq));
   assign spill_room  = {1'b0, spill_high} <= {1'b0, dirty} + 17'd2048;
   assign spill_go    = ~deferred_valid & ~fill_go & spill_ready & spill_room;
@@ -390,6 +404,14 @@ module rse_store_control (
   logic [3:0]   access_poison;
   logic [259:0] response_lanes;
 
+  // Pick the write data before the grant
+  // Only writes carry data, and a spill that is ready and has room always wins
+  // over a background fill write, so the choice needs no grant.
+  logic spill_pick;
+
+  assign spill_pick  = spill_ready & spill_room;
+  assign access_data = spill_pick ? spill_data : response_lanes;
+
   // Take NaT bits for a filled beat from its collection word
   always_comb begin
     logic [63:0] word;
@@ -405,7 +427,6 @@ module rse_store_control (
     access_write  = spill_go | write_go;
     access_base   = background_base;
     access_lanes  = background_lanes;
-    access_data   = response_lanes;
     access_poison = 4'd0;
     if (fill_go) begin
       access_base  = fill_base;
@@ -413,7 +434,6 @@ module rse_store_control (
     end else if (spill_go) begin
       access_base  = spill_base;
       access_lanes = spill_mask;
-      access_data  = spill_data;
       if (cfg_poison_arm)
         access_poison = spill_mask & ~(spill_mask - 4'd1);
     end else if (write_go) begin
@@ -428,7 +448,6 @@ module rse_store_control (
   logic         chosen_write;
   logic [10:0]  chosen_base;
   logic [3:0]   chosen_lanes;
-  logic [259:0] chosen_data;
   logic [3:0]   chosen_poison;
   read_stage_t  chosen_stage;
 
@@ -455,7 +474,6 @@ module rse_store_control (
     chosen_write  = access_write;
     chosen_base   = access_base[10:0];
     chosen_lanes  = access_lanes;
-    chosen_data   = access_data;
     chosen_poison = access_poison;
     chosen_stage  = issue_stage;
     if (deferred_valid) begin
@@ -463,7 +481,6 @@ module rse_store_control (
       chosen_write  = deferred_write;
       chosen_base   = deferred_base;
       chosen_lanes  = deferred_lanes;
-      chosen_data   = deferred_data;
       chosen_poison = deferred_poison;
       chosen_stage  = deferred_stage;
     end
@@ -472,7 +489,6 @@ module rse_store_control (
   logic [7:0]   cross_valid;
   logic [7:0]   cross_write;
   logic [63:0]  cross_row;
-  logic [519:0] cross_data;
   logic [7:0]   cross_poison;
 
   rse_write_crossbar u_write_crossbar (
@@ -480,12 +496,10 @@ module rse_store_control (
     .write       (chosen_write),
     .base        (chosen_base),
     .lanes       (chosen_lanes),
-    .lane_data   (chosen_data),
     .lane_poison (chosen_poison),
     .bank_valid  (cross_valid),
     .bank_write  (cross_write),
     .bank_row    (cross_row),
-    .bank_data   (cross_data),
     .bank_poison (cross_poison)
   );
 
@@ -502,10 +516,34 @@ module rse_store_control (
     end
   end
 
+  // Spread each source of write data over the banks before the choice
+  function automatic logic [519:0] spread(input logic [259:0] lanes, input logic [2:0] base);
+    logic [519:0] banks;
+    for (int b = 0; b < 8; b++) begin
+      logic [1:0] lane;
+      lane              = 2'(3'(b) - base);
+      banks[65*b +: 65] = lanes[65*lane +: 65];
+    end
+    return banks;
+  endfunction
+
+  logic [519:0] spill_banks;
+  logic [519:0] response_banks;
+  logic [519:0] deferred_banks;
+
+  assign spill_banks    = spread(spill_data, spill_base[2:0]);
+  assign response_banks = spread(response_lanes, response_low[2:0]);
+  assign deferred_banks = spread(deferred_data, deferred_base[2:0]);
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++)
       bank_row[8*b +: 8] <= fast_port ? fast_below[10:3] : cross_row[8*b +: 8];
-    bank_data   <= cross_data;
+    if (deferred_valid)
+      bank_data <= deferred_banks;
+    else if (spill_pick)
+      bank_data <= spill_banks;
+    else
+      bank_data <= response_banks;
     bank_poison <= cross_poison;
   end
 
@@ -658,13 +696,13 @@ module rse_store_control (
                        & background_run & (top > dirty);
   assign reload_go     = reload_wanted & read_port_free;
 
-  assign have_word    = fill_issue_valid & (fill_issue_group == fill_group);
-  assign snapshot     = ~have_word & spill_word_valid & (spill_word_group == fill_group)
-                      & (dirty_state == DIRTY_READY) & ~background_in_flight & ~background_want;
-  assign with_word    = ~have_word & ~snapshot & (fill_beat == 4'd15);
-  assign word_only    = ~have_word & ~snapshot & (fill_beat != 4'd15);
-  assign snapshot_go  = fill_needed & fill_fits & snapshot & ~fill_reset;
-  assign fill_read_go = fill_needed & fill_fits & ~snapshot & read_port_free & ~reload_go;
+  assign have_word     = fill_issue_valid & (fill_issue_group == fill_group);
+  assign snapshot      = ~have_word & spill_word_valid & (spill_word_group == fill_group)
+                       & (dirty_state == DIRTY_READY) & ~background_in_flight & ~background_want;
+  assign with_word     = ~have_word & ~snapshot & (fill_beat == 4'd15);
+  assign word_only     = ~have_word & ~snapshot & (fill_beat != 4'd15);
+  assign snapshot_go   = fill_needed & fill_fits & snapshot & ~fill_reset;
+  assign fill_read_go  = fill_needed & fill_fits & ~snapshot & read_port_free & ~reload_go;
 
   always_comb begin
     l2_push_valid = background_done | reload_go | fill_read_go;

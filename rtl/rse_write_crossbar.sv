@@ -5,13 +5,11 @@ module rse_write_crossbar (
   input  logic         write,
   input  logic [10:0]  base,
   input  logic [3:0]   lanes,
-  input  logic [259:0] lane_data,
   input  logic [3:0]   lane_poison,
 
   output logic [7:0]   bank_valid,
   output logic [7:0]   bank_write,
   output logic [63:0]  bank_row,
-  output logic [519:0] bank_data,
   output logic [7:0]   bank_poison
 );
 
@@ -25,7 +23,6 @@ module rse_write_crossbar (
       bank_valid[b]  = valid & ~offset[2] & lanes[lane];
       bank_write[b]  = write;
       bank_row[8*b +: 8]   = base[10:3] + {7'd0, 3'(b) < base[2:0]};
-      bank_data[65*b +: 65] = lane_data[65*lane +: 65];
       bank_poison[b] = ~offset[2] & lane_poison[lane];
     end
   end
