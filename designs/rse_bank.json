@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=bist",
+      "+test=bist +sram_fault",
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset",

@@ -115,6 +115,7 @@ module rse_tb;
   int       cmd_sof;
   int       cmd_sol;
   int       cmd_tag;
+  bit       sram_fault_active;
   bit       cmd_retire;
   int       cmd_retire_tag;
   bit       cmd_mispredict;
@@ -826,6 +827,8 @@ module rse_tb;
         if (!spill_beat.present[i] || model.orders[spill_beat.lane[i].order].cancelled)
           continue;
         value = spill_beat.data[i];
+        if (sram_fault_active && spill_beat.lane[i].position % 2048 == 621)
+          value[64] = 1;
         if (first && model.poison_armed) begin
           value[64] = 1;
           model.poison_armed = 0;

@@ -327,6 +327,27 @@
         model.fail("BIST_STATUS cycle count disagrees with the run seen at mbist_done");
     end
 
+    // Find the cell that the SRAM model fails from here on
+    if ($test$plusargs("sram_fault")) begin
+      $display("cycle %0d: third run over a cell that reads back inverted", cycle);
+      apb_write(REG_BIST_CONTROL, 1);
+      guard = 0;
+      while (mbist_done === 1'b1 && guard < 100) begin
+        step();
+        guard++;
+      end
+      while (mbist_done !== 1'b1 && guard < 9000) begin
+        step();
+        guard++;
+      end
+      if (mbist_fail !== 1'b1)
+        model.fail("mbist_fail is low after a run over a failing cell");
+      apb_expect(REG_BIST_STATUS, 32'h6, 32'h7, "BIST_STATUS after a run over a failing cell");
+      apb_expect(REG_BIST_FAIL, 32'h8000_0000 | (32'd77 << 8) | 32'd11, 32'h8000_FF1F,
+                 "BIST_FAIL names bank 5's high macro, row 77");
+      sram_fault_active = 1;
+    end
+
     $display("cycle %0d: leaving BIST mode through a core reset", cycle);
     mbist_request = 0;
     core_reset(10);
@@ -338,6 +359,18 @@
     retire_all();
     unwind_to(40, 30);
     check_quiet();
+
+    // Return a register stored in the failing row: parity sets its NaT bit
+    if (sram_fault_active) begin
+      $display("cycle %0d: register of slot 621 returned from the failing row", cycle);
+      call_chain(175);
+      drain();
+      retire_all();
+      unwind_to(560, 30);
+      drain();
+      apb_expect(REG_ERROR_STATUS, 32'h0000_0001, 32'h0000_0001, "ERROR_STATUS after reads of the failing row");
+      apb_expect(REG_PARITY_INFO, 32'h8000_0000 | 32'd621, 32'h8001_07FF, "PARITY_INFO names slot 621");
+    end
   endtask
 
   // 4. Back-pressure on every channel

@@ -2,6 +2,9 @@
 
 // A write replaces the whole word. rd_out changes only on a read (ce_in high,
 // we_in low) and holds its last value in every other cycle, a write included.
+// With +sram_fault, the copy at u_bank_5.u_sram_high reads bit 33 of row 77
+// inverted once it has taken more than 2,560 writes (two full BIST runs), so that a test
+// can see BIST and parity catch a failing cell.
 module fakeram7_256x34 (
   output reg [33:0] rd_out,
   input      [7:0]  addr_in,
@@ -13,11 +16,36 @@ module fakeram7_256x34 (
 
   reg [33:0] mem [0:255];
 
+  // Test fault
+  localparam FAULT_ROW    = 77;
+  localparam FAULT_BIT    = 33;
+  localparam FAULT_AFTER  = 2561;
+  string  fault_path = "u_bank_5.u_sram_high.";
+  string  path;
+  reg     fault_here = 1'b0;
+  integer writes = 0;
+
+  initial begin
+    path = $sformatf("%m");
+    if ($test$plusargs("sram_fault")) begin
+      for (int i = 0; i + fault_path.len() <= path.len(); i++) begin
+        if (path.substr(i, i + fault_path.len() - 1) == fault_path)
+          fault_here = 1'b1;
+      end
+    end
+  end
+
   always @(posedge clk) begin
-    if (ce_in && we_in)
+    if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
-    if (ce_in && !we_in)
-      rd_out <= mem[addr_in];
+      writes <= writes + 1;
+    end
+    if (ce_in && !we_in) begin
+      if (fault_here && writes >= FAULT_AFTER && addr_in == FAULT_ROW)
+        rd_out <= mem[addr_in] ^ (34'd1 << FAULT_BIT);
+      else
+        rd_out <= mem[addr_in];
+    end
   end
 
 endmodule
