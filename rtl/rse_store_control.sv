@@ -119,15 +119,28 @@ module rse_store_control (
   endfunction
 
   // Slot of a position: p + floor(p / 63)
-  // The estimate (p + p/64 + p/4096) / 64 is at most one short of the quotient.
+  // With p = 64q + r the quotient is q + floor((q + r) / 63), and with q + r = 64y + z
+  // the last term is y plus one when y + z reaches 63 (y + z stays below 126).
+  typedef struct packed {
+    logic [16:0] sum;
+    logic [10:0] rest;
+  } slot_part_t;
+
+  function automatic slot_part_t slot_start(input logic [15:0] position);
+    slot_part_t part;
+    part.sum  = {1'b0, position} + {7'd0, position[15:6]};
+    part.rest = {1'b0, position[15:6]} + {5'd0, position[5:0]};
+    return part;
+  endfunction
+
+  function automatic logic [16:0] slot_finish(input slot_part_t part);
+    logic carry;
+    carry = {2'b00, part.rest[10:6]} + {1'b0, part.rest[5:0]} >= 7'd63;
+    return part.sum + {12'd0, part.rest[10:6]} + {16'd0, carry};
+  endfunction
+
   function automatic logic [16:0] slot_of(input logic [15:0] position);
-    logic [16:0] estimate;
-    logic [16:0] remainder;
-    estimate  = ({1'b0, position} + {7'd0, position[15:6]} + {13'd0, position[15:12]}) >> 6;
-    remainder = {1'b0, position} - ((estimate << 6) - estimate);
-    if (remainder >= 17'd63)
-      estimate = estimate + 17'd1;
-    return {1'b0, position} + estimate;
+    return slot_finish(slot_start(position));
   endfunction
 
   function automatic logic [3:0] low_lanes(input logic [2:0] count);
@@ -143,12 +156,19 @@ module rse_store_control (
   logic [16:0] fill_slot;
   logic [1:0]  dirty_state;
   logic        fill_sync;
+  logic        fill_sync_finish;
+  slot_part_t  fill_slot_part;
 
   // Collection word copies
   logic [62:0] spill_word;
   logic [10:0] spill_word_group;
   logic        spill_word_valid;
   logic [62:0] fill_word;
+  logic [62:0] fill_word_stored;
+  logic        fill_word_load;
+  logic        fill_word_from_response;
+  logic [62:0] fill_word_response;
+  logic [62:0] fill_word_snapshot;
   logic [10:0] fill_word_group;
   logic        fill_word_valid;
   logic        fill_word_error;
@@ -282,7 +302,7 @@ module rse_store_control (
   assign fill_group    = fill_top_slot[16:6];
   assign fill_beat     = fill_top_slot[5:2];
 
-  assign fill_needed = (fill_pointer != 16'd0) & ~fill_sync & ~fill_draining
+  assign fill_needed = (fill_pointer != 16'd0) & ~fill_sync & ~fill_sync_finish & ~fill_draining
                      & ((cfg_background_enable & ((top - fill_pointer) < {4'd0, cfg_low_water}))
                         | (demand_valid & (fill_pointer > demand_position)));
   assign fill_fits   = ({1'b0, fill_lowest} + 17'd2048 >= {1'b0, top})
@@ -306,6 +326,10 @@ module rse_store_control (
   assign response_beat      = response_info[27:24];
   assign response_group     = response_info[38:28];
   assign response_slot_word = response_data[254:192];
+
+  // Loads of the fill copy of the collection word
+  logic response_load;
+  logic fill_word_rewrite;
 
   // The L2 port checks the epoch itself
   logic [2:0] response_info_unused;
@@ -814,6 +838,7 @@ module rse_store_control (
       fill_slot    <= 17'd0;
       dirty_state  <= DIRTY_READY;
       fill_sync    <= 1'b0;
+      fill_sync_finish <= 1'b0;
     end else begin
       top    <= top_next;
       dirty  <= dirty_next;
@@ -846,12 +871,19 @@ module rse_store_control (
       end
 
       // Follow the lowest fill read in backing-store slots
+      // The slot of a new fill_pointer is found over two cycles to keep the
+      // division out of one cycle, so fill restarts a cycle later after a cancel.
       if (fill_reset) begin
-        fill_pointer <= bottom_next;
-        fill_sync    <= 1'b1;
+        fill_pointer     <= bottom_next;
+        fill_sync        <= 1'b1;
+        fill_sync_finish <= 1'b0;
       end else if (fill_sync) begin
-        fill_slot <= slot_of(fill_pointer);
-        fill_sync <= 1'b0;
+        fill_slot_part   <= slot_start(fill_pointer);
+        fill_sync        <= 1'b0;
+        fill_sync_finish <= 1'b1;
+      end else if (fill_sync_finish) begin
+        fill_slot        <= slot_finish(fill_slot_part);
+        fill_sync_finish <= 1'b0;
       end else if (fill_read_go && !word_only) begin
         fill_pointer <= fill_lowest;
         fill_slot    <= {fill_top_slot[16:2], 2'b00};
@@ -865,7 +897,6 @@ module rse_store_control (
       spill_word       <= 63'd0;
       spill_word_group <= 11'd0;
       spill_word_valid <= 1'b1;
-      fill_word        <= 63'd0;
       fill_word_group  <= 11'd0;
       fill_word_valid  <= 1'b0;
       fill_word_error  <= 1'b0;
@@ -907,23 +938,19 @@ module rse_store_control (
       end
 
       // Load the fill word from a response or from the spill copy
-      if (response_pop && !response_drop && response_fill && response_word) begin
-        fill_word       <= response_slot_word;
+      if (response_load) begin
         fill_word_group <= response_group;
         fill_word_valid <= 1'b1;
         fill_word_error <= response_error;
       end else if (snapshot_go) begin
-        fill_word       <= spill_word;
         fill_word_group <= fill_group;
         fill_word_valid <= 1'b1;
         fill_word_error <= 1'b0;
       end
 
       // Keep the fill copy equal to a word that background spill rewrites
-      if (background_done && done.word && fill_word_valid && fill_word_group == done.group) begin
-        fill_word       <= spill_word_updated;
+      if (fill_word_rewrite)
         fill_word_error <= 1'b0;
-      end
 
       // Track the word that the issued reads will use
       if (fill_reset)
@@ -933,6 +960,37 @@ module rse_store_control (
         fill_issue_valid <= 1'b1;
       end
     end
+  end
+
+  // Decide the fill word loads
+  assign response_load     = response_pop & ~response_drop & response_fill & response_word;
+  assign fill_word_rewrite = background_done & done.word & fill_word_valid & (fill_word_group == done.group);
+
+  // Load the fill word's data a cycle after the decision
+  // The load decision arrives late and would fan out to all 63 bits, so both
+  // sources are copied every cycle and the choice is applied a cycle later.
+  // fill_word shows a pending load, so its readers see the value unchanged.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_word_stored        <= 63'd0;
+      fill_word_load          <= 1'b0;
+      fill_word_from_response <= 1'b0;
+    end else begin
+      fill_word_stored        <= fill_word_rewrite ? spill_word_updated : fill_word;
+      fill_word_load          <= (response_load | snapshot_go) & ~fill_word_rewrite;
+      fill_word_from_response <= response_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_word_response <= response_slot_word;
+    fill_word_snapshot <= spill_word;
+  end
+
+  always_comb begin
+    fill_word = fill_word_stored;
+    if (fill_word_load)
+      fill_word = fill_word_from_response ? fill_word_response : fill_word_snapshot;
   end
 
   // Cancel outstanding fill reads
