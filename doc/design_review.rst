@@ -88,8 +88,8 @@ First review
      - Fill beats pack the registers of consecutive returns, with a tag for each lane.
      - ``+test=workload`` (figure ``wf_fill_regs_per_cycle``, returns of 2 to 12 registers). No review
        case of its own.
-     - passes, figure in the README. Other seeds give slightly less than four registers a cycle (see the
-       specification, section Known limits).
+     - the run passes, but its figure of 3.978 registers a cycle misses 4.0 (see the specification,
+       section Known limits)
    * - R9
      - Registers filled back to the working file, changed and spilled again lie below a stale ``dirty``.
        They count as clean, are dropped when the store is full, and the changes are lost.
@@ -129,10 +129,11 @@ First review
      - The planned 345 x 69 um outline gives 48.3% utilization, not 52%. The sign-off figure counts each
        bank as a whole block, so a check against 52% at either level fails or proves nothing.
      - medium
-     - The strip is about 333 x 66.5 um. The 52% is computed flat over all levels at the first placement
-       by a script of the project, and the per-level figures are expected values.
-     - the floorplan check at the first placement of the top (flat utilization within 3 points of 52%)
-     - fails: 55.1% on the third placement of the top (see the run record Top level, first placements)
+     - The 52% is computed flat over all levels by a script of the project, and the per-level figures are
+       expected values. The outline is derived from the placed area by that rule, which gives 410.4 x
+       82.08 um for the current RTL.
+     - ``check_floorplan`` on the placed top (flat utilization within 3 points of 52%)
+     - passes: 52.0% at ``top_place_5`` (see the run record Top level, placement of the closed RTL)
 
 Second review
 -------------
@@ -201,7 +202,7 @@ Protocol models
 
 The Murphi models of the ordering and replay rules found these cases in the fixed rules. Each fix below
 now stands in the Centralia-RSE interface, and the Centralia-RSE specification, section Protocol models,
-says how the engine meets it. Their testbench cases are not written yet, so no testbench run covers them.
+says how the engine meets it. Each case is also a directed case of ``+test=review2 +seed=4``.
 
 .. list-table::
    :header-rows: 1
@@ -220,29 +221,32 @@ says how the engine meets it. Their testbench cases are not written yet, so no t
      - high
      - The working file presents a spill register only after every earlier fill of its position has
        delivered it.
-     - the message model in ``make model``; testbench case not written yet
-     - no test yet
+     - ``+test=review2 +seed=4``, case ``spill_waits_for_earlier_fill``, and the message model in
+       ``make model``
+     - passes
    * - M2
      - A call with a reused tag completes its spill, and a mispredict of an older tag cancels it. No order
        is left that shows ``top`` moved, so ``top`` stays above the restored ``top_fe``.
      - high
      - Once no older order is left, ``top`` is set to the restored ``top_fe``.
-     - the message model in ``make model``; testbench case not written yet
-     - no test yet
+     - ``+test=review2 +seed=4``, case ``top_repaired_after_cancelled_spill``, and the message model in
+       ``make model``
+     - passes
    * - M3
      - A fill read is outstanding when a top repair lowers ``top`` below ``bottom``. The late response
        lands below a gap, on a register that the working file holds again.
      - high
      - When ``top`` moves below ``bottom``, every outstanding fill read is cancelled.
-     - the message model in ``make model``; testbench case not written yet
-     - no test yet
+     - ``+test=review2 +seed=4``, case ``late_fill_responses_dropped``, and the message model in
+       ``make model``
+     - passes
    * - M4
      - The fill keeps its copy of a collection word while a register of the group returns, changes its NaT
        bit, is spilled, dropped from the full store and filled again with the old NaT bit.
      - high
      - A fill takes the collection word again after ``dirty`` moves down.
-     - the message model in ``make model``; testbench case not written yet
-     - no test yet
+     - ``+test=review2 +seed=4``, case ``nat_follows_refilled_group``, and the message model in ``make model``
+     - passes
    * - M5
      - Returns take a position from L2 into the slot of a position that an older return's checkpoint still
        exposes. Its mispredict leaves more positions than slots. At full size this needs a return with the
@@ -250,13 +254,35 @@ says how the engine meets it. Their testbench cases are not written yet, so no t
      - high
      - A demand read of ``q`` waits while a live checkpoint older than the return holds a ``top_fe`` above
        ``q + 2048``.
-     - a larger run of the message model outside ``make model``; testbench case not written yet
-     - no test yet
+     - ``+test=review2 +seed=4``, case ``demand_fill_held_by_older_checkpoint``, and a larger run of the
+       message model outside ``make model``
+     - passes
    * - P1
      - A wrong-path fill beat enters the output register at the edge of a mispredict and transfers one edge
        later, after the working file has discarded its lanes.
      - high
      - The fill port's mask, valid and commit bits pass one gate after their register, which applies the
        registered mispredict and retire. The working file does the same on its spill beat.
-     - the pipeline model in ``make model``; testbench case not written yet
-     - no test yet
+     - ``+test=review2 +seed=4``, case ``fill_lane_gated_at_port``, and the pipeline model in ``make model``
+     - passes
+
+Memory BIST and parity
+----------------------
+
+The BIST run is ``+test=bist +sram_fault``. Besides a clean run, it gives the SRAM model of bank 5's high
+macro a cell that reads bit 33 of row 77 inverted, and the same cell must be found twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - what must be seen
+     - result
+   * - BIST over the failing cell
+     - ``BIST_FAIL`` names macro 11 (bank 5, high) at row 77, and ``mbist_fail`` is asserted
+     - passes
+   * - parity over the failing cell
+     - a register stored in slot 621 returns to the working file with its NaT bit set, and
+       ``PARITY_INFO`` names slot 621
+     - passes

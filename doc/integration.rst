@@ -10,11 +10,13 @@ given in the Centralia-RSE interface, and the floorplan is derived in the Centra
 Outline and layers
 ------------------
 
-The block is a 5:1 rectangle with its long edges running east-west. The planned outline is 333 x 66.5 um,
-and the outline that is frozen with the RTL is given in the README. Signals use M1 to M7. M8 and M9 carry
-power only, and the M9 straps of the block's mesh are its supply pins, so your grid connects to them from
-above. The block's static IR drop is held to 3% (2% in the top level and 1% in each bank), and your
-grid's drop comes on top of that.
+The block is a 5:1 rectangle with its long edges running east-west. The outline now in use is 410.4 x 82.08
+um. It replaces the planned 333 x 66.5 um, because the synthesized cells take more area than the plan
+estimated, and it is derived in the Centralia-RSE specification, section Outline now in use. The RTL is not
+frozen yet, and the outline can still change with it. Signals use M1 to M7. M8 and M9 carry power only, and
+the M9 straps of the block's mesh are its supply pins, so your grid connects to them from above. The block's
+static IR drop is held to 3% (2% in the top level and 1% in each bank), and your grid's drop comes on top of
+that.
 
 Pin order
 ---------
@@ -49,7 +51,8 @@ South edge
 #. ``l2_req_valid``, ``l2_req_write``, ``l2_req_credit``, ``l2_rsp_valid``, ``l2_rsp_error``,
    ``l2_rsp_credit``
 #. ``l2_req_mask[0]`` to ``[3]``
-#. ``l2_req_addr[5]`` to ``[47]``
+#. ``l2_req_addr[0]`` to ``[42]``, which carry address bits 5 to 47 (port bit ``i`` is address bit
+   ``i + 5``)
 #. For each bit ``j`` from 0 to 255 the pair ``l2_req_data[j]``, ``l2_rsp_data[j]``.
 
 West edge
@@ -210,5 +213,6 @@ SPEF               extracted parasitics                         SS and FF
 SDC                constraints for each mode                    ``func``, ``bist`` and ``shift``
 =================  ===========================================  =========================================
 
-The Makefile builds them from a clean checkout. The make target and the folder that receives the views are
-given in the README.
+These views are not built yet. The flow takes both levels through detailed placement only, and the bank's
+abstract and timing models are built from its placement for the top's flow. Clock trees, routing, extraction
+and GDS are still open, as the README's status lists.

@@ -134,6 +134,17 @@ The engine keeps two collection-word registers, each with the number of its grou
 * the fill copy, which holds the collection word of the group being read by background fill and supplies
   the NaT bit of each register taken from that group.
 
+The slot is computed without a divider. With ``q = p[15:6]`` and ``r = p[5:0]``, and ``q + r`` written as
+``64y + z``, the slot of ``p`` is ``p + q + y + (y + z >= 63)`` above ``BSP_BASE``. This equals
+``p + floor(p / 63)`` for every 16-bit ``p``, which was checked over all 65,536 values. The slot of the
+lowest fill read is found over two cycles, the partial sum (``fill_slot_part``) first and the final add in
+the next cycle. After a cancel, background and demand fill therefore restart one cycle later.
+
+A decision to load the fill copy arrives late in the cycle and would drive all 63 bits. Both sources of the
+word are therefore copied in every cycle, and the chosen one is written into the fill copy one cycle after
+the decision. Until then the word reads as the pending value, so no reader sees the delay, and nothing
+changes at the ports.
+
 Engine
 ------
 
@@ -178,19 +189,33 @@ A spill beat passes three steps before the store:
 #. One cycle after entry, the 32 hold compares run on the buffer entry. The beat can't leave the buffer
    before its hold is known.
 
-``wf_spill_ready`` is registered, and it is high only while the buffer has room for every beat that can
-still arrive. A lane can therefore cross the port while its store write is held, as the interface allows.
-The beat at the head of the buffer is written at ``top``, and ``top`` advances. When the store is full,
-``bottom`` advances over the oldest clean registers. When none is clean, background spill runs until it has
-cleaned enough, whatever the water marks say, and the spill waits.
+``wf_spill_ready`` is registered, and it is high only while the buffer has room for every beat that can still
+arrive. A lane can therefore cross the port while its store write is held, as the interface allows. A spill
+that waits for an older fill order sees that order issued one cycle late. A new fill order is always younger
+than every spill waiting in the block, so this can hold a spill for one more cycle and never lets it pass. The
+beat at the head of the buffer is written at ``top``, and ``top`` advances. When the store is full, ``bottom``
+advances over the oldest clean registers. When none is clean, background spill runs until it has cleaned
+enough, whatever the water marks say, and the spill waits.
 
-A fill order is served from its highest position down, one group a cycle. The fill queue's iterator packs
-the lanes of up to four consecutive orders into one group. It also extends an open group with a return that
-is still in E1, and keeps the extension only if that return is accepted as a fill. If part of an order lies
-below ``bottom``, the queue asks for a demand fill, the engine reads that part from L2 into the store
-through the fill buffer, and ``top`` moves down as the registers are sent. Every read for the working file
-reserves an entry in the fill output queue when it is issued, because a macro read can't be held. The
-queue holds five beats behind the output register.
+A fill order is served from its highest position down, one group a cycle. Each order keeps its highest
+position, and the iterator keeps the highest one still to read, so no decrement stands in front of the lane
+search. The fill queue's iterator packs the lanes of up to four consecutive orders into one group. It also
+extends an open group with a return that is still in E1, and keeps the extension only if that return is
+accepted as a fill. An order that follows a pending top repair never shares a group with older orders,
+even when the restored ``top_fe`` makes the positions continue, because the repair must come between them.
+
+If part of an order lies below ``bottom``, the queue asks for a demand fill, the engine reads that part
+from L2 into the store through the fill buffer, and ``top`` moves down as the registers are sent. The
+demand request is registered, so the L2 read starts one cycle after the queue finds the order below
+``bottom``, and a request is dropped in the cycle of a cancel, which may have removed its order.
+
+The fill port is driven from a pair of output registers through a 2:1 multiplexer whose select comes from
+a flop, and a queue of four beats stands behind the pair. A beat is loaded only into an output register
+that is already free, so ``wf_fill_ready`` reaches the pointer and the valid flags but no data enable. The
+mask, commit and valid bits also pass the gate that applies the registered mispredict and retire (see
+Checkpoints and mispredicts). A macro read can't be held, so every read for the working file reserves a
+place in the queue or the pair when it is issued. A place freed by a transfer counts as free one cycle
+later.
 
 Store access
 ~~~~~~~~~~~~
@@ -205,8 +230,11 @@ already carries about 300 um of wire. An access is chosen in this order:
 #. a write of an L2 response from the fill buffer
 #. a background-spill read
 
-No spill write or fill read starts in the cycle of a mispredict, so that the lanes it cancels never need to
-be found in front of the request flops.
+No spill write or fill read starts in the cycle of a mispredict, so that the lanes it cancels never need to be
+found in front of the request flops. Only writes carry data, and a spill write that is ready and has room
+always wins over a write from the fill buffer, so the write data is chosen without the grant. Each source of
+write data is spread over the eight banks before that choice, and the write crossbar steers only the valid,
+write, row and poison bits of an access.
 
 The fast return read keeps the return latency at five cycles. A return at the branch-port pins, with no
 order work pending and room in the fill output queue, loads the group of ``top_fe - 1`` into the store
@@ -245,16 +273,18 @@ The age of a tag is its distance above the oldest live tag (modulo 32). Each ord
 lane carries the tag of its event. The front end turns a mispredict into a vector of cancelled tags with two
 compares a tag, against the mispredicted tag and the oldest live tag. At a mispredict of tag ``T``:
 
-#. E1: the mispredict is registered at the west edge. From the pins, the front end also registers the
-   vector that the fill port's gate uses in the next cycle.
+#. E1: the mispredict is registered at the west edge. The retire and mispredict decisions are taken one
+   cycle early from the pins, on the tag state that the registers take next, so the vector of cancelled
+   tags leaves a flop. The fill port's gate has its own copy of that vector.
 #. E2: the checkpoint entry ``T`` is read. Every uncommitted order, store access and fill lane whose age is
    at or above that of ``T`` is cancelled, whether it is queued, in the store pipeline or in the fill
    output queue.
 #. E3: the front-end state is restored from the entry, and tags ``T`` and above are freed.
 
-Work of older events goes on. The cancel covers the work of ``T`` itself. A mispredicted call or return
-therefore loses its spill or fill, on both sides of the working-file port. Reads outstanding at L2 carry no
-tag and are not cancelled by a mispredict (see L2 reads and their cancel).
+A mispredict of the tag that the previous cycle's event allocated is valid, because the decision sees that
+allocation. Work of older events goes on. The cancel covers the work of ``T`` itself. A mispredicted call or
+return therefore loses its spill or fill, on both sides of the working-file port. Reads outstanding at L2
+carry no tag and are not cancelled by a mispredict (see L2 reads and their cancel).
 
 Committed work
 ~~~~~~~~~~~~~~
@@ -290,8 +320,10 @@ rules prevent this, using the flop copies of ``top_fe``:
   spill completes, and waiting on them would deadlock. Committed lanes are never held. The compares run on
   the spill buffer entry, one cycle after the beat enters.
 * A fill read of position ``q`` from L2 is held while ``q + 2048`` is below the highest live checkpoint
-  top. The engine takes that maximum in two register stages and joins it with the three latest front-end
-  tops to cover checkpoints written meanwhile, so the hold can only last too long.
+  top. The engine takes that maximum in a tree of three register stages and joins it with the front-end
+  top of this cycle and of the four cycles before, to cover checkpoints written meanwhile. The bound can
+  only be too high, so a fill can be held up to about three cycles longer after the checkpoint that held
+  it retires or is cancelled.
 
 The second rule serves background fill and demand fill alike. For a demand read it takes every live
 checkpoint, where the interface names only those older than the return, and it still can't wait on a
@@ -312,10 +344,12 @@ anything but a fill write:
 * ``top`` moves below ``bottom`` and the clamp lowers ``bottom``.
 
 A cancel takes every outstanding fill read, so that ``bottom`` never passes a gap, and the engine keeps
-``bottom`` above them. Each read carries the 2-bit epoch of its issue, and a cancel advances the epoch. The
-L2 port drops a response of an old epoch when it arrives, and its credit returns as usual. New fill reads
-wait until every cancelled read has come back, so that an epoch is never reused while a read of it is
-outstanding.
+``bottom`` above them. Each read carries the 2-bit epoch of its issue, and a cancel advances the epoch at the
+next edge. A response of a cancelled read is dropped by the epoch compare in the cycle after the cancel, and
+from then on by a flag that the cancel sets on its fill-buffer entry. A read issued in the cycle of a cancel
+carries the old epoch and is dropped in the same way. The credit of a dropped response returns as usual. New
+fill reads wait until every cancelled read has come back, so that an epoch is never reused while a read of it
+is outstanding.
 
 Collection word after ``dirty`` moves back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -344,9 +378,12 @@ is reported.
 Known limits
 ~~~~~~~~~~~~
 
-* A group can still be read in two beats when the order that completes it reaches the fill queue after the
-  group has been issued. A stream of short returns can then move slightly fewer than four registers a
-  cycle. The testbench's figures are in the README.
+* The front end keeps at most eight orders outstanding. When that limit holds a return back, the group
+  that the return would share with the order before it has already been issued, so the group goes out in
+  two beats. A stream of short returns therefore moves slightly fewer than four registers a cycle, and the
+  testbench measures 3.978 against the specification's 4.0. This miss is open. Sixteen orders, with 7-bit
+  sequence numbers, reach 4.000 in simulation but miss placed timing by 144 ps, so that change is not
+  taken.
 * A request credit returned in cycle ``c`` is counted at edge ``c+2`` and can carry a request presented in
   cycle ``c+3``, one cycle later than the interface allows. The limit of 16 outstanding reads counts a read
   from the cycle in which its request is sent.
@@ -364,8 +401,8 @@ and ``make model`` runs them outside continuous integration. Their sizes, invari
 the Protocol models document.
 
 The models found six faults in the rules as first written. Each forced a rule that now stands in the
-Centralia-RSE interface, and each counterexample is to become a testbench case, listed in the
-Centralia-RSE design review.
+Centralia-RSE interface, and each counterexample is a directed case of the testbench's second review run,
+listed in the Centralia-RSE design review.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +497,7 @@ Each stage has one full cycle, wire included.
      - bank request register
      - macro read
      - bank read register, parity check
-     - read crossbar and fill register, ``wf_fill_valid`` high
+     - read crossbar and fill output register, ``wf_fill_valid`` high
    * - mispredict
      - branch port register, and the cancel vector for the fill port's gate
      - checkpoint read, work of ``T`` and younger cancelled
@@ -514,14 +551,25 @@ The bank's constraints split both stages at its pins. The top gets 750 ps outsid
 estimate plus 85 ps of margin for E1 to E2, and the bank keeps 391 ps (1,141 less 750) from pin to register
 and from register to pin. The ports are registered next to their pins, so the input and output delays of
 the requirements leave 671 ps at the working-file port, 551 ps at the L2 channel, 501 ps at the branch/frame
-port and 5.5 ns at APB. The fill port's mask, valid and commit bits spend part of their 671 ps in the gate
-after their register.
+port and 5.5 ns at APB. Every fill port output spends part of its 671 ps in the 2:1 multiplexer of the
+output pair, and the mask, valid and commit bits also in the gate after it.
 
 The first placement of the top missed the clock on engine paths of 30 to 45 logic stages, not on wire. The
 store request flops, the fast return read, the offset in the front-end loop, the cancel vector by compares,
 the shifted spill queue and the hold compares on the buffer entry were added to shorten them, and port and
-buffer data registers capture in every cycle so that no wide enable sits on those paths. Placed timing is
-given in the run records and the README.
+buffer data registers capture in every cycle so that no wide enable sits on those paths. Later placements
+still missed on shorter engine paths, which these changes shortened:
+
+* the fill output pair, so that ``wf_fill_ready`` drives no data enable
+* the cancel vector registered from the pins, and spill lane matches on precomputed compares
+* the three-stage maximum of the background-fill hold
+* the registered head of the fill buffer with its one-hot data pointer
+* the write data spread over the banks before the grant
+* the fill iterator without a decrement, and the registered demand fill request
+* local copies of the setup values (see Setup values)
+* the fill slot over two cycles, and the fill copy of the collection word loaded a cycle after its decision
+
+Placed timing is given in the run records and the README.
 
 L2 buffers and credits
 ----------------------
@@ -535,7 +583,9 @@ lose a credit while the other is still in reset. Reads are issued while request 
 ``L2_MAX_READS`` (16) outstanding, which covers an L2 round trip of 14 cycles at one beat a cycle.
 
 A response passes the response register next to the pins and is written into a free fill-buffer entry. When
-the entry is read into the store, its credit goes back to the L2. With an L2 that can present a response in
+the entry is read into the store, its credit goes back to the L2. The flags and information of the head
+entry are kept in a register of their own, because the engine decodes them in front of its store
+arbitration, and the head's data is read through a one-hot pointer. With an L2 that can present a response in
 the cycle after it receives a credit, one response credit goes round this loop:
 
 ========  ==========================================================================
@@ -567,20 +617,19 @@ buffer             depth                              holds
 =================  =================================  =====================================================
 spill buffer       4 beats, behind the input          matched spill beats that wait for the store or a
                    register                           hold rule
-fill output queue  5 beats, behind the output         every read in flight when ``wf_fill_ready`` falls
-                   register
+fill output queue  4 beats, behind the pair of        every read in flight when ``wf_fill_ready`` falls
+                   output registers
 L2 request buffer  ``BUFFER_DEPTH + 1`` beats         background-spill writes and fill reads, in request
                                                       order
 fill buffer        ``BUFFER_DEPTH`` beats             L2 responses, one for each response credit
 =================  =================================  =====================================================
 
-=====================================  ===============================
-figure                                 value
-=====================================  ===============================
-``BUFFER_DEPTH`` chosen                4, confirmed at synthesis, see the README
-cells of both buffers at depth 4       measured at synthesis, see the README
-background beats a cycle, sustained    measured in simulation, see the README
-=====================================  ===============================
+Each step of ``BUFFER_DEPTH`` adds about 600 registers and 1,100 to 2,100 cells at the top. Depth 2 would
+bring the block nearest to the planned 48,000 cells, but it carries only half a beat a cycle of L2 reads,
+which a simulation of the sustained workload at depth 2 confirmed (0.500 beats a cycle). ``BUFFER_DEPTH``
+therefore stays at 4, and the planned size is corrected instead (see Cells and area). The counts at every
+depth are in the run record Buffer depth and cell count, and the sustained figures at depth 4 are in the
+README.
 
 Clocks, resets and crossings
 ----------------------------
@@ -620,6 +669,13 @@ in which the core domain is out of reset and ``mbist_en`` is low. While it is lo
 mispredicts are ignored. An APB access to a core-domain register while the core domain is in reset
 completes with ``apb_pslverr`` and changes nothing. The APB slave learns the core domain's reset state
 through a synchronizer, which also drives ``CORE_STATUS``.
+
+Setup values
+~~~~~~~~~~~~
+
+The engine keeps local copies of ``WF_SIZE``, ``BSP_BASE``, ``HIGH_WATER``, ``LOW_WATER`` and
+``CONTROL[0]``, so a new value takes effect one core cycle after the register changes. ``CONTROL[1]``
+acts directly from the register.
 
 Crossings
 ~~~~~~~~~
@@ -723,8 +779,8 @@ The top is laid out west to east as:
 #. the central datapath column
 #. banks 4 to 7
 
-The west end is 43.2 um wide. The central column is 82.08 um wide in the planned outline and 128.736 um in
-the outline now in use (see Outline after the first placement). The bank row lies on the strip's centre line
+In the planned outline the west end is 43.2 um wide and the central column 82.08 um. In the outline now in
+use they are 51.84 um and 151.2 um (see Outline now in use). The bank row lies on the strip's centre line
 with the banks upright and abutted. The checkpoint macros stand one above the other near the west edge,
 mirrored so that their pins face east towards the engine.
 
@@ -780,15 +836,24 @@ figure counts each bank as a whole block, so it reads about 66% at the top and a
 These per-level figures are expected values, not targets, and a script of the project measures the flat
 figure.
 
-===================================  ================  ===============================
-figure                               planned           measured
-===================================  ================  ===============================
-cells, one bank                      1,000             at synthesis, see the README
-cells, top                           40,000            at synthesis, see the README
-cells, all levels                    48,000            at synthesis, see the README
-flat utilization, first placement    52%               at placement, see the README
-core outline                         333 x 66.5 um     set at RTL freeze, see the README
-===================================  ================  ===============================
+The synthesized design is larger than this estimate. At ``BUFFER_DEPTH`` 4 the top synthesizes to 51,672
+cells, 11,735 of them registers, with each bank counted as one cell. A bank has 680 cells (159 registers, two
+SRAMs and two clock gates), so the block has 51,672 - 8 + 8 x 680 = 57,104 cells in all, 19% over the planned
+48,000. Most of the difference is in the engine's registers, which the plan did not count apart from its
+average cell of 0.11 um2. The first synthesis of the complete RTL had 9,380 of them, and the timing rounds
+added about 2,350, mostly the store request flops, the deferred access and the larger fill output and L2
+request buffer. The measured count replaces the planned one, because no legal ``BUFFER_DEPTH`` comes near
+48,000 without losing L2 throughput (see L2 buffers and credits).
+
+=================================  ================  ====================================================
+figure                             planned           measured
+=================================  ================  ====================================================
+cells, one bank                    1,000             680
+cells, top                         40,000            51,672 with the eight banks as cells
+cells, all levels                  48,000            57,104
+flat utilization                   52%               52.0% at ``top_place_5``
+core outline                       333 x 66.5 um     410.4 x 82.08 um, derived in Outline now in use
+=================================  ================  ====================================================
 
 The specification's limits set the planned size of the top at 80,000 cells and of a bank at 2,000, and
 sign-off holds the synthesized count of each level to at most 1.5 times that. These settings bound the
@@ -797,45 +862,47 @@ count and are not the estimate.
 Floorplan margins
 ~~~~~~~~~~~~~~~~~
 
-The bank row is 48 um high in a strip 66.5 um high, which leaves a band of about 9 um above and below it for
-the buses. Eight banks take 207.36 um of the 332.64 um length, which leaves 125.28 um for the west end and
-the central column together. The central column gets the larger share (82.08 um), because it holds both
-crossbars and the L2 buffers, and the west end gets 43.2 um. With the column between 146.88 and 228.96 um,
-the centre of the farthest bank is about 132 um from the centre of the column. The wire from its read
-register east-west and then north to the fill register is about 170 um, which is the wire of the E4 to E5
-estimate. The bank channel is about 8 um wide, the bank's width less two macros.
+The margins of the planned outline follow. The bank row is 48 um high in a strip 66.5 um high, which leaves a
+band of about 9 um above and below it for the buses. Eight banks take 207.36 um of the 332.64 um length, which
+leaves 125.28 um for the west end and the central column together. The central column gets the larger share
+(82.08 um), because it holds both crossbars and the L2 buffers, and the west end gets 43.2 um. With the column
+between 146.88 and 228.96 um, the centre of the farthest bank is about 132 um from the centre of the column.
+The wire from its read register east-west and then north to the fill register is about 170 um, which is the
+wire of the E4 to E5 estimate. The bank channel is about 8 um wide, the bank's width less two macros.
 
 The working-file port has 580 pins and the L2 channel 565. In the centre third of a 333 um edge, 111 um,
 that is one pin every 0.19 um. Alternated between M5 (0.048 um pitch) and M7 (0.064 um pitch), each layer
 carries a pin every 0.38 um, on every eighth M5 track and every sixth M7 track. The west edge carries 149
 pins over 66.5 um on M4 and M6.
 
-Outline after the first placement
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Outline now in use
+~~~~~~~~~~~~~~~~~~
 
 The first placement of the top on the planned outline read 71.2% flat, because the synthesized top held
-6,629 um2 of cells, 2,736 um2 of them in flops, where the estimate took 0.11 um2 a cell. The outline is
-therefore derived from the synthesized area by the same rule:
+6,629 um2 of cells where the estimate took 0.11 um2 a cell. The outline is therefore derived from the placed
+area by the same 52% rule, and it grew with the registers of the timing rounds. The RTL placed as
+``top_place_5`` synthesizes to 51,672 top cells with 11,735 registers, and it gives these areas:
 
-=====================================  ==========
-area                                   um2
-=====================================  ==========
-top cells after synthesis              6,629
-scan flops, added over plain flops     684
-taps and port buffers                  about 400
-cells of the eight banks               1,037
-18 macros                              6,205
-total                                  14,955
-core area at 52%                       28,760
-=====================================  ==========
+=========================================  ==========
+area                                       um2
+=========================================  ==========
+top cells after placement (72,765 cells)   10,269
+cells of the eight banks                   1,037
+18 macros                                  6,205
+total                                      17,511
+core area at 52%                           33,675
+=========================================  ==========
 
-On the site and row grid that is 379.296 x 75.87 um (878 sites by 281 rows), still 5:1. The bank row keeps
-its 207.36 um and the west end its 43.2 um, and the central column takes the remaining 128.736 um. The
-bands above and below the bank row grow to about 13.9 um. The column then lies between 146.88 and
-275.616 um, and the centre of the farthest bank is about 155 um from the centre of the column, which adds
-about 23 um to the wire of the E4 to E5 stage. The centre third of a long edge becomes 126 um, one pin
-every 0.22 um. The flat utilization measured on this outline and the outline frozen with the RTL are in
-the README.
+At 5:1 that is 410.3 x 82.07 um, set as 410.4 x 82.08 um (950 sites by 304 rows), on which the flat
+utilization is 52.0%. The bank row keeps its 207.36 um, and the remaining 203.04 um are split about one part
+to three between the west end (51.84 um) and the central column (151.2 um). The bands above and below the bank
+row are about 17 um. The column lies between 155.52 and 306.72 um, and the centre of the farthest bank is
+about 166 um from the centre of the column, which adds about 34 um to the wire of the E4 to E5 stage. The
+centre third of a long edge becomes 136.8 um, one pin every 0.24 um on the north edge, and the west edge
+carries its 149 pins over 82.08 um.
+
+The RTL is not frozen yet. If it changes the placed area, the outline is derived again by this rule, and
+the floorplan check holds the flat figure within 3 points of 52%.
 
 Timing margins
 ~~~~~~~~~~~~~~
