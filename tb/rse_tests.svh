@@ -1370,11 +1370,14 @@
     call_chain(60);
     drain();
     retire_all();
-    for (int wait_cycles = 4; wait_cycles <= 36; wait_cycles += 16) begin
+    // Twenty locals fill the spill buffer, so that every entry holds a held beat
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int wait_cycles = 4 + 16 * (attempt % 3);
+      int locals = attempt < 3 ? 12 : 20;
       branch();
       branch();
       tag = last_event_tag;
-      return_to(124, 12);
+      return_to(124, locals);
       drain();
       call(124, 4);
       idle(wait_cycles);
