@@ -3,4 +3,5 @@ bank_place_1,rse_bank,detailed placement,25.92 x 48.06,0.000,0.000,0.000,not rou
 top_place_1,rse,detailed placement,332.64 x 66.42,-0.509,-1088.753,0.002,not routed,not routed,8494.0,71.2,uncommitted,top_place_1.rst
 top_place_2,rse,detailed placement,367.2 x 73.44,-0.468,-972.317,0.015,not routed,not routed,8599.9,58.7,uncommitted,top_place_1.rst
 top_place_3,rse,detailed placement,379.296 x 75.87,-0.488,-992.209,0.015,not routed,not routed,8620.3,55.1,uncommitted,top_place_1.rst
-top_place_4,rse,detailed placement,410.4 x 82.08,-0.054,-6.325,0.005,not routed,not routed,10236.4,51.9,uncommitted,top_place_4.rst
+top_place_4,rse,detailed placement,410.4 x 82.08,-0.054,-6.325,0.005,not routed,not routed,10236.4,51.9,uncommitted (about 4e411ac),top_place_4.rst
+top_place_5,rse,detailed placement,410.4 x 82.08,-0.041,-0.764,0.005,not routed,not routed,10269.3,52.0,4fd6790,top_place_5.rst

@@ -27,7 +27,8 @@ step() {
   grep -h "^SIGNOFF \|^PASS \|^FAIL \|^OPEN \|EQUIVALENT\|check_floorplan:" "build/ci/$name.log" | tail -40 || true
 }
 
-step signoff-function make --no-print-directory ci-signoff
+step signoff-bank make --no-print-directory ci-signoff-bank
+step signoff-top make --no-print-directory ci-signoff-top
 step flow-to-placement make --no-print-directory ci-flow
 step signoff-early make --no-print-directory ci-early
 step floorplan-targets make --no-print-directory ci-floorplan
