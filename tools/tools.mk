@@ -26,3 +26,6 @@ endef
 
 # Layout commands for scripts of the flow
 PNR_BATCH = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
+
+# Four-state simulation of one testbench run, compiled and run at once
+FOUR_STATE_SIM = poppy sim --threads 3 --top rse_tb
