@@ -36,3 +36,22 @@ bench: $(BENCH_BINARY)
 	echo "runs took $$total ms"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Every run again in the four-state simulator, so that an unknown value stops a check
+.PHONY: bench-four-state
+bench-four-state:
+	@mkdir -p $(BENCH_DIR)/four_state
+	@passed=0; failed=0; \
+	while read -r arguments; do \
+	  case "$$arguments" in ''|'#'*) continue ;; esac; \
+	  name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
+	  log="$(BENCH_DIR)/four_state/$$name.log"; \
+	  $(FOUR_STATE_SIM) $(BENCH_RTL) $(BENCH_SOURCES) $$arguments +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1; \
+	  if grep -q '^BENCH PASS' "$$log" && ! grep -q 'BENCH FAIL' "$$log"; then \
+	    passed=$$(( passed + 1 )); echo "PASS $$name (four-state)"; \
+	  else \
+	    failed=$$(( failed + 1 )); echo "FAIL $$name (four-state), see $$log"; \
+	  fi; \
+	done < tb/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
