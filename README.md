@@ -62,7 +62,8 @@ below come from commit 4fd6790 (RTL, testbench and flow) unless a row says other
 | command | what it does |
 |---|---|
 | `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench and mutants at both levels, both levels through placement with the flow's checks, the equivalence proofs, early sign-off and the floorplan targets; prints `N passed, N failed` |
-| `make sim` | the twelve testbench runs in Verilator |
+| `make sim` | the twelve testbench runs in Verilator, as sign-off runs them |
+| `make bench-four-state` | the same runs in the four-state simulator |
 | `make model` | the two Murphi protocol models |
 | `make place-bank`, `make place-top` | one level through detailed placement |
 
