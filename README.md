@@ -24,7 +24,7 @@ below come from commit 4fd6790 (RTL, testbench and flow) unless a row says other
 | mispredict restore and cancel, at most 5 cycles | 3 | `test=latency`, 4fd6790 |
 | full BIST run, at most 6,500 cycles | 5,445 | `test=bist +sram_fault`, 4fd6790 |
 | testbench runs | 12 of 12 pass, 5 s | `make sim`, 4fd6790 |
-| mutants caught (26 of 30, 14 of 20) | bank 26 and 19; top MUTANTS_TOP | sign-off `mutants`, bf79ea4 (bank), 4fd6790 (top) |
+| mutants caught, at least 26 of 30 and 14 of 20 | bank 26 and 19, top 26 and 16 | sign-off `mutants`, 1edb43a |
 | lines and branches covered, 90% each | 98.6% and 97.7% | sign-off `coverage`, 4fd6790 |
 | cells, about 48,000 | 57,104 (top 51,672 less its 8 bank cells, plus 8 x 680 in the banks) | synthesis, 4fd6790 |
 | `BUFFER_DEPTH` from 2 to 6 | 4 | [runs/buffer_depth.rst](runs/buffer_depth.rst) |
