@@ -13,7 +13,8 @@ banks hardened as the partition `rse_bank`.
 
 The design is not signed off. Both levels are synthesized and placed at full size on the designed
 floorplan at 1.176 ns. Clock trees, routing, GDS and a whole run of the sign-off command are open. Figures
-below come from commit 4fd6790 (RTL, testbench and flow) unless a row says otherwise.
+below come from the RTL and flow of commit 4fd6790, which the later commits leave unchanged (they add
+tests, records and documents), unless a row says otherwise.
 
 | target (the specification's) | measured | where it comes from |
 |---|---|---|
