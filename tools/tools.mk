@@ -29,3 +29,8 @@ PNR_BATCH = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
 # Four-state simulation of one testbench run, compiled and run at once
 FOUR_STATE_SIM = poppy sim --threads 3 --top rse_tb
+
+# Gate-level simulation of a routed netlist from X, with the kit's cell models untimed
+NETLIST_SIM = poppy sim --threads 3 --build-threads 3 -nospecify
+# Scan shift bench, with the file list as the last word
+SCAN_SHIFT_SIM = $(NETLIST_SIM) --top scan_shift -f
