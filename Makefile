@@ -8,9 +8,11 @@ SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
 -include tb/bench.mk
+include scripts/scan_shift.mk
+include scripts/targets.mk
 
 
-.PHONY: help test sim ci-signoff-bank ci-signoff-top
+.PHONY: help test sim ci-signoff-bank ci-signoff-top handoff signoff
 
 help:
 	@echo "make test          continuous integration: sign-off of function, flow through placement, proofs, early sign-off"
@@ -18,6 +20,12 @@ help:
 	@echo "make model         protocol models (not in CI)"
 	@echo "make place-bank    store bank through detailed placement"
 	@echo "make place-top     top level through detailed placement"
+	@echo "make final-top     both levels through routing to GDS"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make signoff       both levels to GDS, the sign-off command and the project's own checks"
+	@echo "make scan-shift    shift a pattern through every scan chain of the routed top"
+	@echo "make reset-four-state  no control output unknown after reset, in the four-state simulator"
+	@echo "make targets       target figures that the sign-off command does not measure"
 
 # Sign-off of the design files, testbench and mutants at each level
 ci-signoff-bank:
@@ -30,6 +38,25 @@ test:
 	@bash scripts/ci_steps.sh
 
 sim: bench
+
+# Hand-off views of both levels
+# The netlist is the routed one, with scan. The SDC is the project's, whose mode SIGNOFF_MODE selects.
+HANDOFF = $(BUILD)/handoff
+handoff: top-views
+	@for level in rse_bank rse; do \
+		mkdir -p $(HANDOFF)/$$level; \
+		cp $(FLOW_BUILD)/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $(FLOW_BUILD)/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $(FLOW_BUILD)/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $(FLOW_BUILD)/$$level/views/*.lef $(FLOW_BUILD)/$$level/views/*.lib $(HANDOFF)/$$level/; \
+		cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	done
+	@ls -l $(HANDOFF)/*
+
+# Both levels to GDS, the sign-off command and the project's own checks
+# Every layout stage is redone when the content of its inputs changes, so a clean checkout builds all.
+signoff:
+	@bash scripts/signoff_steps.sh
 
 # Protocol models, outside continuous integration
 .PHONY: model

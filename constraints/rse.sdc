@@ -1,9 +1,13 @@
 # Register stack engine constraints
 
 # Select the mode
+# The layout flow names no mode. It then times the functional clocks with the test controls free, so that
+# repair also sees the scan and BIST paths, and sign-off holds each mode's controls by case analysis.
 set mode func
+set test_controls_free 1
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
+    set test_controls_free 0
 }
 if {$mode ni {func bist shift}} {
     error "rse.sdc: unknown mode $mode"
@@ -32,25 +36,31 @@ if {$mode ne "shift"} {
 }
 
 # Test controls
-switch $mode {
-    func {
-        # Functional mode holds every test control low
-        set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
-    }
-    bist {
-        # Memory BIST runs at speed with the collars on their BIST side and scan off
-        set_case_analysis 1 [get_ports mbist_en]
-        # Scan stays off during memory BIST
-        set_case_analysis 0 [get_ports {test_mode scan_en}]
-    }
-    shift {
-        # Scan shift holds test mode and scan enable high, with the collars bypassing the macros
-        set_case_analysis 1 [get_ports {test_mode scan_en}]
+if {!$test_controls_free} {
+    switch $mode {
+        func {
+            # Functional mode holds every test control low
+            set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
+        }
+        bist {
+            # Memory BIST runs at speed with the collars on their BIST side and scan off
+            set_case_analysis 1 [get_ports mbist_en]
+            # Scan stays off during memory BIST
+            set_case_analysis 0 [get_ports {test_mode scan_en}]
+        }
+        shift {
+            # Scan shift holds test mode and scan enable high, with the collars bypassing the macros
+            set_case_analysis 1 [get_ports {test_mode scan_en}]
+        }
     }
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the drivers, because the model would count the clock
+# driver into every arc.
+if {![info exists ::env(BLOCK_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

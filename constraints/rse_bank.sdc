@@ -1,9 +1,13 @@
 # Store bank constraints
 
 # Select the mode
+# The layout flow names no mode. It then times the functional clocks with the test controls free, so that
+# repair also sees the scan and BIST paths, and sign-off holds each mode's controls by case analysis.
 set mode func
+set test_controls_free 1
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
+    set test_controls_free 0
 }
 if {$mode ni {func bist shift}} {
     error "rse_bank.sdc: unknown mode $mode"
@@ -19,20 +23,22 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls
-switch $mode {
-    func {
-        # Functional mode holds every test control low
-        set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
-    }
-    bist {
-        # Memory BIST runs at speed with the collars on their BIST side and scan off
-        set_case_analysis 1 [get_ports mbist_en]
-        # Scan stays off during memory BIST
-        set_case_analysis 0 [get_ports {test_mode scan_en}]
-    }
-    shift {
-        # Scan shift holds test mode and scan enable high, with the collars bypassing the macros
-        set_case_analysis 1 [get_ports {test_mode scan_en}]
+if {!$test_controls_free} {
+    switch $mode {
+        func {
+            # Functional mode holds every test control low
+            set_case_analysis 0 [get_ports {test_mode scan_en mbist_en}]
+        }
+        bist {
+            # Memory BIST runs at speed with the collars on their BIST side and scan off
+            set_case_analysis 1 [get_ports mbist_en]
+            # Scan stays off during memory BIST
+            set_case_analysis 0 [get_ports {test_mode scan_en}]
+        }
+        shift {
+            # Scan shift holds test mode and scan enable high, with the collars bypassing the macros
+            set_case_analysis 1 [get_ports {test_mode scan_en}]
+        }
     }
 }
 

@@ -155,6 +155,11 @@ ignored. The front end, the working file and the L2 must send nothing until they
 Because the L2 is reset with ``rst_n``, both credit counters start from their parameters (below) with no
 credit pulses.
 
+The payload of a channel is defined only while its valid is high: ``wf_fill_data`` and the other fill
+fields with ``wf_fill_valid``, ``l2_req_addr``, ``l2_req_data`` and the other request fields with
+``l2_req_valid``, and ``apb_prdata`` with ``apb_pready``. At other times, and after reset, these outputs
+can be unknown in simulation. ``scan_out`` is defined only while ``scan_en`` is high.
+
 A reset of the core domain alone clears all store, front-end and checkpoint state, the L2 port and every
 core-domain register (setup values return to their reset values). The store's contents are not cleared,
 but nothing refers to them afterwards. An APB access to a core-domain register that finds the core domain in

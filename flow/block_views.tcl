@@ -1,11 +1,14 @@
-# Abstract and timing view of a placed block, one corner a session
+# Abstract and timing view of a routed block, one corner a session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VIEW_DATABASE)
+
+# Time the block with its tree and extracted wires
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 # Keep the source latency out of the model
 set_clock_latency -source 0 [all_clocks]

@@ -59,13 +59,23 @@ $(call level_make,$(1)) $(call keep_synthesis,$(1)) place
 $(call level_make,$(1)) $(call keep_synthesis,$(1)) 3_place.odb.def
 endef
 
+# Take a placed level through the clock tree, routing and fill to its final database and GDS
+# $(1) level
+define finish_level
+$(call place_level,$(1))
+$(call refresh_stage,$(1),4_1_cts,$(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/clock_*.tcl $(FLOW_DIR)/$(1)/clock_*.tcl))
+$(call refresh_stage,$(1),5_1_grt,$(FLOW_DIR)/$(1)/config.mk $(wildcard $(FLOW_DIR)/route_*.tcl $(FLOW_DIR)/$(1)/route_*.tcl))
+$(call refresh_stage,$(1),6_1_fill,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/final_rc.tcl)
+$(call level_make,$(1)) $(call keep_synthesis,$(1)) finish
+endef
+
 BANK_SOURCES = $(addprefix $(PROJECT_DIR)/rtl/, rse_pkg.sv rse_bank.sv rse_sram_collar.sv rse_sram_256x34.sv rse_clock_gate.sv)
 TOP_SOURCES = $(wildcard $(PROJECT_DIR)/rtl/*.sv)
 BANK_VIEWS = $(addprefix $(FLOW_BUILD)/rse_bank/views/, rse_bank.lef rse_bank_slow.lib rse_bank_fast.lib rse_bank_typical.lib)
 
 FLOW_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 
-.PHONY: synth-bank place-bank bank-views synth-top place-top timing-top ci-flow equivalence-bank equivalence-top \
+.PHONY: synth-bank place-bank final-bank bank-views synth-top place-top final-top top-views timing-top ci-flow equivalence-bank equivalence-top \
 	check-floorplan-bank check-floorplan-top test-check-floorplan
 
 # Synthesize a level and count its cells
@@ -85,14 +95,25 @@ $(FLOW_BUILD)/rse_bank/synth/rse_bank.v: $(BANK_SOURCES) $(PROJECT_DIR)/constrai
 place-bank: synth-bank
 	$(call place_level,rse_bank)
 
-$(BANK_VIEWS) &: $(call results,rse_bank)/3_place.odb $(PROJECT_DIR)/constraints/rse_bank.sdc $(FLOW_DIR)/block_views.tcl
-	for corner in slow fast typical; do \
-		$(call level_make,rse_bank) run RUN_SCRIPT=$(FLOW_DIR)/block_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner BLOCK_VIEWS=1 VIEW_DIR=$(FLOW_BUILD)/rse_bank/views \
-			VIEW_DATABASE=$(call results,rse_bank)/3_place.odb > /dev/null || exit 1; \
-	done
+final-bank: place-bank
+	$(call finish_level,rse_bank)
 
-bank-views: place-bank
+# Write a level's abstract and its timing view of each corner, one corner a session
+# With several corners loaded, the fast view would get the slow corner's clock-to-output.
+# $(1) level
+define level_views
+for corner in slow fast typical; do \
+	$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/block_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+		CORNERS=$$corner BLOCK_VIEWS=1 VIEW_DIR=$(FLOW_BUILD)/$(1)/views \
+		VIEW_DATABASE=$(call results,$(1))/6_final.odb VIEW_SPEF=$(call results,$(1))/6_final.spef \
+		> $(FLOW_BUILD)/$(1)/views_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/views_$$corner.log; exit 1; }; \
+done
+endef
+
+$(BANK_VIEWS) &: $(call results,rse_bank)/6_final.odb $(PROJECT_DIR)/constraints/rse_bank.sdc $(FLOW_DIR)/block_views.tcl
+	$(call level_views,rse_bank)
+
+bank-views: final-bank
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(BANK_VIEWS)
 
 # Hold a placed level to the floorplan and scan targets
@@ -185,6 +206,17 @@ $(FLOW_BUILD)/rse/synth/rse.v: $(TOP_SOURCES) $(BANK_VIEWS) $(PROJECT_DIR)/const
 
 place-top: synth-top
 	$(call place_level,rse)
+
+final-top: synth-top
+	$(call finish_level,rse)
+
+TOP_VIEWS = $(addprefix $(FLOW_BUILD)/rse/views/, rse.lef rse_slow.lib rse_fast.lib rse_typical.lib)
+
+$(TOP_VIEWS) &: $(call results,rse)/6_final.odb $(PROJECT_DIR)/constraints/rse.sdc $(FLOW_DIR)/block_views.tcl
+	$(call level_views,rse)
+
+top-views: final-top
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(TOP_VIEWS)
 
 # Timing summary of the placed top at both corners
 timing-top: place-top

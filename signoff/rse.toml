@@ -27,6 +27,13 @@ lef = "$build/rse_bank/views/rse_bank.lef"
 gds = "$build/rse_bank/results/6_final.gds"
 lib = { slow = "$build/rse_bank/views/rse_bank_slow.lib", fast = "$build/rse_bank/views/rse_bank_fast.lib", typical = "$build/rse_bank/views/rse_bank_typical.lib" }
 
+# Scan flops are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rse.sdc"]

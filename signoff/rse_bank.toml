@@ -22,6 +22,13 @@ model = ["rtl/models/fakeram7_256x34.v"]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.v"]
 
+# Scan flops are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rse_bank.sdc"]

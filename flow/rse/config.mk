@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(BANK_VIEWS)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BANK_VIEWS)/rse_bank_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BANK_VIEWS)/rse_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BANK_VIEWS)/rse_bank_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BANK_VIEWS)/rse_bank_typical.lib
 
 # Synthesis, with the bank as a hardened block
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/rse_pkg.sv $(filter-out %/rse_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -59,3 +60,17 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rse/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PNR_HOOKS)/test_nets.tcl
+
+# Clock tree and timing repair
+# The tree step only builds the tree. Its hook sources the SDC again with the tree built and repairs
+# setup and hold at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Finishing
+# The banks' GDS is merged into the top's. The register files have no layout in the platform.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export ADDITIONAL_GDS = $(FLOW_BUILD)/rse_bank/results/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

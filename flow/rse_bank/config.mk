@@ -52,3 +52,15 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rse_bank/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PNR_HOOKS)/test_nets.tcl
+
+# Clock tree and timing repair
+# The tree step only builds the tree. Its hook sources the SDC again with the tree built and repairs
+# setup and hold at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export GDS_ALLOW_EMPTY = fake.*

@@ -76,6 +76,8 @@ for {set x $offset} {$x < [$die xMax]} {incr x $pitch} {
 }
 
 # Place an ordered list on every second free track, centred on the channel
+# The pins are 0.4 um long. The top reaches them from M6, whose landing pads are longer than the pin pitch,
+# so that neighbouring pins need different M6 tracks, and a pin of minimum length crosses only one.
 proc place_row {names free y_micron} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set slots [lmap index [lsearch -all $free *] { expr {$index % 2 == 0 ? [lindex $free $index] : ""} }]
@@ -85,7 +87,8 @@ proc place_row {names free y_micron} {
     }
     set first [expr {([llength $slots] - [llength $names]) / 2}]
     foreach name $names slot [lrange $slots $first [expr {$first + [llength $names] - 1}]] {
-        place_pin -pin_name $name -layer M5 -location [list [expr {double($slot) / $dbu}] $y_micron] -force_to_die_boundary
+        place_pin -pin_name $name -layer M5 -location [list [expr {double($slot) / $dbu}] $y_micron] \
+            -pin_size {0.024 0.4} -force_to_die_boundary
     }
 }
 

@@ -20,16 +20,24 @@ module fakeram7_256x34 (
   localparam FAULT_ROW    = 77;
   localparam FAULT_BIT    = 33;
   localparam FAULT_AFTER  = 2561;
-  string  fault_path = "u_bank_5.u_sram_high.";
+  string  fault_bank = "u_bank_5.";
+  string  fault_macro = "u_sram_high";
   string  path;
   reg     fault_here = 1'b0;
+  reg     bank_found = 1'b0;
   integer writes = 0;
 
+  // Find the bank, then the macro below it
+  // A flattened netlist names the macro instance u_u_sram_high.u_macro or similar, so the
+  // macro's name is searched anywhere after the bank's.
   initial begin
     path = $sformatf("%m");
     if ($test$plusargs("sram_fault")) begin
-      for (int i = 0; i + fault_path.len() <= path.len(); i++) begin
-        if (path.substr(i, i + fault_path.len() - 1) == fault_path)
+      for (int i = 0; i + fault_bank.len() <= path.len(); i++) begin
+        if (path.substr(i, i + fault_bank.len() - 1) == fault_bank)
+          bank_found = 1'b1;
+        if (bank_found && i + fault_macro.len() <= path.len() &&
+            path.substr(i, i + fault_macro.len() - 1) == fault_macro)
           fault_here = 1'b1;
       end
     end
