@@ -32,8 +32,9 @@ step() {
 step layout make --no-print-directory handoff
 
 # Run the sign-off command on the bank, then on the top, which reads the bank's verdict
-step signoff-bank signoff run signoff/rse_bank.toml -j "$threads"
-step signoff-top signoff run signoff/rse.toml -j "$threads"
+# Each run adds its row to runs/signoff.csv, which is committed with the layout it judged.
+step signoff-bank signoff run signoff/rse_bank.toml -j "$threads" --record
+step signoff-top signoff run signoff/rse.toml -j "$threads" --record
 
 # Run the project's own checks
 for check in scan-shift flat-timing reset-four-state clock-report targets; do

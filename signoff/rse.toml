@@ -34,6 +34,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement"
 
+# Lockup latches where a chain passes from the APB clock to the core clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain that changes clock needs a lockup latch, which holds the last bit of the first clock's segment for half a cycle"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rse.sdc"]
