@@ -10,6 +10,7 @@ include flow/flow.mk
 -include tb/bench.mk
 include scripts/scan_shift.mk
 include scripts/targets.mk
+include scripts/flat_timing.mk
 
 
 .PHONY: help test sim ci-signoff-bank ci-signoff-top handoff signoff
@@ -26,6 +27,7 @@ help:
 	@echo "make scan-shift    shift a pattern through every scan chain of the routed top"
 	@echo "make reset-four-state  no control output unknown after reset, in the four-state simulator"
 	@echo "make targets       target figures that the sign-off command does not measure"
+	@echo "make flat-timing   setup and hold across both levels, every mode, at SS and FF"
 
 # Sign-off of the design files, testbench and mutants at each level
 ci-signoff-bank:
@@ -63,10 +65,21 @@ signoff:
 model:
 	$(MAKE) -C model model
 
-# Layout picture of the placed top, as committed in runs/
+# Layout pictures of the top, as committed in runs/
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-.PHONY: picture-top
-picture-top: place-top
-	PICTURE_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_LEF)/fakeregfile_32x46.lef $(PLATFORM_LEF)/fakeram7_256x34.lef $(FLOW_BUILD)/rse_bank/views/rse_bank.lef" \
-	PICTURE_DEF=$(call results,rse)/3_place.odb.def PICTURE_WIDTH=1600 PICTURE_FILE=$(PROJECT_DIR)/runs/top_place.png \
+PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_LEF)/fakeregfile_32x46.lef $(PLATFORM_LEF)/fakeram7_256x34.lef $(FLOW_BUILD)/rse_bank/views/rse_bank.lef
+
+# Draw one DEF of the top
+# $(1) DEF, $(2) picture
+define draw_top
+PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(1) PICTURE_WIDTH=1600 PICTURE_FILE=$(2) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_DIR)/picture.tcl
+endef
+
+.PHONY: picture-top picture-final
+picture-top: place-top
+	$(call draw_top,$(call results,rse)/3_place.odb.def,$(PROJECT_DIR)/runs/top_place.png)
+
+picture-final: final-top
+	$(call draw_top,$(call results,rse)/6_final.def,$(PROJECT_DIR)/runs/top_final.png)
