@@ -31,11 +31,21 @@ if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
     set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
     # Hold has no meaning between asynchronous clocks
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    # The layout flow keeps these hold checks, because scan shift runs both clocks together and its hold
+    # has to be repaired on the same paths.
+    if {!$test_controls_free} {
+        set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+        set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    }
 }
 
 # Test controls
+# In every sign-off mode the test controls are either held by case analysis or timed at the 10 ns shift
+# period. The layout flow, which has one mode, checks only their hold, so that repair does not chase
+# at-speed paths from controls that stay static while the clock runs at speed.
+if {$test_controls_free} {
+    set_false_path -setup -from [get_ports {test_mode scan_en mbist_en}]
+}
 if {!$test_controls_free} {
     switch $mode {
         func {

@@ -23,6 +23,12 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls
+# In every sign-off mode the test controls are either held by case analysis or timed at the 10 ns shift
+# period. The layout flow, which has one mode, checks only their hold, so that repair does not chase
+# at-speed paths from controls that stay static while the clock runs at speed.
+if {$test_controls_free} {
+    set_false_path -setup -from [get_ports {test_mode scan_en mbist_en}]
+}
 if {!$test_controls_free} {
     switch $mode {
         func {

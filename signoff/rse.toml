@@ -30,15 +30,40 @@ lib = { slow = "$build/rse_bank/views/rse_bank_slow.lib", fast = "$build/rse_ban
 # Scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank_*/scan_in"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement, through each bank's own segment"
 
 # Lockup latches where a chain passes from the APB clock to the core clock
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a scan chain that changes clock needs a lockup latch, which holds the last bit of the first clock's segment for half a cycle"
+
+# Crossings between clk and pclk, which scan shift times together
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "each reset passes the rse_reset_sync of its domain, whose scan bypass test_mode holds off"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reg_req", "u_regs.reg_ack", "u_regs.core_ready"]
+modes = ["func", "bist"]
+reason = "the APB request, its acknowledge and the core's ready flag each pass a two-stage rse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.reg_addr", "u_apb.reg_wdata", "u_apb.reg_write"]
+modes = ["func", "bist"]
+reason = "the APB slave holds address, data and direction while its request is up, and the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata", "u_regs.reg_error"]
+modes = ["func", "bist"]
+reason = "the core holds read data and error while its acknowledge is up, and the APB slave takes them only after the synchronized acknowledge"
 
 [[mode]]
 name = "func"
