@@ -7,15 +7,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, sparse M5 and M6 straps, and the M8/M9 mesh
-# M6 and M8 both run east-west, so sparse M7 straps join them. Without these the stacked vias from the M5
-# straps left VDD in two parts. The M6 to M7 cuts are spread to keep the via spacing. The M9 straps are the
-# block's supply pins.
+# M6 and M8 both run east-west, so M7 straps join them. Without these the stacked vias from the M5 straps
+# left VDD in two parts. The M6 to M7 cuts are spread to keep the via spacing. The M9 straps are the
+# block's supply pins. The M7 straps stand every 10.8 um from x = 2 um: at 21.6 um from x = 9 um the
+# register files at the west edge were fed along 6 um of M6 and dropped 3.7%, against 2% for the top.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 9.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}

@@ -61,6 +61,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# Repair on the routed design, in place of metal fill, for which the platform has no rules
+export POST_DENSITY_FILL_TCL = $(PNR_HOOKS)/routed_repair.tcl
+export FLOW_FILL_CELLS = $(FILL_CELLS)
+
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
 export GDS_ALLOW_EMPTY = fake.*
