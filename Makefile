@@ -31,10 +31,10 @@ help:
 
 # Sign-off of the design files, testbench and mutants at each level
 ci-signoff-bank:
-	signoff run signoff/rse_bank.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_bank
+	signoff run signoff/rse_bank.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_bank
 
 ci-signoff-top:
-	signoff run signoff/rse.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_top
+	signoff run signoff/rse.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_top
 
 test:
 	@bash scripts/ci_steps.sh

@@ -26,10 +26,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the banks' M5 supply pins to the M6 and M8 straps above them
+# Join the banks' M5 supply pins to the M6 straps above them
+# A direct stack from M5 to M8 laid via arrays under the 1.6 um M8 straps, whose M6 pads broke the
+# maximum width of M6 and whose V6 cuts broke their spacing. M7 joins M6 to M8 instead.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells rse_bank
 add_pdn_connect -grid banks -layers {M5 M6}
-add_pdn_connect -grid banks -layers {M5 M8}
 
 # Join the register files' M4 supply pins through M5 straps of their own
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {0.54 0.54 0.54 0.54}

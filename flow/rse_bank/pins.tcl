@@ -75,12 +75,13 @@ for {set x $offset} {$x < [$die xMax]} {incr x $pitch} {
     }
 }
 
-# Place an ordered list on every second free track, centred on the channel
-# The pins are 0.4 um long. The top reaches them from M6, whose landing pads are longer than the pin pitch,
-# so that neighbouring pins need different M6 tracks, and a pin of minimum length crosses only one.
+# Place an ordered list on every fourth free track, centred on the channel
+# The top reaches the pins from M6, whose landing pads are longer than two M5 pitches. At every second
+# track, neighbouring pins needed different M6 tracks, and the top's router left shorts there in one run of
+# three even with the pins 0.4 um long, which cross six M6 tracks.
 proc place_row {names free y_micron} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set slots [lmap index [lsearch -all $free *] { expr {$index % 2 == 0 ? [lindex $free $index] : ""} }]
+    set slots [lmap index [lsearch -all $free *] { expr {$index % 4 == 0 ? [lindex $free $index] : ""} }]
     set slots [lsearch -all -inline -not $slots {}]
     if {[llength $names] > [llength $slots]} {
         error "rse_bank pins: [llength $names] pins but [llength $slots] free M5 tracks"
