@@ -29,8 +29,8 @@ lib = { slow = "$build/rse_bank/views/rse_bank_slow.lib", fast = "$build/rse_ban
 
 # Scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank_*/scan_in"]
+hold = { scan_en = 0, "u_bank_*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement, through each bank's own segment"
 
