@@ -123,7 +123,8 @@ set_output_delay {*}$apb_ref -max 4500 $apb_outputs
 set_output_delay {*}$apb_ref -min 0 $apb_outputs
 
 # Resets
-if {$mode eq "shift"} {
+# The layout flow times the resets as shift does, so that repair also sees their hold into the synchronizers.
+if {$mode eq "shift" || $test_controls_free} {
     # The tester drives both resets in step with the scan clocks
     set_input_delay {*}$core_ref -max [expr {$core_period / 4}] [get_ports rst_n]
     set_input_delay {*}$core_ref -min 0 [get_ports rst_n]
