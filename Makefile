@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/scan_shift.mk
 include scripts/targets.mk
 include scripts/flat_timing.mk
+include scripts/clock_report.mk
 
 
 .PHONY: help test sim ci-signoff-bank ci-signoff-top handoff signoff
