@@ -52,9 +52,11 @@ keep_synthesis = -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2
 define place_level
 $(call take_netlist,$(1))
 $(call refresh_stage,$(1),2_1_floorplan,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scan_swap.tcl)
+$(call refresh_stage,$(1),2_4_floorplan_pdn,$(wildcard $(FLOW_DIR)/$(1)/pdn.tcl))
 $(call refresh_stage,$(1),3_1_place_gp_skip_io,$(FLOW_DIR)/$(1)/config.mk)
 $(call refresh_stage,$(1),3_2_place_iop,$(wildcard $(FLOW_DIR)/$(1)/pin*.tcl))
 $(call refresh_stage,$(1),3_3_place_gp,$(FLOW_DIR)/scan_stitch.tcl $(PNR_HOOKS)/test_nets.tcl)
+$(call refresh_stage,$(1),3_4_place_resized,$(wildcard $(FLOW_DIR)/port_*.tcl))
 $(call level_make,$(1)) $(call keep_synthesis,$(1)) place
 $(call level_make,$(1)) $(call keep_synthesis,$(1)) 3_place.odb.def
 endef

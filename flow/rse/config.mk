@@ -60,6 +60,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rse/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PNR_HOOKS)/test_nets.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 
 # Clock tree and timing repair
 # The tree step only builds the tree. Its hook sources the SDC again with the tree built and repairs
