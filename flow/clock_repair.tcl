@@ -1,9 +1,20 @@
 # Timing repair on the built clock tree
 
+# Hang the memories on the register tree
+set ::clock_tree_built 1
+foreach clock [all_clocks] {
+    set_propagated_clock $clock
+}
+attach_memory_clocks
+
+# Balance the trunk's taps
+if {[llength [info commands balance_taps]]} {
+    balance_taps
+}
+
 # Time the ports against the propagated clock
 # The stage starts from the SDC that the flow wrote at placement, which set the port budgets against
 # ideal clocks. Sourcing the project's SDC again with the tree built moves them to the mean arrival.
-set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 

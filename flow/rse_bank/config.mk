@@ -54,8 +54,10 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PNR_HOOKS)/test_nets.tcl
 
 # Clock tree and timing repair
-# The tree step only builds the tree. Its hook sources the SDC again with the tree built and repairs
-# setup and hold at both corners.
+# The first hook takes the memories off the clock and sets the tree builder's cells and nets. The second
+# hangs the memories on the register tree, sources the SDC again with the tree built and repairs setup
+# and hold at both corners.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export FLOW_SDC = $(SDC_FILE)

@@ -1,0 +1,307 @@
+# Clock trunk of the top
+
+# Pick the trunk's clock and cells
+set ::trunk_clock clk
+set ::pad_cell BUFx4f_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
+set trunk_cell BUFx16f_ASAP7_75t_L
+
+# Find the bank rows
+# Banks that abut form one row.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rse_bank"} {
+        set box [$inst getBBox]
+        regexp {(\d+)$} [$inst getName] -> index
+        lappend banks [list [$box xMin] [$box xMax] [$box yMax] $index]
+    }
+}
+if {![llength $banks]} {
+    error "clock trunk: no rse_bank in the top"
+}
+set rows {}
+foreach bank [lsort -integer -index 0 $banks] {
+    lassign $bank low high top index
+    if {[llength $rows] && [lindex $rows end 1] == $low} {
+        lset rows end 1 $high
+        lset rows end 4 $index
+    } else {
+        lappend rows [list $low $high $top $index $index]
+    }
+}
+
+# Cut the strip into regions at the ends of the bank rows
+# A region is {name west east}, and a bank row adds the top edge of its banks.
+set regions {}
+set edge [$die xMin]
+foreach row $rows {
+    lassign $row low high top first last
+    if {$low > $edge} {
+        lappend regions [list [expr {$edge == [$die xMin] ? "west_end" : "column"}] $edge $low]
+    }
+    lappend regions [list banks_${first}_$last $low $high $top]
+    set edge $high
+}
+if {$edge < [$die xMax]} {
+    lappend regions [list east_end $edge [$die xMax]]
+}
+set centre_line [expr {([$die yMin] + [$die yMax]) / 2}]
+puts "clock trunk: regions [lmap region $regions { lindex $region 0 }]"
+
+# Sort the registers into the regions, and the bank clock pins into their rows
+set clock_net [clock_source_net $::trunk_clock]
+set registers {}
+set bank_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    lassign [pin_location $iterm] x y
+    foreach region $regions {
+        lassign $region name low high
+        if {$x >= $low && ($x < $high || $high == [$die xMax])} {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                dict lappend bank_pins $name [pin_name $iterm]
+            } else {
+                dict lappend registers $name [pin_name $iterm]
+            }
+            break
+        }
+    }
+}
+
+# Give each region a tap for its registers, and each bank row one for its banks
+# A bank row leaves no room on the centre line, so its taps stand over the middle of the row just north of
+# the banks, next to their clock pins. The other regions have theirs on the centre line.
+set ::clock_taps {}
+foreach region $regions {
+    lassign $region name low high top
+    set x [expr {($low + $high) / 2}]
+    set y [expr {$top ne "" ? $top + [dbu 1.5] : $centre_line}]
+    foreach {kind members} [list registers $registers banks $bank_pins] {
+        if {![dict exists $members $name]} {
+            continue
+        }
+        set pins [dict get $members $name]
+        set tap ${name}_$kind
+        set buffer [insert_buffer -buffer_cell $tap_cell -load_pins $pins -location [list [micron $x] [micron $y]] \
+            -buffer_name clk_tap_$tap -net_name clk_tap_$tap]
+        dict set ::clock_taps $tap [list $buffer $x $kind]
+        puts [format "clock trunk: tap %s at (%.1f %.1f) for %d pins" $tap [micron $x] [micron $y] [llength $pins]]
+    }
+}
+
+# Lay the trunk nodes on the centre line
+# The root stands next to the clock pin. A region outside the bank rows has a node at each end that meets
+# a bank row, and one in its middle. Nodes spaced evenly over the bank rows, north of the banks, came out
+# slower at the far end.
+set clock_port [lindex [get_property [get_clocks $::trunk_clock] sources] 0]
+lassign [[$block findBTerm [get_full_name $clock_port]] getFirstPinLocation] found pin_x pin_y
+set nodes [list [list root [expr {$pin_x + [dbu 2]}] $centre_line]]
+foreach region $regions {
+    lassign $region name low high top
+    if {$top ne ""} {
+        continue
+    }
+    if {$low > [$die xMin]} {
+        lappend nodes [list ${name}_entry [expr {$low + [dbu 1]}] $centre_line]
+    }
+    if {$name ne "west_end"} {
+        lappend nodes [list ${name}_middle [expr {($low + $high) / 2}] $centre_line]
+    }
+    if {$high < [$die xMax]} {
+        lappend nodes [list ${name}_exit [expr {$high - [dbu 1]}] $centre_line]
+    }
+}
+
+# Feed each tap from the nearest node
+set fed {}
+dict for {name tap} $::clock_taps {
+    lassign $tap buffer x
+    set best ""
+    foreach node $nodes {
+        set distance [expr {abs([lindex $node 1] - $x)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $node 0]]
+        }
+    }
+    dict lappend fed [lindex $best 1] "[$buffer getName]/A"
+}
+
+# Insert the nodes from east to west, each driving its own taps and the next node east
+set next ""
+foreach node [lreverse $nodes] {
+    lassign $node name x y
+    set pins [expr {[dict exists $fed $name] ? [dict get $fed $name] : {}}]
+    if {$next ne ""} {
+        lappend pins "[$next getName]/A"
+    }
+    if {![llength $pins]} {
+        continue
+    }
+    set next [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list [micron $x] [micron $y]] \
+        -buffer_name clk_trunk_$name -net_name clk_trunk_$name]
+    puts [format "clock trunk: node %s at (%.1f %.1f) drives %s" [$next getName] [micron $x] [micron $y] $pins]
+}
+
+# Build trees below the register taps and for the other clocks
+dict for {name tap} $::clock_taps {
+    lassign $tap buffer x kind
+    if {$kind eq "registers"} {
+        lappend ::clock_tree_nets [[output_net $buffer] getName]
+    }
+}
+foreach clock [all_clocks] {
+    if {[get_name $clock] ne $::trunk_clock} {
+        lappend ::clock_tree_nets [[clock_source_net $clock] getName]
+    }
+}
+
+# Latency inside a bank at one scene, from its timing view
+# The view gives the bank's shortest and longest clock tree path against the slew at its pin. Their
+# middle stands for the bank's registers.
+proc block_latency {iterm scene} {
+    set master [[$iterm getInst] getMaster]
+    set pin_name [[$iterm getMTerm] getName]
+    set key [$master getName],$scene
+    if {![info exists ::block_views($key)]} {
+        set ::block_views($key) ""
+        foreach file $::env([string toupper $scene]_LIB_FILES) {
+            if {[file extension $file] ne ".lib"} {
+                continue
+            }
+            set channel [open $file]
+            set text [read $channel]
+            close $channel
+            if {[regexp "cell\\s*\\(\"?[$master getName]\"?\\)" $text]} {
+                set ::block_views($key) $text
+                break
+            }
+        }
+    }
+    set text $::block_views($key)
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} {
+        error "clock trunk: no $scene view of [$master getName] with a pin $pin_name"
+    }
+    set group [string range $text $start [expr {$start + 4000}]]
+    set slew [get_property [get_pins [pin_name $iterm]] slew_max_rise]
+    set times {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $kind;\\s*cell_rise\\((\\w+)\\)\\s*\\x7b\\s*values\\(\"(\[^\"\]+)\"\\)" $group -> template table] ||
+            ![regexp "lu_table_template\\($template\\)\\s*\\x7b\[^\\x7d\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+            error "clock trunk: no $kind table at [$master getName]/$pin_name"
+        }
+        set points [split $index ,]
+        set values [split $table ,]
+        set time [lindex $values end]
+        for {set at 1} {$at < [llength $points]} {incr at} {
+            if {$slew <= [lindex $points $at]} {
+                set low [lindex $points [expr {$at - 1}]]
+                set share [expr {max(0.0, ($slew - $low) / ([lindex $points $at] - $low))}]
+                set from [lindex $values [expr {$at - 1}]]
+                set time [expr {$from + $share * ([lindex $values $at] - $from)}]
+                break
+            }
+        }
+        lappend times $time
+    }
+    expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+}
+
+# Mean clock arrival below a net at one scene, from a sample of at most 100 sinks
+# A bank counts with its own latency added, so that it stands for its registers. Memories follow the
+# registers that they hang beside and are left out.
+proc sink_mean {net scene} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set current [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_clock_buffer $inst]} {
+                set next [output_net $inst]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            } elseif {[[$inst getMaster] isBlock] && ![is_memory $inst] || [is_register $inst]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    if {![llength $sinks]} {
+        error "clock trunk: no sink below [$net getName]"
+    }
+    set step [expr {max(1, [llength $sinks] / 100)}]
+    set total 0.0
+    set count 0
+    for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+        set iterm [lindex $sinks $index]
+        set time [pin_arrival [get_pins [pin_name $iterm]] $scene]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set time [expr {$time + [block_latency $iterm $scene]}]
+        }
+        set total [expr {$total + $time}]
+        incr count
+    }
+    expr {$total / $count}
+}
+
+# Add delay in front of a tap until its sinks reach the target
+# Buffers go one at a time right before the tap, and stop before the next one would overshoot.
+proc pad_tap {name net_of target scene} {
+    set start [sink_mean [{*}$net_of] $scene]
+    set mean $start
+    set step 20.0
+    set count 0
+    while {$target - $mean > $step / 2} {
+        set net [{*}$net_of]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+            insert_buffer -buffer_cell $::pad_cell -net [$net getName] -location [list [micron $x] [micron $y]] \
+                -buffer_name clk_pad_$name -net_name clk_pad_$name
+        } else {
+            lassign [pin_location $driver] x y
+            set tap [$driver getInst]
+            insert_buffer -buffer_cell $::pad_cell -load_pins [list "[$tap getName]/A"] \
+                -location [list [micron $x] [micron $y]] -buffer_name clk_pad_$name -net_name clk_pad_$name
+        }
+        incr count
+        estimate_parasitics -placement
+        set later [sink_mean [{*}$net_of] $scene]
+        set step [expr {max($later - $mean, 1.0)}]
+        set mean $later
+    }
+    puts [format "clock trunk: %s from %.1f to %.1f ps with %d %s" $name $start $mean $count $::pad_cell]
+}
+
+# Bring every tap to the latest one at the slow corner
+# The bank taps count with the banks' own latency, so that the banks reach their registers when the top's
+# registers are clocked. pclk is brought to the same time too, since scan shift times the two clocks together.
+proc balance_taps {} {
+    set scene slow
+    estimate_parasitics -placement
+    set means {}
+    dict for {name tap} $::clock_taps {
+        dict set means $name [sink_mean [output_net [lindex $tap 0]] $scene]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    puts [format "clock trunk: tap means at %s: %s, target %.1f ps" $scene \
+        [join [dict values [dict map {name mean} $means { format "%s %.1f" $name $mean }]] ", "] $target]
+    dict for {name tap} $::clock_taps {
+        pad_tap $name [list output_net [lindex $tap 0]] $target $scene
+    }
+    foreach clock [all_clocks] {
+        set clock [get_name $clock]
+        if {$clock ne $::trunk_clock} {
+            pad_tap $clock [list clock_source_net $clock] $target $scene
+        }
+    }
+}
