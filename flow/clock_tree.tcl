@@ -7,7 +7,6 @@ set_wire_rc -clock -layer M5
 
 # Pick the tree's cells
 set ::clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set ::clock_root_buffer BUFx16f_ASAP7_75t_L
 
 proc micron {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -94,8 +93,9 @@ if {[file exists $trunk_script]} {
 }
 
 # Hand the tree builder its settings
-# The skew limit keeps the builder from trading skew for timing.
-set tree_args [list -buf_list $::clock_buffers -root_buf $::clock_root_buffer -max_skew 10]
+# The skew limit keeps the builder from trading skew for timing. No root buffer is named, because the
+# builder then put one more stage on every path (the bank's latency went from 128 to 150 ps).
+set tree_args [list -buf_list $::clock_buffers -max_skew 10]
 if {[llength $::clock_tree_nets]} {
     lappend tree_args -clk_nets $::clock_tree_nets
 }

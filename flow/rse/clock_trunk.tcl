@@ -93,58 +93,95 @@ foreach region $regions {
     }
 }
 
-# Lay the trunk nodes on the centre line
-# The root stands next to the clock pin. A region outside the bank rows has a node at each end that meets
-# a bank row, and one in its middle. Nodes spaced evenly over the bank rows, north of the banks, came out
-# slower at the far end.
-set clock_port [lindex [get_property [get_clocks $::trunk_clock] sources] 0]
-lassign [[$block findBTerm [get_full_name $clock_port]] getFirstPinLocation] found pin_x pin_y
-set nodes [list [list root [expr {$pin_x + [dbu 2]}] $centre_line]]
-foreach region $regions {
-    lassign $region name low high top
-    if {$top ne ""} {
-        continue
+# Place a trunk node on the centre line, or just north of the banks where a bank row takes the centre line
+proc node_y {x} {
+    set y $::centre_line
+    foreach region $::trunk_regions {
+        lassign $region name low high top
+        if {$top ne "" && $x >= $low && $x <= $high} {
+            set y [expr {$top + [dbu 1.5]}]
+        }
     }
-    if {$low > [$die xMin]} {
-        lappend nodes [list ${name}_entry [expr {$low + [dbu 1]}] $centre_line]
-    }
-    if {$name ne "west_end"} {
-        lappend nodes [list ${name}_middle [expr {($low + $high) / 2}] $centre_line]
-    }
-    if {$high < [$die xMax]} {
-        lappend nodes [list ${name}_exit [expr {$high - [dbu 1]}] $centre_line]
-    }
+    return $y
 }
 
-# Feed each tap from the nearest node
+# Insert a chain of nodes from its far end back, the far end driving the given pins
+# Each node also drives the taps fed from it, and the chain's first node is returned.
+proc insert_chain {name positions fed pins} {
+    set next ""
+    for {set index [expr {[llength $positions] - 1}]} {$index >= 0} {incr index -1} {
+        set x [lindex $positions $index]
+        set loads [expr {$next eq "" ? $pins : [list "[$next getName]/A"]}]
+        if {[dict exists $fed $name,$index]} {
+            lappend loads {*}[dict get $fed $name,$index]
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        set next [insert_buffer -buffer_cell $::trunk_cell -load_pins $loads -location [list [micron $x] [micron [node_y $x]]] \
+            -buffer_name clk_trunk_${name}_$index -net_name clk_trunk_${name}_$index]
+        puts [format "clock trunk: node %s at (%.1f %.1f) drives %s" [$next getName] [micron $x] [micron [node_y $x]] $loads]
+    }
+    return $next
+}
+
+# Space nodes evenly from one point to another, at most one step apart, the start left out
+proc node_positions {from to step} {
+    set count [expr {max(1, int(ceil(abs(double($to - $from)) / $step)))}]
+    set positions {}
+    for {set index 1} {$index <= $count} {incr index} {
+        lappend positions [expr {$from + ($to - $from) * $index / $count}]
+    }
+    return $positions
+}
+
+# Lay out the trunk
+# It runs from the clock pin to a hub midway between the outermost taps, and from the hub in one branch
+# west and one east, so that the outermost taps see the same cells and wire behind the hub. Taps are fed
+# from the branches only. Nodes stand at most 70 um apart. With longer steps the wire took a larger
+# share of the delay, which the pads of the nearer taps, cells alone, match at the slow corner only.
+# Shorter steps (45 um) added 25 ps of latency and more hold buffers.
+set ::trunk_regions $regions
+set ::centre_line $centre_line
+set ::trunk_cell $trunk_cell
+set step [dbu 70]
+set clock_port [lindex [get_property [get_clocks $::trunk_clock] sources] 0]
+lassign [[$block findBTerm [get_full_name $clock_port]] getFirstPinLocation] found pin_x pin_y
+set tap_xs [lmap {name tap} $::clock_taps { lindex $tap 1 }]
+set west_x [tcl::mathfunc::min {*}$tap_xs]
+set east_x [tcl::mathfunc::max {*}$tap_xs]
+set hub_x [expr {($west_x + $east_x) / 2}]
+set branches [dict create hub [list $hub_x] west [node_positions $hub_x $west_x $step] east [node_positions $hub_x $east_x $step]]
+
+# Feed each tap from the nearest branch node
 set fed {}
 dict for {name tap} $::clock_taps {
     lassign $tap buffer x
     set best ""
-    foreach node $nodes {
-        set distance [expr {abs([lindex $node 1] - $x)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance [lindex $node 0]]
+    dict for {branch positions} $branches {
+        set index 0
+        foreach position $positions {
+            set distance [expr {abs($position - $x)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $branch,$index]
+            }
+            incr index
         }
     }
     dict lappend fed [lindex $best 1] "[$buffer getName]/A"
 }
 
-# Insert the nodes from east to west, each driving its own taps and the next node east
-set next ""
-foreach node [lreverse $nodes] {
-    lassign $node name x y
-    set pins [expr {[dict exists $fed $name] ? [dict get $fed $name] : {}}]
-    if {$next ne ""} {
-        lappend pins "[$next getName]/A"
+# Insert the branches, the hub and the run from the clock pin to the hub
+set hub_loads {}
+foreach branch {west east} {
+    set first [insert_chain $branch [dict get $branches $branch] $fed {}]
+    if {$first ne ""} {
+        lappend hub_loads "[$first getName]/A"
     }
-    if {![llength $pins]} {
-        continue
-    }
-    set next [insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list [micron $x] [micron $y]] \
-        -buffer_name clk_trunk_$name -net_name clk_trunk_$name]
-    puts [format "clock trunk: node %s at (%.1f %.1f) drives %s" [$next getName] [micron $x] [micron $y] $pins]
 }
+set hub [insert_chain hub [list $hub_x] $fed $hub_loads]
+set root_x [expr {$pin_x + [dbu 2]}]
+insert_chain feed [concat [list $root_x] [lrange [node_positions $root_x $hub_x $step] 0 end-1]] {} [list "[$hub getName]/A"]
 
 # Build trees below the register taps and for the other clocks
 dict for {name tap} $::clock_taps {
