@@ -4,12 +4,18 @@
 set ::clock_tree_built 1
 foreach clock [all_clocks] {
     set_propagated_clock $clock
+    mark_clock_network [clock_source_net $clock] 0
 }
 attach_memory_clocks
 
 # Balance the trunk's taps
 if {[llength [info commands balance_taps]]} {
     balance_taps
+}
+
+# Keep the repair steps off the clock networks
+foreach clock [all_clocks] {
+    mark_clock_network [clock_source_net $clock] 1
 }
 
 # Time the ports against the propagated clock

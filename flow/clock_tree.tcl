@@ -65,6 +65,33 @@ proc clock_source_net {clock} {
     [[ord::get_db_block] findBTerm [get_full_name $port]] getNet
 }
 
+# Mark every net of a clock's network as clock, and with hold set keep the repair steps off its nets and buffers
+# The nets of the trunk, its pads and the memory leaves are not the tree builder's own. As signal nets
+# they are timed with signal wires, which put the trunk's far taps about 40 ps late against the routed
+# design, and later repair takes them for long wires over the banks and buffers them.
+proc mark_clock_network {root hold} {
+    set nets 0
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        $net setSigType CLOCK
+        $net setDoNotTouch $hold
+        incr nets
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_clock_buffer $inst]} {
+                $inst setDoNotTouch $hold
+                set next [output_net $inst]
+                if {$next ne "NULL"} {
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    puts "clock tree: [$root getName] marked with $nets nets[expr {$hold ? ", held" : ""}]"
+}
+
 # Take the memories off every clock
 # The tree builder would give them a macro tree of their own, clocked well apart from the registers that
 # talk to them. They are hung on the register tree once it stands.
@@ -90,6 +117,7 @@ set ::clock_tree_nets {}
 set trunk_script $::env(FLOW_DIR)/$::env(DESIGN_NAME)/clock_trunk.tcl
 if {[file exists $trunk_script]} {
     source $trunk_script
+    mark_clock_network [clock_source_net $::trunk_clock] 0
 }
 
 # Hand the tree builder its settings
