@@ -75,17 +75,22 @@ proc mark_clock_network {root hold} {
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
         $net setSigType CLOCK
         $net setDoNotTouch $hold
         incr nets
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_clock_buffer $inst]} {
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            if {[is_clock_buffer $inst]} {
                 $inst setDoNotTouch $hold
-                set next [output_net $inst]
-                if {$next ne "NULL"} {
-                    lappend queue $next
-                }
+                lappend queue [output_net $inst]
+            } elseif {[[$inst getMaster] isSequential] && ![is_register $inst]} {
+                lappend queue [output_net $inst]
             }
         }
     }
