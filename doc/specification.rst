@@ -811,9 +811,24 @@ each 32x46, as the requirements state, 34 mW for all 18.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the west edge on the strip's centre line and runs east on a trunk along that line, with a
-tap for the west end, each bank and the central column. The top balances its leaves to each bank's clock
-pin latency, so that the bank's registers and the top's registers see the same edge.
+``clk`` enters at the west edge on the strip's centre line. A trunk of BUFx16f nodes, at most 70 um apart,
+runs along that line to a hub midway between the outermost taps, and from the hub one branch runs west and
+one east. Where a bank row covers the centre line, the nodes stand just north of the banks. Each region has
+a tap for its registers (the west end, the bands of each bank row and the central column), and each bank row
+has one more tap for the clock pins of its four banks. The tree builder builds only below the register
+taps.
+
+Once the trees stand, each tap is padded with buffers until its registers reach the latest tap at the slow
+corner. A bank tap counts each bank's own clock latency from its timing view, so that the bank's registers
+and the top's registers see the same edge. The two outermost taps sit at the ends of branches of equal
+length, so the pads of the nearer taps stay short and the balance also holds at the fast corner. All
+nets and buffers of the clock networks are kept out of timing repair.
+
+Memories are clocked with the registers next to them. The checkpoint macros, and the SRAMs inside each
+bank, are taken off the clock before the tree is built. Each is then hung on a leaf buffer of its own beside
+the nearest register leaf, sized so that its clock arrives about 25 ps before those registers. The lead
+gives the macro inputs part of their 50 ps hold time out of setup slack. ``pclk`` has its own tree and is
+padded to the latency of ``clk``, because scan shift times the two clocks together.
 
 Sizes and margins
 -----------------
