@@ -154,21 +154,32 @@ set hub_x [expr {($west_x + $east_x) / 2}]
 set branches [dict create hub [list $hub_x] west [node_positions $hub_x $west_x $step] east [node_positions $hub_x $east_x $step]]
 
 # Feed each tap from the nearest branch node
+# A bank tap goes one node nearer the hub. Its wire spans the whole row and the banks add their own
+# latency, so fed from the nearest node it was the latest tap by 25 ps and set every tap's pads. Taps of
+# their own for each bank came out as late.
 set fed {}
 dict for {name tap} $::clock_taps {
-    lassign $tap buffer x
+    lassign $tap buffer x kind
     set best ""
     dict for {branch positions} $branches {
         set index 0
         foreach position $positions {
             set distance [expr {abs($position - $x)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $branch,$index]
+                set best [list $distance $branch $index]
             }
             incr index
         }
     }
-    dict lappend fed [lindex $best 1] "[$buffer getName]/A"
+    lassign $best distance branch index
+    if {$kind eq "banks" && $branch ne "hub"} {
+        incr index -1
+        if {$index < 0} {
+            set branch hub
+            set index 0
+        }
+    }
+    dict lappend fed $branch,$index "[$buffer getName]/A"
 }
 
 # Insert the branches, the hub and the run from the clock pin to the hub
