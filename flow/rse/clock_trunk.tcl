@@ -208,8 +208,9 @@ foreach clock [all_clocks] {
 }
 
 # Latency inside a bank at one scene, from its timing view
-# The view gives the bank's shortest and longest clock tree path against the slew at its pin. Their
-# middle stands for the bank's registers.
+# The view's longest clock tree path, at the slew on the bank's pin, stands for the bank's registers,
+# which lie within 10 ps of each other. Its shortest path is that of the SRAMs, which lead their
+# registers on purpose.
 proc block_latency {iterm scene} {
     set master [[$iterm getInst] getMaster]
     set pin_name [[$iterm getMTerm] getName]
@@ -235,28 +236,24 @@ proc block_latency {iterm scene} {
         error "clock trunk: no $scene view of [$master getName] with a pin $pin_name"
     }
     set group [string range $text $start [expr {$start + 4000}]]
-    set slew [get_property [get_pins [pin_name $iterm]] slew_max_rise]
-    set times {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;\\s*cell_rise\\((\\w+)\\)\\s*\\x7b\\s*values\\(\"(\[^\"\]+)\"\\)" $group -> template table] ||
-            ![regexp "lu_table_template\\($template\\)\\s*\\x7b\[^\\x7d\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
-            error "clock trunk: no $kind table at [$master getName]/$pin_name"
-        }
-        set points [split $index ,]
-        set values [split $table ,]
-        set time [lindex $values end]
-        for {set at 1} {$at < [llength $points]} {incr at} {
-            if {$slew <= [lindex $points $at]} {
-                set low [lindex $points [expr {$at - 1}]]
-                set share [expr {max(0.0, ($slew - $low) / ([lindex $points $at] - $low))}]
-                set from [lindex $values [expr {$at - 1}]]
-                set time [expr {$from + $share * ([lindex $values $at] - $from)}]
-                break
-            }
-        }
-        lappend times $time
+    if {![regexp "timing_type : max_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*\\x7b\\s*values\\(\"(\[^\"\]+)\"\\)" $group -> template table] ||
+        ![regexp "lu_table_template\\($template\\)\\s*\\x7b\[^\\x7d\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+        error "clock trunk: no max_clock_tree_path table at [$master getName]/$pin_name"
     }
-    expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+
+    # Interpolate the table at the pin's slew
+    set slew [get_property [get_pins [pin_name $iterm]] slew_max_rise]
+    set points [split $index ,]
+    set values [split $table ,]
+    for {set at 1} {$at < [llength $points]} {incr at} {
+        if {$slew <= [lindex $points $at]} {
+            set low [lindex $points [expr {$at - 1}]]
+            set share [expr {max(0.0, ($slew - $low) / ([lindex $points $at] - $low))}]
+            set from [lindex $values [expr {$at - 1}]]
+            return [expr {$from + $share * ([lindex $values $at] - $from)}]
+        }
+    }
+    lindex $values end
 }
 
 # Mean clock arrival below a net at one scene, from a sample of at most 100 sinks
