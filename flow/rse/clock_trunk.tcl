@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "rse_bank"} {
         set box [$inst getBBox]
         regexp {(\d+)$} [$inst getName] -> index
-        lappend banks [list [$box xMin] [$box xMax] [$box yMax] $index]
+        lappend banks [list [$box xMin] [$box xMax] [$box yMax] $index [$box yMin]]
     }
 }
 if {![llength $banks]} {
@@ -23,25 +23,25 @@ if {![llength $banks]} {
 }
 set rows {}
 foreach bank [lsort -integer -index 0 $banks] {
-    lassign $bank low high top index
+    lassign $bank low high top index bottom
     if {[llength $rows] && [lindex $rows end 1] == $low} {
         lset rows end 1 $high
         lset rows end 4 $index
     } else {
-        lappend rows [list $low $high $top $index $index]
+        lappend rows [list $low $high $top $index $index $bottom]
     }
 }
 
 # Cut the strip into regions at the ends of the bank rows
-# A region is {name west east}, and a bank row adds the top edge of its banks.
+# A region is {name west east}, and a bank row adds the top and bottom edges of its banks.
 set regions {}
 set edge [$die xMin]
 foreach row $rows {
-    lassign $row low high top first last
+    lassign $row low high top first last bottom
     if {$low > $edge} {
         lappend regions [list [expr {$edge == [$die xMin] ? "west_end" : "column"}] $edge $low]
     }
-    lappend regions [list banks_${first}_$last $low $high $top]
+    lappend regions [list banks_${first}_$last $low $high $top $bottom]
     set edge $high
 }
 if {$edge < [$die xMax]} {
@@ -51,6 +51,7 @@ set centre_line [expr {([$die yMin] + [$die yMax]) / 2}]
 puts "clock trunk: regions [lmap region $regions { lindex $region 0 }]"
 
 # Sort the registers into the regions, and the bank clock pins into their rows
+# The registers of a bank row are sorted into the band north and the band south of the banks.
 set clock_net [clock_source_net $::trunk_clock]
 set registers {}
 set bank_pins {}
@@ -60,10 +61,12 @@ foreach iterm [$clock_net getITerms] {
     }
     lassign [pin_location $iterm] x y
     foreach region $regions {
-        lassign $region name low high
+        lassign $region name low high top
         if {$x >= $low && ($x < $high || $high == [$die xMax])} {
             if {[[[$iterm getInst] getMaster] isBlock]} {
                 dict lappend bank_pins $name [pin_name $iterm]
+            } elseif {$top ne ""} {
+                dict lappend registers ${name}_[expr {$y >= $centre_line ? "north" : "south"}] [pin_name $iterm]
             } else {
                 dict lappend registers $name [pin_name $iterm]
             }
@@ -73,19 +76,26 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # Give each region a tap for its registers, and each bank row one for its banks
-# A bank row leaves no room on the centre line, so its taps stand over the middle of the row just north of
-# the banks, next to their clock pins. The other regions have theirs on the centre line.
+# A bank row leaves no room on the centre line, so its taps stand over the middle of the row, just north
+# of the banks next to their clock pins, and just south of them for the registers of the south band. One
+# register tap for both bands came out 20 ps later routed than estimated, from its wires over the banks.
+# The other regions have their taps on the centre line.
 set ::clock_taps {}
 foreach region $regions {
-    lassign $region name low high top
+    lassign $region name low high top bottom
     set x [expr {($low + $high) / 2}]
-    set y [expr {$top ne "" ? $top + [dbu 1.5] : $centre_line}]
-    foreach {kind members} [list registers $registers banks $bank_pins] {
-        if {![dict exists $members $name]} {
+    set taps [list $name $centre_line registers]
+    if {$top ne ""} {
+        set north [expr {$top + [dbu 1.5]}]
+        set taps [list ${name}_north $north registers ${name}_south [expr {$bottom - [dbu 1.5]}] registers $name $north banks]
+    }
+    foreach {members_of y kind} $taps {
+        set members [expr {$kind eq "banks" ? $bank_pins : $registers}]
+        if {![dict exists $members $members_of]} {
             continue
         }
-        set pins [dict get $members $name]
-        set tap ${name}_$kind
+        set pins [dict get $members $members_of]
+        set tap ${members_of}_$kind
         set buffer [insert_buffer -buffer_cell $tap_cell -load_pins $pins -location [list [micron $x] [micron $y]] \
             -buffer_name clk_tap_$tap -net_name clk_tap_$tap]
         dict set ::clock_taps $tap [list $buffer $x $kind]
