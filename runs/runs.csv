@@ -5,3 +5,7 @@ top_place_2,rse,detailed placement,367.2 x 73.44,-0.468,-972.317,0.015,not route
 top_place_3,rse,detailed placement,379.296 x 75.87,-0.488,-992.209,0.015,not routed,not routed,8620.3,55.1,uncommitted,top_place_1.rst
 top_place_4,rse,detailed placement,410.4 x 82.08,-0.054,-6.325,0.005,not routed,not routed,10236.4,51.9,uncommitted (about 4e411ac),top_place_4.rst
 top_place_5,rse,detailed placement,410.4 x 82.08,-0.041,-0.764,0.005,not routed,not routed,10269.3,52.0,4fd6790,top_place_5.rst
+clock_stock_top,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11074.3,,ba456e2,clock_trunk.rst
+clock_trunk_top_1,rse,GDS,410.4 x 82.08,-0.171,-67.776,not measured,0,0,11271.3,,ad40fa1,clock_trunk.rst
+clock_trunk_top_2,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11113.3,,612edaa,clock_trunk.rst
+clock_trunk_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.011,0,0,128.2,,612edaa,clock_trunk.rst
