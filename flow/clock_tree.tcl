@@ -1,8 +1,8 @@
 # Clock tree settings of a level
 
 # Estimate clock wires on M5
-# The platform counts every clock wire at 51 ohm/um, nearly three times what the tree's layers have, and
-# the tree builder would then place far more buffers than the routed wires need.
+# The platform counts every clock wire at 51 ohm/um, where M5 has 19. The estimates after the tree came
+# out the same with and without this line, because clock nets are priced by the layers they route on.
 set_wire_rc -clock -layer M5
 
 # Pick the tree's cells
