@@ -29,6 +29,7 @@ help:
 	@echo "make reset-four-state  no control output unknown after reset, in the four-state simulator"
 	@echo "make targets       target figures that the sign-off command does not measure"
 	@echo "make flat-timing   setup and hold across both levels, every mode, at SS and FF"
+	@echo "make clock-report  clock arrival at the port registers and macros of both levels"
 
 # Sign-off of the design files, testbench and mutants at each level
 ci-signoff-bank:
