@@ -3,6 +3,12 @@
 read_db $::env(NETLIST_DATABASE)
 set block [ord::get_db_block]
 
+# Free the nets that the flow keeps
+# The flow marks the nets of ports whose buffer it put back as dont_touch, and this copy rewires some.
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
 # Give the block scan inputs back their nets from before stitching
 # A hardened block is compared at its pins, and its scan input only matters while scan_en is high, which
 # the proof holds low.
