@@ -12,8 +12,9 @@ Outline and layers
 
 The block is a 5:1 rectangle with its long edges running east-west. The outline now in use is 410.4 x 82.08
 um. It replaces the planned 333 x 66.5 um, because the synthesized cells take more area than the plan
-estimated, and it is derived in the Centralia-RSE specification, section Outline now in use. The RTL is not
-frozen yet, and the outline can still change with it. Signals use M1 to M7. M8 and M9 carry power only, and
+estimated, and it is derived in the Centralia-RSE specification, section Outline now in use. The RTL is
+frozen, and the specification's section Outline at RTL freeze gives the outline that its synthesized cells
+alone would take. Signals use M1 to M7. M8 and M9 carry power only, and
 the M9 straps of the block's mesh are its supply pins, so your grid connects to them from above. The block's
 static IR drop is held to 3% (2% in the top level and 1% in each bank), and your grid's drop comes on top of
 that.
@@ -205,14 +206,17 @@ needed only if you time or check the top with the banks as separate blocks.
 =================  ===========================================  =========================================
 view               contents                                     corners or modes
 =================  ===========================================  =========================================
-GDS                layout, banks and macros merged              
-LEF                abstract with pins, blockages and supplies   
-Liberty            timing model of the block's ports            SS (0.63 V, 100 C) and FF
-netlist            scan-inserted, routed Verilog netlist        
-SPEF               extracted parasitics                         SS and FF
-SDC                constraints for each mode                    ``func``, ``bist`` and ``shift``
+GDS                layout, banks and macros merged
+LEF                abstract with pins, blockages and supplies
+Liberty            timing model of the block's ports            SS, FF and TT, one file each
+netlist            scan-inserted, routed Verilog netlist
+SPEF               extracted parasitics of the routed level     one extraction
+SDC                the project's constraints                    ``func``, ``bist`` and ``shift``
 =================  ===========================================  =========================================
 
-These views are not built yet. The flow takes both levels through detailed placement only, and the bank's
-abstract and timing models are built from its placement for the top's flow. Clock trees, routing, extraction
-and GDS are still open, as the README's status lists.
+``make handoff`` builds both levels to GDS and writes these views to ``build/handoff/rse`` and
+``build/handoff/rse_bank``. Each timing model is written in a session of its own corner, from constraints
+without driving cells, so that the fast model keeps the fast clock-to-output delays. The SDC selects its
+mode from the environment variable ``SIGNOFF_MODE``. With the variable unset or empty it gives the layout
+flow's mode, the functional clocks with the test controls left free, so set it for sign-off. The register files have no layout in the kit, so the GDS holds
+their abstracts only, and their timing is the kit's typical view at every corner.

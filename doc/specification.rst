@@ -916,8 +916,33 @@ about 166 um from the centre of the column, which adds about 34 um to the wire o
 centre third of a long edge becomes 136.8 um, one pin every 0.24 um on the north edge, and the west edge
 carries its 149 pins over 82.08 um.
 
-The RTL is not frozen yet. If it changes the placed area, the outline is derived again by this rule, and
-the floorplan check holds the flat figure within 3 points of 52%.
+The floorplan check holds the flat figure at the first placement within 3 points of 52%.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit f1f10e0, the last commit that changed ``rtl/``. Synthesized from it with the
+constraints and scripts of commit dfdc7c1, the two levels give these areas, with the macros counted at
+their abstracts' size:
+
+=========================================  ==========
+area                                       um2
+=========================================  ==========
+top cells (52,114 with the banks as cells) 7,726.5
+cells of the eight banks (8 x 90.6)        725.2
+18 macros (16 x 375.1 and 2 x 102.1)       6,205.2
+total                                      14,656.9
+core area at 52%                           28,186.4
+=========================================  ==========
+
+At 5:1 that is 375.41 x 75.08 um. On the row and site grid it is 375.516 x 75.06 um (278 rows of 6,954
+sites), 28,186.2 um2, an aspect ratio of 5.00 and 52.0% of the synthesized area. The die and the core are
+the same rectangle.
+
+This outline counts the synthesized cells only. Scan flops, port buffers and the placer's repair add about
+a third to the top's cell area before the first placement is legal, so on this outline the first placement
+would read about 62% flat. The outline in use (410.4 x 82.08 um, 33,685.6 um2) applies the same 52% rule to
+the placed area instead, and it is kept.
 
 Timing margins
 ~~~~~~~~~~~~~~
