@@ -25,6 +25,8 @@ proc delay_clock_pin {pin name} {
     set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
     set count 0
     while {[arrival $pin] < $::target} {
+        # Free the clock net, which the flow keeps out of repair as dont_touch
+        [[$block findITerm $pin] getNet] setDoNotTouch 0
         if {$count == 16} {
             error "bank clock faults: 16 buffers leave $pin at [arrival $pin] ps"
         }
