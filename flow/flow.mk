@@ -57,6 +57,7 @@ $(call refresh_stage,$(1),3_1_place_gp_skip_io,$(FLOW_DIR)/$(1)/config.mk)
 $(call refresh_stage,$(1),3_2_place_iop,$(wildcard $(FLOW_DIR)/$(1)/pin*.tcl))
 $(call refresh_stage,$(1),3_3_place_gp,$(FLOW_DIR)/scan_stitch.tcl $(PNR_HOOKS)/test_nets.tcl)
 $(call refresh_stage,$(1),3_4_place_resized,$(wildcard $(FLOW_DIR)/port_*.tcl))
+$(call refresh_stage,$(1),3_5_place_dp,$(wildcard $(FLOW_DIR)/scan_ends.tcl))
 $(call level_make,$(1)) $(call keep_synthesis,$(1)) place
 $(call level_make,$(1)) $(call keep_synthesis,$(1)) 3_place.odb.def
 endef

@@ -61,6 +61,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rse/pins.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PNR_HOOKS)/test_nets.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scan_ends.tcl
 
 # Clock tree and timing repair
 # The first hook takes the memories off the clock, lays the trunk with a tap for each region, and hands
