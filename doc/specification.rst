@@ -925,15 +925,15 @@ The RTL is frozen at commit f1f10e0, the last commit that changed ``rtl/``. Synt
 constraints and scripts of commit dfdc7c1, the two levels give these areas, with the macros counted at
 their abstracts' size:
 
-=========================================  ==========
-area                                       um2
-=========================================  ==========
-top cells (52,114 with the banks as cells) 7,726.5
-cells of the eight banks (8 x 90.6)        725.2
-18 macros (16 x 375.1 and 2 x 102.1)       6,205.2
-total                                      14,656.9
-core area at 52%                           28,186.4
-=========================================  ==========
+============================================  ==========
+area                                          um2
+============================================  ==========
+top cells (52,114 with the banks as cells)    7,726.5
+cells of the eight banks (8 x 90.6)           725.2
+18 macros (16 x 375.1 and 2 x 102.1)          6,205.2
+total                                         14,656.9
+core area at 52%                              28,186.4
+============================================  ==========
 
 At 5:1 that is 375.41 x 75.08 um. On the row and site grid it is 375.516 x 75.06 um (278 rows of 6,954
 sites), 28,186.2 um2, an aspect ratio of 5.00 and 52.0% of the synthesized area. The die and the core are

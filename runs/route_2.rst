@@ -1,8 +1,8 @@
 Sign-off of the second routed pass, and the supply grid
 =======================================================
 
-Both levels were built from commit ba456e2 to GDS (``route_2`` in the table) and taken through a whole
-``signoff run`` each, the bank first. The clock trees were still the tree builder's own.
+Both levels were built from commit ba456e2 to GDS (``route_2_bank`` and ``route_2_top`` in the table)
+and taken through a whole ``signoff run`` each, the bank first. The clock trees were still the tree builder's own.
 
 The bank passed every check (``SIGNOFF PASS rse_bank``). The top failed five, and its fill figure stayed
 open:
@@ -41,7 +41,7 @@ The supply grid was changed in two steps, each routed with no router violation a
 =====================================================  ===========  ===========
 Grid                                                   VDD drop     VSS drop
 =====================================================  ===========  ===========
-M9 every 21.6 um, M8 every 16.2 um (``route_2``)        2.24%        2.48%
+M9 every 21.6 um, M8 every 16.2 um (``route_2_top``)    2.24%        2.48%
 M9 every 10.8 um, M8 every 8.1 um                      1.73%        1.96%
 and M7 and denser M5 straps over each register file    0.97%        0.91%
 =====================================================  ===========  ===========
@@ -57,7 +57,7 @@ Figures
 -------
 
 ==============================  ===================  ===================
-Figure (sign-off, ``route_2``)  rse_bank             rse
+Figure (sign-off, route_2)      rse_bank             rse
 ==============================  ===================  ===================
 setup slack                     +118.3 ps            +26.6 ps
 hold slack                      +12.7 ps             -0.2 ps (shift)
@@ -67,6 +67,6 @@ power                           9.10 mW              108.4 mW
 router and deck DRC             0                    0
 ==============================  ===================  ===================
 
-Not run on this pass: the top's views and the hand-off views were built but not judged, and the scan
-shift, four-state and target scripts ran on the same layout (scan shift and four-state passed, the
-targets failed only the top's IR drop).
+The hand-off views were built on this pass but not judged. On the same layout the scan shift and
+four-state simulations passed, flat timing failed only the shift-mode hold into the reset synchronizer
+(above), and the target script failed only the top's IR drop.

@@ -9,3 +9,9 @@ clock_stock_top,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11074.3,,ba456e2,clo
 clock_trunk_top_1,rse,GDS,410.4 x 82.08,-0.171,-67.776,not measured,0,0,11271.3,,ad40fa1,clock_trunk.rst
 clock_trunk_top_2,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11113.3,,612edaa,clock_trunk.rst
 clock_trunk_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.011,0,0,128.2,,612edaa,clock_trunk.rst
+route_1_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,not recorded,0,0,not recorded,,uncommitted (before 4b6e8eb),route_1.rst
+route_1_top,rse,GDS,410.4 x 82.08,0.000,0.000,not recorded,0,0,not recorded,,uncommitted (before 4b6e8eb),route_1.rst
+route_2_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.013,0,0,143.3,,ba456e2,route_2.rst
+route_2_top,rse,GDS,410.4 x 82.08,0.000,0.000,-0.0002,0,0,11150.3,,ba456e2,route_2.rst
+route_3_top,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11170.9,,dfdc7c1,route_3.rst
+route_4_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.012,0,0,133.0,,e7eea52,route_3.rst
