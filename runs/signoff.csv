@@ -1,0 +1,42 @@
+name,figure,value
+rse,bench_bist_cycles,5445
+rse,bench_cycles,6530
+rse,bench_l2_read_beats_per_cycle,1
+rse,bench_l2_write_beats_per_cycle,1
+rse,bench_mispredict_latency_cycles,3
+rse,bench_return_latency_cycles,5
+rse,bench_wf_fill_regs_per_cycle,3.978
+rse,bench_wf_spill_regs_per_cycle,4
+rse,cell_area_um2,11126.5
+rse,core_area_um2,33685.6
+rse,die_area_um2,33685.6
+rse,excepted_endpoints,704
+rse,exceptions,11
+rse,hold_slack_ns,0.012913
+rse,max_delays_ns,11.176
+rse,period_ns,1.176
+rse,power_mw,109.03
+rse,setup_slack_ns,0.011214
+rse,synth_cells,52104
+rse,timed_endpoints,74785
+rse,wire_length_um,731403
+rse_bank,bench_bist_cycles,5445
+rse_bank,bench_cycles,6530
+rse_bank,bench_l2_read_beats_per_cycle,1
+rse_bank,bench_l2_write_beats_per_cycle,1
+rse_bank,bench_mispredict_latency_cycles,3
+rse_bank,bench_return_latency_cycles,5
+rse_bank,bench_wf_fill_regs_per_cycle,3.978
+rse_bank,bench_wf_spill_regs_per_cycle,4
+rse_bank,cell_area_um2,133.028
+rse_bank,core_area_um2,1245.72
+rse_bank,die_area_um2,1245.72
+rse_bank,excepted_endpoints,0
+rse_bank,exceptions,4
+rse_bank,hold_slack_ns,0.012203
+rse_bank,period_ns,1.176
+rse_bank,power_mw,9.09631
+rse_bank,setup_slack_ns,0.151571
+rse_bank,synth_cells,623
+rse_bank,timed_endpoints,1427
+rse_bank,wire_length_um,6193.99
