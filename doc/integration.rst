@@ -72,7 +72,10 @@ Timing at the pins
 ------------------
 
 Each port is registered next to its pins, except ``wf_fill_mask``, ``wf_fill_valid`` and
-``wf_fill_commit``, which pass one gate after their register. The block is timed against these budgets,
+``wf_fill_commit``, which pass one gate after their register, and the branch/frame inputs (``br_*``). These
+pass through the engine's decode logic before their registers, some of which stand in the central column,
+150 to 300 um from the west edge, and they leave the least setup slack in the block (about 11 ps at SS in
+the routed top). The block is timed against these budgets,
 given as the time that the outside takes within the cycle. Port drivers are taken as ``BUFx2_ASAP7_75t_R``
 and loads as 4 fF.
 

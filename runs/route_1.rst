@@ -12,14 +12,10 @@ A trial run of the top with the bank's pins at the least length that M5 allows e
 4,345 violations, 3,856 of them M6 spacing and 482 V6 cut spacing, all along the two long edges of the
 banks. The bank's pins stand 0.096 um apart on M5, and the router reaches them from M6. An M6 landing pad
 is longer than that pitch, so neighbouring pins need different M6 tracks, and a pin 0.084 um long is
-crossed by one track only. Extraction then refused the layout:
-
-::
-
-   [ERROR RCX-0577] 229 faults of the layout; no parasitics are kept.
+crossed by one track only. Extraction then refused the layout, on 229 faults, and kept no parasitics.
 
 With the bank's pins 0.4 um long (six M6 tracks over each), the top routed with no violation. This is
-``route_1`` in the table.
+``route_1_bank`` and ``route_1_top`` in the table.
 
 Figures of route_1
 ------------------

@@ -15,3 +15,4 @@ route_2_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.013,0,0,143.3,,ba456e2,rou
 route_2_top,rse,GDS,410.4 x 82.08,0.000,0.000,-0.0002,0,0,11150.3,,ba456e2,route_2.rst
 route_3_top,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11170.9,,dfdc7c1,route_3.rst
 route_4_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.012,0,0,133.0,,e7eea52,route_3.rst
+route_4_top,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11126.5,,e7eea52,route_3.rst
