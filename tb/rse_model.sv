@@ -349,7 +349,8 @@ package rse_model_pkg;
       unconfirmed = kept;
     endfunction
 
-    // A cancelled spill below the restored top was still held by the hold rule, so it never reached the store
+    // Undo every cancelled spill, also at or above the restored top. A later mispredict of an older
+    // checkpoint can expose such a position again without a new spill, and that checkpoint held the write.
     function void undo_cancelled_writes(int mispredict_seq);
       write_t kept[$];
       for (int i = unconfirmed.size() - 1; i >= 0; i--) begin
@@ -358,12 +359,10 @@ package rse_model_pkg;
           kept.push_front(write);
           continue;
         end
-        if (write.position < fe.top_fe) begin
-          if (write.had_value)
-            truth[write.position] = write.previous;
-          else
-            truth.delete(write.position);
-        end
+        if (write.had_value)
+          truth[write.position] = write.previous;
+        else
+          truth.delete(write.position);
       end
       unconfirmed = kept;
     endfunction
