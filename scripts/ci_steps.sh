@@ -24,7 +24,7 @@ step() {
     echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
     tail -40 "build/ci/$name.log"
   fi
-  grep -h "^SIGNOFF \|^PASS \|^FAIL \|^OPEN \|EQUIVALENT\|check_floorplan:" "build/ci/$name.log" | tail -40 || true
+  grep -h "^SIGNOFF \|^PASS \|^FAIL \|^OPEN \|EQUIVALENT\|check_floorplan:\|^sweep:" "build/ci/$name.log" | tail -40 || true
 }
 
 step signoff-bank make --no-print-directory ci-signoff-bank
@@ -32,6 +32,7 @@ step signoff-top make --no-print-directory ci-signoff-top
 step flow-to-placement make --no-print-directory ci-flow
 step signoff-early make --no-print-directory ci-early
 step floorplan-targets make --no-print-directory ci-floorplan
+step random-sweep make --no-print-directory sweep
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
