@@ -303,18 +303,14 @@ the store. At E3 the engine records the restored ``top_fe`` and the sequence num
 sets ``top`` to that value once no older spill or fill order is left, which can be at once, and clamps
 ``dirty`` and ``bottom`` as usual. Cancelled work can have moved ``top`` only when all older work was done,
 so no repair is needed while older work is pending. The repair writes absolute positions, and a later
-mispredict replaces a repair that is still pending.
+mispredict replaces a repair that is still pending. A pending repair is held from a later mispredict's
+cycle until that mispredict's restore, because the later cancel can remove the orders that held the
+repair a cycle before the restore replaces it, and the old value must not apply in between.
 
-Two faults against these rules are open, and the sign-off pending list names the random runs that show
-them:
-
-* A later mispredict's cancel can remove the orders that held a pending repair one cycle before its restore
-  replaces that repair, and the old value is then applied in between. Its clamp can lower ``bottom`` under
-  store slots that hold other positions, which background spill later writes to L2. A pending repair must
-  be held from the later mispredict until its restore.
-* A spill beat can carry the last lanes of an order before a pending repair and the first lanes of an
-  order after it. The beat is written as one store access, before the repair, and the repair then lowers
-  ``top`` below the younger lanes.
+A spill beat can carry the last lanes of an order before a pending repair and the first lanes of an order
+after it. The beat is written as one store access, before the repair, and the repair then lowers ``top``
+below the younger lanes. This fault is open, and the sign-off pending list names the random run that shows
+it.
 
 After a cancelled spill the working file is again said to hold those registers, which is why it keeps
 spilled registers recoverable until the spilling tag retires. After a cancelled fill the registers are

@@ -392,6 +392,23 @@ module rse_store_control (
       room_wait_q <= room_wait;
   end
 
+  // Hold a pending repair through a later mispredict's restore
+  // That mispredict's cancel can remove the orders that held the repair a cycle
+  // before its restore replaces the repair, and the old value must not apply in
+  // between. One flop covers both cycles, so the repair decision gets no deeper.
+  logic mispredict_previous;
+  logic restore_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mispredict_previous <= 1'b0;
+      restore_busy        <= 1'b0;
+    end else begin
+      mispredict_previous <= mispredict_now;
+      restore_busy        <= mispredict_now | mispredict_previous;
+    end
+  end
+
   assign write_ready    = response_valid & ~response_drop & response_fill & response_data_beat
                         & ({1'b0, response_low} + 17'd2048 >= {1'b0, top})
                         & (response_low + {13'd0, response_count} == bottom);
@@ -409,7 +426,7 @@ module rse_store_control (
                               | (stage[0].valid & ~stage[0].to_wf) | (stage[1].valid & ~stage[1].to_wf)
                               | (stage[2].valid & ~stage[2].to_wf);
 
-  assign repair_apply = repair_pending & ~restore_valid & ~fast_real
+  assign repair_apply = repair_pending & ~restore_busy & ~fast_real
                       & ~(spill_pending & older(spill_oldest_seq, repair_seq))
                       & ~(fill_unissued & older(fill_unissued_seq, repair_seq));
 
