@@ -308,9 +308,10 @@ cycle until that mispredict's restore, because the later cancel can remove the o
 repair a cycle before the restore replaces it, and the old value must not apply in between.
 
 A spill beat can carry the last lanes of an order before a pending repair and the first lanes of an order
-after it. The beat is written as one store access, before the repair, and the repair then lowers ``top``
-below the younger lanes. This fault is open, and the sign-off pending list names the random run that shows
-it.
+after it. Its positions are contiguous, so the restored ``top_fe`` is where the older lanes end, and the
+repair would change nothing between them. The beat is written as one store access, and the repair is
+folded into it and dropped, so that it can't lower ``top`` below the younger lanes afterwards. The spill
+buffer keeps the sequence number of each beat's youngest lane for this test.
 
 After a cancelled spill the working file is again said to hold those registers, which is why it keeps
 spilled registers recoverable until the spilling tag retires. After a cancelled fill the registers are

@@ -247,6 +247,7 @@ module rse_engine #(
   logic [3:0]   spill_mask;
   logic [259:0] spill_data;
   logic [5:0]   spill_seq;
+  logic [5:0]   spill_last_seq;
   logic         spill_held;
   logic [15:0]  spill_low;
   logic [15:0]  spill_high;
@@ -285,6 +286,7 @@ module rse_engine #(
     .head_mask       (spill_mask),
     .head_data       (spill_data),
     .head_seq        (spill_seq),
+    .head_last_seq   (spill_last_seq),
     .head_held       (spill_held),
     .head_low        (spill_low),
     .head_high       (spill_high),
@@ -492,6 +494,7 @@ module rse_engine #(
     .spill_mask            (spill_mask),
     .spill_data            (spill_data),
     .spill_seq             (spill_seq),
+    .spill_last_seq        (spill_last_seq),
     .spill_held            (spill_held),
     .spill_low             (spill_low),
     .spill_high            (spill_high),

@@ -42,6 +42,7 @@ module rse_spill_input #(
   output logic [3:0]   head_mask,
   output logic [259:0] head_data,
   output logic [5:0]   head_seq,
+  output logic [5:0]   head_last_seq,
   output logic         head_held,
   output logic [15:0]  head_low,
   output logic [15:0]  head_high,
@@ -182,6 +183,7 @@ module rse_spill_input #(
   logic [3:0]   fifo_commit [DEPTH];
   logic [259:0] fifo_data   [DEPTH];
   logic [5:0]   fifo_seq    [DEPTH];
+  logic [5:0]   fifo_last   [DEPTH];
   logic [31:0]  fifo_hold   [DEPTH];
   logic [DEPTH-1:0] fifo_fresh;
   logic [PW-1:0] fifo_head;
@@ -253,6 +255,7 @@ module rse_spill_input #(
   logic [31:0]      hold_next   [DEPTH];
   logic [13:0]      group_next  [DEPTH];
   logic [5:0]       seq_next    [DEPTH];
+  logic [5:0]       last_next   [DEPTH];
   logic [DEPTH-1:0] fresh_next;
 
   always_comb begin
@@ -267,6 +270,7 @@ module rse_spill_input #(
       fresh_next[e] = fifo_fresh[e];
       group_next[e] = fifo_group[e];
       seq_next[e]   = fifo_seq[e];
+      last_next[e]  = fifo_last[e];
     end
     if (hold_valid) begin
       hold_next[hold_index]  = hold_vector;
@@ -276,6 +280,7 @@ module rse_spill_input #(
       mask_next[tail_index]  = lane_ok & ~lane_cancel;
       group_next[tail_index] = group;
       seq_next[tail_index]   = window_seq[lane_owner[lowest_lane]];
+      last_next[tail_index]  = window_seq[lane_owner[highest_lane]];
       for (int i = 0; i < 4; i++)
         commit_next[tail_index][i] = lane_commit[i] | window_commit[lane_owner[i]];
     end
@@ -315,6 +320,7 @@ module rse_spill_input #(
     if (!fifo_full) begin
       fifo_group[tail_index] <= group;
       fifo_seq[tail_index]   <= window_seq[lane_owner[lowest_lane]];
+      fifo_last[tail_index]  <= window_seq[lane_owner[highest_lane]];
       fifo_data[tail_index]  <= input_data;
     end
   end
@@ -358,29 +364,32 @@ module rse_spill_input #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_base  <= 16'd0;
-      head_mask  <= 4'd0;
-      head_seq   <= 6'd0;
-      head_held  <= 1'b0;
-      head_low   <= 16'd0;
-      head_high  <= 16'd0;
+      head_valid    <= 1'b0;
+      head_base     <= 16'd0;
+      head_mask     <= 4'd0;
+      head_seq      <= 6'd0;
+      head_last_seq <= 6'd0;
+      head_held     <= 1'b0;
+      head_low      <= 16'd0;
+      head_high     <= 16'd0;
     end else if (head_pop) begin
-      head_valid <= count_next != '0;
-      head_base  <= {group_next[second_index], 2'b00};
-      head_mask  <= mask_next[second_index];
-      head_seq   <= seq_next[second_index];
-      head_held  <= (|hold_next[second_index]) | fresh_next[second_index];
-      head_low   <= entry_low[second_index];
-      head_high  <= entry_high[second_index];
+      head_valid    <= count_next != '0;
+      head_base     <= {group_next[second_index], 2'b00};
+      head_mask     <= mask_next[second_index];
+      head_seq      <= seq_next[second_index];
+      head_last_seq <= last_next[second_index];
+      head_held     <= (|hold_next[second_index]) | fresh_next[second_index];
+      head_low      <= entry_low[second_index];
+      head_high     <= entry_high[second_index];
     end else begin
-      head_valid <= count_next != '0;
-      head_base  <= {group_next[head_index], 2'b00};
-      head_mask  <= mask_next[head_index];
-      head_seq   <= seq_next[head_index];
-      head_held  <= (|hold_next[head_index]) | fresh_next[head_index];
-      head_low   <= entry_low[head_index];
-      head_high  <= entry_high[head_index];
+      head_valid    <= count_next != '0;
+      head_base     <= {group_next[head_index], 2'b00};
+      head_mask     <= mask_next[head_index];
+      head_seq      <= seq_next[head_index];
+      head_last_seq <= last_next[head_index];
+      head_held     <= (|hold_next[head_index]) | fresh_next[head_index];
+      head_low      <= entry_low[head_index];
+      head_high     <= entry_high[head_index];
     end
   end
 

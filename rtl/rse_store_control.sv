@@ -36,6 +36,7 @@ module rse_store_control (
   input  logic [3:0]   spill_mask,
   input  logic [259:0] spill_data,
   input  logic [5:0]   spill_seq,
+  input  logic [5:0]   spill_last_seq,
   input  logic         spill_held,
   input  logic [15:0]  spill_low,
   input  logic [15:0]  spill_high,
@@ -369,6 +370,7 @@ module rse_store_control (
   logic       background_go;
   logic       background_in_flight;
   logic       repair_apply;
+  logic       repair_folded;
 
   // Read the first group of a return from the front-end top. A pending top
   // repair is then folded into the read, because it would have set top to the
@@ -429,6 +431,11 @@ module rse_store_control (
   assign repair_apply = repair_pending & ~restore_busy & ~fast_real
                       & ~(spill_pending & older(spill_oldest_seq, repair_seq))
                       & ~(fill_unissued & older(fill_unissued_seq, repair_seq));
+
+  // Fold a pending top repair into a spill beat that also carries younger lanes
+  // Such a beat is contiguous across the repair, so the restored top is where
+  // its older lanes end, and the repair would have changed nothing.
+  assign repair_folded = spill_go & repair_pending & ~older(spill_last_seq, repair_seq);
 
   assign fill_grant   = fill_go;
   assign read_issue   = {1'b0, fast_real} + {1'b0, fill_go};
@@ -1048,7 +1055,7 @@ module rse_store_control (
       repair_pending <= 1'b1;
       repair_value   <= restore_top_fe;
       repair_seq     <= seq_next;
-    end else if (repair_apply || fast_real) begin
+    end else if (repair_apply || fast_real || repair_folded) begin
       repair_pending <= 1'b0;
     end
   end
