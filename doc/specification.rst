@@ -257,7 +257,8 @@ Background fill reads registers below ``bottom`` from L2, highest first, and low
 is written into the store. It runs while ``top - bottom`` is below ``LOW_WATER``, ``bottom`` is above 0 and
 ``CONTROL[0]`` is set. On entering a group, it reads the group's collection word into the fill copy first.
 The group being spilled is the exception: its collection slot is not yet in memory, so the fill takes the
-spill copy instead. Demand fill uses the same reads.
+spill copy instead, and waits while background spill still has a beat of that group in flight. Demand fill
+uses the same reads.
 
 Background work uses the store only in cycles that the working-file orders leave free. It reaches one
 beat a cycle while the working-file port is idle.

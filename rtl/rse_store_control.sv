@@ -732,6 +732,7 @@ module rse_store_control (
   logic        fill_read_go;
   logic        snapshot_go;
   logic        have_word;
+  logic        spill_group;
   logic        fill_reset;
 
   // A fill read issued beside a cancel carries the old epoch and is dropped on return.
@@ -744,13 +745,17 @@ module rse_store_control (
                        & background_run & (top > dirty);
   assign reload_go     = reload_wanted & read_port_free;
 
+  // Take the word of the group being spilled only from the spill copy
+  // Its collection slot in L2 is unwritten or left from an earlier pass, so a
+  // fill that can't take the snapshot yet waits for the beats in flight.
   assign have_word     = fill_issue_valid & (fill_issue_group == fill_group);
-  assign snapshot      = ~have_word & spill_word_valid & (spill_word_group == fill_group)
+  assign spill_group   = spill_word_valid & (spill_word_group == fill_group);
+  assign snapshot      = ~have_word & spill_group
                        & (dirty_state == DIRTY_READY) & ~background_in_flight & ~background_want;
-  assign with_word     = ~have_word & ~snapshot & (fill_beat == 4'd15);
-  assign word_only     = ~have_word & ~snapshot & (fill_beat != 4'd15);
+  assign with_word     = ~have_word & ~spill_group & (fill_beat == 4'd15);
+  assign word_only     = ~have_word & ~spill_group & (fill_beat != 4'd15);
   assign snapshot_go   = fill_needed & fill_fits & snapshot & ~fill_reset;
-  assign fill_read_go  = fill_needed & fill_fits & ~snapshot & read_port_free & ~reload_go;
+  assign fill_read_go  = fill_needed & fill_fits & (have_word | ~spill_group) & read_port_free & ~reload_go;
 
   always_comb begin
     l2_push_valid = background_done | reload_go | fill_read_go;
