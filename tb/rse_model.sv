@@ -442,9 +442,9 @@ package rse_model_pkg;
         unconfirmed.push_back('{position: p, seq: lane.seq, had_value: truth.exists(p),
                                 previous: truth.exists(p) ? truth[p] : '0});
       truth[p] = value;
+      // Keep every value. A background-spill write can wait for request credits
+      // while its position is filled and spilled again any number of times.
       history[p].push_back(value[63:0]);
-      if (history[p].size() > 8)
-        void'(history[p].pop_front());
       if (l2_nat_stale.exists(p))
         l2_nat_stale.delete(p);
       remove_pending_spill(p, lane.order);
@@ -546,10 +546,14 @@ package rse_model_pkg;
         else begin
           position = group * 63 + index;
           found = 0;
+          // Drop the values before the one written, because later writes of the slot must not go back
           if (history.exists(position))
-            foreach (history[position][i])
-              if (history[position][i] === data)
+            for (int i = 0; i < history[position].size() && !found; i++)
+              if (history[position][i] === data) begin
                 found = 1;
+                repeat (i)
+                  void'(history[position].pop_front());
+              end
           if (!found)
             fail($sformatf("L2 write of position %0d at %h carries %h, which was never spilled there",
                            position, byte_address, data));
