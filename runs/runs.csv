@@ -16,3 +16,12 @@ route_2_top,rse,GDS,410.4 x 82.08,0.000,0.000,-0.0002,0,0,11150.3,,ba456e2,route
 route_3_top,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11170.9,,dfdc7c1,route_3.rst
 route_4_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.012,0,0,133.0,,e7eea52,route_3.rst
 route_4_top,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11126.5,,e7eea52,route_3.rst
+orders_1,rse,GDS,410.4 x 82.08,-0.068,-6.444,not recorded,0,not recorded,not recorded,,uncommitted (e7eea52 with sixteen orders),route_5.rst
+orders_2,rse,GDS,410.4 x 82.08,0.000,0.000,not recorded,0,not recorded,not recorded,,uncommitted (e7eea52 with sixteen fill orders),route_5.rst
+fix_1,rse,GDS,410.4 x 82.08,-0.176,-15.087,not recorded,0,not recorded,not recorded,,uncommitted (b4d2df8 alone),route_5.rst
+route_5_top,rse,GDS,410.4 x 82.08,0.000,0.000,0.013,0,0,11180.9,,5017ce6,route_5.rst
+fill_1,rse,GDS,410.4 x 82.08,-0.079,-10.237,not recorded,0,not recorded,not recorded,,uncommitted (5017ce6 with sixteen fill orders),route_5.rst
+fill_2,rse,global route,410.4 x 82.08,not routed,not routed,not recorded,133104,not routed,not recorded,,uncommitted (fill_1 with a front-end region),route_5.rst
+fill_3,rse,GDS,410.4 x 82.08,-0.008,-0.027,0.014,0,not recorded,11955.3,,uncommitted (fill_1 with unmasked cancel count),route_5.rst
+fill_5,rse,GDS,410.4 x 82.08,-0.174,-27.067,not recorded,0,not recorded,not recorded,,uncommitted (fill_3 with decision registers fixed at the west edge),route_5.rst
+fill_6,rse,global route,410.4 x 82.08,not routed,not routed,not recorded,2369,not routed,not recorded,,uncommitted (fill_3 with a fence for the checkpoint tops),route_5.rst

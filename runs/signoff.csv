@@ -7,19 +7,19 @@ rse,bench_mispredict_latency_cycles,3
 rse,bench_return_latency_cycles,5
 rse,bench_wf_fill_regs_per_cycle,3.978
 rse,bench_wf_spill_regs_per_cycle,4
-rse,cell_area_um2,11126.5
+rse,cell_area_um2,11095.8
 rse,core_area_um2,33685.6
 rse,die_area_um2,33685.6
 rse,excepted_endpoints,704
 rse,exceptions,11
-rse,hold_slack_ns,0.012913
+rse,hold_slack_ns,0.013489
 rse,max_delays_ns,11.176
 rse,period_ns,1.176
-rse,power_mw,109.03
-rse,setup_slack_ns,0.011214
-rse,synth_cells,52104
-rse,timed_endpoints,74785
-rse,wire_length_um,731403
+rse,power_mw,108.407
+rse,setup_slack_ns,0.00666
+rse,synth_cells,51921
+rse,timed_endpoints,74977
+rse,wire_length_um,703114
 rse_bank,bench_bist_cycles,5445
 rse_bank,bench_cycles,6530
 rse_bank,bench_l2_read_beats_per_cycle,1

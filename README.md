@@ -12,16 +12,21 @@ banks hardened as the partition `rse_bank`.
 ## Status
 
 Both levels are built from RTL to GDS at full size: scan (12 chains), the designed clock trunk, detailed
-routing with no router violation, the routed repair stage, and the hand-off views. The RTL is frozen at
-commit f1f10e0 (the last commit that changed `rtl/`). From now on an RTL change needs a reason from a
-report, a review or a failing test, written in its commit. The outline that the frozen RTL's synthesized
-cells would take at 52% is derived in the specification, section Outline at RTL freeze.
+routing with no router violation, the routed repair stage, and the hand-off views. The RTL was frozen at
+commit f1f10e0. A sweep of the random test over 400 seeds then found three faults of the engine, and the
+RTL has changed since only to mend them, each commit with the failing runs as its reason: b4d2df8 (a stale
+top repair), 3c77cdc (a spill beat across a pending repair) and 59c16fd (the collection word of the group
+being spilled). The outline that the frozen RTL's synthesized cells would take at 52% is derived in the
+specification, section Outline at RTL freeze.
 
-The figures below come from the layout of commit e7eea52, which the later commits leave unchanged (they
-add records and documents), unless a row names another run. The sign-off command's verdicts are
-`SIGNOFF PASS rse_bank` and `SIGNOFF OPEN rse`: 28 checks passed at the top, and only the fill goal is
-open, which `signoff/pending` lists. The rows of `runs/signoff.csv` come from those two runs, and a clean
-checkout rebuilt the same layout byte for byte and gave the same verdicts (`runs/route_3.rst`).
+The figures below come from the layout of commit 5017ce6, which the later commits leave unchanged (they
+add records and documents), unless a row names another run. Its record is
+[runs/route_5.rst](runs/route_5.rst). The sign-off command gave `SIGNOFF PASS rse_bank`. At the top every
+check passed but two: the fill goal, which was already open, and the mutants, where 25 of 30 were caught
+against a bar of 26. The new survivor sits in the spill-beat fold of 3c77cdc and changes no port under any
+stimulus that the random runs reach. The whole run therefore ended `SIGNOFF FAIL rse`, before the
+survivor was listed. Both items now stand in `signoff/pending`, and a run of the mutants with that list
+reads them as open. The rows of `runs/signoff.csv` come from the whole runs.
 
 | target (the specification's) | measured | where it comes from |
 |---|---|---|
@@ -31,46 +36,53 @@ checkout rebuilt the same layout byte for byte and gave the same verdicts (`runs
 | return latency with the frame on die, at most 6 cycles | 5 | sign-off `goals` |
 | mispredict restore and cancel, at most 5 cycles | 3 | sign-off `goals` |
 | full BIST run, at most 6,500 cycles | 5,445 | sign-off `goals` |
-| clock 850 MHz (1.176 ns), setup at SS, every mode | bank +151.6 ps, top +11.2 ps | sign-off `slack` |
-| hold at SS, TT and FF, every mode | bank +12.2 ps, top +12.9 ps | sign-off `slack` |
-| setup and hold across both levels (flat) | +2.2 ps setup, +13.1 ps hold, all modes | `make flat-timing` |
-| port registers within 30 ps of their clock's mean | top +24.2 ps, bank +7.5 ps (worst) | `make clock-report` |
-| memories clocked with their registers, offset from their registers' mean | SRAMs -21 to -8 ps, register files -1 to +6 ps, bank registers -15 to +4 ps | `make clock-report` |
+| clock 850 MHz (1.176 ns), setup at SS, every mode | bank +151.6 ps, top +6.7 ps | sign-off `slack` |
+| hold at SS, TT and FF, every mode | bank +12.2 ps, top +13.5 ps | sign-off `slack` |
+| setup and hold across both levels (flat) | +2.7 ps setup (`bist`), +5.9 ps (`func`), +13.4 ps hold | `make flat-timing` |
+| port registers within 30 ps of their clock's mean | top 10.6 ps, bank 7.5 ps (worst) | `make clock-report` |
 | IR drop, 2% in the top and 1% in each bank | top 1.58%, bank 0.18% | sign-off `ir` |
 | DRC and LVS | 0 router violations; deck and LVS pass at both levels (the top's deck on a sample of windows, see open items) | sign-off `drc`, `lvs` |
-| mutants caught, at least 26 of 30 and 14 of 20 | bank 26 and 19, top 26 and 16 | sign-off `mutants` |
+| mutants caught, at least 26 of 30 and 14 of 20 | bank 26 and 19; top **25**, missed, and 16 | sign-off `mutants`; see open items |
 | lines and branches covered, 90% each | bank 100% and 100%, top 98.6% and 97.7% | sign-off `coverage` |
-| scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,083 to 1,084 flops, all pass | `make scan-shift`, `make targets` |
+| random test, seeds 1 to 400 | 400 pass | `make sweep` |
+| scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,086 to 1,087 flops, all pass | `make scan-shift`, `make targets` |
 | no control output unknown after reset | pass | `make reset-four-state` |
 | outline 5:1 at 52% flat utilization at the first placement | 410.4 x 82.08 um, 52.0% | `make targets` |
 | SLVT at most 25% of cells | 0% (LVT and RVT only) | `make targets` |
-| cells, about 48,000 | 56,850 synthesized in all levels (sign-off's count); 80,810 at the top after layout | sign-off `size` |
+| cells, about 48,000 | 51,921 synthesized at the top and 623 in each bank (sign-off's count); 79,984 at the top after layout, fill and tap cells aside | sign-off `size`, the flow's final report |
 | `BUFFER_DEPTH` from 2 to 6 | 4 | [runs/buffer_depth.rst](runs/buffer_depth.rst) |
 | equivalence, RTL to synthesis to placement | proved at both levels | `make ci-flow`, sign-off `equiv` |
 
 The record of each run is in [runs/](runs/): [route_2.rst](runs/route_2.rst) has the findings of the
 first whole sign-off of the top and the supply-grid fix, [clock_trunk.rst](runs/clock_trunk.rst) the clock
-trunk against the stock tree, and [route_3.rst](runs/route_3.rst) the sign-off of this layout.
+trunk against the stock tree, [route_3.rst](runs/route_3.rst) the sign-off of the frozen RTL, and
+[route_5.rst](runs/route_5.rst) the random sweep, its faults and fixes, and a sixteen-order fill queue that
+was tried and not taken.
 
 ### Open items
 
 - The fill figure misses 4.0 by 0.5% (`signoff/pending`). The front end may keep eight orders outstanding,
   and when that limit holds a return back, the group that it shares with the order before has already left,
-  so one group goes out in two beats. Sixteen orders reach 4.000 in simulation but missed placed timing by
-  0.14 ns, so that change was not taken.
+  so one group goes out in two beats. Sixteen fill orders reach 4.000 in simulation and pass the sweep,
+  but their best routed top missed setup by 8.1 ps on the branch-port paths, so that change was not taken.
+- The top's mutant score is 25 of 30 against 26 (`signoff/pending`). Survivor 29 sets a bit of the
+  sequence number that the spill buffer keeps for a beat's youngest lane, so that a beat of older lanes
+  can also drop a pending top repair. While a spill older than the repair is pending, no cancelled work
+  can have moved `top`, so that repair changes nothing; 400 random seeds and 40 seeds each of the
+  backpressure and review2 runs pass with the mutant. This was argued and simulated, not proved.
+- The branch port is where the top is least robust. Builds of this session that changed no branch-port
+  logic ranged from -176 to +6.4 ps of setup slack, depending on whether the placer kept the front end's
+  checkpoint tops and decision registers at the west end (`runs/route_5.rst`).
 - The sign-off command's DRC of the top runs its deck on a sample of windows (76 of 378 a run). The
-  sign-off run and four more seeded runs (`runs/route_3.rst`) were clean, but windows that no draw
-  reached were not checked by the deck. The router reports no violation on the whole die.
-- The outline is not yet among the locked limits that the sign-off configuration includes, which it is
-  to join at RTL freeze. No sign-off check holds it, and the project's target script does.
-- Layout grows the top from 52,114 synthesized cells to 80,810. Repair adds about 28,000 buffers, most
+  router reports no violation on the whole die, but windows that no draw reached were not checked by
+  the deck.
+- The outline is not yet among the locked limits that the sign-off configuration includes. No sign-off
+  check holds it, and the project's target script does.
+- Layout grows the top from 51,921 synthesized cells to 79,984. Repair adds about 27,000 buffers, most
   of them during timing-driven placement and after global routing, on long nets over the banks.
 - The register files and the SRAMs are timed on the kit's views, and the register files have a typical
   view only, so paths through them are estimates.
-- The branch port is where the top is least robust. Flat timing leaves 2.2 ps of setup in `bist` and
-  3.5 ps in `func`, from `br_mispredict_tag[1]` and `br_op[1]` into the engine, and sign-off reads the
-  same `br_op[1]` path as its worst at +11.2 ps. Across the builds recorded in `runs/route_3.rst` the top's
-  worst setup slack ranged from -43 to +14 ps with changes that did not touch these paths.
+- The sweep covers the random test only; the other runs use one seed each in continuous integration.
 
 ## What you need
 
@@ -85,7 +97,7 @@ trunk against the stock tree, and [route_3.rst](runs/route_3.rst) the sign-off o
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench, coverage and mutants at both levels, both levels through placement with the flow's checks, the equivalence proofs, early sign-off and the floorplan targets; prints `N passed, N failed` |
+| `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench, coverage and mutants at both levels, both levels through placement with the flow's checks, the equivalence proofs, early sign-off, the floorplan targets and the random sweep; prints `N passed, N failed` |
 | `make signoff` | both levels from RTL to GDS and the hand-off views, the sign-off command on the bank and then the top (each run adds its figures to `runs/signoff.csv`), and the project's own checks below |
 | `make handoff` | GDS, LEF, Liberty (SS, FF, TT), routed netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make scan-shift` | flushes a pattern through every chain of the routed top in the simulator and checks each length |
@@ -94,6 +106,7 @@ trunk against the stock tree, and [route_3.rst](runs/route_3.rst) the sign-off o
 | `make reset-four-state` | a four-state simulation in which no control output may be unknown after reset |
 | `make targets` | the target figures that the sign-off command does not measure |
 | `make sim`, `make bench-four-state` | the twelve testbench runs in Verilator, and again in the four-state simulator |
+| `make sweep` | the random test with seeds 1 to 400; a failing seed must be listed in `signoff/pending` |
 | `make picture-final` | the layout picture above, from the routed top |
 | `make model` | the two Murphi protocol models |
 
