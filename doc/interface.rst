@@ -339,6 +339,11 @@ outstanding.
 Writes carry the slots given by ``l2_req_mask``. A read asks for the whole beat, and its mask names the
 slots that the block will use.
 
+A background-spill write can wait in the block for request credits while ``dirty`` falls below its
+positions and they are filled and spilled again. It then carries the older values when it leaves, and a
+later write of the same slots follows it with the newer ones. The block reads a slot only once ``dirty``
+has passed it again, so the newer write is ahead of that read in request order.
+
 Responses
 ~~~~~~~~~
 
