@@ -145,7 +145,8 @@ paths above, so it was not taken, and the fill figure stays open at 3.978.
 What was not checked
 --------------------
 
-- The sweep runs one test with 400 seeds. ``+test=backpressure`` and ``+test=review2`` ran with other
-  seeds only on the sixteen-order candidate, not in continuous integration.
+- The sweep runs ``+test=random`` with 400 seeds and, since the end of this pass, ``+test=backpressure``
+  with 100. On the fixed RTL, random seeds 400 to 1899 and seeds 1 to 100 of ``+test=review2``,
+  ``+test=core_reset`` and ``+test=apb_reset`` also passed, once each and outside continuous integration.
 - No directed case was added for the three faults; the seeds that found them stand as the regression.
 - The timing figures of the experiments come from the flow's own extraction, not from sign-off.

@@ -56,30 +56,35 @@ bench-four-state:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Random runs over many seeds
-# A seed that fails is a miss unless signoff/pending lists it as sweep:random:seed=N, and a listed seed that
+# Randomized runs over many seeds
+# A seed that fails is a miss unless signoff/pending lists it as sweep:TEST:seed=N, and a listed seed that
 # passes is a stale row. Both fail the target.
-SWEEP_SEEDS ?= 400
-SWEEP_JOBS  ?= 4
+SWEEP_RUNS ?= random:400 backpressure:100
+SWEEP_JOBS ?= 4
 
 .PHONY: sweep
 sweep: $(BENCH_BINARY)
 	@mkdir -p $(BENCH_DIR)/sweep
-	@seq 1 $(SWEEP_SEEDS) | xargs -P $(SWEEP_JOBS) -I{} sh -c \
-	  '$(BENCH_BINARY) +test=random +seed={} +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/sweep/seed_{}.log 2>&1; \
-	   if grep -q "^BENCH PASS" $(BENCH_DIR)/sweep/seed_{}.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/sweep/seed_{}.log; \
-	   then echo "{} pass"; else echo "{} fail"; fi' | sort -n > $(BENCH_DIR)/sweep/results.txt
-	@passed=0; failed=0; listed_misses=0; \
-	while read -r seed verdict; do \
-	  listed=0; grep -q "^sweep:random:seed=$$seed[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
+	@for run in $(SWEEP_RUNS); do \
+	  for seed in $$(seq 1 $${run#*:}); do echo "$${run%%:*} $$seed"; done; \
+	done | xargs -P $(SWEEP_JOBS) -L 1 sh -c \
+	  'log=$(BENCH_DIR)/sweep/$$0_$$1.log; \
+	   $(BENCH_BINARY) +test=$$0 +seed=$$1 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	   if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; \
+	   then echo "$$0 $$1 pass"; else echo "$$0 $$1 fail"; fi' | sort -k1,1 -k2n > $(BENCH_DIR)/sweep/results.txt
+	@passed=0; failed=0; listed_misses=0; expected=0; \
+	for run in $(SWEEP_RUNS); do expected=$$((expected + $${run#*:})); done; \
+	while read -r test seed verdict; do \
+	  log=$(BENCH_DIR)/sweep/$${test}_$$seed.log; \
+	  listed=0; grep -q "^sweep:$$test:seed=$$seed[[:space:]]" signoff/pending 2>/dev/null && listed=1; \
 	  if [ "$$verdict" = pass ] && [ $$listed -eq 0 ]; then passed=$$((passed + 1)); \
 	  elif [ "$$verdict" = fail ] && [ $$listed -eq 1 ]; then \
-	    listed_misses=$$((listed_misses + 1)); echo "sweep: seed $$seed fails, listed in signoff/pending: $$(grep -m1 ERROR $(BENCH_DIR)/sweep/seed_$$seed.log)"; \
+	    listed_misses=$$((listed_misses + 1)); echo "sweep: $$test seed $$seed fails, listed in signoff/pending: $$(grep -m1 ERROR $$log)"; \
 	  elif [ "$$verdict" = fail ]; then \
-	    failed=$$((failed + 1)); echo "sweep: seed $$seed FAIL: $$(grep -m1 ERROR $(BENCH_DIR)/sweep/seed_$$seed.log)"; \
-	  else failed=$$((failed + 1)); echo "sweep: seed $$seed passes but signoff/pending lists it"; fi; \
+	    failed=$$((failed + 1)); echo "sweep: $$test seed $$seed FAIL: $$(grep -m1 ERROR $$log)"; \
+	  else failed=$$((failed + 1)); echo "sweep: $$test seed $$seed passes but signoff/pending lists it"; fi; \
 	done < $(BENCH_DIR)/sweep/results.txt; \
-	[ $$(wc -l < $(BENCH_DIR)/sweep/results.txt) -eq $(SWEEP_SEEDS) ] || { echo "sweep: not every seed ran"; failed=$$((failed + 1)); }; \
-	echo "sweep: $(SWEEP_SEEDS) seeds of +test=random, $$listed_misses listed misses"; \
+	[ $$(wc -l < $(BENCH_DIR)/sweep/results.txt) -eq $$expected ] || { echo "sweep: not every seed ran"; failed=$$((failed + 1)); }; \
+	echo "sweep: $$expected runs of $(SWEEP_RUNS), $$listed_misses listed misses"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -44,7 +44,7 @@ reads them as open. The rows of `runs/signoff.csv` come from the whole runs.
 | DRC and LVS | 0 router violations; deck and LVS pass at both levels (the top's deck on a sample of windows, see open items) | sign-off `drc`, `lvs` |
 | mutants caught, at least 26 of 30 and 14 of 20 | bank 26 and 19; top **25**, missed, and 16 | sign-off `mutants`; see open items |
 | lines and branches covered, 90% each | bank 100% and 100%, top 98.6% and 97.7% | sign-off `coverage` |
-| random test, seeds 1 to 400 | 400 pass | `make sweep` |
+| random test with seeds 1 to 400, backpressure test with seeds 1 to 100 | all pass | `make sweep` |
 | scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,086 to 1,087 flops, all pass | `make scan-shift`, `make targets` |
 | no control output unknown after reset | pass | `make reset-four-state` |
 | outline 5:1 at 52% flat utilization at the first placement | 410.4 x 82.08 um, 52.0% | `make targets` |
@@ -82,7 +82,8 @@ was tried and not taken.
   of them during timing-driven placement and after global routing, on long nets over the banks.
 - The register files and the SRAMs are timed on the kit's views, and the register files have a typical
   view only, so paths through them are estimates.
-- The sweep covers the random test only; the other runs use one seed each in continuous integration.
+- The sweep covers the random and backpressure tests; the other runs use one seed each in continuous
+  integration.
 
 ## What you need
 
@@ -106,7 +107,7 @@ was tried and not taken.
 | `make reset-four-state` | a four-state simulation in which no control output may be unknown after reset |
 | `make targets` | the target figures that the sign-off command does not measure |
 | `make sim`, `make bench-four-state` | the twelve testbench runs in Verilator, and again in the four-state simulator |
-| `make sweep` | the random test with seeds 1 to 400; a failing seed must be listed in `signoff/pending` |
+| `make sweep` | the random test with seeds 1 to 400 and the backpressure test with seeds 1 to 100; a failing seed must be listed in `signoff/pending` |
 | `make picture-final` | the layout picture above, from the routed top |
 | `make model` | the two Murphi protocol models |
 
