@@ -930,9 +930,8 @@ The floorplan check holds the flat figure at the first placement within 3 points
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit f1f10e0, the last commit that changed ``rtl/``. Synthesized from it with the
-constraints and scripts of commit dfdc7c1, the two levels give these areas, with the macros counted at
-their abstracts' size:
+The RTL was frozen at commit f1f10e0. Synthesized from it with the constraints and scripts of commit
+dfdc7c1, the two levels give these areas, with the macros counted at their abstracts' size:
 
 ============================================  ==========
 area                                          um2
@@ -952,6 +951,9 @@ This outline counts the synthesized cells only. Scan flops, port buffers and the
 a third to the top's cell area before the first placement is legal, so on this outline the first placement
 would read about 62% flat. The outline in use (410.4 x 82.08 um, 33,685.6 um2) applies the same 52% rule to
 the placed area instead, and it is kept.
+
+The three fixes made since the freeze, each for a failing random run, changed the synthesized top from
+52,114 to 51,931 cells, counted as in the table. The outline above is not derived again for them.
 
 Timing margins
 ~~~~~~~~~~~~~~
