@@ -2,8 +2,8 @@ Random sweep, three faults of the engine, and sixteen fill orders
 =================================================================
 
 The twelve listed runs had passed on the frozen RTL since the trial netlist. A sweep of ``+test=random``
-over seeds 1 to 400 on the layout commit of ``route_3.rst`` (e7eea52) failed six of them, and a run of
-more fill orders outstanding found a seventh fault, this time in the testbench. ``make sweep`` now runs
+over seeds 1 to 400 on the layout commit of ``route_3.rst`` (e7eea52) failed seven of them, and a run of
+more fill orders outstanding found one more fault, in the testbench. ``make sweep`` now runs
 the 400 seeds in continuous integration, and fails on any seed that ``signoff/pending`` does not list.
 Before its rows existed it was seen to fail on the frozen RTL:
 
@@ -21,7 +21,7 @@ Faults and fixes
 ==============  ===========================================================  =========================
 seeds           cause                                                        fixed by
 ==============  ===========================================================  =========================
-39, 119         the reference model restored the value of a cancelled        model, commit 0109f51
+39, 119, 227    the reference model restored the value of a cancelled        model, commit 0109f51
                 spill only below the restored top, but a later mispredict
                 of an older checkpoint exposes such a position again
 48, 201, 315    a stale top repair was applied in the cycle between a later  RTL, commit b4d2df8
