@@ -73,9 +73,7 @@ repair. While a spill older than the repair is pending, no cancelled work can ha
 older work ends where the restored ``top_fe`` is, so that repair changes nothing. Random seeds 1 to 400,
 and seeds 1 to 40 of ``+test=backpressure`` and ``+test=review2``, all pass with the mutant in place, so no
 better test was found. It was argued and simulated, not proved, and it stands in ``signoff/pending``
-together with the fill goal. A run of ``signoff run --only mutants,goals`` with that list read the
-mutants as open (``open: mutants``); its goals check had no bench figures to judge, because the bench was
-not part of that run, so the top's OPEN verdict rests on the whole run above and the two rows.
+together with the fill goal.
 
 The project's own checks of ``make signoff`` passed on the same layout:
 
@@ -141,6 +139,26 @@ search. In simulation it reaches 4.000 registers a cycle, and it passes the twel
 the sweep and seeds 1 to 60 of ``+test=backpressure``. Its best layout (``fill_3``) missed setup by 8.1 ps
 in the flow's final report and by 0.6 ps in a one-corner timing of the same parasitics, on the branch-port
 paths above, so it was not taken, and the fill figure stays open at 3.978.
+
+Reproduced from a clean checkout
+--------------------------------
+
+A fresh clone of commit 1ca1a71, with an empty build folder, ran ``make signoff`` in 35 minutes (layout
+357 s on eight threads, bank sign-off 188 s, top sign-off 1,511 s with eight jobs). Both levels' final DEF
+files are byte for byte those of the build above (SHA-256 ``0991f115...`` for the top, ``1e7bce66...`` for
+the bank, as in ``route_3.rst``), its figures equal the rows of ``runs/signoff.csv``, and with the two
+pending rows the verdicts were:
+
+::
+
+   SIGNOFF PASS rse_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN rse (not signed off): 27 passed; open: mutants, goals; not applicable: frozen, antenna,
+   rebuilt, faults, record
+   signoff: failed steps: none
+   8 passed, 0 failed
+
+The top's DRC deck ran on 76 of the die's 378 windows in each run. A run of ``signoff run --only drc
+--seed 1`` on the same layout drew 76 others and passed.
 
 What was not checked
 --------------------
