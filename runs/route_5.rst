@@ -103,6 +103,8 @@ build                 RTL                                                       
 ``fill_1``            5017ce6 with sixteen fill orders                             -79.0 ps    -10.24 ns
 ``fill_3``            as ``fill_1``, the queue's cancel count read unmasked tags   -8.1 ps     -0.03 ns
 ``fill_5``            as ``fill_3``, decision registers fixed at the west edge     -174.0 ps   -27.07 ns
+``fill_7``            as ``fill_3``, a retire at the pins selects between two      -12.0 ps    -0.07 ns
+                      live vectors decoded from the registers
 ====================  ===========================================================  ==========  =========
 
 In the failing builds the checkpoint tops, 512 registers that the hold rules read in the central column,
@@ -138,7 +140,8 @@ counts the orders that a cancel keeps in place, so that the wider queue adds no 
 search. In simulation it reaches 4.000 registers a cycle, and it passes the twelve runs, seeds 1 to 400 of
 the sweep and seeds 1 to 60 of ``+test=backpressure``. Its best layout (``fill_3``) missed setup by 8.1 ps
 in the flow's final report and by 0.6 ps in a one-corner timing of the same parasitics, on the branch-port
-paths above, so it was not taken, and the fill figure stays open at 3.978.
+paths above, so it was not taken, and the fill figure stays open at 3.978. Taking the retire out of the
+decision logic's pin side (``fill_7``) did not help: the next build missed by 12.0 ps on the same paths.
 
 Reproduced from a clean checkout
 --------------------------------
@@ -157,8 +160,9 @@ pending rows the verdicts were:
    signoff: failed steps: none
    8 passed, 0 failed
 
-The top's DRC deck ran on 76 of the die's 378 windows in each run. A run of ``signoff run --only drc
---seed 1`` on the same layout drew 76 others and passed.
+The top's DRC deck ran on 76 of the die's 378 windows in each run. Three runs of ``signoff run --only drc``
+on the same layout with ``--seed`` 1, 2 and 5 drew 76 windows each and passed. How many distinct windows
+the draws covered was not counted.
 
 What was not checked
 --------------------

@@ -25,3 +25,4 @@ fill_2,rse,global route,410.4 x 82.08,not routed,not routed,not recorded,133104,
 fill_3,rse,GDS,410.4 x 82.08,-0.008,-0.027,0.014,0,not recorded,11955.3,,uncommitted (fill_1 with unmasked cancel count),route_5.rst
 fill_5,rse,GDS,410.4 x 82.08,-0.174,-27.067,not recorded,0,not recorded,not recorded,,uncommitted (fill_3 with decision registers fixed at the west edge),route_5.rst
 fill_6,rse,global route,410.4 x 82.08,not routed,not routed,not recorded,2369,not routed,not recorded,,uncommitted (fill_3 with a fence for the checkpoint tops),route_5.rst
+fill_7,rse,GDS,410.4 x 82.08,-0.012,-0.071,not recorded,0,not recorded,not recorded,,uncommitted (fill_3 with the retire decoded on the register side),route_5.rst
