@@ -90,7 +90,7 @@ check                               result
 How the top's timing varies
 ---------------------------
 
-Every top build of this session used the same floorplan, constraints and flow. The worst setup slack of
+Every top build of this record used the same floorplan, constraints and flow. The worst setup slack of
 the flow's final report moved by up to 180 ps with RTL changes that did not touch the paths that failed:
 
 ====================  ===========================================================  ==========  =========

@@ -71,9 +71,9 @@ was tried and not taken.
   can also drop a pending top repair. While a spill older than the repair is pending, no cancelled work
   can have moved `top`, so that repair changes nothing; 400 random seeds and 40 seeds each of the
   backpressure and review2 runs pass with the mutant. This was argued and simulated, not proved.
-- The branch port is where the top is least robust. Builds of this session that changed no branch-port
-  logic ranged from -176 to +6.4 ps of setup slack, depending on whether the placer kept the front end's
-  checkpoint tops and decision registers at the west end (`runs/route_5.rst`).
+- The branch port is where the top is least robust. The builds recorded in `runs/route_5.rst`, which
+  changed no branch-port logic, ranged from -176 to +6.4 ps of setup slack, depending on whether the placer
+  kept the front end's checkpoint tops and decision registers at the west end.
 - The sign-off command's DRC of the top runs its deck on a sample of windows (76 of 378 a run). The
   router reports no violation on the whole die, but windows that no draw reached were not checked by
   the deck.
