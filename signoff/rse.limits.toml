@@ -102,3 +102,8 @@ max = 5
 [[goal]]
 figure = "bench_bist_cycles"
 max = 6500
+
+# Outline at RTL freeze: 52% starting utilization of the synthesized cells and macros, 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 28187
