@@ -7,6 +7,7 @@ BUILD := $(PROJECT_DIR)/build
 SIGNOFF_THREADS ?= 8
 
 include flow/flow.mk
+include scripts/handoff.mk
 -include tb/bench.mk
 include scripts/scan_shift.mk
 include scripts/targets.mk
@@ -23,7 +24,7 @@ help:
 	@echo "make place-bank    store bank through detailed placement"
 	@echo "make place-top     top level through detailed placement"
 	@echo "make final-top     both levels through routing to GDS"
-	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, scan chains, SPEF, SDC by mode and pins of both levels in build/handoff"
 	@echo "make signoff       both levels to GDS, the sign-off command and the project's own checks"
 	@echo "make scan-shift    shift a pattern through every scan chain of the routed top"
 	@echo "make reset-four-state  no control output unknown after reset, in the four-state simulator"
@@ -44,8 +45,7 @@ test:
 sim: bench
 
 # Hand-off views of both levels
-# The netlist is the routed one, with scan. The SDC is the project's, whose mode SIGNOFF_MODE selects.
-HANDOFF = $(BUILD)/handoff
+# The netlist is the routed one, with scan. Each mode's SDC is written plain from the final database.
 handoff: top-views
 	@for level in rse_bank rse; do \
 		mkdir -p $(HANDOFF)/$$level; \
@@ -53,9 +53,11 @@ handoff: top-views
 		cp $(FLOW_BUILD)/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v; \
 		cp $(FLOW_BUILD)/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
 		cp $(FLOW_BUILD)/$$level/views/*.lef $(FLOW_BUILD)/$$level/views/*.lib $(HANDOFF)/$$level/; \
-		cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
+		rm -f $(HANDOFF)/$$level/$$level.sdc; \
 	done
-	@ls -l $(HANDOFF)/*
+	@$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-files
+	@$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) check-sdc check-pin-order
+	@ls -l $(HANDOFF)/rse_bank $(HANDOFF)/rse
 
 # Both levels to GDS, the sign-off command and the project's own checks
 # Every layout stage is redone when the content of its inputs changes, so a clean checkout builds all.
