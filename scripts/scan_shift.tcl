@@ -25,7 +25,7 @@ if {[llength $argv] % 2} {
     finish "options come in pairs: $argv"
 }
 foreach {name value} $argv {
-    if {$name ni {-top -bank -out -cells -macros -simulator -limit}} {
+    if {$name ni {-top -bank -out -cells -macros -simulator -limit -description}} {
         finish "unknown option $name"
     }
     dict set options $name $value
@@ -53,6 +53,13 @@ foreach file [list $top_netlist $top_chains $bank_netlist $bank_chains {*}$macro
 }
 if {[llength $cell_models] < 5} {
     finish "cell models missing in [dict get $options -cells]"
+}
+set description ""
+if {[dict exists $options -description]} {
+    set description [dict get $options -description]
+    if {![file readable $description]} {
+        finish "missing input $description"
+    }
 }
 
 proc read_file {path} {
@@ -138,6 +145,46 @@ proc unchained {level cells} {
     }
 }
 
+# Read a scan description into a dictionary of chain index to ports, length, inversion and elements
+# Cells inside a block's segment are left out, so that the elements line up with the chain report.
+proc read_description {path} {
+    set chains {}
+    set index ""
+    set number 0
+    foreach line [split [read_file $path] \n] {
+        incr number
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            chain {
+                if {![regexp {^chain (\d+) in (\S+) out (\S+) length (\d+) inverts ([01])$} [join $words] -> index in out length inverts]} {
+                    problem "[file tail $path] line $number is not a chain header"
+                    set index ""
+                    continue
+                }
+                if {[dict exists $chains $index]} {
+                    problem "[file tail $path] describes chain $index twice"
+                }
+                dict set chains $index [dict create in $in out $out length $length inverts $inverts elements {}]
+            }
+            cell - lockup {
+                set name [lindex $words end]
+                if {$index ne "" && [string first / $name] < 0} {
+                    dict with chains $index { lappend elements $name }
+                }
+            }
+            segment {
+                if {$index ne ""} {
+                    dict with chains $index { lappend elements [lindex $words 1] }
+                }
+            }
+            end {
+                set index ""
+            }
+        }
+    }
+    return $chains
+}
+
 # Prepare the output folder
 set out [file normalize [dict get $options -out]]
 file mkdir $out
@@ -192,6 +239,40 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 unchained top $top_cells
 
+# Hold the scan description to the chain report
+if {$description ne ""} {
+    puts "scan shift: comparing [file normalize $description] with the chain report"
+    set described [read_description $description]
+    if {[dict size $described] != $chain_count} {
+        problem "the description lists [dict size $described] chains, the chain report $chain_count"
+    }
+    for {set index 0} {$index < $chain_count} {incr index} {
+        if {![dict exists $described $index]} {
+            problem "description: chain $index is missing"
+            continue
+        }
+        set entry [dict get $described $index]
+        foreach {key expected} [list in "scan_in\[$index\]" out "scan_out\[$index\]" \
+                length [lindex $lengths $index] inverts [lindex $inversions $index]] {
+            if {[dict get $entry $key] ne $expected} {
+                problem "description: chain $index $key is [dict get $entry $key], the chain report gives $expected"
+            }
+        }
+        set reported [lmap name [lindex [dict get $top_chain_list $index] 1] { string map {\\ ""} $name }]
+        set listed [dict get $entry elements]
+        if {$listed ne $reported} {
+            for {set at 0} {$at < max([llength $listed], [llength $reported])} {incr at} {
+                if {[lindex $listed $at] ne [lindex $reported $at]} {
+                    break
+                }
+            }
+            problem "description: chain $index differs from the chain report at element [expr {$at + 1}],\
+                [lindex $listed $at] in place of [lindex $reported $at]"
+        }
+    }
+    puts "scan shift: the description lists [dict size $described] chains"
+}
+
 # Write the expected chains for the bench
 set stream [open $out/scan_shift_chains.sv w]
 puts $stream "// Scan chains of the routed top\n"
@@ -228,12 +309,16 @@ set started [clock seconds]
 set log [open $out/simulation.log w]
 set pipe [open |[list timeout --kill-after=10 $limit {*}[dict get $options -simulator] $out/files.f 2>@1] r]
 set chain_lines {}
+set measured {}
 set verdict ""
 while {[gets $pipe line] >= 0} {
     puts $log $line
     puts $line
     if {[regexp {^chain\s+(\d+)\s.*\s(PASS|FAIL)$} $line -> index result]} {
         dict set chain_lines $index $result
+    }
+    if {[regexp {^chain\s+(\d+)\s+length (\d+) inverts ([01])} $line -> index length inverts]} {
+        dict set measured $index [list $length $inverts]
     }
     regexp {^scan shift: (PASS|FAIL)} $line -> verdict
 }
@@ -256,6 +341,19 @@ if {$status == 124 || $status == 137} {
 if {[dict size $chain_lines] != $chain_count} {
     finish "the simulation reported [dict size $chain_lines] of $chain_count chains, see $out/simulation.log"
 }
+if {$description ne ""} {
+    dict for {index shifted} $measured {
+        if {![dict exists $described $index]} {
+            continue
+        }
+        lassign $shifted length inverts
+        set entry [dict get $described $index]
+        if {$length != [dict get $entry length] || $inverts != [dict get $entry inverts]} {
+            problem "description: chain $index shifts with length $length inverts $inverts,\
+                the description gives [dict get $entry length] and [dict get $entry inverts]"
+        }
+    }
+}
 set failing [llength [lsearch -all [dict values $chain_lines] FAIL]]
 if {$failing} {
     finish "$failing of $chain_count chains fail"
@@ -264,6 +362,6 @@ if {$status != 0 || $verdict ne "PASS"} {
     finish "the simulation ended with status $status, see $out/simulation.log"
 }
 if {[llength $problems]} {
-    finish "[llength $problems] problems in the chain reports"
+    finish "[llength $problems] problems in the chain reports or the description"
 }
 finish PASS
