@@ -4,23 +4,29 @@ Centralia-RSE integration notes
 Centralia-RSE is placed once in each core, in a strip between the core's execution partition to the north
 and its L2 pipeline to the south. The working file connects to its north edge, the L2 pipeline to its south
 edge, and the front end, APB, clocks, resets and test controls to its west edge. You need these notes if
-you place the block in the core or build one of its partners. The behaviour at the ports and registers is
-given in the Centralia-RSE interface, and the floorplan is derived in the Centralia-RSE specification.
+you place the block in the core or build one of its partners. The behaviour at the ports and registers,
+latencies included, is given in the Centralia-RSE interface, and the floorplan is derived in the
+Centralia-RSE specification.
 
-Outline and layers
-------------------
+Placement and outline
+---------------------
 
 The block is a 5:1 rectangle with its long edges running east-west. The outline now in use is 410.4 x 82.08
 um. It replaces the planned 333 x 66.5 um, because the synthesized cells take more area than the plan
-estimated, and it is derived in the Centralia-RSE specification, section Outline now in use. The RTL is
-frozen, and the specification's section Outline at RTL freeze gives the outline that its synthesized cells
-alone would take. Signals use M1 to M7. M8 and M9 carry power only, and
-the M9 straps of the block's mesh are its supply pins, so your grid connects to them from above. The block's
-static IR drop is held to 3% (2% in the top level and 1% in each bank), and your grid's drop comes on top of
-that.
+estimated, and it is derived in the Centralia-RSE specification, section Outline now in use. The section
+Outline at RTL freeze of the same document gives the outline that the frozen RTL's synthesized cells alone
+would take.
 
-Pin order
----------
+Inside, from west to east, the block holds the west end (engine, checkpoint macros, BIST controller, APB
+slave and reset synchronizers), store banks 0 to 3, the central datapath column and store banks 4 to 7.
+The banks are hardened blocks (``rse_bank``, 25.92 x 48.06 um each) in one row along the strip's centre
+line. The working-file and L2 pins sit in the centre third of their edges, above and below the central
+column, so the partners' buses should meet the block there.
+
+Pins and layers
+---------------
+
+Signals use M1 to M7. M8 and M9 carry power only. Every signal pin lies on the block's edge:
 
 =====  =======================================  =====  =================  ================
 edge   interface                                pins   span               layers
@@ -30,11 +36,22 @@ south  L2 channel (``l2_``)                     565    centre third       M5 and
 west   branch/frame, clocks, resets, test, APB  149    whole edge         M4 and M6
 =====  =======================================  =====  =================  ================
 
-Pins alternate between the two layers of their edge, in the order given. On the long edges the order runs
-west to east, and on the west edge it runs north to south.
+``make handoff`` writes the placed pins of each edge from the final DEF, with the layer and the centre of
+each pin, to ``rse_pins_north.txt``, ``rse_pins_south.txt`` and ``rse_pins_west.txt``. Use these files for
+the exact positions. The bank's pins are written the same way. The bank has its write-side pins on its
+north edge and its read-side pins on its south edge, all on M5, so that the top can route and strap over
+it on M6 and M7.
+
+Pin order
+~~~~~~~~~
+
+Pins alternate between the two layers of their edge, in the order given below, starting with the first
+layer of the table. On the long edges the order runs west to east, and on the west edge it runs north to
+south. ``make check-pin-order``, which ``make handoff`` runs, compares the pin files with these lists and
+with the order from which the layout places the pins.
 
 North edge
-~~~~~~~~~~
+^^^^^^^^^^
 
 #. ``wf_spill_valid``, ``wf_spill_ready``, ``wf_spill_mask[0]`` to ``[3]``, ``wf_spill_commit[0]`` to
    ``[3]``
@@ -47,37 +64,39 @@ Each spill bit sits beside the fill bit of the same register bit, so that both m
 working file.
 
 South edge
-~~~~~~~~~~
+^^^^^^^^^^
 
 #. ``l2_req_valid``, ``l2_req_write``, ``l2_req_credit``, ``l2_rsp_valid``, ``l2_rsp_error``,
    ``l2_rsp_credit``
 #. ``l2_req_mask[0]`` to ``[3]``
-#. ``l2_req_addr[0]`` to ``[42]``, which carry address bits 5 to 47 (port bit ``i`` is address bit
-   ``i + 5``)
+#. ``l2_req_addr[0]`` to ``[42]``
 #. For each bit ``j`` from 0 to 255 the pair ``l2_req_data[j]``, ``l2_rsp_data[j]``.
 
+Port bit ``l2_req_addr[i]`` carries address bit ``i + 5``, so the 43 pins carry address bits 5 to 47.
+
 West edge
-~~~~~~~~~
+^^^^^^^^^
 
 #. ``br_valid``, ``br_op[0]`` to ``[1]``, ``br_tag[0]`` to ``[4]``, ``br_sof[0]`` to ``[6]``,
    ``br_sol[0]`` to ``[6]``, ``br_retire``, ``br_retire_tag[0]`` to ``[4]``, ``br_mispredict``,
    ``br_mispredict_tag[0]`` to ``[4]``
 #. ``test_mode``, ``scan_en``, ``mbist_en``, ``mbist_done``, ``mbist_fail``, ``scan_in[0]`` to ``[11]``,
    ``scan_out[0]`` to ``[11]``
-#. ``clk``, ``rst_n``, ``rse_ready``, with ``clk`` on the strip's centre line
+#. ``clk``, ``rst_n``, ``rse_ready``
 #. ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to ``[11]``,
    ``apb_pwdata[0]`` to ``[31]``, ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
 
-Timing at the pins
-------------------
+``clk`` sits on the strip's centre line, where the block's clock trunk starts.
+
+Port timing
+-----------
 
 Each port is registered next to its pins, except ``wf_fill_mask``, ``wf_fill_valid`` and
 ``wf_fill_commit``, which pass one gate after their register, and the branch/frame inputs (``br_*``). These
 pass through the engine's decode logic before their registers, some of which stand in the central column,
-150 to 300 um from the west edge, and they leave the least setup slack in the block (about 11 ps at SS in
-the routed top). The block is timed against these budgets,
-given as the time that the outside takes within the cycle. Port drivers are taken as ``BUFx2_ASAP7_75t_R``
-and loads as 4 fF.
+150 to 300 um from the west edge. They leave the least setup slack in the block (+6.7 ps at SS in the last
+sign-off of the top). The block is timed against these budgets, given as the time that the outside takes
+within the cycle:
 
 ==================================  ===========  ============  ===========
 ports                               clock        input, max    output, max
@@ -90,10 +109,124 @@ ports                               clock        input, max    output, max
 ``apb_*``                           ``pclk``     4.5 ns        4.5 ns
 ==================================  ===========  ============  ===========
 
-Minimum delays are zero. ``rst_n`` and ``presetn`` are asynchronous to their clocks.
+Minimum delays are zero. Port drivers are taken as ``BUFx2_ASAP7_75t_R`` and loads as 4 fF. Each budget
+counts from the clock's mean arrival at the block's registers, so the SDC names one register clock pin as
+the reference of every input and output delay, and you must time the block with its propagated clock tree.
 
-Parameters
-----------
+The budgets hold in every mode. The modes differ in their clocks and in the test controls:
+
+=========  ===============  ===============  ============================  ==================================
+mode       ``clk``          ``pclk``         test controls                 resets and scan ports
+=========  ===============  ===============  ============================  ==================================
+``func``   1,176 ps         10 ns, async     ``test_mode``, ``scan_en``,   ``rst_n`` and ``presetn``
+                                             ``mbist_en`` held at 0        asynchronous, each bounded by one
+                                                                           period of its clock
+``bist``   1,176 ps         10 ns, async     ``mbist_en`` at 1, the        as in ``func``
+                                             others at 0
+``shift``  10 ns            10 ns, timed     ``test_mode`` and ``scan_en`` resets, ``scan_in`` and ``scan_out``
+                            with ``clk``     at 1                          take a quarter period (2.5 ns)
+=========  ===============  ===============  ============================  ==================================
+
+In ``func`` and ``bist`` the test inputs take a quarter of the core period (294 ps) outside the block. A
+crossing between ``clk`` and ``pclk`` is bounded by one core period, without hold checks. ``make handoff``
+writes the SDC of each mode of both levels with the mode already chosen (``rse_func.sdc``, ``rse_bist.sdc``,
+``rse_shift.sdc`` and the bank's three), so that you need none of the project's Tcl to read them.
+
+Clocks and resets
+-----------------
+
+``clk`` is the 850 MHz core clock and clocks everything but the APB slave, which runs on ``pclk`` at 100 MHz,
+asynchronous to ``clk``. In scan shift both come from the tester at 100 MHz and are timed together. Both
+resets are active low and synchronous inside the block, so their clocks must run while they are asserted.
+Hold ``rst_n`` low for at least four ``clk`` cycles and ``presetn`` for at least four ``pclk`` cycles.
+
+Release the resets in this order:
+
+#. Start both clocks and keep ``mbist_en``, ``test_mode`` and ``scan_en`` low.
+#. Release ``rst_n`` together with the reset of the L2 pipeline, so that the credit counters on both
+   sides start from their parameters with no credit pulse.
+#. Release ``presetn`` at any time, before or after ``rst_n``.
+#. Wait for ``rse_ready`` before the front end, the working file or the L2 presents anything.
+#. Wait for ``CORE_STATUS[0]`` before the APB master accesses any register other than ``ID`` and
+   ``CORE_STATUS``.
+
+``rse_ready`` is high once the core domain is out of reset and ``mbist_en`` is low. A reset of one domain
+alone does the following at each port:
+
+=========================  ==========================================  ==========================================
+port                       ``rst_n`` alone                             ``presetn`` alone
+=========================  ==========================================  ==========================================
+``rse_ready``              falls, and rises again after the release    no change
+``wf_`` spill channel      ``wf_spill_ready`` low, nothing accepted    no change
+``wf_`` fill channel       ``wf_fill_valid`` low, queued beats lost    no change
+``l2_`` requests           ``l2_req_valid`` low, request credits       no change
+                           back at ``L2_REQUEST_CREDITS``
+``l2_`` responses          ``l2_rsp_credit`` low, response credits     no change
+                           back at ``BUFFER_DEPTH``
+``br_``                    events, retires and mispredicts ignored,    no change
+                           no tag live, first tag 0 after release
+``mbist_done``,            low, BIST results cleared                   no change
+``mbist_fail``
+``apb_``                   ``ID`` and ``CORE_STATUS`` answer, every    access in progress aborted, a write that
+                           other access ends with ``apb_pslverr``,     the core side has taken completes there,
+                           setup values back to their reset values     ``apb_pready`` low during reset
+=========================  ==========================================  ==========================================
+
+After a core reset the block holds none of the working file's registers, so the working file must start
+with an empty stack too, and the stack starts empty at position 0. The store's macros keep their contents,
+but nothing refers to them afterwards. The first APB access after ``presetn`` rises is served normally.
+
+Partners
+--------
+
+Front end
+~~~~~~~~~
+
+The front end presents at most one event a cycle, allocates tags in order and keeps at most 32 live and
+at most eight orders outstanding. It retires tags oldest first. A mispredict must reach the block and the
+working file on the same clock edge, and the front end must leave the cycles after a mispredict free of
+events, as the Centralia-RSE interface, section Branch/frame port, sets out together with the other exact
+rules and every latency of this port.
+
+Working file
+~~~~~~~~~~~~
+
+The working file sends the registers of each spill order in program order and in rising positions, and
+takes fill beats from the block. Both channels are valid/ready, with a mask, a tag and a commit bit for
+each lane. These duties are easy to miss:
+
+* Present a register for spilling only after every earlier fill of its position has transferred to you.
+  After a return, the next call can spill positions that the return has just ordered filled, and the
+  block serves that fill first, so waiting for it never deadlocks.
+* Keep each register that you spilled recoverable until the tag of the spilling event retires. If that
+  event is cancelled by a mispredict, the working file is said to hold those registers again, and the block
+  does not send them back.
+* Apply the discard rule at the mispredict edge. A lane that is not committed and whose tag's age is at or
+  above that of the mispredicted tag is dropped from a beat that transfers on that edge and removed from a
+  beat that is still waiting. You may drop valid on a beat left empty. This is the only case in which valid
+  falls before a transfer.
+* Raise the commit bit of each waiting lane whose tag retires. A lane whose tag retired just before it
+  transfers counts as committed even if its bit is still low.
+* Apply a mispredict or retire to your spill beat as the block does to its fill beat. If the beat comes
+  straight from a register, gate its mask, valid and commit bits after the register with your own
+  registered copy of the mispredict and retire. The cycles are given in the Centralia-RSE interface,
+  section Discard rule.
+
+``wf_fill_ready`` may be held low for as long as you need, because the block absorbs all fill beats in
+flight. The full rules are in the Centralia-RSE interface, section Working-file port.
+
+L2 pipeline
+~~~~~~~~~~~
+
+The L2 serves requests in order, returns read responses in request order, and answers a read behind an
+earlier write to the same address with the written data. A read asks for a whole 32-byte beat. Set
+``l2_rsp_error`` on a beat whose data can't be trusted. The block then sets the NaT bit of every register
+that it takes from that beat. Responses to reads that the block has cancelled are still sent, and the block
+drops them and returns their credits. The backing-store format is in the Centralia-RSE interface, section
+Backing-store format.
+
+L2 credit parameters
+~~~~~~~~~~~~~~~~~~~~
 
 The L2 must match the block's credit parameters. Both sides start from these values at reset, and no
 credit pulse is sent to set them up.
@@ -112,114 +245,162 @@ At the default depth the block sustains one background beat a cycle when the L2 
 the cycle after it receives a credit. The derivation is in the Centralia-RSE specification, section L2
 buffers and credits.
 
-Reset and ``rse_ready``
------------------------
+Supply
+------
 
-Reset the L2 pipeline with ``rst_n``, so that the credit counters on both sides start together. Both
-resets are synchronous inside the block, so its clocks must run while they are asserted. Hold ``rst_n`` low
-for at least four ``clk`` cycles and ``presetn`` for at least four ``pclk`` cycles.
+The block's supply pins are the straps of its M9 mesh: 38 pairs of ``VDD`` and ``VSS`` straps, 1.6 um wide at
+a pitch of 10.8 um, running north to south over the full height. Connect your grid to them from above, at
+every strap. The LEF also lists, as parts of the same two pins, the ends of the rails and of the M6 and M8
+straps at the east and west edges. They are not meant for connection.
 
-``rse_ready`` is high once the core domain is out of reset and ``mbist_en`` is low. The partners on
-``clk`` must wait for it:
+The static IR drop limit of 3% a rail is shared out between the levels, since their drops add: 2% in the
+top level and 1% in each bank. The last sign-off measured 1.43% on ``VDD`` and 1.58% on ``VSS`` in the top,
+and 0.18% and 0.16% in a bank. Your grid's drop down to the M9 straps comes on top of these, and the macro
+power behind them is an estimate (see Estimates).
 
-============  =============================================================================================
-partner       duty
-============  =============================================================================================
-front end     Present no event, retire or mispredict while ``rse_ready`` is low. After a core reset the
-              stack starts empty at position 0, and no tag is live.
-working file  Present no spill beat and expect no fill beat while ``rse_ready`` is low. After a core reset
-              the block holds none of your registers, so the working file must start with an empty stack
-              too.
-L2            Present no response and no credit before ``rse_ready`` rises. The block sends no request
-              while it is low.
-APB master    The master need not wait. ``ID`` and ``CORE_STATUS`` always answer, and an access to any other
-              register while the core domain is in reset ends with ``apb_pslverr``.
-============  =============================================================================================
-
-A reset of the APB domain alone (``presetn``) disturbs nothing on the ``clk`` side, and ``rse_ready``
-stays as it is.
-
-Front end
----------
-
-The front end presents at most one event a cycle, allocates tags in order and keeps at most 32 live and
-at most eight orders outstanding. It retires tags oldest first. A mispredict must reach the block and the
-working file on the same clock edge, and the front end presents no event in the cycle of a mispredict or in
-the cycle after it. The exact rules are in the Centralia-RSE interface, section Branch/frame port.
-
-Working file
-------------
-
-The working file sends the registers of each spill order in program order and in rising positions, and
-takes fill beats from the block. Both channels are valid/ready, with a mask, a tag and a commit bit for
-each lane. These duties are easy to miss:
-
-* Present a register for spilling only after every earlier fill of its position has transferred to you.
-  After a return, the next call can spill positions that the return has just ordered filled, and the
-  block serves that fill first, so waiting for it never deadlocks.
-* Keep each register that you spilled recoverable until the tag of the spilling event retires. If that
-  event is cancelled by a mispredict, the working file is said to hold those registers again, and the block
-  does not send them back.
-* Apply the discard rule at the mispredict edge. A lane that is not committed and whose tag's age is at or
-  above that of the mispredicted tag is dropped from a beat that transfers on that edge and removed from a
-  beat that is still waiting. You may drop valid on a beat left empty. This is the only case in which valid
-  falls before a transfer.
-* Raise the commit bit of each waiting lane whose tag retires. A lane whose tag retired in the cycle
-  before it transfers counts as committed even if its bit is still low.
-* Apply a mispredict or retire presented in cycle ``c`` to the spill beat that you present in cycle
-  ``c+1``. If that beat comes straight from a register, gate its mask, valid and commit bits after the
-  register with your own registered copy of the mispredict and retire, as the block does on its fill port.
-  The fill beat that you see in cycle ``c+1`` has been treated the same way.
-
-``wf_fill_ready`` may be held low for as long as you need, because the block absorbs all fill beats in
-flight. The full rules are in the Centralia-RSE interface, section Working-file port.
-
-L2 pipeline
+Memory BIST
 -----------
 
-The L2 serves requests in order, returns read responses in request order, and answers a read behind an
-earlier write to the same address with the written data. A read asks for a whole 32-byte beat. Set
-``l2_rsp_error`` on a beat whose data can't be trusted. The block then sets the NaT bit of every register
-that it takes from that beat. Responses to reads that the block has cancelled are still sent, and the block
-drops them and returns their credits. The backing-store format is in the Centralia-RSE interface, section
-Backing-store format.
-
-Memory BIST and scan
---------------------
-
-The BIST register map is in the Centralia-RSE interface, section Registers. To run BIST:
+BIST runs March C- over all 18 macros at the full core clock, in three groups so that no more than eight
+macros are active in a cycle. The registers are described in the Centralia-RSE interface, section
+Registers. To run BIST:
 
 #. Raise ``mbist_en`` and keep it static for the whole run. ``rse_ready`` falls.
 #. Write 1 to ``BIST_CONTROL[0]`` over APB.
 #. Wait for ``mbist_done``, or poll ``BIST_STATUS[1]``. A run takes at most 6,500 core cycles.
-#. Read ``mbist_fail`` or ``BIST_STATUS[2]``, and ``BIST_FAIL`` for the first failing macro and address.
+#. Read the result registers below.
 #. Lower ``mbist_en`` and reset the core domain through ``rst_n``, because the run has overwritten the
    store and the checkpoints.
 
-For scan, drive ``test_mode`` high and ``scan_en`` high for shift, at up to 100 MHz on both ``clk`` and
-``pclk``. The 12 chains run from ``scan_in[i]`` to ``scan_out[i]``. Keep ``test_mode``, ``scan_en`` and
-``mbist_en`` low in functional use.
+==================  ==========  ==================================================================
+result              where       meaning
+==================  ==========  ==================================================================
+done                pin         ``mbist_done``, also ``BIST_STATUS[1]``, high once the run has
+                                ended
+fail                pin         ``mbist_fail``, also ``BIST_STATUS[2]``, high if any macro failed
+first failure       register    ``BIST_FAIL``: ``[4:0]`` macro (bank ``b`` low ``2b``, high
+                                ``2b+1``, checkpoints 16 and 17), ``[15:8]`` address, ``[31]``
+                                valid
+run length          register    ``BIST_STATUS[28:16]``, core cycles of the last run
+==================  ==========  ==================================================================
 
-Hand-off views
+Both pins and the registers hold until the next start or a core reset. Lowering ``mbist_en`` during a run
+stops it without setting done.
+
+Scan
+----
+
+The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,086 or 1,087 flops each. Each bank
+carries one segment of 159 flops on one of the top's chains, so that chains 5 and 6 hold four banks each.
+Chain 0 begins with the flops of the APB slave and passes to ``clk`` through one lockup latch. Every scan
+flop of the kit drives its next scan input from QN, so a chain inverts when it holds an odd number of
+flops.
+
+To shift:
+
+#. Hold ``test_mode`` high and ``mbist_en`` low for the whole test. Each collar then passes its macro's
+   write data to the read side, so that capture never sees a macro output, and both resets follow their
+   pins.
+#. Hold ``rst_n`` and ``presetn`` high, unless the pattern drives them.
+#. Raise ``scan_en`` and pulse ``clk`` and ``pclk`` together at up to 100 MHz (10 ns). A flush takes as many
+   cycles as the longest chain.
+#. Lower ``scan_en`` for capture.
+
+Keep ``test_mode``, ``scan_en`` and ``mbist_en`` low in functional use.
+
+Scan description
+~~~~~~~~~~~~~~~~
+
+``make handoff`` traces every chain through the routed netlist, buffers and inverters included, and writes
+``rse_scan.txt`` (the top, with each bank's cells in place) and ``rse_bank_scan.txt``. The format is one
+record a line, and lines beginning with ``#`` are comments:
+
+=======================================================  ====================================================
+record                                                   meaning
+=======================================================  ====================================================
+``design NAME``                                          the module of the netlist
+``constant PORT VALUE``                                  a port held for the whole scan test
+``shift_enable PORT VALUE``                              the port and value that select shift
+``shift_period NS``                                      the shift clock period in ns
+``chains N``                                             the number of chains
+``chain I in PORT out PORT length N inverts P``          start of chain ``I``: its ports, its number of flops
+                                                         and whether ``scan_out`` shows the inverse of what
+                                                         entered at ``scan_in``
+``cell K CLOCK EDGE P CELL INSTANCE``                    flop ``K`` of the chain, counted from ``scan_in``
+                                                         (1 is nearest), with its clock port, its active edge
+                                                         (``rise`` or ``fall``), the parity ``P`` of the
+                                                         inversions between ``scan_in`` and its scan input,
+                                                         its library cell and its instance path
+``lockup - CLOCK PHASE P CELL INSTANCE``                 a lockup latch, transparent while its clock is at
+                                                         ``PHASE`` (``low`` or ``high``), not counted in the
+                                                         length
+``segment INSTANCE MODULE polarity P``                   a hardened block's segment starts here, and its
+                                                         cells follow as ``INSTANCE/NAME``
+``end``                                                  end of the chain
+=======================================================  ====================================================
+
+After a load, flop ``K`` holds the bit that entered at ``scan_in`` ``K - 1`` shifts before the last,
+inverted when ``P`` is 1. The writer fails if a chain forks, ends elsewhere than a ``scan_out`` port, or holds a flop whose
+scan enable or clock does not come from a port. ``make scan-shift`` compares the description with the chain
+report of scan insertion, element by element, and with the length and inversion of each chain that its
+simulation of the routed netlist measures.
+
+Hand-off files
 --------------
 
-Each level is handed off with the views below. The top's views cover the whole block. A bank's views are
-needed only if you time or check the top with the banks as separate blocks.
+``make handoff`` takes both levels through the flow to their final databases and writes the files below to
+``build/handoff/rse`` and ``build/handoff/rse_bank``. The top's files cover the whole block. The bank's
+files are needed only if you time or check the top with the banks as separate blocks.
 
-=================  ===========================================  =========================================
-view               contents                                     corners or modes
-=================  ===========================================  =========================================
-GDS                layout, banks and macros merged
-LEF                abstract with pins, blockages and supplies
-Liberty            timing model of the block's ports            SS, FF and TT, one file each
-netlist            scan-inserted, routed Verilog netlist
-SPEF               extracted parasitics of the routed level     one extraction
-SDC                the project's constraints                    ``func``, ``bist`` and ``shift``
-=================  ===========================================  =========================================
+========================================  =============================================  ==========================
+file (top; the bank's are named alike)    contents                                       command
+========================================  =============================================  ==========================
+``rse.gds``                               layout with the banks merged                   ``make handoff``
+``rse.lef``                               abstract with pins, blockages and supplies     ``make handoff``
+``rse_slow.lib``, ``rse_fast.lib``,       timing model of the ports at SS (0.63 V,       ``make handoff``
+``rse_typical.lib``                       100 C), FF (0.77 V, 0 C) and TT (0.70 V,
+                                          25 C), one file each
+``rse.v``                                 scan-inserted, routed netlist                  ``make handoff``
+``rse_scan.txt``                          scan chains, see Scan description              ``make handoff``
+``rse.spef``                              extracted parasitics of the routed level       ``make handoff``
+``rse_func.sdc``, ``rse_bist.sdc``,       constraints of one mode each, plain SDC        ``make handoff``
+``rse_shift.sdc``
+``rse_pins_north.txt``,                   pins of each edge in order, with layer and     ``make handoff``
+``rse_pins_south.txt``,                   position in um
+``rse_pins_west.txt``
+========================================  =============================================  ==========================
 
-``make handoff`` builds both levels to GDS and writes these views to ``build/handoff/rse`` and
-``build/handoff/rse_bank``. Each timing model is written in a session of its own corner, from constraints
-without driving cells, so that the fast model keeps the fast clock-to-output delays. The SDC selects its
-mode from the environment variable ``SIGNOFF_MODE``. With the variable unset or empty it gives the layout
-flow's mode, the functional clocks with the test controls left free, so set it for sign-off. The register files have no layout in the kit, so the GDS holds
-their abstracts only, and their timing is the kit's typical view at every corner.
+Each timing model is written from the routed level with its parasitics, in a session of its own corner,
+from the layout's constraints without driving cells, so that the fast model keeps the fast clock-to-output
+delays. The layout's constraints time the functional clocks with the test controls free.
+
+``make handoff`` also runs two checks, and each can be run alone:
+
+==========================  ===================================================================================
+command                     what it checks
+==========================  ===================================================================================
+``make check-sdc``          each mode's SDC of both levels reads back in OpenSTA with the final netlist without a
+                            warning, and holds the mode's clock period and case analysis
+``make check-pin-order``    the top's pin files follow the lists of section Pin order and the order from which
+                            the layout places the pins, on the layers in turn
+``make scan-shift``         every chain of the routed top shifts in the simulator, and the scan description
+                            agrees with it and with the chain report
+==========================  ===================================================================================
+
+``make test-pin-order`` and ``make test-scan-description`` plant a swapped pin and a tampered scan
+description, and pass only when the checks report them.
+
+Estimates
+---------
+
+The kit has one view of each memory, at 0.7 V and 25 C, and the kit's register file has no layout.
+These figures rest on them:
+
+* Every path that starts or ends at a macro is timed on its typical view at SS and FF too, with a 10%
+  derate each way. Slack on such paths inside the block (for example the bank's hold from its BIST write
+  register to a macro at FF) is an estimate.
+* The GDS holds only the abstracts of both memories. Their cells in the GDS are empty.
+* The IR-drop figures use 2.0 mW for each 256x34 macro and 1.0 mW for each 32x46 macro, as estimates.
+
+The Liberty models and the SPEF come from the routed levels with extracted wires, not from estimates, but a
+model's arcs inherit the memory views wherever a port's path meets a macro.
