@@ -515,6 +515,86 @@ core domain's state has reached the APB domain.
      - RO
      - [4:0] oldest live tag, [12:8] next tag, [21:16] live count
 
+BIST registers
+~~~~~~~~~~~~~~
+
+A BIST run and its result use the fields below. Every field but ``CORE_STATUS[0]`` lives in the core
+domain and returns to its reset value on a core reset. ``CORE_STATUS[0]`` follows the core domain's reset
+state through a synchronizer and is not reset by ``presetn``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 8 8 51
+
+   * - offset
+     - register
+     - bits
+     - access
+     - reset
+     - field
+   * - 0x004
+     - ``CORE_STATUS``
+     - [0]
+     - RO
+     - 0
+     - Core domain out of reset. Wait for it before you write ``BIST_CONTROL``.
+   * - 0x030
+     - ``BIST_CONTROL``
+     - [0]
+     - WO
+     - 0
+     - Start. Writing 1 starts a run if ``mbist_en`` is high and no run is busy, and is ignored otherwise.
+       Reads return 0.
+   * - 0x034
+     - ``BIST_STATUS``
+     - [0]
+     - RO
+     - 0
+     - Busy. High from the start until the last result has been compared. Falls without setting done if
+       ``mbist_en`` falls during the run.
+   * - 0x034
+     - ``BIST_STATUS``
+     - [1]
+     - RO
+     - 0
+     - Done. Set when a run ends and held until the next start. Also on ``mbist_done``.
+   * - 0x034
+     - ``BIST_STATUS``
+     - [2]
+     - RO
+     - 0
+     - Fail. Set when any macro failed in the run and held until the next start. Also on ``mbist_fail``.
+   * - 0x034
+     - ``BIST_STATUS``
+     - [28:16]
+     - RO
+     - 0
+     - Cycles of the run, counted while busy. Cleared at the start.
+   * - 0x038
+     - ``BIST_FAIL``
+     - [4:0]
+     - RO
+     - 0
+     - First failing macro. Bank ``b``'s low macro is ``2b`` and its high macro ``2b+1``, and the checkpoint
+       macros are 16 (low) and 17 (high). Where several macros fail at the same address, the lowest
+       number is kept.
+   * - 0x038
+     - ``BIST_FAIL``
+     - [15:8]
+     - RO
+     - 0
+     - Address of the first failure (0 to 255 in a bank macro, 0 to 31 in a checkpoint macro).
+   * - 0x038
+     - ``BIST_FAIL``
+     - [31]
+     - RO
+     - 0
+     - Valid. Set with the first failure of a run and cleared at the start. ``BIST_STATUS[2]`` reads the
+       same bit.
+
+Unlisted bits read 0. The pins ``mbist_done`` and ``mbist_fail`` are ``BIST_STATUS[1]`` and
+``BIST_STATUS[2]``, and ``mbist_en`` must stay static for the whole run.
+
 Protocol errors
 ~~~~~~~~~~~~~~~
 
