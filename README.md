@@ -101,8 +101,9 @@ was tried and not taken.
 |---|---|
 | `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench, coverage and mutants at both levels, both levels through placement with the flow's checks, the equivalence proofs, early sign-off, the floorplan targets and the random sweep; prints `N passed, N failed` |
 | `make signoff` | both levels from RTL to GDS and the hand-off views, the sign-off command on the bank and then the top (each run adds its figures to `runs/signoff.csv`), and the project's own checks below |
-| `make handoff` | GDS, LEF, Liberty (SS, FF, TT), routed netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make scan-shift` | flushes a pattern through every chain of the routed top in the simulator and checks each length |
+| `make handoff` | GDS, LEF, Liberty (SS, FF, TT), routed netlist, scan description, SPEF, the SDC of each mode and the pin files of both levels in `build/handoff/`, with `check-sdc` and `check-pin-order` |
+| `make scan-shift` | flushes a pattern through every chain of the routed top in the simulator, checks each length and compares the scan description |
+| `make check-sdc`, `make check-pin-order` | each mode's SDC read back with the final netlist without a warning, and the pin files against the integration notes and the layout's order |
 | `make flat-timing` | setup at SS and hold at SS and FF across both levels in every mode, against the top's own run |
 | `make clock-report` | clock arrival at the port registers and the macros of both levels, at SS and FF |
 | `make reset-four-state` | a four-state simulation in which no control output may be unknown after reset |
@@ -113,7 +114,8 @@ was tried and not taken.
 | `make model` | the two Murphi protocol models |
 
 Each of the project's own checks has a test that plants a fault and sees it fail (`make test-scan-shift`,
-`test-flat-timing`, `test-clock-report`, `test-targets`, `test-reset-four-state`). The build folder
+`test-scan-description`, `test-pin-order`, `test-flat-timing`, `test-clock-report`, `test-targets`,
+`test-reset-four-state`). The build folder
 `build/` is never committed. A stage of the flow is redone when the content of its inputs changes, and the
 layout runs at a fixed eight threads, so a run repeats exactly.
 
