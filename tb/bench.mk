@@ -7,11 +7,14 @@ BENCH_RTL     ?= rtl/rse_pkg.sv $(filter-out rtl/rse_pkg.sv,$(wildcard rtl/*.sv)
 BENCH_SOURCES := tb/rse_model.sv tb/rse_tb.sv
 BENCH_BINARY  := $(BENCH_DIR)/obj/Vrse_tb
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) tb/rse_tests.svh tb/rse_model_cases.svh
+# Checks that look inside the design, bound into the bench only by this build
+BENCH_CHECKS  := tb/rse_macro_checks.sv
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) tb/rse_tests.svh tb/rse_model_cases.svh tb/rse_acceptance.svh
 	@mkdir -p $(BENCH_DIR)
 	@echo "building the testbench"
 	@verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --top-module rse_tb \
-	  -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 || \
+	  -Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) > $(BENCH_DIR)/build.log 2>&1 || \
 	  { grep -E '^%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 # A run passes when its last line before the simulator's closing report is BENCH PASS
@@ -46,7 +49,7 @@ bench-four-state:
 	  case "$$arguments" in ''|'#'*) continue ;; esac; \
 	  name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
 	  log="$(BENCH_DIR)/four_state/$$name.log"; \
-	  $(FOUR_STATE_SIM) $(BENCH_RTL) $(BENCH_SOURCES) $$arguments +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1; \
+	  $(FOUR_STATE_SIM) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) $$arguments +period_ns=$(BENCH_PERIOD) > "$$log" 2>&1; \
 	  if grep -q '^BENCH PASS' "$$log" && ! grep -q 'BENCH FAIL' "$$log"; then \
 	    passed=$$(( passed + 1 )); echo "PASS $$name (four-state)"; \
 	  else \

@@ -1318,6 +1318,7 @@ module rse_tb;
   endtask
 
   `include "tb/rse_tests.svh"
+  `include "tb/rse_acceptance.svh"
 
   // Run
   initial begin
