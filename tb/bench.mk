@@ -91,3 +91,66 @@ sweep: $(BENCH_BINARY)
 	echo "sweep: $$expected runs of $(SWEEP_RUNS), $$listed_misses listed misses"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Acceptance runs
+# They stay out of runs.txt, because sign-off repeats every run of that file for each mutant. Each fault
+# is macro:row:bit:stuck value, with macros numbered as BIST_FAIL gives them.
+ACCEPTANCE_DIR    = $(BENCH_DIR)/acceptance
+ACCEPTANCE_FAULTS ?= 0:0:0:1 1:255:33:0 2:18:5:1 3:47:21:0 4:64:32:1 5:93:12:0 6:110:33:1 7:127:1:0 \
+	8:128:30:1 9:160:32:0 10:177:9:1 11:203:27:0 12:219:16:1 13:236:2:0 14:241:33:1 15:254:17:0 \
+	16:31:45:1 17:13:0:0
+
+# Run the bench once and leave PASS or FAIL in the shell variable verdict
+# $(1) plusargs, $(2) log
+define acceptance_run
+$(BENCH_BINARY) $(1) +period_ns=$(BENCH_PERIOD) > $(2) 2>&1; \
+last=$$(sed -e '/^- .*: Verilog \$$finish/,$$d' -e '/^- S i m u l a t i o n/,$$d' $(2) | tail -n 1); \
+if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(2); then verdict=PASS; else verdict=FAIL; fi
+endef
+
+.PHONY: acceptance test-acceptance
+acceptance: $(BENCH_BINARY)
+	@mkdir -p $(ACCEPTANCE_DIR)
+	@{ echo "+test=bist_macros"; \
+	  for fault in $(ACCEPTANCE_FAULTS); do \
+	    echo "$$fault" | awk -F: '{ print "+test=bist_fault +fault_macro=" $$1 " +fault_row=" $$2 " +fault_bit=" $$3 " +fault_value=" $$4 }'; \
+	  done; } > $(ACCEPTANCE_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
+	  log="$(ACCEPTANCE_DIR)/$$name.log"; \
+	  $(call acceptance_run,$$arguments,"$$log"); \
+	  result=$$( { grep -h -o -E 'BIST_FAIL [0-9a-f]+: .*|^FIGURE (bist_cycles|return_latency_cycles|mispredict_latency_cycles) .*' "$$log"; \
+	    grep -h -o -E '[0-9]+ macros active in one BIST cycle' "$$log" | tail -n 1; } | \
+	    sed -e 's/^FIGURE //' -e 's/\([0-9]*\) macros active in one BIST cycle/at most \1 macros active/' | paste -s -d ';' | sed 's/;/, /g'); \
+	  if [ $$verdict = PASS ]; then passed=$$((passed + 1)); echo "PASS $$name: $$result"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$name, see $$log: $$(grep -m1 ERROR "$$log")"; fi; \
+	done < $(ACCEPTANCE_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Show that the acceptance checks fail on a wrong macro number and on a lower limit of active macros
+test-acceptance: $(BENCH_BINARY)
+	@mkdir -p $(ACCEPTANCE_DIR)/test
+	@echo "test-acceptance: failing cell in macro 4, with macro 5 expected in BIST_FAIL"
+	@log=$(ACCEPTANCE_DIR)/test/wrong_macro.log; \
+	$(call acceptance_run,+test=bist_fault +fault_macro=4 +fault_row=64 +fault_bit=32 +fault_value=1 +expect_macro=5,$$log); \
+	if [ $$verdict = PASS ]; then \
+	  echo "test-acceptance: FAIL, the run passed with macro 5 expected, see $$log"; exit 1; \
+	elif [ $$(grep -c '^ERROR' $$log) -ne 1 ] || \
+	     ! grep -q '^ERROR .*BIST_FAIL reads 80004004, expected macro 5 at address 64' $$log; then \
+	  echo "test-acceptance: FAIL, the run did not fail on the macro number alone, see $$log"; exit 1; \
+	else \
+	  echo "test-acceptance: the run failed as it must: $$(grep -m1 '^ERROR' $$log)"; \
+	fi
+	@echo "test-acceptance: clean BIST run with at most 7 active macros allowed"
+	@log=$(ACCEPTANCE_DIR)/test/macro_limit.log; \
+	$(call acceptance_run,+test=bist_macros +macro_limit=7,$$log); \
+	if [ $$verdict = PASS ]; then \
+	  echo "test-acceptance: FAIL, the run passed with 8 active macros over a limit of 7, see $$log"; exit 1; \
+	elif ! grep -q '^ERROR .*: 8 macros active in one BIST cycle' $$log; then \
+	  echo "test-acceptance: FAIL, the run did not fail on the active macros, see $$log"; exit 1; \
+	else \
+	  echo "test-acceptance: the run failed as it must: $$(grep -m1 '^ERROR' $$log)"; \
+	fi
+	@echo "test-acceptance: PASS"

@@ -1381,7 +1381,7 @@ module rse_tb;
     $display("cycle %0d: block ready", cycle);
 
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
-                            "parity", "random", "review", "review2"})) begin
+                            "parity", "random", "review", "review2", "bist_macros", "bist_fault"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1402,5 +1402,7 @@ module rse_tb;
   initial begin wait (started); if (test_name == "random")       begin test_random();       finish_run(); end end
   initial begin wait (started); if (test_name == "review")       begin test_review();       finish_run(); end end
   initial begin wait (started); if (test_name == "review2")      begin test_review2();      finish_run(); end end
+  initial begin wait (started); if (test_name == "bist_macros")  begin test_bist_macros();  finish_run(); end end
+  initial begin wait (started); if (test_name == "bist_fault")   begin test_bist_fault();   finish_run(); end end
 
 endmodule

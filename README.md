@@ -110,12 +110,13 @@ was tried and not taken.
 | `make targets` | the target figures that the sign-off command does not measure |
 | `make sim`, `make bench-four-state` | the twelve testbench runs in Verilator, and again in the four-state simulator |
 | `make sweep` | the random test with seeds 1 to 400 and the backpressure test with seeds 1 to 100; a failing seed must be listed in `signoff/pending` |
+| `make acceptance` | the acceptance runs: BIST over every macro, and BIST over a failing cell planted in each of the 18 macros; see [tb/README.rst](tb/README.rst) |
 | `make picture-final` | the layout picture above, from the routed top |
 | `make model` | the two Murphi protocol models |
 
 Each of the project's own checks has a test that plants a fault and sees it fail (`make test-scan-shift`,
 `test-scan-description`, `test-pin-order`, `test-flat-timing`, `test-clock-report`, `test-targets`,
-`test-reset-four-state`). The build folder
+`test-reset-four-state`, `test-acceptance`). The build folder
 `build/` is never committed. A stage of the flow is redone when the content of its inputs changes, and the
 layout runs at a fixed eight threads, so a run repeats exactly.
 
