@@ -114,7 +114,8 @@ acceptance: $(BENCH_BINARY)
 	@{ echo "+test=bist_macros"; \
 	  for fault in $(ACCEPTANCE_FAULTS); do \
 	    echo "$$fault" | awk -F: '{ print "+test=bist_fault +fault_macro=" $$1 " +fault_row=" $$2 " +fault_bit=" $$3 " +fault_value=" $$4 }'; \
-	  done; } > $(ACCEPTANCE_DIR)/runs.txt
+	  done; \
+	  echo "+test=latency_banks"; } > $(ACCEPTANCE_DIR)/runs.txt
 	@passed=0; failed=0; \
 	while read -r arguments; do \
 	  name=$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); \
@@ -126,6 +127,7 @@ acceptance: $(BENCH_BINARY)
 	  if [ $$verdict = PASS ]; then passed=$$((passed + 1)); echo "PASS $$name: $$result"; \
 	  else failed=$$((failed + 1)); echo "FAIL $$name, see $$log: $$(grep -m1 ERROR "$$log")"; fi; \
 	done < $(ACCEPTANCE_DIR)/runs.txt; \
+	grep -h '^bank [0-7]: return latency' $(ACCEPTANCE_DIR)/test=latency_banks.log 2>/dev/null | sed 's/^/latency_banks: /'; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -1,6 +1,8 @@
 // Centralia-RSE acceptance runs
 
-  localparam int BIST_CYCLE_LIMIT = 6500;
+  localparam int BIST_CYCLE_LIMIT      = 6500;
+  localparam int RETURN_LATENCY_LIMIT  = 6;
+  localparam int MISPREDICT_LIMIT      = 5;
 
   // Set by the macro checks when tb/bench.mk binds them into the bench
   bit macro_checks_bound = 0;
@@ -138,4 +140,118 @@
       model.fail($sformatf("BIST_FAIL reads %h, expected macro %0d at address %0d", fail_info, expected_macro, row));
 
     leave_bist();
+  endtask
+
+  // Return and mispredict latency with the first fill group in each bank
+
+  // Spill one register a call until top_fe - 1 lies in the bank
+  task automatic align_top(int bank);
+    int guard = 0;
+    while (((model.fe.top_fe - 1) & 7) != bank && guard < 16) begin
+      call(124, 1);
+      guard++;
+    end
+    drain();
+    retire_all();
+    idle(30);
+  endtask
+
+  function automatic void expect_first_fill(int bank, int position);
+    if (model.fill_queue.size() == 0 || model.fill_queue[0].position != position)
+      model.fail($sformatf("bank %0d: the return does not start its fill at position %0d", bank, position));
+  endfunction
+
+  task automatic test_latency_banks();
+    int return_figure[8];
+    int mispredict_figure[8];
+    int cancel_delay, restore_delay, branch_tag, first, worst_return, worst_mispredict;
+    bit presented[1:5];
+    longint presented_cycle, mispredict_cycle;
+
+    // Present spill registers from the second cycle after their event, so that the run does not rest on the
+    // earliest cycle that the interface allows
+    model.spill_delay = 1;
+    call_chain(60);
+    drain();
+    retire_all();
+    idle(50);
+
+    for (int bank = 0; bank < 8; bank++) begin
+      align_top(bank);
+      first = model.fe.top_fe - 1;
+      $display("cycle %0d: bank %0d, return from position %0d (row %0d)", cycle, bank, first, (first >> 3) & 255);
+      first_fill_cycle = -1;
+      return_to(124, 12);
+      presented_cycle = last_event_cycle;
+      expect_first_fill(bank, first);
+      drain();
+      return_figure[bank] = int'(first_fill_cycle - presented_cycle);
+      $display("cycle %0d: bank %0d, return in cycle %0d, first fill beat in cycle %0d, latency %0d", cycle, bank,
+               presented_cycle, first_fill_cycle, return_figure[bank]);
+      if (return_figure[bank] > RETURN_LATENCY_LIMIT)
+        model.fail($sformatf("bank %0d: return latency %0d cycles exceeds %0d", bank, return_figure[bank],
+                             RETURN_LATENCY_LIMIT));
+      retire_all();
+
+      // Mispredict a branch ahead of a return whose beats wait, then return from the restored top
+      align_top(bank);
+      first = model.fe.top_fe - 1;
+      branch();
+      branch_tag = last_event_tag;
+      fill_hold = 1;
+      return_to(124, 24);
+      idle(12);
+      if (wf_fill_valid !== 1'b1)
+        model.fail($sformatf("bank %0d: no fill beat is waiting before the mispredict", bank));
+      mispredict(branch_tag);
+      mispredict_cycle = cycle;
+      step();
+      presented[1] = wf_fill_valid === 1'b1 && wf_fill_mask != 0;
+      fill_hold = 0;
+      first_fill_cycle = -1;
+      cmd_event = 1;
+      cmd_op = OP_RETURN;
+      cmd_sof = 124;
+      cmd_sol = 16;
+      step();
+      presented[2] = wf_fill_valid === 1'b1 && wf_fill_mask != 0;
+      if (last_event_cycle != mispredict_cycle + 2)
+        model.fail($sformatf("bank %0d: the return was not presented two cycles after the mispredict", bank));
+      expect_first_fill(bank, first);
+
+      // No beat of the return can show before cycle c+7, so any lane until then is cancelled work
+      for (int delay = 3; delay <= 5; delay++) begin
+        step();
+        presented[delay] = wf_fill_valid === 1'b1 && wf_fill_mask != 0;
+      end
+      drain();
+      cancel_delay = 6;
+      for (int delay = 5; delay >= 1; delay--)
+        if (!presented[delay])
+          cancel_delay = delay;
+      restore_delay = int'(first_fill_cycle - mispredict_cycle) - 4;
+      mispredict_figure[bank] = cancel_delay > restore_delay ? cancel_delay : restore_delay;
+      $display("cycle %0d: bank %0d, mispredict in cycle %0d, cancelled beats gone after %0d, restored state in use after %0d",
+               cycle, bank, mispredict_cycle, cancel_delay, restore_delay);
+      if (mispredict_figure[bank] > MISPREDICT_LIMIT)
+        model.fail($sformatf("bank %0d: mispredict latency %0d cycles exceeds %0d", bank, mispredict_figure[bank],
+                             MISPREDICT_LIMIT));
+      retire_all();
+    end
+    check_quiet();
+
+    worst_return = 0;
+    worst_mispredict = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      $display("bank %0d: return latency %0d cycles, mispredict latency %0d cycles", bank, return_figure[bank],
+               mispredict_figure[bank]);
+      $display("FIGURE bank_%0d_return_latency_cycles %0d", bank, return_figure[bank]);
+      $display("FIGURE bank_%0d_mispredict_latency_cycles %0d", bank, mispredict_figure[bank]);
+      if (return_figure[bank] > worst_return)
+        worst_return = return_figure[bank];
+      if (mispredict_figure[bank] > worst_mispredict)
+        worst_mispredict = mispredict_figure[bank];
+    end
+    $display("FIGURE return_latency_cycles %0d", worst_return);
+    $display("FIGURE mispredict_latency_cycles %0d", worst_mispredict);
   endtask

@@ -1381,7 +1381,8 @@ module rse_tb;
     $display("cycle %0d: block ready", cycle);
 
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
-                            "parity", "random", "review", "review2", "bist_macros", "bist_fault"})) begin
+                            "parity", "random", "review", "review2", "bist_macros", "bist_fault",
+                            "latency_banks"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1404,5 +1405,6 @@ module rse_tb;
   initial begin wait (started); if (test_name == "review2")      begin test_review2();      finish_run(); end end
   initial begin wait (started); if (test_name == "bist_macros")  begin test_bist_macros();  finish_run(); end end
   initial begin wait (started); if (test_name == "bist_fault")   begin test_bist_fault();   finish_run(); end end
+  initial begin wait (started); if (test_name == "latency_banks") begin test_latency_banks(); finish_run(); end end
 
 endmodule

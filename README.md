@@ -110,7 +110,7 @@ was tried and not taken.
 | `make targets` | the target figures that the sign-off command does not measure |
 | `make sim`, `make bench-four-state` | the twelve testbench runs in Verilator, and again in the four-state simulator |
 | `make sweep` | the random test with seeds 1 to 400 and the backpressure test with seeds 1 to 100; a failing seed must be listed in `signoff/pending` |
-| `make acceptance` | the acceptance runs: BIST over every macro, and BIST over a failing cell planted in each of the 18 macros; see [tb/README.rst](tb/README.rst) |
+| `make acceptance` | the acceptance runs: BIST over every macro, BIST over a failing cell planted in each of the 18 macros, and both latencies with the first fill group in each bank; see [tb/README.rst](tb/README.rst) |
 | `make picture-final` | the layout picture above, from the routed top |
 | `make model` | the two Murphi protocol models |
 
