@@ -51,9 +51,9 @@ keep_synthesis = -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2
 # $(1) level
 define place_level
 $(call take_netlist,$(1))
-$(call refresh_stage,$(1),2_1_floorplan,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scan_swap.tcl)
+$(call refresh_stage,$(1),2_1_floorplan,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scan_swap.tcl $(wildcard $(FLOW_DIR)/$(1)/set_rc.tcl))
 $(call refresh_stage,$(1),2_4_floorplan_pdn,$(wildcard $(FLOW_DIR)/$(1)/pdn.tcl))
-$(call refresh_stage,$(1),3_1_place_gp_skip_io,$(FLOW_DIR)/$(1)/config.mk)
+$(call refresh_stage,$(1),3_1_place_gp_skip_io,$(FLOW_DIR)/$(1)/config.mk $(if $(filter rse,$(1)),$(PNR_HOOKS)/noise_cures.tcl))
 $(call refresh_stage,$(1),3_2_place_iop,$(wildcard $(FLOW_DIR)/$(1)/pin*.tcl))
 $(call refresh_stage,$(1),3_3_place_gp,$(FLOW_DIR)/scan_stitch.tcl $(PNR_HOOKS)/test_nets.tcl)
 $(call refresh_stage,$(1),3_4_place_resized,$(wildcard $(FLOW_DIR)/port_*.tcl))
@@ -123,7 +123,8 @@ bank-views: final-bank
 # $(1) level
 define check_floorplan
 $(call level_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	CHECK_LEVEL=$(1) CHECK_DATABASE=$(call results,$(1))/3_place.odb CHECK_BANK_AREA=$(call results,rse_bank)/cell_area.txt
+	CHECK_LEVEL=$(1) CHECK_DATABASE=$(call results,$(1))/3_place.odb CHECK_BANK_AREA=$(call results,rse_bank)/cell_area.txt \
+	CHECK_SYNTH_DATABASE=$(call results,$(1))/1_synth.odb
 endef
 
 check-floorplan-bank: place-bank
@@ -137,7 +138,7 @@ test-check-floorplan: place-bank
 	$(call level_make,rse_bank) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/bank_floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults \
 		CASE_INPUT=$(call results,rse_bank)/3_place.odb CASE_OUTPUT=$(FLOW_BUILD)/rse_bank/faults.odb
 	@if $(call level_make,rse_bank) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_faults \
-		CHECK_LEVEL=rse_bank CHECK_DATABASE=$(FLOW_BUILD)/rse_bank/faults.odb > $(FLOW_BUILD)/rse_bank/check_faults.log 2>&1; then \
+		CHECK_LEVEL=rse_bank CHECK_DATABASE=$(FLOW_BUILD)/rse_bank/faults.odb CHECK_SYNTH_DATABASE=$(call results,rse_bank)/1_synth.odb > $(FLOW_BUILD)/rse_bank/check_faults.log 2>&1; then \
 		echo "test-check-floorplan: the check passed a bank with planted faults"; exit 1; fi
 	@grep -q "FAIL u_sram_low.u_macro is R0" $(FLOW_BUILD)/rse_bank/check_faults.log
 	@grep -q "FAIL pin rd_parity_error" $(FLOW_BUILD)/rse_bank/check_faults.log

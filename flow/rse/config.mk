@@ -13,6 +13,7 @@ BANK_VIEWS = $(FLOW_BUILD)/rse_bank/views
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rse/set_rc.tcl
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(BANK_VIEWS)/rse_bank.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BANK_VIEWS)/rse_bank_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(BANK_VIEWS)/rse_bank_slow.lib
@@ -28,15 +29,15 @@ export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/rse.v
 export EQUIVALENCE_RESETS = rst_n presetn
 
 # Floorplan
-# The placed netlist of the RTL at 51,752 cells and 11,582 scan flops held 10,230 um2 of top
-# cells after repair, which with the banks' 1,037 um2 of cells and the macros makes 17,468 um2 flat. At 52%
-# that needs 33,592 um2, so the strip is 950 sites of 0.432 um by 304 rows of 0.27 um, 410.4 x 82.08 um. The
-# bank row takes 8 x 25.92 um, and the 203.04 um left over keep the earlier split of about one part west
-# end (51.84 um) to three parts central column (151.2 um).
-export DIE_AREA = 0 0 410.4 82.08
-export CORE_AREA = 0 0 410.4 82.08
-export WEST_END_WIDTH = 51.84
-export CENTRAL_COLUMN_WIDTH = 151.2
+# The outline is the specification's outline at RTL freeze: 52% of the synthesized cells and macros at 5:1,
+# 278 rows of 0.27 um by 6,954 sites of 0.054 um, 375.516 x 75.06 um. The bank row takes 8 x 25.92 um on the
+# centre line, with bands of 13.5 um above and below it. Of the 168.156 um left, the west end keeps the
+# planned 43.2 um and the central column takes 124.848 um, so that banks 4 to 7 stay on the 0.432 um grid of
+# sites and M5 tracks that the banks' pins need. Bank 7 ends 0.108 um short of the east edge.
+export DIE_AREA = 0 0 375.516 75.06
+export CORE_AREA = 0 0 375.516 75.06
+export WEST_END_WIDTH = 43.2
+export CENTRAL_COLUMN_WIDTH = 124.848
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rse/macros.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54
@@ -58,7 +59,8 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rse/pins.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PNR_HOOKS)/noise_cures.tcl
+export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(PNR_HOOKS)/test_nets.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scan_ends.tcl
