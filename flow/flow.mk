@@ -78,7 +78,7 @@ BANK_VIEWS = $(addprefix $(FLOW_BUILD)/rse_bank/views/, rse_bank.lef rse_bank_sl
 
 FLOW_MAKEFILE := $(abspath $(firstword $(MAKEFILE_LIST)))
 
-.PHONY: synth-bank place-bank final-bank bank-views synth-top place-top final-top top-views timing-top ci-flow equivalence-bank equivalence-top \
+.PHONY: synth-bank place-bank final-bank bank-views synth-top place-top final-top top-views timing-top ci-flow equivalence-bank equivalence-top test-starting-utilization \
 	check-floorplan-bank check-floorplan-top test-check-floorplan
 
 # Synthesize a level and count its cells
@@ -124,7 +124,7 @@ bank-views: final-bank
 define check_floorplan
 $(call level_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	CHECK_LEVEL=$(1) CHECK_DATABASE=$(call results,$(1))/3_place.odb CHECK_BANK_AREA=$(call results,rse_bank)/cell_area.txt \
-	CHECK_SYNTH_DATABASE=$(call results,$(1))/1_synth.odb
+	CHECK_SYNTH_NETLIST=$(call results,$(1))/1_2_yosys.v
 endef
 
 check-floorplan-bank: place-bank
@@ -138,11 +138,23 @@ test-check-floorplan: place-bank
 	$(call level_make,rse_bank) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/bank_floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults \
 		CASE_INPUT=$(call results,rse_bank)/3_place.odb CASE_OUTPUT=$(FLOW_BUILD)/rse_bank/faults.odb
 	@if $(call level_make,rse_bank) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_faults \
-		CHECK_LEVEL=rse_bank CHECK_DATABASE=$(FLOW_BUILD)/rse_bank/faults.odb CHECK_SYNTH_DATABASE=$(call results,rse_bank)/1_synth.odb > $(FLOW_BUILD)/rse_bank/check_faults.log 2>&1; then \
+		CHECK_LEVEL=rse_bank CHECK_DATABASE=$(FLOW_BUILD)/rse_bank/faults.odb CHECK_SYNTH_NETLIST=$(call results,rse_bank)/1_2_yosys.v > $(FLOW_BUILD)/rse_bank/check_faults.log 2>&1; then \
 		echo "test-check-floorplan: the check passed a bank with planted faults"; exit 1; fi
 	@grep -q "FAIL u_sram_low.u_macro is R0" $(FLOW_BUILD)/rse_bank/check_faults.log
 	@grep -q "FAIL pin rd_parity_error" $(FLOW_BUILD)/rse_bank/check_faults.log
 	@echo "test-check-floorplan: the check found both planted faults"
+
+# Show that the floorplan check fails on a top whose synthesized netlist lists every cell twice
+test-starting-utilization: place-top
+	@mkdir -p $(FLOW_BUILD)/rse/faults
+	@sed -n '/^ *[A-Za-z][A-Za-z0-9_]* [^ ]* *($$/p' $(call results,rse)/1_2_yosys.v > $(FLOW_BUILD)/rse/faults/doubled.v
+	@cat $(call results,rse)/1_2_yosys.v >> $(FLOW_BUILD)/rse/faults/doubled.v
+	@if $(call level_make,rse) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_faults \
+		CHECK_LEVEL=rse CHECK_DATABASE=$(call results,rse)/3_place.odb CHECK_BANK_AREA=$(call results,rse_bank)/cell_area.txt \
+		CHECK_SYNTH_NETLIST=$(FLOW_BUILD)/rse/faults/doubled.v > $(FLOW_BUILD)/rse/faults/check.log 2>&1; then \
+		echo "test-starting-utilization: the check passed a top with twice its synthesized cells"; exit 1; fi
+	@grep "FAIL starting utilization" $(FLOW_BUILD)/rse/faults/check.log
+	@echo "test-starting-utilization: the check failed on the doubled netlist"
 
 # Checks of a level's floorplan, its placement, and its constraints in every mode
 # $(1) level

@@ -374,35 +374,75 @@ if {[llength $lengths] && [tcl::mathfunc::min {*}$lengths] > 0} {
     }
 }
 
-# Check the flat utilization at the top
-# It counts the cells of every level and all macros against the top's core, as the plan's 52% does.
-if {$level eq "rse"} {
-    set bank_cells 0.0
-    set bank_file $::env(CHECK_BANK_AREA)
-    set stream [open $bank_file]
-    set bank_cells [string trim [read $stream]]
+# Sum the standard-cell area of the synthesized netlist
+# Each instance line of the netlist names its master, whose size the loaded libraries give.
+proc synthesized_cell_area {file} {
+    set db [ord::get_db]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set stream [open $file]
+    set area 0.0
+    set count 0
+    while {[gets $stream line] >= 0} {
+        if {![regexp {^\s*([A-Za-z]\w*)\s+\S+\s*\($} $line -> name]} {
+            continue
+        }
+        set master [$db findMaster $name]
+        if {$master ne "NULL" && [$master isCore]} {
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            incr count
+        }
+    }
     close $stream
-    set flat 0.0
+    if {$count == 0} {
+        error "no standard cell found in $file"
+    }
+    puts [format "check_floorplan: %d synthesized cells, %.1f um2, in %s" $count $area $file]
+    return $area
+}
+proc read_figure {file} {
+    set stream [open $file]
+    set value [string trim [read $stream]]
+    close $stream
+    return $value
+}
+set synthesized [synthesized_cell_area $::env(CHECK_SYNTH_NETLIST)]
+
+# Check the starting utilization at the top
+# The synthesized cells of every level and all macros over the top's core must make 52%, within 2 points.
+# The flat figure of the placed design, which counts scan flops, port buffers and repair, is reported only.
+if {$level eq "rse"} {
+    set bank_cells [read_figure $::env(CHECK_BANK_AREA)]
+    set bank_synthesized [read_figure [file join [file dirname $::env(CHECK_BANK_AREA)] synthesized_area.txt]]
+    set macro_area 0.0
+    set bank_count 0
     foreach inst $macros {
         set master [$inst getMaster]
         if {[$master getName] eq "rse_bank"} {
-            set flat [expr {$flat + $bank_cells + 2 * 8.93 * 42.0}]
+            set macro_area [expr {$macro_area + 2 * 8.93 * 42.0}]
+            incr bank_count
         } else {
-            set flat [expr {$flat + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+            set macro_area [expr {$macro_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
         }
     }
-    set flat [expr {$flat + $cell_area}]
-    set utilization [expr {100.0 * $flat / ([micron [$core dx]] * [micron [$core dy]])}]
-    if {abs($utilization - 52.0) > 3.0} {
-        fail [format "flat utilization %.1f%%, expected 52%% within 3 points" $utilization]
+    set core_area [expr {[micron [$core dx]] * [micron [$core dy]]}]
+    set starting [expr {$synthesized + $bank_count * $bank_synthesized + $macro_area}]
+    set utilization [expr {100.0 * $starting / $core_area}]
+    set flat [expr {100.0 * ($cell_area + $bank_count * $bank_cells + $macro_area) / $core_area}]
+    puts [format "check_floorplan: synthesized %.1f um2 (top %.1f, banks %d x %.1f, macros %.1f) over a core of %.1f um2" \
+        $starting $synthesized $bank_count $bank_synthesized $macro_area $core_area]
+    if {abs($utilization - 52.0) > 2.0} {
+        fail [format "starting utilization %.1f%%, expected 52%% within 2 points" $utilization]
     } else {
-        pass [format "flat utilization %.1f%%" $utilization]
+        pass [format "starting utilization %.1f%%" $utilization]
     }
+    puts [format "check_floorplan: info flat utilization %.1f%% at this placement" $flat]
 } else {
-    set stream [open $::env(RESULTS_DIR)/cell_area.txt w]
-    puts $stream [format "%.3f" $cell_area]
-    close $stream
-    pass [format "bank cell area %.1f um2 written for the top" $cell_area]
+    foreach {name value} [list cell_area.txt $cell_area synthesized_area.txt $synthesized] {
+        set stream [open $::env(RESULTS_DIR)/$name w]
+        puts $stream [format "%.3f" $value]
+        close $stream
+    }
+    pass [format "bank cell area %.1f um2, %.1f um2 synthesized, written for the top" $cell_area $synthesized]
 }
 
 # Report

@@ -74,6 +74,7 @@ define targets_floorplan
 echo "targets: floorplan check of $(1) on $(2)"; mkdir -p $(3); \
 $(call level_make,$(1)) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	CHECK_LEVEL=$(1) CHECK_DATABASE=$(2) CHECK_BANK_AREA=$(TARGETS_BUILD)/bank_place/cell_area.txt \
+	CHECK_SYNTH_NETLIST=$(call results,$(1))/1_2_yosys.v \
 	WORK_HOME=$(3) RESULTS_DIR=$(3) LOG_DIR=$(3) REPORTS_DIR=$(3) OBJECTS_DIR=$(3) > $(3)/make.log 2>&1 || true
 endef
 

@@ -82,16 +82,16 @@ if {[catch {
     set found 0
     foreach entry $lines {
         lassign $entry verdict text
-        if {[regexp {^flat utilization ([0-9.]+)%} $text -> figure]} {
-            row "flat utilization, first placement" "52% within 3 points" "$figure%" [expr {$verdict eq "ok"}]
+        if {[regexp {^starting utilization ([0-9.]+)%} $text -> figure]} {
+            row "starting utilization, synthesized cells and macros" "52% within 2 points" "$figure%" [expr {$verdict eq "ok"}]
             set found 1
         }
     }
     if {!$found} {
-        error "no flat utilization in [option place_log]"
+        error "no starting utilization in [option place_log]"
     }
 } problem]} {
-    row "flat utilization, first placement" "52% within 3 points" $problem 0
+    row "starting utilization, synthesized cells and macros" "52% within 2 points" $problem 0
 }
 
 # Outline, pin sides and scan chains of the final top
