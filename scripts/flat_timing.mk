@@ -6,6 +6,7 @@ FLAT_BUILD ?= $(FLOW_BUILD)/flat_timing
 FLAT_MODES ?= func bist shift
 FLAT_CORNERS ?= SS FF
 FLAT_PATHS ?= 5
+FLAT_BRANCH_MARGIN ?= 60
 FLAT_UNANNOTATED_LIMIT ?= 10
 
 # Final netlists and parasitics of both levels
@@ -31,7 +32,7 @@ flat_libraries = $(filter-out $(FLOW_BUILD)/rse_bank/views/%, \
 FLAT_SETTINGS = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) \
 	FLAT_SDC=$(FLAT_SDC) FLAT_BANK_SDC=$(FLAT_BANK_SDC) FLAT_SDC_OVERRIDE=$(FLAT_SDC_OVERRIDE) \
-	FLAT_PATHS=$(FLAT_PATHS) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_MODES="$(FLAT_MODES)" \
+	FLAT_PATHS=$(FLAT_PATHS) FLAT_BRANCH_MARGIN=$(FLAT_BRANCH_MARGIN) FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) FLAT_MODES="$(FLAT_MODES)" \
 	FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_BUILD=$(FLAT_BUILD) FLAT_TOP_REPORT=$(FLAT_TOP_REPORT) \
 	FLAT_TOP_LOG=$(FLAT_TOP_LOG) FLAT_TOP_METRICS=$(FLAT_TOP_METRICS) FLAT_SIGNOFF_REPORT=$(FLAT_SIGNOFF_REPORT)
 
@@ -81,6 +82,7 @@ test-flat-timing:
 	$(call flat_case,missing_spef,FLAT_BANK_SPEF=$(FLAT_BUILD)/test/missing_spef/6_final.spef,func/SS: input: bank parasitics,func/SS: link\|func/SS: parasitics)
 	$(call flat_case,empty_spef,FLAT_BANK_SPEF=$(PROJECT_DIR)/tests/cases/flat_timing_empty.spef,func/SS: parasitics: ,func/SS: input\|func/SS: link)
 	$(call flat_case,tight_clock,FLAT_SDC_OVERRIDE=$(PROJECT_DIR)/tests/cases/flat_timing_tight_clock.sdc,setup/func/SS: ,func/SS: input\|func/SS: link\|func/SS: parasitics)
+	$(call flat_case,branch_margin,FLAT_BRANCH_MARGIN=1200,branch port in func: ,func/SS: input\|func/SS: link\|func/SS: parasitics\|setup/func/SS: )
 	@grep -q "clock clk period 588" $(FLAT_BUILD)/test/tight_clock/func_SS/session.log || \
 		(echo "test-flat-timing: tight_clock: the override did not reach the clock"; exit 1)
 	@echo "test-flat-timing: PASS, the check failed on each bad input for the reason expected"

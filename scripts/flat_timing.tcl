@@ -393,6 +393,26 @@ proc time_session {} {
         }
         say [format "%s worst %.2f, TNS %.2f, %d violating endpoints" $label $worst $total [dict size $violators]]
     }
+
+    # Time the branch/frame inputs on their own
+    # Their paths must keep a margin that does not depend on where the front end is placed.
+    if {$corner eq "SS"} {
+        if {[catch {
+            with_output_to_variable text {
+                report_checks -path_delay max -from [get_ports br_*] -group_path_count 1 -format full -digits 2
+            }
+            set paths [read_paths $text]
+            if {![llength $paths]} {
+                error "no path starts at a br_* input"
+            }
+            lassign [lindex [lsort -real -index 0 $paths] 0] slack start end
+        } message]} {
+            fail "report: branch port in $mode: $message"
+        } else {
+            record branch $mode $slack $start $end
+            say [format "branch port in %s worst %.2f from %s to %s" $mode $slack $start $end]
+        }
+    }
 }
 
 # The top's own final report of the flow
@@ -526,6 +546,7 @@ proc summarize {} {
     set rows {}
     set crossings {}
     set references {}
+    set branches {}
 
     # Gather the sessions
     foreach mode [setting FLAT_MODES] {
@@ -550,6 +571,14 @@ proc summarize {} {
                     across {
                         lassign $fields kind label slack start end relation
                         dict lappend crossings $label $kind [list $slack $start $end $relation]
+                    }
+                    branch {
+                        lassign $fields - branch_mode slack start end
+                        dict set branches $branch_mode [list $slack $start $end]
+                        if {$slack < [setting FLAT_BRANCH_MARGIN 60]} {
+                            fail [format "branch port in %s: %.2f ps from %s to %s, less than %s ps" $branch_mode $slack \
+                                $start $end [setting FLAT_BRANCH_MARGIN 60]]
+                        }
                     }
                     reference {
                         lassign $fields - clock pin
@@ -637,6 +666,15 @@ proc summarize {} {
         lappend lines "The flow's figures rest on [dict get $flow parasitics]."
     }
     lappend lines "Sign-off: $signoff_state."
+    foreach mode [setting FLAT_MODES] {
+        if {[dict exists $branches $mode]} {
+            lassign [dict get $branches $mode] slack start end
+            lappend lines [format "Branch port in %s at SS: worst %.2f ps (at least %s), from %s to %s." $mode $slack \
+                [setting FLAT_BRANCH_MARGIN 60] $start $end]
+        } elseif {"SS" in [setting FLAT_CORNERS]} {
+            fail "branch port in $mode: no figure"
+        }
+    }
     foreach text $::signoff_errors {
         lappend lines "Sign-off could not time $text"
     }
