@@ -129,11 +129,13 @@ First review
      - The planned 345 x 69 um outline gives 48.3% utilization, not 52%. The sign-off figure counts each
        bank as a whole block, so a check against 52% at either level fails or proves nothing.
      - medium
-     - The 52% is computed flat over all levels by a script of the project, and the per-level figures are
-       expected values. The outline is derived from the placed area by that rule, which gives 410.4 x
-       82.08 um for the current RTL.
-     - ``check_floorplan`` on the placed top (flat utilization within 3 points of 52%)
-     - passes: 52.0% at ``top_place_5`` (see the run record Top level, placement of the closed RTL)
+     - The 52% is computed over all levels by a script of the project, from the synthesized cells of both
+       levels and the 18 macros, and the per-level figures are expected values. The outline derived by
+       that rule at RTL freeze is 375.516 x 75.06 um. An earlier outline applied the rule to the area
+       after placement repair (410.4 x 82.08 um), which was 43.5% of the synthesized design.
+     - ``check_floorplan`` on the placed top (starting utilization within 2 points of 52%, the placed flat
+       figure reported), and the sign-off goal ``die_area_um2`` of at most 28,187 um2
+     - passes: 52.0% (see the run record runs/cells_by_stage.rst)
 
 Second review
 -------------

@@ -11,11 +11,10 @@ Centralia-RSE specification.
 Placement and outline
 ---------------------
 
-The block is a 5:1 rectangle with its long edges running east-west. The outline now in use is 410.4 x 82.08
-um. It replaces the planned 333 x 66.5 um, because the synthesized cells take more area than the plan
-estimated, and it is derived in the Centralia-RSE specification, section Outline now in use. The section
-Outline at RTL freeze of the same document gives the outline that the frozen RTL's synthesized cells alone
-would take.
+The block is a 5:1 rectangle with its long edges running east-west, 375.516 x 75.06 um (28,186 um2), and
+its die and core are the same rectangle. It replaces the planned 333 x 66.5 um, because the synthesized
+cells take more area than the plan estimated. The outline holds the synthesized cells of both levels and the
+18 macros at 52%, and it is derived in the Centralia-RSE specification, section Outline at RTL freeze.
 
 Inside, from west to east, the block holds the west end (engine, checkpoint macros, BIST controller, APB
 slave and reset synchronizers), store banks 0 to 3, the central datapath column and store banks 4 to 7.

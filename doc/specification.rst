@@ -788,8 +788,9 @@ The top is laid out west to east as:
 #. the central datapath column
 #. banks 4 to 7
 
-In the planned outline the west end is 43.2 um wide and the central column 82.08 um. In the outline now in
-use they are 51.84 um and 151.2 um (see Outline now in use). The bank row lies on the strip's centre line
+In the planned outline the west end is 43.2 um wide and the central column 82.08 um. On the outline that
+the synthesized design sets (see Outline at RTL freeze), the west end keeps 43.2 um and the central column
+is 124.848 um wide. The bank row lies on the strip's centre line
 with the banks upright and abutted. The checkpoint macros stand one above the other near the west edge,
 mirrored so that their pins face east towards the engine.
 
@@ -875,8 +876,8 @@ figure                             planned           measured
 cells, one bank                    1,000             680
 cells, top                         40,000            51,672 with the eight banks as cells
 cells, all levels                  48,000            57,104
-flat utilization                   52%               52.0% at ``top_place_5``
-core outline                       333 x 66.5 um     410.4 x 82.08 um, derived in Outline now in use
+starting utilization               52%               52.0% of the synthesized cells and macros
+core outline                       333 x 66.5 um     375.516 x 75.06 um, derived in Outline at RTL freeze
 =================================  ================  ====================================================
 
 The specification's limits set the planned size of the top at 80,000 cells and of a bank at 2,000, and
@@ -899,34 +900,6 @@ that is one pin every 0.19 um. Alternated between M5 (0.048 um pitch) and M7 (0.
 carries a pin every 0.38 um, on every eighth M5 track and every sixth M7 track. The west edge carries 149
 pins over 66.5 um on M4 and M6.
 
-Outline now in use
-~~~~~~~~~~~~~~~~~~
-
-The first placement of the top on the planned outline read 71.2% flat, because the synthesized top held
-6,629 um2 of cells where the estimate took 0.11 um2 a cell. The outline is therefore derived from the placed
-area by the same 52% rule, and it grew with the registers of the timing rounds. The RTL placed as
-``top_place_5`` synthesizes to 51,672 top cells with 11,735 registers, and it gives these areas:
-
-=========================================  ==========
-area                                       um2
-=========================================  ==========
-top cells after placement (72,765 cells)   10,269
-cells of the eight banks                   1,037
-18 macros                                  6,205
-total                                      17,511
-core area at 52%                           33,675
-=========================================  ==========
-
-At 5:1 that is 410.3 x 82.07 um, set as 410.4 x 82.08 um (950 sites by 304 rows), on which the flat
-utilization is 52.0%. The bank row keeps its 207.36 um, and the remaining 203.04 um are split about one part
-to three between the west end (51.84 um) and the central column (151.2 um). The bands above and below the bank
-row are about 17 um. The column lies between 155.52 and 306.72 um, and the centre of the farthest bank is
-about 166 um from the centre of the column, which adds about 34 um to the wire of the E4 to E5 stage. The
-centre third of a long edge becomes 136.8 um, one pin every 0.24 um on the north edge, and the west edge
-carries its 149 pins over 82.08 um.
-
-The floorplan check holds the flat figure at the first placement within 3 points of 52%.
-
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -947,10 +920,26 @@ At 5:1 that is 375.41 x 75.08 um. On the row and site grid it is 375.516 x 75.06
 sites), 28,186.2 um2, an aspect ratio of 5.00 and 52.0% of the synthesized area. The die and the core are
 the same rectangle.
 
-This outline counts the synthesized cells only. Scan flops, port buffers and the placer's repair add about
-a third to the top's cell area before the first placement is legal, so on this outline the first placement
-would read about 62% flat. The outline in use (410.4 x 82.08 um, 33,685.6 um2) applies the same 52% rule to
-the placed area instead, and it is kept.
+This is the outline in use. The bank row takes 8 x 25.92 um on the centre line, with bands of 13.5 um above
+and below it for the buses. Of the 168.156 um left, the west end keeps the planned 43.2 um and the central
+column gets 124.848 um (289 steps of 0.432 um), so that banks 4 to 7 stay on the 0.432 um grid of sites and
+M5 tracks that their pins need. Bank 7 then ends 0.108 um short of the east edge. The column lies between
+146.88 and 271.728 um, and the centre of the farthest bank is about 153 um from the centre of the column,
+which adds about 21 um to the wire of the E4 to E5 estimate. The centre third of a long edge is 125.2 um,
+one pin every 0.216 um on the north edge and every 0.43 um on each of M5 and M7, and the west edge carries
+its 149 pins over 75.06 um.
+
+The outline counts the synthesized cells only. Scan flops, port buffers and the placer's repair then add
+about a fifth to the top's cell area, so the first placement reads about 58% flat, and the routed top uses
+the room that the outline leaves in the bands east of the column. The floorplan check holds the starting
+utilization, the synthesized cells of both levels and the 18 macros over the core, at 52% within 2 points,
+and reports the flat figure of the placed design for information.
+
+An earlier outline of 410.4 x 82.08 um (33,685.6 um2) applied the 52% rule to the area after placement
+repair. That area counted about 21,000 cells of port buffers and repair, most of them repeaters that the
+router's own crosstalk cures put on the nets into and over the banks, and measured against the synthesized
+design it was 43.5%. The record runs/cells_by_stage.rst shows where layout adds cells and how those repeaters
+were removed.
 
 The three fixes made since the freeze, each for a failing random run, changed the synthesized top from
 52,114 to 51,931 cells, counted as in the table. The outline above is not derived again for them.
