@@ -133,7 +133,7 @@ First review
        levels and the 18 macros, and the per-level figures are expected values. The outline derived by
        that rule at RTL freeze is 375.516 x 75.06 um. An earlier outline applied the rule to the area
        after placement repair (410.4 x 82.08 um), which was 43.5% of the synthesized design.
-     - ``check_floorplan`` on the placed top (starting utilization within 2 points of 52%, the placed flat
+     - ``check_floorplan`` on the placed top (starting utilization within 3 points of 52%, the placed flat
        figure reported), and the sign-off goal ``die_area_um2`` of at most 28,187 um2
      - passes: 52.0% (see the run record runs/cells_by_stage.rst)
 

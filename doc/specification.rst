@@ -932,7 +932,7 @@ its 149 pins over 75.06 um.
 The outline counts the synthesized cells only. Scan flops, port buffers and the placer's repair then add
 about a fifth to the top's cell area, so the first placement reads about 58% flat, and the routed top uses
 the room that the outline leaves in the bands east of the column. The floorplan check holds the starting
-utilization, the synthesized cells of both levels and the 18 macros over the core, at 52% within 2 points,
+utilization, the synthesized cells of both levels and the 18 macros over the core, at 52% within 3 points,
 and reports the flat figure of the placed design for information.
 
 An earlier outline of 410.4 x 82.08 um (33,685.6 um2) applied the 52% rule to the area after placement

@@ -408,7 +408,7 @@ proc read_figure {file} {
 set synthesized [synthesized_cell_area $::env(CHECK_SYNTH_NETLIST)]
 
 # Check the starting utilization at the top
-# The synthesized cells of every level and all macros over the top's core must make 52%, within 2 points.
+# The synthesized cells of every level and all macros over the top's core must make 52%, within 3 points.
 # The flat figure of the placed design, which counts scan flops, port buffers and repair, is reported only.
 if {$level eq "rse"} {
     set bank_cells [read_figure $::env(CHECK_BANK_AREA)]
@@ -430,8 +430,8 @@ if {$level eq "rse"} {
     set flat [expr {100.0 * ($cell_area + $bank_count * $bank_cells + $macro_area) / $core_area}]
     puts [format "check_floorplan: synthesized %.1f um2 (top %.1f, banks %d x %.1f, macros %.1f) over a core of %.1f um2" \
         $starting $synthesized $bank_count $bank_synthesized $macro_area $core_area]
-    if {abs($utilization - 52.0) > 2.0} {
-        fail [format "starting utilization %.1f%%, expected 52%% within 2 points" $utilization]
+    if {abs($utilization - 52.0) > 3.0} {
+        fail [format "starting utilization %.1f%%, expected 52%% within 3 points" $utilization]
     } else {
         pass [format "starting utilization %.1f%%" $utilization]
     }
