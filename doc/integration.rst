@@ -72,10 +72,8 @@ Timing at the pins
 ------------------
 
 Each port is registered next to its pins, except ``wf_fill_mask``, ``wf_fill_valid`` and
-``wf_fill_commit``, which pass one gate after their register, and the branch/frame inputs (``br_*``). These
-pass through the engine's decode logic before their registers, some of which stand in the central column,
-150 to 300 um from the west edge, and they leave the least setup slack in the block (about 11 ps at SS in
-the routed top). The block is timed against these budgets,
+``wf_fill_commit``, which pass one gate after their register. The branch/frame inputs (``br_*``) pass only
+the gate with ``rse_ready`` before their registers at the west edge. The block is timed against these budgets,
 given as the time that the outside takes within the cycle. Port drivers are taken as ``BUFx2_ASAP7_75t_R``
 and loads as 4 fF.
 
@@ -161,15 +159,18 @@ each lane. These duties are easy to miss:
   event is cancelled by a mispredict, the working file is said to hold those registers again, and the block
   does not send them back.
 * Apply the discard rule at the mispredict edge. A lane that is not committed and whose tag's age is at or
-  above that of the mispredicted tag is dropped from a beat that transfers on that edge and removed from a
-  beat that is still waiting. You may drop valid on a beat left empty. This is the only case in which valid
-  falls before a transfer.
-* Raise the commit bit of each waiting lane whose tag retires. A lane whose tag retired in the cycle
-  before it transfers counts as committed even if its bit is still low.
+  above that of the mispredicted tag is dropped from a fill beat that transfers on that edge or the next
+  and removed from a spill beat that is still waiting. You may drop valid on a beat left empty. This is the
+  only case in which valid falls before a transfer.
+* Raise the commit bit of each waiting lane whose tag retires. A fill lane whose tag retired in either of
+  the two cycles before it transfers counts as committed even if its bit is still low.
 * Apply a mispredict or retire presented in cycle ``c`` to the spill beat that you present in cycle
   ``c+1``. If that beat comes straight from a register, gate its mask, valid and commit bits after the
-  register with your own registered copy of the mispredict and retire, as the block does on its fill port.
-  The fill beat that you see in cycle ``c+1`` has been treated the same way.
+  register with your own registered copy of the mispredict and retire. The block registers the branch/frame
+  port first, so the fill beat that you see in cycle ``c+1`` can still carry such lanes, and the one in
+  cycle ``c+2`` has been treated.
+* Present a spill register from the second cycle after its event. The block's order for it exists only
+  from then on.
 
 ``wf_fill_ready`` may be held low for as long as you need, because the block absorbs all fill beats in
 flight. The full rules are in the Centralia-RSE interface, section Working-file port.

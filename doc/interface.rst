@@ -139,8 +139,10 @@ Ports
 
 The working-file port is on the north edge, the L2 channel on the south edge, and the rest on the west
 edge. Every port is registered next to its pins, except that ``wf_fill_mask``, ``wf_fill_valid`` and
-``wf_fill_commit`` pass one gate after their register. In the cycle after a retire or a mispredict is
-presented, that gate applies it to the beat on the port (see Discard rule).
+``wf_fill_commit`` pass one gate after their register. The branch/frame inputs are registered before the
+block decodes them, so their effects appear one cycle later than the register alone would suggest. In the
+second cycle after a retire or a mispredict is presented, the gate applies it to the beat on the fill port
+(see Discard rule).
 
 Reset and clock domains
 -----------------------
@@ -248,7 +250,7 @@ uncommitted order, store access and fill lane whose tag has an age at or above t
 event of ``T`` itself and everything after it. L2 reads are not cancelled, because what they bring is valid
 backing-store content: it is written into the store as background fill, unless a spill has overtaken it or
 ``top`` has moved below ``bottom``. Tags ``T`` and above are freed, so the next tag to allocate is ``T``.
-Older work goes on. The restored state is in use three cycles after the mispredict is presented, and the
+Older work goes on. The restored state is in use four cycles after the mispredict is presented, and the
 front end must present no event in the cycle of a mispredict or in the cycle after it.
 
 Once no older order is left, the block sets ``top`` to the restored ``top_fe``. The working file must
@@ -276,7 +278,7 @@ Spill stream
 The working file sends the registers of each spill order in program order, each order in rising
 positions. Registers of consecutive orders share a beat when they are consecutive positions of one group,
 so a run of calls moves four registers a cycle. Each lane carries the tag of its order's event and its
-commit bit. A register may be presented from the cycle after its event, and not before every earlier fill
+commit bit. A register may be presented from the second cycle after its event, and not before every earlier fill
 of its position has delivered it. The block checks every lane against its orders. A lane that matches no
 order, or whose tag differs from the order's, is dropped and logged as protocol error 1.
 
@@ -300,7 +302,7 @@ down. Registers of consecutive orders share a beat when they are consecutive pos
 stream of returns moves four registers a cycle whatever their frame sizes. In a beat, lane ``i`` holds
 position ``4k+i`` whatever the order of sending.
 
-A return whose frame is in the store and that meets no other work shows its first beat in cycle ``c+5``
+A return whose frame is in the store and that meets no other work shows its first beat in cycle ``c+6``
 when it is presented in cycle ``c``. If part of the order lies below ``bottom``, the block first reads it
 from L2 into the store, and the beats follow when it arrives. Such a read of position ``q`` waits while a
 live checkpoint older than the return holds a ``top_fe`` above ``q + 2048``. A parity error in a register
@@ -314,14 +316,32 @@ Discard rule
 
 Both sides see a mispredict of ``T`` presented in cycle ``c`` at edge ``c+1``. A lane that is not committed
 and whose tag's age is at or above ``T``'s is then discarded on both sides: a receiver drops such a lane of
-a beat that transfers at edge ``c+1``, and a sender removes it from a beat still waiting. Ages are taken
-after a retire of the same cycle. Likewise, a lane of a tag retired in cycle ``c`` that transfers at edge
-``c+1`` with its commit bit low counts as committed.
+a beat that transfers after the mispredict, and a sender removes it from a beat still waiting. Ages are
+taken after a retire of the same cycle. A retire in cycle ``c`` commits the lanes of its tag in the same
+way.
 
-A sender presents its beat of cycle ``c+1`` already without the lanes that it discards, so that none of
-them transfers at edge ``c+2`` or later, and with the commit bit set on every lane of a tag retired in cycle
-``c``. The block does this with the gate after its fill register, and the working file must do the same
-for its spill beat.
+The block registers the branch/frame port before it decodes it, so it applies a mispredict or a retire to
+its fill beats one cycle later than the working file must apply it to its spill beats:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - channel (sender)
+     - first beat that the sender presents without the discarded lanes, and with the commit bit set on
+       every lane of the retired tag
+     - transfers in which the receiver drops a discarded lane, and counts a lane of the retired tag with
+       its commit bit low as committed
+   * - spill (working file)
+     - cycle ``c+1``
+     - edge ``c+1``
+   * - fill (block)
+     - cycle ``c+2``
+     - edges ``c+1`` and ``c+2``
+
+No discarded lane therefore transfers at edge ``c+2`` or later on the spill channel, or at edge ``c+3`` or
+later on the fill channel. The block does this with the gate after its fill register. If the working file
+presents its spill beat straight from a register, it needs a gate of its own.
 
 L2 channel
 ----------

@@ -236,9 +236,10 @@ always wins over a write from the fill buffer, so the write data is chosen witho
 write data is spread over the eight banks before that choice, and the write crossbar steers only the valid,
 write, row and poison bits of an access.
 
-The fast return read keeps the return latency at five cycles. A return at the branch-port pins, with no
-order work pending and room in the fill output queue, loads the group of ``top_fe - 1`` into the store
-request flops at the edge that registers the return (E1). During a restore the group comes from the
+The fast return read keeps the return latency at six cycles. A return in the branch port register (E0),
+with no order work pending and room in the fill output queue, loads the group of ``top_fe - 1`` into the
+store request flops at the edge that moves the return into the event registers (E1). During a restore the
+group comes from the
 checkpoint entry instead. The read is speculative. It is kept only if in E1 the event is accepted as a fill
 and the group lies wholly at or above ``bottom``. Otherwise its data is dropped and the order is served
 like any other. An access chosen in the same cycle waits one cycle in a deferred request register. A pending
@@ -274,9 +275,10 @@ The age of a tag is its distance above the oldest live tag (modulo 32). Each ord
 lane carries the tag of its event. The front end turns a mispredict into a vector of cancelled tags with two
 compares a tag, against the mispredicted tag and the oldest live tag. At a mispredict of tag ``T``:
 
-#. E1: the mispredict is registered at the west edge. The retire and mispredict decisions are taken one
-   cycle early from the pins, on the tag state that the registers take next, so the vector of cancelled
-   tags leaves a flop. The fill port's gate has its own copy of that vector.
+#. E0: the mispredict is registered at the west edge, in the branch port register.
+#. E1: the retire and mispredict decisions are registered. They are taken from the branch port register
+   on the tag state that the event registers take at the same edge, so the vector of cancelled tags leaves
+   a flop. The fill port's gate has its own copy of that vector.
 #. E2: the checkpoint entry ``T`` is read. Every uncommitted order, store access and fill lane whose age is
    at or above that of ``T`` is cancelled, whether it is queued, in the store pipeline or in the fill
    output queue.
@@ -455,7 +457,8 @@ listed in the Centralia-RSE design review.
      - A wrong-path fill beat enters the output register at the mispredict's edge and transfers one edge
        later, after the working file has discarded its lanes.
      - The fill mask, valid and commit bits pass one gate after their register (Ports, Discard rule).
-     - The gate takes a vector of cancelled tags that the front end registers from the pins.
+     - The gate takes a vector of cancelled tags that the front end registers one cycle after the branch
+       port register, and the working file drops such lanes for one more edge (Discard rule).
 
 Where the interface was silent, the models made these choices:
 
@@ -469,8 +472,8 @@ Where the interface was silent, the models made these choices:
 * A frame marker presented while no tag is live is committed at once.
 * The spill of a frame marker is never held by the checkpoint of its own tag, because only frame markers,
   which don't lower ``top_fe``, can lie between that branch and the marker.
-* A return meets ``c+5`` only because its first group is read in the cycle of the front-end update, which
-  the fast return read does.
+* A return meets its latency only because its first group is read in the cycle of the front-end update,
+  which the fast return read does.
 
 The models leave out the following, so these points rest on the testbench alone:
 
@@ -479,6 +482,9 @@ The models leave out the following, so these points rest on the testbench alone:
 * The pipeline model has no L2, background work, store capacity or register data, and it shares the
   functions that apply an event, a retire and a mispredict with its reference.
 * Neither model has APB, BIST, scan, clock crossings, bank mapping or position wrap.
+* The pipeline model takes the branch/frame port at E1 and has no branch port register. That register
+  delays every input of the front end alike, so the model's results hold one cycle later at the pins, and
+  its return latency of 5 cycles counts from E0.
 * At these sizes the background-fill hold and the spill hold never act in the message model. The spill
   hold is checked for deadlock only.
 * M5 needs three tags and was found in a larger run that exceeds the time limit of ``make model``. With
@@ -487,28 +493,30 @@ The models leave out the following, so these points rest on the testbench alone:
 Pipelines and latency budgets
 -----------------------------
 
-Stage numbers count rising edges of ``clk``, starting with the edge that registers the request at the pins.
-Each stage has one full cycle, wire included.
+Stage numbers count rising edges of ``clk``. E0 is the edge that registers the request at the pins. Each
+stage has one full cycle, wire included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 20 14 16 16
+   :widths: 10 13 19 15 11 15 17
 
    * - path
+     - E0
      - E1
      - E2
      - E3
      - E4
      - E5
    * - return fill
-     - branch port register, and the store request flops loaded from the pins with the group of
-       ``top_fe - 1``
+     - branch port register
+     - event registers, and the store request flops loaded with the group of ``top_fe - 1``
      - bank request register
      - macro read
      - bank read register, parity check
      - read crossbar and fill output register, ``wf_fill_valid`` high
    * - mispredict
-     - branch port register, and the cancel vector for the fill port's gate
+     - branch port register
+     - decision registers, and the cancel vector for the fill port's gate
      - checkpoint read, work of ``T`` and younger cancelled
      - front-end state restored
      -
@@ -520,13 +528,16 @@ sustained and latency runs.
 ==============================  ===========  ===========  ==============================
 latency without contention      required     planned      measured
 ==============================  ===========  ===========  ==============================
-return, first beat              6 cycles     5 cycles     at simulation, see the README
-mispredict, top restored        5 cycles     3 cycles     at simulation, see the README
+return, first beat              6 cycles     6 cycles     at simulation, see the README
+mispredict, top restored        5 cycles     4 cycles     at simulation, see the README
 ==============================  ===========  ===========  ==============================
 
-The return path leaves one spare cycle for a repeater stage if the strip's length needs it. Wrong-path
-lanes leave the fill port from the cycle after the mispredict's edge, through the gate after the fill
-register, and stop inside the block at E2.
+The branch port register takes the cycle that the return path had spare, so the return meets its
+requirement with no cycle to spare. The register is there because the branch/frame inputs used to pass the
+front end's decode logic on the way to their registers. Those paths read tag state that the placer put
+anywhere from the west edge to the central column, and routed builds that did not change them ranged from
+-176 to +6.4 ps of setup slack. Wrong-path lanes leave the fill port from the second cycle after the
+mispredict's edge, through the gate after the fill register, and stop inside the block at E2.
 
 The other paths are not bound by a latency requirement. Each step is registered.
 
@@ -570,7 +581,8 @@ buffer data registers capture in every cycle so that no wide enable sits on thos
 still missed on shorter engine paths, which these changes shortened:
 
 * the fill output pair, so that ``wf_fill_ready`` drives no data enable
-* the cancel vector registered from the pins, and spill lane matches on precomputed compares
+* the cancel vector registered a cycle after the branch port, and spill lane matches on precomputed
+  compares
 * the three-stage maximum of the background-fill hold
 * the registered head of the fill buffer with its one-hot data pointer
 * the write data spread over the banks before the grant
@@ -959,6 +971,6 @@ Timing margins
 ~~~~~~~~~~~~~~
 
 The worst stage estimate, 750 ps from E4 to E5, leaves about 390 ps of the 1,141 ps cycle. The return
-latency has one cycle spare and the mispredict two. The BIST run has 1,055 cycles spare against 6,500.
+latency has no cycle spare and the mispredict one. The BIST run has 1,055 cycles spare against 6,500.
 SLVT cells are held to at most 25% of cells. The flow loads only the LVT and RVT libraries, so SLVT stays at
 0%.

@@ -76,7 +76,44 @@ module rse_frontend
   output logic [5:0]   stat_live_count
 );
 
-  // Port registers
+  // Branch port registers
+  // Nothing but the accept gate stands between a pin and its register, so the
+  // port's timing does not depend on where the front end is placed.
+  logic        branch_valid;
+  logic [1:0]  branch_op;
+  logic [6:0]  branch_sof;
+  logic [6:0]  branch_sol;
+  logic [4:0]  branch_tag;
+  logic        branch_mispredict;
+  logic [4:0]  branch_mispredict_tag;
+  logic        branch_retire;
+  logic [4:0]  branch_retire_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      branch_valid          <= 1'b0;
+      branch_op             <= 2'd0;
+      branch_sof            <= 7'd0;
+      branch_sol            <= 7'd0;
+      branch_tag            <= 5'd0;
+      branch_mispredict     <= 1'b0;
+      branch_mispredict_tag <= 5'd0;
+      branch_retire         <= 1'b0;
+      branch_retire_tag     <= 5'd0;
+    end else begin
+      branch_valid          <= br_valid & accept;
+      branch_op             <= br_op;
+      branch_sof            <= br_sof;
+      branch_sol            <= br_sol;
+      branch_tag            <= br_tag;
+      branch_mispredict     <= br_mispredict & accept;
+      branch_mispredict_tag <= br_mispredict_tag;
+      branch_retire         <= br_retire & accept;
+      branch_retire_tag     <= br_retire_tag;
+    end
+  end
+
+  // Event registers
   logic        event_valid;
   logic [1:0]  event_op;
   logic [6:0]  event_sof;
@@ -97,14 +134,14 @@ module rse_frontend
       mispredict_tag   <= 5'd0;
       retire_valid     <= 1'b0;
     end else begin
-      event_valid      <= br_valid & accept;
-      event_op         <= br_op;
-      event_sof        <= br_sof;
-      event_sol        <= br_sol;
-      event_tag        <= br_tag;
-      mispredict_valid <= br_mispredict & accept;
-      mispredict_tag   <= br_mispredict_tag;
-      retire_valid     <= br_retire & accept;
+      event_valid      <= branch_valid;
+      event_op         <= branch_op;
+      event_sof        <= branch_sof;
+      event_sol        <= branch_sol;
+      event_tag        <= branch_tag;
+      mispredict_valid <= branch_mispredict;
+      mispredict_tag   <= branch_mispredict_tag;
+      retire_valid     <= branch_retire;
     end
   end
 
@@ -114,9 +151,9 @@ module rse_frontend
   logic [5:0]  live_count;
   logic [31:0] live_vector;
 
-  // Retire and mispredict decisions of the events in the port registers
-  // They are taken one cycle early from the pins, on the tag state that the
-  // registers take next, so that the cancel vector leaves a flop.
+  // Retire and mispredict decisions of the events in the event registers
+  // They are taken one cycle early from the branch port registers, on the tag
+  // state that the registers take next, so that the cancel vector leaves a flop.
   logic        retire_ok;
   logic        mispredict_ok;
   logic [4:0]  mispredict_age;
@@ -226,7 +263,7 @@ module rse_frontend
   assign return_present = event_valid & (event_op == OP_RETURN);
   assign return_low     = bof_new;
   assign return_high    = top_fe;
-  assign return_port    = br_valid & (br_op == OP_RETURN) & accept;
+  assign return_port    = branch_valid & (branch_op == OP_RETURN);
 
   // Write the checkpoint
   // The entry also keeps the group below top_fe for a return right after a restore.
@@ -271,7 +308,7 @@ module rse_frontend
     end
   end
 
-  // Decide the retire and mispredict at the pins
+  // Decide the retire and mispredict a cycle ahead
   // A retire is applied before a mispredict of the same cycle, and ages are
   // taken from the oldest tag before that retire, which orders every tag that
   // stays live the same way.
@@ -282,19 +319,19 @@ module rse_frontend
   logic [4:0]  early_age;
   logic [31:0] early_cancel;
 
-  assign early_retire        = br_retire & accept & (count_next != 6'd0) & (br_retire_tag == oldest_after);
+  assign early_retire        = branch_retire & (count_next != 6'd0) & (branch_retire_tag == oldest_after);
   assign early_retire_onehot = early_retire ? (32'd1 << oldest_after) : 32'd0;
-  assign early_mispredict    = br_mispredict & accept & live_next[br_mispredict_tag]
-                             & ~(early_retire & (br_mispredict_tag == oldest_after));
-  assign early_wraps         = br_mispredict_tag < oldest_after;
-  assign early_age           = br_mispredict_tag - oldest_after - {4'd0, early_retire};
+  assign early_mispredict    = branch_mispredict & live_next[branch_mispredict_tag]
+                             & ~(early_retire & (branch_mispredict_tag == oldest_after));
+  assign early_wraps         = branch_mispredict_tag < oldest_after;
+  assign early_age           = branch_mispredict_tag - oldest_after - {4'd0, early_retire};
 
   always_comb begin
     for (int t = 0; t < 32; t++) begin
       logic at_or_above;
       logic below_oldest;
       logic younger;
-      at_or_above     = 5'(t) >= br_mispredict_tag;
+      at_or_above     = 5'(t) >= branch_mispredict_tag;
       below_oldest    = 5'(t) < oldest_after;
       younger         = early_wraps ? (at_or_above & below_oldest) : (at_or_above | below_oldest);
       early_cancel[t] = live_next[t] & ~early_retire_onehot[t] & younger;

@@ -186,7 +186,7 @@ module rse_store_control (
 
   // Fast return fill
   // A return at the port reads the group below top_fe straight into the request
-  // registers, so that its first beat leaves in the fifth cycle. It needs no
+  // registers, so that its first beat leaves in the sixth cycle. It needs no
   // order work ahead of it. An access chosen in the same cycle waits one cycle
   // in the deferred request.
   logic        quiet;

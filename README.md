@@ -34,8 +34,8 @@ rows of `runs/signoff.csv` come from these whole runs.
 | spill at the working-file port, at least 4 registers a cycle | 4.000 | sign-off `goals`, `test=workload` |
 | fill at the working-file port, at least 4 registers a cycle | **3.978, missed** | sign-off `goals`; see open items |
 | L2 write and read, at least 1 beat a cycle each | 1.000 and 1.000 | sign-off `goals` |
-| return latency with the frame on die, at most 6 cycles | 5 | sign-off `goals` |
-| mispredict restore and cancel, at most 5 cycles | 3 | sign-off `goals` |
+| return latency with the frame on die, at most 6 cycles | 6 (5 before the branch port register) | `test=latency` |
+| mispredict restore and cancel, at most 5 cycles | 4 (3 before the branch port register) | `test=latency` |
 | full BIST run, at most 6,500 cycles | 5,445 | sign-off `goals` |
 | clock 850 MHz (1.176 ns), setup at SS, every mode | bank +151.6 ps, top +6.7 ps | sign-off `slack` |
 | hold at SS, TT and FF, every mode | bank +12.2 ps, top +13.5 ps | sign-off `slack` |
@@ -71,9 +71,11 @@ was tried and not taken.
   can also drop a pending top repair. While a spill older than the repair is pending, no cancelled work
   can have moved `top`, so that repair changes nothing; 400 random seeds and 40 seeds each of the
   backpressure and review2 runs pass with the mutant. This was argued and simulated, not proved.
-- The branch port is where the top is least robust. The builds recorded in `runs/route_5.rst`, which
+- The branch port was where the top was least robust. The builds recorded in `runs/route_5.rst`, which
   changed no branch-port logic, ranged from -176 to +6.4 ps of setup slack, depending on whether the placer
-  kept the front end's checkpoint tops and decision registers at the west end.
+  kept the front end's checkpoint tops and decision registers at the west end. Every `br_*` input now ends
+  at a register beside its pin, which costs one cycle of return and mispredict latency. The top has not
+  been laid out again since.
 - The sign-off command's DRC of the top runs its deck on a sample of windows (76 of 378 a run). The
   router reports no violation on the whole die, but windows that no draw reached were not checked by
   the deck.
