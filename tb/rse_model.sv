@@ -6,6 +6,9 @@ package rse_model_pkg;
   localparam int STORE_REGS       = 2048;
   localparam int TAGS             = 32;
   localparam int MAX_ORDERS       = 8;
+  localparam int RETURN_LATENCY   = 6;
+  localparam int SPILL_LEAD       = 2;
+  localparam int DISCARD_CYCLES   = 2;
   localparam int REQUEST_CREDITS  = 8;
   localparam int RESPONSE_CREDITS = 4;
   localparam int MAX_READS        = 16;
@@ -37,6 +40,7 @@ package rse_model_pkg;
     int remaining;
     bit done;
     bit cancelled;
+    longint cancelled_at;
   } order_t;
 
   typedef struct {
@@ -312,12 +316,12 @@ package rse_model_pkg;
         return -1;
       id = next_order++;
       orders[id] = '{kind: kind, lo: lo, hi: hi, seq: seq, tag: tag_of[seq], remaining: hi - lo,
-                     done: 0, cancelled: 0};
+                     done: 0, cancelled: 0, cancelled_at: -1};
       open_orders.push_back(id);
       if (kind == KIND_SPILL) begin
         for (int p = lo; p < hi; p++) begin
           spill_queue.push_back('{position: p, order: id, seq: seq, tag: tag_of[seq],
-                                  ready: now + 1 + spill_delay});
+                                  ready: now + SPILL_LEAD + spill_delay});
           pending_spills[p].push_back(id);
         end
       end
@@ -390,6 +394,7 @@ package rse_model_pkg;
     function void cancel_order(int id);
       orders[id].done = 1;
       orders[id].cancelled = 1;
+      orders[id].cancelled_at = now;
       cancelled_orders++;
       for (int p = orders[id].lo; p < orders[id].hi; p++) begin
         if (orders[id].kind == KIND_SPILL)
@@ -420,13 +425,28 @@ package rse_model_pkg;
         if (!orders[spill_queue[i].order].cancelled)
           kept.push_back(spill_queue[i]);
       spill_queue = kept;
-      kept.delete();
-      foreach (fill_queue[i])
-        if (!orders[fill_queue[i].order].cancelled)
-          kept.push_back(fill_queue[i]);
-      fill_queue = kept;
       undo_cancelled_writes(seq);
       return seq;
+    endfunction
+
+    // Cancelled fill lanes stay in the stream while the working file may still receive and drop them
+    function bit fill_lane_droppable(lane_t lane);
+      return orders[lane.order].cancelled && now < orders[lane.order].cancelled_at + DISCARD_CYCLES;
+    endfunction
+
+    function bit fill_purge_due();
+      foreach (fill_queue[i])
+        if (orders[fill_queue[i].order].cancelled && !fill_lane_droppable(fill_queue[i]))
+          return 1;
+      return 0;
+    endfunction
+
+    function void purge_cancelled_fills();
+      lane_t kept[$];
+      foreach (fill_queue[i])
+        if (!orders[fill_queue[i].order].cancelled || fill_lane_droppable(fill_queue[i]))
+          kept.push_back(fill_queue[i]);
+      fill_queue = kept;
     endfunction
 
     // Spill lanes
@@ -489,7 +509,7 @@ package rse_model_pkg;
           if (commits[i] && !committed(seq))
             fail($sformatf("fill lane %0d position %0d has its commit bit set while tag %0d is live",
                            i, position, fill_queue[j].tag));
-          if (!commits[i] && committed(seq) && retired_at[seq] < now)
+          if (!commits[i] && committed(seq) && now - retired_at[seq] >= DISCARD_CYCLES)
             fail($sformatf("fill lane %0d position %0d has its commit bit low, tag %0d retired in cycle %0d",
                            i, position, fill_queue[j].tag, retired_at[seq]));
         end

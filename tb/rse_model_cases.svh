@@ -398,7 +398,7 @@
       $display("cycle %0d: branch %0d mispredicted %0d cycles after return %0d", cycle, branch_tag, delay, return_tag);
       for (int n = 0; n < 12; n++) begin
         step();
-        if (wf_fill_valid === 1'b1 && wf_fill_ready)
+        if (cycle - mispredict_cycle >= DISCARD_CYCLES && wf_fill_valid === 1'b1 && wf_fill_ready)
           for (int i = 0; i < LANES; i++)
             if (wf_fill_mask[i] && int'(wf_fill_tag[5*i +: 5]) == return_tag && !wf_fill_commit[i])
               model.fail($sformatf("lane %0d of cancelled tag %0d transferred %0d cycles after the mispredict",

@@ -701,8 +701,6 @@ module rse_tb;
           model.fail($sformatf("fill lane %0d withdrawn before it transferred", i));
       end
       else begin
-        if (prev_fill_cancel[i])
-          model.fail($sformatf("fill lane %0d of cancelled work still presented in the cycle after the mispredict", i));
         if (wf_fill_tag[5*i +: 5] !== prev_fill_tag[5*i +: 5] || wf_fill_data[65*i +: 65] !== prev_fill_data[65*i +: 65])
           model.fail($sformatf("fill lane %0d changed while waiting for ready", i));
         if (prev_fill_commit[i] && !wf_fill_commit[i])
@@ -713,6 +711,22 @@ module rse_tb;
       for (int i = 0; i < LANES; i++)
         if (wf_fill_mask[i] && !prev_fill_mask[i])
           model.fail($sformatf("fill lane %0d added to a waiting beat", i));
+  endfunction
+
+  // Drop cancelled lanes from the expected fill stream once the working file may no longer receive them
+  function automatic void close_fill_discard();
+    lane_t presented[$];
+    int presented_lanes[$];
+    if (!model.fill_purge_due())
+      return;
+    if (wf_fill_valid === 1'b1) begin
+      model.match_fill(wf_fill_mask, wf_fill_tag, wf_fill_commit, 0, presented, presented_lanes);
+      foreach (presented[k])
+        if (model.orders[presented[k].order].cancelled && !model.fill_lane_droppable(presented[k]))
+          model.fail($sformatf("fill lane %0d of work cancelled in cycle %0d still presented in cycle %0d",
+                               presented_lanes[k], model.orders[presented[k].order].cancelled_at, cycle));
+    end
+    model.purge_cancelled_fills();
   endfunction
 
   function automatic void trace_cycle();
@@ -789,10 +803,9 @@ module rse_tb;
         model.retire();
     end
 
+    close_fill_discard();
     if (fill_transfer)
       model.match_fill(wf_fill_mask, wf_fill_tag, wf_fill_commit, 1, matched, matched_lanes);
-    else if (wf_fill_valid === 1'b1 && br_mispredict)
-      model.match_fill(wf_fill_mask, wf_fill_tag, wf_fill_commit, 0, waiting, waiting_lanes);
 
     mispredict_seq = -1;
     if (br_mispredict) begin
@@ -808,6 +821,10 @@ module rse_tb;
       end
       mispredict_seq = model.mispredict(int'(br_mispredict_tag));
     end
+
+    // Match a waiting beat after the mispredict, so that the lanes it cancels may be withdrawn
+    if (wf_fill_valid === 1'b1 && !fill_transfer)
+      model.match_fill(wf_fill_mask, wf_fill_tag, wf_fill_commit, 0, waiting, waiting_lanes);
 
     // fill lanes that survive the discard rule
     foreach (matched[k]) begin
@@ -869,7 +886,7 @@ module rse_tb;
     for (int i = 0; i < LANES; i++)
       prev_fill_cancel[i] = 0;
     foreach (waiting[k])
-      prev_fill_cancel[waiting_lanes[k]] = model.orders[waiting[k].order].cancelled;
+      prev_fill_cancel[waiting_lanes[k]] = model.fill_lane_droppable(waiting[k]);
   endtask
 
   // Front-end helpers

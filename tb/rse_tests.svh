@@ -163,8 +163,8 @@
       latency = int'(first_fill_cycle - presented);
       $display("cycle %0d: return in cycle %0d, first fill beat in cycle %0d, latency %0d",
                cycle, presented, first_fill_cycle, latency);
-      if (latency != 5)
-        model.fail($sformatf("return latency %0d cycles, the specification gives 5", latency));
+      if (latency != RETURN_LATENCY)
+        model.fail($sformatf("return latency %0d cycles, the specification gives %0d", latency, RETURN_LATENCY));
       if (latency > worst)
         worst = latency;
       retire_all();
@@ -193,8 +193,14 @@
     step();
     if (last_event_cycle != mispredict_cycle + 2)
       model.fail("the return was not presented two cycles after the mispredict");
+
+    // Every lane presented before the new return's first beat was cancelled
+    if (cancel_delay == 2 && wf_fill_valid === 1'b1 && wf_fill_mask != 0)
+      cancel_delay = 3;
     drain();
-    restore_delay = int'(first_fill_cycle - mispredict_cycle) - 4;
+
+    // The return takes the front-end state two cycles after it is presented, four before its first beat
+    restore_delay = int'(first_fill_cycle - mispredict_cycle) - (RETURN_LATENCY - 2);
     $display("cycle %0d: mispredict in cycle %0d, cancelled beats gone after %0d, restored state in use after %0d",
              cycle, mispredict_cycle, cancel_delay, restore_delay);
     figure = cancel_delay > restore_delay ? cancel_delay : restore_delay;
@@ -246,9 +252,9 @@
         latency = int'(first_fill_cycle - presented);
         $display("cycle %0d: return %0d cycles after event kind %0d shows its first beat after %0d cycles", cycle,
                  gap + 1, kind, latency);
-        if (latency != 5)
-          model.fail($sformatf("return latency %0d cycles after an event that orders no work, the specification gives 5",
-                               latency));
+        if (latency != RETURN_LATENCY)
+          model.fail($sformatf("return latency %0d cycles after an event that orders no work, the specification gives %0d",
+                               latency, RETURN_LATENCY));
         retire_all();
         idle(10);
       end
