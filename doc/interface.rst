@@ -547,7 +547,8 @@ Protocol errors
    * - 1
      - a spill lane with no matching order, or with another tag than its order
    * - 2
-     - an event that would overflow the order queue (eight orders outstanding)
+     - an event that would overflow its order queue (eight spill orders or sixteen fill orders
+       outstanding)
    * - 3
      - a retire of a tag that is not the oldest live tag
    * - 4
@@ -560,11 +561,11 @@ Protocol errors
    * - 7
      - more request credits returned than taken
 
-An event that would overflow the order queue is dropped whole, with no checkpoint and no tag. An event
+An event that would overflow its order queue is dropped whole, with no checkpoint and no tag. An event
 with a wrong tag is logged as protocol error 5 and carried out with the tag that it should have had, except
-a 33rd live tag, which drops the event. The front end keeps at most eight orders
-outstanding: an order is outstanding from its event until its last register has crossed the working-file
-port or it has been cancelled.
+a 33rd live tag, which drops the event. The front end keeps at most eight spill orders and sixteen fill
+orders outstanding. An order is outstanding from its event until its last register has crossed the
+working-file port or it has been cancelled.
 
 Memory BIST
 -----------

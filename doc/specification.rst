@@ -172,10 +172,10 @@ Orders
 ~~~~~~
 
 An event that needs work places a spill or fill order in one of two queues, one for spills and one for
-fills. At most eight orders are outstanding in all, and the front end drops an event that would need a
-ninth, as the Centralia-RSE interface describes under Protocol errors. An order holds its range of
-positions, its tag, a commit bit and a 6-bit sequence number, and the sequence numbers keep program order
-between the two queues. Orders are carried out in program order. A fill of positions that an earlier spill
+fills. At most eight spill orders and sixteen fill orders are outstanding, each limit of its own, and the
+front end drops an event that would need one more, as the Centralia-RSE interface describes under Protocol
+errors. An order holds its range of positions, its tag, a commit bit and a 7-bit sequence number, and the
+sequence numbers keep program order between the two queues. Orders are carried out in program order. A fill of positions that an earlier spill
 writes therefore delivers the spilled values. The spill queue keeps its orders in program order from its
 first entry and shifts completed orders out, so that the lane match reads the four oldest orders straight
 from registers.
@@ -203,6 +203,16 @@ search. The fill queue's iterator packs the lanes of up to four consecutive orde
 extends an open group with a return that is still in E1, and keeps the extension only if that return is
 accepted as a fill. An order that follows a pending top repair never shares a group with older orders,
 even when the restored ``top_fe`` makes the positions continue, because the repair must come between them.
+
+The fill limit is sixteen because an order stays outstanding until its last register has crossed the port,
+about ten cycles after its return is presented. With eight, a return that the limit held back arrived after
+the group that it shares with the order before had been read, so that group went out in two beats, and a
+stream of short returns moved 3.941 registers a cycle. The fill queue keeps its orders in place. The four
+orders at the iterator are copied into window registers, so the lane search starts from flops and not from
+a 16-way read. For each advance of zero to four orders, the next window is prepared from the window, the
+four orders behind it and the order being pushed, and the advance of the cycle only picks one. A cancel
+counts the cancelled orders in place, from the cancel candidates before the mispredict masks them, and
+moves the tail back by their number, because they form a suffix of the queue.
 
 If part of an order lies below ``bottom``, the queue asks for a demand fill, the engine reads that part
 from L2 into the store through the fill buffer, and ``top`` moves down as the registers are sent. The
@@ -339,8 +349,8 @@ rules prevent this, using the flop copies of ``top_fe``:
 The second rule serves background fill and demand fill alike. For a demand read it takes every live
 checkpoint, where the interface names only those older than the return, and it still can't wait on a
 younger one for good. A younger checkpoint can lie above the return's ``bof`` only through spill orders
-that follow the return. Each raises ``top_fe`` by at most 127, and at most seven can be outstanding behind
-it, so every younger top stays within ``bof + 889``, below ``q + 2048``.
+that follow the return. Each raises ``top_fe`` by at most 127, and at most eight can be outstanding behind
+it, so every younger top stays within ``bof + 1,016``, below ``q + 2048``.
 
 L2 reads and their cancel
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -389,16 +399,10 @@ is reported.
 Known limits
 ~~~~~~~~~~~~
 
-* The front end keeps at most eight orders outstanding. When that limit holds a return back, the group
-  that the return would share with the order before it has already been issued, so the group goes out in
-  two beats. A stream of short returns therefore moves slightly fewer than four registers a cycle, and the
-  testbench measures 3.978 against the specification's 4.0. This miss is open. Sixteen orders, with 7-bit
-  sequence numbers, reach 4.000 in simulation but miss placed timing by 144 ps, so that change is not
-  taken.
 * A request credit returned in cycle ``c`` is counted at edge ``c+2`` and can carry a request presented in
   cycle ``c+3``, one cycle later than the interface allows. The limit of 16 outstanding reads counts a read
   from the cycle in which its request is sent.
-* Sequence numbers are compared by their difference, which is correct while fewer than 32 orders are
+* Sequence numbers are compared by their difference, which is correct while fewer than 64 orders are
   placed during the life of any one order.
 
 Protocol models
@@ -589,6 +593,8 @@ still missed on shorter engine paths, which these changes shortened:
 * the fill iterator without a decrement, and the registered demand fill request
 * local copies of the setup values (see Setup values)
 * the fill slot over two cycles, and the fill copy of the collection word loaded a cycle after its decision
+* the branch port register at E0, and the window registers and in-place cancel count of the sixteen-order
+  fill queue
 
 Placed timing is given in the run records and the README.
 

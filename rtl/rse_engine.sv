@@ -113,7 +113,7 @@ module rse_engine #(
   logic         order_commit;
   logic [15:0]  order_low;
   logic [15:0]  order_high;
-  logic [5:0]   order_seq;
+  logic [6:0]   order_seq;
   logic         return_present;
   logic         return_port;
   logic [15:0]  fast_below;
@@ -124,12 +124,13 @@ module rse_engine #(
   logic [4:0]   retire_tag;
   logic [31:0]  retire_onehot;
   logic [31:0]  cancel_tags;
+  logic [31:0]  cancel_candidates;
   logic         cancel_any;
   logic [31:0]  port_candidates;
   logic         port_mispredict;
   logic [31:0]  live_tags;
   logic [4:0]   oldest_tag;
-  logic [5:0]   seq_next;
+  logic [6:0]   seq_next;
   logic         restore_valid;
   logic [15:0]  restore_top_fe;
   logic [511:0] checkpoint_tops;
@@ -138,11 +139,8 @@ module rse_engine #(
   logic [4:0]   ckpt_parity_tag;
   logic         frontend_error;
   logic [3:0]   frontend_code;
-  logic [4:0]   order_count;
   logic [3:0]   spill_order_count;
-  logic [3:0]   fill_order_count;
-
-  assign order_count = {1'b0, spill_order_count} + {1'b0, fill_order_count};
+  logic [4:0]   fill_order_count;
 
   rse_frontend u_frontend (
     .clk                  (clk),
@@ -158,7 +156,8 @@ module rse_engine #(
     .br_mispredict_tag    (br_mispredict_tag),
     .br_retire            (br_retire),
     .br_retire_tag        (br_retire_tag),
-    .order_count          (order_count),
+    .spill_order_count    (spill_order_count),
+    .fill_order_count     (fill_order_count),
     .order_valid          (order_valid),
     .order_spill          (order_spill),
     .order_tag            (order_tag),
@@ -176,6 +175,7 @@ module rse_engine #(
     .retire_tag           (retire_tag),
     .retire_onehot        (retire_onehot),
     .cancel_tags          (cancel_tags),
+    .cancel_candidates    (cancel_candidates),
     .cancel_any           (cancel_any),
     .port_candidates      (port_candidates),
     .port_mispredict      (port_mispredict),
@@ -210,7 +210,7 @@ module rse_engine #(
   logic [15:0] spill_window_high [4];
   logic [4:0]  spill_window_tag  [4];
   logic [3:0]  spill_window_commit;
-  logic [5:0]  spill_window_seq  [4];
+  logic [6:0]  spill_window_seq  [4];
   logic [2:0]  spill_pop_count;
   logic        spill_progress_write;
   logic [15:0] spill_progress_value;
@@ -246,8 +246,8 @@ module rse_engine #(
   logic [15:0]  spill_base;
   logic [3:0]   spill_mask;
   logic [259:0] spill_data;
-  logic [5:0]   spill_seq;
-  logic [5:0]   spill_last_seq;
+  logic [6:0]   spill_seq;
+  logic [6:0]   spill_last_seq;
   logic         spill_held;
   logic [15:0]  spill_low;
   logic [15:0]  spill_high;
@@ -295,7 +295,7 @@ module rse_engine #(
   );
 
   logic       spill_pending;
-  logic [5:0] spill_oldest_seq;
+  logic [6:0] spill_oldest_seq;
 
   assign spill_pending    = (spill_order_count != 4'd0) | spill_busy;
   assign spill_oldest_seq = spill_valid ? spill_seq : spill_window_seq[0];
@@ -305,7 +305,7 @@ module rse_engine #(
   logic [15:0] fast_base;
   logic [15:0] bottom_position;
   logic        repair_pending;
-  logic [5:0]  repair_seq;
+  logic [6:0]  repair_seq;
   logic        fill_valid;
   logic [15:0] fill_base;
   logic [3:0]  fill_mask;
@@ -315,7 +315,7 @@ module rse_engine #(
   logic [15:0] fill_low;
   logic        fill_grant;
   logic        fill_unissued;
-  logic [5:0]  fill_unissued_seq;
+  logic [6:0]  fill_unissued_seq;
   logic        fill_idle;
   logic        demand_valid;
   logic [15:0] demand_position;
@@ -338,6 +338,7 @@ module rse_engine #(
     .retire_now      (retire_now),
     .retire_tag      (retire_tag),
     .cancel_tags     (cancel_tags),
+    .cancel_candidates (cancel_candidates),
     .cancel_any      (cancel_any),
     .bottom          (bottom_position),
     .spill_pending   (spill_pending),

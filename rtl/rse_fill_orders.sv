@@ -10,7 +10,7 @@ module rse_fill_orders (
   input  logic        push_commit,
   input  logic [15:0] push_low,
   input  logic [15:0] push_high,
-  input  logic [5:0]  push_seq,
+  input  logic [6:0]  push_seq,
   input  logic        push_fast,
   input  logic [15:0] fast_base,
 
@@ -23,14 +23,15 @@ module rse_fill_orders (
   input  logic        retire_now,
   input  logic [4:0]  retire_tag,
   input  logic [31:0] cancel_tags,
+  input  logic [31:0] cancel_candidates,
   input  logic        cancel_any,
 
   // program order and store state
   input  logic [15:0] bottom,
   input  logic        spill_pending,
-  input  logic [5:0]  spill_seq,
+  input  logic [6:0]  spill_seq,
   input  logic        repair_pending,
-  input  logic [5:0]  repair_seq,
+  input  logic [6:0]  repair_seq,
 
   // next group to read
   output logic        issue_valid,
@@ -44,29 +45,36 @@ module rse_fill_orders (
 
   // orders not yet read
   output logic        unissued,
-  output logic [5:0]  unissued_seq,
+  output logic [6:0]  unissued_seq,
   output logic        idle,
   output logic        demand_valid,
   output logic [15:0] demand_position,
 
   // orders fully delivered at the port
   input  logic [2:0]  deliver_count,
-  output logic [3:0]  count
+  output logic [4:0]  count
 );
 
-  function automatic logic older(input logic [5:0] a, input logic [5:0] b);
-    return 6'(a - b) >= 6'd32;
+  localparam int DEPTH = 16;
+
+  function automatic logic older(input logic [6:0] a, input logic [6:0] b);
+    return 7'(a - b) >= 7'd64;
   endfunction
 
-  logic [15:0] low     [8];
-  logic [15:0] high    [8];
-  logic [15:0] highest [8];
-  logic [4:0]  tag     [8];
-  logic        commit  [8];
-  logic [5:0]  seq     [8];
-  logic [3:0]  head;
-  logic [3:0]  issue_pointer;
-  logic [3:0]  tail;
+  typedef struct packed {
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [15:0] highest;
+    logic [4:0]  tag;
+    logic        commit;
+    logic [6:0]  seq;
+  } order_t;
+
+  // Orders stay in place, and the pointers have one bit more than the index
+  order_t      entry [DEPTH];
+  logic [4:0]  head;
+  logic [4:0]  issue_pointer;
+  logic [4:0]  tail;
   logic [15:0] cursor_highest;
   logic        cursor_valid;
 
@@ -80,32 +88,33 @@ module rse_fill_orders (
   logic [3:0]  group_commit;
   logic [3:0]  group_last;
   logic [15:0] group_low;
-  logic [5:0]  group_seq;
+  logic [6:0]  group_seq;
 
-  // Read the window at the iterator
-  logic [3:0]  pending;
+  // Window registers
+  // The four orders at the iterator have registers of their own, so that the
+  // lane search starts from flops and not from a read of the queue.
+  order_t      window [4];
+  logic [4:0]  pending;
   logic [3:0]  window_valid;
   logic [15:0] window_low  [4];
   logic [15:0] window_high [4];
   logic [15:0] window_highest;
   logic [4:0]  window_tag  [4];
   logic [3:0]  window_commit;
-  logic [5:0]  window_seq  [4];
+  logic [6:0]  window_seq  [4];
 
   assign pending = tail - issue_pointer;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [2:0] index;
-      index = issue_pointer[2:0] + 3'(j);
-      window_valid[j]  = 4'(j) < pending;
-      window_low[j]    = low[index];
-      window_high[j]   = high[index];
-      window_tag[j]    = tag[index];
-      window_commit[j] = commit[index];
-      window_seq[j]    = seq[index];
+      window_valid[j]  = 5'(j) < pending;
+      window_low[j]    = window[j].low;
+      window_high[j]   = window[j].high;
+      window_tag[j]    = window[j].tag;
+      window_commit[j] = window[j].commit;
+      window_seq[j]    = window[j].seq;
     end
-    window_highest = highest[issue_pointer[2:0]];
+    window_highest = window[0].highest;
   end
 
   // Find the next group and its lanes
@@ -222,7 +231,7 @@ module rse_fill_orders (
         last_included = 2'(j);
   end
 
-  assign open_group = (lane_ok != 4'd0) && ({2'd0, last_included} + 4'd1 == pending) && (pending < 4'd4)
+  assign open_group = (lane_ok != 4'd0) && (5'(last_included) + 5'd1 == pending) && (pending < 5'd4)
                     && (window_low[last_included] > base) && !repair_pending
                     && early_valid && (early_high == window_low[last_included]);
 
@@ -280,28 +289,33 @@ module rse_fill_orders (
     end
   end
 
-  // Find the cancelled suffix
-  logic [3:0] survivors;
-  logic [3:0] new_tail;
+  // Count the cancelled orders in place
+  // They form a suffix of the queue, so the new tail is the old one less their
+  // number. The count reads the cancel candidates before the mispredict masks
+  // them, because only a cancel uses it.
+  logic [4:0] cancelled_count;
+  logic [4:0] survivors;
+  logic [4:0] new_tail;
 
   always_comb begin
-    survivors = 4'd0;
-    for (int j = 0; j < 8; j++) begin
-      logic [2:0] index;
-      index = head[2:0] + 3'(j);
-      if (4'(j) < count && !(cancel_tags[tag[index]] && !commit[index]))
-        survivors = survivors + 4'd1;
+    cancelled_count = 5'd0;
+    for (int e = 0; e < DEPTH; e++) begin
+      logic [3:0] offset;
+      offset = 4'(e) - head[3:0];
+      if (5'(offset) < count && cancel_candidates[entry[e].tag] && !entry[e].commit)
+        cancelled_count = cancelled_count + 5'd1;
     end
   end
 
-  assign new_tail = cancel_any ? head + survivors : tail + {3'd0, push};
+  assign survivors = count - cancelled_count;
+  assign new_tail  = cancel_any ? tail - cancelled_count : tail + 5'(push);
 
   // Advance the iterator
   // A cancel cuts a suffix of the queue, and the iterator restarts at the new
   // tail if it would stand in that suffix. No order is pushed in the cycle of a
   // cancel, so the test is made for every number of orders that can complete
   // and the count only picks one.
-  logic [3:0]  issue_pointer_next;
+  logic [4:0]  issue_pointer_next;
   logic [15:0] cursor_next;
   logic        cursor_valid_next;
   logic [4:0]  beyond_survivors;
@@ -309,7 +323,7 @@ module rse_fill_orders (
 
   always_comb begin
     for (int k = 0; k < 5; k++)
-      beyond_survivors[k] = 4'(issue_pointer - head) + 4'(k) >= survivors;
+      beyond_survivors[k] = (issue_pointer - head) + 5'(k) >= survivors;
   end
 
   assign restart = cancel_any & ((load && lane_ok != 4'd0) ? beyond_survivors[pops] : beyond_survivors[0]);
@@ -320,7 +334,7 @@ module rse_fill_orders (
     cursor_valid_next  = cursor_valid;
     if (push && push_fast) begin
       if (push_low >= fast_base) begin
-        issue_pointer_next = tail + 4'd1;
+        issue_pointer_next = tail + 5'd1;
         cursor_valid_next  = 1'b0;
       end else begin
         issue_pointer_next = tail;
@@ -328,11 +342,11 @@ module rse_fill_orders (
         cursor_valid_next  = 1'b1;
       end
     end else if (extend) begin
-      issue_pointer_next = early_done ? tail + 4'd1 : tail;
+      issue_pointer_next = early_done ? tail + 5'd1 : tail;
       cursor_next        = early_highest;
       cursor_valid_next  = ~early_done;
     end else if (load && lane_ok != 4'd0) begin
-      issue_pointer_next = issue_pointer + {1'b0, pops};
+      issue_pointer_next = issue_pointer + 5'(pops);
       cursor_next        = new_highest;
       cursor_valid_next  = continuing;
     end
@@ -342,42 +356,78 @@ module rse_fill_orders (
     end
   end
 
+  // Describe the new order
+  order_t pushed;
+
+  assign pushed.low     = push_low;
+  assign pushed.high    = push_high;
+  assign pushed.highest = push_high - 16'd1;
+  assign pushed.tag     = push_tag;
+  assign pushed.commit  = push_commit;
+  assign pushed.seq     = push_seq;
+
+  // Move the window with the iterator
+  // Each possible advance is prepared from the window and the four orders
+  // behind it before the advance is known, so the late advance drives only the
+  // last multiplexers. A slot that lands on the tail takes the order being
+  // pushed, and so does the first slot when the iterator jumps to the tail.
+  order_t     behind [4];
+  order_t     shifted [5][4];
+  logic [3:0] at_tail [5];
+  order_t     window_next [4];
+  logic       jump;
+  logic [2:0] advance;
+  logic [3:0] take_push;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++)
+      behind[m] = entry[4'(issue_pointer[3:0] + 4'(4 + m))];
+    for (int a = 0; a < 5; a++)
+      for (int j = 0; j < 4; j++) begin
+        shifted[a][j]        = (a + j < 4) ? window[a + j] : behind[a + j - 4];
+        shifted[a][j].commit = shifted[a][j].commit | (retire_now & (shifted[a][j].tag == retire_tag));
+        at_tail[a][j]        = 5'(a + j) == pending;
+      end
+  end
+
+  assign jump    = (push & push_fast) | extend;
+  assign advance = (load && lane_ok != 4'd0) ? pops : 3'd0;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      take_push[j]   = jump | (push & at_tail[advance][j]);
+      window_next[j] = take_push[j] ? pushed : shifted[advance][j];
+    end
+  end
+
   // Update the queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head           <= 4'd0;
-      issue_pointer  <= 4'd0;
-      tail           <= 4'd0;
+      head           <= 5'd0;
+      issue_pointer  <= 5'd0;
+      tail           <= 5'd0;
       cursor_highest <= 16'd0;
       cursor_valid   <= 1'b0;
-      for (int e = 0; e < 8; e++) begin
-        low[e]     <= 16'd0;
-        high[e]    <= 16'd0;
-        highest[e] <= 16'd0;
-        tag[e]     <= 5'd0;
-        commit[e]  <= 1'b0;
-        seq[e]     <= 6'd0;
-      end
+      for (int e = 0; e < DEPTH; e++)
+        entry[e] <= '0;
+      for (int j = 0; j < 4; j++)
+        window[j] <= '0;
     end else begin
-      for (int e = 0; e < 8; e++)
-        if (retire_now && tag[e] == retire_tag)
-          commit[e] <= 1'b1;
+      for (int e = 0; e < DEPTH; e++)
+        if (retire_now && entry[e].tag == retire_tag)
+          entry[e].commit <= 1'b1;
 
-      head           <= head + {1'b0, deliver_count};
+      head           <= head + 5'(deliver_count);
       issue_pointer  <= issue_pointer_next;
       cursor_highest <= cursor_next;
       cursor_valid   <= cursor_valid_next;
+      window         <= window_next;
 
       if (cancel_any) begin
         tail <= new_tail;
       end else if (push) begin
-        low[tail[2:0]]     <= push_low;
-        high[tail[2:0]]    <= push_high;
-        highest[tail[2:0]] <= push_high - 16'd1;
-        tag[tail[2:0]]     <= push_tag;
-        commit[tail[2:0]]  <= push_commit;
-        seq[tail[2:0]]     <= push_seq;
-        tail               <= tail + 4'd1;
+        entry[tail[3:0]] <= pushed;
+        tail             <= tail + 5'd1;
       end
     end
   end
@@ -399,7 +449,7 @@ module rse_fill_orders (
       group_commit <= 4'd0;
       group_last   <= 4'd0;
       group_low    <= 16'd0;
-      group_seq    <= 6'd0;
+      group_seq    <= 7'd0;
       for (int i = 0; i < 4; i++)
         group_tag[i] <= 5'd0;
     end else if (load) begin

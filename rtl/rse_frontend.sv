@@ -19,8 +19,9 @@ module rse_frontend
   input  logic         br_retire,
   input  logic [4:0]   br_retire_tag,
 
-  // orders outstanding in both queues
-  input  logic [4:0]   order_count,
+  // orders outstanding in each queue
+  input  logic [3:0]   spill_order_count,
+  input  logic [4:0]   fill_order_count,
 
   // new order, in the cycle of its event
   output logic         order_valid,
@@ -29,7 +30,7 @@ module rse_frontend
   output logic         order_commit,
   output logic [15:0]  order_low,
   output logic [15:0]  order_high,
-  output logic [5:0]   order_seq,
+  output logic [6:0]   order_seq,
   output logic         return_present,
   output logic         return_port,
   output logic [15:0]  fast_below,
@@ -42,12 +43,13 @@ module rse_frontend
   output logic [4:0]   retire_tag,
   output logic [31:0]  retire_onehot,
   output logic [31:0]  cancel_tags,
+  output logic [31:0]  cancel_candidates,
   output logic         cancel_any,
   output logic [31:0]  port_candidates,
   output logic         port_mispredict,
   output logic [31:0]  live_tags,
   output logic [4:0]   oldest_tag,
-  output logic [5:0]   seq_next,
+  output logic [6:0]   seq_next,
 
   // restored state for the top repair
   output logic         restore_valid,
@@ -246,11 +248,11 @@ module rse_frontend
 
   assign tag_error  = event_live & (event_tag != expected_tag);
   assign tags_full  = event_live & allocating & (live_after == 6'd32);
-  assign queue_full = event_live & (spill | fill) & (order_count >= 5'd8);
+  assign queue_full = event_live & ((spill & (spill_order_count >= 4'd8)) | (fill & (fill_order_count >= 5'd16)));
   assign accepted   = event_live & ~tags_full & ~queue_full;
 
   // Describe the new order
-  logic [5:0] seq;
+  logic [6:0] seq;
 
   assign order_valid    = accepted & (spill | fill);
   assign order_spill    = spill;
@@ -297,14 +299,14 @@ module rse_frontend
       next_tag    <= 5'd0;
       live_count  <= 6'd0;
       live_vector <= 32'd0;
-      seq         <= 6'd0;
+      seq         <= 7'd0;
     end else begin
       oldest      <= oldest_after;
       next_tag    <= next_tag_next;
       live_count  <= count_next;
       live_vector <= live_next;
       if (order_valid)
-        seq <= seq + 6'd1;
+        seq <= seq + 7'd1;
     end
   end
 
@@ -341,7 +343,6 @@ module rse_frontend
   // The candidates leave the check of the mispredicted tag out of their path.
   // The fill output port has its own copy, so that its gating sees a flop with
   // a small load.
-  logic [31:0] cancel_candidates;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

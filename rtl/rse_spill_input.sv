@@ -30,7 +30,7 @@ module rse_spill_input #(
   input  logic [15:0]  window_high [4],
   input  logic [4:0]   window_tag [4],
   input  logic [3:0]   window_commit,
-  input  logic [5:0]   window_seq [4],
+  input  logic [6:0]   window_seq [4],
   output logic [2:0]   pop_count,
   output logic         progress_write,
   output logic [15:0]  progress_value,
@@ -41,8 +41,8 @@ module rse_spill_input #(
   output logic [15:0]  head_base,
   output logic [3:0]   head_mask,
   output logic [259:0] head_data,
-  output logic [5:0]   head_seq,
-  output logic [5:0]   head_last_seq,
+  output logic [6:0]   head_seq,
+  output logic [6:0]   head_last_seq,
   output logic         head_held,
   output logic [15:0]  head_low,
   output logic [15:0]  head_high,
@@ -182,8 +182,8 @@ module rse_spill_input #(
   logic [4:0]   fifo_tag    [DEPTH][4];
   logic [3:0]   fifo_commit [DEPTH];
   logic [259:0] fifo_data   [DEPTH];
-  logic [5:0]   fifo_seq    [DEPTH];
-  logic [5:0]   fifo_last   [DEPTH];
+  logic [6:0]   fifo_seq    [DEPTH];
+  logic [6:0]   fifo_last   [DEPTH];
   logic [31:0]  fifo_hold   [DEPTH];
   logic [DEPTH-1:0] fifo_fresh;
   logic [PW-1:0] fifo_head;
@@ -254,8 +254,8 @@ module rse_spill_input #(
   logic [3:0]       commit_next [DEPTH];
   logic [31:0]      hold_next   [DEPTH];
   logic [13:0]      group_next  [DEPTH];
-  logic [5:0]       seq_next    [DEPTH];
-  logic [5:0]       last_next   [DEPTH];
+  logic [6:0]       seq_next    [DEPTH];
+  logic [6:0]       last_next   [DEPTH];
   logic [DEPTH-1:0] fresh_next;
 
   always_comb begin
@@ -367,8 +367,8 @@ module rse_spill_input #(
       head_valid    <= 1'b0;
       head_base     <= 16'd0;
       head_mask     <= 4'd0;
-      head_seq      <= 6'd0;
-      head_last_seq <= 6'd0;
+      head_seq      <= 7'd0;
+      head_last_seq <= 7'd0;
       head_held     <= 1'b0;
       head_low      <= 16'd0;
       head_high     <= 16'd0;

@@ -10,7 +10,7 @@ module rse_spill_orders (
   input  logic        push_commit,
   input  logic [15:0] push_low,
   input  logic [15:0] push_high,
-  input  logic [5:0]  push_seq,
+  input  logic [6:0]  push_seq,
 
   // tag events
   input  logic        retire_now,
@@ -24,7 +24,7 @@ module rse_spill_orders (
   output logic [15:0] window_high [4],
   output logic [4:0]  window_tag [4],
   output logic [3:0]  window_commit,
-  output logic [5:0]  window_seq [4],
+  output logic [6:0]  window_seq [4],
 
   // received lanes
   input  logic [2:0]  pop_count,
@@ -40,7 +40,7 @@ module rse_spill_orders (
   logic [15:0] high   [8];
   logic [4:0]  tag    [8];
   logic        commit [8];
-  logic [5:0]  seq    [8];
+  logic [6:0]  seq    [8];
 
   // Read the window
   always_comb begin
@@ -81,7 +81,7 @@ module rse_spill_orders (
         high[e]   <= 16'd0;
         tag[e]    <= 5'd0;
         commit[e] <= 1'b0;
-        seq[e]    <= 6'd0;
+        seq[e]    <= 7'd0;
       end
     end else begin
       for (int e = 0; e < 8; e++) begin

@@ -23,7 +23,7 @@ module rse_store_control (
   input  logic         retire_now,
   input  logic [4:0]   retire_tag,
   input  logic [31:0]  cancel_tags,
-  input  logic [5:0]   seq_next,
+  input  logic [6:0]   seq_next,
   input  logic         restore_valid,
   input  logic [15:0]  restore_top_fe,
   input  logic [15:0]  hold_top_max,
@@ -35,14 +35,14 @@ module rse_store_control (
   input  logic [15:0]  spill_base,
   input  logic [3:0]   spill_mask,
   input  logic [259:0] spill_data,
-  input  logic [5:0]   spill_seq,
-  input  logic [5:0]   spill_last_seq,
+  input  logic [6:0]   spill_seq,
+  input  logic [6:0]   spill_last_seq,
   input  logic         spill_held,
   input  logic [15:0]  spill_low,
   input  logic [15:0]  spill_high,
   output logic         spill_pop,
   input  logic         spill_pending,
-  input  logic [5:0]   spill_oldest_seq,
+  input  logic [6:0]   spill_oldest_seq,
 
   // fill groups
   input  logic         fill_valid,
@@ -54,12 +54,12 @@ module rse_store_control (
   input  logic [15:0]  fill_low,
   output logic         fill_grant,
   input  logic         fill_unissued,
-  input  logic [5:0]   fill_unissued_seq,
+  input  logic [6:0]   fill_unissued_seq,
   input  logic         fill_idle,
   input  logic         demand_valid,
   input  logic [15:0]  demand_position,
   output logic         repair_pending,
-  output logic [5:0]   repair_seq,
+  output logic [6:0]   repair_seq,
   output logic [15:0]  bottom_position,
 
   // fill output
@@ -115,8 +115,8 @@ module rse_store_control (
   localparam logic [1:0] DIRTY_DECIDE = 2'd2;
   localparam logic [1:0] DIRTY_RELOAD = 2'd3;
 
-  function automatic logic older(input logic [5:0] a, input logic [5:0] b);
-    return 6'(a - b) >= 6'd32;
+  function automatic logic older(input logic [6:0] a, input logic [6:0] b);
+    return 7'(a - b) >= 7'd64;
   endfunction
 
   // Slot of a position: p + floor(p / 63)
@@ -341,12 +341,12 @@ module rse_store_control (
   // A new fill order is always younger than every spill waiting in the block, so
   // the late view can only hold a spill for one more cycle.
   logic       fill_unissued_q;
-  logic [5:0] fill_unissued_seq_q;
+  logic [6:0] fill_unissued_seq_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_unissued_q     <= 1'b0;
-      fill_unissued_seq_q <= 6'd0;
+      fill_unissued_seq_q <= 7'd0;
     end else begin
       fill_unissued_q     <= fill_unissued;
       fill_unissued_seq_q <= fill_unissued_seq;
@@ -1055,7 +1055,7 @@ module rse_store_control (
     if (!rst_n) begin
       repair_pending <= 1'b0;
       repair_value   <= 16'd0;
-      repair_seq     <= 6'd0;
+      repair_seq     <= 7'd0;
     end else if (restore_valid && !fast_real) begin
       repair_pending <= 1'b1;
       repair_value   <= restore_top_fe;
