@@ -143,7 +143,8 @@ Front end
 The front end presents at most one event a cycle, allocates tags in order and keeps at most 32 live, at
 most eight spill orders and at most sixteen fill orders outstanding. It retires tags oldest first. A
 mispredict must reach the block and the working file on the same clock edge, and the front end presents no
-event in the cycle of a mispredict or in the cycle after it. The exact rules are in the Centralia-RSE interface, section Branch/frame port.
+event in the cycle of a mispredict or in the cycle after it. The exact rules are in the Centralia-RSE
+interface, section Branch/frame port.
 
 Working file
 ------------

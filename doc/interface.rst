@@ -139,10 +139,9 @@ Ports
 
 The working-file port is on the north edge, the L2 channel on the south edge, and the rest on the west
 edge. Every port is registered next to its pins, except that ``wf_fill_mask``, ``wf_fill_valid`` and
-``wf_fill_commit`` pass one gate after their register. The branch/frame inputs are registered before the
-block decodes them, so their effects appear one cycle later than the register alone would suggest. In the
-second cycle after a retire or a mispredict is presented, the gate applies it to the beat on the fill port
-(see Discard rule).
+``wf_fill_commit`` pass one gate after their register. The branch/frame inputs are decoded in the cycle
+after their register. The gate therefore applies a retire or a mispredict to the beat on the fill port from
+the second cycle after it is presented (see Discard rule).
 
 Reset and clock domains
 -----------------------
@@ -278,9 +277,9 @@ Spill stream
 The working file sends the registers of each spill order in program order, each order in rising
 positions. Registers of consecutive orders share a beat when they are consecutive positions of one group,
 so a run of calls moves four registers a cycle. Each lane carries the tag of its order's event and its
-commit bit. A register may be presented from the second cycle after its event, and not before every earlier fill
-of its position has delivered it. The block checks every lane against its orders. A lane that matches no
-order, or whose tag differs from the order's, is dropped and logged as protocol error 1.
+commit bit. A register may be presented from the second cycle after its event, and not before every
+earlier fill of its position has delivered it. The block checks every lane against its orders. A lane that
+matches no order, or whose tag differs from the order's, is dropped and logged as protocol error 1.
 
 A spill beat can wait inside the block, in a buffer of four beats behind the input register, before its
 registers are written into the store. You see the following reasons only as back-pressure, once that buffer

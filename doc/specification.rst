@@ -175,10 +175,10 @@ An event that needs work places a spill or fill order in one of two queues, one 
 fills. At most eight spill orders and sixteen fill orders are outstanding, each limit of its own, and the
 front end drops an event that would need one more, as the Centralia-RSE interface describes under Protocol
 errors. An order holds its range of positions, its tag, a commit bit and a 7-bit sequence number, and the
-sequence numbers keep program order between the two queues. Orders are carried out in program order. A fill of positions that an earlier spill
-writes therefore delivers the spilled values. The spill queue keeps its orders in program order from its
-first entry and shifts completed orders out, so that the lane match reads the four oldest orders straight
-from registers.
+sequence numbers keep program order between the two queues. Orders are carried out in program order. A fill
+of positions that an earlier spill writes therefore delivers the spilled values. The spill queue keeps its
+orders in program order from its first entry and shifts completed orders out, so that the lane match reads
+the four oldest orders straight from registers.
 
 A spill beat passes three steps before the store:
 
