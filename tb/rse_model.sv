@@ -5,7 +5,8 @@ package rse_model_pkg;
   localparam int LANES            = 4;
   localparam int STORE_REGS       = 2048;
   localparam int TAGS             = 32;
-  localparam int MAX_ORDERS       = 8;
+  localparam int MAX_SPILL_ORDERS = 8;
+  localparam int MAX_FILL_ORDERS  = 16;
   localparam int RETURN_LATENCY   = 6;
   localparam int SPILL_LEAD       = 2;
   localparam int DISCARD_CYCLES   = 2;
@@ -225,10 +226,10 @@ package rse_model_pkg;
       return tag_of[newest_seq];
     endfunction
 
-    function int outstanding();
+    function int outstanding(int kind = KIND_NONE);
       int count = 0;
       foreach (open_orders[i])
-        if (!orders[open_orders[i]].done)
+        if (!orders[open_orders[i]].done && (kind == KIND_NONE || orders[open_orders[i]].kind == kind))
           count++;
       return count;
     endfunction
@@ -289,6 +290,15 @@ package rse_model_pkg;
       int kind, lo, hi;
       evaluate(fe, op, sof, sol, next, kind, lo, hi);
       return kind;
+    endfunction
+
+    // Spill and fill orders have limits of their own
+    function bit order_fits(int op, int sof, int sol);
+      case (order_kind(op, sof, sol))
+        KIND_SPILL: return outstanding(KIND_SPILL) < MAX_SPILL_ORDERS;
+        KIND_FILL:  return outstanding(KIND_FILL) < MAX_FILL_ORDERS;
+        default:    return 1;
+      endcase
     endfunction
 
     // Apply an event that the block takes; returns the order it creates, or -1

@@ -493,7 +493,7 @@ module rse_tb;
     endcase
     if (op != OP_MARKER && live_after >= TAGS)
       return;
-    if (model.order_kind(op, sof, sol) != KIND_NONE && model.outstanding() >= MAX_ORDERS)
+    if (!model.order_fits(op, sof, sol))
       return;
     cmd_event = 1;
     cmd_op = op;
@@ -897,7 +897,7 @@ module rse_tb;
       return 0;
     if (op != OP_MARKER && model.live.size() >= TAGS)
       return 0;
-    if (model.order_kind(op, sof, sol) != KIND_NONE && model.outstanding() >= MAX_ORDERS)
+    if (!model.order_fits(op, sof, sol))
       return 0;
     return 1;
   endfunction

@@ -532,7 +532,7 @@
     check_quiet();
   endtask
 
-  // Fill the order queue with held work, then present events that would overflow it
+  // Fill an order queue with held work, then present events that would overflow it
   task automatic expect_overflow_dropped(int op, int sof, int sol, string what);
     int top_fe = model.fe.top_fe;
     if (model.order_kind(op, sof, sol) == KIND_NONE)
@@ -541,42 +541,61 @@
     idle(10);
     apb_expect(REG_ERROR_STATUS, 32'h0002_0004, 32'h000F_0007, {"ERROR_STATUS after ", what});
     apb_expect(REG_TOP_FE, 32'(top_fe), 32'hFFFF, {"TOP_FE after ", what});
-    apb_expect(REG_TAGS, {10'd0, 6'(model.live.size()), 3'd0, 5'(model.next_tag), 3'd0, 5'(model.oldest_tag())},
-               model.live.size() > 0 ? 32'h003F_1F1F : 32'h003F_1F00, {"TAGS after ", what});
+    expect_tags(what);
     apb_write(REG_ERROR_STATUS, 32'h7);
   endtask
 
+  // An order of the other kind still has room
+  task automatic expect_order_taken(int op, int sof, int sol, string what);
+    if (model.order_kind(op, sof, sol) == KIND_NONE)
+      model.fail($sformatf("%s would order no work", what));
+    present_event(op, sof, sol);
+    idle(10);
+    apb_expect(REG_ERROR_STATUS, 0, 32'h0000_0004, {"ERROR_STATUS after ", what});
+    apb_expect(REG_TOP_FE, 32'(model.fe.top_fe), 32'hFFFF, {"TOP_FE after ", what});
+    expect_tags(what);
+  endtask
+
+  task automatic expect_tags(string what);
+    apb_expect(REG_TAGS, {10'd0, 6'(model.live.size()), 3'd0, 5'(model.next_tag), 3'd0, 5'(model.oldest_tag())},
+               model.live.size() > 0 ? 32'h003F_1F1F : 32'h003F_1F00, {"TAGS after ", what});
+  endtask
+
   task automatic order_queue_overflow();
-    // Hold eight spill orders
-    $display("cycle %0d: eight spill orders held at the working file", cycle);
+    string spills, fills;
+    spills = $sformatf("%0d spills wait", MAX_SPILL_ORDERS);
+    fills = $sformatf("%0d fills wait", MAX_FILL_ORDERS);
+
+    // Hold every spill order that the limit allows
+    $display("cycle %0d: %0d spill orders held at the working file", cycle, MAX_SPILL_ORDERS);
     call_chain(40);
     drain();
     retire_all();
     spill_pause = 1;
-    while (model.outstanding() < MAX_ORDERS) begin
+    while (model.outstanding(KIND_SPILL) < MAX_SPILL_ORDERS) begin
       if (model.live.size() > 8)
         cmd_retire = 1;
       call(124, 4);
     end
     branch();
-    expect_overflow_dropped(OP_CALL, 124, 4, "a call that overflows the order queue");
-    expect_overflow_dropped(OP_MARKER, 127, 20, "a frame marker that overflows the order queue");
-    expect_overflow_dropped(OP_RETURN, 124, 40, "a return that overflows the order queue");
+    expect_overflow_dropped(OP_CALL, 124, 4, {"a call while ", spills});
+    expect_overflow_dropped(OP_MARKER, 127, 20, {"a frame marker while ", spills});
+    expect_order_taken(OP_RETURN, 124, 40, {"a return while ", spills});
     spill_pause = 0;
     drain();
     retire_all();
 
-    // Hold eight fill orders
-    $display("cycle %0d: eight fill orders held at the working file", cycle);
+    // Hold every fill order that the limit allows
+    $display("cycle %0d: %0d fill orders held at the working file", cycle, MAX_FILL_ORDERS);
     fill_hold = 1;
-    while (model.outstanding() < MAX_ORDERS) begin
+    while (model.outstanding(KIND_FILL) < MAX_FILL_ORDERS) begin
       if (model.live.size() > 8)
         cmd_retire = 1;
       return_to(124, 8);
     end
     idle(40);
-    expect_overflow_dropped(OP_RETURN, 124, 8, "a return while eight fills wait");
-    expect_overflow_dropped(OP_CALL, 124, 127, "a call while eight fills wait");
+    expect_overflow_dropped(OP_RETURN, 124, 8, {"a return while ", fills});
+    expect_order_taken(OP_CALL, 124, 127, {"a call while ", fills});
     fill_hold = 0;
     drain();
     retire_all();
@@ -1200,7 +1219,7 @@
     tag = last_event_tag;
     step();
     mispredict(tag);
-    for (int n = 0; n < MAX_ORDERS; n++)
+    for (int n = 0; n < MAX_SPILL_ORDERS; n++)
       call(124, 4);
     model.spill_delay = 0;
     drain(300);
