@@ -91,11 +91,10 @@ Port timing
 -----------
 
 Each port is registered next to its pins, except ``wf_fill_mask``, ``wf_fill_valid`` and
-``wf_fill_commit``, which pass one gate after their register, and the branch/frame inputs (``br_*``). These
-pass through the engine's decode logic before their registers, some of which stand in the central column,
-150 to 300 um from the west edge. They leave the least setup slack in the block (+6.7 ps at SS in the last
-sign-off of the top). The block is timed against these budgets, given as the time that the outside takes
-within the cycle:
+``wf_fill_commit``, which pass one gate after their register. The branch/frame inputs (``br_*``) pass only
+the gate with ``rse_ready`` before their registers at the west edge, and every path from them keeps at
+least 60 ps of setup slack at SS. The block is timed against these budgets, given as the time that the
+outside takes within the cycle:
 
 ==================================  ===========  ============  ===========
 ports                               clock        input, max    output, max
@@ -181,8 +180,8 @@ Partners
 Front end
 ~~~~~~~~~
 
-The front end presents at most one event a cycle, allocates tags in order and keeps at most 32 live and
-at most eight orders outstanding. It retires tags oldest first. A mispredict must reach the block and the
+The front end presents at most one event a cycle, allocates tags in order and keeps at most 32 live,
+at most eight spill orders and at most sixteen fill orders outstanding. It retires tags oldest first. A mispredict must reach the block and the
 working file on the same clock edge, and the front end must leave the cycles after a mispredict free of
 events, as the Centralia-RSE interface, section Branch/frame port, sets out together with the other exact
 rules and every latency of this port.
@@ -201,11 +200,13 @@ each lane. These duties are easy to miss:
   event is cancelled by a mispredict, the working file is said to hold those registers again, and the block
   does not send them back.
 * Apply the discard rule at the mispredict edge. A lane that is not committed and whose tag's age is at or
-  above that of the mispredicted tag is dropped from a beat that transfers on that edge and removed from a
-  beat that is still waiting. You may drop valid on a beat left empty. This is the only case in which valid
-  falls before a transfer.
-* Raise the commit bit of each waiting lane whose tag retires. A lane whose tag retired just before it
-  transfers counts as committed even if its bit is still low.
+  above that of the mispredicted tag is dropped from a fill beat that transfers on that edge or the next,
+  and removed from a spill beat that is still waiting. You may drop valid on a beat left empty. This is the
+  only case in which valid falls before a transfer.
+* Raise the commit bit of each waiting lane whose tag retires. A fill lane whose tag retired in either of
+  the two cycles before it transfers counts as committed even if its bit is still low.
+* Present a spill register from the second cycle after its event. The block's order for it exists only
+  from then on.
 * Apply a mispredict or retire to your spill beat as the block does to its fill beat. If the beat comes
   straight from a register, gate its mask, valid and commit bits after the register with your own
   registered copy of the mispredict and retire. The cycles are given in the Centralia-RSE interface,
