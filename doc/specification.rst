@@ -73,7 +73,8 @@ Store organisation
 The store holds 2,048 registers of 65 bits (64 data bits and the NaT bit) in eight banks. Position ``p`` is
 kept in bank ``p[2:0]`` at row ``p[10:3]``, so any four consecutive positions fall in four different banks,
 and one access of four registers takes four banks and eight macros. The store makes at most one such access
-a cycle, read or write, which is also the functional power peak. A working-file beat holds an aligned group
+a cycle, read or write. A tagged event writes both checkpoint macros in the same cycle, so the functional
+peak is ten macros (eight 256x34 and two 32x46, 18 mW by the requirements' figures). A working-file beat holds an aligned group
 (positions ``4k`` to ``4k+3``) and so takes banks 0 to 3 or banks 4 to 7. A background beat follows the
 backing-store slots and can start at any position, which is why both crossbars rotate.
 
@@ -751,8 +752,9 @@ expected polarity and returns one fail flag a macro through a register. BIST add
 reach each bank in one registered hop. The controller knows the depth of this pipeline and records the
 first failing macro and address.
 
-The run goes in three groups so that no more than eight macros are active in a cycle, which is the
-functional peak that the power grid is sized for.
+The run goes in three groups so that no more than eight macros are active in a cycle, as the requirements
+ask because the grid is sized for the functional peak. Eight 256x34 macros take 16 mW, which is below the
+functional peak of a store access with both checkpoint writes (18 mW, see Store organisation).
 
 ==================  ========================  =====  =====================  ======
 group               macros                    words  operations per word    cycles
