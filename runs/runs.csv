@@ -26,3 +26,10 @@ fill_3,rse,GDS,410.4 x 82.08,-0.008,-0.027,0.014,0,not recorded,11955.3,,uncommi
 fill_5,rse,GDS,410.4 x 82.08,-0.174,-27.067,not recorded,0,not recorded,not recorded,,uncommitted (fill_3 with decision registers fixed at the west edge),route_5.rst
 fill_6,rse,global route,410.4 x 82.08,not routed,not routed,not recorded,2369,not routed,not recorded,,uncommitted (fill_3 with a fence for the checkpoint tops),route_5.rst
 fill_7,rse,GDS,410.4 x 82.08,-0.012,-0.071,not recorded,0,not recorded,not recorded,,uncommitted (fill_3 with the retire decoded on the register side),route_5.rst
+outline_1,rse,global route,375.516 x 75.06,not routed,not routed,not recorded,7323,not routed,not recorded,,uncommitted (a62bc36 on the new outline),outline.rst
+outline_2,rse,GDS,375.516 x 75.06,0.000,0.000,0.014,0,0,10540.1,,uncommitted (outline_1 without repair after global routing),outline.rst
+outline_3,rse,GDS,375.516 x 75.06,0.000,0.000,0.013,0,0,9573.1,,uncommitted (0829cda),outline.rst
+outline_4,rse,GDS,375.516 x 75.06,0.000,0.000,not recorded,0,0,9504.1,,uncommitted (0829cda with 3d825b9),outline.rst
+outline_5,rse,GDS,375.516 x 75.06,0.000,0.000,0.006,0,0,10355.1,,uncommitted (fbed721 with 4a02261),outline.rst
+route_6_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.012,0,0,133.0,,de14f25,outline.rst
+route_6_top,rse,GDS,375.516 x 75.06,0.000,0.000,0.006,0,0,10355.1,60.8,de14f25,outline.rst
