@@ -88,8 +88,7 @@ First review
      - Fill beats pack the registers of consecutive returns, with a tag for each lane.
      - ``+test=workload`` (figure ``wf_fill_regs_per_cycle``, returns of 2 to 12 registers). No review
        case of its own.
-     - the run passes, but its figure of 3.978 registers a cycle misses 4.0 (see the specification,
-       section Known limits)
+     - passes, 4.000 registers a cycle with sixteen fill orders (3.978 with eight orders of both kinds)
    * - R9
      - Registers filled back to the working file, changed and spilled again lie below a stale ``dirty``.
        They count as clean, are dropped when the store is full, and the changes are lost.
@@ -267,6 +266,113 @@ says how the engine meets it. Each case is also a directed case of ``+test=revie
        registered mispredict and retire. The working file does the same on its spill beat.
      - ``+test=review2 +seed=4``, case ``fill_lane_gated_at_port``, and the pipeline model in ``make model``
      - passes
+
+Review of the branch port register, sixteen fill orders and the outline
+------------------------------------------------------------------------
+
+Three later changes went through the same kind of review: the register stage at the branch/frame pins,
+sixteen fill orders kept apart from eight spill orders, and the floorplan on the outline at RTL freeze. The
+review was given the requirements and the changed specification and interface. It ran the twelve listed
+runs, random seeds 401 to 900, random seeds 1 to 250 and backpressure seeds 1 to 100 with mispredicts in
+back-to-back cycles (which the random front end never presents), and directed runs of its own in a copy of
+the testbench. It found these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - result
+   * - N1
+     - A call with tag 12 spills, and branch 11 mispredicts two cycles later while the working file's beat
+       of that call crosses the port. The beat enters the spill buffer before the cancel is decoded, the
+       emptied entry counts as spill work for a cycle, and a return presented two cycles after the
+       mispredict takes the slow path: first beat after 10 cycles. Before the branch port register it
+       took 9.
+     - medium
+     - None in the RTL. The cancelled beat is counted as contention, which the latency requirement leaves
+       out, and the case is listed in the specification's Known limits.
+     - a directed run of the review, not committed
+     - 10 cycles, as listed
+   * - N2
+     - ``top_fe`` is 245 (``4k+1``) and a return fills 239 to 244. Its first beat at ``c+6`` holds one
+       register, and the first four are complete at ``c+9``.
+     - medium, high if the requirement's "first four registers" is read literally
+     - None. The plan and the interface read the requirement as the first beat, and a beat holds one group
+       of four, so no design with the first beat at ``c+6`` meets the literal reading for a top inside a
+       group. Listed in Known limits and in the README's open items.
+     - ``+test=latency`` (first beat); a directed run of the review for ``c+9``, not committed
+     - first beat 6
+   * - N3
+     - The outline and its 52% were not derived again after the sixteen-order fill queue grew synthesis by
+       about 9%.
+     - medium
+     - The outline stays at the figure of RTL freeze, and the floorplan check measures the starting
+       utilization of the current RTL, 54.4%, within 3 points of 52%. The run records runs/outline.rst and
+       runs/cells_by_stage.rst give the figures.
+     - ``check_floorplan`` in ``make targets``
+     - passes, 54.4%
+   * - N4
+     - The specification derived again only the E4 to E5 wire. The E1 to E2 broadcast to bank 7 grows from
+       about 300 to 340 um, which by the estimate takes about 95 ps against its 85 ps margin.
+     - medium
+     - Timing margins gives the new wires and points to the routed top, which meets setup in every mode.
+     - sign-off ``slack`` and ``make flat-timing`` on ``route_6``
+     - passes
+   * - N5
+     - The centre third of a long edge runs from 125.2 to 250.3 um, and the column from 146.88 to 271.728 um,
+       so about a sixth of the port pins sit above and below bank 3.
+     - low
+     - The specification and the integration notes say so. The pins keep to the centre third that the plan
+       fixes.
+     - ``check_floorplan`` (pin sides), ``make check-pin-order``
+     - passes
+   * - N6
+     - After a written wrong-path spill is cancelled, ``TOP`` (the store's ``top``) returns at edge ``c+6``,
+       a cycle later than before.
+     - low
+     - None. The requirement's stack top is ``top_fe``, restored at ``c+4``. The store's ``top`` follows
+       once older work is done, as Known limits states.
+     - ``+test=latency`` (restored state in use); a directed run of the review for ``TOP``, not committed
+     - 4
+   * - N7
+     - The integration notes told the working file to gate its spill beat as the block gates its fill
+       beat, which is cycle ``c+2``. The interface requires cycle ``c+1``.
+     - low
+     - The notes name cycle ``c+1``.
+     - none, documentation
+     - fixed
+   * - N8
+     - The integration notes, review row R8, the specification and the README held figures from before the
+       changes (38 M9 strap pairs, 3.978 registers a cycle, the old outline).
+     - low
+     - Updated from the sign-off of ``route_6``.
+     - none, documentation
+     - fixed
+   * - N9
+     - The specification said that the branch port register delays every input alike, which is not true
+       of the spill channel.
+     - low
+     - The protocol models' limits say which inputs it delays and that the pipeline model was not run
+       again with it.
+     - none, documentation
+     - fixed
+
+The review found sound: the discard gate of the fill port on every path (shown beat, output pair, output
+queue, arrivals, read stages, group register and window) for a mispredict in cycle ``c``; retire and commit
+bits at ``c+2`` there and in the spill buffer; events at ``c`` and ``c+1`` dropped and an event at ``c+2``
+seeing the state restored at ``c+4``; two mispredicts in back-to-back cycles; the sixteen-order queue's
+cancel count, tail pull-back, iterator restart, window refill and 7-bit sequence numbers (at most 28 orders
+and beats in flight, under 64); protocol error 2 at exactly 8 spill or 16 fill orders; the demand-read bound
+of 1,016; the outline arithmetic (375.516 = 6,954 x 0.054 um, 75.06 = 278 x 0.27 um, bands of 13.5 um,
+column of 289 x 0.432 um); pin pitches (0.216 um on the north edge, every ninth M5 track); about 1,560
+east-west tracks past bank 3; the IR split (14 mV and 7 mV at 0.70 V); the clock trunk's hub at 172.6 um
+with branches of 151 um; and the BIST schedule (5,445 cycles against 6,500). It did not decide the IR drop
+on the new outline or its routed timing, which the sign-off of ``route_6`` measures.
 
 Memory BIST and parity
 ----------------------

@@ -19,8 +19,9 @@ cells take more area than the plan estimated. The outline holds the synthesized 
 Inside, from west to east, the block holds the west end (engine, checkpoint macros, BIST controller, APB
 slave and reset synchronizers), store banks 0 to 3, the central datapath column and store banks 4 to 7.
 The banks are hardened blocks (``rse_bank``, 25.92 x 48.06 um each) in one row along the strip's centre
-line. The working-file and L2 pins sit in the centre third of their edges, above and below the central
-column, so the partners' buses should meet the block there.
+line. The working-file and L2 pins sit in the centre third of their edges (125.2 to 250.3 um from the west
+edge), mostly above and below the central column, which spans 146.88 to 271.728 um, so the partners' buses
+should meet the block there.
 
 Pins and layers
 ---------------
@@ -207,10 +208,11 @@ each lane. These duties are easy to miss:
   the two cycles before it transfers counts as committed even if its bit is still low.
 * Present a spill register from the second cycle after its event. The block's order for it exists only
   from then on.
-* Apply a mispredict or retire to your spill beat as the block does to its fill beat. If the beat comes
-  straight from a register, gate its mask, valid and commit bits after the register with your own
-  registered copy of the mispredict and retire. The cycles are given in the Centralia-RSE interface,
-  section Discard rule.
+* Apply a mispredict or retire presented in cycle ``c`` to the spill beat that you present in cycle
+  ``c+1``. If that beat comes straight from a register, gate its mask, valid and commit bits after the
+  register with your own registered copy of the mispredict and retire. Note that this is one cycle earlier
+  than the block treats its fill beat (cycle ``c+2``), because the block registers the branch/frame port
+  first. The Centralia-RSE interface, section Discard rule, gives the exact cycles.
 
 ``wf_fill_ready`` may be held low for as long as you need, because the block absorbs all fill beats in
 flight. The full rules are in the Centralia-RSE interface, section Working-file port.
@@ -248,8 +250,8 @@ buffers and credits.
 Supply
 ------
 
-The block's supply pins are the straps of its M9 mesh: 38 pairs of ``VDD`` and ``VSS`` straps, 1.6 um wide at
-a pitch of 10.8 um, running north to south over the full height. Connect your grid to them from above, at
+The block's supply pins are the straps of its M9 mesh: 34 ``VDD`` and 35 ``VSS`` straps, 1.6 um wide, each
+net's straps 10.8 um apart, running north to south over the full height. Connect your grid to them from above, at
 every strap. The LEF also lists, as parts of the same two pins, the ends of the rails and of the M6 and M8
 straps at the east and west edges. They are not meant for connection.
 

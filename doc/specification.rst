@@ -405,6 +405,16 @@ Known limits
   from the cycle in which its request is sent.
 * Sequence numbers are compared by their difference, which is correct while fewer than 64 orders are
   placed during the life of any one order.
+* A spill beat of a cancelled event that crosses the port at the mispredict edge enters the spill buffer
+  before the cancel is decoded. Its lanes are cleared a cycle later, but the empty entry counts as spill
+  work for that cycle, so a return presented two cycles after such a mispredict takes the slow path and
+  shows its first beat after 10 cycles. This is taken as contention with cancelled work, which the
+  latency requirement leaves out.
+* The return latency counts to the first fill beat. When ``top_fe`` is not a multiple of four, that beat
+  holds fewer than four registers, and the first four are complete three cycles later (cycle ``c+9`` for
+  ``top_fe = 4k+1``).
+* After a mispredict, ``top_fe`` is restored at edge ``c+4``. The store's ``top`` follows once older work
+  is done, at edge ``c+6`` at the earliest when a cancelled spill has moved it.
 
 Protocol models
 ---------------
@@ -488,8 +498,10 @@ The models leave out the following, so these points rest on the testbench alone:
   functions that apply an event, a retire and a mispredict with its reference.
 * Neither model has APB, BIST, scan, clock crossings, bank mapping or position wrap.
 * The pipeline model takes the branch/frame port at E1 and has no branch port register. That register
-  delays every input of the front end alike, so the model's results hold one cycle later at the pins, and
-  its return latency of 5 cycles counts from E0.
+  delays the branch/frame inputs alike, so the model's results hold one cycle later at those pins, and its
+  return latency of 5 cycles counts from E0. The spill channel is not delayed, and the working file still
+  acts on the mispredict at the pins. The model was not run again with the register, so the one-cycle
+  window in which a spill beat of a cancelled event can enter the spill buffer rests on the testbench.
 * At these sizes the background-fill hold and the spill hold never act in the message model. The spill
   hold is checked for deadlock only.
 * M5 needs three tags and was found in a larger run that exceeds the time limit of ``make model``. With
@@ -945,7 +957,11 @@ and below it for the buses. Of the 168.156 um left, the west end keeps the plann
 column gets 124.848 um (289 steps of 0.432 um), so that banks 4 to 7 stay on the 0.432 um grid of sites and
 M5 tracks that their pins need. Bank 7 then ends 0.108 um short of the east edge. The column lies between
 146.88 and 271.728 um, and the centre of the farthest bank is about 153 um from the centre of the column,
-which adds about 21 um to the wire of the E4 to E5 estimate. The centre third of a long edge is 125.2 um,
+which adds about 21 um to the wire of the E4 to E5 estimate, and the wider bands add about 4 um to its
+run north. The centre third of a long edge, from 125.2 to 250.3 um, is 125.2 um long. It covers the column's
+west 103.5 um and the east 21.7 um of bank 3, so about a sixth of the port pins and their registers sit
+above and below bank 3, and the column's east 21.4 um has none. The column is not centred on the strip
+because the west end keeps its planned width. The centre third is 125.2 um,
 one pin every 0.216 um on the north edge and every 0.43 um on each of M5 and M7, and the west edge carries
 its 149 pins over 75.06 um.
 
@@ -967,7 +983,12 @@ The three fixes made since the freeze, each for a failing random run, changed th
 Timing margins
 ~~~~~~~~~~~~~~
 
-The worst stage estimate, 750 ps from E4 to E5, leaves about 390 ps of the 1,141 ps cycle. The return
-latency has no cycle spare and the mispredict one. The BIST run has 1,055 cycles spare against 6,500.
+The worst stage estimate, 750 ps from E4 to E5, leaves about 390 ps of the 1,141 ps cycle on the planned
+outline. On the outline in use the wire of that stage grows by about 25 um, and the broadcast from E1 to E2
+reaches bank 7 over about 340 um instead of 300 when its source stands at the west end, which by the
+estimate above takes about 95 ps more than its 85 ps margin. The routed top is the measure of both: in
+``route_6`` every path meets setup at SS with the clock of 1.176 ns, and the worst paths into and out of the
+banks keep about 100 ps (flat timing across both levels, runs/outline.rst). The return latency has no cycle
+spare and the mispredict one. The BIST run has 1,055 cycles spare against 6,500.
 SLVT cells are held to at most 25% of cells. The flow loads only the LVT and RVT libraries, so SLVT stays at
 0%.
