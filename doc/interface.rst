@@ -297,7 +297,8 @@ Fill stream
 
 The block sends the registers of each fill order in program order, each order from its highest position
 down. Registers of consecutive orders share a beat when they are consecutive positions of one group, so a
-stream of returns moves four registers a cycle whatever their frame sizes. In a beat, lane ``i`` holds
+stream of returns moves four registers a cycle whatever their frame sizes. A fill order of an event after a mispredict
+never shares a beat with a fill order of an event before that mispredict. In a beat, lane ``i`` holds
 position ``4k+i`` whatever the order of sending.
 
 A return whose frame is in the store and that meets no other work shows its first beat in cycle ``c+5``

@@ -7,7 +7,7 @@ BENCH_RTL     ?= rtl/rse_pkg.sv $(filter-out rtl/rse_pkg.sv,$(wildcard rtl/*.sv)
 BENCH_SOURCES := tb/rse_model.sv tb/rse_tb.sv
 BENCH_BINARY  := $(BENCH_DIR)/obj/Vrse_tb
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) tb/rse_tests.svh tb/rse_model_cases.svh
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) tb/rse_tests.svh tb/rse_model_cases.svh $(wildcard tests/cases/*.svh)
 	@mkdir -p $(BENCH_DIR)
 	@echo "building the testbench"
 	@verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --top-module rse_tb \

@@ -1318,6 +1318,7 @@ module rse_tb;
   endtask
 
   `include "tb/rse_tests.svh"
+  `include "tests/cases/sweep_faults.svh"
 
   // Run
   initial begin
@@ -1380,7 +1381,7 @@ module rse_tb;
     $display("cycle %0d: block ready", cycle);
 
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
-                            "parity", "random", "review", "review2"})) begin
+                            "parity", "random", "review", "review2", "sweep_faults"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1401,5 +1402,6 @@ module rse_tb;
   initial begin wait (started); if (test_name == "random")       begin test_random();       finish_run(); end end
   initial begin wait (started); if (test_name == "review")       begin test_review();       finish_run(); end end
   initial begin wait (started); if (test_name == "review2")      begin test_review2();      finish_run(); end end
+  initial begin wait (started); if (test_name == "sweep_faults") begin test_sweep_faults(); finish_run(); end end
 
 endmodule

@@ -68,9 +68,9 @@ was tried and not taken.
   but their best routed top missed setup by 8.1 ps on the branch-port paths, so that change was not taken.
 - The top's mutant score is 25 of 30 against 26 (`signoff/pending`). Survivor 29 sets a bit of the
   sequence number that the spill buffer keeps for a beat's youngest lane, so that a beat of older lanes
-  can also drop a pending top repair. While a spill older than the repair is pending, no cancelled work
-  can have moved `top`, so that repair changes nothing; 400 random seeds and 40 seeds each of the
-  backpressure and review2 runs pass with the mutant. This was argued and simulated, not proved.
+  can also drop a pending top repair. A later return can then share a fill beat with an older return
+  across the mispredict between them, and the case `fill_after_repair_kept_apart` of
+  `+test=sweep_faults` now fails on the mutant. The score stands until the next sign-off run counts it.
 - The branch port is where the top is least robust. The builds recorded in `runs/route_5.rst`, which
   changed no branch-port logic, ranged from -176 to +6.4 ps of setup slack, depending on whether the placer
   kept the front end's checkpoint tops and decision registers at the west end.
