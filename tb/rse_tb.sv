@@ -127,6 +127,7 @@ module rse_tb;
   bit       cmd_drop;
   bit       event_dropped;
   bit       test_mode_request;
+  bit       events_in_reset;
 
   // random front end
   bit       random_frontend;
@@ -385,8 +386,11 @@ module rse_tb;
     br_mispredict = 0;
     br_mispredict_tag = 0;
     event_dropped = 0;
-    if (!in_service)
+    if (!in_service) begin
+      if (events_in_reset)
+        present_ignored_events();
       return;
+    end
     if (random_frontend && !cmd_event && !cmd_retire && !cmd_mispredict)
       random_frontend_step();
     if (cmd_retire) begin
@@ -429,6 +433,18 @@ module rse_tb;
     cmd_mispredict = 0;
     cmd_tag = -1;
     cmd_retire_tag = -1;
+  endfunction
+
+  // While rse_ready is low the block must ignore the branch/frame port, so present a call and a retire of
+  // tag 0 in every cycle, and a mispredict while rst_n is low, where it would drop the call
+  function automatic void present_ignored_events();
+    br_valid = 1;
+    br_op = 2'(OP_CALL);
+    br_sof = 7'd127;
+    br_sol = 7'd127;
+    br_tag = 5'd0;
+    br_retire = 1;
+    br_mispredict = !rst_n;
   endfunction
 
   function automatic void random_frontend_step();
@@ -754,6 +770,10 @@ module rse_tb;
     if (rse_ready !== 1'b1 && (wf_spill_ready === 1'b1 || wf_fill_valid === 1'b1 || l2_req_valid === 1'b1 ||
                                l2_rsp_credit === 1'b1))
       model.fail("a transfer is offered while rse_ready is low");
+    if (outputs_defined && rse_ready === 1'b0 &&
+        {wf_spill_ready, wf_fill_valid, l2_req_valid, l2_rsp_credit} !== 4'b0000)
+      model.fail($sformatf("ports not quiet while rse_ready is low: wf_spill_ready %b wf_fill_valid %b l2_req_valid %b l2_rsp_credit %b",
+                           wf_spill_ready, wf_fill_valid, l2_req_valid, l2_rsp_credit));
 
     if (!in_service) begin
       prev_fill_waiting = 0;
@@ -1338,6 +1358,7 @@ module rse_tb;
     cmd_drop = 0;
     event_dropped = 0;
     test_mode_request = 0;
+    events_in_reset = 0;
     extra_credit = 0;
     extra_credit_now = 0;
     cmd_retire = 0;

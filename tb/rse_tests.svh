@@ -581,22 +581,93 @@
 
   // 6. Core reset alone in mid-traffic
 
+  // Every register after a core reset: setup values at reset, no error, and the store state of the model
+  task automatic expect_registers_after_core_reset();
+    logic [31:0] tags;
+    apb_expect(REG_ID, 32'h5253_4501, 32'hFFFF_FFFF, "ID after the core reset");
+    apb_expect(REG_CORE_STATUS, 1, 32'hFFFF_FFFF, "CORE_STATUS after the core reset");
+    apb_expect(REG_WF_SIZE, 32'h80, 32'hFFFF_FFFF, "WF_SIZE after the core reset");
+    apb_expect(REG_BSP_BASE_LO, 0, 32'hFFFF_FFFF, "BSP_BASE_LO after the core reset");
+    apb_expect(REG_BSP_BASE_HI, 0, 32'hFFFF_FFFF, "BSP_BASE_HI after the core reset");
+    apb_expect(REG_HIGH_WATER, 512, 32'hFFFF_FFFF, "HIGH_WATER after the core reset");
+    apb_expect(REG_LOW_WATER, 256, 32'hFFFF_FFFF, "LOW_WATER after the core reset");
+    apb_expect(REG_CONTROL, 1, 32'hFFFF_FFFF, "CONTROL after the core reset");
+    apb_expect(REG_ERROR_STATUS, 0, 32'hFFFF_FFFF, "ERROR_STATUS after the core reset");
+    apb_expect(REG_PARITY_INFO, 0, 32'hFFFF_FFFF, "PARITY_INFO after the core reset");
+    apb_expect(REG_BIST_STATUS, 0, 32'hFFFF_FFFF, "BIST_STATUS after the core reset");
+    apb_expect(REG_BIST_FAIL, 0, 32'hFFFF_FFFF, "BIST_FAIL after the core reset");
+    apb_expect(REG_TOP_FE, 32'(model.fe.top_fe), 32'hFFFF_FFFF, "TOP_FE after the core reset");
+    apb_expect(REG_TOP, 32'(model.fe.top_fe), 32'hFFFF_FFFF, "TOP after the core reset");
+    apb_expect(REG_DIRTY, 0, 32'hFFFF_FFFF, "DIRTY after the core reset");
+    apb_expect(REG_BOTTOM, 0, 32'hFFFF_FFFF, "BOTTOM after the core reset");
+    tags = {10'd0, 6'(model.live.size()), 3'd0, 5'(model.next_tag), 3'd0, 5'(model.live.size() > 0 ? model.oldest_tag() : 0)};
+    apb_expect(REG_TAGS, tags, 32'hFFFF_FFFF, "TAGS after the core reset");
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      model.fail($sformatf("mbist_done %b and mbist_fail %b after the core reset", mbist_done, mbist_fail));
+  endtask
+
+  // Wait until spill, fill, background and checkpoint work are all in flight
+  task automatic wait_for_work_in_flight();
+    int guard = 0;
+    while (!(wf_fill_valid === 1'b1 && (spill_beat.valid || model.spill_queue.size() > 0) && reads_outstanding > 0 &&
+             model.live.size() > 0) && guard < 5000) begin
+      step();
+      guard++;
+    end
+    $display("cycle %0d: in flight before the reset: fill beat %b, %0d spill lanes, %0d fill lanes, %0d L2 reads, %0d L2 credits due, %0d live tags, %0d orders",
+             cycle, wf_fill_valid, model.spill_queue.size() + (spill_beat.valid ? 1 : 0), model.fill_queue.size(),
+             reads_outstanding, credit_due.size(), model.live.size(), model.outstanding());
+    if (guard >= 5000)
+      model.fail("spill, fill, background and checkpoint work were never in flight together");
+  endtask
+
   task automatic test_core_reset();
-    longint rise, first;
+    logic [31:0] value;
+    longint fall, rise, first, spill_event, spill_first, return_cycle;
     int guard;
+    bit error;
     drain_retires = 1;
 
+    // Leave every setup and status register away from its reset value
     set_wf_size(8'hA0);
+    set_bsp_base(64'h0000_7654_3210_0000);
     apb_write(REG_HIGH_WATER, 100);
-    apb_write(REG_LOW_WATER, 600);
+    apb_write(REG_LOW_WATER, 2000);
     fill_ready_permille = 800;
     random_frontend = 1;
-    idle(3000);
+    guard = 0;
+    while (model.fe.top_fe < STORE_REGS + 600 && guard < 20000) begin
+      step();
+      guard++;
+    end
+    extra_credit = 1;
+    error_next_read = 1;
+    guard = 0;
+    while ((extra_credit || error_next_read) && guard < 20000) begin
+      step();
+      guard++;
+    end
+    idle(20);
+    apb_read(REG_ERROR_STATUS, value);
+    $display("cycle %0d: ERROR_STATUS %h before the reset", cycle, value);
+    if (value[2:0] != 3'b110)
+      model.fail($sformatf("ERROR_STATUS reads %h before the reset, expected the L2 and protocol bits", value));
 
     $display("cycle %0d: core reset in mid-traffic", cycle);
+    wait_for_work_in_flight();
+    events_in_reset = 1;
     reset_request = 400;
     step();
+    fall = cycle;
     random_frontend = 0;
+    guard = 0;
+    while (rse_ready !== 1'b0 && guard < 10) begin
+      step();
+      guard++;
+    end
+    $display("cycle %0d: rse_ready low %0d cycles after rst_n fell", cycle, cycle - fall);
+    if (cycle > fall + 3)
+      model.fail($sformatf("rse_ready fell %0d cycles after rst_n", cycle - fall));
     idle(10);
     apb_expect_error(0, REG_WF_SIZE, "read of WF_SIZE during the core reset");
     apb_expect_error(1, REG_HIGH_WATER, "write of HIGH_WATER during the core reset");
@@ -605,13 +676,14 @@
     if (reset_request == 0)
       model.fail("core reset ended before the APB accesses");
 
-    // present a call in the first cycle the block accepts
+    // Start an APB write as rst_n rises, and present a call in the first cycle the block accepts
     cmd_event = 1;
     cmd_op = OP_CALL;
     cmd_sof = 120;
     cmd_sol = 60;
     while (reset_request > 0)
       step();
+    apb_start(1, REG_LOW_WATER, 77);
     rise = cycle + 1;
     guard = 0;
     while (!in_service && guard < 100) begin
@@ -619,18 +691,58 @@
       guard++;
     end
     first = cycle;
+    events_in_reset = 0;
     $display("cycle %0d: block ready %0d cycles after rst_n rose, first event in cycle %0d", cycle, first - rise,
              last_event_cycle);
     if (first > rise + 4)
       model.fail("rse_ready rose late after the core reset");
     if (last_event_cycle != first)
       model.fail("the first event was not presented in the first cycle with rse_ready high");
+
+    // The first APB access after the reset completes with pslverr and changes nothing, or is served
+    apb_wait();
+    error = apb_response_error;
+    apb_read(REG_LOW_WATER, value);
+    $display("cycle %0d: LOW_WATER written as rst_n rose ended with pslverr %0b, reads %0d", cycle, error, value[11:0]);
+    if (value[11:0] != (error ? 12'd256 : 12'd77))
+      model.fail($sformatf("LOW_WATER reads %0d after a write with pslverr %0b", value[11:0], error));
+    apb_write(REG_LOW_WATER, 256);
+
+    // Every register before any order, with the first call's tag live
+    expect_registers_after_core_reset();
+
+    // A spill from the cycle after its call and a return of the same registers behind it
     call(120, 60);
-    call(120, 60);
-    apb_expect(REG_WF_SIZE, 32'h80, 32'hFF, "WF_SIZE after the core reset");
-    apb_expect(REG_HIGH_WATER, 512, 32'hFFF, "HIGH_WATER after the core reset");
-    apb_expect(REG_CORE_STATUS, 1, 1, "CORE_STATUS after the core reset");
+    spill_event = last_event_cycle;
+    return_to(120, 60);
+    spill_first = -1;
+    guard = 0;
+    while (spill_first < 0 && guard < 100) begin
+      if (wf_spill_valid && wf_spill_ready === 1'b1)
+        spill_first = cycle;
+      step();
+      guard++;
+    end
+    $display("cycle %0d: call in cycle %0d, its first spill beat taken in cycle %0d", cycle, spill_event, spill_first);
+    if (spill_first != spill_event + 1 && spill_first != spill_event + 2)
+      model.fail("the first spill beat after the reset was not presented in the cycle after its event");
     drain();
+
+    // Return latency from a store that the reset emptied
+    call(120, 60);
+    retire_all();
+    drain();
+    idle(20);
+    first_fill_cycle = -1;
+    return_to(120, 60);
+    return_cycle = last_event_cycle;
+    drain();
+    $display("cycle %0d: return after the reset shows its first beat %0d cycles later", cycle,
+             first_fill_cycle - return_cycle);
+    if (first_fill_cycle - return_cycle != 5)
+      model.fail($sformatf("return latency %0d after the reset, expected 5", first_fill_cycle - return_cycle));
+    retire_all();
+    check_quiet();
 
     random_frontend = 1;
     idle(3000);
@@ -707,8 +819,20 @@
 
   // 7. APB reset alone in mid-access
 
+  // Registers that traffic leaves alone, read before and after each APB reset
+  localparam int KEPT_REGISTERS = 10;
+  localparam logic [11:0] KEPT_ADDRESS [KEPT_REGISTERS] = '{REG_ID, REG_CORE_STATUS, REG_WF_SIZE, REG_BSP_BASE_LO,
+      REG_BSP_BASE_HI, REG_LOW_WATER, REG_CONTROL, REG_PARITY_INFO, REG_BIST_STATUS, REG_BIST_FAIL};
+
+  task automatic read_kept_registers(output logic [31:0] value [KEPT_REGISTERS]);
+    for (int r = 0; r < KEPT_REGISTERS; r++)
+      apb_read(KEPT_ADDRESS[r], value[r]);
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] value;
+    logic [31:0] kept [KEPT_REGISTERS];
+    logic [31:0] status;
     longint base = 64'h0000_1234_5678_9A00;
 
     drain_retires = 1;
@@ -719,8 +843,19 @@
     random_frontend = 1;
     idle(1500);
 
+    // Leave a protocol error logged, which no APB reset may clear
+    extra_credit = 1;
+    while (extra_credit)
+      step();
+    idle(20);
+    read_kept_registers(kept);
+    apb_read(REG_ERROR_STATUS, status);
+    if (status[2] !== 1'b1)
+      model.fail($sformatf("ERROR_STATUS reads %h, expected the protocol error", status));
+
     for (int round = 0; round < 3; round++) begin
       logic [31:0] old_value, new_value;
+      logic [31:0] after [KEPT_REGISTERS];
       old_value = 32'h345;
       new_value = round == 1 ? 32'h1C7 : 32'h2AA;
       $display("cycle %0d: APB reset during the %s phase of a write", cycle, round == 2 ? "setup" : "access");
@@ -743,14 +878,18 @@
                              old_value[11:0], new_value[11:0]));
       if (value[11:0] != 12'h345)
         apb_write(REG_HIGH_WATER, 32'h345);
-      apb_expect(REG_WF_SIZE, 32'hB0, 32'hFF, "WF_SIZE after the APB reset");
-      apb_expect(REG_LOW_WATER, 32'h0AB, 32'hFFF, "LOW_WATER after the APB reset");
-      apb_expect(REG_BSP_BASE_LO, base[31:0], 32'hFFFF_FFFF, "BSP_BASE_LO after the APB reset");
-      apb_expect(REG_BSP_BASE_HI, 32'(base[47:32]), 32'hFFFF, "BSP_BASE_HI after the APB reset");
-      apb_expect(REG_CONTROL, 1, 32'h3, "CONTROL after the APB reset");
+
+      // Compare every register that traffic leaves alone
+      read_kept_registers(after);
+      for (int r = 0; r < KEPT_REGISTERS; r++)
+        if (after[r] !== kept[r])
+          model.fail($sformatf("register %h reads %h after the APB reset, %h before it", KEPT_ADDRESS[r], after[r],
+                               kept[r]));
+      apb_expect(REG_ERROR_STATUS, status, 32'h000F_0007, "ERROR_STATUS after the APB reset");
       idle(500);
     end
 
+    // The first access after an APB reset during a read goes to the core domain
     $display("cycle %0d: APB reset during a read", cycle);
     apb_start(0, REG_TOP, 0);
     while (apb_phase != 2)
@@ -758,12 +897,15 @@
     apb_reset_cycles = 2;
     while (!apb_done)
       step();
-    apb_start(0, REG_ID, 0);
+    apb_start(0, REG_WF_SIZE, 0);
     apb_wait();
-    if (apb_response_error || apb_response_data != 32'h5253_4501)
-      model.fail("ID read right after the APB reset failed");
+    if (apb_response_error || apb_response_data != 32'hB0)
+      model.fail($sformatf("WF_SIZE read right after the APB reset gave %h with pslverr %0b", apb_response_data,
+                           apb_response_error));
+    apb_expect(REG_ID, 32'h5253_4501, 32'hFFFF_FFFF, "ID after the APB reset");
     idle(1000);
     random_frontend = 0;
+    apb_write(REG_ERROR_STATUS, 32'h7);
     check_quiet();
   endtask
 
