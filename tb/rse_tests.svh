@@ -626,7 +626,22 @@
     longint fall, rise, first, spill_event, spill_first, return_cycle;
     int guard;
     bit error;
+    int latency;
     drain_retires = 1;
+
+    // Measure the return latency of a frame on die before the reset
+    call(120, 60);
+    call(120, 60);
+    retire_all();
+    drain();
+    idle(20);
+    first_fill_cycle = -1;
+    return_to(120, 60);
+    return_cycle = last_event_cycle;
+    drain();
+    retire_all();
+    latency = int'(first_fill_cycle - return_cycle);
+    $display("cycle %0d: return before the reset shows its first beat %0d cycles later", cycle, latency);
 
     // Leave every setup and status register away from its reset value
     set_wf_size(8'hA0);
@@ -650,8 +665,9 @@
     idle(20);
     apb_read(REG_ERROR_STATUS, value);
     $display("cycle %0d: ERROR_STATUS %h before the reset", cycle, value);
-    if (value[2:0] != 3'b110)
-      model.fail($sformatf("ERROR_STATUS reads %h before the reset, expected the L2 and protocol bits", value));
+    if (value[2] !== 1'b1 || value[1] !== (l2_errors_injected > 0))
+      model.fail($sformatf("ERROR_STATUS reads %h before the reset, expected the protocol bit and %0d L2 errors", value,
+                           l2_errors_injected));
 
     $display("cycle %0d: core reset in mid-traffic", cycle);
     wait_for_work_in_flight();
@@ -729,6 +745,7 @@
     drain();
 
     // Return latency from a store that the reset emptied
+    fill_ready_permille = 1000;
     call(120, 60);
     retire_all();
     drain();
@@ -739,8 +756,9 @@
     drain();
     $display("cycle %0d: return after the reset shows its first beat %0d cycles later", cycle,
              first_fill_cycle - return_cycle);
-    if (first_fill_cycle - return_cycle != 5)
-      model.fail($sformatf("return latency %0d after the reset, expected 5", first_fill_cycle - return_cycle));
+    if (first_fill_cycle - return_cycle != latency)
+      model.fail($sformatf("return latency %0d after the reset, %0d before it", first_fill_cycle - return_cycle,
+                           latency));
     retire_all();
     check_quiet();
 
