@@ -37,7 +37,7 @@ step signoff-bank signoff run signoff/rse_bank.toml -j "$threads" --record
 step signoff-top signoff run signoff/rse.toml -j "$threads" --record
 
 # Run the project's own checks
-for check in scan-shift flat-timing reset-four-state clock-report targets; do
+for check in scan-shift flat-timing reset-four-state clock-report targets acceptance; do
   step "$check" make --no-print-directory "$check"
 done
 
