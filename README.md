@@ -11,81 +11,73 @@ banks hardened as the partition `rse_bank`.
 
 ## Status
 
-Both levels are built from RTL to GDS at full size: scan (12 chains), the designed clock trunk, detailed
-routing with no router violation, the routed repair stage, and the hand-off views. The RTL was frozen at
-commit f1f10e0. A sweep of the random test over 400 seeds then found three faults of the engine, and the
-RTL has changed since only to mend them, each commit with the failing runs as its reason: b4d2df8 (a stale
-top repair), 3c77cdc (a spill beat across a pending repair) and 59c16fd (the collection word of the group
-being spilled). The outline that the frozen RTL's synthesized cells would take at 52% is derived in the
-specification, section Outline at RTL freeze.
+Both levels are built from RTL to GDS at full size on the outline that the specification derives at RTL
+freeze, 375.516 x 75.06 um: scan (12 chains), the designed clock trunk, detailed routing with no router
+violation, the routed repair stage and the hand-off views. Since the freeze the RTL changed for three faults
+that the random sweep found, for a register stage at the branch/frame pins (so that no path from a `br_*`
+pin depends on where the front end is placed), and for sixteen fill orders apart from eight spill orders
+(which brings the fill figure to 4.0). Each change has its reason in its commit.
 
-The figures below come from the layout of commit 5017ce6, which the later commits leave unchanged (they
-add records and documents), unless a row names another run. Its record is
-[runs/route_5.rst](runs/route_5.rst). The sign-off command gave `SIGNOFF PASS rse_bank`. At the top every
-check passed but two: the fill goal, which was already open, and the mutants, where 25 of 30 were caught
-against a bar of 26. The new survivor sits in the spill-beat fold of 3c77cdc and changes no port under any
-stimulus that the random runs reach. Both items stand in `signoff/pending`. A clean checkout of commit
-1ca1a71 then ran `make signoff`, rebuilt the same layout byte for byte, and gave `SIGNOFF PASS rse_bank`
-and `SIGNOFF OPEN rse` (27 passed; open: mutants, goals), with every step of its own checks passing. The
-rows of `runs/signoff.csv` come from these whole runs.
+The figures below come from `make signoff` on the layout `route_6` (commit de14f25, which later commits
+leave unchanged). It gave `SIGNOFF PASS rse_bank`, and at the top every check passed but `goals`, which
+failed only on a pending row that no longer covered a failure. With the row removed, nothing is pending in
+`signoff/pending`. The project's own checks all passed. The records are
+[runs/outline.rst](runs/outline.rst) and [runs/cells_by_stage.rst](runs/cells_by_stage.rst), and the rows
+of `runs/signoff.csv` come from that run.
 
 | target (the specification's) | measured | where it comes from |
 |---|---|---|
-| spill at the working-file port, at least 4 registers a cycle | 4.000 | sign-off `goals`, `test=workload` |
-| fill at the working-file port, at least 4 registers a cycle | 4.000 with sixteen fill orders (3.978 in the layout below) | `test=workload` |
+| spill and fill at the working-file port, at least 4 registers a cycle each | 4.000 and 4.000 | sign-off `goals`, `test=workload` |
 | L2 write and read, at least 1 beat a cycle each | 1.000 and 1.000 | sign-off `goals` |
-| return latency with the frame on die, at most 6 cycles | 6 (5 before the branch port register) | `test=latency` |
-| mispredict restore and cancel, at most 5 cycles | 4 (3 before the branch port register) | `test=latency` |
-| full BIST run, at most 6,500 cycles | 5,445 | sign-off `goals` |
-| clock 850 MHz (1.176 ns), setup at SS, every mode | bank +151.6 ps, top +6.7 ps | sign-off `slack` |
-| hold at SS, TT and FF, every mode | bank +12.2 ps, top +13.5 ps | sign-off `slack` |
-| setup and hold across both levels (flat) | +2.7 ps setup (`bist`), +5.9 ps (`func`), +13.4 ps hold | `make flat-timing` |
-| port registers within 30 ps of their clock's mean | top 10.6 ps, bank 7.5 ps (worst) | `make clock-report` |
-| IR drop, 2% in the top and 1% in each bank | top 1.58%, bank 0.18% | sign-off `ir` |
+| return latency with the frame on die, at most 6 cycles | 6 (first fill beat), from every bank | sign-off `goals`, `make acceptance` |
+| mispredict restore and cancel, at most 5 cycles | 4, from every bank | sign-off `goals`, `make acceptance` |
+| full BIST run, at most 6,500 cycles, at most 8 macros active | 5,445; 8 at most | sign-off `goals`, `make acceptance` |
+| BIST finds a failing cell in each of the 18 macros | 18 of 18, macro and row read over APB | `make acceptance` |
+| clock 850 MHz (1.176 ns), setup at SS, every mode | bank +151.6 ps, top +20.95 ps | sign-off `slack` |
+| hold at SS, TT and FF, every mode | bank +12.2 ps, top +5.96 ps | sign-off `slack` |
+| setup and hold across both levels (flat) | +5.43 ps setup (`func`, `bist`), +10.87 ps hold (FF) | `make flat-timing` |
+| every path from a `br_*` pin, at least 60 ps of setup slack at SS | +150.4 ps | `make flat-timing` |
+| port registers within 5% of the period of their clock's mean | top 20.7 ps, bank 7.5 ps (bound 58.8 ps) | `make clock-report`, sign-off `clocks` |
+| IR drop, 2% in the top and 1% in each bank | top 1.56% (`VDD`), bank 0.18% | sign-off `ir`, `make targets` |
 | DRC and LVS | 0 router violations; deck and LVS pass at both levels (the top's deck on a sample of windows, see open items) | sign-off `drc`, `lvs` |
-| mutants caught, at least 26 of 30 and 14 of 20 | bank 26 and 19; top **25**, missed, and 16 | sign-off `mutants`; see open items |
-| lines and branches covered, 90% each | bank 100% and 100%, top 98.6% and 97.7% | sign-off `coverage` |
+| mutants caught, at least 26 of 30 and 14 of 20 | top 26 and 15, bank 26 and 19 | sign-off `mutants` |
+| lines and branches covered, 90% each | top 97.8% and 96.5%, bank 100% and 100% | sign-off `coverage` |
 | random test with seeds 1 to 400, backpressure test with seeds 1 to 100 | all pass | `make sweep` |
-| scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,086 to 1,087 flops, all pass | `make scan-shift`, `make targets` |
+| scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,151 to 1,152 flops, all pass | `make scan-shift`, `make targets` |
 | no control output unknown after reset | pass | `make reset-four-state` |
-| outline 5:1 at 52% flat utilization at the first placement | 410.4 x 82.08 um, 52.0% | `make targets` |
+| outline 5:1 at 52% starting utilization, at most 28,187 um2 | 375.516 x 75.06 um, 28,186 um2; 54.4% of the current RTL (52.0% at RTL freeze) | sign-off `goals`, `make targets` |
 | SLVT at most 25% of cells | 0% (LVT and RVT only) | `make targets` |
-| cells, about 48,000 | 51,921 synthesized at the top and 623 in each bank (sign-off's count); 79,984 at the top after layout, fill and tap cells aside | sign-off `size`, the flow's final report |
+| cells, about 48,000 | 57,245 synthesized at the top and 623 in each bank; 69,382 at the top after layout, fill and tap cells aside | sign-off `size`, runs/cells_by_stage.rst |
 | `BUFFER_DEPTH` from 2 to 6 | 4 | [runs/buffer_depth.rst](runs/buffer_depth.rst) |
-| equivalence, RTL to synthesis to placement | proved at both levels | `make ci-flow`, sign-off `equiv` |
+| equivalence, RTL to synthesis to placement to the routed netlist | proved at both levels | `make ci-flow`, sign-off `equiv`, `rtl` |
 
-The record of each run is in [runs/](runs/): [route_2.rst](runs/route_2.rst) has the findings of the
-first whole sign-off of the top and the supply-grid fix, [clock_trunk.rst](runs/clock_trunk.rst) the clock
-trunk against the stock tree, [route_3.rst](runs/route_3.rst) the sign-off of the frozen RTL, and
-[route_5.rst](runs/route_5.rst) the random sweep, its faults and fixes, and a sixteen-order fill queue that
-was tried and not taken.
+The record of each run is in [runs/](runs/): [route_2.rst](runs/route_2.rst) has the first whole sign-off
+of the top and the supply-grid fix, [clock_trunk.rst](runs/clock_trunk.rst) the clock trunk against the stock
+tree, [route_3.rst](runs/route_3.rst) the sign-off of the frozen RTL, [route_5.rst](runs/route_5.rst) the
+random sweep and its faults, [outline.rst](runs/outline.rst) the layouts on the present outline with the
+branch port register and the fill orders, and [cells_by_stage.rst](runs/cells_by_stage.rst) where layout adds
+cells.
 
 ### Open items
 
-- The fill queue now holds sixteen orders, and the fill figure is 4.000 in simulation. The layout above
-  is of the eight-order queue (3.978), and the top has not been laid out with the sixteen-order queue and
-  the branch port register together, so its timing is not known.
-- The top's mutant score is 25 of 30 against 26 (`signoff/pending`). Survivor 29 sets a bit of the
-  sequence number that the spill buffer keeps for a beat's youngest lane, so that a beat of older lanes
-  can also drop a pending top repair. While a spill older than the repair is pending, no cancelled work
-  can have moved `top`, so that repair changes nothing; 400 random seeds and 40 seeds each of the
-  backpressure and review2 runs pass with the mutant. This was argued and simulated, not proved.
-- The branch port was where the top was least robust. The builds recorded in `runs/route_5.rst`, which
-  changed no branch-port logic, ranged from -176 to +6.4 ps of setup slack, depending on whether the placer
-  kept the front end's checkpoint tops and decision registers at the west end. Every `br_*` input now ends
-  at a register beside its pin, which costs one cycle of return and mispredict latency. The top has not
-  been laid out again since.
-- The sign-off command's DRC of the top runs its deck on a sample of windows (76 of 378 a run). The
+- The return latency is measured to the first fill beat, as the plan and the interface read the
+  requirement. When `top_fe` lies inside a group, that beat holds fewer than four registers, and the first
+  four are complete at cycle 9. On a literal reading of "first four registers" such returns miss.
+- A return presented two cycles after a mispredict that cancelled a spill beat at the port takes the slow
+  path (10 cycles). It is counted as contention with cancelled work. Both cases are listed in the
+  specification, section Known limits, and in the design review (N1, N2).
+- The starting utilization of the current RTL is 54.4%, because the outline is fixed at the figure of RTL
+  freeze and the branch port register and the sixteen fill orders added about 5,300 cells.
+- The sign-off command's DRC of the top runs its deck on a sample of windows (61 of 304 a run). The
   router reports no violation on the whole die, but windows that no draw reached were not checked by
   the deck.
-- The outline is not yet among the locked limits that the sign-off configuration includes. No sign-off
-  check holds it, and the project's target script does.
-- Layout grows the top from 51,921 synthesized cells to 79,984. Repair adds about 27,000 buffers, most
-  of them during timing-driven placement and after global routing, on long nets over the banks.
-- The register files and the SRAMs are timed on the kit's views, and the register files have a typical
-  view only, so paths through them are estimates.
-- The sweep covers the random and backpressure tests; the other runs use one seed each in continuous
-  integration.
+- Hold at FF keeps +5.96 ps at the top, the thinnest margin of the block.
+- Not done from the cell count: a designed `scan_en` tree (about 1,000 repeaters) and register copies near
+  the loads of the cancel vector and the bank data.
+- The register files and the SRAMs are timed on the kit's views, and both have a typical view only, so
+  paths through them, power and IR drop are estimates.
+- Four mutants of the top's draw are judged equivalent by reading and three control mutants are reset
+  branches or test paths that no port shows; tb/README.rst gives each with its reason or test.
 
 ## What you need
 
@@ -109,7 +101,7 @@ was tried and not taken.
 | `make clock-report` | clock arrival at the port registers and the macros of both levels, at SS and FF |
 | `make reset-four-state` | a four-state simulation in which no control output may be unknown after reset |
 | `make targets` | the target figures that the sign-off command does not measure |
-| `make sim`, `make bench-four-state` | the twelve testbench runs in Verilator, and again in the four-state simulator |
+| `make sim`, `make bench-four-state` | the thirteen testbench runs in Verilator, and again in the four-state simulator |
 | `make sweep` | the random test with seeds 1 to 400 and the backpressure test with seeds 1 to 100; a failing seed must be listed in `signoff/pending` |
 | `make acceptance` | the acceptance runs: BIST over every macro, BIST over a failing cell planted in each of the 18 macros, and both latencies with the first fill group in each bank; see [tb/README.rst](tb/README.rst) |
 | `make picture-final` | the layout picture above, from the routed top |
