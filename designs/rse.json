@@ -74,7 +74,8 @@
       "+test=random +seed=1",
       "+test=random +seed=5",
       "+test=review",
-      "+test=review2 +seed=4"
+      "+test=review2 +seed=4",
+      "+test=survivors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,8 @@ BENCH_BINARY  := $(BENCH_DIR)/obj/Vrse_tb
 # Checks that look inside the design, bound into the bench only by this build
 BENCH_CHECKS  := tb/rse_macro_checks.sv
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) tb/rse_tests.svh tb/rse_model_cases.svh tb/rse_acceptance.svh
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) tb/rse_tests.svh tb/rse_model_cases.svh tb/rse_acceptance.svh \
+	tests/cases/survivor_cases.svh
 	@mkdir -p $(BENCH_DIR)
 	@echo "building the testbench"
 	@verilator --binary --timing -Wno-fatal -j $(BENCH_THREADS) --top-module rse_tb \

@@ -1336,6 +1336,7 @@ module rse_tb;
 
   `include "tb/rse_tests.svh"
   `include "tb/rse_acceptance.svh"
+  `include "tests/cases/survivor_cases.svh"
 
   // Run
   initial begin
@@ -1399,7 +1400,7 @@ module rse_tb;
 
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
                             "parity", "random", "review", "review2", "bist_macros", "bist_fault",
-                            "latency_banks"})) begin
+                            "latency_banks", "survivors"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1423,5 +1424,6 @@ module rse_tb;
   initial begin wait (started); if (test_name == "bist_macros")  begin test_bist_macros();  finish_run(); end end
   initial begin wait (started); if (test_name == "bist_fault")   begin test_bist_fault();   finish_run(); end end
   initial begin wait (started); if (test_name == "latency_banks") begin test_latency_banks(); finish_run(); end end
+  initial begin wait (started); if (test_name == "survivors")    begin test_survivors();    finish_run(); end end
 
 endmodule
