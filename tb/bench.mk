@@ -157,3 +157,38 @@ test-acceptance: $(BENCH_BINARY)
 	  echo "test-acceptance: the run failed as it must: $$(grep -m1 '^ERROR' $$log)"; \
 	fi
 	@echo "test-acceptance: PASS"
+
+# Proofs for surviving mutants that no stimulus can catch
+# Each proof runs on copies of the RTL. MUTANT_PROOF_PLANT=1 first applies the fault of the proof's .plant
+# file (an RTL file and a sed substitution) to the copy, and every proof must then fail.
+MUTANT_PROOFS      ?= spill_pop_order
+MUTANT_PROOF_DIR    = $(BENCH_DIR)/mutant_proofs
+MUTANT_PROOF_PLANT ?= 0
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@passed=0; failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  work=$(MUTANT_PROOF_DIR)/$$proof; \
+	  rm -rf $$work; mkdir -p $$work/src; \
+	  cp rtl/*.sv tests/cases/mutant_proofs/$$proof.sv $$work/src/; \
+	  sed -e 's#^\.\./\.\./\.\./rtl/#src/#' -e 's#^\([a-z_]*\.sv\)$$#src/\1#' \
+	    tests/cases/mutant_proofs/$$proof.sby > $$work/$$proof.sby; \
+	  if [ "$(MUTANT_PROOF_PLANT)" = 1 ]; then \
+	    file=$$(cut -d' ' -f1 tests/cases/mutant_proofs/$$proof.plant); \
+	    sed -i "$$(cut -d' ' -f2- tests/cases/mutant_proofs/$$proof.plant)" $$work/src/$$file; \
+	    if cmp -s rtl/$$file $$work/src/$$file; then echo "$$proof: the planted fault matches nothing in $$file"; fi; \
+	    echo "$$proof: fault planted in $$file"; \
+	  fi; \
+	  mode=$$(sed -n 's/^mode //p' $$work/$$proof.sby); \
+	  depth=$$(sed -n 's/^depth //p' $$work/$$proof.sby); \
+	  echo "$$proof: $$mode to depth $$depth"; \
+	  start=$$(date +%s); \
+	  if (cd $$work && sby -f $$proof.sby > sby.log 2>&1); then \
+	    passed=$$((passed + 1)); echo "PASS $$proof ($$(grep -m1 -o -E 'successful proof by k-induction|DONE \(PASS' $$work/sby.log), $$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$proof: $$(grep -m1 -E 'Assert failed|DONE' $$work/sby.log), see $$work/sby.log"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
