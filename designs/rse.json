@@ -75,7 +75,8 @@
       "+test=random +seed=5",
       "+test=review",
       "+test=review2 +seed=4",
-      "+test=sweep_faults"
+      "+test=sweep_faults",
+      "+test=survivors"
     ]
   },
   "spec": "doc/specification.rst",

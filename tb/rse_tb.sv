@@ -1357,6 +1357,7 @@ module rse_tb;
   `include "tb/rse_tests.svh"
   `include "tb/rse_acceptance.svh"
   `include "tests/cases/sweep_faults.svh"
+  `include "tests/cases/survivor_cases.svh"
 
   // Run
   initial begin
@@ -1421,7 +1422,7 @@ module rse_tb;
 
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
                             "parity", "random", "review", "review2", "bist_macros", "bist_fault",
-                            "latency_banks", "sweep_faults"})) begin
+                            "latency_banks", "sweep_faults", "survivors"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1446,5 +1447,6 @@ module rse_tb;
   initial begin wait (started); if (test_name == "bist_fault")   begin test_bist_fault();   finish_run(); end end
   initial begin wait (started); if (test_name == "latency_banks") begin test_latency_banks(); finish_run(); end end
   initial begin wait (started); if (test_name == "sweep_faults") begin test_sweep_faults(); finish_run(); end end
+  initial begin wait (started); if (test_name == "survivors")    begin test_survivors();    finish_run(); end end
 
 endmodule
