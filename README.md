@@ -76,8 +76,11 @@ cells.
   the loads of the cancel vector and the bank data.
 - The register files and the SRAMs are timed on the kit's views, and both have a typical view only, so
   paths through them, power and IR drop are estimates.
-- Four mutants of the top's draw are judged equivalent by reading and three control mutants are reset
-  branches or test paths that no port shows; tb/README.rst gives each with its reason or test.
+- Of the nine survivors of the top's mutant draw (26 of 30 and 15 of 20 caught), new directed cases catch
+  four, two are proved equivalent by bounded induction (`make mutant-proofs`), two reset branches are judged
+  equivalent by reading with the reset checks in mid-traffic as their tests, and one (`hold_valid` stuck at
+  1 in the spill input) is undecided. One of the four is caught only by the acceptance runs, which the
+  sign-off bench does not run. tb/README.rst gives each.
 
 ## What you need
 
