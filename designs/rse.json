@@ -74,9 +74,7 @@
       "+test=random +seed=1",
       "+test=random +seed=5",
       "+test=review",
-      "+test=review2 +seed=4",
-      "+test=sweep_faults",
-      "+test=survivors"
+      "+test=review2 +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

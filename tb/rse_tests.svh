@@ -1619,6 +1619,10 @@
     demand_fill_held_by_older_checkpoint();
     fill_lane_gated_at_port();
 
+    // Cases of the random sweep's faults and of surviving mutants
+    test_sweep_faults();
+    test_survivors();
+
     if (cases_failed > 0)
       $display("%0d review cases failed", cases_failed);
   endtask

@@ -57,6 +57,18 @@
   endtask
 
   // New fill reads wait until every cancelled fill read has come back
+  // Watch for fill reads while cancelled ones are held at L2
+  // A process beside the case does this, because a fork in the case broke a build of the bench.
+  bit watch_early_reads;
+  int early_reads_seen;
+
+  always @(cycle_done)
+    if (watch_early_reads && l2_req_valid === 1'b1 && l2_req_write === 1'b0) begin
+      early_reads_seen++;
+      if (early_reads_seen == 1)
+        model.fail($sformatf("L2 read presented in cycle %0d while the cancelled fill reads are still at L2", cycle));
+    end
+
   // Background-fill reads are held at L2 while a spill into the full store cancels them. Returns then make
   // room, so that background fill wants to read again, and no read may leave before the held responses.
   task automatic fill_reads_wait_for_cancelled_reads();
@@ -97,29 +109,16 @@
       model.fail($sformatf("bottom stayed at %0d, so the spill cancelled no read", bottom));
 
     // Make room for background fill and watch L2 while the cancelled reads are still out
-    early_reads = 0;
-    fork
-      begin
-        return_chain(10, 124, 8);
-        drain();
-        retire_all();
-        idle(150);
-      end
-      begin
-        while (response_hold) begin
-          step();
-          if (l2_req_valid === 1'b1 && l2_req_write === 1'b0) begin
-            early_reads++;
-            if (early_reads == 1)
-              model.fail($sformatf("L2 read presented in cycle %0d while %0d cancelled fill reads are still at L2",
-                                   cycle, held));
-          end
-        end
-      end
-    join_any
+    early_reads_seen = 0;
+    watch_early_reads = 1;
+    return_chain(10, 124, 8);
+    drain();
+    retire_all();
+    idle(150);
+    watch_early_reads = 0;
+    early_reads = early_reads_seen;
     response_hold = 0;
     released = cycle;
-    wait fork;
     $display("cycle %0d: %0d reads presented while the cancelled reads were held", cycle, early_reads);
 
     // Background fill goes on once the cancelled responses are back

@@ -104,7 +104,7 @@ cells.
 | `make clock-report` | clock arrival at the port registers and the macros of both levels, at SS and FF |
 | `make reset-four-state` | a four-state simulation in which no control output may be unknown after reset |
 | `make targets` | the target figures that the sign-off command does not measure |
-| `make sim`, `make bench-four-state` | the fourteen testbench runs in Verilator, and again in the four-state simulator |
+| `make sim`, `make bench-four-state` | the twelve testbench runs in Verilator, and again in the four-state simulator |
 | `make mutant-proofs` | the bounded proofs that two surviving mutants change nothing at the ports |
 | `make sweep` | the random test with seeds 1 to 400 and the backpressure test with seeds 1 to 100; a failing seed must be listed in `signoff/pending` |
 | `make acceptance` | the acceptance runs: BIST over every macro, BIST over a failing cell planted in each of the 18 macros, and both latencies with the first fill group in each bank; see [tb/README.rst](tb/README.rst) |
