@@ -31,6 +31,21 @@ if [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
 fi
 endef
 
+# Stamp the content of a list of checkout files
+# The stamp is rewritten only when the content changes, so a fresh checkout, whose files are all newer than
+# the build, redoes no stage whose inputs are the same. A first stamp in a build that predates stamps is
+# dated at the epoch, so that it takes that build as current.
+# $(1) stamp, $(2) files
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D); sum=$$$$(cat $(2) | sha256sum | cut -c1-16); \
+	if [ ! -f $$@ ]; then echo $$$$sum > $$@; touch -d @0 $$@; \
+	elif [ "$$$$(cat $$@)" != "$$$$sum" ]; then echo "flow: inputs of $$(notdir $$(@D))/$$(@F) changed"; echo $$$$sum > $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # Hand the netlist and constraints to the flow when their content changes
 # The layout stages run with the netlist marked old (keep_synthesis), so a new one would never reach the
 # database. Removing the first database makes every stage after it run again.
@@ -44,14 +59,17 @@ define take_netlist
 fi
 endef
 
-# Keep the flow from synthesizing again
-keep_synthesis = -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
+# Keep the flow from synthesizing again, and from judging the level's own scripts by their dates
+# The flow's make redoes the macro and grid stages when these scripts are newer than their results, which a
+# fresh checkout makes them. Their content is stamped by refresh_stage instead.
+keep_synthesis = -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc \
+	-o $(FLOW_DIR)/$(1)/macros.tcl -o $(FLOW_DIR)/$(1)/pdn.tcl
 
 # Place a level through detailed placement and write its DEF
 # $(1) level
 define place_level
 $(call take_netlist,$(1))
-$(call refresh_stage,$(1),2_1_floorplan,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scan_swap.tcl $(wildcard $(FLOW_DIR)/$(1)/set_rc.tcl))
+$(call refresh_stage,$(1),2_1_floorplan,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scan_swap.tcl $(wildcard $(FLOW_DIR)/$(1)/set_rc.tcl $(FLOW_DIR)/$(1)/macros.tcl))
 $(call refresh_stage,$(1),2_4_floorplan_pdn,$(wildcard $(FLOW_DIR)/$(1)/pdn.tcl))
 $(call refresh_stage,$(1),3_1_place_gp_skip_io,$(FLOW_DIR)/$(1)/config.mk $(if $(filter rse,$(1)),$(PNR_HOOKS)/noise_cures.tcl))
 $(call refresh_stage,$(1),3_2_place_iop,$(wildcard $(FLOW_DIR)/$(1)/pin*.tcl))
@@ -92,7 +110,9 @@ endef
 # Store bank
 synth-bank: $(FLOW_BUILD)/rse_bank/synth/rse_bank.v
 
-$(FLOW_BUILD)/rse_bank/synth/rse_bank.v: $(BANK_SOURCES) $(PROJECT_DIR)/constraints/rse_bank.sdc $(SYNTHESIS_SCRIPTS) $(FLOW_DIR)/rse_bank/config.mk
+$(eval $(call content_stamp,$(FLOW_BUILD)/rse_bank/synth/inputs.stamp,$(BANK_SOURCES) $(PROJECT_DIR)/constraints/rse_bank.sdc $(SYNTHESIS_SCRIPTS) $(FLOW_DIR)/rse_bank/config.mk))
+
+$(FLOW_BUILD)/rse_bank/synth/rse_bank.v: $(FLOW_BUILD)/rse_bank/synth/inputs.stamp
 	$(call synthesize_level,rse_bank)
 
 place-bank: synth-bank
@@ -113,7 +133,9 @@ for corner in slow fast typical; do \
 done
 endef
 
-$(BANK_VIEWS) &: $(call results,rse_bank)/6_final.odb $(PROJECT_DIR)/constraints/rse_bank.sdc $(FLOW_DIR)/block_views.tcl
+$(eval $(call content_stamp,$(FLOW_BUILD)/rse_bank/views.stamp,$(PROJECT_DIR)/constraints/rse_bank.sdc $(FLOW_DIR)/block_views.tcl))
+
+$(BANK_VIEWS) &: $(call results,rse_bank)/6_final.odb $(FLOW_BUILD)/rse_bank/views.stamp
 	$(call level_views,rse_bank)
 
 bank-views: final-bank
@@ -217,7 +239,9 @@ equivalence-bank: synth-bank
 synth-top: bank-views
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(FLOW_BUILD)/rse/synth/rse.v
 
-$(FLOW_BUILD)/rse/synth/rse.v: $(TOP_SOURCES) $(BANK_VIEWS) $(PROJECT_DIR)/constraints/rse.sdc $(SYNTHESIS_SCRIPTS) $(FLOW_DIR)/rse/config.mk
+$(eval $(call content_stamp,$(FLOW_BUILD)/rse/synth/inputs.stamp,$(TOP_SOURCES) $(PROJECT_DIR)/constraints/rse.sdc $(SYNTHESIS_SCRIPTS) $(FLOW_DIR)/rse/config.mk))
+
+$(FLOW_BUILD)/rse/synth/rse.v: $(FLOW_BUILD)/rse/synth/inputs.stamp $(BANK_VIEWS)
 	$(call synthesize_level,rse)
 
 place-top: synth-top
@@ -228,7 +252,9 @@ final-top: synth-top
 
 TOP_VIEWS = $(addprefix $(FLOW_BUILD)/rse/views/, rse.lef rse_slow.lib rse_fast.lib rse_typical.lib)
 
-$(TOP_VIEWS) &: $(call results,rse)/6_final.odb $(PROJECT_DIR)/constraints/rse.sdc $(FLOW_DIR)/block_views.tcl
+$(eval $(call content_stamp,$(FLOW_BUILD)/rse/views.stamp,$(PROJECT_DIR)/constraints/rse.sdc $(FLOW_DIR)/block_views.tcl))
+
+$(TOP_VIEWS) &: $(call results,rse)/6_final.odb $(FLOW_BUILD)/rse/views.stamp
 	$(call level_views,rse)
 
 top-views: final-top
