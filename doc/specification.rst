@@ -900,15 +900,18 @@ SRAMs and two clock gates), so the block has 51,672 - 8 + 8 x 680 = 57,104 cells
 average cell of 0.11 um2. The first synthesis of the complete RTL had 9,380 of them, and the timing rounds
 added about 2,350, mostly the store request flops, the deferred access and the larger fill output and L2
 request buffer. The measured count replaces the planned one, because no legal ``BUFFER_DEPTH`` comes near
-48,000 without losing L2 throughput (see L2 buffers and credits).
+48,000 without losing L2 throughput (see L2 buffers and credits). The register stage at the branch/frame pins
+and the sixteen fill orders, made after the RTL freeze, bring the top to 57,245 cells with 12,550 registers
+(the sign-off command's count, with each bank as one cell) and the block to 57,245 - 8 + 8 x 623 = 62,221
+cells, 30% over the planned 48,000, where the sign-off command counts 623 cells in a bank.
 
 =================================  ================  ====================================================
 figure                             planned           measured
 =================================  ================  ====================================================
-cells, one bank                    1,000             680
-cells, top                         40,000            51,672 with the eight banks as cells
-cells, all levels                  48,000            57,104
-starting utilization               52%               52.0% of the synthesized cells and macros
+cells, one bank                    1,000             623
+cells, top                         40,000            57,245 with the eight banks as cells
+cells, all levels                  48,000            62,221
+starting utilization               52%               52.0% at RTL freeze, 54.4% for the current RTL
 core outline                       333 x 66.5 um     375.516 x 75.06 um, derived in Outline at RTL freeze
 =================================  ================  ====================================================
 
@@ -965,8 +968,10 @@ because the west end keeps its planned width. The centre third is 125.2 um,
 one pin every 0.216 um on the north edge and every 0.43 um on each of M5 and M7, and the west edge carries
 its 149 pins over 75.06 um.
 
-The outline counts the synthesized cells only. Scan flops, port buffers and the placer's repair then add
-about a fifth to the top's cell area, so the first placement reads about 58% flat, and the routed top uses
+The outline counts the synthesized cells only. For the current RTL, whose synthesized cells grew with the
+branch port register and the sixteen fill orders, the same sum is 54.4% of the core. Scan flops, port buffers
+and the placer's repair then add about a fifth to the top's cell area, so the first placement reads 60.8%
+flat in ``route_6``, and the routed top uses
 the room that the outline leaves in the bands east of the column. The floorplan check holds the starting
 utilization, the synthesized cells of both levels and the 18 macros over the core, at 52% within 3 points,
 and reports the flat figure of the placed design for information.

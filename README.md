@@ -18,12 +18,14 @@ that the random sweep found, for a register stage at the branch/frame pins (so t
 pin depends on where the front end is placed), and for sixteen fill orders apart from eight spill orders
 (which brings the fill figure to 4.0). Each change has its reason in its commit.
 
-The figures below come from `make signoff` on the layout `route_6` (commit de14f25, which later commits
-leave unchanged). It gave `SIGNOFF PASS rse_bank`, and at the top every check passed but `goals`, which
-failed only on a pending row that no longer covered a failure. With the row removed, nothing is pending in
-`signoff/pending`. The project's own checks all passed. The records are
-[runs/outline.rst](runs/outline.rst) and [runs/cells_by_stage.rst](runs/cells_by_stage.rst), and the rows
-of `runs/signoff.csv` come from that run.
+A clean checkout of commit 7fec6b8 ran `make signoff`, which rebuilt both levels from RTL (the same layout
+as `route_6`, byte for byte) and gave `SIGNOFF PASS rse_bank` (27 checks passed) and `SIGNOFF PASS rse` (29
+passed), with all nine steps of the project's own checks passing: layout and hand-off views, both sign-off
+runs, scan shift, flat timing, the four-state reset test, the clock report, the target figures and the
+acceptance runs. Nothing stands in `signoff/pending`. The figures below come from that run, and the later
+commits change no input of it. The records are [runs/outline.rst](runs/outline.rst),
+[runs/cells_by_stage.rst](runs/cells_by_stage.rst) and [runs/release_1.0.rst](runs/release_1.0.rst), and the
+rows of `runs/signoff.csv` come from that run.
 
 | target (the specification's) | measured | where it comes from |
 |---|---|---|
@@ -40,8 +42,8 @@ of `runs/signoff.csv` come from that run.
 | port registers within 5% of the period of their clock's mean | top 20.7 ps, bank 7.5 ps (bound 58.8 ps) | `make clock-report`, sign-off `clocks` |
 | IR drop, 2% in the top and 1% in each bank | top 1.56% (`VDD`), bank 0.18% | sign-off `ir`, `make targets` |
 | DRC and LVS | 0 router violations; deck and LVS pass at both levels (the top's deck on a sample of windows, see open items) | sign-off `drc`, `lvs` |
-| mutants caught, at least 26 of 30 and 14 of 20 | top 26 and 15, bank 26 and 19 | sign-off `mutants` |
-| lines and branches covered, 90% each | top 97.8% and 96.5%, bank 100% and 100% | sign-off `coverage` |
+| mutants caught, at least 26 of 30 and 14 of 20 | top 28 and 16, bank 26 and 19 | sign-off `mutants` |
+| lines and branches covered, 90% each | top 98.7% and 97.7%, bank 100% and 100% | sign-off `coverage` |
 | random test with seeds 1 to 400, backpressure test with seeds 1 to 100 | all pass | `make sweep` |
 | scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,151 to 1,152 flops, all pass | `make scan-shift`, `make targets` |
 | no control output unknown after reset | pass | `make reset-four-state` |
@@ -76,11 +78,11 @@ cells.
   the loads of the cancel vector and the bank data.
 - The register files and the SRAMs are timed on the kit's views, and both have a typical view only, so
   paths through them, power and IR drop are estimates.
-- Of the nine survivors of the top's mutant draw (26 of 30 and 15 of 20 caught), new directed cases catch
-  four, two are proved equivalent by bounded induction (`make mutant-proofs`), two reset branches are judged
-  equivalent by reading with the reset checks in mid-traffic as their tests, and one (`hold_valid` stuck at
-  1 in the spill input) is undecided. One of the four is caught only by the acceptance runs, which the
-  sign-off bench does not run. tb/README.rst gives each.
+- The top's mutant draw leaves six survivors (28 of 30 and 16 of 20 caught). Two are proved equivalent by
+  bounded induction (`make mutant-proofs`), two reset branches are judged equivalent by reading with the
+  reset checks in mid-traffic as their tests, one (`!bist_write` in a bank's BIST compare) is caught only by
+  the acceptance runs, which the sign-off bench does not run, and one (`hold_valid` stuck at 1 in the spill
+  input) is undecided. tb/README.rst gives each.
 
 ## What you need
 
