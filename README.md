@@ -22,8 +22,8 @@ A clean checkout of commit 7fec6b8 ran `make signoff`, which rebuilt both levels
 as `route_6`, byte for byte) and gave `SIGNOFF PASS rse_bank` (27 checks passed) and `SIGNOFF PASS rse` (29
 passed), with all nine steps of the project's own checks passing: layout and hand-off views, both sign-off
 runs, scan shift, flat timing, the four-state reset test, the clock report, the target figures and the
-acceptance runs. Nothing stands in `signoff/pending`. The figures below come from that run, and the later
-commits change no input of it. The records are [runs/outline.rst](runs/outline.rst),
+acceptance runs. Nothing stands in `signoff/pending`. The figures below come from that run. The later
+commits change only documents and records. The records are [runs/outline.rst](runs/outline.rst),
 [runs/cells_by_stage.rst](runs/cells_by_stage.rst) and [runs/release_1.0.rst](runs/release_1.0.rst), and the
 rows of `runs/signoff.csv` come from that run.
 
