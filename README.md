@@ -11,6 +11,12 @@ banks hardened as the partition `rse_bank`.
 
 ## Status
 
+**Release 1.0** is commit 7fec6b8. From a clean checkout of it, `make signoff` gave `SIGNOFF PASS rse_bank`
+and `SIGNOFF PASS rse` with every project check passing, and `signoff run --release` on that build gave
+`SIGNOFF PASS rse_bank: 28 passed` and `SIGNOFF PASS rse: 30 passed`
+([runs/release_1.0.rst](runs/release_1.0.rst)). Both levels are signed off in all three modes. The items
+still open, each with its figure and cause, are listed under Open items below.
+
 Both levels are built from RTL to GDS at full size on the outline that the specification derives at RTL
 freeze, 375.516 x 75.06 um: scan (12 chains), the designed clock trunk, detailed routing with no router
 violation, the routed repair stage and the hand-off views. Since the freeze the RTL changed for three faults
