@@ -256,8 +256,8 @@ every strap. The LEF also lists, as parts of the same two pins, the ends of the 
 straps at the east and west edges. They are not meant for connection.
 
 The static IR drop limit of 3% a rail is shared out between the levels, since their drops add: 2% in the
-top level and 1% in each bank. The last sign-off measured 1.43% on ``VDD`` and 1.58% on ``VSS`` in the top,
-and 0.18% and 0.16% in a bank. Your grid's drop down to the M9 straps comes on top of these, and the macro
+top level and 1% in each bank. The sign-off of release 1.0 measured 1.56% on ``VDD`` and 1.51% on ``VSS`` in the
+top, and 0.18% and 0.16% in a bank. Your grid's drop down to the M9 straps comes on top of these, and the macro
 power behind them is an estimate (see Estimates).
 
 Memory BIST
@@ -292,8 +292,9 @@ stops it without setting done.
 Scan
 ----
 
-The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,086 or 1,087 flops each. Each bank
-carries one segment of 159 flops on one of the top's chains, so that chains 5 and 6 hold four banks each.
+The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,151 or 1,152 flops each. Each bank
+carries one segment of 159 flops on one of the top's chains: chain 5 holds banks 3 to 7 and chain 6 banks 0
+to 2, in the release 1.0 layout. The scan description of the hand-off gives the order of every chain.
 Chain 0 begins with the flops of the APB slave and passes to ``clk`` through one lockup latch. Every scan
 flop of the kit drives its next scan input from QN, so a chain inverts when it holds an odd number of
 flops.
