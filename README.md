@@ -73,17 +73,24 @@ cells.
   four are complete at cycle 9. On a literal reading of "first four registers" such returns miss.
 - A return presented two cycles after a mispredict that cancelled a spill beat at the port takes the slow
   path (10 cycles). It is counted as contention with cancelled work. Both cases are listed in the
-  specification, section Known limits, and in the design review (N1, N2).
+  specification, section Known limits, and in the design review (N1, N2). The directed runs that measured
+  them, and the store `top`'s restore at `c+6` (N6), were run in a copy of the testbench and are not
+  committed.
 - The starting utilization of the current RTL is 54.4%, because the outline is fixed at the figure of RTL
   freeze and the branch port register and the sixteen fill orders added about 5,300 cells.
 - The sign-off command's DRC of the top runs its deck on a sample of windows (61 of 304 a run). The
-  router reports no violation on the whole die, but windows that no draw reached were not checked by
-  the deck.
+  release run and two further draws (`--seed 1` and `--seed 2`) passed, and the router reports no
+  violation on the whole die, but windows that no draw reached were not checked by the deck.
 - Hold at FF keeps +5.96 ps at the top, the thinnest margin of the block.
 - Not done from the cell count: a designed `scan_en` tree (about 1,000 repeaters) and register copies near
   the loads of the cancel vector and the bank data.
 - The register files and the SRAMs are timed on the kit's views, and both have a typical view only, so
-  paths through them, power and IR drop are estimates.
+  paths through them, power and IR drop are estimates. The hand-off Liberty views are written in the
+  layout's own mode, not one a mode.
+- The acceptance runs plant their failing cell and count active macros through a checker that reaches
+  into the design, so they run on the RTL only. Functional cycles reach ten active macros (a store access
+  and both checkpoint writes), which the specification now gives as the functional peak; BIST keeps to
+  eight.
 - The top's mutant draw leaves six survivors (28 of 30 and 16 of 20 caught). Two are proved equivalent by
   bounded induction (`make mutant-proofs`), two reset branches are judged equivalent by reading with the
   reset checks in mid-traffic as their tests, one (`!bist_write` in a bank's BIST compare) is caught only by
