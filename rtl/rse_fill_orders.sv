@@ -117,18 +117,21 @@ module rse_fill_orders (
     window_highest = window[0].highest;
   end
 
-  // Find the next group and its lanes
-  // Each order keeps its highest position, and the cursor the highest one
-  // still to read, so that no decrement stands in front of the lane search.
+  // Find the next beat and its lanes
+  // A beat holds the four positions from the highest one still to read down,
+  // each in the lane of its low two bits. Each order keeps its highest
+  // position, and the cursor the highest one still to read, so that no
+  // decrement stands in front of the lane search. Offsets count down from that
+  // position, and every compare is made on them.
   logic [15:0] last_position;
+  logic [15:0] position_below [5];
   logic [15:0] base;
-  logic [15:0] base_below;
   logic        eligible;
   logic [3:0]  included;
   logic [3:0]  lane_ok;
   logic [1:0]  lane_owner [4];
   logic [3:0]  lane_last;
-  logic [1:0]  lowest_lane;
+  logic [2:0]  taken;
   logic [15:0] new_cursor;
   logic [15:0] new_highest;
   logic [3:0]  completed;
@@ -136,14 +139,39 @@ module rse_fill_orders (
   logic        continuing;
 
   assign last_position = cursor_valid ? cursor_highest : window_highest;
-  assign base          = {last_position[15:2], 2'b00};
-  assign base_below    = {last_position[15:2] - 14'd1, 2'b11};
+
+  always_comb begin
+    for (int k = 0; k < 5; k++)
+      position_below[k] = last_position - 16'(k);
+  end
+
+  assign base = position_below[3];
 
   assign eligible = window_valid[0]
                   & (~spill_pending | older(window_seq[0], spill_seq))
                   & (~repair_pending | older(window_seq[0], repair_seq));
 
-  // Pack later orders that continue in the same group
+  // Measure each order and bottom from the highest position
+  logic [15:0] order_depth [4];
+  logic [4:0]  order_reaches [4];
+  logic [15:0] bottom_depth;
+  logic [3:0]  bottom_reaches;
+  logic [3:0]  offset_exists;
+
+  always_comb begin
+    bottom_depth = last_position - bottom;
+    for (int m = 0; m < 4; m++) begin
+      offset_exists[m]  = last_position >= 16'(m);
+      bottom_reaches[m] = (last_position >= bottom) & (bottom_depth >= 16'(m));
+    end
+    for (int j = 0; j < 4; j++) begin
+      order_depth[j] = last_position - window_low[j];
+      for (int m = 0; m < 5; m++)
+        order_reaches[j][m] = order_depth[j] >= 16'(m);
+    end
+  end
+
+  // Pack later orders that continue in the same beat
   // An order after a pending top repair stays out, because the repair must
   // come between it and the older orders even when a restored top_fe makes
   // the positions continue.
@@ -151,7 +179,7 @@ module rse_fill_orders (
 
   always_comb begin
     for (int j = 1; j < 4; j++)
-      joins[j] = window_valid[j] & (window_high[j] == window_low[j-1]) & (window_low[j-1] > base)
+      joins[j] = window_valid[j] & (window_high[j] == window_low[j-1]) & ~order_reaches[j-1][3]
                & (~repair_pending | older(window_seq[j], repair_seq));
   end
 
@@ -160,46 +188,53 @@ module rse_fill_orders (
   assign included[2] = included[1] & joins[2];
   assign included[3] = included[2] & joins[3];
 
+  // Give each offset its order
+  logic [3:0] offset_ok;
+  logic [1:0] offset_owner [4];
+  logic [3:0] offset_last;
+
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [15:0] position;
-      logic        found;
-      position      = base + 16'(i);
-      found         = 1'b0;
-      lane_owner[i] = 2'd0;
+    for (int m = 0; m < 4; m++) begin
+      logic found;
+      found           = 1'b0;
+      offset_owner[m] = 2'd0;
       for (int j = 3; j >= 0; j--)
-        if (included[j] && position >= window_low[j]) begin
-          found         = 1'b1;
-          lane_owner[i] = 2'(j);
+        if (included[j] && order_reaches[j][m]) begin
+          found           = 1'b1;
+          offset_owner[m] = 2'(j);
         end
-      lane_ok[i]   = found & (2'(i) <= last_position[1:0]) & (position >= bottom);
-      lane_last[i] = lane_ok[i] & (position == window_low[lane_owner[i]]);
+      offset_ok[m]   = found & bottom_reaches[m];
+      offset_last[m] = offset_ok[m] & ~order_reaches[offset_owner[m]][m+1];
     end
   end
 
+  // Move the offsets to their lanes
   always_comb begin
-    lowest_lane = 2'd3;
-    for (int i = 3; i >= 0; i--)
-      if (lane_ok[i])
-        lowest_lane = 2'(i);
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] offset;
+      offset        = last_position[1:0] - 2'(i);
+      lane_ok[i]    = offset_ok[offset];
+      lane_owner[i] = offset_owner[offset];
+      lane_last[i]  = offset_last[offset];
+    end
   end
 
-  assign new_cursor  = {base[15:2], lowest_lane};
-  assign new_highest = (lowest_lane == 2'd0) ? base_below : {base[15:2], lowest_lane - 2'd1};
-
-  // Compare each order's low end with every lane before the lowest lane is known
-  logic [3:0] low_at_or_above [4];
-
+  // Count the lanes taken, which always run down from the highest position
   always_comb begin
-    for (int j = 0; j < 4; j++)
-      for (int i = 0; i < 4; i++)
-        low_at_or_above[j][i] = window_low[j] >= {base[15:2], 2'(i)};
+    taken = 3'd0;
+    for (int m = 0; m < 4; m++)
+      if (offset_ok[m])
+        taken = 3'(m + 1);
   end
 
+  assign new_cursor  = position_below[(taken == 3'd0) ? 3'd0 : taken - 3'd1];
+  assign new_highest = position_below[taken];
+
+  // Complete the orders whose lowest position is taken
   always_comb begin
     pops = 3'd0;
     for (int j = 0; j < 4; j++) begin
-      completed[j] = included[j] & low_at_or_above[j][lowest_lane];
+      completed[j] = included[j] & ~order_reaches[j][taken];
       if (completed[j] && pops == 3'(j))
         pops = pops + 3'd1;
     end
@@ -211,14 +246,17 @@ module rse_fill_orders (
 
   assign load = ~group_valid | issue_grant;
 
-  // Extend an open group with the return now in E1
-  // The group would otherwise end short of lane 0 and the same group would be
-  // read twice. The extension is kept only if the return is accepted as a fill.
+  // Extend an open beat with the return now in E1
+  // The beat would otherwise end short of four lanes and the next one would
+  // read the same banks again. The extension is kept only if the return is
+  // accepted as a fill.
   logic [1:0]  last_included;
   logic        open_group;
+  logic [3:0]  early_offsets;
+  logic [3:0]  early_ends;
   logic [3:0]  early_lanes;
   logic [3:0]  early_last;
-  logic [1:0]  early_lowest;
+  logic [2:0]  early_taken;
   logic [15:0] early_cursor;
   logic [15:0] early_highest;
   logic        early_done;
@@ -232,26 +270,30 @@ module rse_fill_orders (
   end
 
   assign open_group = (lane_ok != 4'd0) && (5'(last_included) + 5'd1 == pending) && (pending < 5'd4)
-                    && (window_low[last_included] > base) && !repair_pending
+                    && !order_reaches[last_included][3] && !repair_pending
                     && early_valid && (early_high == window_low[last_included]);
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [15:0] position;
-      position       = base + 16'(i);
-      early_lanes[i] = open_group & (position < window_low[last_included]) & (position >= early_low)
-                     & (position >= bottom);
-      early_last[i]  = early_lanes[i] & (position == early_low);
+    for (int m = 0; m < 4; m++) begin
+      early_offsets[m] = open_group & ~order_reaches[last_included][m] & offset_exists[m]
+                       & (position_below[m] >= early_low) & bottom_reaches[m];
+      early_ends[m]    = early_offsets[m] & (position_below[m] == early_low);
     end
-    early_lowest = 2'd3;
-    for (int i = 3; i >= 0; i--)
-      if (early_lanes[i])
-        early_lowest = 2'(i);
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] offset;
+      offset         = last_position[1:0] - 2'(i);
+      early_lanes[i] = early_offsets[offset];
+      early_last[i]  = early_ends[offset];
+    end
+    early_taken = taken;
+    for (int m = 0; m < 4; m++)
+      if (early_offsets[m])
+        early_taken = 3'(m + 1);
   end
 
-  assign early_cursor  = {base[15:2], early_lowest};
-  assign early_highest = (early_lowest == 2'd0) ? base_below : {base[15:2], early_lowest - 2'd1};
-  assign early_done    = early_low >= early_cursor;
+  assign early_cursor  = position_below[(early_taken == 3'd0) ? 3'd0 : early_taken - 3'd1];
+  assign early_highest = position_below[early_taken];
+  assign early_done    = early_ends != 4'd0;
   assign extend        = load & (early_lanes != 4'd0) & push & ~push_fast;
 
   // Ask for a demand fill when the first order reaches below bottom
@@ -260,7 +302,7 @@ module rse_fill_orders (
   logic [15:0] first_needed;
   logic        demand_seen;
 
-  assign first_needed = (window_low[0] > base) ? window_low[0] : base;
+  assign first_needed = order_reaches[0][3] ? base : window_low[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -28,4 +28,12 @@ package rse_pkg;
   localparam int BEAT_BITS   = 256;
   localparam int L2_MAX_READS = 16;
 
+  // Distance above an access's base of the position that lane t holds
+  // A working-file beat puts each position in the lane of its low two bits, and
+  // an L2 beat keeps the order of its slots.
+  function automatic logic [1:0] lane_step(input logic [1:0] lane, input logic [1:0] base_low,
+                                           input logic to_wf);
+    return to_wf ? 2'(lane - base_low) : lane;
+  endfunction
+
 endpackage

@@ -394,6 +394,32 @@ module rse_spill_input #(
   end
 
   assign head_data = fifo_data[head_index];
-  assign fifo_busy = head_valid | input_valid;
+
+  // Count only entries with lanes left as spill work
+  // A beat whose lanes a mispredict clears after it entered stays a cycle
+  // before it is popped. It holds no work, so a return must not wait for it.
+  logic work_next;
+  logic work_valid;
+
+  always_comb begin
+    work_next = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      logic [PW-2:0] distance;
+      logic          occupied;
+      distance  = (PW-1)'(e) - head_index;
+      occupied  = (PW'(distance) < fifo_count) & ~(head_pop & ((PW-1)'(e) == head_index));
+      occupied  = occupied | (push & ((PW-1)'(e) == tail_index));
+      work_next = work_next | (occupied & (mask_next[e] != 4'd0));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      work_valid <= 1'b0;
+    else
+      work_valid <= work_next;
+  end
+
+  assign fifo_busy = work_valid | input_valid;
 
 endmodule

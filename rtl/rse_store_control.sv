@@ -15,6 +15,8 @@ module rse_store_control (
   // front end
   input  logic         return_port,
   input  logic [15:0]  fast_below,
+  input  logic [15:0]  fast_lowest,
+  input  logic [2:0]   order_top_count,
   input  logic         mispredict_now,
   input  logic         order_valid,
   input  logic         order_spill,
@@ -185,36 +187,45 @@ module rse_store_control (
   logic [15:0] repair_value;
 
   // Fast return fill
-  // A return at the port reads the group below top_fe straight into the request
-  // registers, so that its first beat leaves in the sixth cycle. It needs no
-  // order work ahead of it. An access chosen in the same cycle waits one cycle
-  // in the deferred request.
+  // A return at the port reads the four positions below top_fe straight into
+  // the request registers, so that its first four registers leave in the sixth
+  // cycle. It needs no order work ahead of it. An access chosen in the same
+  // cycle waits one cycle in the deferred request.
   logic        quiet;
   logic        fast_port;
   logic        fast_q;
   logic [15:0] fast_below_q;
+  logic [15:0] fast_lowest_q;
   logic        fast_ok;
-  logic [13:0] fast_group;
-  logic [1:0]  fast_top_lane;
+  logic        fast_wraps;
+  logic [7:0]  fast_banks;
 
   assign quiet     = ~spill_pending & fill_idle & ~order_valid & reserve_ok;
   assign fast_port = return_port & quiet;
 
+  // Treat positions below 0 as outside the store
+  assign fast_wraps = (fast_below[15:2] == 14'd0) & (fast_below[1:0] != 2'd3);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fast_q       <= 1'b0;
-      fast_below_q <= 16'd0;
-      fast_ok      <= 1'b0;
+      fast_q        <= 1'b0;
+      fast_below_q  <= 16'd0;
+      fast_lowest_q <= 16'd0;
+      fast_ok       <= 1'b0;
     end else begin
-      fast_q       <= fast_port;
-      fast_below_q <= fast_below;
-      fast_ok      <= {fast_below[15:2], 2'b00} >= bottom;
+      fast_q        <= fast_port;
+      fast_below_q  <= fast_below;
+      fast_lowest_q <= fast_lowest;
+      fast_ok       <= fast_wraps ? (bottom == 16'd0) : (fast_lowest >= bottom);
     end
   end
 
-  assign fast_group    = fast_below_q[15:2];
-  assign fast_top_lane = fast_below_q[1:0];
-  assign read_pending  = fast_q;
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      fast_banks[b] = 3'(fast_below[2:0] - 3'(b)) < 3'd4;
+  end
+
+  assign read_pending = fast_q;
 
   // Read pipeline from the request to the read register
   typedef struct packed {
@@ -440,7 +451,7 @@ module rse_store_control (
   assign fill_grant   = fill_go;
   assign read_issue   = {1'b0, fast_real} + {1'b0, fill_go};
   assign fast_taken   = fast_real;
-  assign fast_base    = {fast_group, 2'b00};
+  assign fast_base    = fast_low;
   assign poison_taken = spill_go & cfg_poison_arm;
 
   // Describe the store access
@@ -558,7 +569,7 @@ module rse_store_control (
       bank_write <= 8'd0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        bank_valid[b] <= fast_port ? (b / 4 == int'(fast_below[2])) : cross_valid[b];
+        bank_valid[b] <= fast_port ? fast_banks[b] : cross_valid[b];
         bank_write[b] <= ~fast_port & cross_write[b];
       end
     end
@@ -585,7 +596,10 @@ module rse_store_control (
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++)
-      bank_row[8*b +: 8] <= fast_port ? fast_below[10:3] : cross_row[8*b +: 8];
+      if (fast_port)
+        bank_row[8*b +: 8] <= (3'(b) <= fast_below[2:0]) ? fast_below[10:3] : fast_lowest[10:3];
+      else
+        bank_row[8*b +: 8] <= cross_row[8*b +: 8];
     if (deferred_valid)
       bank_data <= deferred_banks;
     else if (spill_pick)
@@ -596,16 +610,22 @@ module rse_store_control (
   end
 
   // Describe the read for the pipeline
+  // Lane i holds the position below top_fe whose low bits are i. The return's
+  // size up to four picks the lanes, so no 16-bit compare stands in E1.
   logic [3:0]  fast_lanes;
   logic [3:0]  fast_last;
   logic [15:0] fast_low;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      fast_lanes[i] = (2'(i) <= fast_top_lane) & ({fast_group, 2'(i)} >= order_low);
-      fast_last[i]  = {fast_group, 2'(i)} == order_low;
+      logic [1:0]  depth;
+      logic [15:0] position;
+      depth         = fast_below_q[1:0] - 2'(i);
+      position      = (2'(i) <= fast_below_q[1:0]) ? {fast_below_q[15:2], 2'(i)} : {fast_lowest_q[15:2], 2'(i)};
+      fast_lanes[i] = {1'b0, depth} < order_top_count;
+      fast_last[i]  = position == order_low;
     end
-    fast_low = (order_low > {fast_group, 2'b00}) ? order_low : {fast_group, 2'b00};
+    fast_low = (order_top_count == 3'd4) ? fast_lowest_q : order_low;
   end
 
   always_comb begin
@@ -632,7 +652,7 @@ module rse_store_control (
     fast_stage       = '0;
     fast_stage.valid = fast_real;
     fast_stage.to_wf = 1'b1;
-    fast_stage.base  = {fast_group, 2'b00};
+    fast_stage.base  = fast_lowest_q;
     fast_stage.lanes = fast_lanes;
     fast_stage.tags  = {4{order_tag}};
     fast_stage.last  = fast_last;
@@ -678,6 +698,7 @@ module rse_store_control (
     .bank_data         (bank_rd_data),
     .bank_parity_error (bank_rd_parity_error),
     .base              (done.base[2:0]),
+    .to_wf             (done.to_wf),
     .lane_data         (read_lanes),
     .lane_parity_error (read_parity)
   );
@@ -718,7 +739,7 @@ module rse_store_control (
     for (int t = 3; t >= 0; t--)
       if (done.valid && done.lanes[t] && read_parity[t]) begin
         parity_event = 1'b1;
-        parity_slot  = 11'(done.base + 16'(t));
+        parity_slot  = done.base[10:0] + 11'(rse_pkg::lane_step(2'(t), done.base[1:0], done.to_wf));
       end
   end
 
