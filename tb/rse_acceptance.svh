@@ -142,7 +142,7 @@
     leave_bist();
   endtask
 
-  // Return and mispredict latency with the first fill group in each bank
+  // Return and mispredict latency with the return's top register in each bank
 
   // Spill one register a call until top_fe - 1 lies in the bank
   task automatic align_top(int bank);
@@ -185,9 +185,11 @@
       presented_cycle = last_event_cycle;
       expect_first_fill(bank, first);
       drain();
-      return_figure[bank] = int'(first_fill_cycle - presented_cycle);
-      $display("cycle %0d: bank %0d, return in cycle %0d, first fill beat in cycle %0d, latency %0d", cycle, bank,
-               presented_cycle, first_fill_cycle, return_figure[bank]);
+      return_figure[bank] = model.return_latency(last_event_order);
+      $display("cycle %0d: bank %0d, return in cycle %0d, first fill beat in cycle %0d, first four registers after %0d cycles",
+               cycle, bank, presented_cycle, first_fill_cycle, return_figure[bank]);
+      if (return_figure[bank] < 0)
+        model.fail($sformatf("bank %0d: the return's first four registers never crossed the fill port", bank));
       if (return_figure[bank] > RETURN_LATENCY_LIMIT)
         model.fail($sformatf("bank %0d: return latency %0d cycles exceeds %0d", bank, return_figure[bank],
                              RETURN_LATENCY_LIMIT));

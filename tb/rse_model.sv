@@ -42,6 +42,10 @@ package rse_model_pkg;
     bit done;
     bit cancelled;
     longint cancelled_at;
+    longint placed_at;
+    int top_left;
+    longint top_done_at;
+    longint done_at;
   } order_t;
 
   typedef struct {
@@ -326,7 +330,9 @@ package rse_model_pkg;
         return -1;
       id = next_order++;
       orders[id] = '{kind: kind, lo: lo, hi: hi, seq: seq, tag: tag_of[seq], remaining: hi - lo,
-                     done: 0, cancelled: 0, cancelled_at: -1};
+                     done: 0, cancelled: 0, cancelled_at: -1, placed_at: now,
+                     top_left: (kind == KIND_FILL) ? ((hi - lo < LANES) ? hi - lo : LANES) : 0,
+                     top_done_at: -1, done_at: -1};
       open_orders.push_back(id);
       if (kind == KIND_SPILL) begin
         for (int p = lo; p < hi; p++) begin
@@ -489,7 +495,7 @@ package rse_model_pkg;
     // Match the lanes of a fill beat against the head of the expected stream
     function void match_fill(logic [3:0] mask, logic [19:0] tags, logic [3:0] commits, bit check,
                              output lane_t matched[$], output int lanes[$]);
-      int group, j, position;
+      int top, j, position;
       matched.delete();
       lanes.delete();
       if (mask == 0)
@@ -499,12 +505,15 @@ package rse_model_pkg;
           fail($sformatf("fill beat with mask %b while no fill is outstanding", mask));
         return;
       end
-      group = fill_queue[0].position >> 2;
+      // The beat holds the four positions from the next one expected down, each in the lane of its low two bits
+      top = fill_queue[0].position;
       j = 0;
-      for (int i = LANES - 1; i >= 0; i--) begin
+      for (int offset = 0; offset < LANES; offset++) begin
+        int i;
+        position = top - offset;
+        i = position & 3;
         if (!mask[i])
           continue;
-        position = group * 4 + i;
         if (j >= fill_queue.size() || fill_queue[j].position != position) begin
           if (check)
             fail($sformatf("fill lane %0d carries position %0d, expected position %0d next (mask %b)",
@@ -532,6 +541,14 @@ package rse_model_pkg;
           void'(fill_queue.pop_front());
     endfunction
 
+    // Cycles from a return to the crossing of its four highest registers, or of its whole frame when it holds
+    // fewer; -1 while they have not all crossed
+    function int return_latency(int id);
+      if (id < 0 || !orders.exists(id) || orders[id].kind != KIND_FILL || orders[id].top_done_at < 0)
+        return -1;
+      return int'(orders[id].top_done_at - orders[id].placed_at);
+    endfunction
+
     function void fill_received(lane_t lane, register_t value);
       int p = lane.position;
       if (pending_spills.exists(p) && pending_spills[p].size() > 0 && pending_spills[p][0] < lane.order)
@@ -545,8 +562,15 @@ package rse_model_pkg;
         wf_value[p] = fresh_register();
       remove_pending_fill(p, lane.order);
       orders[lane.order].remaining--;
-      if (orders[lane.order].remaining == 0)
+      if (orders[lane.order].remaining == 0) begin
         orders[lane.order].done = 1;
+        orders[lane.order].done_at = now;
+      end
+      if (p >= orders[lane.order].hi - LANES && orders[lane.order].top_left > 0) begin
+        orders[lane.order].top_left--;
+        if (orders[lane.order].top_left == 0)
+          orders[lane.order].top_done_at = now;
+      end
       filled_registers++;
     endfunction
 

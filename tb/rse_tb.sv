@@ -123,6 +123,7 @@ module rse_tb;
   longint   last_mispredict_cycle;
   longint   last_event_cycle;
   int       last_event_tag;
+  int       last_event_order;
   int       event_wait;
   bit       cmd_drop;
   bit       event_dropped;
@@ -203,6 +204,24 @@ module rse_tb;
   longint l2_write_beats_total;
   longint l2_read_beats_total;
   longint first_fill_cycle;
+
+  // Return latency, to the cycle in which the four highest registers of the frame, or all of a smaller one,
+  // have crossed the fill port
+  int worst_return_latency;
+
+  function automatic void check_return_latency(string what, int id, bit exact = 1);
+    int latency = model.return_latency(id);
+    if (latency < 0) begin
+      model.fail($sformatf("%s: the return's first registers never crossed the fill port", what));
+      return;
+    end
+    $display("cycle %0d: %s: first four registers crossed after %0d cycles", cycle, what, latency);
+    if (latency > RETURN_LATENCY || (exact && latency != RETURN_LATENCY))
+      model.fail($sformatf("%s: return latency %0d cycles, the specification gives %0d", what, latency,
+                           RETURN_LATENCY));
+    if (latency > worst_return_latency)
+      worst_return_latency = latency;
+  endfunction
   longint spill_waiting_cycles;
   longint spill_idle_cycles;
   longint fill_idle_cycles;
@@ -890,7 +909,7 @@ module rse_tb;
 
     // event, unless a mispredict came in the same cycle or the block must drop it
     if (br_valid && !br_mispredict && !event_dropped) begin
-      void'(model.apply_event(int'(br_op), int'(br_sof), int'(br_sol)));
+      last_event_order = model.apply_event(int'(br_op), int'(br_sof), int'(br_sol));
       last_event_cycle = cycle;
     end
 
@@ -1358,6 +1377,7 @@ module rse_tb;
   `include "tb/rse_acceptance.svh"
   `include "tests/cases/sweep_faults.svh"
   `include "tests/cases/survivor_cases.svh"
+  `include "tests/cases/latency_cases.svh"
 
   // Run
   initial begin
@@ -1386,6 +1406,8 @@ module rse_tb;
     cmd_retire_tag = -1;
     last_mispredict_cycle = -10;
     last_event_cycle = -1;
+    last_event_order = -1;
+    worst_return_latency = -1;
     event_wait = 0;
     spill_beat.valid = 0;
     prev_fill_waiting = 0;

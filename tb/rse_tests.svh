@@ -141,36 +141,129 @@
     unwind_to(model.fe.bof > 2200 ? model.fe.bof - 2000 : 0);
     check_quiet();
     $display("FIGURE cycles %0d", cycle - start);
+
+    // Measure the return latency on the same cases as the latency run, so that this run's figure is the worst
+    $display("cycle %0d: return latency cases", cycle);
+    return_latency_cases();
   endtask
 
   // 2. Return and mispredict latency
 
-  task automatic test_latency();
-    longint presented, mispredict_cycle;
-    int latency, worst, cancel_delay, restore_delay, branch_tag, figure;
-
-    call_chain(60);
+  // Present a return that fills exactly size registers, with nothing else in the block, and measure it
+  task automatic isolated_return(int size, string what);
+    int offset, id;
+    offset = model.fe.bof - model.fe.top_fe;
+    if (offset + size > 124) begin
+      model.fail($sformatf("%s: no return of 124 or fewer locals fills %0d registers", what, size));
+      return;
+    end
+    return_to(124, offset + size);
+    id = last_event_order;
     drain();
     retire_all();
-    idle(50);
+    idle(12);
+    if (id < 0 || model.orders[id].hi - model.orders[id].lo != size)
+      model.fail($sformatf("%s: the return did not order a fill of %0d registers", what, size));
+    check_return_latency($sformatf("%s, top_fe %0d, %0d registers", what, model.orders[id].hi, size), id);
+  endtask
 
-    worst = 0;
-    for (int k = 0; k < 4; k++) begin
-      first_fill_cycle = -1;
-      return_to(124, 12 + 4 * k);
-      presented = last_event_cycle;
-      drain();
-      latency = int'(first_fill_cycle - presented);
-      $display("cycle %0d: return in cycle %0d, first fill beat in cycle %0d, latency %0d",
-               cycle, presented, first_fill_cycle, latency);
-      if (latency != RETURN_LATENCY)
-        model.fail($sformatf("return latency %0d cycles, the specification gives %0d", latency, RETURN_LATENCY));
-      if (latency > worst)
-        worst = latency;
-      retire_all();
-      idle(30);
+  // Bring top_fe down to a position with returns of five registers or fewer
+  task automatic walk_to(int position);
+    int guard = 0;
+    while (model.fe.top_fe > position && guard < 400) begin
+      int size = model.fe.top_fe - position;
+      isolated_return(size > 5 ? 5 : size, "return on the way down");
+      guard++;
     end
-    $display("FIGURE return_latency_cycles %0d", worst);
+    if (model.fe.top_fe != position)
+      model.fail($sformatf("top_fe is %0d, not %0d", model.fe.top_fe, position));
+  endtask
+
+  // Returns of 1 to 5 registers with the top register in every bank and at every place in a group
+  task automatic return_latency_sweep();
+    bit covered [8][6];
+    int left, residue, size, guard;
+    foreach (covered[r, n])
+      covered[r][n] = 0;
+    left = 40;
+    guard = 0;
+    while (left > 0 && guard < 200) begin
+      residue = (model.fe.top_fe - 1) % 8;
+      size = 0;
+      for (int n = 5; n >= 1; n--)
+        if (!covered[residue][n])
+          size = n;
+      // Step towards a bank that still has sizes to cover
+      if (size == 0)
+        for (int n = 5; n >= 1; n--)
+          for (int k = 1; k <= 5; k++)
+            if (!covered[(residue + 8 - n) % 8][k])
+              size = n;
+      if (size == 0)
+        size = 1;
+      if (!covered[residue][size])
+        left--;
+      covered[residue][size] = 1;
+      isolated_return(size, $sformatf("top register in bank %0d, lane %0d", residue, residue % 4));
+      guard++;
+    end
+    if (left > 0)
+      model.fail($sformatf("%0d pairs of bank and frame size were not reached", left));
+  endtask
+
+  // Present a return in the cycle after the last lane of a stream of returns crosses the fill port
+  task automatic return_after_fill_stream();
+    int offset, id, guard;
+    for (int n = 0; n < 6; n++) begin
+      offset = model.fe.bof - model.fe.top_fe;
+      return_to(124, offset + 3 + n);
+    end
+    guard = 0;
+    while (model.fill_queue.size() > 0 && guard < 1000) begin
+      step();
+      guard++;
+    end
+    return_to(124, 7);
+    id = last_event_order;
+    if (last_event_cycle != last_transfer_cycle + 1)
+      model.fail($sformatf("the return came in cycle %0d, the stream ended in cycle %0d", last_event_cycle,
+                           last_transfer_cycle));
+    drain();
+    retire_all();
+    idle(12);
+    check_return_latency("return in the cycle after a fill stream", id);
+  endtask
+
+  // Every return latency case, ending with the figure
+  task automatic return_latency_cases();
+    unwind_to(0);
+    retire_all();
+    apb_write(REG_HIGH_WATER, 4095);
+    call_chain(80);
+    drain();
+    retire_all();
+    idle(20);
+    return_inside_group();
+
+    // Cross the end of the circular store with one frame, and then cover every bank
+    call_chain(480);
+    drain();
+    retire_all();
+    idle(20);
+    walk_to(STORE_REGS + 3);
+    isolated_return(5, "frame across the end of the store");
+    return_latency_sweep();
+    return_after_fill_stream();
+    apb_write(REG_HIGH_WATER, 512);
+    check_quiet();
+    $display("FIGURE return_latency_cycles %0d", worst_return_latency);
+  endtask
+
+  task automatic test_latency();
+    longint presented, mispredict_cycle;
+    int latency, cancel_delay, restore_delay, branch_tag, figure;
+
+    return_latency_cases();
 
     // A mispredict cancels queued fill beats and the next return uses the restored state
     branch();
@@ -224,8 +317,8 @@
       first_fill_cycle = -1;
       return_to(124, 8);
       drain();
-      $display("cycle %0d: return %0d cycles after a mispredict shows its first beat after %0d cycles", cycle, gap,
-               first_fill_cycle - last_event_cycle);
+      $display("cycle %0d: return %0d cycles after a mispredict: first beat after %0d cycles, first four registers after %0d",
+               cycle, gap, first_fill_cycle - last_event_cycle, model.return_latency(last_event_order));
       retire_all();
       idle(20);
     end
@@ -245,16 +338,10 @@
           default: call(100, 4);
         endcase
         idle(gap);
-        first_fill_cycle = -1;
         return_to(124, 12);
-        presented = last_event_cycle;
         drain();
-        latency = int'(first_fill_cycle - presented);
-        $display("cycle %0d: return %0d cycles after event kind %0d shows its first beat after %0d cycles", cycle,
-                 gap + 1, kind, latency);
-        if (latency != RETURN_LATENCY)
-          model.fail($sformatf("return latency %0d cycles after an event that orders no work, the specification gives %0d",
-                               latency, RETURN_LATENCY));
+        check_return_latency($sformatf("return %0d cycles after event kind %0d, which orders no work", gap + 1, kind),
+                             last_event_order);
         retire_all();
         idle(10);
       end
@@ -660,13 +747,12 @@
     retire_all();
     drain();
     idle(20);
-    first_fill_cycle = -1;
     return_to(120, 60);
     return_cycle = last_event_cycle;
     drain();
     retire_all();
-    latency = int'(first_fill_cycle - return_cycle);
-    $display("cycle %0d: return before the reset shows its first beat %0d cycles later", cycle, latency);
+    latency = model.return_latency(last_event_order);
+    $display("cycle %0d: return before the reset: first four registers %0d cycles later", cycle, latency);
 
     // Leave every setup and status register away from its reset value
     set_wf_size(8'hA0);
@@ -775,14 +861,13 @@
     retire_all();
     drain();
     idle(20);
-    first_fill_cycle = -1;
     return_to(120, 60);
     return_cycle = last_event_cycle;
     drain();
-    $display("cycle %0d: return after the reset shows its first beat %0d cycles later", cycle,
-             first_fill_cycle - return_cycle);
-    if (first_fill_cycle - return_cycle != latency)
-      model.fail($sformatf("return latency %0d after the reset, %0d before it", first_fill_cycle - return_cycle,
+    $display("cycle %0d: return after the reset: first four registers %0d cycles later", cycle,
+             model.return_latency(last_event_order));
+    if (model.return_latency(last_event_order) != latency)
+      model.fail($sformatf("return latency %0d after the reset, %0d before it", model.return_latency(last_event_order),
                            latency));
     retire_all();
     check_quiet();
