@@ -11,8 +11,9 @@ Terms
 A *register* is 65 bits: 64 data bits and the deferred-exception bit (NaT). A *position* is a logical stack
 slot, counted by a 16-bit number that rises towards younger frames. Every position in use stays within
 32,768 of position 0, so positions never wrap. The store slot of position ``p`` is ``p[10:0]``, in bank
-``p[2:0]`` at row ``p[10:3]``. A *group* is four positions ``4k`` to ``4k+3``, and a working-file beat
-always belongs to one group. A *tag* is the 5-bit checkpoint tag of the branch/frame port.
+``p[2:0]`` at row ``p[10:3]``. A *group* is four positions ``4k`` to ``4k+3``. A spill beat always belongs
+to one group, and a fill beat to four consecutive positions. A *tag* is the 5-bit checkpoint tag of the
+branch/frame port.
 
 Cycle ``c`` is the clock period that ends with rising edge ``c+1`` of ``clk``. A signal *presented in cycle
 c* is sampled at edge ``c+1``.
@@ -268,8 +269,10 @@ retire the sender raises the commit bit of lanes of the retired tag, and at a mi
 the mask bits of the lanes that it discards and may drop valid on a beat left empty. Ready may fall at any
 time.
 
-Each beat carries up to four registers of one group. Lane ``i`` holds position ``4k+i``, and the group
-``k`` is not on the port: both sides derive it from the order of the stream.
+Each beat carries up to four registers of four consecutive positions, and lane ``i`` holds the position whose
+low two bits are ``i``. A spill beat holds positions of one group, so lane ``i`` holds ``4k+i``. A fill beat
+holds the four positions below the point that the fill stream has reached (see Fill stream). Positions are
+not on the port: both sides derive them from the order of the stream.
 
 Spill stream
 ~~~~~~~~~~~~
@@ -297,13 +300,33 @@ Fill stream
 ~~~~~~~~~~~
 
 The block sends the registers of each fill order in program order, each order from its highest position
-down. Registers of consecutive orders share a beat when they are consecutive positions of one group, so a
-stream of returns moves four registers a cycle whatever their frame sizes. A fill order of an event after a mispredict
-never shares a beat with a fill order of an event before that mispredict. In a beat, lane ``i`` holds
-position ``4k+i`` whatever the order of sending.
+down. Registers of consecutive orders share a beat when their positions continue, that is when an order's
+highest position lies just below the lowest position of the order before it, so a stream of returns moves
+four registers a cycle whatever their frame sizes and alignment. A fill order of an event after a
+mispredict never shares a beat with a fill order of an event before that mispredict.
 
-A return whose frame is in the store and that meets no other work shows its first beat in cycle ``c+6``
-when it is presented in cycle ``c``. If part of the order lies below ``bottom``, the block first reads it
+Let ``s`` be one above the highest position that the stream has still to send: the top of the oldest fill
+order that is not yet complete, less the registers of that order already received. A fill beat holds
+positions ``s-4`` to ``s-1``, and lane ``i`` holds the one of them whose low two bits are ``i``, which is
+``s-1 - ((s-1-i) mod 4)``. The mask marks the positions sent, and they always run down from ``s-1``
+without a gap, apart from lanes removed by the discard rule. A beat stops short of four lanes where the
+order ends and no younger order continues it, where the store does not yet hold the next position (it
+lies below ``bottom``), or where a mispredict separates the orders. The working file keeps ``s`` from its
+own fill orders, so it knows the position of every lane without a position on the port.
+
+For example, ``top_fe`` is 245 (``4k+1`` with ``k`` = 61) and a return orders a fill of positions 239 to
+244:
+
+======  =====  ==============  ==============  ==============  ==============  ======
+beat    ``s``  lane 0          lane 1          lane 2          lane 3          mask
+======  =====  ==============  ==============  ==============  ==============  ======
+first   245    244 (``4k``)    241 (``4k-3``)  242 (``4k-2``)  243 (``4k-1``)  1111
+second  241    240 (``4k-4``)  237, not sent   238, not sent   239 (``4k-5``)  1001
+======  =====  ==============  ==============  ==============  ==============  ======
+
+A return whose frame is in the store and that meets no other work delivers its four highest registers, or
+its whole frame when it holds fewer, in its first beat, which it shows in cycle ``c+6`` when it is
+presented in cycle ``c``. If part of the order lies below ``bottom``, the block first reads it
 from L2 into the store, and the beats follow when it arrives. Such a read of position ``q`` waits while a
 live checkpoint older than the return holds a ``top_fe`` above ``q + 2048``. A parity error in a register
 read for the fill sets that register's NaT bit as delivered.
@@ -413,7 +436,7 @@ Where requests meet
    * - requests
      - outcome
    * - a spill beat and a fill beat in one cycle
-     - Both channels transfer. The store serves one group a cycle in program order of the orders, so a fill
+     - Both channels transfer. The store serves one beat a cycle in program order of the orders, so a fill
        of positions that an earlier spill writes delivers the spilled values.
    * - retire and mispredict of one tag in one cycle
      - The retire is applied first, so the tag is no longer live. The mispredict is ignored and logged as

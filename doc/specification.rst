@@ -74,9 +74,10 @@ The store holds 2,048 registers of 65 bits (64 data bits and the NaT bit) in eig
 kept in bank ``p[2:0]`` at row ``p[10:3]``, so any four consecutive positions fall in four different banks,
 and one access of four registers takes four banks and eight macros. The store makes at most one such access
 a cycle, read or write. A tagged event writes both checkpoint macros in the same cycle, so the functional
-peak is ten macros (eight 256x34 and two 32x46, 18 mW by the requirements' figures). A working-file beat holds an aligned group
-(positions ``4k`` to ``4k+3``) and so takes banks 0 to 3 or banks 4 to 7. A background beat follows the
-backing-store slots and can start at any position, which is why both crossbars rotate.
+peak is ten macros (eight 256x34 and two 32x46, 18 mW by the requirements' figures). A spill beat holds an aligned group
+(positions ``4k`` to ``4k+3``) and so takes banks 0 to 3 or banks 4 to 7. A fill beat holds four
+consecutive positions from where the fill stream stands, and a background beat follows the backing-store
+slots, so both can start at any position, which is why both crossbars rotate.
 
 Each bank has two ``fakeram7_256x34`` macros, and all 68 bits of a row are used.
 
@@ -98,7 +99,7 @@ Checkpoint store
 The checkpoints sit in two ``fakeregfile_32x46`` macros, one 92-bit entry for each tag, with both clocks of
 each macro tied to ``clk``. The checkpoint store takes 90 bits from the engine, writes bits 44:0 into the
 low macro and bits 89:45 into the high macro, and adds an even parity bit to each half in bit 45. An entry
-holds the front-end state from before its event in 56 of the 90 bits:
+holds the front-end state from before its event in 72 of the 90 bits:
 
 ================  =======  ================================================================
 field             bits     meaning
@@ -107,16 +108,17 @@ field             bits     meaning
 ``bof - top_fe``  25:16    first position of the frame, as an offset above ``top_fe``
 ``sof``           32:26    size of frame
 ``sol``           39:33    size of locals
-``top_fe - 1``    55:40    first position of a fast return read (see Store access)
-                  89:56    written as 0
+``top_fe - 1``    55:40    highest position of a fast return read (see Store access)
+``top_fe - 4``    71:56    lowest position of a fast return read
+                  89:72    written as 0
 ================  =======  ================================================================
 
 The backing-store address of ``top_fe`` is not stored. The engine derives the slot of any position ``p``
 from the position alone, as ``p + floor(p / 63)`` slots above ``BSP_BASE``. ``bof`` is stored as an offset,
 which is at most 255 because the working file holds ``[top_fe, bof + sof)`` and at most ``WF_SIZE``
-registers after each call and frame marker, and a return only lowers ``bof``. ``top_fe - 1`` is stored so
-that a return presented in the first cycle allowed after a mispredict can take the fast return read, which
-starts before the restored ``top_fe`` reaches its register.
+registers after each call and frame marker, and a return only lowers ``bof``. ``top_fe - 1`` and ``top_fe - 4``
+are stored so that a return presented in the first cycle allowed after a mispredict can take the fast
+return read, which starts before the restored ``top_fe`` reaches its register.
 
 A flop copy of ``top_fe`` for each of the 32 tags (512 flops) serves the hold rules, because those compare
 against every live checkpoint in the same cycle.
@@ -163,7 +165,7 @@ then compare without ambiguity, including 32 returns of 127 registers that span 
 
 The front end keeps ``bof - top_fe`` as a 10-bit offset beside the 16-bit pointers, so that the spill and
 fill tests of an event work on short sums and the update loop fits in one cycle. It also registers
-``top_fe - 1`` in every cycle for the fast return read.
+``top_fe - 1`` and ``top_fe - 4`` in every cycle for the fast return read.
 
 Whenever ``top`` moves down, ``dirty`` and ``bottom`` are clamped to at most ``top``. A register that goes
 back to the working file can be changed there before it is spilled again. Its old copy in L2 or in the
@@ -190,6 +192,11 @@ A spill beat passes three steps before the store:
 #. One cycle after entry, the 32 hold compares run on the buffer entry. The beat can't leave the buffer
    before its hold is known.
 
+A beat of a cancelled event can cross the port at the mispredict's edge and enter the buffer before the
+cancel is decoded. Its lanes are cleared a cycle later, and the empty entry is removed in the cycle after
+that. Only entries that still hold lanes count as spill work, so such an entry holds back no fill and no
+fast return read.
+
 ``wf_spill_ready`` is registered, and it is high only while the buffer has room for every beat that can still
 arrive. A lane can therefore cross the port while its store write is held, as the interface allows. A spill
 that waits for an older fill order sees that order issued one cycle late. A new fill order is always younger
@@ -198,16 +205,21 @@ beat at the head of the buffer is written at ``top``, and ``top`` advances. When
 advances over the oldest clean registers. When none is clean, background spill runs until it has cleaned
 enough, whatever the water marks say, and the spill waits.
 
-A fill order is served from its highest position down, one group a cycle. Each order keeps its highest
-position, and the iterator keeps the highest one still to read, so no decrement stands in front of the lane
-search. The fill queue's iterator packs the lanes of up to four consecutive orders into one group. It also
-extends an open group with a return that is still in E1, and keeps the extension only if that return is
-accepted as a fill. An order that follows a pending top repair never shares a group with older orders,
-even when the restored ``top_fe`` makes the positions continue, because the repair must come between them.
+A fill order is served from its highest position down, one beat a cycle. A beat takes the four positions
+from the highest one still to read down, whatever their alignment, and each position goes to the lane of
+its low two bits. Each order keeps its highest position, and the iterator keeps the highest one still to
+read, so no decrement stands in front of the lane search. The search measures each order's lowest position
+and ``bottom`` as offsets below that position, in four subtractions from registers, and every lane test is
+a compare of an offset with 0 to 4. The iterator packs the lanes of up to four consecutive orders into one
+beat, and stops at the first position below ``bottom``. It also extends an open beat with a return that is
+still in E1, and keeps the extension only if that return is accepted as a fill. An order that follows a
+pending top repair never shares a beat with older orders, even when the restored ``top_fe`` makes the
+positions continue, because the repair must come between them. The read crossbar gives each lane of a fill
+read the bank of its position, and each lane of a background read the bank of its slot.
 
 The fill limit is sixteen because an order stays outstanding until its last register has crossed the port,
 about ten cycles after its return is presented. With eight, a return that the limit held back arrived after
-the group that it shares with the order before had been read, so that group went out in two beats, and a
+the beat that it shares with the order before had been read, so those positions went out in two beats, and a
 stream of short returns moved 3.941 registers a cycle. The fill queue keeps its orders in place. The four
 orders at the iterator are copied into window registers, so the lane search starts from flops and not from
 a 16-way read. For each advance of zero to four orders, the next window is prepared from the window, the
@@ -248,12 +260,15 @@ write data is spread over the eight banks before that choice, and the write cros
 write, row and poison bits of an access.
 
 The fast return read keeps the return latency at six cycles. A return in the branch port register (E0),
-with no order work pending and room in the fill output queue, loads the group of ``top_fe - 1`` into the
-store request flops at the edge that moves the return into the event registers (E1). During a restore the
-group comes from the
-checkpoint entry instead. The read is speculative. It is kept only if in E1 the event is accepted as a fill
-and the group lies wholly at or above ``bottom``. Otherwise its data is dropped and the order is served
-like any other. An access chosen in the same cycle waits one cycle in a deferred request register. A pending
+with no order work pending and room in the fill output queue, loads the four positions ``top_fe - 4`` to
+``top_fe - 1`` into the store request flops at the edge that moves the return into the event registers
+(E1). The four banks and their rows come from the registered ``top_fe - 1`` and ``top_fe - 4`` alone: a
+bank at or below bit 2:0 of ``top_fe - 1`` takes the row of ``top_fe - 1``, and the others the row of
+``top_fe - 4``. During a restore both positions come from the checkpoint entry instead. The read is
+speculative. It is kept only if in E1 the event is accepted as a fill and ``top_fe - 4`` lies at or above
+``bottom`` (below position 4, only when ``bottom`` is 0). In E1 the return's size, capped at four, picks
+the lanes, and it is ``sol - offset`` of the front end, a 7-bit difference of two registers. Otherwise its
+data is dropped and the order is served like any other. An access chosen in the same cycle waits one cycle in a deferred request register. A pending
 top repair is folded into a fast read, because it would have set ``top`` to the same restored ``top_fe``.
 
 Background spill and fill
@@ -405,14 +420,6 @@ Known limits
   from the cycle in which its request is sent.
 * Sequence numbers are compared by their difference, which is correct while fewer than 64 orders are
   placed during the life of any one order.
-* A spill beat of a cancelled event that crosses the port at the mispredict edge enters the spill buffer
-  before the cancel is decoded. Its lanes are cleared a cycle later, but the empty entry counts as spill
-  work for that cycle, so a return presented two cycles after such a mispredict takes the slow path and
-  shows its first beat after 10 cycles. This is taken as contention with cancelled work, which the
-  latency requirement leaves out.
-* The return latency counts to the first fill beat. When ``top_fe`` is not a multiple of four, that beat
-  holds fewer than four registers, and the first four are complete three cycles later (cycle ``c+9`` for
-  ``top_fe = 4k+1``).
 * After a mispredict, ``top_fe`` is restored at edge ``c+4``. The store's ``top`` follows once older work
   is done, at edge ``c+6`` at the earliest when a cancelled spill has moved it.
 
@@ -487,7 +494,7 @@ Where the interface was silent, the models made these choices:
 * A frame marker presented while no tag is live is committed at once.
 * The spill of a frame marker is never held by the checkpoint of its own tag, because only frame markers,
   which don't lower ``top_fe``, can lie between that branch and the marker.
-* A return meets its latency only because its first group is read in the cycle of the front-end update,
+* A return meets its latency only because its first beat is read in the cycle of the front-end update,
   which the fast return read does.
 
 The models leave out the following, so these points rest on the testbench alone:
@@ -526,7 +533,7 @@ stage has one full cycle, wire included.
      - E5
    * - return fill
      - branch port register
-     - event registers, and the store request flops loaded with the group of ``top_fe - 1``
+     - event registers, and the store request flops loaded with the four positions below ``top_fe``
      - bank request register
      - macro read
      - bank read register, parity check
@@ -545,7 +552,7 @@ sustained and latency runs.
 ==============================  ===========  ===========  ==============================
 latency without contention      required     planned      measured
 ==============================  ===========  ===========  ==============================
-return, first beat              6 cycles     6 cycles     at simulation, see the README
+return, first four registers    6 cycles     6 cycles     at simulation, see the README
 mispredict, top restored        5 cycles     4 cycles     at simulation, see the README
 ==============================  ===========  ===========  ==============================
 
