@@ -144,6 +144,26 @@ var
 
 -- tags, slots and groups
 
+-- lane of the highest position of a fill beat, from which its positions run down
+function top_lane(beat: beat_t): lane_t;
+var best: lane_t;
+    found: boolean;
+begin
+  best := 0;
+  found := false;
+  for l: lane_t do
+    if beat.lane[l].valid then
+      if !found then
+        best := l;
+        found := true;
+      elsif beat.lane[l].pos > beat.lane[best].pos then
+        best := l;
+      end;
+    end;
+  end;
+  return best;
+end;
+
 function age(t: tag_t): live_t;
 begin
   return (t + TAGS - oldest) % TAGS;
@@ -906,7 +926,7 @@ var i: order_count_t;
     p: position_t;
 begin
   for k: lane_t do
-    alias lane: fill_queue[0].lane[LANES - 1 - k] do
+    alias lane: fill_queue[0].lane[(top_lane(fill_queue[0]) + LANES - k) % LANES] do
       if lane.valid then
         p := lane.pos;
 
@@ -1061,6 +1081,7 @@ rule "block reads a fill beat from the store"
 ==>
 var i: order_count_t;
     p: position_t;
+    taken: 0..LANES;
     more: boolean;
 begin
   i := current_fill();
@@ -1073,6 +1094,7 @@ begin
   for l: lane_t do
     fill_queue[fill_count].lane[l].valid := false;
   end;
+  taken := 0;
   more := true;
   while more do
     if store[slot(p)].pos != p then
@@ -1086,8 +1108,9 @@ begin
       lane.value := store[slot(p)].value;
     end;
     orders[i].sent := p;
+    taken := taken + 1;
     more := false;
-    if p % LANES != 0 & p > bottom then
+    if taken < LANES & p > bottom then
       if orders[i].sent > orders[i].low then
         p := p - 1;
         more := true;

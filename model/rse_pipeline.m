@@ -115,6 +115,26 @@ var
 
 -- tags and ages
 
+-- lane of the highest position of a fill beat, from which its positions run down
+function top_lane(beat: beat_t): lane_t;
+var best: lane_t;
+    found: boolean;
+begin
+  best := 0;
+  found := false;
+  for l: lane_t do
+    if beat.lane[l].valid then
+      if !found then
+        best := l;
+        found := true;
+      elsif beat.lane[l].pos > beat.lane[best].pos then
+        best := l;
+      end;
+    end;
+  end;
+  return best;
+end;
+
 function age(tags: tags_t; t: tag_t): live_t;
 begin
   return (t + TAGS - tags.oldest) % TAGS;
@@ -377,7 +397,7 @@ procedure working_file_takes(beat: beat_t; m: tag_register_t);
 var i: order_count_t;
 begin
   for k: lane_t do
-    alias lane: beat.lane[LANES - 1 - k] do
+    alias lane: beat.lane[(top_lane(beat) + LANES - k) % LANES] do
       if lane.valid then
         if m.valid & cancels(partner.tags, lane.tag, lane.commit, m.tag) then
           -- dropped by the receiver at the mispredict's own edge
@@ -550,6 +570,7 @@ var moved: boolean;
     i: order_count_t;
     p: position_t;
     issue: beat_t;
+    taken: 0..LANES;
     more: boolean;
     accepted: boolean;
 begin
@@ -652,7 +673,7 @@ begin
   -- fill transfer: the block moves top down
   if presented.valid & fill_ready then
     for k: lane_t do
-      alias lane: presented.lane[LANES - 1 - k] do
+      alias lane: presented.lane[(top_lane(presented) + LANES - k) % LANES] do
         if lane.valid then
           i := ORDERS;
           for j: order_index_t do
@@ -721,6 +742,7 @@ begin
   for l: lane_t do
     issue.lane[l].valid := false;
   end;
+  taken := 0;
   more := true;
   while more do
     alias lane: issue.lane[p % LANES] do
@@ -731,8 +753,9 @@ begin
       lane.cancelled := false;
     end;
     block.orders[i].sent := p;
+    taken := taken + 1;
     more := false;
-    if p % LANES != 0 then
+    if taken < LANES then
       if block.orders[i].sent > block.orders[i].low then
         p := p - 1;
         more := true;
