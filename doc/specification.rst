@@ -822,7 +822,7 @@ The top is laid out west to east as:
 
 In the planned outline the west end is 43.2 um wide and the central column 82.08 um. On the outline that
 the synthesized design sets (see Outline at RTL freeze), the west end keeps 43.2 um and the central column
-is 124.848 um wide. The bank row lies on the strip's centre line
+is 124.416 um wide. The bank row lies on the strip's centre line
 with the banks upright and abutted. The checkpoint macros stand one above the other near the west edge,
 mirrored so that their pins face east towards the engine.
 
@@ -956,14 +956,17 @@ sites), 28,186.2 um2, an aspect ratio of 5.00 and 52.0% of the synthesized area.
 the same rectangle.
 
 This is the outline in use. The bank row takes 8 x 25.92 um on the centre line, with bands of 13.5 um above
-and below it for the buses. Of the 168.156 um left, the west end keeps the planned 43.2 um and the central
-column gets 124.848 um (289 steps of 0.432 um), so that banks 4 to 7 stay on the 0.432 um grid of sites and
-M5 tracks that their pins need. Bank 7 then ends 0.108 um short of the east edge. The column lies between
-146.88 and 271.728 um, and the centre of the farthest bank is about 153 um from the centre of the column,
+and below it for the buses. Of the 168.156 um left, the west end keeps the planned 43.2 um, and bank 7 ends
+the macro halo of 0.54 um short of the east edge, so that the neighbour to the east meets no bank metal
+within the halo of the boundary. The central column gets the remaining 124.416 um, 288 steps of 0.432 um, so
+that banks 4 to 7 stay on the 0.432 um grid of sites and M5 tracks that their pins need. Every macro then
+keeps at least its halo inside the block: the banks 13.5 um from the long edges and 0.54 um from the east
+edge, and the checkpoint macros 2.16 um from the west edge. The column lies between 146.88 and 271.296 um,
+and the centre of the farthest bank is about 153 um from the centre of the column,
 which adds about 21 um to the wire of the E4 to E5 estimate, and the wider bands add about 4 um to its
 run north. The centre third of a long edge, from 125.2 to 250.3 um, is 125.2 um long. It covers the column's
 west 103.5 um and the east 21.7 um of bank 3, so about a sixth of the port pins and their registers sit
-above and below bank 3, and the column's east 21.4 um has none. The column is not centred on the strip
+above and below bank 3, and the column's east 21.0 um has none. The column is not centred on the strip
 because the west end keeps its planned width. The centre third is 125.2 um,
 one pin every 0.216 um on the north edge and every 0.43 um on each of M5 and M7, and the west edge carries
 its 149 pins over 75.06 um.
@@ -974,7 +977,8 @@ and the placer's repair then add about a fifth to the top's cell area, so the fi
 flat in ``route_6``, and the routed top uses
 the room that the outline leaves in the bands east of the column. The floorplan check holds the starting
 utilization, the synthesized cells of both levels and the 18 macros over the core, at 52% within 3 points,
-and reports the flat figure of the placed design for information.
+and reports the flat figure of the placed design for information. It also holds every macro of the top at
+least its halo (``MACRO_PLACE_HALO``) inside the die on every side.
 
 An earlier outline of 410.4 x 82.08 um (33,685.6 um2) applied the 52% rule to the area after placement
 repair. That area counted about 21,000 cells of port buffers and repair, most of them repeaters that the

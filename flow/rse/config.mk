@@ -32,12 +32,12 @@ export EQUIVALENCE_RESETS = rst_n presetn
 # The outline is the specification's outline at RTL freeze: 52% of the synthesized cells and macros at 5:1,
 # 278 rows of 0.27 um by 6,954 sites of 0.054 um, 375.516 x 75.06 um. The bank row takes 8 x 25.92 um on the
 # centre line, with bands of 13.5 um above and below it. Of the 168.156 um left, the west end keeps the
-# planned 43.2 um and the central column takes 124.848 um, so that banks 4 to 7 stay on the 0.432 um grid of
-# sites and M5 tracks that the banks' pins need. Bank 7 ends 0.108 um short of the east edge.
+# planned 43.2 um and the central column takes 124.416 um (288 steps of the 0.432 um grid of sites and M5
+# tracks that the banks' pins need). Bank 7 then ends 0.54 um, one macro halo, short of the east edge.
 export DIE_AREA = 0 0 375.516 75.06
 export CORE_AREA = 0 0 375.516 75.06
 export WEST_END_WIDTH = 43.2
-export CENTRAL_COLUMN_WIDTH = 124.848
+export CENTRAL_COLUMN_WIDTH = 124.416
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rse/macros.tcl
 export MACRO_PLACE_HALO = 0.54 0.54
 export MACRO_ROWS_HALO_X = 0.54
