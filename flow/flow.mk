@@ -155,8 +155,8 @@ check-floorplan-bank: place-bank
 check-floorplan-top: place-top
 	$(call check_floorplan,rse)
 
-# Show that the floorplan check fails on a bank with planted faults
-test-check-floorplan: place-bank
+# Show that the floorplan check fails on a bank and on a top with planted faults
+test-check-floorplan: place-bank place-top
 	$(call level_make,rse_bank) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/bank_floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults \
 		CASE_INPUT=$(call results,rse_bank)/3_place.odb CASE_OUTPUT=$(FLOW_BUILD)/rse_bank/faults.odb
 	@if $(call level_make,rse_bank) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_faults \
@@ -164,7 +164,18 @@ test-check-floorplan: place-bank
 		echo "test-check-floorplan: the check passed a bank with planted faults"; exit 1; fi
 	@grep -q "FAIL u_sram_low.u_macro is R0" $(FLOW_BUILD)/rse_bank/check_faults.log
 	@grep -q "FAIL pin rd_parity_error" $(FLOW_BUILD)/rse_bank/check_faults.log
-	@echo "test-check-floorplan: the check found both planted faults"
+	@echo "test-check-floorplan: the check found both planted faults of the bank"
+	$(call level_make,rse) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/top_floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults \
+		CASE_INPUT=$(call results,rse)/3_place.odb CASE_OUTPUT=$(FLOW_BUILD)/rse/faults.odb
+	@if $(call level_make,rse) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_faults \
+		CHECK_LEVEL=rse CHECK_DATABASE=$(FLOW_BUILD)/rse/faults.odb CHECK_BANK_AREA=$(call results,rse_bank)/cell_area.txt \
+		CHECK_SYNTH_NETLIST=$(call results,rse)/1_2_yosys.v > $(FLOW_BUILD)/rse/check_faults.log 2>&1; then \
+		echo "test-check-floorplan: the check passed a top with planted faults"; exit 1; fi
+	@grep "FAIL u_bank_7 lies 0.108 um from the east edge" $(FLOW_BUILD)/rse/check_faults.log || \
+		{ echo "test-check-floorplan: bank 7 at 0.108 um from the east edge was not found"; exit 1; }
+	@grep "FAIL .*u_regfile_low.* lies 0.270 um from the west edge" $(FLOW_BUILD)/rse/check_faults.log || \
+		{ echo "test-check-floorplan: the checkpoint macro at 0.27 um from the west edge was not found"; exit 1; }
+	@echo "test-check-floorplan: the check found both planted faults of the top"
 
 # Show that the floorplan check fails on a top whose synthesized netlist lists every cell twice
 test-starting-utilization: place-top

@@ -72,6 +72,45 @@ if {$intruders == 0} {
     pass "no cell within 0.54 um of a macro"
 }
 
+# Check that every macro keeps its halo inside the die
+# A bank's SRAMs stand at its own edges by design, so only the top is held to this. There the block's
+# neighbours must meet no macro metal within the halo of the boundary.
+if {$level eq "rse"} {
+    if {![info exists ::env(MACRO_PLACE_HALO)] || [llength $::env(MACRO_PLACE_HALO)] != 2} {
+        fail "no MACRO_PLACE_HALO of two values in the settings"
+    } else {
+        lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+        set dbu [$block getDbUnitsPerMicron]
+        set nearest {}
+        set inside 1
+        foreach macro $macros {
+            set box [$macro getBBox]
+            set sides [list \
+                west [expr {[$box xMin] - [$die xMin]}] $halo_x \
+                east [expr {[$die xMax] - [$box xMax]}] $halo_x \
+                south [expr {[$box yMin] - [$die yMin]}] $halo_y \
+                north [expr {[$die yMax] - [$box yMax]}] $halo_y]
+            foreach {side clearance halo} $sides {
+                if {$clearance < round($halo * $dbu)} {
+                    set inside 0
+                    fail [format "%s lies %.3f um from the %s edge, inside its halo of %.3f um" \
+                        [$macro getName] [micron $clearance] $side $halo]
+                }
+                if {![llength $nearest] || $clearance < [lindex $nearest 0]} {
+                    set nearest [list $clearance $side [$macro getName]]
+                }
+            }
+        }
+        if {![llength $macros]} {
+            fail "no macro to hold to its halo"
+        } elseif {$inside} {
+            lassign $nearest clearance side name
+            pass [format "every macro at least its halo (%s x %s um) inside the die, nearest %s at %.3f um from the %s edge" \
+                $halo_x $halo_y $name [micron $clearance] $side]
+        }
+    }
+}
+
 # Check macro places and orientations
 proc expect_macro {inst orient edge} {
     set box [$inst getBBox]
