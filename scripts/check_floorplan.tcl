@@ -299,7 +299,8 @@ if {$::env(MAX_ROUTING_LAYER) ne $top_layer || $::env(MIN_ROUTING_LAYER) ne "M2"
 }
 
 # Trace every scan chain from its input to its output
-# The search passes buffers and inverters, which port buffering and repair put on the chain.
+# The search passes buffers and inverters, which port buffering and repair put on the chain. Repair also
+# sizes an inverter on a chain up to a clock inverter (CKINVDC) now and then.
 proc scan_next {start output} {
     set nets [list $start]
     set seen {}
@@ -328,7 +329,7 @@ proc scan_next {start output} {
             if {$pin eq "D" && [string match DLL* $master]} {
                 return [list latch $inst]
             }
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 set next [[$inst findITerm Y] getNet]
                 if {$next ne "NULL"} {
                     lappend nets $next

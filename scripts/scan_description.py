@@ -155,7 +155,7 @@ def kind_of(cell, blocks):
         return "lockup"
     if re.match(r"(BUF|HB)", cell):
         return "buffer"
-    if re.match(r"INV", cell):
+    if re.match(r"(CK)?INV", cell):
         return "inverter"
     return "other"
 
