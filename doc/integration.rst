@@ -20,8 +20,37 @@ Inside, from west to east, the block holds the west end (engine, checkpoint macr
 slave and reset synchronizers), store banks 0 to 3, the central datapath column and store banks 4 to 7.
 The banks are hardened blocks (``rse_bank``, 25.92 x 48.06 um each) in one row along the strip's centre
 line. The working-file and L2 pins sit in the centre third of their edges (125.2 to 250.3 um from the west
-edge), mostly above and below the central column, which spans 146.88 to 271.728 um, so the partners' buses
+edge), mostly above and below the central column, which spans 146.88 to 271.296 um, so the partners' buses
 should meet the block there.
+
+Edges and clearances
+~~~~~~~~~~~~~~~~~~~~
+
+Every macro stands at least its placement halo of 0.54 um inside the block's boundary, so you meet no macro
+metal closer to the boundary than that. Standard-cell rows, their M1 and M2 rails and the M8 straps run out
+to the boundary wherever no macro stands in the way, as in any standard-cell block, so keep your own
+spacing to the boundary on every side. Distances are from the boundary, in um:
+
+=====  ================================  ===============================  =====================================
+edge   nearest macro                     standard cells                   signal pins
+=====  ================================  ===============================  =====================================
+north  banks 0 to 7, 13.5; checkpoint    rows to the edge                 580 on M5 and M7, from 125.29 to
+       macros, 19.668                                                     250.26 from the west edge
+south  banks 0 to 7, 13.5; checkpoint    rows to the edge                 565 on M5 and M7, from 125.29 to
+       macros, 19.632                                                     250.24 from the west edge
+west   checkpoint macros, 2.16;          rows to the edge                 149 on M4 and M6, from 1.07 to 73.74
+       bank 0, 43.2                                                       from the south edge
+east   bank 7, 0.54                      rows to the edge above and       none
+                                         below the bank row only
+=====  ================================  ===============================  =====================================
+
+Each signal pin is a rectangle on the boundary that reaches into the block by 0.084 um on M4 and M5 and by
+0.070 um on M6 and M7, and each sits on a routing track of its layer. The tracks start from the block's
+origin with the platform's offsets (M4 and M5 every 0.048 um from 0.012, M6 and M7 every 0.064 um from
+0.016). The block is 6,954 sites of 0.054 um wide and 278 rows of 0.27 um high, with the first row
+unflipped. If you place the block with its origin on a multiple of 1.728 um in x and 8.64 um in y of your
+own grid, and your grid uses the same offsets, the pins land on your tracks and the rows keep the site grid
+and the orientation of your rows.
 
 Pins and layers
 ---------------
