@@ -33,3 +33,4 @@ outline_4,rse,GDS,375.516 x 75.06,0.000,0.000,not recorded,0,0,9504.1,,uncommitt
 outline_5,rse,GDS,375.516 x 75.06,0.000,0.000,0.006,0,0,10355.1,,uncommitted (fbed721 with 4a02261),outline.rst
 route_6_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.012,0,0,133.0,,de14f25,outline.rst
 route_6_top,rse,GDS,375.516 x 75.06,0.000,0.000,0.006,0,0,10355.1,60.8,de14f25,outline.rst
+halo_1,rse,GDS,375.516 x 75.06,0.000,0.000,0.013,0,0,10272.0,60.8,ca2b37a,halo.rst
