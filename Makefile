@@ -31,6 +31,7 @@ help:
 	@echo "make targets       target figures that the sign-off command does not measure"
 	@echo "make flat-timing   setup and hold across both levels, every mode, at SS and FF"
 	@echo "make clock-report  clock arrival at the port registers and macros of both levels"
+	@echo "make picture-floorplan  floorplan picture of the routed top in runs/top_floorplan.png"
 
 # Sign-off of the design files, testbench and mutants at each level
 ci-signoff-bank:
@@ -87,3 +88,15 @@ picture-top: place-top
 
 picture-final: final-top
 	$(call draw_top,$(call results,rse)/6_final.def,$(PROJECT_DIR)/runs/top_final.png)
+
+# Floorplan picture of the routed top: cells, macros, M8 and M9 straps and pin spans, without signal wires
+# FLOORPLAN_DEF may name another build's routed top, and FLOORPLAN_RUN names the run in the picture. The
+# painter's fonts need the application that klayout -z starts and -zz leaves out.
+FLOORPLAN_DEF ?= $(call results,rse)/6_final.def
+FLOORPLAN_RUN ?= routed top of $(FLOW_BUILD)
+
+.PHONY: picture-floorplan
+picture-floorplan: $(if $(filter $(call results,rse)/%,$(FLOORPLAN_DEF)),final-top)
+	QT_QPA_PLATFORM=offscreen klayout -z -r $(FLOW_DIR)/floorplan_picture.py -rd def_file=$(FLOORPLAN_DEF) \
+		-rd lef_files="$(PICTURE_LEFS)" -rd out_file=$(PROJECT_DIR)/runs/top_floorplan.png -rd width=1800 \
+		-rd caption="$(FLOORPLAN_RUN)"
