@@ -7,7 +7,9 @@ branches, and carries memory BIST for its 18 SRAM macros and an APB register blo
 for 850 MHz as a 5:1 strip between the execution partition and the L2 pipeline, with the store's eight
 banks hardened as the partition `rse_bank`.
 
-![Top level, routed](runs/top_final.png)
+![Floorplan of the top level](runs/top_floorplan.png)
+
+The routed top of release 1.0 (commit 7fec6b8) with its signal wires hidden, drawn by `make picture-floorplan`.
 
 ## Status
 
@@ -123,7 +125,8 @@ cells.
 | `make mutant-proofs` | the bounded proofs that two surviving mutants change nothing at the ports |
 | `make sweep` | the random test with seeds 1 to 400 and the backpressure test with seeds 1 to 100; a failing seed must be listed in `signoff/pending` |
 | `make acceptance` | the acceptance runs: BIST over every macro, BIST over a failing cell planted in each of the 18 macros, and both latencies with the first fill group in each bank; see [tb/README.rst](tb/README.rst) |
-| `make picture-final` | the layout picture above, from the routed top |
+| `make picture-final` | a picture of the routed top with its wires, in `runs/top_final.png` |
+| `make picture-floorplan` | the floorplan picture above: cells, macros, M8 and M9 straps and pin spans of the routed top |
 | `make model` | the two Murphi protocol models |
 
 Each of the project's own checks has a test that plants a fault and sees it fail (`make test-scan-shift`,
