@@ -13,6 +13,7 @@ include scripts/scan_shift.mk
 include scripts/targets.mk
 include scripts/flat_timing.mk
 include scripts/clock_report.mk
+include scripts/crosstalk.mk
 
 
 .PHONY: help test sim ci-signoff-bank ci-signoff-top handoff signoff
@@ -32,6 +33,7 @@ help:
 	@echo "make flat-timing   setup and hold across both levels, every mode, at SS and FF"
 	@echo "make clock-report  clock arrival at the port registers and macros of both levels"
 	@echo "make picture-floorplan  floorplan picture of the routed top in runs/top_floorplan.png"
+	@echo "make crosstalk     coupling capacitance and parallel runs over the banks of the routed top"
 
 # Sign-off of the design files, testbench and mutants at each level
 ci-signoff-bank:
