@@ -289,6 +289,73 @@ top level and 1% in each bank. The sign-off of release 1.0 measured 1.56% on ``V
 top, and 0.18% and 0.16% in a bank. Your grid's drop down to the M9 straps comes on top of these, and the macro
 power behind them is an estimate (see Estimates).
 
+Crosstalk and noise
+-------------------
+
+The block was routed with the router's crosstalk cures turned off, and its sign-off ran no noise analysis
+and no crosstalk delay analysis. Timing reads each coupling capacitor as a capacitor to ground, so a
+neighbour that switches the other way is not counted. The figures below describe the coupling of the
+release 1.0 layout so that you can judge it in your own analysis. They come from ``make crosstalk`` on the
+routed top of release 1.0 (commit 7fec6b8), which reads the extracted parasitics that the hand-off gives as
+``rse.spef`` and the routed DEF of the same run.
+
+=================================================  ==========
+figure                                             release 1.0
+=================================================  ==========
+nets                                               70,800
+capacitance to ground                              87.08 pF
+coupling capacitance, each capacitor counted once  23.74 pF
+coupling share of the total                        21.4%
+nets of 5 fF or more                               7,731
+of those, coupling at least 0.3 of their total     5,628
+of those, coupling at least 0.5 of their total     2,142
+of those, coupling at least 0.7 of their total     56
+=================================================  ==========
+
+The nets with the most coupling are long repeated nets, such as the BIST row broadcast to banks 4 to 7,
+and the block's own output ports. Among the ports, the L2 request data bits couple most, on their way from
+the L2 port registers in the column to the south pins:
+
+====================  ========  ========  ========  ===================================================
+net                   total fF  coupling  coupling  what it connects
+                                fF        ratio
+====================  ========  ========  ========  ===================================================
+``net6188``           37.83     21.09     0.56      a repeater to one gate and the scan input of
+                                                    ``u_store_control.bank_data[36]``
+``net6199``           37.30     20.96     0.56      a repeater to one gate and the scan input of
+                                                    ``u_store_control.bank_row[45]``
+``l2_req_data[51]``   36.51     20.24     0.55      the port buffer to the pin
+``net6428``           32.99     19.85     0.60      a repeater to ``bist_row[7]`` of banks 4 to 7
+``l2_req_data[119]``  25.99     18.92     0.73      the port buffer to the pin
+``wf_fill_data[52]``  34.24     18.69     0.55      a repeater to the pin
+====================  ========  ========  ========  ===================================================
+
+Over the banks the top routes on M6 (east-west) and M7 (north-south). Of its 34,235 um of M6 there, 12,460
+um run on a track next to another net's wire, and of its 20,182 um of M7, 3,697 um. The longest such runs
+reach 45 um, nearly the height of a bank, and their pairs couple about 0.1 fF for each um of run:
+
+=======  =====  ==================================  ==============  ======================
+length   layer  tracks                              coupling of     nets
+                                                    the pair
+=======  =====  ==================================  ==============  ======================
+45.2 um  M7     x 93.648 and 93.712, over bank 1    4.65 fF         ``_050497_``,
+                                                                    ``_050498_``
+45.2 um  M7     x 93.584 and 93.648, over bank 1    4.68 fF         ``_016272_``,
+                                                                    ``_050498_``
+43.5 um  M6     y 42.256 and 42.320, banks 1 and 2  4.67 fF         ``net10266``,
+                                                                    ``net11105``
+38.8 um  M6     y 42.960 and 43.024, banks 1 and 2  4.77 fF         ``net1723``,
+                                                                    ``net10472``
+33.8 um  M7     x 297.040 and 297.104, over bank 4  4.42 fF         ``net6617``, ``net6618``
+=======  =====  ==================================  ==============  ======================
+
+The sign-off command's own extraction of the same layout reads the coupling higher: 35.82 pF of coupling
+against 52.34 pF to ground, a share of 40.6%, with 5,861 of its 7,225 nets of 5 fF or more at a ratio of 0.5
+or more. The two extractions split the wire capacitance differently, so take the share as lying between
+21% and 41%. If you analyse noise or crosstalk delay at chip level, read ``rse.spef``, which keeps every
+coupling capacitor, and include the block's output ports, whose nets carry half or more of their
+capacitance as coupling.
+
 Memory BIST
 -----------
 
