@@ -44,6 +44,8 @@ central column           124.848 um             124.416 um
 bank 7 to the east edge  0.108 um               0.540 um
 setup, SS                +10.3 ps               +37.0 ps
 hold                     +13.5 ps               +13.1 ps
+setup, sign-off          +20.95 ps              +48.26 ps
+hold, sign-off           +5.96 ps               +12.97 ps
 congested edges, GRT     959                    1,251
 overflow left, GRT       601                    215
 router violations        0                      0
@@ -51,13 +53,16 @@ cells, macros included   69,382                 68,104
 standard-cell area       10,360.0 um2           10,272.0 um2
 =======================  =====================  =====================
 
-Timing is the flow's own final report. The standard-cell area counts the top's cells without fill, decap
-and tap cells from each final DEF and the cells' LEF sizes, so both columns are counted alike.
+The first two timing rows are the flow's own final report, and the sign-off rows come from the sign-off
+command's ``slack`` and ``electrical`` checks, which passed on ``halo_1`` (54 and 19 items) as on release
+1.0. Its early run on the placed top passed as well (placement, exceptions, constrained and sdc). The
+standard-cell area counts the top's cells without fill, decap and tap cells from each final DEF and the
+cells' LEF sizes, so both columns are counted alike.
 
 The floorplan check on the final database first failed: chains 8 and 10 broke and 388 scan flops were
 on no chain, because routed repair had sized an inverter on chain 8 (``rebuffer6918``) up to CKINVDCx16,
 which the trace did not pass. The scan description stopped at the same place. Commit ba75f2e lets both
 pass CKINV cells, after which the check passes with 12 chains of 1,151 to 1,152 flops.
 
-Not run on ``halo_1``: the sign-off command, flat timing, the clock report, IR drop, the DRC deck, LVS and the
-hand-off views. The bank was not built again.
+Not run on ``halo_1``: the rest of the sign-off command (the DRC deck, LVS, IR drop and the grid among it),
+flat timing, the clock report and the hand-off views. The bank was not built again.
