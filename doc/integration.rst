@@ -151,8 +151,8 @@ mode       ``clk``          ``pclk``         test controls                 reset
                                                                            period of its clock
 ``bist``   1,176 ps         10 ns, async     ``mbist_en`` at 1, the        as in ``func``
                                              others at 0
-``shift``  10 ns            10 ns, timed     ``test_mode`` and ``scan_en`` resets, ``scan_in`` and ``scan_out``
-                            with ``clk``     at 1                          take a quarter period (2.5 ns)
+``shift``  10 ns            10 ns, timed     ``test_mode`` and             resets, ``scan_in`` and ``scan_out``
+                            with ``clk``     ``scan_en`` at 1              take a quarter period (2.5 ns)
 =========  ===============  ===============  ============================  ==================================
 
 In ``func`` and ``bist`` the test inputs take a quarter of the core period (294 ps) outside the block. A
