@@ -264,6 +264,7 @@
     int latency, cancel_delay, restore_delay, branch_tag, figure;
 
     return_latency_cases();
+    return_after_spill();
 
     // A mispredict cancels queued fill beats and the next return uses the restored state
     branch();

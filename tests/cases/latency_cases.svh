@@ -15,3 +15,39 @@
       model.fail($sformatf("review N2: the last two registers crossed %0d cycles after the return, not %0d",
                            model.orders[id].done_at - model.orders[id].placed_at, RETURN_LATENCY + 3));
   endtask
+
+  // A return that fills the registers that the call just before it spilled
+  // The call spills one aligned group, so that its one spill beat is the only entry of the spill buffer, and
+  // the return comes one to five cycles after it. One of them finds the beat just entered while the return
+  // is in the branch port register. The fill must wait for the write and deliver the spilled values, which
+  // the model checks.
+  task automatic return_after_spill();
+    int spill_order, size, frame;
+    call_chain(4);
+    drain();
+    retire_all();
+    if (model.fe.top_fe % 4 != 0)
+      isolated_return(model.fe.top_fe % 4, "return that aligns top_fe");
+    for (int gap = 0; gap <= 4; gap++) begin
+      frame = model.wf_size + 4 - (model.fe.bof + model.fe.sol - model.fe.top_fe);
+      if (frame < 4 || frame > 127) begin
+        model.fail($sformatf("no call frame spills one group from offset %0d", model.fe.bof + model.fe.sol - model.fe.top_fe));
+        return;
+      end
+      call(frame, 4);
+      spill_order = last_event_order;
+      if (spill_order < 0 || model.orders[spill_order].kind != KIND_SPILL
+          || model.orders[spill_order].lo % 4 != 0 || model.orders[spill_order].hi != model.orders[spill_order].lo + 4) begin
+        model.fail("the call before the return did not spill one aligned group");
+        return;
+      end
+      idle(gap);
+      return_to(124, model.fe.bof - model.fe.top_fe + 4);
+      if (last_event_order < 0 || model.orders[last_event_order].lo != model.orders[spill_order].lo
+          || model.orders[last_event_order].hi != model.orders[spill_order].hi)
+        model.fail($sformatf("return %0d cycles after a call did not fill the call's registers", gap + 1));
+      drain();
+      retire_all();
+      idle(10);
+    end
+  endtask
