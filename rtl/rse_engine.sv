@@ -337,6 +337,7 @@ module rse_engine #(
     .push_fast       (fast_taken),
     .fast_base       (fast_base),
     .early_valid     (return_present),
+    .restore_now     (restore_valid),
     .early_low       (return_low),
     .early_high      (return_high),
     .retire_now      (retire_now),

@@ -16,6 +16,7 @@ module rse_fill_orders (
 
   // return in E1, known before it is accepted
   input  logic        early_valid,
+  input  logic        restore_now,
   input  logic [15:0] early_low,
   input  logic [15:0] early_high,
 
@@ -249,7 +250,9 @@ module rse_fill_orders (
   // Extend an open beat with the return now in E1
   // The beat would otherwise end short of four lanes and the next one would
   // read the same banks again. The extension is kept only if the return is
-  // accepted as a fill.
+  // accepted as a fill. A return in the cycle that records a restore comes
+  // after the mispredict, and the repair that keeps it apart is not yet
+  // pending, so it never extends a beat there.
   logic [1:0]  last_included;
   logic        open_group;
   logic [3:0]  early_offsets;
@@ -270,7 +273,7 @@ module rse_fill_orders (
   end
 
   assign open_group = (lane_ok != 4'd0) && (5'(last_included) + 5'd1 == pending) && (pending < 5'd4)
-                    && !order_reaches[last_included][3] && !repair_pending
+                    && !order_reaches[last_included][3] && !repair_pending && !restore_now
                     && early_valid && (early_high == window_low[last_included]);
 
   always_comb begin

@@ -196,27 +196,39 @@ module rse_store_control (
   logic        fast_q;
   logic [15:0] fast_below_q;
   logic [15:0] fast_lowest_q;
-  logic        fast_ok;
-  logic        fast_wraps;
+  logic [15:0] fast_window [4];
+  logic [16:0] fast_span;
+  logic [3:0]  fast_in_store;
   logic [7:0]  fast_banks;
+  logic [15:0] fast_low;
+  logic        fast_extend;
+  logic [15:0] extend_low;
 
   assign quiet     = ~spill_pending & fill_idle & ~order_valid & reserve_ok;
   assign fast_port = return_port & quiet;
 
-  // Treat positions below 0 as outside the store
-  assign fast_wraps = (fast_below[15:2] == 14'd0) & (fast_below[1:0] != 2'd3);
+  // Find which of the four positions below top_fe lie at or above bottom
+  // The return's size is known only in E1, so each depth is judged here and the size picks one there.
+  assign fast_span = {1'b0, fast_below} - {1'b0, bottom};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fast_q        <= 1'b0;
       fast_below_q  <= 16'd0;
       fast_lowest_q <= 16'd0;
-      fast_ok       <= 1'b0;
+      fast_in_store <= 4'd0;
+      for (int k = 0; k < 4; k++)
+        fast_window[k] <= 16'd0;
     end else begin
-      fast_q        <= fast_port;
-      fast_below_q  <= fast_below;
-      fast_lowest_q <= fast_lowest;
-      fast_ok       <= fast_wraps ? (bottom == 16'd0) : (fast_lowest >= bottom);
+      fast_q         <= fast_port;
+      fast_below_q   <= fast_below;
+      fast_lowest_q  <= fast_lowest;
+      fast_window[0] <= fast_below;
+      fast_window[1] <= fast_below - 16'd1;
+      fast_window[2] <= fast_below - 16'd2;
+      fast_window[3] <= fast_lowest;
+      for (int k = 0; k < 4; k++)
+        fast_in_store[k] <= ~fast_span[16] & (fast_span[15:0] >= 16'(k));
     end
   end
 
@@ -386,6 +398,9 @@ module rse_store_control (
   // Read the first group of a return from the front-end top. A pending top
   // repair is then folded into the read, because it would have set top to the
   // same restored top_fe.
+  logic fast_ok;
+
+  assign fast_ok   = (order_top_count != 3'd0) & fast_in_store[2'(order_top_count - 3'd1)];
   assign fast_real = fast_q & fast_ok & order_valid & ~order_spill;
 
   assign fill_go = ~deferred_valid & ~mispredict_now & fill_valid & reserve_ok;
@@ -450,8 +465,8 @@ module rse_store_control (
 
   assign fill_grant   = fill_go;
   assign read_issue   = {1'b0, fast_real} + {1'b0, fill_go};
-  assign fast_taken   = fast_real;
-  assign fast_base    = fast_low;
+  assign fast_taken   = fast_real | fast_extend;
+  assign fast_base    = fast_real ? fast_low : extend_low;
   assign poison_taken = spill_go & cfg_poison_arm;
 
   // Describe the store access
@@ -614,7 +629,6 @@ module rse_store_control (
   // size up to four picks the lanes, so no 16-bit compare stands in E1.
   logic [3:0]  fast_lanes;
   logic [3:0]  fast_last;
-  logic [15:0] fast_low;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -625,7 +639,60 @@ module rse_store_control (
       fast_lanes[i] = {1'b0, depth} < order_top_count;
       fast_last[i]  = position == order_low;
     end
-    fast_low = (order_top_count == 3'd4) ? fast_lowest_q : order_low;
+    fast_low = fast_window[2'(order_top_count - 3'd1)];
+  end
+
+  // Keep a fast beat open for a return in the next cycle
+  // A return of three registers or fewer leaves lanes of the fast read unused, and the next return's
+  // positions continue below it in the same four banks, which the fast read has already read. The next
+  // return adds its lanes to the beat as it passes from the first to the second read stage, and its order
+  // is taken as a fast one from there.
+  logic        open_valid;
+  logic [2:0]  open_count;
+  logic [3:0]  open_in_store;
+  logic [1:0]  open_top_lane;
+  logic [15:0] open_window [4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid    <= 1'b0;
+      open_count    <= 3'd0;
+      open_in_store <= 4'd0;
+      open_top_lane <= 2'd0;
+      for (int k = 0; k < 4; k++)
+        open_window[k] <= 16'd0;
+    end else begin
+      open_valid    <= fast_real & (order_top_count != 3'd4);
+      open_count    <= order_top_count;
+      open_in_store <= fast_in_store;
+      open_top_lane <= fast_below_q[1:0];
+      open_window   <= fast_window;
+    end
+  end
+
+  // Add the lanes of the next return
+  logic [3:0]  extend_lanes;
+  logic [3:0]  extend_last;
+  logic [2:0]  extend_end;
+
+  always_comb begin
+    extend_lanes = 4'd0;
+    extend_last  = 4'd0;
+    extend_end   = open_count;
+    for (int k = 1; k < 4; k++) begin
+      logic [2:0] step;
+      logic [1:0] lane;
+      step = 3'(k) - open_count;
+      lane = open_top_lane - 2'(k);
+      if (3'(k) >= open_count && step < order_top_count && open_in_store[k]) begin
+        extend_lanes[lane] = 1'b1;
+        extend_last[lane]  = (order_top_count != 3'd4) && (step == order_top_count - 3'd1);
+        extend_end         = 3'(k + 1);
+      end
+    end
+    extend_low  = open_window[2'(extend_end - 3'd1)];
+    fast_extend = open_valid & order_valid & ~order_spill & ~mispredict_now & ~restore_valid & ~repair_pending
+                & (extend_lanes != 4'd0);
   end
 
   always_comb begin
@@ -683,6 +750,16 @@ module rse_store_control (
           stage[s].lanes   <= stage[s-1].lanes & ~killed(stage[s-1].tags, stage[s-1].commits, cancel_tags, retire_now, retire_tag);
           stage[s].commits <= committed(stage[s-1].tags, stage[s-1].commits, retire_now, retire_tag);
         end
+      end
+      if (fast_extend) begin
+        stage[1].lanes <= (stage[0].lanes & ~killed(stage[0].tags, stage[0].commits, cancel_tags, retire_now, retire_tag))
+                        | extend_lanes;
+        stage[1].last  <= stage[0].last | extend_last;
+        for (int i = 0; i < 4; i++)
+          if (extend_lanes[i]) begin
+            stage[1].tags[5*i +: 5] <= order_tag;
+            stage[1].commits[i]     <= 1'b0;
+          end
       end
     end
   end
@@ -830,6 +907,8 @@ module rse_store_control (
 
     if (fast_real)
       top_next = fast_low;
+    if (fast_extend)
+      top_next = extend_low;
     if (fill_go)
       top_next = fill_low;
 
