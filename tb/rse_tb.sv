@@ -1378,6 +1378,7 @@ module rse_tb;
   `include "tests/cases/sweep_faults.svh"
   `include "tests/cases/survivor_cases.svh"
   `include "tests/cases/latency_cases.svh"
+  `include "tests/cases/review3_cases.svh"
 
   // Run
   initial begin
@@ -1444,7 +1445,7 @@ module rse_tb;
 
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
                             "parity", "random", "review", "review2", "bist_macros", "bist_fault",
-                            "latency_banks", "sweep_faults", "survivors"})) begin
+                            "latency_banks", "sweep_faults", "survivors", "review3"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1470,5 +1471,6 @@ module rse_tb;
   initial begin wait (started); if (test_name == "latency_banks") begin test_latency_banks(); finish_run(); end end
   initial begin wait (started); if (test_name == "sweep_faults") begin test_sweep_faults(); finish_run(); end end
   initial begin wait (started); if (test_name == "survivors")    begin test_survivors();    finish_run(); end end
+  initial begin wait (started); if (test_name == "review3")      begin test_review3();      finish_run(); end end
 
 endmodule

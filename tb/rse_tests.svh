@@ -1708,6 +1708,9 @@
     test_sweep_faults();
     test_survivors();
 
+    // Cases of the review of the fill beat shape
+    test_review3();
+
     if (cases_failed > 0)
       $display("%0d review cases failed", cases_failed);
   endtask
