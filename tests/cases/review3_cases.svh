@@ -3,6 +3,9 @@
   task automatic test_review3();
     int failed_before = cases_failed;
 
+    return_near_bottom();
+    return_joins_beat_at_restore();
+    fast_beat_before_continuing_return();
     return_after_cancelled_spill_beat();
     older_lanes_beside_cancelled_lanes();
     return_after_restore_every_lane();
@@ -12,6 +15,154 @@
     retire_during_fast_read();
     if (cases_failed > failed_before)
       $display("%0d fill beat review cases failed", cases_failed - failed_before);
+  endtask
+
+  // Shared steps
+
+  // Count the transferred fill beats that carry lanes of both tags
+  task automatic count_shared_beats(int first_tag, int second_tag, output int shared);
+    int guard = 0;
+    shared = 0;
+    while (work_pending() && guard < 3000) begin
+      bit first_lane, second_lane;
+      step();
+      guard++;
+      if (wf_fill_valid !== 1'b1 || !wf_fill_ready)
+        continue;
+      first_lane = 0;
+      second_lane = 0;
+      for (int i = 0; i < LANES; i++) begin
+        if (!wf_fill_mask[i])
+          continue;
+        first_lane |= int'(wf_fill_tag[5*i +: 5]) == first_tag;
+        second_lane |= int'(wf_fill_tag[5*i +: 5]) == second_tag;
+      end
+      if (first_lane && second_lane)
+        shared++;
+    end
+  endtask
+
+  // A small return whose frame is in the store while top_fe - 4 lies below bottom
+  // Background fill is off, so bottom stays where the full store left it, and the last returns reach it.
+  task automatic return_near_bottom();
+    int top, dirty, bottom, kept_bottom;
+
+    case_begin("return_near_bottom");
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 0);
+    apb_write(REG_LOW_WATER, 0);
+    call_chain(540);
+    drain();
+    retire_all();
+    settle_l2();
+    read_store_state(top, dirty, bottom);
+    kept_bottom = bottom;
+    unwind_to(bottom + 12, 100);
+    retire_all();
+    idle(12);
+    if (model.fe.top_fe != bottom + 12)
+      model.fail($sformatf("top_fe is %0d, not bottom + 12 (%0d)", model.fe.top_fe, bottom + 12));
+
+    // Frames at bottom + 7, bottom + 3, bottom + 1 and bottom
+    isolated_return(5, $sformatf("bottom %0d, return to bottom + 7", bottom));
+    isolated_return(4, $sformatf("bottom %0d, return to bottom + 3", bottom));
+    isolated_return(2, $sformatf("bottom %0d, return to bottom + 1", bottom));
+    isolated_return(1, $sformatf("bottom %0d, return to bottom", bottom));
+    read_store_state(top, dirty, bottom);
+    if (bottom != kept_bottom)
+      model.fail($sformatf("bottom moved from %0d to %0d during the returns", kept_bottom, bottom));
+
+    apb_write(REG_LOW_WATER, 256);
+    check_quiet();
+    unwind_to(model.fe.bof > 600 ? model.fe.bof - 600 : 0, 100);
+    check_quiet();
+    case_end();
+  endtask
+
+  // A return two cycles after a mispredict meets the open last beat of an older return
+  // The return after the mispredict is in E1 in the cycle of the restore, before the top repair is recorded.
+  task automatic return_joins_beat_at_restore();
+    int offset, older_tag, newer_tag, branch_tag, shared;
+    logic [31:0] value;
+
+    case_begin("return_joins_beat_at_restore");
+    fresh_start();
+    call_chain(120);
+    drain();
+    retire_all();
+    for (int size = 10; size <= 17; size++)
+      for (int delay = 0; delay < 2; delay++) begin
+        idle(12);
+        offset = model.fe.bof - model.fe.top_fe;
+        return_to(124, offset + size);
+        older_tag = last_event_tag;
+        idle(delay);
+        branch();
+        branch_tag = last_event_tag;
+        mispredict(branch_tag);
+        return_to(124, 3);
+        newer_tag = last_event_tag;
+        count_shared_beats(older_tag, newer_tag, shared);
+        drain();
+        retire_all();
+        idle(8);
+        apb_read(REG_TOP, value);
+        $display("cycle %0d: return of %0d, branch %0d cycles later, return of 3: %0d shared beats, TOP %0d, top_fe %0d",
+                 cycle, size, delay + 1, shared, value[15:0], model.fe.top_fe);
+        if (shared != 0)
+          model.fail($sformatf("return %0d after the mispredict shared a fill beat with return %0d before it",
+                               newer_tag, older_tag));
+        if (int'(value[15:0]) != model.fe.top_fe)
+          model.fail($sformatf("TOP reads %0d once all work is done, expected %0d", value[15:0], model.fe.top_fe));
+      end
+    check_quiet();
+    case_end();
+  endtask
+
+  // Two returns in consecutive cycles whose positions continue fill four registers together
+  // The first one takes the fast read, whose beat is fixed in E1 while the second return is still in E0.
+  task automatic fast_beat_before_continuing_return();
+    int offset, first_tag, second_tag, beats, guard;
+
+    case_begin("fast_beat_before_continuing_return");
+    fresh_start();
+    call_chain(40);
+    drain();
+    retire_all();
+    for (int size = 1; size <= 3; size++) begin
+      idle(12);
+      offset = model.fe.bof - model.fe.top_fe;
+      return_to(124, offset + size);
+      first_tag = last_event_tag;
+      return_to(124, 4 - size);
+      second_tag = last_event_tag;
+
+      // Count the beats that carry either return
+      beats = 0;
+      guard = 0;
+      while (work_pending() && guard < 200) begin
+        bit ours;
+        step();
+        guard++;
+        if (wf_fill_valid !== 1'b1 || !wf_fill_ready)
+          continue;
+        ours = 0;
+        for (int i = 0; i < LANES; i++)
+          if (wf_fill_mask[i] && int'(wf_fill_tag[5*i +: 5]) inside {first_tag, second_tag})
+            ours = 1;
+        if (ours)
+          beats++;
+      end
+      $display("cycle %0d: returns of %0d and %0d registers in consecutive cycles took %0d fill beats", cycle, size,
+               4 - size, beats);
+      if (beats != 1)
+        model.fail($sformatf("returns of %0d and %0d registers whose positions continue took %0d fill beats, not one",
+                             size, 4 - size, beats));
+      drain();
+      retire_all();
+    end
+    check_quiet();
+    case_end();
   endtask
 
   // A return two cycles after a mispredict whose spill beat crossed the port just before it
