@@ -13,6 +13,7 @@
     parity_slot_of_fill_lane();
     return_streams_of_one_size();
     retire_during_fast_read();
+    shared_beat_cancelled();
     if (cases_failed > failed_before)
       $display("%0d fill beat review cases failed", cases_failed - failed_before);
   endtask
@@ -424,4 +425,47 @@
     case_end();
   endtask
 
+  // A beat shared by an older return and a younger one that a mispredict cancels
+  // The working file holds ready low, so the younger return joins the older one's last beat in the order
+  // queue, and the fast read leaves the older one a last beat of one to three lanes. A pass without the
+  // mispredict shows the shared beat, and the mispredict then comes while the beat waits at each stage.
+  task automatic shared_beat_cancelled();
+    int sizes [4] = '{9, 10, 11, 13};
+    int offset, older_tag, newer_tag, branch_tag, shared;
 
+    case_begin("shared_beat_cancelled");
+    fresh_start();
+    call_chain(100);
+    drain();
+    retire_all();
+    foreach (sizes[k])
+      for (int delay = -1; delay < 12; delay += 2) begin
+        idle(12);
+        fill_hold = 1;
+        offset = model.fe.bof - model.fe.top_fe;
+        return_to(124, offset + sizes[k]);
+        older_tag = last_event_tag;
+        branch();
+        branch_tag = last_event_tag;
+        return_to(124, 5);
+        newer_tag = last_event_tag;
+        if (delay < 0) begin
+          idle(4);
+          fill_hold = 0;
+          count_shared_beats(older_tag, newer_tag, shared);
+          if (shared == 0)
+            model.fail($sformatf("returns of %0d and 5 registers shared no beat", sizes[k]));
+        end
+        else begin
+          idle(delay);
+          fill_hold = delay >= 6;
+          mispredict(branch_tag);
+          idle(4);
+          fill_hold = 0;
+        end
+        drain();
+        retire_all();
+      end
+    check_quiet();
+    case_end();
+  endtask
