@@ -11,8 +11,8 @@ The protocol models then found six more (M1 to M5 and P1), listed in the last ta
 
 The column "covered by" names the testbench run that covers each case, by its plusargs as listed in the
 testbench's runs, and the case within the run, or the check that covers it. Where no test of its own exists
-yet, the row says so. The result is that of the committed testbench on the committed RTL, in which all
-twelve runs pass at the time of writing.
+yet, the row says so. The result is that of the committed testbench on the committed RTL. All twelve runs
+pass except the second review run, which fails on the open items B1 to B3 of the review of the fill beats.
 
 First review
 ------------
@@ -373,6 +373,114 @@ column of 289 x 0.432 um); pin pitches (0.216 um on the north edge, every ninth 
 east-west tracks past bank 3; the IR split (14 mV and 7 mV at 0.70 V); the clock trunk's hub at 172.6 um
 with branches of 151 um; and the BIST schedule (5,445 cycles against 6,500). It did not decide the IR drop
 on the new outline or its routed timing, which the sign-off of ``route_6`` measures.
+
+Review of the fill beats of four consecutive positions
+------------------------------------------------------
+
+The next change made a fill beat carry the four positions below the point that the fill stream has
+reached, each in the lane of its low two bits, so that a return's first four registers cross the fill port
+at ``c+6`` whatever the alignment of ``top_fe``. It also changed the fast return read, the lane search of
+the fill orders, the read crossbar and the spill buffer's count of spill work. The review was given the
+requirements, the changed interface and specification, and the RTL. It ran the twelve listed runs,
+``make sweep`` (random seeds 1 to 400 and backpressure seeds 1 to 100, all passing) and the sign-off
+command's bench, coverage and mutants checks at both levels, and it added directed cases to the second
+review run. With the failing cases in place, only the bench check judged anything. ``+test=review3`` runs
+the cases alone, in about 0.6 s, and the cycles in the table are those of that run. The failing cases B1
+and B2 were also run on the RTL and testbench from before the change. The change resolves N1 and N2 above,
+which ``return_after_cancelled_spill_beat`` and the latency run's ``return_inside_group`` now cover, at 6
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - result
+   * - B1
+     - Background fill is off, and the full store leaves ``bottom`` at 104. A return of 2 registers from
+       ``top_fe`` 107 (presented in cycle 2233, first beat in 2242 on lanes 1 and 2) and a return of 1
+       register from ``top_fe`` 105 (cycle 2256, beat in 2265 on lane 0) take 9 cycles, although each frame is
+       in the store and nothing else is in flight. The fast read is kept only when ``top_fe - 4`` lies at or
+       above ``bottom``, whatever the return's size (``fast_ok`` in ``rse_store_control``), so these returns
+       take the order queue. The RTL before the change took 6 cycles for both, because it compared ``bottom``
+       with the group base 104.
+     - medium
+     - Open. The interface and the requirements give 6 cycles for every frame in the store, and the
+       specification's Store access states the narrower rule. The bottom test must cover only the positions
+       that the return fills, for example by testing ``top_fe - k`` for ``k`` from 1 to 4 at E0 and choosing
+       by the return's size in E1.
+     - ``+test=review2 +seed=4``, case ``return_near_bottom``
+     - fails, 9 cycles
+   * - B2
+     - A return of 13 registers (375 to 387, tag 4) in cycle 4512, a branch (tag 5) in 4513, its mispredict in
+       4514 (``c``), and a return of 3 registers (372 to 374, tag 5 again) in ``c+2``. That return is in E1 at
+       ``c+4``, the cycle of the restore, while the older return's last beat (375 alone) is formed. The
+       open-beat test of ``rse_fill_orders`` (``open_group``) sees no pending repair, because
+       ``rse_store_control`` sets ``repair_pending`` only at edge ``c+5``, so the return extends the beat. The
+       beat shown in cycle 4524 carries 375 on lane 3 with tag 4 and 374, 373 and 372 on lanes 2, 1 and 0 with
+       tag 5, against the rule that fills on both sides of a mispredict never share a beat. The repair then
+       applies once that beat is read and lifts ``TOP`` to 375 against ``TOP_FE`` 372, until the next spill.
+       Over 8 frame sizes and 2 branch distances, 4 of 16 passes share a beat and 2 of them leave ``TOP``
+       wrong. The RTL before the change shows the same at other sizes. The reference model does not check the
+       rule, so random runs see the fault only through ``TOP`` when they stop.
+     - medium
+     - Open. The extension must also be refused in the cycle of the restore, or the repair must be known to
+       the fill orders from that cycle. No data error was seen.
+     - ``+test=review2 +seed=4``, case ``return_joins_beat_at_restore``
+     - fails
+   * - B3
+     - From a quiet block, a return of 1, 2 or 3 registers and, in the next cycle, a return of 3, 2 or 1
+       registers that continues it. The first return takes the fast read, whose lanes are fixed in E1 from its
+       own size (``fast_lanes``) while the second return is still in E0. The two go out in two beats (cycles
+       6177 and 6181 for 151 and for 150 to 148), where the interface says that orders whose positions
+       continue share a beat and gives no reason for the short one. A stream of returns still moves 4
+       registers a cycle, because only its first return can take the fast read.
+     - low
+     - Open. Either the interface states that a younger order shares a beat only if it reaches E1 before the
+       older order's last beat is read, and that a fast beat holds its own return alone, or the block packs
+       them.
+     - ``+test=review2 +seed=4``, case ``fast_beat_before_continuing_return``
+     - fails, two beats
+   * - B4
+     - The README's table of targets and its open items still give the return latency to the first fill beat,
+       N1 at 10 cycles and N2 at ``c+9``. The testbench notes still define ``return_latency_cycles`` by the
+       first fill beat and ``+test=latency_banks`` by the first fill group. The rows N1 and N2 above still
+       point to Known limits, which no longer lists them.
+     - low
+     - Open. These documents follow the change.
+     - none, documentation
+     - open
+
+While B1 to B3 are open, the second review run fails. The sign-off command's bench check lists it as
+pending at both levels, and coverage and mutants, which need every run to pass without a mutant, can't be
+judged and are listed too. The sign-off command's simulation of the netlists repeats that run, so it can't
+pass either. It was not run.
+
+The review found sound: the position of each lane, ``s-1 - ((s-1-i) mod 4)``, in the lane search, the fast
+read and the read crossbar, and the rows of both crossbars across the end of the circular store; the two
+checkpoint fields (72 of the 90 bits), with a return two cycles after a mispredict taking 6 cycles with its
+top register in each of the eight banks and 1 to 5 registers, after a wrong-path return or call
+(``return_after_restore_every_lane``); the size from ``sol - offset``; fast reads that reach below position
+0 with ``bottom`` at 0 (``returns_near_position_zero``); the count of spill work, with a return two cycles
+after a mispredict whose spill beat crossed 0 to 3 cycles before it taking 6 cycles
+(``return_after_cancelled_spill_beat``), and a beat that keeps an older call's lanes beside cancelled ones
+still holding back the return that fills them (``older_lanes_beside_cancelled_lanes``); the slot in
+``PARITY_INFO`` and the NaT bit of a poisoned register at each of the four low-bit values and at 0, 1, 2, 3
+and 5 positions below the top register (``parity_slot_of_fill_lane``); streams of returns of 1 to 7
+registers, which move 1, 2, 3 and then 4 registers a cycle across the end of the store
+(``return_streams_of_one_size``); commit bits when the return's own tag retires 0 to 6 cycles after it
+(``retire_during_fast_read``); and a beat shared by two returns whose younger lanes a mispredict cancels
+while the beat waits at each stage (``shared_beat_cancelled``). These cases pass in ``+test=review2
++seed=4``. By reading, the review found an entry of the spill buffer counted as spill work from the cycle
+after its beat enters the input register until the cycle after its write, which covers every beat with
+lanes, and an emptied entry moves neither ``top`` nor any order. The demand fill's first position, the cut
+of a beat at ``bottom``, and background reads with the collection-word insert, which keep the slot order,
+were also checked by reading. The review did not place the change, so the timing of the size path in E1
+and of the lane search's subtractions is unchecked.
 
 Memory BIST and parity
 ----------------------
