@@ -69,6 +69,7 @@ module rse_fill_orders (
     logic [4:0]  tag;
     logic        commit;
     logic [6:0]  seq;
+    logic        after_mispredict;
   } order_t;
 
   // Orders stay in place, and the pointers have one bit more than the index
@@ -78,6 +79,7 @@ module rse_fill_orders (
   logic [4:0]  tail;
   logic [15:0] cursor_highest;
   logic        cursor_valid;
+  logic        mispredict_seen;
 
   assign count = tail - head;
 
@@ -181,7 +183,7 @@ module rse_fill_orders (
   always_comb begin
     for (int j = 1; j < 4; j++)
       joins[j] = window_valid[j] & (window_high[j] == window_low[j-1]) & ~order_reaches[j-1][3]
-               & (~repair_pending | older(window_seq[j], repair_seq));
+               & ~window[j].after_mispredict & (~repair_pending | older(window_seq[j], repair_seq));
   end
 
   assign included[0] = eligible;
@@ -273,7 +275,7 @@ module rse_fill_orders (
   end
 
   assign open_group = (lane_ok != 4'd0) && (5'(last_included) + 5'd1 == pending) && (pending < 5'd4)
-                    && !order_reaches[last_included][3] && !repair_pending && !restore_now
+                    && !order_reaches[last_included][3] && !repair_pending && !restore_now && !mispredict_seen
                     && early_valid && (early_high == window_low[last_included]);
 
   always_comb begin
@@ -410,6 +412,21 @@ module rse_fill_orders (
   assign pushed.tag     = push_tag;
   assign pushed.commit  = push_commit;
   assign pushed.seq     = push_seq;
+
+  // Mark an order that follows a mispredict
+  // Such an order never shares a beat with the orders before it. A later
+  // mispredict replaces a pending top repair, so the repair alone can't keep
+  // every pair of orders apart. No order is pushed in the cycle of a cancel.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      mispredict_seen <= 1'b0;
+    else if (cancel_any)
+      mispredict_seen <= 1'b1;
+    else if (push)
+      mispredict_seen <= 1'b0;
+  end
+
+  assign pushed.after_mispredict = mispredict_seen;
 
   // Move the window with the iterator
   // Each possible advance is prepared from the window and the four orders
