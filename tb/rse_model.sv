@@ -46,6 +46,7 @@ package rse_model_pkg;
     int top_left;
     longint top_done_at;
     longint done_at;
+    int era;
   } order_t;
 
   typedef struct {
@@ -123,6 +124,7 @@ package rse_model_pkg;
     order_t orders[int];
     int     open_orders[$];
     int     next_order;
+    int     mispredicts;
 
     // working file and the values the block must return
     register_t   wf_value[int];
@@ -332,7 +334,7 @@ package rse_model_pkg;
       orders[id] = '{kind: kind, lo: lo, hi: hi, seq: seq, tag: tag_of[seq], remaining: hi - lo,
                      done: 0, cancelled: 0, cancelled_at: -1, placed_at: now,
                      top_left: (kind == KIND_FILL) ? ((hi - lo < LANES) ? hi - lo : LANES) : 0,
-                     top_done_at: -1, done_at: -1};
+                     top_done_at: -1, done_at: -1, era: mispredicts};
       open_orders.push_back(id);
       if (kind == KIND_SPILL) begin
         for (int p = lo; p < hi; p++) begin
@@ -427,6 +429,7 @@ package rse_model_pkg;
       seq = seq_of_live_tag(tag);
       if (seq < 0)
         return -1;
+      mispredicts++;
       fe = checkpoint[seq];
       while (live.size() > 0 && live[live.size() - 1] >= seq)
         void'(live.pop_back());
@@ -536,9 +539,14 @@ package rse_model_pkg;
         lanes.push_back(i);
         j++;
       end
-      if (check)
+      if (check) begin
+        for (int k = 1; k < matched.size(); k++)
+          if (orders[matched[k].order].era != orders[matched[0].order].era)
+            fail($sformatf("fill beat carries position %0d from before a mispredict and position %0d from after it",
+                           matched[0].position, matched[k].position));
         for (int k = 0; k < matched.size(); k++)
           void'(fill_queue.pop_front());
+      end
     endfunction
 
     // Cycles from a return to the crossing of its four highest registers, or of its whole frame when it holds
