@@ -294,19 +294,21 @@ the testbench. It found these cases:
        mispredict takes the slow path: first beat after 10 cycles. Before the branch port register it
        took 9.
      - medium
-     - None in the RTL. The cancelled beat is counted as contention, which the latency requirement leaves
-       out, and the case is listed in the specification's Known limits.
-     - a directed run of the review, not committed
-     - 10 cycles, as listed
+     - Fixed after release 1.0. The spill buffer counts only entries that still hold lanes as spill work,
+       so the emptied entry no longer sends the return down the slow path.
+     - ``+test=review2 +seed=4``, cases ``return_after_cancelled_spill_beat`` and the N1 case of the survivor
+       cases; ``return_after_spill`` of ``+test=latency`` for an entry that must still count
+     - 6 cycles
    * - N2
      - ``top_fe`` is 245 (``4k+1``) and a return fills 239 to 244. Its first beat at ``c+6`` holds one
        register, and the first four are complete at ``c+9``.
      - medium, high if the requirement's "first four registers" is read literally
-     - None. The plan and the interface read the requirement as the first beat, and a beat holds one group
-       of four, so no design with the first beat at ``c+6`` meets the literal reading for a top inside a
-       group. Listed in Known limits and in the README's open items.
-     - ``+test=latency`` (first beat); a directed run of the review for ``c+9``, not committed
-     - first beat 6
+     - Fixed after release 1.0. A fill beat holds four consecutive positions from where the fill stream
+       stands, and the fast read takes the four positions below ``top_fe``, so the first four registers
+       cross at ``c+6`` at every alignment. The return latency is measured to the first four registers.
+     - ``+test=latency`` and ``+test=workload``, case ``return_inside_group`` and the sweep over banks and
+       places in a group
+     - first four registers at 6
    * - N3
      - The outline and its 52% were not derived again after the sixteen-order fill queue grew synthesis by
        about 9%.
@@ -409,12 +411,11 @@ cycles.
        take the order queue. The RTL before the change took 6 cycles for both, because it compared ``bottom``
        with the group base 104.
      - medium
-     - Open. The interface and the requirements give 6 cycles for every frame in the store, and the
-       specification's Store access states the narrower rule. The bottom test must cover only the positions
-       that the return fills, for example by testing ``top_fe - k`` for ``k`` from 1 to 4 at E0 and choosing
-       by the return's size in E1.
+     - Fixed. The fast read judges each of the four positions below ``top_fe`` against ``bottom`` at E0, and
+       the return's size picks the judgement in E1, so only the positions that the return fills count.
+       The specification's Store access gives the rule.
      - ``+test=review2 +seed=4``, case ``return_near_bottom``
-     - fails, 9 cycles
+     - passes, 6 cycles
    * - B2
      - A return of 13 registers (375 to 387, tag 4) in cycle 4512, a branch (tag 5) in 4513, its mispredict in
        4514 (``c``), and a return of 3 registers (372 to 374, tag 5 again) in ``c+2``. That return is in E1 at
@@ -428,10 +429,12 @@ cycles.
        wrong. The RTL before the change shows the same at other sizes. The reference model does not check the
        rule, so random runs see the fault only through ``TOP`` when they stop.
      - medium
-     - Open. The extension must also be refused in the cycle of the restore, or the repair must be known to
-       the fill orders from that cycle. No data error was seen.
-     - ``+test=review2 +seed=4``, case ``return_joins_beat_at_restore``
-     - fails
+     - Fixed. A return in E1 in the cycle that records a restore never extends an open beat. The reference
+       model now also fails any fill beat that carries positions from both sides of a mispredict, so that
+       random runs judge the rule.
+     - ``+test=review2 +seed=4``, case ``return_joins_beat_at_restore``; the reference model's beat check in
+       every run
+     - passes
    * - B3
      - From a quiet block, a return of 1, 2 or 3 registers and, in the next cycle, a return of 3, 2 or 1
        registers that continues it. The first return takes the fast read, whose lanes are fixed in E1 from its
@@ -440,25 +443,24 @@ cycles.
        continue share a beat and gives no reason for the short one. A stream of returns still moves 4
        registers a cycle, because only its first return can take the fast read.
      - low
-     - Open. Either the interface states that a younger order shares a beat only if it reaches E1 before the
-       older order's last beat is read, and that a fast beat holds its own return alone, or the block packs
-       them.
+     - Fixed in the block. A fast beat of three registers or fewer stays open for one cycle, and a return
+       in the next cycle whose positions continue it adds its lanes to that beat, from banks that the fast
+       read has already read. The specification's Store access describes it.
      - ``+test=review2 +seed=4``, case ``fast_beat_before_continuing_return``
-     - fails, two beats
+     - passes, one beat
    * - B4
      - The README's table of targets and its open items still give the return latency to the first fill beat,
        N1 at 10 cycles and N2 at ``c+9``. The testbench notes still define ``return_latency_cycles`` by the
        first fill beat and ``+test=latency_banks`` by the first fill group. The rows N1 and N2 above still
        point to Known limits, which no longer lists them.
      - low
-     - Open. These documents follow the change.
+     - Fixed. These documents follow the change.
      - none, documentation
-     - open
+     - fixed
 
-While B1 to B3 are open, the second review run fails. The sign-off command's bench check lists it as
-pending at both levels, and coverage and mutants, which need every run to pass without a mutant, can't be
-judged and are listed too. The sign-off command's simulation of the netlists repeats that run, so it can't
-pass either. It was not run.
+With B1 to B3 fixed, every case of the section passes, and the second review run passes again, so nothing
+of this review stands in the pending list. The review's sweep was not repeated by the review on the
+fixed RTL. ``make sweep`` on it is part of the record of release 1.1.
 
 The review found sound: the position of each lane, ``s-1 - ((s-1-i) mod 4)``, in the lane search, the fast
 read and the read crossbar, and the rows of both crossbars across the end of the circular store; the two

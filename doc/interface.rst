@@ -311,7 +311,10 @@ positions ``s-4`` to ``s-1``, and lane ``i`` holds the one of them whose low two
 ``s-1 - ((s-1-i) mod 4)``. The mask marks the positions sent, and they always run down from ``s-1``
 without a gap, apart from lanes removed by the discard rule. A beat stops short of four lanes where the
 order ends and no younger order continues it, where the store does not yet hold the next position (it
-lies below ``bottom``), or where a mispredict separates the orders. The working file keeps ``s`` from its
+lies below ``bottom``), or where a mispredict separates the orders. A younger order continues a beat only
+if the block knows it before it reads that beat from the store. A return presented in the cycle after the
+return that it continues always is in time, and so is one that arrives while the older order's beats
+wait. A later one can find the beat already read, and then starts a new beat. The working file keeps ``s`` from its
 own fill orders, so it knows the position of every lane without a position on the port.
 
 For example, ``top_fe`` is 245 (``4k+1`` with ``k`` = 61) and a return orders a fill of positions 239 to

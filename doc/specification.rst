@@ -264,11 +264,19 @@ with no order work pending and room in the fill output queue, loads the four pos
 ``top_fe - 1`` into the store request flops at the edge that moves the return into the event registers
 (E1). The four banks and their rows come from the registered ``top_fe - 1`` and ``top_fe - 4`` alone: a
 bank at or below bit 2:0 of ``top_fe - 1`` takes the row of ``top_fe - 1``, and the others the row of
-``top_fe - 4``. During a restore both positions come from the checkpoint entry instead. The read is
-speculative. It is kept only if in E1 the event is accepted as a fill and ``top_fe - 4`` lies at or above
-``bottom`` (below position 4, only when ``bottom`` is 0). In E1 the return's size, capped at four, picks
-the lanes, and it is ``sol - offset`` of the front end, a 7-bit difference of two registers. Otherwise its
-data is dropped and the order is served like any other. An access chosen in the same cycle waits one cycle in a deferred request register. A pending
+``top_fe - 4``. During a restore both positions come from the checkpoint entry instead. At E0 each of the
+four positions is also judged against ``bottom``, from one 17-bit difference of ``top_fe - 1`` and
+``bottom``. The read is speculative. In E1 the return's size, capped at four, picks the lanes and the
+judgement, and it is ``sol - offset`` of the front end, a 7-bit difference of two registers. The read is
+kept only if the event is accepted as a fill and every position that it delivers lies at or above
+``bottom``. Otherwise its data is dropped and the order is served like any other.
+
+A fast read of three registers or fewer leaves lanes of its beat unused, and the positions below them lie
+in the banks that it has read. The beat therefore stays open for one cycle. A return in E1 in that cycle,
+which is the next event and so continues the positions, adds its lanes to the beat as the beat passes from
+the first to the second read stage, as far as the four positions and ``bottom`` allow, and its order is
+taken as a fast one from there. The extension is refused in the cycle of a mispredict, of a restore and
+while a top repair is pending. An access chosen in the same cycle waits one cycle in a deferred request register. A pending
 top repair is folded into a fast read, because it would have set ``top`` to the same restored ``top_fe``.
 
 Background spill and fill
