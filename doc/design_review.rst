@@ -459,12 +459,15 @@ cycles.
      - fixed
 
 With B1 to B3 fixed, every case of the section passes, and the second review run passes again, so nothing
-of this review stands in the pending list. The review's sweep was not repeated by the review on the
+of this review stands in the pending list. To bring the starting utilization back within 3 points of 52%,
+the fixed RTL then dropped the checkpoint field ``top_fe - 4``: the fast read takes the row below that of
+``top_fe - 1`` by an 8-bit decrement, and ``top_fe - 4`` for its later stages by a subtraction into a
+register. ``return_after_restore_every_lane`` covers the restore path on that RTL as well, and passes. The review's sweep was not repeated by the review on the
 fixed RTL. ``make sweep`` on it is part of the record of release 1.1.
 
 The review found sound: the position of each lane, ``s-1 - ((s-1-i) mod 4)``, in the lane search, the fast
 read and the read crossbar, and the rows of both crossbars across the end of the circular store; the two
-checkpoint fields (72 of the 90 bits), with a return two cycles after a mispredict taking 6 cycles with its
+checkpoint fields of the reviewed RTL (72 of the 90 bits), with a return two cycles after a mispredict taking 6 cycles with its
 top register in each of the eight banks and 1 to 5 registers, after a wrong-path return or call
 (``return_after_restore_every_lane``); the size from ``sol - offset``; fast reads that reach below position
 0 with ``bottom`` at 0 (``returns_near_position_zero``); the count of spill work, with a return two cycles

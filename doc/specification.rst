@@ -99,7 +99,7 @@ Checkpoint store
 The checkpoints sit in two ``fakeregfile_32x46`` macros, one 92-bit entry for each tag, with both clocks of
 each macro tied to ``clk``. The checkpoint store takes 90 bits from the engine, writes bits 44:0 into the
 low macro and bits 89:45 into the high macro, and adds an even parity bit to each half in bit 45. An entry
-holds the front-end state from before its event in 72 of the 90 bits:
+holds the front-end state from before its event in 56 of the 90 bits:
 
 ================  =======  ================================================================
 field             bits     meaning
@@ -109,16 +109,15 @@ field             bits     meaning
 ``sof``           32:26    size of frame
 ``sol``           39:33    size of locals
 ``top_fe - 1``    55:40    highest position of a fast return read (see Store access)
-``top_fe - 4``    71:56    lowest position of a fast return read
-                  89:72    written as 0
+                  89:56    written as 0
 ================  =======  ================================================================
 
 The backing-store address of ``top_fe`` is not stored. The engine derives the slot of any position ``p``
 from the position alone, as ``p + floor(p / 63)`` slots above ``BSP_BASE``. ``bof`` is stored as an offset,
 which is at most 255 because the working file holds ``[top_fe, bof + sof)`` and at most ``WF_SIZE``
-registers after each call and frame marker, and a return only lowers ``bof``. ``top_fe - 1`` and ``top_fe - 4``
-are stored so that a return presented in the first cycle allowed after a mispredict can take the fast
-return read, which starts before the restored ``top_fe`` reaches its register.
+registers after each call and frame marker, and a return only lowers ``bof``. ``top_fe - 1`` is stored so
+that a return presented in the first cycle allowed after a mispredict can take the fast return read, which
+starts before the restored ``top_fe`` reaches its register.
 
 A flop copy of ``top_fe`` for each of the 32 tags (512 flops) serves the hold rules, because those compare
 against every live checkpoint in the same cycle.
@@ -165,7 +164,7 @@ then compare without ambiguity, including 32 returns of 127 registers that span 
 
 The front end keeps ``bof - top_fe`` as a 10-bit offset beside the 16-bit pointers, so that the spill and
 fill tests of an event work on short sums and the update loop fits in one cycle. It also registers
-``top_fe - 1`` and ``top_fe - 4`` in every cycle for the fast return read.
+``top_fe - 1`` in every cycle for the fast return read.
 
 Whenever ``top`` moves down, ``dirty`` and ``bottom`` are clamped to at most ``top``. A register that goes
 back to the working file can be changed there before it is spilled again. Its old copy in L2 or in the
@@ -262,10 +261,10 @@ write, row and poison bits of an access.
 The fast return read keeps the return latency at six cycles. A return in the branch port register (E0),
 with no order work pending and room in the fill output queue, loads the four positions ``top_fe - 4`` to
 ``top_fe - 1`` into the store request flops at the edge that moves the return into the event registers
-(E1). The four banks and their rows come from the registered ``top_fe - 1`` and ``top_fe - 4`` alone: a
-bank at or below bit 2:0 of ``top_fe - 1`` takes the row of ``top_fe - 1``, and the others the row of
-``top_fe - 4``. During a restore both positions come from the checkpoint entry instead. At E0 each of the
-four positions is also judged against ``bottom``, from one 17-bit difference of ``top_fe - 1`` and
+(E1). The four banks and their rows come from the registered ``top_fe - 1`` alone: a bank at or below
+bit 2:0 of ``top_fe - 1`` takes the row of ``top_fe - 1``, and the others the row below it, by an 8-bit
+decrement. During a restore ``top_fe - 1`` comes from the checkpoint entry instead. At E0 each of the four
+positions is also judged against ``bottom``, from one 17-bit difference of ``top_fe - 1`` and
 ``bottom``. The read is speculative. In E1 the return's size, capped at four, picks the lanes and the
 judgement, and it is ``sol - offset`` of the front end, a 7-bit difference of two registers. The read is
 kept only if the event is accepted as a fill and every position that it delivers lies at or above

@@ -117,7 +117,6 @@ module rse_engine #(
   logic         return_present;
   logic         return_port;
   logic [15:0]  fast_below;
-  logic [15:0]  fast_lowest;
   logic [2:0]   order_top_count;
   logic         mispredict_now;
   logic [15:0]  return_low;
@@ -170,7 +169,6 @@ module rse_engine #(
     .return_present       (return_present),
     .return_port          (return_port),
     .fast_below           (fast_below),
-    .fast_lowest          (fast_lowest),
     .order_top_count      (order_top_count),
     .mispredict_now       (mispredict_now),
     .return_low           (return_low),
@@ -481,7 +479,6 @@ module rse_engine #(
     .poison_taken          (poison_taken),
     .return_port           (return_port),
     .fast_below            (fast_below),
-    .fast_lowest           (fast_lowest),
     .order_top_count       (order_top_count),
     .mispredict_now        (mispredict_now),
     .order_valid           (order_valid),

@@ -143,9 +143,18 @@ module rse_fill_orders (
 
   assign last_position = cursor_valid ? cursor_highest : window_highest;
 
+  // Step down from the highest position with one decrement of its group
+  logic [13:0] group_below;
+
+  assign group_below = last_position[15:2] - 14'd1;
+
   always_comb begin
-    for (int k = 0; k < 5; k++)
-      position_below[k] = last_position - 16'(k);
+    for (int k = 0; k < 5; k++) begin
+      logic [1:0] low_bits;
+      low_bits = last_position[1:0] - 2'(k);
+      position_below[k] = (3'(k) > {1'b0, last_position[1:0]}) ? {group_below, low_bits}
+                                                               : {last_position[15:2], low_bits};
+    end
   end
 
   assign base = position_below[3];
@@ -157,16 +166,13 @@ module rse_fill_orders (
   // Measure each order and bottom from the highest position
   logic [15:0] order_depth [4];
   logic [4:0]  order_reaches [4];
-  logic [15:0] bottom_depth;
+  logic [16:0] bottom_depth;
   logic [3:0]  bottom_reaches;
-  logic [3:0]  offset_exists;
 
   always_comb begin
-    bottom_depth = last_position - bottom;
-    for (int m = 0; m < 4; m++) begin
-      offset_exists[m]  = last_position >= 16'(m);
-      bottom_reaches[m] = (last_position >= bottom) & (bottom_depth >= 16'(m));
-    end
+    bottom_depth = {1'b0, last_position} - {1'b0, bottom};
+    for (int m = 0; m < 4; m++)
+      bottom_reaches[m] = ~bottom_depth[16] & (bottom_depth[15:0] >= 16'(m));
     for (int j = 0; j < 4; j++) begin
       order_depth[j] = last_position - window_low[j];
       for (int m = 0; m < 5; m++)
@@ -278,11 +284,15 @@ module rse_fill_orders (
                     && !order_reaches[last_included][3] && !repair_pending && !restore_now && !mispredict_seen
                     && early_valid && (early_high == window_low[last_included]);
 
+  logic [16:0] early_depth;
+
+  assign early_depth = {1'b0, last_position} - {1'b0, early_low};
+
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      early_offsets[m] = open_group & ~order_reaches[last_included][m] & offset_exists[m]
-                       & (position_below[m] >= early_low) & bottom_reaches[m];
-      early_ends[m]    = early_offsets[m] & (position_below[m] == early_low);
+      early_offsets[m] = open_group & ~order_reaches[last_included][m] & ~early_depth[16]
+                       & (early_depth[15:0] >= 16'(m)) & bottom_reaches[m];
+      early_ends[m]    = early_offsets[m] & (early_depth[15:0] == 16'(m));
     end
     for (int i = 0; i < 4; i++) begin
       logic [1:0] offset;

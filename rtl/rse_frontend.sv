@@ -34,7 +34,6 @@ module rse_frontend
   output logic         return_present,
   output logic         return_port,
   output logic [15:0]  fast_below,
-  output logic [15:0]  fast_lowest,
   output logic [2:0]   order_top_count,
   output logic         mispredict_now,
   output logic [15:0]  return_low,
@@ -175,7 +174,6 @@ module rse_frontend
 
   // Front-end state
   logic [15:0] top_fe_below;
-  logic [15:0] top_fe_lowest;
 
   // offset is bof - top_fe. It stays below 256, so the spill and fill tests
   // work on short sums beside the 16-bit pointer adders.
@@ -279,17 +277,17 @@ module rse_frontend
   assign order_top_count = (fill_size >= 7'd4) ? 3'd4 : fill_size[2:0];
 
   // Write the checkpoint
-  // The entry also keeps the four positions below top_fe for a return right after a restore.
+  // The entry also keeps the position below top_fe for a return right after a restore.
   assign ckpt_wr_en   = accepted & allocating;
   assign ckpt_wr_tag  = next_tag;
-  assign ckpt_wr_data = {18'd0, top_fe_lowest, top_fe_below, sol, sof, offset, top_fe};
+  assign ckpt_wr_data = {34'd0, top_fe_below, sol, sof, offset, top_fe};
 
   // Read the checkpoint of a mispredict
-  logic [17:0] ckpt_spare_unused;
+  logic [33:0] ckpt_spare_unused;
 
   assign ckpt_rd_en        = mispredict_ok;
   assign ckpt_rd_tag       = mispredict_tag;
-  assign ckpt_spare_unused = ckpt_rd_data[89:72];
+  assign ckpt_spare_unused = ckpt_rd_data[89:56];
 
   // Compute the next tag state
   logic [31:0] allocate_onehot;
@@ -443,48 +441,33 @@ module rse_frontend
     end
   end
 
-  // Keep the four positions below the next return's top ready
+  // Keep the first fill position of the next return ready
   // Each candidate is decremented before the choice, which comes late.
   logic [15:0] below_restored;
   logic [15:0] below_spill;
   logic [15:0] below_fill;
   logic [15:0] below_kept;
-  logic [15:0] lowest_restored;
-  logic [15:0] lowest_spill;
-  logic [15:0] lowest_fill;
-  logic [15:0] lowest_kept;
 
-  assign below_restored  = ckpt_rd_data[15:0] - 16'd1;
-  assign below_spill     = top_fe + {6'd0, frame_need} - {8'd0, cfg_wf_size} - 16'd1;
-  assign below_fill      = bof - {9'd0, event_sol} - 16'd1;
-  assign below_kept      = top_fe - 16'd1;
-  assign lowest_restored = ckpt_rd_data[15:0] - 16'd4;
-  assign lowest_spill    = top_fe + {6'd0, frame_need} - {8'd0, cfg_wf_size} - 16'd4;
-  assign lowest_fill     = bof - {9'd0, event_sol} - 16'd4;
-  assign lowest_kept     = top_fe - 16'd4;
+  assign below_restored = ckpt_rd_data[15:0] - 16'd1;
+  assign below_spill    = top_fe + {6'd0, frame_need} - {8'd0, cfg_wf_size} - 16'd1;
+  assign below_fill     = bof - {9'd0, event_sol} - 16'd1;
+  assign below_kept     = top_fe - 16'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      top_fe_below  <= 16'hFFFF;
-      top_fe_lowest <= 16'hFFFC;
-    end else if (restore_read) begin
-      top_fe_below  <= below_restored;
-      top_fe_lowest <= lowest_restored;
-    end else if (accepted && spill) begin
-      top_fe_below  <= below_spill;
-      top_fe_lowest <= lowest_spill;
-    end else if (accepted && fill) begin
-      top_fe_below  <= below_fill;
-      top_fe_lowest <= lowest_fill;
-    end else begin
-      top_fe_below  <= below_kept;
-      top_fe_lowest <= lowest_kept;
-    end
+    if (!rst_n)
+      top_fe_below <= 16'hFFFF;
+    else if (restore_read)
+      top_fe_below <= below_restored;
+    else if (accepted && spill)
+      top_fe_below <= below_spill;
+    else if (accepted && fill)
+      top_fe_below <= below_fill;
+    else
+      top_fe_below <= below_kept;
   end
 
   // Take it from the checkpoint while the state is restored
   assign fast_below     = restore_read ? ckpt_rd_data[55:40] : top_fe_below;
-  assign fast_lowest    = restore_read ? ckpt_rd_data[71:56] : top_fe_lowest;
   assign mispredict_now = mispredict_valid;
 
   assign restore_top_fe = top_fe;

@@ -15,7 +15,6 @@ module rse_store_control (
   // front end
   input  logic         return_port,
   input  logic [15:0]  fast_below,
-  input  logic [15:0]  fast_lowest,
   input  logic [2:0]   order_top_count,
   input  logic         mispredict_now,
   input  logic         order_valid,
@@ -196,7 +195,6 @@ module rse_store_control (
   logic        fast_q;
   logic [15:0] fast_below_q;
   logic [15:0] fast_lowest_q;
-  logic [15:0] fast_window [4];
   logic [16:0] fast_span;
   logic [3:0]  fast_in_store;
   logic [7:0]  fast_banks;
@@ -217,20 +215,19 @@ module rse_store_control (
       fast_below_q  <= 16'd0;
       fast_lowest_q <= 16'd0;
       fast_in_store <= 4'd0;
-      for (int k = 0; k < 4; k++)
-        fast_window[k] <= 16'd0;
     end else begin
-      fast_q         <= fast_port;
-      fast_below_q   <= fast_below;
-      fast_lowest_q  <= fast_lowest;
-      fast_window[0] <= fast_below;
-      fast_window[1] <= fast_below - 16'd1;
-      fast_window[2] <= fast_below - 16'd2;
-      fast_window[3] <= fast_lowest;
+      fast_q        <= fast_port;
+      fast_below_q  <= fast_below;
+      fast_lowest_q <= fast_below - 16'd3;
       for (int k = 0; k < 4; k++)
         fast_in_store[k] <= ~fast_span[16] & (fast_span[15:0] >= 16'(k));
     end
   end
+
+  // Find the four banks and the row of those past the end of the row of top_fe - 1
+  logic [7:0] fast_row_below;
+
+  assign fast_row_below = fast_below[10:3] - 8'd1;
 
   always_comb begin
     for (int b = 0; b < 8; b++)
@@ -612,7 +609,7 @@ module rse_store_control (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++)
       if (fast_port)
-        bank_row[8*b +: 8] <= (3'(b) <= fast_below[2:0]) ? fast_below[10:3] : fast_lowest[10:3];
+        bank_row[8*b +: 8] <= (3'(b) <= fast_below[2:0]) ? fast_below[10:3] : fast_row_below;
       else
         bank_row[8*b +: 8] <= cross_row[8*b +: 8];
     if (deferred_valid)
@@ -639,19 +636,19 @@ module rse_store_control (
       fast_lanes[i] = {1'b0, depth} < order_top_count;
       fast_last[i]  = position == order_low;
     end
-    fast_low = fast_window[2'(order_top_count - 3'd1)];
+    fast_low = (order_top_count == 3'd4) ? fast_lowest_q : order_low;
   end
 
   // Keep a fast beat open for a return in the next cycle
   // A return of three registers or fewer leaves lanes of the fast read unused, and the next return's
   // positions continue below it in the same four banks, which the fast read has already read. The next
   // return adds its lanes to the beat as it passes from the first to the second read stage, and its order
-  // is taken as a fast one from there.
+  // is taken as a fast one from there. It stays out if any of those lanes lies below bottom.
   logic        open_valid;
   logic [2:0]  open_count;
   logic [3:0]  open_in_store;
   logic [1:0]  open_top_lane;
-  logic [15:0] open_window [4];
+  logic [15:0] open_lowest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -659,14 +656,13 @@ module rse_store_control (
       open_count    <= 3'd0;
       open_in_store <= 4'd0;
       open_top_lane <= 2'd0;
-      for (int k = 0; k < 4; k++)
-        open_window[k] <= 16'd0;
+      open_lowest   <= 16'd0;
     end else begin
       open_valid    <= fast_real & (order_top_count != 3'd4);
       open_count    <= order_top_count;
       open_in_store <= fast_in_store;
       open_top_lane <= fast_below_q[1:0];
-      open_window   <= fast_window;
+      open_lowest   <= fast_lowest_q;
     end
   end
 
@@ -674,6 +670,7 @@ module rse_store_control (
   logic [3:0]  extend_lanes;
   logic [3:0]  extend_last;
   logic [2:0]  extend_end;
+  logic        extend_whole;
 
   always_comb begin
     extend_lanes = 4'd0;
@@ -684,15 +681,16 @@ module rse_store_control (
       logic [1:0] lane;
       step = 3'(k) - open_count;
       lane = open_top_lane - 2'(k);
-      if (3'(k) >= open_count && step < order_top_count && open_in_store[k]) begin
+      if (3'(k) >= open_count && step < order_top_count) begin
         extend_lanes[lane] = 1'b1;
         extend_last[lane]  = (order_top_count != 3'd4) && (step == order_top_count - 3'd1);
         extend_end         = 3'(k + 1);
       end
     end
-    extend_low  = open_window[2'(extend_end - 3'd1)];
+    extend_whole = extend_last != 4'd0;
+    extend_low   = extend_whole ? order_low : open_lowest;
     fast_extend = open_valid & order_valid & ~order_spill & ~mispredict_now & ~restore_valid & ~repair_pending
-                & (extend_lanes != 4'd0);
+                & (extend_lanes != 4'd0) & open_in_store[2'(extend_end - 3'd1)];
   end
 
   always_comb begin
