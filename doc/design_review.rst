@@ -337,8 +337,9 @@ the testbench. It found these cases:
      - low
      - None. The requirement's stack top is ``top_fe``, restored at ``c+4``. The store's ``top`` follows
        once older work is done, as Known limits states.
-     - ``+test=latency`` (restored state in use); a directed run of the review for ``TOP``, not committed
-     - 4
+     - ``+test=latency`` (restored state in use), and ``+test=review2 +seed=4``, case
+       ``top_follows_restore_after_cancelled_spill`` (``TOP`` at ``c+5`` and ``c+6``)
+     - passes, restored state in use after 4, ``TOP`` at ``c+6``
    * - N7
      - The integration notes told the working file to gate its spill beat as the block gates its fill
        beat, which is cycle ``c+2``. The interface requires cycle ``c+1``.

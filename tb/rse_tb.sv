@@ -1358,6 +1358,7 @@ module rse_tb;
   `include "tb/rse_acceptance.svh"
   `include "tests/cases/sweep_faults.svh"
   `include "tests/cases/survivor_cases.svh"
+  `include "tests/cases/later_review_cases.svh"
 
   // Run
   initial begin
@@ -1422,7 +1423,7 @@ module rse_tb;
 
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
                             "parity", "random", "review", "review2", "bist_macros", "bist_fault",
-                            "latency_banks", "sweep_faults", "survivors"})) begin
+                            "latency_banks", "sweep_faults", "survivors", "later_review"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1448,5 +1449,6 @@ module rse_tb;
   initial begin wait (started); if (test_name == "latency_banks") begin test_latency_banks(); finish_run(); end end
   initial begin wait (started); if (test_name == "sweep_faults") begin test_sweep_faults(); finish_run(); end end
   initial begin wait (started); if (test_name == "survivors")    begin test_survivors();    finish_run(); end end
+  initial begin wait (started); if (test_name == "later_review") begin test_later_review(); finish_run(); end end
 
 endmodule

@@ -1622,6 +1622,7 @@
     // Cases of the random sweep's faults and of surviving mutants
     test_sweep_faults();
     test_survivors();
+    test_later_review();
 
     if (cases_failed > 0)
       $display("%0d review cases failed", cases_failed);

@@ -74,8 +74,8 @@ cells.
 - A return presented two cycles after a mispredict that cancelled a spill beat at the port takes the slow
   path (10 cycles). It is counted as contention with cancelled work. Both cases are listed in the
   specification, section Known limits, and in the design review (N1, N2). The directed runs that measured
-  them, and the store `top`'s restore at `c+6` (N6), were run in a copy of the testbench and are not
-  committed.
+  them were run in a copy of the testbench and are not committed. The store `top`'s restore at `c+6` (N6)
+  is checked by the case `top_follows_restore_after_cancelled_spill` of `+test=review2 +seed=4`.
 - The starting utilization of the current RTL is 54.4%, because the outline is fixed at the figure of RTL
   freeze and the branch port register and the sixteen fill orders added about 5,300 cells.
 - The sign-off command's DRC of the top runs its deck on a sample of windows (61 of 304 a run). The
