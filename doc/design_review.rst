@@ -11,8 +11,8 @@ The protocol models then found six more (M1 to M5 and P1), listed in the last ta
 
 The column "covered by" names the testbench run that covers each case, by its plusargs as listed in the
 testbench's runs, and the case within the run, or the check that covers it. Where no test of its own exists
-yet, the row says so. The result is that of the committed testbench on the committed RTL, in which all
-twelve runs pass at the time of writing.
+yet, the row says so. The result is that of the committed testbench on the committed RTL. At the time of
+writing eleven of the twelve runs pass, and ``+test=review2 +seed=4`` fails on its case of N1.
 
 First review
 ------------
@@ -294,10 +294,11 @@ the testbench. It found these cases:
        mispredict takes the slow path: first beat after 10 cycles. Before the branch port register it
        took 9.
      - medium
-     - None in the RTL. The cancelled beat is counted as contention, which the latency requirement leaves
-       out, and the case is listed in the specification's Known limits.
-     - a directed run of the review, not committed
-     - 10 cycles, as listed
+     - Open in the RTL. The cancelled beat leaves the return no other work to meet, so the testbench holds
+       it to the requirement's 6 cycles, counted until its four highest registers have crossed the port.
+       The specification's Known limits list the case.
+     - ``+test=review2 +seed=4``, case ``return_after_cancelled_spill_beat``
+     - fails, 10 cycles (listed in ``signoff/pending``)
    * - N2
      - ``top_fe`` is 245 (``4k+1``) and a return fills 239 to 244. Its first beat at ``c+6`` holds one
        register, and the first four are complete at ``c+9``.

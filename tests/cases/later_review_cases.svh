@@ -2,6 +2,7 @@
 
   task automatic test_later_review();
     top_follows_restore_after_cancelled_spill();
+    return_after_cancelled_spill_beat();
     if (cases_failed > 0)
       $display("%0d later review cases failed", cases_failed);
   endtask
@@ -112,6 +113,71 @@
       model.fail($sformatf("TOP reads %0d at edge c+5 after the mispredict, expected the wrong-path %0d", value,
                            wrong));
 
+    check_quiet();
+    case_end();
+  endtask
+
+  // A return two cycles after a mispredict that cancels a spill beat crossing the port
+  // The call's beat crosses at the mispredict edge, so it enters the spill buffer before the cancel is
+  // decoded. The requirement gives the return 6 cycles to deliver its four highest registers, and the
+  // specification's Known limits list 10 for this case, so the case fails until the RTL changes.
+  task automatic return_after_cancelled_spill_beat();
+    int tag, top_fe, size, latency;
+    int highest[$];
+    longint called, mispredicted, presented, complete;
+    bit crossed, pending;
+
+    case_begin("return_after_cancelled_spill_beat");
+    fresh_start();
+    call_chain(60);
+    drain();
+    retire_all();
+    idle(30);
+
+    // Spill one group behind a branch and mispredict the branch as the beat crosses
+    branch();
+    tag = last_event_tag;
+    call(124, 4);
+    called = last_event_cycle;
+    step();
+    mispredict(tag);
+    mispredicted = cycle;
+    crossed = wf_spill_valid && wf_spill_ready === 1'b1;
+    if (mispredicted != called + 2 || !crossed)
+      model.fail($sformatf("call in cycle %0d, mispredict in cycle %0d, spill beat crossing %0b", called,
+                           mispredicted, crossed));
+
+    // Present the return two cycles after the mispredict
+    top_fe = model.fe.top_fe;
+    size = 12 - (model.fe.bof - top_fe);
+    for (int p = top_fe - 1; p >= top_fe - size && p >= top_fe - 4; p--)
+      highest.push_back(p);
+    return_to(124, 12);
+    presented = last_event_cycle;
+    if (presented != mispredicted + 2)
+      model.fail($sformatf("return presented in cycle %0d, expected %0d", presented, mispredicted + 2));
+
+    // Wait for the four highest registers, or the whole frame
+    complete = -1;
+    for (int n = 0; n < 40 && complete < 0; n++) begin
+      pending = 0;
+      foreach (highest[k])
+        if (fill_pending(highest[k]))
+          pending = 1;
+      if (!pending)
+        complete = cycle;
+      else
+        step();
+    end
+    latency = complete < 0 ? -1 : int'(complete - presented);
+    $display("cycle %0d: return of %0d registers from %0d presented in cycle %0d, its %0d highest crossed in cycle %0d, latency %0d",
+             cycle, size, top_fe, presented, highest.size(), complete, latency);
+    if (complete < 0 || latency > RETURN_LATENCY)
+      model.fail($sformatf("return after a cancelled spill beat delivers its %0d highest registers after %0d cycles, the requirement gives %0d",
+                           highest.size(), latency, RETURN_LATENCY));
+
+    drain();
+    retire_all();
     check_quiet();
     case_end();
   endtask

@@ -28,7 +28,7 @@ A clean checkout of commit 7fec6b8 ran `make signoff`, which rebuilt both levels
 as `route_6`, byte for byte) and gave `SIGNOFF PASS rse_bank` (27 checks passed) and `SIGNOFF PASS rse` (29
 passed), with all nine steps of the project's own checks passing: layout and hand-off views, both sign-off
 runs, scan shift, flat timing, the four-state reset test, the clock report, the target figures and the
-acceptance runs. Nothing stands in `signoff/pending`. The figures below come from that run. The later
+acceptance runs. Nothing stood in `signoff/pending` for that run. The figures below come from it. The later
 commits change only documents and records. The records are [runs/outline.rst](runs/outline.rst),
 [runs/cells_by_stage.rst](runs/cells_by_stage.rst) and [runs/release_1.0.rst](runs/release_1.0.rst), and the
 rows of `runs/signoff.csv` come from that run.
@@ -72,10 +72,13 @@ cells.
   requirement. When `top_fe` lies inside a group, that beat holds fewer than four registers, and the first
   four are complete at cycle 9. On a literal reading of "first four registers" such returns miss.
 - A return presented two cycles after a mispredict that cancelled a spill beat at the port takes the slow
-  path (10 cycles). It is counted as contention with cancelled work. Both cases are listed in the
-  specification, section Known limits, and in the design review (N1, N2). The directed runs that measured
-  them were run in a copy of the testbench and are not committed. The store `top`'s restore at `c+6` (N6)
-  is checked by the case `top_follows_restore_after_cancelled_spill` of `+test=review2 +seed=4`.
+  path: its four highest registers cross the port after 10 cycles, against the 6 of the requirement. The
+  case `return_after_cancelled_spill_beat` fails on it, so `+test=review2 +seed=4` fails at both levels,
+  and `signoff/pending` lists the bench, mutant and netlist checks that this run stops (design review N1).
+  The return whose first four registers are complete at cycle 9 (the item above, N2) is listed in the
+  specification, section Known limits, and in the design review. Its directed run was made in a copy of
+  the testbench and is not committed. The store `top`'s restore at `c+6` (N6) is checked by the case
+  `top_follows_restore_after_cancelled_spill`.
 - The starting utilization of the current RTL is 54.4%, because the outline is fixed at the figure of RTL
   freeze and the branch port register and the sixteen fill orders added about 5,300 cells.
 - The sign-off command's DRC of the top runs its deck on a sample of windows (61 of 304 a run). The
