@@ -12,7 +12,7 @@ The protocol models then found six more (M1 to M5 and P1), listed in the last ta
 The column "covered by" names the testbench run that covers each case, by its plusargs as listed in the
 testbench's runs, and the case within the run, or the check that covers it. Where no test of its own exists
 yet, the row says so. The result is that of the committed testbench on the committed RTL. All twelve runs
-pass except the second review run, which fails on the open items B1 to B3 of the review of the fill beats.
+pass.
 
 First review
 ------------
@@ -296,8 +296,9 @@ the testbench. It found these cases:
      - medium
      - Fixed after release 1.0. The spill buffer counts only entries that still hold lanes as spill work,
        so the emptied entry no longer sends the return down the slow path.
-     - ``+test=review2 +seed=4``, cases ``return_after_cancelled_spill_beat`` and the N1 case of the survivor
-       cases; ``return_after_spill`` of ``+test=latency`` for an entry that must still count
+     - ``+test=review2 +seed=4``, cases ``return_two_cycles_after_cancelled_spill`` (the review's own run)
+       and ``return_after_cancelled_spill_beat``; ``return_after_spill`` of ``+test=latency`` for an entry
+       that must still count
      - 6 cycles
    * - N2
      - ``top_fe`` is 245 (``4k+1``) and a return fills 239 to 244. Its first beat at ``c+6`` holds one
@@ -339,8 +340,9 @@ the testbench. It found these cases:
      - low
      - None. The requirement's stack top is ``top_fe``, restored at ``c+4``. The store's ``top`` follows
        once older work is done, as Known limits states.
-     - ``+test=latency`` (restored state in use); a directed run of the review for ``TOP``, not committed
-     - 4
+     - ``+test=latency`` (restored state in use), and ``+test=review2 +seed=4``, case
+       ``top_follows_restore_after_cancelled_spill`` (``TOP`` at ``c+5`` and ``c+6``)
+     - passes, restored state in use after 4, ``TOP`` at ``c+6``
    * - N7
      - The integration notes told the working file to gate its spill beat as the block gates its fill
        beat, which is cycle ``c+2``. The interface requires cycle ``c+1``.

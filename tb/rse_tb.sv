@@ -1379,6 +1379,7 @@ module rse_tb;
   `include "tests/cases/survivor_cases.svh"
   `include "tests/cases/latency_cases.svh"
   `include "tests/cases/review3_cases.svh"
+  `include "tests/cases/later_review_cases.svh"
 
   // Run
   initial begin
@@ -1445,7 +1446,7 @@ module rse_tb;
 
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
                             "parity", "random", "review", "review2", "bist_macros", "bist_fault",
-                            "latency_banks", "sweep_faults", "survivors", "review3"})) begin
+                            "latency_banks", "sweep_faults", "survivors", "review3", "later_review"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1472,5 +1473,6 @@ module rse_tb;
   initial begin wait (started); if (test_name == "sweep_faults") begin test_sweep_faults(); finish_run(); end end
   initial begin wait (started); if (test_name == "survivors")    begin test_survivors();    finish_run(); end end
   initial begin wait (started); if (test_name == "review3")      begin test_review3();      finish_run(); end end
+  initial begin wait (started); if (test_name == "later_review") begin test_later_review(); finish_run(); end end
 
 endmodule

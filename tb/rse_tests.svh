@@ -1708,6 +1708,7 @@
     // Cases of the random sweep's faults and of surviving mutants
     test_sweep_faults();
     test_survivors();
+    test_later_review();
 
     // Cases of the review of the fill beat shape
     test_review3();
