@@ -17,7 +17,8 @@ proc is_buffer {inst} {
 # Repair during timing-driven placement takes the port buffer out where a port drives one flop close by
 # (scan_in[0] into the first flop of its chain). Marked dont_touch, no later repair can merge such a net
 # again. The other port nets stay free, because a dont_touch on every one kept repair from shortening
-# the buffer chains behind the branch inputs, and the routed top missed setup by 11 ps there.
+# the buffer chains behind the branch inputs, and the routed top missed setup by 11 ps there. The net is
+# named by the object, since an empty net of the port's name can remain from scan stitching.
 set block [ord::get_db_block]
 set added 0
 foreach bterm [$block getBTerms] {
@@ -28,7 +29,7 @@ foreach bterm [$block getBTerms] {
     }
     set cells [lmap iterm [$net getITerms] { $iterm getInst }]
     if {[llength $cells] != 1 || ![is_buffer [lindex $cells 0]]} {
-        insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net $name -buffer_name port_buffer -net_name port_net
+        insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer -net_name port_net
         [$bterm getNet] setDoNotTouch 1
         incr added
         puts "port buffers: $name buffered and kept"
