@@ -223,6 +223,10 @@ The working file sends the registers of each spill order in program order and in
 takes fill beats from the block. Both channels are valid/ready, with a mask, a tag and a commit bit for
 each lane. These duties are easy to miss:
 
+* Place the lanes of a fill beat by position, not by group. A fill beat holds the four positions below the
+  point that the fill stream has reached, each in the lane of its low two bits, so one beat can end one
+  group and start the next (the Centralia-RSE interface, section Fill stream, gives the rule and an
+  example). A spill beat still holds one group.
 * Present a register for spilling only after every earlier fill of its position has transferred to you.
   After a return, the next call can spill positions that the return has just ordered filled, and the
   block serves that fill first, so waiting for it never deadlocks.
@@ -295,66 +299,63 @@ Crosstalk and noise
 The block was routed with the router's crosstalk cures turned off, and its sign-off ran no noise analysis
 and no crosstalk delay analysis. Timing reads each coupling capacitor as a capacitor to ground, so a
 neighbour that switches the other way is not counted. The figures below describe the coupling of the
-release 1.0 layout so that you can judge it in your own analysis. They come from ``make crosstalk`` on the
-routed top of release 1.0 (commit 7fec6b8), which reads the extracted parasitics that the hand-off gives as
-``rse.spef`` and the routed DEF of the same run.
+layout so that you can judge it in your own analysis. They come from ``make crosstalk`` on the routed top
+of each release, which reads the extracted parasitics that the hand-off gives as ``rse.spef`` and the
+routed DEF of the same run. The release 1.1 figures are from the routed top of release 1.1, and the
+release 1.0 figures from that of commit 7fec6b8.
 
-=================================================  ==========
-figure                                             release 1.0
-=================================================  ==========
-nets                                               70,800
-capacitance to ground                              87.08 pF
-coupling capacitance, each capacitor counted once  23.74 pF
-coupling share of the total                        21.4%
-nets of 5 fF or more                               7,731
-of those, coupling at least 0.3 of their total     5,628
-of those, coupling at least 0.5 of their total     2,142
-of those, coupling at least 0.7 of their total     56
-=================================================  ==========
+=================================================  ===========  ===========
+figure                                             release 1.0  release 1.1
+=================================================  ===========  ===========
+nets                                               70,800       71,179
+capacitance to ground                              87.08 pF     95.72 pF
+coupling capacitance, each capacitor counted once  23.74 pF     25.99 pF
+coupling share of the total                        21.4%        21.4%
+nets of 5 fF or more                               7,731        8,687
+of those, coupling at least 0.3 of their total     5,628        6,238
+of those, coupling at least 0.5 of their total     2,142        2,027
+of those, coupling at least 0.7 of their total     56           45
+=================================================  ===========  ===========
 
-The nets with the most coupling are long repeated nets, such as the BIST row broadcast to banks 4 to 7,
-and the block's own output ports. Among the ports, the L2 request data bits couple most, on their way from
-the L2 port registers in the column to the south pins:
+The nets with the most coupling are long repeated nets and the block's own output ports. In release 1.1
+the L2 request data, the fill data and the APB read data couple most among the ports:
 
-====================  ========  ========  ========  ===================================================
-net                   total fF  coupling  coupling  what it connects
+====================  ========  ========  ========
+net                   total fF  coupling  coupling
                                 fF        ratio
-====================  ========  ========  ========  ===================================================
-``net6188``           37.83     21.09     0.56      a repeater to one gate and the scan input of
-                                                    ``u_store_control.bank_data[36]``
-``net6199``           37.30     20.96     0.56      a repeater to one gate and the scan input of
-                                                    ``u_store_control.bank_row[45]``
-``l2_req_data[51]``   36.51     20.24     0.55      the port buffer to the pin
-``net6428``           32.99     19.85     0.60      a repeater to ``bist_row[7]`` of banks 4 to 7
-``l2_req_data[119]``  25.99     18.92     0.73      the port buffer to the pin
-``wf_fill_data[52]``  34.24     18.69     0.55      a repeater to the pin
-====================  ========  ========  ========  ===================================================
+====================  ========  ========  ========
+``net728``            37.44     25.88     0.69
+``l2_req_data[61]``   37.64     24.44     0.65
+``net698``            36.04     23.35     0.65
+``apb_prdata[12]``    43.28     22.95     0.53
+``wf_fill_data[9]``   38.83     22.03     0.57
+``wf_fill_data[45]``  39.09     21.88     0.56
+====================  ========  ========  ========
 
-Over the banks the top routes on M6 (east-west) and M7 (north-south). Of its 34,235 um of M6 there, 12,460
-um run on a track next to another net's wire, and of its 20,182 um of M7, 3,697 um. The longest such runs
-reach 45 um, nearly the height of a bank, and their pairs couple about 0.1 fF for each um of run:
+Over the banks the top routes on M6 (east-west) and M7 (north-south). In release 1.1, of its 43,810 um of
+M6 there, 18,115 um run on a track next to another net's wire, and of its 31,355 um of M7, 7,282 um. The
+longest such runs reach 43 um, nearly the height of a bank, and their pairs couple about 0.1 fF for each um
+of run:
 
-=======  =====  ==================================  ==============  ======================
-length   layer  tracks                              coupling of     nets
-                                                    the pair
-=======  =====  ==================================  ==============  ======================
-45.2 um  M7     x 93.648 and 93.712, over bank 1    4.65 fF         ``_050497_``,
-                                                                    ``_050498_``
-45.2 um  M7     x 93.584 and 93.648, over bank 1    4.68 fF         ``_016272_``,
-                                                                    ``_050498_``
-43.5 um  M6     y 42.256 and 42.320, banks 1 and 2  4.67 fF         ``net10266``,
-                                                                    ``net11105``
-38.8 um  M6     y 42.960 and 43.024, banks 1 and 2  4.77 fF         ``net1723``,
-                                                                    ``net10472``
-33.8 um  M7     x 297.040 and 297.104, over bank 4  4.42 fF         ``net6617``, ``net6618``
-=======  =====  ==================================  ==============  ======================
+=======  =====  ==========================  ==============  ======================
+length   layer  tracks                      coupling of     nets
+                                            the pair
+=======  =====  ==========================  ==============  ======================
+43.2 um  M7     x 322.576 and 322.640       5.58 fF         ``net8871``,
+                                                            ``net8872``
+42.6 um  M7     x 300.112 and 300.176       4.71 fF         ``net8873``,
+                                                            ``net8874``
+39.9 um  M7     x 123.792 and 123.856       4.17 fF         ``net4463``,
+                                                            ``net4466``
+37.1 um  M7     x 60.752 and 60.816         3.92 fF         ``net2346``,
+                                                            ``net9983``
+=======  =====  ==========================  ==============  ======================
 
-The sign-off command's own extraction of the same layout reads the coupling higher: 35.82 pF of coupling
-against 52.34 pF to ground, a share of 40.6%, with 5,861 of its 7,225 nets of 5 fF or more at a ratio of 0.5
-or more. The two extractions split the wire capacitance differently, so take the share as lying between
-21% and 41%. If you analyse noise or crosstalk delay at chip level, read ``rse.spef``, which keeps every
-coupling capacitor, and include the block's output ports, whose nets carry half or more of their
-capacitance as coupling.
+The sign-off command extracts the layout again with its own rules, which ground every coupling capacitor
+below 0.1 fF and split the wire capacitance differently. Its SS parasitics of release 1.0 gave a coupling
+share of 40.6% (35.82 pF of coupling, 52.34 pF to ground), so the share depends on the extraction. Noise
+and crosstalk delay themselves, coupling inside the banks and wires that cross on adjacent layers were not
+measured.
 
 Memory BIST
 -----------
