@@ -158,9 +158,10 @@ test-acceptance: $(BENCH_BINARY)
 	@echo "test-acceptance: PASS"
 
 # Proofs for surviving mutants that no stimulus can catch
-# Each proof runs on copies of the RTL. MUTANT_PROOF_PLANT=1 first applies the fault of the proof's .plant
-# file (an RTL file and a sed substitution) to the copy, and every proof must then fail.
-MUTANT_PROOFS      ?= spill_pop_order checkpoint_read_written
+# Each proof runs on copies of the RTL, by induction or to the depth of its .sby file. MUTANT_PROOF_PLANT=1
+# first applies the fault of the proof's .plant file (an RTL file and a sed substitution) to the copy, and
+# every proof must then fail.
+MUTANT_PROOFS      ?= spill_pop_order checkpoint_read_written spill_hold_recompute
 MUTANT_PROOF_DIR    = $(BENCH_DIR)/mutant_proofs
 MUTANT_PROOF_PLANT ?= 0
 

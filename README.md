@@ -95,10 +95,11 @@ cells.
   and both checkpoint writes), which the specification now gives as the functional peak; BIST keeps to
   eight.
 - The top's mutant draw leaves six survivors (28 of 30 and 16 of 20 caught). Two are proved equivalent by
-  bounded induction (`make mutant-proofs`), two reset branches are judged equivalent by reading with the
-  reset checks in mid-traffic as their tests, one (`!bist_write` in a bank's BIST compare) is caught only by
-  the acceptance runs, which the sign-off bench does not run, and one (`hold_valid` stuck at 1 in the spill
-  input) is undecided. tb/README.rst gives each.
+  induction (`make mutant-proofs`), two reset branches are judged equivalent by reading with the reset
+  checks in mid-traffic as their tests, one (`!bist_write` in a bank's BIST compare) is caught only by the
+  acceptance runs, which the sign-off bench does not run, and one (`hold_valid` stuck at 1 in the spill
+  input) needs a commit bit that the interface forbids and is checked to a depth of 13 cycles, not proved.
+  tb/README.rst gives each.
 
 ## What you need
 
@@ -123,7 +124,7 @@ cells.
 | `make reset-four-state` | a four-state simulation in which no control output may be unknown after reset |
 | `make targets` | the target figures that the sign-off command does not measure |
 | `make sim`, `make bench-four-state` | the twelve testbench runs in Verilator, and again in the four-state simulator |
-| `make mutant-proofs` | the bounded proofs that two surviving mutants change nothing at the ports |
+| `make mutant-proofs` | the proofs that two surviving mutants change nothing at the ports, and the check of a third to a depth of 13 cycles |
 | `make sweep` | the random test with seeds 1 to 400 and the backpressure test with seeds 1 to 100; a failing seed must be listed in `signoff/pending` |
 | `make acceptance` | the acceptance runs: BIST over every macro, BIST over a failing cell planted in each of the 18 macros, and both latencies with the first fill group in each bank; see [tb/README.rst](tb/README.rst) |
 | `make picture-final` | the layout picture above, from the routed top |
