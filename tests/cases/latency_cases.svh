@@ -19,8 +19,9 @@
   // A return that fills the registers that the call just before it spilled
   // The call spills one aligned group, so that its one spill beat is the only entry of the spill buffer, and
   // the return comes one to five cycles after it. One of them finds the beat just entered while the return
-  // is in the branch port register. The fill must wait for the write and deliver the spilled values, which
-  // the model checks.
+  // is in the branch port register. Each distance is taken four times, so that the beat enters each of the
+  // four buffer entries. The fill must wait for the write and deliver the spilled values, which the model
+  // checks.
   task automatic return_after_spill();
     int spill_order, size, frame;
     call_chain(4);
@@ -28,7 +29,8 @@
     retire_all();
     if (model.fe.top_fe % 4 != 0)
       isolated_return(model.fe.top_fe % 4, "return that aligns top_fe");
-    for (int gap = 0; gap <= 4; gap++) begin
+    for (int pass = 0; pass < 20; pass++) begin
+      int gap = pass / 4;
       frame = model.wf_size + 4 - (model.fe.bof + model.fe.sol - model.fe.top_fe);
       if (frame < 4 || frame > 127) begin
         model.fail($sformatf("no call frame spills one group from offset %0d", model.fe.bof + model.fe.sol - model.fe.top_fe));
