@@ -917,15 +917,17 @@ request buffer. The measured count replaces the planned one, because no legal ``
 48,000 without losing L2 throughput (see L2 buffers and credits). The register stage at the branch/frame pins
 and the sixteen fill orders, made after the RTL freeze, bring the top to 57,245 cells with 12,550 registers
 (the sign-off command's count, with each bank as one cell) and the block to 57,245 - 8 + 8 x 623 = 62,221
-cells, 30% over the planned 48,000, where the sign-off command counts 623 cells in a bank.
+cells, 30% over the planned 48,000, where the sign-off command counts 623 cells in a bank. The fill beats
+of four consecutive positions (release 1.1) bring the top to 57,248 cells with 12,615 registers, and the
+block to 61,872 cells by the sign-off command's count of all levels.
 
 =================================  ================  ====================================================
 figure                             planned           measured
 =================================  ================  ====================================================
 cells, one bank                    1,000             623
-cells, top                         40,000            57,245 with the eight banks as cells
-cells, all levels                  48,000            62,221
-starting utilization               52%               52.0% at RTL freeze, 54.4% for the current RTL
+cells, top                         40,000            57,248 with the eight banks as cells
+cells, all levels                  48,000            61,872
+starting utilization               52%               52.0% at RTL freeze, 54.8% for the current RTL
 core outline                       333 x 66.5 um     375.516 x 75.06 um, derived in Outline at RTL freeze
 =================================  ================  ====================================================
 
@@ -986,7 +988,8 @@ one pin every 0.216 um on the north edge and every 0.43 um on each of M5 and M7,
 its 149 pins over 75.06 um.
 
 The outline counts the synthesized cells only. For the current RTL, whose synthesized cells grew with the
-branch port register and the sixteen fill orders, the same sum is 54.4% of the core. Scan flops, port buffers
+branch port register, the sixteen fill orders and the fill beats of four consecutive positions, the same sum
+is 54.8% of the core. Scan flops, port buffers
 and the placer's repair then add about a fifth to the top's cell area, so the first placement reads 60.8%
 flat in ``route_6``, and the routed top uses
 the room that the outline leaves in the bands east of the column. The floorplan check holds the starting
