@@ -50,7 +50,7 @@ the hand-off views.
 | port registers within 5% of the period of their clock's mean | top 25.2 ps, bank 7.5 ps (bound 58.8 ps) | `make clock-report`, sign-off `clocks` |
 | IR drop, 2% in the top and 1% in each bank | top 1.56% (`VDD`), bank 0.18% | sign-off `ir`, `make targets` |
 | DRC and LVS | 0 router violations; deck and LVS pass at both levels (the top's deck on a sample of windows, see open items) | sign-off `drc`, `lvs` |
-| mutants caught, at least 26 of 30 and 14 of 20 | top 27 and 15, bank 26 and 19 | sign-off `mutants` |
+| mutants caught, at least 26 of 30 and 14 of 20 | top 27 and 16, bank 26 and 19 | sign-off `mutants` |
 | lines and branches covered, 90% each | top 98.7% and 97.9%, bank 100% and 100% | sign-off `coverage` |
 | random test with seeds 1 to 400, backpressure test with seeds 1 to 100 | all pass | `make sweep` |
 | scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,157 to 1,158 flops, all pass | `make scan-shift`, `make targets` |
