@@ -53,6 +53,20 @@ fF or more at a ratio of 0.5 or more. Its extraction grounds every coupling capa
 splits the wire capacitance differently from the router's, so the share depends on the extraction. The
 integration notes give both readings.
 
-Not measured: noise and crosstalk delay themselves, which need switching windows and an analysis that
+The same script on the routed top of release 1.1, run on the working build whose top DEF equals that of
+the release's clean checkout (commit 5b34acb), read 71,179 nets and 1,549,252 coupling capacitors, and
+traced 774,831 straight wires, 17,858 pieces of them over the banks, none off its track:
+
+::
+
+   ground capacitance   95.720 pF
+   coupling capacitance 25.986 pF (each capacitor once)
+   coupling share       21.4% of 121.706 pF
+   coupling ratio       8687 nets of 5 fF or more: 6238 at 0.3 or more  2027 at 0.5 or more  45 at 0.7 or more
+   M6      43810.3 um of wire,   18115.4 um beside another net on the next track
+   M7      31354.6 um of wire,    7282.3 um beside another net on the next track
+     43.16 M7    y     322.576, 322.640       13.50    56.66        5.58  net8871  net8872
+
+The integration notes give both releases. Not measured: noise and crosstalk delay themselves, which need switching windows and an analysis that
 neither the flow nor sign-off runs here; coupling inside the banks, whose parasitics are a file of their
 own; and wires that cross on adjacent layers, which the parallel runs leave out.
