@@ -315,10 +315,10 @@ the testbench. It found these cases:
        about 9%.
      - medium
      - The outline stays at the figure of RTL freeze, and the floorplan check measures the starting
-       utilization of the current RTL, 54.4%, within 3 points of 52%. The run records runs/outline.rst and
+       utilization of the current RTL, 54.4% at release 1.0 and 54.8% at release 1.1, within 3 points of 52%. The run records runs/outline.rst and
        runs/cells_by_stage.rst give the figures.
      - ``check_floorplan`` in ``make targets``
-     - passes, 54.4%
+     - passes, 54.8%
    * - N4
      - The specification derived again only the E4 to E5 wire. The E1 to E2 broadcast to bank 7 grows from
        about 300 to 340 um, which by the estimate takes about 95 ps against its 85 ps margin.
