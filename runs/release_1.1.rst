@@ -69,8 +69,44 @@ ends with no violation. The wire length grew by 9%.
 Clean-checkout sign-off
 -----------------------
 
-A clean checkout of commit 5b34acb, with an empty build folder, ran ``make signoff``. The result is added
-below when the run ends.
+A clean checkout of commit 5b34acb, with an empty build folder, ran ``make signoff`` in 45 minutes: both
+levels from RTL to GDS and the hand-off views, the sign-off command on the bank and then on the top, and
+the project's own checks. Its top DEF equals that of the working build byte for byte (sha256
+``afca60a1a4a2323d...``), and its bank DEF equals release 1.0's (``1e7bce6695d51f41...``), because the
+bank's RTL and settings did not change. The rows of runs/signoff.csv come from this run.
+
+::
+
+   signoff: step layout passed in 390 s
+   signoff: step signoff-bank passed in 252 s
+   SIGNOFF PASS rse_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   signoff: step signoff-top passed in 1964 s
+   SIGNOFF PASS rse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: step scan-shift passed in 2 s
+   signoff: step flat-timing passed in 19 s
+   signoff: step reset-four-state passed in 0 s
+   signoff: step clock-report passed in 13 s
+   signoff: step targets passed in 4 s
+   signoff: step acceptance passed in 76 s
+   signoff: failed steps: none
+   9 passed, 0 failed
+
+   figures: bench_wf_spill_regs_per_cycle=4 bench_wf_fill_regs_per_cycle=4 bench_l2_write_beats_per_cycle=1
+   bench_l2_read_beats_per_cycle=1 bench_return_latency_cycles=6 bench_mispredict_latency_cycles=4
+   bench_bist_cycles=5445 synth_cells=57248 die_area_um2=28186 cell_area_um2=10546 power_mw=107.24
+   period_ns=1.176 setup_slack_ns=0.030785 hold_slack_ns=0.01475
+
+   targets: starting utilization, synthesized cells and macros 52% within 3 points   54.8%   ok
+   flat-timing: setup/func/SS worst 21.56, TNS 0.00, 0 violating endpoints
+   flat-timing: branch port in func worst 125.09 from br_valid to u_engine.u_frontend.branch_valid
+   latency_banks: bank 7: return latency 6 cycles, mispredict latency 4 cycles
+
+Notes of the run that bear on the release: paths that touch ``fakeregfile_32x46`` are estimates, because
+its timing views are typical only, and so are power and IR drop through it; the top's DRC deck ran on 61
+of the die's 304 windows; 53,310 markers lie in 13 rules that stock blocks break too, and the command does
+not judge them. The top's mutant draw leaves 27 of 30 and 16 of 20 caught; tb/README.rst lists each
+survivor. ``make sweep`` (random seeds 1 to 400, backpressure seeds 1 to 100) passed on the release's RTL
+and testbench in the continuous-integration run of a clean clone.
 
 What was not run or is open
 ---------------------------

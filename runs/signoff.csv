@@ -1,27 +1,27 @@
 name,figure,value
 rse,bench_bist_cycles,5445
-rse,bench_cycles,6471
+rse,bench_cycles,6513
 rse,bench_l2_read_beats_per_cycle,1
 rse,bench_l2_write_beats_per_cycle,1
 rse,bench_mispredict_latency_cycles,4
 rse,bench_return_latency_cycles,6
 rse,bench_wf_fill_regs_per_cycle,4
 rse,bench_wf_spill_regs_per_cycle,4
-rse,cell_area_um2,10360
+rse,cell_area_um2,10545.9
 rse,core_area_um2,28186.2
 rse,die_area_um2,28186.2
 rse,excepted_endpoints,704
 rse,exceptions,11
-rse,hold_slack_ns,0.005964
+rse,hold_slack_ns,0.01475
 rse,max_delays_ns,11.176
 rse,period_ns,1.176
-rse,power_mw,108.442
-rse,setup_slack_ns,0.020951
-rse,synth_cells,57245
-rse,timed_endpoints,79675
-rse,wire_length_um,667545
+rse,power_mw,107.241
+rse,setup_slack_ns,0.030785
+rse,synth_cells,57248
+rse,timed_endpoints,80065
+rse,wire_length_um,727400
 rse_bank,bench_bist_cycles,5445
-rse_bank,bench_cycles,6471
+rse_bank,bench_cycles,6513
 rse_bank,bench_l2_read_beats_per_cycle,1
 rse_bank,bench_l2_write_beats_per_cycle,1
 rse_bank,bench_mispredict_latency_cycles,4
@@ -35,7 +35,7 @@ rse_bank,excepted_endpoints,0
 rse_bank,exceptions,4
 rse_bank,hold_slack_ns,0.012203
 rse_bank,period_ns,1.176
-rse_bank,power_mw,9.09566
+rse_bank,power_mw,9.06509
 rse_bank,setup_slack_ns,0.151571
 rse_bank,synth_cells,623
 rse_bank,timed_endpoints,1427
