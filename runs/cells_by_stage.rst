@@ -14,21 +14,21 @@ traced through the other added repeaters to the synthesized net whose driver it 
 Before the fixes
 ----------------
 
-==================================  ========  ========  ============
-Stage (step)                        Added     Removed   Kept at end
-==================================  ========  ========  ============
-Floorplan: ties and repair          135       46        95
-Placement: port buffers             1,292     261       954
-Placement: timing-driven repair     17,244    294       14,536
-Placement: test-control trees       66        0         51
-Clock tree                          473       0         473
-After the tree: setup repair        3,518     ~2,400    2,684
-After the tree: hold repair         726       0         724
-After global routing: repair_design 8,817     ~1,440    7,379
-After global routing: setup         1,899     ~3,640    1,824
-After global routing: hold          610       0         610
-Routed repair                       289       0         289
-==================================  ========  ========  ============
+======================================  ========  ========  ============
+Stage (step)                            Added     Removed   Kept at end
+======================================  ========  ========  ============
+Floorplan: ties and repair              135       46        95
+Placement: port buffers                 1,292     261       954
+Placement: timing-driven repair         17,244    294       14,536
+Placement: test-control trees           66        0         51
+Clock tree                              473       0         473
+After the tree: setup repair            3,518     ~2,400    2,684
+After the tree: hold repair             726       0         724
+After global routing: repair_design     8,817     ~1,440    7,379
+After global routing: setup             1,899     ~3,640    1,824
+After global routing: hold              610       0         610
+Routed repair                           289       0         289
+======================================  ========  ========  ============
 
 By reason, about 18,600 of the inserted repeaters came from the router's own crosstalk cures: 9,774 during
 timing-driven placement (found by placing again without them) and the 8,817 of the repair after global
@@ -77,17 +77,17 @@ After the fixes
 ``outline_3`` has the same RTL as ``route_5_top`` on the new outline with both fixes, and held 63,260 cells.
 ``route_6`` adds the branch-port register and sixteen fill orders, which grew synthesis to 57,255 cells:
 
-=====================================  ===============  ===============
-Stage                                  route_5_top      route_6
-=====================================  ===============  ===============
-synthesized                            51,931           57,255
-after the floorplan                    52,020 (+89)     57,335 (+80)
-after placement                        70,064 (+18,044) 64,833 (+7,498)
-after the clock tree and its repair    72,169 (+2,105)  66,399 (+1,566)
-after global routing and its repair    79,695 (+7,526)  68,939 (+2,540)
-after the routed repair                79,984 (+289)    69,382 (+443)
-added by layout                        28,053 (+54%)    12,127 (+21%)
-=====================================  ===============  ===============
+=====================================  ================  ===============
+Stage                                  route_5_top       route_6
+=====================================  ================  ===============
+synthesized                            51,931            57,255
+after the floorplan                    52,020 (+89)      57,335 (+80)
+after placement                        70,064 (+18,044)  64,833 (+7,498)
+after the clock tree and its repair    72,169 (+2,105)   66,399 (+1,566)
+after global routing and its repair    79,695 (+7,526)   68,939 (+2,540)
+after the routed repair                79,984 (+289)     69,382 (+443)
+added by layout                        28,053 (+54%)     12,127 (+21%)
+=====================================  ================  ===============
 
 In ``route_6`` the repair after global routing inserted 258 repeaters for slew, against 8,817. The repeaters
 kept by class were: bank buses 717 (was 6,281), ``scan_en`` and the test controls 700 (1,495), enables and
@@ -97,4 +97,4 @@ cells, because the smaller outline packs the registers closer.
 
 The class split rests on name rules over the synthesized netlist, so a net that mixes reset, test and
 functional terms counts in the first class that matches. The removed counts marked ``~`` are the
-synthesized gates that rebuilt cones replaced, taken from the stage difference.
+synthesized                            gates             that rebuilt cones replaced, taken from the stage difference.

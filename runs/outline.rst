@@ -54,7 +54,7 @@ run            change                        setup ps  hold ps   cells    conges
                                                                                       DRC       um2
 =============  ============================  ========  ========  =======  ==========  ========  =========
 route_5_top    410.4 x 82.08 um outline      +6.7 [1]  +13.5     79,984   226         0         11,181
-outline_1      375.516 x 75.06 um            failed global routing, 7,323 after repair
+outline_1      375.516 x 75.06 um, no route  -         -         -        7,323       -         -
 outline_2      no repair after global route  +11.7     +14.8     70,396   1,425       0         10,540
 outline_3      crosstalk cures off, wire RC  +25.2     +13.6     63,260   1,437       0         9,573
 outline_4      registered branch port        +49.1     +13.7     62,439   620         0         9,504
