@@ -108,6 +108,19 @@ not judge them. The top's mutant draw leaves 27 of 30 and 16 of 20 caught; tb/RE
 survivor. ``make sweep`` (random seeds 1 to 400, backpressure seeds 1 to 100) passed on the release's RTL
 and testbench in the continuous-integration run of a clean clone.
 
+Release runs
+------------
+
+The sign-off command was then run with ``--release`` on both levels from the same build:
+
+::
+
+   signoff run signoff/rse_bank.toml --release
+   SIGNOFF PASS rse_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+   signoff run signoff/rse.toml --release
+   SIGNOFF PASS rse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 What was not run or is open
 ---------------------------
 

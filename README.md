@@ -16,7 +16,8 @@ banks and checkpoint macros, standard cells, M8 and M9 straps, and the pin spans
 
 **Release 1.1** is commit 5b34acb. From a clean checkout of it, `make signoff` gave `SIGNOFF PASS rse_bank`
 and `SIGNOFF PASS rse` with all nine project steps passing, and `signoff run --release` on that build gave
-`SIGNOFF PASS` at both levels ([runs/release_1.1.rst](runs/release_1.1.rst)). Release 1.0 (commit 7fec6b8,
+`SIGNOFF PASS rse_bank: 28 passed` and `SIGNOFF PASS rse: 30 passed` ([runs/release_1.1.rst](runs/release_1.1.rst)).
+The commits after 5b34acb change only documents, records and the picture. Release 1.0 (commit 7fec6b8,
 [runs/release_1.0.rst](runs/release_1.0.rst)) stays buildable from its own checkout.
 
 Release 1.1 changes the RTL after the freeze for the review finding N2. In release 1.0 a fill beat held
