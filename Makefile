@@ -14,6 +14,7 @@ include scripts/targets.mk
 include scripts/flat_timing.mk
 include scripts/clock_report.mk
 include scripts/crosstalk.mk
+include eco/eco.mk
 
 
 .PHONY: help test sim ci-signoff-bank ci-signoff-top handoff signoff

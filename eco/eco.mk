@@ -1,0 +1,88 @@
+# ECO 1 on the routed top of release 1.1: the BIST fail map
+
+ECO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ECO_BUILD ?= $(FLOW_BUILD)/rse_eco_1
+override ECO_BUILD := $(abspath $(ECO_BUILD))
+ECO_SOURCE = $(ECO_BUILD)/src
+ECO_PATCHES = $(ECO_DIR)/eco_1_rtl.patch $(wildcard $(ECO_DIR)/eco_1_tb.patch)
+ECO_COPIED = rtl tb tests
+
+.PHONY: eco-source eco-bench eco-acceptance
+
+# Copy the release's RTL and testbench and apply the patches
+# The copy is made again whenever a patch or a copied file changes.
+$(eval $(call content_stamp,$(ECO_BUILD)/source.stamp,$(ECO_PATCHES) $(shell find $(addprefix $(PROJECT_DIR)/,$(ECO_COPIED)) -type f | sort)))
+
+$(ECO_SOURCE)/.patched: $(ECO_BUILD)/source.stamp
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r $(addprefix $(PROJECT_DIR)/,$(ECO_COPIED)) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$(basename $$patch)"; \
+		patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco-source: $(ECO_SOURCE)/.patched
+
+# Testbench runs and acceptance runs on the patched copy
+eco-bench: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk bench BENCH_DIR=$(ECO_BUILD)/bench
+
+eco-acceptance: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f tb/bench.mk acceptance BENCH_DIR=$(ECO_BUILD)/bench
+
+# Run the flow's make on the ECO's own folders, with the top's settings
+eco_make = $(LAYOUT) DESIGN_CONFIG=$(FLOW_DIR)/rse/config.mk WORK_HOME=$(ECO_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
+	RESULTS_DIR=$(ECO_BUILD)/results LOG_DIR=$(ECO_BUILD)/logs REPORTS_DIR=$(ECO_BUILD)/reports \
+	OBJECTS_DIR=$(ECO_BUILD)/objects DONT_USE_CELLS="$(FLOW_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS)
+
+ECO_RTL = $(ECO_SOURCE)/rtl/rse_pkg.sv $(filter-out %/rse_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+
+.PHONY: eco-synth eco-equivalence
+
+# Synthesize the patched RTL
+# Its netlist is the reference of the ECO's equivalence check and gives the cells that the patch adds.
+$(eval $(call content_stamp,$(ECO_BUILD)/synth/inputs.stamp,$(ECO_PATCHES) $(TOP_SOURCES) $(PROJECT_DIR)/constraints/rse.sdc $(SYNTHESIS_SCRIPTS) $(FLOW_DIR)/rse/config.mk))
+
+$(ECO_BUILD)/synth/rse.v: $(ECO_BUILD)/synth/inputs.stamp $(BANK_VIEWS)
+	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-source
+	@mkdir -p $(ECO_BUILD)
+	$(eco_make) VERILOG_FILES="$(ECO_RTL)" $(SYNTHESIZE) > $(ECO_BUILD)/synth.log 2>&1 || (tail -30 $(ECO_BUILD)/synth.log; exit 1)
+	@grep -A5 "^cells" $(ECO_BUILD)/synth.log
+
+eco-synth: bank-views
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(ECO_BUILD)/synth/rse.v
+
+eco-equivalence: eco-synth
+	$(call EQUIVALENCE,$(ECO_BUILD),equivalence)
+
+# Apply the ECO to the routed top of release 1.1
+# The script reads a copy of the routed top, so the release's own results stay as they were. The final
+# report, SPEF and GDS of the ECO database are made by the flow's own finishing steps.
+ECO_START = $(call results,rse)
+ECO_RESULTS = $(ECO_BUILD)/results
+ECO_FINAL = $(addprefix $(ECO_RESULTS)/6_final., odb def v spef sdc gds)
+
+.PHONY: eco
+$(eval $(call content_stamp,$(ECO_BUILD)/eco.stamp,$(ECO_DIR)/eco_1.tcl $(ECO_DIR)/eco.mk $(FLOW_DIR)/rse/config.mk))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/eco.stamp $(ECO_START)/6_final.odb
+	@mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@rm -f $(ECO_FINAL)
+	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/eco_1_start.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/eco_1_start.sdc
+	$(eco_make) run RUN_SCRIPT=$(ECO_DIR)/eco_1.tcl RUN_LOG_NAME_STEM=eco_1 \
+		ECO_START_SCAN_CHAINS=$(ECO_START)/scan_chains.txt > $(ECO_BUILD)/eco_1.log 2>&1 || \
+		{ grep -E "ERROR|^eco:" $(ECO_BUILD)/eco_1.log; tail -5 $(ECO_BUILD)/eco_1.log; exit 1; }
+	@grep -E "^eco:" $(ECO_BUILD)/eco_1.log
+	cp $(ECO_RESULTS)/eco_1_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/eco_1_start.sdc $(ECO_RESULTS)/6_final.sdc
+	@for file in scan_block_inputs.txt clock_period.txt; do cp $(ECO_START)/$$file $(ECO_RESULTS)/; done
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(eco_make) do-6_report > $(ECO_BUILD)/final.log 2>&1 || { tail -20 $(ECO_BUILD)/final.log; exit 1; }
+	$(eco_make) do-gds >> $(ECO_BUILD)/final.log 2>&1 || { tail -20 $(ECO_BUILD)/final.log; exit 1; }
+
+eco: final-top
+	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(ECO_RESULTS)/6_final.gds
