@@ -367,7 +367,7 @@ Registers. To run BIST:
 #. Raise ``mbist_en`` and keep it static for the whole run. ``rse_ready`` falls.
 #. Write 1 to ``BIST_CONTROL[0]`` over APB.
 #. Wait for ``mbist_done``, or poll ``BIST_STATUS[1]``. A run takes at most 6,500 core cycles.
-#. Read the result registers below.
+#. Read the result registers below. ``BIST_FAIL_MAP`` gives every failing macro of the run at once.
 #. Lower ``mbist_en`` and reset the core domain through ``rst_n``, because the run has overwritten the
    store and the checkpoints.
 
@@ -380,6 +380,8 @@ fail                pin         ``mbist_fail``, also ``BIST_STATUS[2]``, high if
 first failure       register    ``BIST_FAIL``: ``[4:0]`` macro (bank ``b`` low ``2b``, high
                                 ``2b+1``, checkpoints 16 and 17), ``[15:8]`` address, ``[31]``
                                 valid
+failing macros      register    ``BIST_FAIL_MAP``: bit ``m`` set when macro ``m`` failed, numbered as
+                                in ``BIST_FAIL`` (release 1.2)
 run length          register    ``BIST_STATUS[28:16]``, core cycles of the last run
 ==================  ==========  ==================================================================
 
@@ -391,7 +393,9 @@ Scan
 
 The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,151 or 1,152 flops each. Each bank
 carries one segment of 159 flops on one of the top's chains: chain 5 holds banks 3 to 7 and chain 6 banks 0
-to 2, in the release 1.0 layout. The scan description of the hand-off gives the order of every chain.
+to 2, in the release 1.0 layout. In release 1.2, ECO 1 adds the 18 flops of the BIST fail map to the chain
+nearest them, which then holds 18 flops more and stays within the 5% balance. The scan description of the
+hand-off gives the order of every chain.
 Chain 0 begins with the flops of the APB slave and passes to ``clk`` through one lockup latch. Every scan
 flop of the kit drives its next scan input from QN, so a chain inverts when it holds an odd number of
 flops.
@@ -445,27 +449,47 @@ scan enable or clock does not come from a port. ``make scan-shift`` compares the
 report of scan insertion, element by element, and with the length and inversion of each chain that its
 simulation of the routed netlist measures.
 
+Release database
+----------------
+
+Release 1.2 is the routed top of release 1.1 with ECO 1, which adds the BIST fail map (the Centralia-RSE
+interface, section BIST registers). The RTL, constraints and flow scripts of release 1.1 are kept as they
+are, and make still rebuilds the routed databases of release 1.1 from them. ECO 1 is a script on the routed
+top. It places the new cells in free sites beside the BIST result register and the APB read path, and
+moves or removes no cell except the filler that it takes out to make room, which it lists. It leaves the
+banks untouched and reroutes only the nets that it changes. The 18 new flops are scan flops. The RTL and
+testbench changes of the ECO are kept as patches, which make applies to a copy of the sources.
+
+``make eco`` builds the ECO database, which is release 1.2, from the routed top of release 1.1, and
+rebuilds that first if needed. The ECO is signed off on its own, with the top's limits. The run record of
+ECO 1 gives the cells added and the nets rerouted.
+
+The layout carries no spare cells. A change after the base layers are fixed therefore can't be made in
+metal alone, and needs new base layers, as ECO 1 did.
+
 Hand-off files
 --------------
 
-``make handoff`` takes both levels through the flow to their final databases and writes the files below to
-``build/handoff/rse`` and ``build/handoff/rse_bank``. The top's files cover the whole block. The bank's
-files are needed only if you time or check the top with the banks as separate blocks.
+``make handoff`` builds the ECO database and the bank's routed database and writes the files below to
+``build/handoff/rse`` and ``build/handoff/rse_bank``. The top's files cover the whole block. Most of them
+come from the ECO database. The LEF and the pin files stay those of release 1.1, because ECO 1 changes no
+pin, port or outline. The bank is the same in both releases, so all of its files come from its own routed
+database. The bank's files are needed only if you time or check the top with the banks as separate blocks.
 
 ========================================  =============================================  ==========================
-file (top; the bank's are named alike)    contents                                       command
+file (top; the bank's are named alike)    contents                                       top's file taken from
 ========================================  =============================================  ==========================
-``rse.gds``                               layout with the banks merged                   ``make handoff``
-``rse.lef``                               abstract with pins, blockages and supplies     ``make handoff``
-``rse_slow.lib``, ``rse_fast.lib``,       timing model of the ports at SS (0.63 V,       ``make handoff``
+``rse.gds``                               layout with the banks merged                   ECO database
+``rse.lef``                               abstract with pins, blockages and supplies     routed top of release 1.1
+``rse_slow.lib``, ``rse_fast.lib``,       timing model of the ports at SS (0.63 V,       ECO database
 ``rse_typical.lib``                       100 C), FF (0.77 V, 0 C) and TT (0.70 V,
                                           25 C), one file each
-``rse.v``                                 scan-inserted, routed netlist                  ``make handoff``
-``rse_scan.txt``                          scan chains, see Scan description              ``make handoff``
-``rse.spef``                              extracted parasitics of the routed level       ``make handoff``
-``rse_func.sdc``, ``rse_bist.sdc``,       constraints of one mode each, plain SDC        ``make handoff``
+``rse.v``                                 scan-inserted, routed netlist                  ECO database
+``rse_scan.txt``                          scan chains, see Scan description              ECO database
+``rse.spef``                              extracted parasitics of the routed level       ECO database
+``rse_func.sdc``, ``rse_bist.sdc``,       constraints of one mode each, plain SDC        ECO database
 ``rse_shift.sdc``
-``rse_pins_north.txt``,                   pins of each edge in order, with layer and     ``make handoff``
+``rse_pins_north.txt``,                   pins of each edge in order, with layer and     routed top of release 1.1
 ``rse_pins_south.txt``,                   position in um
 ``rse_pins_west.txt``
 ========================================  =============================================  ==========================

@@ -539,6 +539,10 @@ core domain's state has reached the APB domain.
      - RO
      - [4:0] first failing macro: bank ``b``'s low macro is ``2b`` and its high macro ``2b+1``, the
        checkpoint macros are 16 (low) and 17 (high). [15:8] its address. [31] valid.
+   * - 0x03C
+     - ``BIST_FAIL_MAP``
+     - RO
+     - [17:0] bit ``m`` set when macro ``m`` failed in the last run. Reset 0.
    * - 0x040
      - ``TOP_FE``
      - RO
@@ -610,6 +614,7 @@ state through a synchronizer and is not reset by ``presetn``.
      - RO
      - 0
      - Fail. Set when any macro failed in the run and held until the next start. Also on ``mbist_fail``.
+       It is 1 exactly when ``BIST_FAIL_MAP`` is not 0.
    * - 0x034
      - ``BIST_STATUS``
      - [28:16]
@@ -637,9 +642,23 @@ state through a synchronizer and is not reset by ``presetn``.
      - 0
      - Valid. Set with the first failure of a run and cleared at the start. ``BIST_STATUS[2]`` reads the
        same bit.
+   * - 0x03C
+     - ``BIST_FAIL_MAP``
+     - [17:0]
+     - RO
+     - 0
+     - Fail map. Bit ``m`` is set when macro ``m``, numbered as in ``BIST_FAIL[4:0]``, fails at any address
+       of the run. The first failure of a run sets its bits at the same edge as ``BIST_FAIL[31]``. Bits
+       are cleared at the start and held until the next start. A read during a run returns the macros that
+       have failed so far.
 
 Unlisted bits read 0. The pins ``mbist_done`` and ``mbist_fail`` are ``BIST_STATUS[1]`` and
 ``BIST_STATUS[2]``, and ``mbist_en`` must stay static for the whole run.
+
+Read ``BIST_FAIL_MAP`` once ``BIST_STATUS[1]`` is set to see every failing macro of the run. A test
+program can then decide repair or binning from one run, where ``BIST_FAIL`` alone would need a run for each
+failing macro. ``BIST_FAIL_MAP`` is new in release 1.2. In release 1.1 offset 0x03C is unmapped, and an
+access to it completes with ``apb_pslverr``.
 
 Protocol errors
 ~~~~~~~~~~~~~~~
@@ -681,8 +700,9 @@ Writing 1 to ``BIST_CONTROL[0]`` starts a run of March C- (ten operations a word
 full clock, in three groups so that at most eight macros are active in a cycle: banks 0 to 3, banks 4 to 7,
 then the two checkpoint macros. A run takes at most 6,500 cycles. ``mbist_done`` and
 ``BIST_STATUS[1]`` rise when it ends, and ``mbist_fail`` and ``BIST_STATUS[2]`` say whether any macro
-failed, with the first failing macro and address in ``BIST_FAIL``. Both outputs hold until the next start or
-a core reset. A run destroys the store and the checkpoints, so leave BIST mode through a core reset.
+failed, with the first failing macro and address in ``BIST_FAIL`` and every failing macro in
+``BIST_FAIL_MAP``. The outputs and registers hold until the next start or a core reset. A run destroys the
+store and the checkpoints, so leave BIST mode through a core reset.
 
 Scan
 ----

@@ -778,6 +778,19 @@ expected polarity and returns one fail flag a macro through a register. BIST add
 reach each bank in one registered hop. The controller knows the depth of this pipeline and records the
 first failing macro and address.
 
+Release 1.2 adds the fail map (``BIST_FAIL_MAP``). The controller's result register captures the fail
+flags of the banks and the checkpoint store, one bit a macro, in the cycle after their compare. The map is
+18 flops beside that register, and while the run is busy each map bit takes the OR of itself and its result
+bit. The first-failure record takes the same register under the same condition, so the first failure of a
+run sets ``BIST_STATUS[2]`` and its map bits at the same edge, and a start or a core reset clears both.
+``BIST_STATUS[2]`` is therefore 1 exactly when the map is not zero.
+
+The map needs no timing exception. Each map flop is fed from the result register through one gate on the
+core clock, a single-cycle path. Its APB read passes the core-domain read multiplexer into the held
+response register (``reg_rdata``), like every other register. The APB side holds the address while the
+synchronized request is high, in the crossing that the constraints already bound by one core period (see
+Crossings), so no multicycle or false path is added.
+
 The run goes in three groups so that no more than eight macros are active in a cycle, as the requirements
 ask because the grid is sized for the functional peak. Eight 256x34 macros take 16 mW, which is below the
 functional peak of a store access with both checkpoint writes (18 mW, see Store organisation).
@@ -802,7 +815,8 @@ Scan
 The block has 12 scan chains, balanced within 5%, built from the kit's scan flops. Each bank declares its
 scan ports in its RTL and carries a segment of about 157 flops, which the top stitches into the 12
 chains together with the top's flops. Lockup latches are placed where a chain passes from one clock to the
-other. Chain lengths are measured at scan insertion, see the README.
+other. Chain lengths are measured at scan insertion, see the README. ECO 1 (release 1.2) adds the 18 flops
+of the BIST fail map as scan flops to the chain nearest them.
 
 In ``test_mode`` each collar disables its macro and passes the macro's write data to the read side, so that
 capture never sees a macro output. The collars add multiplexers on the macro inputs and comparators on the
@@ -919,7 +933,9 @@ and the sixteen fill orders, made after the RTL freeze, bring the top to 57,245 
 (the sign-off command's count, with each bank as one cell) and the block to 57,245 - 8 + 8 x 623 = 62,221
 cells, 30% over the planned 48,000, where the sign-off command counts 623 cells in a bank. The fill beats
 of four consecutive positions (release 1.1) bring the top to 57,248 cells with 12,615 registers, and the
-block to 61,872 cells by the sign-off command's count of all levels.
+block to 61,872 cells by the sign-off command's count of all levels. Release 1.2 adds the 18 flops of the
+BIST fail map and their logic to the routed top of release 1.1 by ECO 1, so the counts and the outline
+here stay those of release 1.1. The run record of ECO 1 gives the cells added.
 
 =================================  ================  ====================================================
 figure                             planned           measured
