@@ -12,6 +12,37 @@ banks hardened as the partition `rse_bank`.
 The routed top of release 1.1 (commit 5b34acb) with its signal wires hidden, drawn by `make picture-floorplan`:
 banks and checkpoint macros, standard cells, M8 and M9 straps, and the pin spans of each edge.
 
+## Release 1.2, in progress
+
+Release 1.2 adds the read-only register `BIST_FAIL_MAP` (offset 0x03C), with a bit for each of the 18
+macros that failed in the last BIST run, as a functional ECO on the routed top of release 1.1. Release 1.1
+(commit 5b34acb) is still the signed-off release, and release 1.2 is not signed off yet.
+
+What stands in eco/ now:
+- `eco_1_rtl.patch`, the RTL change, which `make eco-source` applies to a copy of the sources in the build
+  folder. The RTL, constraints and flow scripts of release 1.1 are unchanged, and make still rebuilds the
+  routed top of release 1.1 from them.
+- `eco_1.tcl`, the ECO script, which `make eco` runs on a copy of the routed top of release 1.1. It finds
+  its objects by query, adds 105 cells (18 scan flops, their set and clear logic, a leaf clock buffer, two
+  buffers for far result bits and the read decode) in free sites beside the BIST result register and the
+  APB read path, takes out the fill and decap cells under them and lists each in `eco_1_changes.txt`,
+  stitches the map into scan chain 10 (1,175 flops against 1,157 to 1,158 in the other full chains), and
+  reroutes only the 163 nets that it adds or rewires. In the run on the routed top of this session's
+  release 1.1 build, the router ended with no violation, and the script's own timing of the new paths on
+  extracted wires met setup and hold at both corners (worst hold slack 27 ps at FF, on the scan path from
+  the map into `u_bist.result[17]`).
+
+Open for release 1.2: the testbench patch, the sign-off configuration of the ECO with its `[frozen]`
+table and targets, the project's own steps on the ECO database, the mutant draw on the patched RTL, the
+hand-off views from the ECO database, the run record runs/eco_1.rst, the review of the change, and
+the clean-checkout sign-off and release runs. The documents (doc/interface.rst, the BIST section of the
+specification and the integration notes) already describe the register. A global route of the whole
+placement from scratch, with the ECO's touched region taken as x 95 to 190 um and y 0 to 52 um, gave an
+overflow of 1,945 tracks in that region before the ECO and 1,911 after, but 3,692 and 3,743 over the whole
+die. That whole-die figure has not been explained yet, since the ECO reroutes no net outside the region.
+Five existing pins far from the ECO exceed the 320 ps slew limit by up to 1.5 ps in the script's own
+extraction. Whether release 1.1 shows the same figures in that extraction has not been checked.
+
 ## Status
 
 **Release 1.1** is commit 5b34acb. From a clean checkout of it, `make signoff` gave `SIGNOFF PASS rse_bank`
