@@ -22,6 +22,7 @@ What stands in eco/ now:
 - `eco_1_rtl.patch`, the RTL change, which `make eco-source` applies to a copy of the sources in the build
   folder. The RTL, constraints and flow scripts of release 1.1 are unchanged, and make still rebuilds the
   routed top of release 1.1 from them.
+- `eco_1_tb.patch`, the testbench change, applied after the RTL patch. It adds five fail-map cases and reads the map in each of the 18 planted-fault acceptance runs. The sign-off bench leaves out the macro checks, so there it checks the map on one fixed fault (macro 11) only, and a start that fails to clear the map would pass it.
 - `eco_1.tcl`, the ECO script, which `make eco` runs on a copy of the routed top of release 1.1. It finds
   its objects by query, adds 105 cells (18 scan flops, their set and clear logic, a leaf clock buffer, two
   buffers for far result bits and the read decode) in free sites beside the BIST result register and the
@@ -32,7 +33,7 @@ What stands in eco/ now:
   extracted wires met setup and hold at both corners (worst hold slack 27 ps at FF, on the scan path from
   the map into `u_bist.result[17]`).
 
-Open for release 1.2: the testbench patch, the sign-off configuration of the ECO with its `[frozen]`
+Open for release 1.2: the sign-off configuration of the ECO with its `[frozen]`
 table and targets, the project's own steps on the ECO database, the mutant draw on the patched RTL, the
 hand-off views from the ECO database, the run record runs/eco_1.rst, the review of the change, and
 the clean-checkout sign-off and release runs. The documents (doc/interface.rst, the BIST section of the
