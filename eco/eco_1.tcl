@@ -84,8 +84,11 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_1
 global_route -start_incremental
 
 # Create a net, a cell, and a cell wired to its nets
+# A net takes eco_1_net_ in place of eco_1_, because a netlist written from the DEF cannot hold a net and
+# a cell of one name, and most new cells are named after the net that they drive.
 proc new_net {name} {
     global block changes new_nets
+    set name [regsub {^eco_1_} $name eco_1_net_]
     set net [odb::dbNet_create $block $name]
     if {$net eq "NULL"} {
         error "eco: net $name exists"
