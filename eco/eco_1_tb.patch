@@ -1,15 +1,89 @@
+diff --git a/rtl/models/fakeregfile_32x46.v b/rtl/models/fakeregfile_32x46.v
+index c0e0af0..13d837b 100644
+--- a/rtl/models/fakeregfile_32x46.v
++++ b/rtl/models/fakeregfile_32x46.v
+@@ -3,6 +3,10 @@
+ // wmask_in selects the bits a write changes. rdata_out changes only on a read
+ // (ren_in high) and holds its last value otherwise. A read of the word written
+ // on the same edge returns the old word.
++// With +regfile_fault, the copy at u_checkpoint_store.u_regfile_high reads bit 45 of
++// row 31 inverted only while that row has taken exactly twenty writes. A BIST run
++// writes each word five times, so in the fourth run this is the last read of the
++// last March element at the last row, the last compare of the run.
+ module fakeregfile_32x46 (
+   output reg [45:0] rdata_out,
+   input      [4:0]  raddr_in,
+@@ -17,14 +21,42 @@ module fakeregfile_32x46 (
+ 
+   reg [45:0] mem [0:31];
+ 
++  // Test fault
++  localparam FAULT_ROW    = 31;
++  localparam FAULT_BIT    = 45;
++  localparam FAULT_WRITES = 20;
++  string  fault_macro = "u_regfile_high";
++  string  path;
++  reg     fault_here = 1'b0;
++  integer writes = 0;
++
++  // Find the macro anywhere in the path
++  // A flattened netlist names the instance \u_checkpoint_store.u_regfile_high.u_macro.
++  initial begin
++    path = $sformatf("%m");
++    if ($test$plusargs("regfile_fault")) begin
++      for (int i = 0; i + fault_macro.len() <= path.len(); i++) begin
++        if (path.substr(i, i + fault_macro.len() - 1) == fault_macro)
++          fault_here = 1'b1;
++      end
++    end
++  end
++
+   always @(posedge wclk) begin
+-    if (wen_in)
++    if (wen_in) begin
+       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
++      if (waddr_in == FAULT_ROW)
++        writes <= writes + 1;
++    end
+   end
+ 
+   always @(posedge rclk) begin
+-    if (ren_in)
+-      rdata_out <= mem[raddr_in];
++    if (ren_in) begin
++      if (fault_here && writes == FAULT_WRITES && raddr_in == FAULT_ROW)
++        rdata_out <= mem[raddr_in] ^ (46'd1 << FAULT_BIT);
++      else
++        rdata_out <= mem[raddr_in];
++    end
+   end
+ 
+ endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 20c215e..449d1ee 100644
+index 20c215e..d4104c3 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -57,13 +57,17 @@ What each run checks
+@@ -52,18 +52,29 @@ What each run checks
+        presented in the cycle after the last lane of a stream of six returns crosses the port. Returns one
+        to four cycles after a branch, a frame marker or a call that orders no work must also take 6
+        cycles.
+-   * - ``+test=bist +sram_fault``
++   * - ``+test=bist +sram_fault +regfile_fault``
+      - A full BIST run over APB with ``mbist_en`` high, a start ignored without ``mbist_en``, a setup write
         and an ignored start during the run, ``bist_cycles``, and the way out through a core reset. With
         ``+sram_fault`` the SRAM model of bank 5's high macro reads bit 33 of row 77 inverted after two runs,
         so a third run must report macro 11 at row 77, and a register stored in that slot (621) must return
 -       with its NaT bit set and be named in ``PARITY_INFO``.
 +       with its NaT bit set and be named in ``PARITY_INFO``. ``BIST_FAIL_MAP`` must read 0 before and during
 +       the first run and after the two clean runs, bit 11 alone after the third, and 0 after the core reset.
-+       Where the macro checks are bound, the fail-map cases described below follow the third run.
++       A fourth run follows the third. Its map is read before the second group begins, 2,560 cycles after
++       the start, and must be 0 with ``BIST_STATUS[2]`` clear, because macro 11 is compared only in the
++       second group. With ``+regfile_fault`` the register file model of the high checkpoint macro reads bit
++       45 of row 31 inverted only while that row has had exactly 20 writes. A run writes each word five
++       times, so in the fourth run only the last read of the last March element fails, which is the last
++       compare of the run. Its result arrives after the last operation is issued, while the run drains. The
++       fourth run must end with the map at bits 11 and 17, and ``BIST_FAIL`` still naming macro 11 at row
++       77. Where the macro checks are bound, the fail-map cases described below follow the fourth run.
     * - ``+test=backpressure``
       - Random traffic with credits withheld, slow and held L2 responses and long stretches of
         ``wf_fill_ready`` low.
@@ -22,18 +96,19 @@ index 20c215e..449d1ee 100644
         spill orders held at the working file, a call and a frame marker that would order a ninth must be
         dropped whole with protocol error 2, leaving ``TOP_FE`` and ``TAGS`` as they were, and a return must
         still be taken. With sixteen fill orders held, a return that would order a seventeenth is dropped
-@@ -227,6 +231,43 @@ that review that had only been measured in a copy of the testbench:
+@@ -227,6 +238,44 @@ that review that had only been measured in a copy of the testbench:
         work.
       - passes, 6 cycles; took 10 cycles on the RTL of release 1.0
  
-+The cases of the BIST fail map (``tests/cases/fail_map_cases.svh``) run inside ``+test=bist +sram_fault``
-+after its third run, with cells planted by the macro checks. The bench of the sign-off configuration does not
-+bind those checks, so there the run prints that it leaves the cases out, and the map is checked only on the
-+SRAM model's cell in macro 11. Every read of ``BIST_FAIL_MAP`` in the bench is a pair of reads with a read of
++The cases of the BIST fail map (``tests/cases/fail_map_cases.svh``) run inside ``+test=bist +sram_fault
+++regfile_fault`` after its fourth run, with cells planted by the macro checks. The bench of the sign-off
++configuration does not bind those checks, so there the run prints that it leaves the cases out, and the map
++is checked only on the cells of the two models, macro 11 in the third and fourth runs and macro 17 in the
++fourth. Every read of ``BIST_FAIL_MAP`` in the bench is a pair of reads with a read of
 +``BIST_STATUS`` between them. Bits 31 to 18 must read 0, and ``BIST_STATUS[2]`` must be set when the first
 +read is not 0 and clear when the second is 0. Outside a run both reads must agree and ``mbist_fail`` must
-+follow the map. During a run the map may only gain bits. From the third run on, the model's cell adds macro
-+11 to every run.
++follow the map. During a run the map may only gain bits. From the third run on, the SRAM model's cell adds
++macro 11 to every run. The register file model's cell fails in the fourth run only.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -66,7 +141,7 @@ index 20c215e..449d1ee 100644
  Every run also checks these rules in every cycle: a fill beat stays unchanged until it transfers, apart from
  commit bits that rise and lanes that a mispredict removes; nothing is offered while ``rse_ready`` is low; no
  request goes out without a request credit; at most 16 reads are outstanding; no more response credits come
-@@ -272,10 +313,14 @@ The checks are:
+@@ -272,10 +321,14 @@ The checks are:
         ``runs.txt`` reaches 10 active macros in this way, and each run prints its highest count.
     * - each rise of ``mbist_done``
       - Since the run started, every store macro has had 2,560 operations, 1,280 of them reads, and every
@@ -82,7 +157,7 @@ index 20c215e..449d1ee 100644
  
  An unknown enable fails the run in the four-state simulator. ``+macro_limit=N`` lowers the limit of 8, which
  only ``make test-acceptance`` uses.
-@@ -300,13 +345,14 @@ repeats every run of that file for each mutant. Build both targets with the same
+@@ -300,13 +353,14 @@ repeats every run of that file for each mutant. Build both targets with the same
       - checks
     * - ``+test=bist_macros``
       - Two BIST runs over APB with no fault. Both must end with ``BIST_STATUS`` done and not failed,
@@ -103,7 +178,7 @@ index 20c215e..449d1ee 100644
     * - ``+test=latency_banks``
       - For each bank ``b``, calls of one register a frame move ``top_fe - 1`` into bank ``b``, so that the
         next return's highest register lies there. A return of 8 registers is then measured as
-@@ -396,8 +442,9 @@ Not covered
+@@ -396,8 +450,9 @@ Not covered
  
  A parity error in the checkpoint store, ``l2_rsp_error`` on a beat that carries a collection word, protocol
  error 6, a 33rd live tag, and the scan chains are not exercised. The acceptance runs plant one stuck cell in
@@ -310,19 +385,20 @@ index 0175a38..45a786e 100644
      cmd_event = 0;
      cmd_drop = 0;
 diff --git a/tb/rse_tests.svh b/tb/rse_tests.svh
-index 3334003..122e6b9 100644
+index 3334003..2979541 100644
 --- a/tb/rse_tests.svh
 +++ b/tb/rse_tests.svh
-@@ -352,7 +352,7 @@
+@@ -352,7 +352,8 @@
    // 3. Memory BIST
  
    task automatic test_bist();
 -    logic [31:0] status;
 +    logic [31:0] status, map;
++    logic [17:0] expected;
      longint enabled, started, guard;
      int run_cycles;
  
-@@ -360,6 +360,7 @@
+@@ -360,6 +361,7 @@
      apb_write(REG_BIST_CONTROL, 1);
      idle(40);
      apb_expect(REG_BIST_STATUS, 0, 32'h7, "BIST_STATUS after a start without mbist_en");
@@ -330,7 +406,7 @@ index 3334003..122e6b9 100644
      if (mbist_done !== 1'b0)
        model.fail("mbist_done rose without mbist_en");
  
-@@ -378,6 +379,9 @@
+@@ -378,6 +380,9 @@
      apb_write(REG_WF_SIZE, 32'hC3);
      apb_expect(REG_WF_SIZE, 32'hC3, 32'hFF, "WF_SIZE written during BIST");
      apb_write(REG_BIST_CONTROL, 1);
@@ -340,7 +416,7 @@ index 3334003..122e6b9 100644
      guard = 0;
      while (mbist_done !== 1'b1 && guard < 9000) begin
        step();
-@@ -394,6 +398,7 @@
+@@ -394,6 +399,7 @@
      if (status[2:0] != 3'b010)
        model.fail($sformatf("BIST_STATUS reads %h after a passing run", status));
      apb_expect(REG_BIST_FAIL, 0, 32'h8000_0000, "BIST_FAIL valid after a passing run");
@@ -348,7 +424,7 @@ index 3334003..122e6b9 100644
  
      $display("cycle %0d: second run measured at mbist_done", cycle);
      done_fall_cycle = -1;
-@@ -420,6 +425,7 @@
+@@ -420,6 +426,7 @@
        if (int'(status[28:16]) < run_cycles - 8 || int'(status[28:16]) > run_cycles + 8)
          model.fail("BIST_STATUS cycle count disagrees with the run seen at mbist_done");
      end
@@ -356,12 +432,37 @@ index 3334003..122e6b9 100644
  
      // Find the cell that the SRAM model fails from here on
      if ($test$plusargs("sram_fault")) begin
-@@ -439,14 +445,18 @@
+@@ -439,14 +446,43 @@
        apb_expect(REG_BIST_STATUS, 32'h6, 32'h7, "BIST_STATUS after a run over a failing cell");
        apb_expect(REG_BIST_FAIL, 32'h8000_0000 | (32'd77 << 8) | 32'd11, 32'h8000_FF1F,
                   "BIST_FAIL names bank 5's high macro, row 77");
 +      expect_fail_map(18'd1 << 11, "after the run over the inverted cell");
        sram_fault_active = 1;
++
++      // Read the map of a fourth run before its second group
++      // Macro 11 is compared only in the second group, which begins 2,560 cycles after the start, so a map
++      // that is not 0 before then was left by the third run.
++      $display("cycle %0d: fourth run, map read before the second group", cycle);
++      start_run(started);
++      read_fail_map(1, "early in the fourth run", map);
++      $display("cycle %0d: BIST_FAIL_MAP %h, %0d cycles after the start was written", cycle, map, cycle - started);
++      if (map != 0)
++        model.fail($sformatf("BIST_FAIL_MAP reads %h early in the fourth run, expected 0", map));
++      if (cycle - started >= 2560)
++        model.fail($sformatf("BIST_FAIL_MAP was read %0d cycles after the start, too late to show the clear",
++                             cycle - started));
++
++      // Expect macro 17 from the register file model in the last compare of this run
++      expected = 18'd1 << 11;
++      if ($test$plusargs("regfile_fault")) begin
++        $display("cycle %0d: the register file model fails macro 17 in the last compare of the run", cycle);
++        expected |= 18'd1 << 17;
++      end
++      poll_run(expected, "fourth run", map);
++      expect_fail_map(expected, "after the fourth run");
++      apb_expect(REG_BIST_STATUS, 32'h6, 32'h7, "BIST_STATUS after the fourth run");
++      apb_expect(REG_BIST_FAIL, 32'h8000_0000 | (32'd77 << 8) | 32'd11, 32'h8000_FF1F,
++                 "BIST_FAIL after the fourth run names macro 11, row 77");
      end
  
 +    test_fail_map();
@@ -375,7 +476,7 @@ index 3334003..122e6b9 100644
      apb_expect(REG_WF_SIZE, 32'h80, 32'hFF, "WF_SIZE after the core reset");
      call_chain(80);
      drain();
-@@ -522,6 +532,7 @@
+@@ -522,6 +558,7 @@
      apb_expect(REG_PARITY_INFO, 0, 32'h8000_0000, "PARITY_INFO");
      apb_expect(REG_BIST_STATUS, 0, 32'h7, "BIST_STATUS");
      apb_expect(REG_BIST_FAIL, 0, 32'h8000_0000, "BIST_FAIL");
@@ -383,7 +484,7 @@ index 3334003..122e6b9 100644
      apb_expect(REG_TOP_FE, 0, 32'hFFFF, "TOP_FE");
      apb_expect(REG_TOP, 0, 32'hFFFF, "TOP");
      apb_expect(REG_DIRTY, 0, 32'hFFFF, "DIRTY");
-@@ -581,10 +592,18 @@
+@@ -581,10 +618,18 @@
      apb_write(REG_ERROR_STATUS, 32'h7);
      apb_expect(REG_ERROR_STATUS, 0, 32'h0000_0007, "ERROR_STATUS cleared");
  
@@ -403,7 +504,7 @@ index 3334003..122e6b9 100644
      apb_expect_error(0, 12'h054, "read of 0x054");
      apb_expect_error(1, 12'h400, "write of 0x400");
      apb_expect_error(0, 12'hFFC, "read of 0xFFC");
-@@ -709,6 +728,7 @@
+@@ -709,6 +754,7 @@
      apb_expect(REG_PARITY_INFO, 0, 32'hFFFF_FFFF, "PARITY_INFO after the core reset");
      apb_expect(REG_BIST_STATUS, 0, 32'hFFFF_FFFF, "BIST_STATUS after the core reset");
      apb_expect(REG_BIST_FAIL, 0, 32'hFFFF_FFFF, "BIST_FAIL after the core reset");
@@ -411,7 +512,7 @@ index 3334003..122e6b9 100644
      apb_expect(REG_TOP_FE, 32'(model.fe.top_fe), 32'hFFFF_FFFF, "TOP_FE after the core reset");
      apb_expect(REG_TOP, 32'(model.fe.top_fe), 32'hFFFF_FFFF, "TOP after the core reset");
      apb_expect(REG_DIRTY, 0, 32'hFFFF_FFFF, "DIRTY after the core reset");
-@@ -949,9 +969,10 @@
+@@ -949,9 +995,10 @@
    // 7. APB reset alone in mid-access
  
    // Registers that traffic leaves alone, read before and after each APB reset
@@ -424,6 +525,18 @@ index 3334003..122e6b9 100644
  
    task automatic read_kept_registers(output logic [31:0] value [KEPT_REGISTERS]);
      for (int r = 0; r < KEPT_REGISTERS; r++)
+diff --git a/tb/runs.txt b/tb/runs.txt
+index b3e681b..1852529 100644
+--- a/tb/runs.txt
++++ b/tb/runs.txt
+@@ -1,6 +1,6 @@
+ +test=workload
+ +test=latency
+-+test=bist +sram_fault
+++test=bist +sram_fault +regfile_fault
+ +test=backpressure
+ +test=registers
+ +test=core_reset
 diff --git a/tests/cases/fail_map_cases.svh b/tests/cases/fail_map_cases.svh
 new file mode 100644
 index 0000000..0a4c621
