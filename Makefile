@@ -17,7 +17,7 @@ include scripts/crosstalk.mk
 include eco/eco.mk
 
 
-.PHONY: help test sim ci-signoff-bank ci-signoff-top handoff signoff
+.PHONY: help test sim ci-signoff-bank ci-signoff-top ci-signoff-eco handoff signoff
 
 help:
 	@echo "make test          continuous integration: sign-off of function, flow through placement, proofs, early sign-off"
@@ -42,6 +42,10 @@ ci-signoff-bank:
 
 ci-signoff-top:
 	signoff run signoff/rse.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_top
+
+# The same on the patched copy of ECO 1, at four threads beside the other steps
+ci-signoff-eco: eco-source
+	signoff run signoff/rse_eco_1.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_eco_1
 
 test:
 	@bash scripts/ci_steps.sh
