@@ -43,7 +43,7 @@ ECO_RTL = $(ECO_SOURCE)/rtl/rse_pkg.sv $(filter-out %/rse_pkg.sv,$(sort $(wildca
 
 # Synthesize the patched RTL
 # Its netlist is the reference of the ECO's equivalence check and gives the cells that the patch adds.
-$(eval $(call content_stamp,$(ECO_BUILD)/synth/inputs.stamp,$(ECO_PATCHES) $(TOP_SOURCES) $(PROJECT_DIR)/constraints/rse.sdc $(SYNTHESIS_SCRIPTS) $(FLOW_DIR)/rse/config.mk))
+$(eval $(call content_stamp,$(ECO_BUILD)/synth/inputs.stamp,$(ECO_DIR)/eco_1_rtl.patch $(TOP_SOURCES) $(PROJECT_DIR)/constraints/rse.sdc $(SYNTHESIS_SCRIPTS) $(FLOW_DIR)/rse/config.mk))
 
 $(ECO_BUILD)/synth/rse.v: $(ECO_BUILD)/synth/inputs.stamp $(BANK_VIEWS)
 	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-source
@@ -86,3 +86,69 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco: final-top
 	$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(ECO_RESULTS)/6_final.gds
+
+# Count the cells of the changed modules before and after the patch
+# Each module is synthesized alone as the top, with the modules below it, with the top's libraries and settings, so that the difference is the
+# patch's own cost and does not carry the rest of the top's restructuring. It gives the ECO's targets.
+ECO_MODULES = rse_bist rse_regs
+ECO_MODULE_BUILD = $(ECO_BUILD)/modules
+
+# $(1) module, $(2) before or after, $(3) source folder
+define eco_module_synth
+$(ECO_MODULE_BUILD)/$(2)/$(1)/synth/$(1).v: $(ECO_BUILD)/synth/inputs.stamp $(ECO_DIR)/eco_1_module.sdc $(BANK_VIEWS)
+	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) eco-source
+	@mkdir -p $(ECO_MODULE_BUILD)/$(2)/$(1)
+	$(eco_make) WORK_HOME=$(ECO_MODULE_BUILD)/$(2)/$(1) RESULTS_DIR=$(ECO_MODULE_BUILD)/$(2)/$(1)/results \
+		LOG_DIR=$(ECO_MODULE_BUILD)/$(2)/$(1)/logs REPORTS_DIR=$(ECO_MODULE_BUILD)/$(2)/$(1)/reports \
+		OBJECTS_DIR=$(ECO_MODULE_BUILD)/$(2)/$(1)/objects DESIGN_NAME=$(1) SYNTH_BLACKBOXES= \
+		EQUIVALENCE_RESETS=rst_n SDC_FILE=$(ECO_DIR)/eco_1_module.sdc \
+		VERILOG_FILES="$(3)/rtl/rse_pkg.sv $$(filter-out %/rse_pkg.sv,$$(sort $$(wildcard $(3)/rtl/*.sv)))" $(SYNTHESIZE) \
+		> $(ECO_MODULE_BUILD)/$(2)/$(1)/synth.log 2>&1 || (tail -30 $(ECO_MODULE_BUILD)/$(2)/$(1)/synth.log; exit 1)
+endef
+$(foreach module,$(ECO_MODULES),$(eval $(call eco_module_synth,$(module),before,$(PROJECT_DIR))))
+$(foreach module,$(ECO_MODULES),$(eval $(call eco_module_synth,$(module),after,$(ECO_SOURCE))))
+
+ECO_MODULE_NETLISTS = $(foreach stage,before after,$(foreach module,$(ECO_MODULES),$(ECO_MODULE_BUILD)/$(stage)/$(module)/synth/$(module).v))
+
+.PHONY: eco-module-cells
+eco-module-cells: bank-views
+	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(ECO_MODULE_NETLISTS)
+	@for module in $(ECO_MODULES); do \
+		for stage in before after; do \
+			printf "eco: %s %s " $$module $$stage; \
+			grep -E "^(cells|registers|area) " $(ECO_MODULE_BUILD)/$$stage/$$module/synth/results.txt | tr '\n' ' '; \
+			echo; \
+		done; \
+	done | tee $(ECO_MODULE_BUILD)/cells.txt
+
+# Measure global-route overflow before and after the ECO
+# Both databases are routed again from their pins with the same settings, and the region around the ECO's
+# cells may not gain overflow.
+ECO_OVERFLOW = $(ECO_BUILD)/overflow
+
+# $(1) database, $(2) report
+define eco_overflow_route
+$(eco_make) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/route_overflow.tcl RUN_LOG_NAME_STEM=overflow_$(notdir $(basename $(2))) \
+	LOG_DIR=$(ECO_OVERFLOW) OVERFLOW_DATABASE=$(1) OVERFLOW_REPORT=$(2) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+$(ECO_OVERFLOW)/before.rpt: $(ECO_START)/6_final.odb $(PROJECT_DIR)/scripts/route_overflow.tcl
+	@mkdir -p $(@D)
+	$(call eco_overflow_route,$<,$@)
+
+$(ECO_OVERFLOW)/after.rpt: $(ECO_RESULTS)/6_final.gds $(PROJECT_DIR)/scripts/route_overflow.tcl
+	@mkdir -p $(@D)
+	$(call eco_overflow_route,$(ECO_RESULTS)/6_final.odb,$@)
+
+.PHONY: eco-overflow test-eco-overflow
+eco-overflow: eco
+	@$(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) $(ECO_OVERFLOW)/before.rpt $(ECO_OVERFLOW)/after.rpt
+	python3 $(PROJECT_DIR)/scripts/route_overflow.py --before $(ECO_OVERFLOW)/before.rpt --after $(ECO_OVERFLOW)/after.rpt \
+		--changes $(ECO_RESULTS)/eco_1_changes.txt | tee $(ECO_OVERFLOW)/summary.txt
+
+# Show that the comparison fails when the region gains overflow, by giving it the reports the wrong way round
+test-eco-overflow: eco-overflow
+	@if python3 $(PROJECT_DIR)/scripts/route_overflow.py --before $(ECO_OVERFLOW)/after.rpt --after $(ECO_OVERFLOW)/before.rpt \
+		--changes $(ECO_RESULTS)/eco_1_changes.txt; then \
+		echo "test-eco-overflow: FAIL, the comparison passed a region that gains overflow"; exit 1; fi
+	@echo "test-eco-overflow: PASS, the comparison failed on the reports swapped"
