@@ -85,7 +85,8 @@ global_route -start_incremental
 
 # Create a net, a cell, and a cell wired to its nets
 # A net takes eco_1_net_ in place of eco_1_, because a netlist written from the DEF cannot hold a net and
-# a cell of one name, and most new cells are named after the net that they drive.
+# a cell of one name, and most new cells are named after the net that they drive. New names index a macro
+# with _N and not [N], since unescaped brackets in the DEF read as a bus bit in the parasitics.
 proc new_net {name} {
     global block changes new_nets
     set name [regsub {^eco_1_} $name eco_1_net_]
@@ -215,16 +216,16 @@ for {set macro 0} {$macro < 18} {incr macro} {
     set result_flop [register "u_bist.result\[$macro\]"]
     lassign [location $result_flop] result_x result_y
     if {abs($result_x - [lindex $near 0]) + abs($result_y - [lindex $near 1]) > 20000} {
-        set result_copy [new_net eco_1_result_n\[$macro\]]
-        add_cell eco_1_result_buffer\[$macro\] BUFx2_ASAP7_75t_$vt \
+        set result_copy [new_net eco_1_result_n_$macro]
+        add_cell eco_1_result_buffer_$macro BUFx2_ASAP7_75t_$vt \
             [dict create A [lindex $result_n $macro] Y $result_copy] [list $result_x $result_y]
     }
-    set set_net [new_net eco_1_map_set\[$macro\]]
-    set next_net [new_net eco_1_map_next\[$macro\]]
-    set flop_net [new_net eco_1_map_n\[$macro\]]
-    add_cell eco_1_map_set\[$macro\] OAI21x1_ASAP7_75t_$vt \
+    set set_net [new_net eco_1_map_set_$macro]
+    set next_net [new_net eco_1_map_next_$macro]
+    set flop_net [new_net eco_1_map_n_$macro]
+    add_cell eco_1_map_set_$macro OAI21x1_ASAP7_75t_$vt \
         [dict create A1 $busy_local A2 $result_copy B $flop_net Y $set_net] $near
-    add_cell eco_1_map_next\[$macro\] AND2x2_ASAP7_75t_$vt [dict create A $set_net B $keep Y $next_net] $near
+    add_cell eco_1_map_next_$macro AND2x2_ASAP7_75t_$vt [dict create A $set_net B $keep Y $next_net] $near
     lappend map_flops [add_cell "u_bist.fail_map\\\[$macro\\\]\$_DFF_P_" SDFHx1_ASAP7_75t_$vt \
         [dict create D $next_net QN $flop_net CLK $map_clock SE $scan_enable] $near]
     lappend map_n $flop_net
@@ -266,11 +267,11 @@ for {set macro 0} {$macro < 18} {incr macro} {
     set flop [register u_regs.reg_rdata\[$macro\]]
     set near [location $flop]
     set old_d [pin_net $flop D]
-    set take [new_net eco_1_read_map\[$macro\]]
-    set new_d [new_net eco_1_read_data\[$macro\]]
-    add_cell eco_1_read_map\[$macro\] NOR2x1_ASAP7_75t_$vt [dict create A $load_n B [lindex $map_n $macro] Y $take] $near
+    set take [new_net eco_1_read_map_$macro]
+    set new_d [new_net eco_1_read_data_$macro]
+    add_cell eco_1_read_map_$macro NOR2x1_ASAP7_75t_$vt [dict create A $load_n B [lindex $map_n $macro] Y $take] $near
     [$flop findITerm D] disconnect
-    add_cell eco_1_read_data\[$macro\] OR2x2_ASAP7_75t_$vt [dict create A $old_d B $take Y $new_d] $near
+    add_cell eco_1_read_data_$macro OR2x2_ASAP7_75t_$vt [dict create A $old_d B $take Y $new_d] $near
     [$flop findITerm D] connect $new_d
     puts $changes "net rewired [$old_d getName] [$flop getName]/D"
 }
