@@ -60,7 +60,7 @@ index c0e0af0..13d837b 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 20c215e..d4104c3 100644
+index 20c215e..c0741e1 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -52,18 +52,29 @@ What each run checks
@@ -96,7 +96,7 @@ index 20c215e..d4104c3 100644
         spill orders held at the working file, a call and a frame marker that would order a ninth must be
         dropped whole with protocol error 2, leaving ``TOP_FE`` and ``TAGS`` as they were, and a return must
         still be taken. With sixteen fill orders held, a return that would order a seventeenth is dropped
-@@ -227,6 +238,44 @@ that review that had only been measured in a copy of the testbench:
+@@ -227,6 +238,53 @@ that review that had only been measured in a copy of the testbench:
         work.
       - passes, 6 cycles; took 10 cycles on the RTL of release 1.0
  
@@ -137,16 +137,28 @@ index 20c215e..d4104c3 100644
 +       Every register must read 0 after each reset.
 +   * - ``fail_map_run_after_resets``
 +     - A run with no planted cell, whose map must read 0 early and only the model's macro 11 at the end.
++   * - ``fail_map_short_reset_at_fail``
++     - Five runs with the cell in macro 2, each cut by a core reset of one cycle placed one cycle later than
++       the one before, around the edge that sets ``mbist_fail``. A reset of four cycles clears the map at
++       its second edge whatever won at the first, so only a reset of one cycle shows that the reset wins
++       over a fail at the same edge. One reset of the sweep must meet that edge, and every register must
++       read 0 after each reset.
++   * - ``fail_map_short_reset_in_run``
++     - A run with the cell in macro 2, cut by a core reset of one cycle once the map reads bit 2. The map,
++       ``BIST_STATUS``, ``BIST_FAIL``, ``mbist_done`` and ``mbist_fail`` must then read 0.
 +
  Every run also checks these rules in every cycle: a fill beat stays unchanged until it transfers, apart from
  commit bits that rise and lanes that a mispredict removes; nothing is offered while ``rse_ready`` is low; no
  request goes out without a request credit; at most 16 reads are outstanding; no more response credits come
-@@ -272,10 +321,14 @@ The checks are:
+@@ -272,10 +330,17 @@ The checks are:
         ``runs.txt`` reaches 10 active macros in this way, and each run prints its highest count.
     * - each rise of ``mbist_done``
       - Since the run started, every store macro has had 2,560 operations, 1,280 of them reads, and every
 -       checkpoint macro 320, 160 of them reads.
-+       checkpoint macro 320, 160 of them reads. A core reset also restarts the count.
++       checkpoint macro 320, 160 of them reads. A core reset also restarts the count, at the pin and inside
++       the core, and the core's reset cycles are not counted.
++   * - every cycle
++     - ``BIST_STATUS[2]`` (the BIST controller's fail flag) equals the fail map being not 0.
     * - with ``+fault_macro``
       - The planted cell is set to its stuck value just before every clock edge, after the macro's own write
         of the edge before.
@@ -157,7 +169,7 @@ index 20c215e..d4104c3 100644
  
  An unknown enable fails the run in the four-state simulator. ``+macro_limit=N`` lowers the limit of 8, which
  only ``make test-acceptance`` uses.
-@@ -300,13 +353,14 @@ repeats every run of that file for each mutant. Build both targets with the same
+@@ -300,13 +365,14 @@ repeats every run of that file for each mutant. Build both targets with the same
       - checks
     * - ``+test=bist_macros``
       - Two BIST runs over APB with no fault. Both must end with ``BIST_STATUS`` done and not failed,
@@ -178,7 +190,7 @@ index 20c215e..d4104c3 100644
     * - ``+test=latency_banks``
       - For each bank ``b``, calls of one register a frame move ``top_fe - 1`` into bank ``b``, so that the
         next return's highest register lies there. A return of 8 registers is then measured as
-@@ -396,8 +450,9 @@ Not covered
+@@ -396,8 +462,9 @@ Not covered
  
  A parity error in the checkpoint store, ``l2_rsp_error`` on a beat that carries a collection word, protocol
  error 6, a 33rd live tag, and the scan chains are not exercised. The acceptance runs plant one stuck cell in
@@ -247,29 +259,41 @@ index 28764d3..2f2d51c 100644
    endtask
  
 diff --git a/tb/rse_macro_checks.sv b/tb/rse_macro_checks.sv
-index 323063a..1152711 100644
+index 323063a..328d0c1 100644
 --- a/tb/rse_macro_checks.sv
 +++ b/tb/rse_macro_checks.sv
-@@ -123,13 +123,17 @@ module rse_macro_checks;
+@@ -122,15 +122,28 @@ module rse_macro_checks;
+     count_march();
    end
  
++  // Hold BIST_STATUS[2] to the fail map in every cycle
++  always @(rse_tb.cycle_done) begin
++    if (rse_tb.dut.u_bist.fail_valid !== (rse_tb.dut.u_bist.fail_map != 18'd0))
++      rse_tb.model.fail($sformatf("BIST_STATUS[2] is %b with the fail map at %h", rse_tb.dut.u_bist.fail_valid,
++                                  rse_tb.dut.u_bist.fail_map));
++  end
++
    // Check that a BIST run gave every macro its whole march
-+  // A core reset in BIST mode ends the run without mbist_done, so it clears the counts as well.
++  // A core reset in BIST mode ends the run without mbist_done, so it clears the counts as well. The core's own
++  // reset is taken too, and its cycles are not counted, because a reset of one cycle at the pin reaches the
++  // core after the run has gone on and the access in the core's reset cycle still belongs to the old run.
    function automatic void count_march();
 -    if (rse_tb.mbist_en !== 1'b1 || (previous_done === 1'b1 && rse_tb.mbist_done === 1'b0)) begin
-+    if (rse_tb.mbist_en !== 1'b1 || rse_tb.rst_n !== 1'b1 ||
++    if (rse_tb.mbist_en !== 1'b1 || rse_tb.rst_n !== 1'b1 || rse_tb.dut.core_rst_n !== 1'b1 ||
 +        (previous_done === 1'b1 && rse_tb.mbist_done === 1'b0)) begin
        foreach (operations[m]) begin
          operations[m] = 0;
          reads[m] = 0;
        end
      end
+-    if (rse_tb.mbist_en === 1'b1) begin
 +    if (rse_tb.mbist_en === 1'b1 && active != 0 && rse_tb.bist_active_cycle < 0)
 +      rse_tb.bist_active_cycle = rse_tb.cycle;
-     if (rse_tb.mbist_en === 1'b1) begin
++    if (rse_tb.mbist_en === 1'b1 && rse_tb.dut.core_rst_n === 1'b1) begin
        foreach (operations[m]) begin
          if (active[m])
-@@ -186,31 +190,44 @@ module rse_macro_checks;
+           operations[m]++;
+@@ -186,31 +199,44 @@ module rse_macro_checks;
  
    always @(rse_tb.cycle_done) begin
      if (fault_macro >= 0)
@@ -539,10 +563,10 @@ index b3e681b..1852529 100644
  +test=core_reset
 diff --git a/tests/cases/fail_map_cases.svh b/tests/cases/fail_map_cases.svh
 new file mode 100644
-index 0000000..0a4c621
+index 0000000..49e67dd
 --- /dev/null
 +++ b/tests/cases/fail_map_cases.svh
-@@ -0,0 +1,265 @@
+@@ -0,0 +1,319 @@
 +// BIST fail map cases
 +
 +  // Operations of a macro before its last March element
@@ -791,6 +815,60 @@ index 0000000..0a4c621
 +    for (int offset = first_seen; offset <= 2; offset++)
 +      if (!seen[offset + 2])
 +        model.fail($sformatf("mbist_fail stayed low with the reset at offset %0d", offset));
++    case_end();
++
++    // One-cycle core reset at the edge of the first fail
++    // A reset of four cycles clears the map at its second edge whatever wins at the first, so only a reset
++    // of one cycle shows that the reset wins over a fail at the same edge.
++    case_begin("fail_map_short_reset_at_fail");
++    for (int offset = -2; offset <= 2; offset++) begin
++      start_run(started);
++      guard = 0;
++      while (bist_active_cycle < 0 && guard < 200) begin
++        step();
++        guard++;
++      end
++      reset_cycle = bist_active_cycle + fail_offset - 3 + offset;
++      seen[offset + 2] = mbist_fail === 1'b1;
++      while (cycle < reset_cycle - 1) begin
++        step();
++        seen[offset + 2] |= mbist_fail === 1'b1;
++      end
++      reset_request = 1;
++      repeat (5) begin
++        step();
++        seen[offset + 2] |= mbist_fail === 1'b1;
++      end
++      $display("cycle %0d: one-cycle core reset from cycle %0d, offset %0d, mbist_fail %s", cycle, reset_cycle,
++               offset, seen[offset + 2] ? "rose before it took effect" : "stayed low");
++      idle(36);
++      wait_core_status();
++      expect_bist_cleared($sformatf("after a one-cycle core reset at offset %0d to the fail", offset));
++    end
++    first_seen = 3;
++    for (int offset = 2; offset >= -2; offset--)
++      if (seen[offset + 2])
++        first_seen = offset;
++    if (first_seen == -2 || first_seen == 3)
++      model.fail("no one-cycle reset of the sweep met the edge of the first fail");
++    else
++      $display("cycle %0d: the one-cycle reset at offset %0d met the edge of the first fail", cycle, first_seen - 1);
++    case_end();
++
++    // One-cycle core reset once the map holds a failing macro
++    case_begin("fail_map_short_reset_in_run");
++    start_run(started);
++    guard = 0;
++    while (mbist_fail !== 1'b1 && guard < 6500) begin
++      step();
++      guard++;
++    end
++    idle(20);
++    read_fail_map(1, "before the one-cycle core reset", map);
++    if (map != 32'h0000_0004)
++      model.fail($sformatf("BIST_FAIL_MAP reads %h before the one-cycle core reset, expected 00000004", map));
++    bist_core_reset(1);
++    expect_bist_cleared("after a one-cycle core reset in mid-run");
 +    case_end();
 +
 +    // Clean run after the resets
