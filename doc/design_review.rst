@@ -489,6 +489,83 @@ of a beat at ``bottom``, and background reads with the collection-word insert, w
 were also checked by reading. The review did not place the change, so the timing of the size path in E1
 and of the lane search's subtractions is unchecked.
 
+Review of ECO 1, the BIST fail map
+----------------------------------
+
+ECO 1 went through a review of its own, which had no part in the change. It read the RTL patch, the ECO
+script and the testbench patch at commit 21c29a6, with the BIST registers of the Centralia-RSE interface
+and the Memory BIST section of the specification, and worked the cases below through them. It ran the
+twelve listed runs and the acceptance runs on the patched copy, the ``+test=bist +sram_fault`` run in the
+four-state simulator, three mutants of the map (a start that clears the map during a run, a set that wins
+over the reset, a map that collects only while operations issue), and the ECO's cell edits and scan
+stitching on a copy of the routed top of release 1.1, which the equivalence checker proved equal to the
+synthesized patched RTL. It also proved by k-induction, in its own copy, that ``BIST_STATUS[2]`` equals the
+map being not 0 in every cycle; that proof is not kept in the project. It did not place, route or time the
+ECO, and it did not run the scan shift or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - case
+     - severity
+     - finding and fix
+     - covered by
+   * - Core reset of one cycle in the cycle of a fail
+     - test weakness
+     - The RTL and the ECO let the reset win, but ``fail_map_core_reset_at_fail`` held the reset for four
+       cycles, whose second edge clears whatever a wrong priority leaves at the first. A set that wins
+       over the reset passed the whole run. Two cases with a one-cycle reset were added, and the macro
+       checks now hold ``BIST_STATUS[2]`` to the map in every cycle.
+     - ``fail_map_short_reset_at_fail``, ``fail_map_short_reset_in_run`` and the per-cycle check, in
+       ``+test=bist +sram_fault`` where the macro checks are bound (``make eco-bench``)
+   * - Start written during a run
+     - none
+     - The start is ignored while busy, so the map, ``BIST_FAIL`` and the run are untouched.
+     - ``fail_map_three_groups``; in the sign-off bench, the early read of the fourth run
+   * - Fail in the last compare of a group and of the run
+     - none
+     - The run stays busy through the drain, so the last result is taken.
+     - ``fail_map_last_compares``; in the sign-off bench, the register-file model's cell of
+       ``+regfile_fault``
+   * - Read of 0x03C in the cycle that the map changes
+     - none
+     - ``reg_rdata`` loads the map of one cycle and holds it through the crossing. Found by reading, since
+       an APB read cannot be aligned to one core edge in the testbench.
+     - the paired reads of every fail-map case
+   * - Reads and writes of 0x03C and its neighbours
+     - none
+     - All ten word-address bits are decoded, a write completes without ``apb_pslverr`` and changes
+       nothing, and 0x07C still errors.
+     - ``+test=registers``
+   * - ECO cells against the RTL
+     - none
+     - Proved equal to the synthesized patched RTL, the reset copy traced by hand as the complement of the
+       core reset.
+     - sign-off ``equiv`` and ``rtl`` of the ECO database
+   * - Scan stitching
+     - none
+     - Chain 10 takes the 18 flops ahead of ``u_bist.result[17]`` with its inversion kept, 1,175 flops
+       against 1,157 and 1,158.
+     - ``make scan-shift`` on the ECO database
+   * - ``BIST_FAIL[4:0]``, several failing macros
+     - document fault
+     - The interface said that the lowest number is kept where macros fail at the same address. The
+       first failure is the first in time, so a stuck-at-1 cell in macro 3 and a stuck-at-0 cell in macro 2
+       at one address give macro 3. The interface now says that the lowest number is kept among macros
+       that fail in the same cycle.
+     - shown in the review's own run, no case in the bench
+   * - Register table, 0x03C, and ``BIST_STATUS[2]``
+     - document weakness
+     - The table said "failed in the last run", and the rule of ``BIST_STATUS[2]`` did not say that two
+       separate reads during a run sample different cycles. Both are now stated.
+     - not applicable
+   * - Integration notes, Scan, and the specification's Memory BIST
+     - document weakness
+     - The chain lengths were those of release 1.0, and the map flop was said to be fed through one gate
+       where the ECO builds two. Both are corrected.
+     - not applicable
+
 Memory BIST and parity
 ----------------------
 

@@ -391,10 +391,11 @@ stops it without setting done.
 Scan
 ----
 
-The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,151 or 1,152 flops each. Each bank
-carries one segment of 159 flops on one of the top's chains: chain 5 holds banks 3 to 7 and chain 6 banks 0
-to 2, in the release 1.0 layout. In release 1.2, ECO 1 adds the 18 flops of the BIST fail map to the chain
-nearest them, which then holds 18 flops more and stays within the 5% balance. The scan description of the
+The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``. In release 1.1 each holds 1,157 or 1,158
+flops. Each bank carries one segment of 159 flops on one of the top's chains: chain 5 holds banks 3 to 7
+and chain 6 banks 0 to 2. In release 1.2, ECO 1 adds the 18 flops of the BIST fail map to chain 10, the
+chain of the nearest BIST register, which then holds 1,175 flops, 1.6% above the shortest chain and within
+the 5% balance. The scan description of the
 hand-off gives the order of every chain.
 Chain 0 begins with the flops of the APB slave and passes to ``clk`` through one lockup latch. Every scan
 flop of the kit drives its next scan input from QN, so a chain inverts when it holds an odd number of
@@ -457,7 +458,8 @@ interface, section BIST registers). The RTL, constraints and flow scripts of rel
 are, and make still rebuilds the routed databases of release 1.1 from them. ECO 1 is a script on the routed
 top. It places the new cells in free sites beside the BIST result register and the APB read path, and
 moves or removes no cell except the filler that it takes out to make room, which it lists. It leaves the
-banks untouched and reroutes only the nets that it changes. The 18 new flops are scan flops. The RTL and
+banks untouched and takes the wires off only the nets that it changes. The router then also moves some
+wires of neighbouring nets to clear its own spacing faults (46 nets in ECO 1, listed in its run record). The 18 new flops are scan flops. The RTL and
 testbench changes of the ECO are kept as patches, which make applies to a copy of the sources.
 
 ``make eco`` builds the ECO database, which is release 1.2, from the routed top of release 1.1, and

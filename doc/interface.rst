@@ -542,7 +542,7 @@ core domain's state has reached the APB domain.
    * - 0x03C
      - ``BIST_FAIL_MAP``
      - RO
-     - [17:0] bit ``m`` set when macro ``m`` failed in the last run. Reset 0.
+     - [17:0] bit ``m`` set when macro ``m`` failed in the run, so far during a run. Reset 0.
    * - 0x040
      - ``TOP_FE``
      - RO
@@ -614,7 +614,8 @@ state through a synchronizer and is not reset by ``presetn``.
      - RO
      - 0
      - Fail. Set when any macro failed in the run and held until the next start. Also on ``mbist_fail``.
-       It is 1 exactly when ``BIST_FAIL_MAP`` is not 0.
+       It is 1 exactly when ``BIST_FAIL_MAP`` is not 0 in the same cycle. During a run the two are read
+       by separate APB accesses, so the map can gain its first bit between them. Outside a run both hold.
    * - 0x034
      - ``BIST_STATUS``
      - [28:16]
@@ -627,8 +628,9 @@ state through a synchronizer and is not reset by ``presetn``.
      - RO
      - 0
      - First failing macro. Bank ``b``'s low macro is ``2b`` and its high macro ``2b+1``, and the checkpoint
-       macros are 16 (low) and 17 (high). Where several macros fail at the same address, the lowest
-       number is kept.
+       macros are 16 (low) and 17 (high). The first failure is the first in time. Where several macros
+       fail in the same cycle, the lowest number is kept, so a macro whose failing cell shows only in a
+       later March element is not named even when its address is lower.
    * - 0x038
      - ``BIST_FAIL``
      - [15:8]

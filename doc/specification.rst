@@ -785,8 +785,8 @@ bit. The first-failure record takes the same register under the same condition, 
 run sets ``BIST_STATUS[2]`` and its map bits at the same edge, and a start or a core reset clears both.
 ``BIST_STATUS[2]`` is therefore 1 exactly when the map is not zero.
 
-The map needs no timing exception. Each map flop is fed from the result register through one gate on the
-core clock, a single-cycle path. Its APB read passes the core-domain read multiplexer into the held
+The map needs no timing exception. Each map flop is fed from the result register through two gates on the
+core clock (the set term and the clear at a start or reset), a single-cycle path. Its APB read passes the core-domain read multiplexer into the held
 response register (``reg_rdata``), like every other register. The APB side holds the address while the
 synchronized request is high, in the crossing that the constraints already bound by one core period (see
 Crossings), so no multicycle or false path is added.
