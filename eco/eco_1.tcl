@@ -405,10 +405,15 @@ check_placement -verbose
 # Stitch the map into the scan chain of the nearest BIST register
 # The new flops go in ahead of that register, in order of their place along the row, and each drives the
 # next one's scan input from QN as the rest of the chain does. An even count keeps the chain's inversion.
+# A chain's count is its flops, with a bank segment counted at its length and a lockup latch left out,
+# so the count of release 1.1 is kept and the map's flops are added to it.
 set chains {}
+set lengths {}
 set input [open $::env(ECO_START_SCAN_CHAINS)]
 while {[gets $input line] >= 0} {
-    lappend chains [lrange [split [string trim $line] " "] 3 end]
+    set fields [split [string trim $line] " "]
+    lappend chains [lrange $fields 3 end]
+    lappend lengths [lindex $fields 2]
 }
 close $input
 set successor {}
@@ -441,13 +446,14 @@ puts $changes "net rewired [[pin_net [lindex $ordered 0] SI] getName] $successor
 # Write the chains with the map in place
 set output [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set index 0
-foreach chain $chains {
+foreach chain $chains length $lengths {
     set position [lsearch -exact $chain $successor]
     if {$position >= 0} {
         set chain [linsert $chain $position {*}[lmap flop $ordered { $flop getName }]]
-        puts "eco: chain $index takes the map ahead of $successor and holds [llength $chain] flops"
+        incr length [llength $ordered]
+        puts "eco: chain $index takes the map ahead of $successor and holds $length flops"
     }
-    puts $output "chain $index [llength $chain] [join $chain " "]"
+    puts $output "chain $index $length [join $chain " "]"
     incr index
 }
 close $output
