@@ -26,14 +26,15 @@ help:
 	@echo "make place-bank    store bank through detailed placement"
 	@echo "make place-top     top level through detailed placement"
 	@echo "make final-top     both levels through routing to GDS"
-	@echo "make handoff       GDS, LEF, Liberty, netlist, scan chains, SPEF, SDC by mode and pins of both levels in build/handoff"
-	@echo "make signoff       both levels to GDS, the sign-off command and the project's own checks"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, scan chains, SPEF, SDC by mode and pins of both levels (the top from ECO 1) in build/handoff"
+	@echo "make signoff       both levels to GDS with ECO 1, the sign-off command on each and the project's own checks"
 	@echo "make scan-shift    shift a pattern through every scan chain of the routed top"
 	@echo "make reset-four-state  no control output unknown after reset, in the four-state simulator"
 	@echo "make targets       target figures that the sign-off command does not measure"
 	@echo "make flat-timing   setup and hold across both levels, every mode, at SS and FF"
 	@echo "make clock-report  clock arrival at the port registers and macros of both levels"
 	@echo "make picture-floorplan  floorplan picture of the routed top in runs/top_floorplan.png"
+	@echo "make eco           ECO 1 on the routed top of release 1.1, the database of release 1.2"
 	@echo "make crosstalk     coupling capacitance and parallel runs over the banks of the routed top"
 
 # Sign-off of the design files, testbench and mutants at each level
@@ -53,18 +54,21 @@ test:
 sim: bench
 
 # Hand-off views of both levels
-# The netlist is the routed one, with scan. Each mode's SDC is written plain from the final database.
-handoff: top-views
-	@for level in rse_bank rse; do \
-		mkdir -p $(HANDOFF)/$$level; \
-		cp $(FLOW_BUILD)/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $(FLOW_BUILD)/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $(FLOW_BUILD)/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-		cp $(FLOW_BUILD)/$$level/views/*.lef $(FLOW_BUILD)/$$level/views/*.lib $(HANDOFF)/$$level/; \
-		rm -f $(HANDOFF)/$$level/$$level.sdc; \
-	done
+# The top's layout, netlist, parasitics, constraints and Liberty come from its final database (TOP_CONFIG,
+# the ECO unless set), while its LEF and pin files stay those of release 1.1, whose outline and pins the ECO
+# keeps. Each mode's SDC is written plain from the final database.
+handoff: top-views $(TOP_VIEWS_TARGET)
+	@mkdir -p $(HANDOFF)/rse_bank $(HANDOFF)/rse
+	@rm -f $(HANDOFF)/rse_bank/rse_bank.sdc $(HANDOFF)/rse/rse.sdc $(HANDOFF)/rse/*.lib
+	@echo "handoff: rse_bank from $(call results,rse_bank)"
+	@for kind in gds v spef; do cp $(call results,rse_bank)/6_final.$$kind $(HANDOFF)/rse_bank/rse_bank.$$kind; done
+	@cp $(FLOW_BUILD)/rse_bank/views/*.lef $(FLOW_BUILD)/rse_bank/views/*.lib $(HANDOFF)/rse_bank/
+	@echo "handoff: rse from $(TOP_RESULTS), Liberty from $(TOP_VIEW_DIR), LEF $(TOP_ABSTRACT)"
+	@for kind in gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(HANDOFF)/rse/rse.$$kind; done
+	@cp $(addprefix $(TOP_VIEW_DIR)/rse_,slow.lib fast.lib typical.lib) $(HANDOFF)/rse/
+	@cp $(TOP_ABSTRACT) $(HANDOFF)/rse/rse.lef
 	@$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) handoff-files
-	@$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) check-sdc check-pin-order
+	@$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) check-sdc check-pin-order check-abstract
 	@ls -l $(HANDOFF)/rse_bank $(HANDOFF)/rse
 
 # Both levels to GDS, the sign-off command and the project's own checks

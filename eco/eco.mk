@@ -152,3 +152,5 @@ test-eco-overflow: eco-overflow
 		--changes $(ECO_RESULTS)/eco_1_changes.txt; then \
 		echo "test-eco-overflow: FAIL, the comparison passed a region that gains overflow"; exit 1; fi
 	@echo "test-eco-overflow: PASS, the comparison failed on the reports swapped"
+
+include $(ECO_DIR)/eco_views.mk

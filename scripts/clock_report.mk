@@ -35,7 +35,7 @@ CLOCK_REPORT_BANK_SETTINGS = BLOCK_VIEWS=1 CLOCK_REPORT_INSIDE=$(CLOCK_REPORT_LO
 final_database = $(call results,$(1))/6_final.odb
 final_parasitics = $(call results,$(1))/6_final.spef
 clock_report_bank = $(call clock_report,rse_bank,$(call final_database,rse_bank),$(call final_parasitics,rse_bank),$(CLOCK_REPORT_LOGS)/rse_bank,$(CLOCK_REPORT_BANK_SETTINGS))
-clock_report_top = $(call clock_report,rse,$(call final_database,rse),$(call final_parasitics,rse),$(CLOCK_REPORT_LOGS)/rse,CLOCK_REPORT_BLOCKS=$(CLOCK_REPORT_LOGS))
+clock_report_top = $(call clock_report,rse,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(CLOCK_REPORT_LOGS)/rse,CLOCK_REPORT_BLOCKS=$(CLOCK_REPORT_LOGS))
 
 clock-report-bank:
 	@$(clock_report_bank)

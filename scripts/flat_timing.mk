@@ -10,8 +10,8 @@ FLAT_BRANCH_MARGIN ?= 60
 FLAT_UNANNOTATED_LIMIT ?= 10
 
 # Final netlists and parasitics of both levels
-FLAT_TOP_NETLIST ?= $(call results,rse)/6_final.v
-FLAT_TOP_SPEF ?= $(call results,rse)/6_final.spef
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_BANK_NETLIST ?= $(call results,rse_bank)/6_final.v
 FLAT_BANK_SPEF ?= $(call results,rse_bank)/6_final.spef
 FLAT_SDC ?= $(PROJECT_DIR)/constraints/rse.sdc
@@ -19,10 +19,10 @@ FLAT_BANK_SDC ?= $(PROJECT_DIR)/constraints/rse_bank.sdc
 FLAT_SDC_OVERRIDE ?=
 
 # The top's own timing, from the flow's final report and from sign-off
-FLAT_TOP_REPORT ?= $(FLOW_BUILD)/rse/reports/6_finish.rpt
-FLAT_TOP_LOG ?= $(FLOW_BUILD)/rse/logs/6_report.log
-FLAT_TOP_METRICS ?= $(FLOW_BUILD)/rse/logs/6_report.json
-FLAT_SIGNOFF_REPORT ?= $(PROJECT_DIR)/build/signoff/rse/report.json
+FLAT_TOP_REPORT ?= $(TOP_REPORTS)/6_finish.rpt
+FLAT_TOP_LOG ?= $(TOP_LOGS)/6_report.log
+FLAT_TOP_METRICS ?= $(TOP_LOGS)/6_report.json
+FLAT_SIGNOFF_REPORT ?= $(PROJECT_DIR)/$(TOP_SIGNOFF)/report.json
 
 # Liberty of one corner as both levels' settings give it, without the bank's own timing views
 # $(1) SLOW or FAST

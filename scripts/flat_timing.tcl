@@ -665,6 +665,7 @@ proc summarize {} {
     if {[dict size $flow]} {
         lappend lines "The flow's figures rest on [dict get $flow parasitics]."
     }
+    lappend lines "Top netlist: [setting FLAT_TOP_NETLIST]."
     lappend lines "Sign-off: $signoff_state."
     foreach mode [setting FLAT_MODES] {
         if {[dict exists $branches $mode]} {

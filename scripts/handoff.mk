@@ -6,8 +6,16 @@ HANDOFF ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_LEVELS = rse_bank rse
 HANDOFF_MODES = func bist shift
 STA ?= sta
+include $(HANDOFF_SCRIPTS)/top_database.mk
 
-.PHONY: handoff-files check-sdc check-pin-order test-pin-order
+# Final results of a level as handed off
+handoff_results = $(if $(filter rse,$(1)),$(TOP_RESULTS),$(call results,$(1)))
+
+# Stamp the top's netlist, so that its files are written again when TOP_CONFIG turns to an older database
+$(eval $(call content_stamp,$(HANDOFF)/rse/netlist.stamp,$(TOP_RESULTS)/6_final.v))
+handoff_stamp = $(if $(filter rse,$(1)),$(HANDOFF)/rse/netlist.stamp)
+
+.PHONY: handoff-files check-sdc check-pin-order test-pin-order check-abstract test-abstract
 
 # Scan description of each level, traced from its routed netlist
 # Test mode stays high and memory BIST off through shift and capture alike.
@@ -17,32 +25,36 @@ $(HANDOFF)/rse_bank/rse_bank_scan.txt: $(call results,rse_bank)/6_final.v $(HAND
 	@mkdir -p $(@D)
 	python3 $(HANDOFF_SCRIPTS)/scan_description.py --netlist $< $(SCAN_CONSTANTS) --out $@
 
-$(HANDOFF)/rse/rse_scan.txt: $(call results,rse)/6_final.v $(call results,rse_bank)/6_final.v $(HANDOFF_SCRIPTS)/scan_description.py
+$(HANDOFF)/rse/rse_scan.txt: $(TOP_RESULTS)/6_final.v $(call results,rse_bank)/6_final.v $(HANDOFF_SCRIPTS)/scan_description.py \
+		$(HANDOFF)/rse/netlist.stamp
 	@mkdir -p $(@D)
 	python3 $(HANDOFF_SCRIPTS)/scan_description.py --netlist $< --block $(word 2,$^) $(SCAN_CONSTANTS) --out $@
 
 # Write the constraints of one mode of a level from its final database
+# The logs stay in the hand-off folder, so that the layout folders are only read.
 # $(1) level, $(2) mode
 define mode_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
-		$(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/mode_sdc.tcl
-	@mkdir -p $$(@D)
-	@echo "handoff: writing the $(2) constraints of $(1)"
+$(HANDOFF)/$(1)/$(1)_$(2).sdc: $(call handoff_results,$(1))/6_final.odb $(call handoff_results,$(1))/6_final.spef \
+		$(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/mode_sdc.tcl $(call handoff_stamp,$(1))
+	@mkdir -p $$(@D) $(HANDOFF)/logs/$(1)
+	@echo "handoff: writing the $(2) constraints of $(1) from $(call handoff_results,$(1))/6_final.odb"
 	@SIGNOFF_MODE=$(2) $$(call level_make,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$(2) \
-		SDC_DATABASE=$(call results,$(1))/6_final.odb SDC_SPEF=$(call results,$(1))/6_final.spef SDC_OUTPUT=$$@ \
-		> $(FLOW_BUILD)/$(1)/sdc_$(2).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/sdc_$(2).log; rm -f $$@; exit 1; }
+		LOG_DIR=$(HANDOFF)/logs/$(1) SDC_DATABASE=$(call handoff_results,$(1))/6_final.odb \
+		SDC_SPEF=$(call handoff_results,$(1))/6_final.spef SDC_OUTPUT=$$@ \
+		> $(HANDOFF)/logs/$(1)/sdc_$(2).make.log 2>&1 || { tail -20 $(HANDOFF)/logs/$(1)/sdc_$(2).make.log; rm -f $$@; exit 1; }
 	@test -s $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc,$(level),$(mode)))))
 
 # Write the pins of each edge of a level from its final DEF
-# $(1) level
+# $(1) level, $(2) DEF
 define pin_files
-$(HANDOFF)/$(1)/$(1)_pins_north.txt: $(call results,$(1))/6_final.def $(HANDOFF_SCRIPTS)/pin_files.py
+$(HANDOFF)/$(1)/$(1)_pins_north.txt: $(2) $(HANDOFF_SCRIPTS)/pin_files.py
 	@mkdir -p $$(@D)
 	python3 $(HANDOFF_SCRIPTS)/pin_files.py --def $$< --out $$(@D)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call pin_files,$(level))))
+$(eval $(call pin_files,rse_bank,$(call results,rse_bank)/6_final.def))
+$(eval $(call pin_files,rse,$(TOP_PIN_DEF)))
 
 HANDOFF_FILES = $(HANDOFF)/rse_bank/rse_bank_scan.txt $(HANDOFF)/rse/rse_scan.txt \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
@@ -56,7 +68,7 @@ handoff-files: $(HANDOFF_FILES)
 define sdc_check
 echo "check-sdc: $(1) $(2)"; \
 log=$(HANDOFF)/check/sdc_$(1)_$(2).log; \
-CHECK_DESIGN=$(1) CHECK_MODE=$(2) CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc CHECK_NETLIST=$(call results,$(1))/6_final.v \
+CHECK_DESIGN=$(1) CHECK_MODE=$(2) CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc CHECK_NETLIST=$(call handoff_results,$(1))/6_final.v \
 	CHECK_LIBERTY="$(shell $(call level_make,$(1)) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
 	$(STA) -no_init -no_splash -exit $(HANDOFF_SCRIPTS)/check_sdc.tcl > $$log 2>&1; \
 status=$$?; \
@@ -86,7 +98,7 @@ check-pin-order: $(HANDOFF)/rse/rse_pins_north.txt
 PIN_SWAP = wf_spill_data[100] wf_spill_data[101]
 PIN_TEST = $(HANDOFF)/check/pin_order_swap
 
-test-pin-order: $(call results,rse)/6_final.def
+test-pin-order: $(TOP_RESULTS)/6_final.def
 	@mkdir -p $(PIN_TEST)
 	python3 $(PROJECT_DIR)/tests/cases/pin_order_swap.py $< $(PIN_TEST)/6_final.def $(PIN_SWAP)
 	python3 $(HANDOFF_SCRIPTS)/pin_files.py --def $(PIN_TEST)/6_final.def --out $(PIN_TEST)
@@ -100,3 +112,26 @@ test-pin-order: $(call results,rse)/6_final.def
 	@test "$$(grep -c 'FAIL \(north\|south\|west\):' $(PIN_TEST)/check.log)" -eq 2 || \
 		{ echo "test-pin-order: the check reported more than the swap"; exit 1; }
 	@echo "test-pin-order: PASS, the check reported the swapped pins and nothing else"
+
+# Hold the top's abstract to the outline and pins of the database that it is handed off with
+ABSTRACT_CHECK = python3 $(HANDOFF_SCRIPTS)/check_abstract.py
+
+check-abstract: $(TOP_RESULTS)/6_final.def
+	$(ABSTRACT_CHECK) --lef $(HANDOFF)/rse/rse.lef --def $<
+
+# Show that the check reports two signal pins that trade places in a copy of the final DEF
+ABSTRACT_TEST = $(HANDOFF)/check/abstract_swap
+
+test-abstract: $(TOP_RESULTS)/6_final.def $(TOP_ABSTRACT)
+	@mkdir -p $(ABSTRACT_TEST)
+	python3 $(PROJECT_DIR)/tests/cases/pin_order_swap.py $< $(ABSTRACT_TEST)/6_final.def $(PIN_SWAP)
+	@if $(ABSTRACT_CHECK) --lef $(TOP_ABSTRACT) --def $(ABSTRACT_TEST)/6_final.def > $(ABSTRACT_TEST)/check.log 2>&1; then \
+		cat $(ABSTRACT_TEST)/check.log; echo "test-abstract: the check passed two moved pins"; exit 1; fi
+	@grep "FAIL" $(ABSTRACT_TEST)/check.log
+	@for pin in $(PIN_SWAP); do \
+		grep -Fq "FAIL pin $$pin " $(ABSTRACT_TEST)/check.log || \
+			{ echo "test-abstract: $$pin was not reported"; exit 1; }; \
+	done
+	@test "$$(grep -c 'FAIL' $(ABSTRACT_TEST)/check.log)" -eq 3 || \
+		{ echo "test-abstract: the check reported more than the two pins"; exit 1; }
+	@echo "test-abstract: PASS, the check reported the moved pins and nothing else"

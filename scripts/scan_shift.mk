@@ -6,6 +6,7 @@ SCAN_SHIFT_LIMIT ?= 600
 SCAN_DESCRIPTION = $(HANDOFF)/rse/rse_scan.txt
 
 # Shift every chain of a routed top
+# Each chain is compared with the chain report in the top's own results, which an ECO rewrites.
 # $(1) results folder of the top, $(2) output folder, $(3) scan description to compare, if any
 define scan_shift_run
 tclsh $(SCAN_SHIFT_DIR)/scan_shift.tcl -top $(1) -bank $(call results,rse_bank) -out $(2) \
@@ -16,11 +17,11 @@ endef
 .PHONY: scan-shift test-scan-shift test-scan-description
 
 scan-shift: $(SCAN_DESCRIPTION)
-	$(call scan_shift_run,$(call results,rse),$(SCAN_SHIFT_BUILD)/routed,$(SCAN_DESCRIPTION))
+	$(call scan_shift_run,$(TOP_RESULTS),$(SCAN_SHIFT_BUILD)/routed,$(SCAN_DESCRIPTION))
 
 # Show that the check fails on a top with one cut and one skipped scan connection
 test-scan-shift:
-	tclsh $(PROJECT_DIR)/tests/cases/scan_chain_faults.tcl $(call results,rse) $(SCAN_SHIFT_BUILD)/faults/results
+	tclsh $(PROJECT_DIR)/tests/cases/scan_chain_faults.tcl $(TOP_RESULTS) $(SCAN_SHIFT_BUILD)/faults/results
 	@if $(call scan_shift_run,$(SCAN_SHIFT_BUILD)/faults/results,$(SCAN_SHIFT_BUILD)/faults) \
 		> $(SCAN_SHIFT_BUILD)/faults/check.log 2>&1; then \
 		echo "test-scan-shift: the check passed broken chains"; exit 1; fi
@@ -37,7 +38,7 @@ test-scan-shift:
 test-scan-description: $(SCAN_DESCRIPTION)
 	@mkdir -p $(SCAN_SHIFT_BUILD)/description
 	python3 $(PROJECT_DIR)/tests/cases/scan_description_faults.py $< $(SCAN_SHIFT_BUILD)/description/rse_scan.txt
-	@if $(call scan_shift_run,$(call results,rse),$(SCAN_SHIFT_BUILD)/description,$(SCAN_SHIFT_BUILD)/description/rse_scan.txt) \
+	@if $(call scan_shift_run,$(TOP_RESULTS),$(SCAN_SHIFT_BUILD)/description,$(SCAN_SHIFT_BUILD)/description/rse_scan.txt) \
 		> $(SCAN_SHIFT_BUILD)/description/check.log 2>&1; then \
 		echo "test-scan-description: the check passed a tampered description"; exit 1; fi
 	@grep "description:" $(SCAN_SHIFT_BUILD)/description/check.log

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both levels and the project's own checks
+# Sign-off of both levels, the ECO and the project's own checks
 
 set -u
 cd "$(dirname "$0")/.."
@@ -28,16 +28,18 @@ step() {
   grep -h "^SIGNOFF " "build/signoff_logs/$name.log" | tail -1 || true
 }
 
-# Build both levels to GDS and write the hand-off views
+# Build both levels to GDS, apply the ECO and write the hand-off views
 step layout make --no-print-directory handoff
 
-# Run the sign-off command on the bank, then on the top, which reads the bank's verdict
-# Each run adds its row to runs/signoff.csv, which is committed with the layout it judged.
+# Run the sign-off command on the bank, on the top of release 1.1 and on the ECO
+# The tops read the bank's verdict. Each run adds its row to runs/signoff.csv, which is committed with the
+# layout it judged.
 step signoff-bank signoff run signoff/rse_bank.toml -j "$threads" --record
 step signoff-top signoff run signoff/rse.toml -j "$threads" --record
+step signoff-eco signoff run signoff/rse_eco_1.toml -j "$threads" --record
 
-# Run the project's own checks
-for check in scan-shift flat-timing reset-four-state clock-report targets acceptance; do
+# Run the project's own checks on the ECO database
+for check in scan-shift flat-timing reset-four-state clock-report targets eco-acceptance; do
   step "$check" make --no-print-directory "$check"
 done
 

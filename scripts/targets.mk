@@ -4,15 +4,16 @@ TARGETS_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR ?= $(abspath $(TARGETS_MK_DIR)/..)
 ifndef level_make
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/scripts/top_database.mk
 endif
 
 .PHONY: reset-four-state test-reset-four-state targets test-targets
 
 # Four-state reset test
 RESET_BUILD ?= $(PROJECT_DIR)/build/reset_four_state
-RESET_RTL = $(PROJECT_DIR)/rtl/rse_pkg.sv $(filter-out %/rse_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
-	$(wildcard $(PROJECT_DIR)/rtl/models/*.v)
-RESET_BENCH = $(PROJECT_DIR)/tb/reset_four_state.sv
+RESET_RTL = $(TOP_SOURCE)/rtl/rse_pkg.sv $(filter-out %/rse_pkg.sv,$(wildcard $(TOP_SOURCE)/rtl/*.sv)) \
+	$(wildcard $(TOP_SOURCE)/rtl/models/*.v)
+RESET_BENCH = $(TOP_SOURCE)/tb/reset_four_state.sv
 RESET_FAULT = $(PROJECT_DIR)/tests/cases/reset_four_state_fault.patch
 
 # The testbench runs' four-state command, with this test as its top
@@ -25,8 +26,9 @@ mkdir -p $(1) && cd $(1) && { $(RESET_SIM) $(2) $(RESET_BENCH) > run.log 2>&1; e
 	grep '^reset_four_state:' run.log || tail -n 20 run.log
 endef
 
-reset-four-state:
-	@echo "reset-four-state: rse from X through both resets in the four-state simulator"
+reset-four-state: $(TOP_SOURCE_TARGET)
+	@echo "reset-four-state: rse of $(TOP_SOURCE)/rtl from X through both resets in the four-state simulator"
+	@test -f $(RESET_BENCH) && test -f $(TOP_SOURCE)/rtl/rse.sv || { echo "reset-four-state: FAIL, no RTL or bench in $(TOP_SOURCE)"; exit 1; }
 	@$(call reset_run,$(RESET_BUILD)/design,$(RESET_RTL))
 	@status=$$(cat $(RESET_BUILD)/design/status); \
 	if [ "$$status" = 0 ] && grep -q '^reset_four_state: PASS' $(RESET_BUILD)/design/run.log; then \
@@ -36,10 +38,10 @@ reset-four-state:
 	fi
 
 # Show that the test fails on a copy of the APB slave whose apb_pslverr has no reset
-test-reset-four-state:
-	@echo "test-reset-four-state: planting $(notdir $(RESET_FAULT)) in a copy of rse_apb.sv"
+test-reset-four-state: $(TOP_SOURCE_TARGET)
+	@echo "test-reset-four-state: planting $(notdir $(RESET_FAULT)) in a copy of $(TOP_SOURCE)/rtl/rse_apb.sv"
 	@rm -rf $(RESET_BUILD)/fault && mkdir -p $(RESET_BUILD)/fault
-	@cd $(RESET_BUILD)/fault && patch --quiet --output=rse_apb.sv $(PROJECT_DIR)/rtl/rse_apb.sv $(RESET_FAULT)
+	@cd $(RESET_BUILD)/fault && patch --quiet --output=rse_apb.sv $(TOP_SOURCE)/rtl/rse_apb.sv $(RESET_FAULT)
 	@$(call reset_run,$(RESET_BUILD)/fault,$(filter-out %/rse_apb.sv,$(RESET_RTL)) $(RESET_BUILD)/fault/rse_apb.sv)
 	@status=$$(cat $(RESET_BUILD)/fault/status); \
 	if [ "$$status" = 0 ]; then \
@@ -52,15 +54,15 @@ test-reset-four-state:
 
 # Target figures of the final layouts
 TARGETS_BUILD ?= $(PROJECT_DIR)/build/targets
-SIGNOFF_OUT ?= build/signoff/rse build/signoff/rse_bank
+SIGNOFF_OUT ?= $(TOP_SIGNOFF) build/signoff/rse_bank
 project_path = $(if $(filter /%,$(1)),$(1),$(PROJECT_DIR)/$(1))
 TARGETS_INPUTS = \
 	-place_log $(TARGETS_BUILD)/top_place/check_floorplan.log \
 	-top_log $(TARGETS_BUILD)/top_final/check_floorplan.log \
 	-bank_log $(TARGETS_BUILD)/bank_final/check_floorplan.log \
-	-top_netlist $(call results,rse)/6_final.v \
+	-top_netlist $(TOP_RESULTS)/6_final.v \
 	-bank_netlist $(call results,rse_bank)/6_final.v \
-	-top_def $(call results,rse)/6_final.def \
+	-top_def $(TOP_RESULTS)/6_final.def \
 	-bank_def $(call results,rse_bank)/6_final.def \
 	-top_signoff $(call project_path,$(word 1,$(SIGNOFF_OUT))) \
 	-bank_signoff $(call project_path,$(word 2,$(SIGNOFF_OUT))) \
@@ -68,7 +70,8 @@ TARGETS_INPUTS = \
 	-bank_limits $(PROJECT_DIR)/signoff/rse_bank.limits.toml
 
 # Run the floorplan check on one database, in a folder of its own
-# The check's own verdict covers more than these targets, so only its lines are read here.
+# The check's own verdict covers more than these targets, so only its lines are read here. Its synthesized
+# netlist is always the release's, because the starting utilization belongs to the first placement.
 # $(1) level, $(2) database, $(3) folder
 define targets_floorplan
 echo "targets: floorplan check of $(1) on $(2)"; mkdir -p $(3); \
@@ -83,13 +86,13 @@ targets:
 	@$(call targets_floorplan,rse_bank,$(call results,rse_bank)/3_place.odb,$(TARGETS_BUILD)/bank_place)
 	@$(call targets_floorplan,rse,$(call results,rse)/3_place.odb,$(TARGETS_BUILD)/top_place)
 	@$(call targets_floorplan,rse_bank,$(call results,rse_bank)/6_final.odb,$(TARGETS_BUILD)/bank_final)
-	@$(call targets_floorplan,rse,$(call results,rse)/6_final.odb,$(TARGETS_BUILD)/top_final)
+	@$(call targets_floorplan,rse,$(TOP_RESULTS)/6_final.odb,$(TARGETS_BUILD)/top_final)
 	@tclsh $(PROJECT_DIR)/scripts/targets.tcl $(TARGETS_INPUTS)
 
 # Show that the script fails on a top netlist with SLVT cells swapped in and a bank IR report over its limit
 test-targets:
 	@rm -rf $(TARGETS_BUILD)/faults && mkdir -p $(TARGETS_BUILD)/faults
-	@tclsh $(PROJECT_DIR)/tests/cases/targets_faults.tcl $(call results,rse)/6_final.v \
+	@tclsh $(PROJECT_DIR)/tests/cases/targets_faults.tcl $(TOP_RESULTS)/6_final.v \
 		$(call project_path,$(word 2,$(SIGNOFF_OUT))) $(TARGETS_BUILD)/faults
 	@tclsh $(PROJECT_DIR)/scripts/targets.tcl $(TARGETS_INPUTS) -top_netlist $(TARGETS_BUILD)/faults/rse.v \
 		-bank_signoff $(TARGETS_BUILD)/faults/rse_bank > $(TARGETS_BUILD)/faults/targets.log 2>&1; \
