@@ -36,3 +36,4 @@ route_6_top,rse,GDS,375.516 x 75.06,0.000,0.000,0.006,0,0,10355.1,60.8,de14f25,o
 halo_1,rse,GDS,375.516 x 75.06,0.000,0.000,0.013,0,0,10272.0,60.8,ca2b37a,halo.rst
 release_1_1_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.012,0,0,133.0,,5b34acb,release_1.1.rst
 release_1_1_top,rse,GDS,375.516 x 75.06,0.000,0.000,0.015,0,0,10545.9,61.4,5b34acb,release_1.1.rst
+eco_1,rse,GDS (ECO on release 1.1),375.516 x 75.06,0.000,0.000,0.015,3745 (scratch route; 1 edge in the ECO's route),0,10561,61.5,e7e4da1,eco_1.rst
