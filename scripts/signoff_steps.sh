@@ -29,7 +29,9 @@ step() {
 }
 
 # Build both levels to GDS, apply the ECO and write the hand-off views
-step layout make --no-print-directory handoff
+# The ECO's sign-off also reads the patched copy of the sources and their synthesis, which the layout
+# does not need, so they are made here.
+step layout make --no-print-directory handoff eco-synth
 
 # Run the sign-off command on the bank, on the top of release 1.1 and on the ECO
 # The tops read the bank's verdict. Each run adds its row to runs/signoff.csv, which is committed with the
