@@ -152,10 +152,10 @@ equivalence            ``equiv`` against the synthesized patched RTL and ``rtl``
 =====================  ==================================================================
 
 The power and IR figures of release 1.1 in this table come from the sign-off command's ``power`` and
-``ir`` checks run on this session's build of release 1.1. The release record of release 1.1 gives 107.24
-mW and 1.56% on VDD for a layout with the same setup and hold slack, from the same version of the command.
-The cause of that difference was not traced, and both ECO figures are compared here with the figures of
-this session's build only.
+``ir`` checks alone, run on this session's working build of release 1.1. The clean-checkout sign-off of
+release 1.1 in the same session (runs/release_1.2.rst) gave 107.2 mW and 1.55% on VDD for a byte-identical
+layout, as its release record does. The cause of that difference was not traced, so the ECO's figures are
+compared here only with the figures of the working build, and they are not confirmed.
 
 Not checked
 -----------

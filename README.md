@@ -9,42 +9,47 @@ banks hardened as the partition `rse_bank`.
 
 ![Floorplan of the top level](runs/top_floorplan.png)
 
-The routed top of release 1.1 (commit 5b34acb) with its signal wires hidden, drawn by `make picture-floorplan`:
-banks and checkpoint macros, standard cells, M8 and M9 straps, and the pin spans of each edge.
+The routed top of release 1.2 (ECO 1 on release 1.1, working build of commit e7e4da1) with its signal wires
+hidden, drawn by `make picture-floorplan`: banks and checkpoint macros, standard cells, M8 and M9 straps,
+and the pin spans of each edge.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 adds the read-only register `BIST_FAIL_MAP` (offset 0x03C), with a bit for each of the 18
-macros that failed in the last BIST run, as a functional ECO on the routed top of release 1.1. Release 1.1
-(commit 5b34acb) is still the signed-off release, and release 1.2 is not signed off yet.
+Release 1.2 is release 1.1 with ECO 1, which adds the read-only register `BIST_FAIL_MAP` (offset 0x03C).
+Bit `m` is set when macro `m` fails at any address of a BIST run, so that a test program sees every
+failing macro of a run at once. No port, pin or other register changes. The change is made the way a
+block owner makes it once the layout is frozen:
 
-What stands in eco/ now:
-- `eco_1_rtl.patch`, the RTL change, which `make eco-source` applies to a copy of the sources in the build
-  folder. The RTL, constraints and flow scripts of release 1.1 are unchanged, and make still rebuilds the
-  routed top of release 1.1 from them.
-- `eco_1_tb.patch`, the testbench change, applied after the RTL patch. It adds five fail-map cases and reads the map in each of the 18 planted-fault acceptance runs. The sign-off bench leaves out the macro checks, so there it checks the map on one fixed fault (macro 11) only, and a start that fails to clear the map would pass it.
-- `eco_1.tcl`, the ECO script, which `make eco` runs on a copy of the routed top of release 1.1. It finds
-  its objects by query, adds 105 cells (18 scan flops, their set and clear logic, a leaf clock buffer, two
-  buffers for far result bits and the read decode) in free sites beside the BIST result register and the
-  APB read path, takes out the fill and decap cells under them and lists each in `eco_1_changes.txt`,
-  stitches the map into scan chain 10 (1,175 flops against 1,157 to 1,158 in the other full chains), and
-  reroutes only the 163 nets that it adds or rewires. In the run on the routed top of this session's
-  release 1.1 build, the router ended with no violation, and the script's own timing of the new paths on
-  extracted wires met setup and hold at both corners (worst hold slack 27 ps at FF, on the scan path from
-  the map into `u_bist.result[17]`).
+- The RTL, constraints and flow scripts of release 1.1 are unchanged, and make still rebuilds its routed
+  top. The RTL and testbench changes are patches in eco/, which `make eco-source` applies to a copy.
+- `eco/eco_1.tcl` makes the change on a copy of the routed top of release 1.1 (`make eco`). It adds 105
+  cells (18 scan flops, their set and clear logic, a leaf clock buffer, two repeaters and the read decode)
+  in free sites beside the BIST result register and the APB read path, takes out 138 filler and decap
+  cells to make room and lists each, stitches the map into scan chain 10 (1,175 flops against 1,157 and
+  1,158), and takes the wires off only the 163 nets that it adds or rewires before the router's
+  incremental global and detailed route.
+- `signoff/rse_eco_1.toml` is the ECO's sign-off configuration, with the top's limits, a `[frozen]` table whose start is the
+  routed top of release 1.1 (ports, pins, pin order, outline and placement unchanged), and the ECO's targets
+  from the patch's synthesis as goals. The project's steps (scan shift, flat timing, clock report, targets,
+  the four-state reset run and the acceptance runs) and the hand-off judge the ECO database. The top's
+  LEF and pin files stay those of release 1.1, and `make handoff` checks them against the ECO's DEF.
+- The review of the change, its cases and the documents that it corrected are in
+  [doc/design_review.rst](doc/design_review.rst), section Review of ECO 1. The run record is
+  [runs/eco_1.rst](runs/eco_1.rst).
 
-Open for release 1.2: the sign-off configuration of the ECO with its `[frozen]`
-table and targets, the project's own steps on the ECO database, the mutant draw on the patched RTL, the
-hand-off views from the ECO database, the run record runs/eco_1.rst, the review of the change, and
-the clean-checkout sign-off and release runs. The documents (doc/interface.rst, the BIST section of the
-specification and the integration notes) already describe the register. A global route of the whole
-placement from scratch, with the ECO's touched region taken as x 95 to 190 um and y 0 to 52 um, gave an
-overflow of 1,945 tracks in that region before the ECO and 1,911 after, but 3,692 and 3,743 over the whole
-die. That whole-die figure has not been explained yet, since the ECO reroutes no net outside the region.
-Five existing pins far from the ECO exceed the 320 ps slew limit by up to 1.5 ps in the script's own
-extraction. Whether release 1.1 shows the same figures in that extraction has not been checked.
+**Release 1.2 is not signed off.** Its design is commit e7e4da1, whose clean checkout ran `make signoff`
+([runs/release_1.2.rst](runs/release_1.2.rst)): `SIGNOFF PASS rse_bank` and `SIGNOFF PASS rse` (the top
+of release 1.1, rebuilt byte for byte), but `SIGNOFF FAIL rse_eco_1`, because the layout step did not make
+the patched sources and their synthesis that the ECO's configuration reads (mended in commit 15687c4,
+not yet run from a clean checkout), and the project's `targets` failed on the top's IR drop for the same
+reason. Scan shift, flat timing, the four-state reset run, the clock report and the acceptance runs passed
+on the ECO database. The whole sign-off of the ECO in the working build passed every check but `levels`,
+`record` and `goals`, where the ECO misses its own target for nets rerouted (209 against 170, listed in
+signoff/pending, see Open items). `signoff run --release` passed for the bank (28 passed); the release run
+of the top of release 1.1 had not ended when this was committed; none was made for the ECO. The figures of the ECO come from
+the working build of commits bb44b8c to e7e4da1 ([runs/eco_1.rst](runs/eco_1.rst)).
 
-## Status
+## Release 1.1
 
 **Release 1.1** is commit 5b34acb. From a clean checkout of it, `make signoff` gave `SIGNOFF PASS rse_bank`
 and `SIGNOFF PASS rse` with all nine project steps passing, and `signoff run --release` on that build gave
@@ -104,6 +109,28 @@ records.
 
 ### Open items
 
+- Release 1.2 misses the ECO's target for nets rerouted: 209 against 170. The ECO takes the wires off only
+  the 163 nets that it adds or rewires, but the detailed router moved 46 neighbouring nets, two clock nets
+  among them, to clear the spacing faults and shorts that the new cells made on M2 to M4. Holding those
+  wires was not tried. The miss stands in signoff/pending, so the ECO's sign-off is SIGNOFF OPEN and not
+  PASS, and its release run fails.
+- Routed again from scratch, the ECO database has 21 tracks less overflow than release 1.1 around the
+  ECO's cells but 53 more (1.4%) over the whole die (3,745 against 3,692), spread with both signs along the
+  strip. The ECO's own incremental route ended with one gcell edge 1 track over its adjusted capacity and
+  free tracks left. The two effects (taps of nets that run beyond the region, and the reordered rip-up of a
+  route from scratch) are not separated.
+- The sign-off command gave the routed top of release 1.1 107.2 mW and 1.55% of IR drop on VDD in the
+  clean-checkout run, as in its release record, but 34.72 mW and 1.06% in a run of only its power and IR
+  checks on the working build of the same layout, and the whole sign-off of the ECO in the working build
+  gave 34.75 mW and 1.06%. The cause was not traced, and the ECO's power and IR figures have not been
+  confirmed from a clean checkout.
+- The sign-off bench checks the fail map on the two cells of the memory models (macro 11 in the third and
+  fourth BIST runs, macro 17 in the fourth), and the cases of three planted macros, a start during a run,
+  the last compare of each group and resets at the fail run where the macro checks are bound (`make
+  eco-bench`, `make eco-acceptance`). The mutant draw on the patched RTL (27 of 30 and 16 of 20, the same
+  survivors as release 1.1) holds no mutant of the new lines. Three hand mutants of the map (a start that
+  does not clear it, a map that collects only while operations issue, a set that wins over the reset) each
+  fail a run.
 - The router's crosstalk cures are off at the top, and sign-off runs no noise or crosstalk delay
   analysis, so timing counts coupling as capacitance to ground. In release 1.1 coupling is 21.4% of the
   top's 121.7 pF by the flow's extraction (the sign-off command's own extraction read 40.6% on release
@@ -146,9 +173,9 @@ records.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench, coverage and mutants at both levels, both levels through placement with the flow's checks, the equivalence proofs, early sign-off, the floorplan targets and the random sweep; prints `N passed, N failed` |
-| `make signoff` | both levels from RTL to GDS and the hand-off views, the sign-off command on the bank and then the top (each run adds its figures to `runs/signoff.csv`), and the project's own checks below |
-| `make handoff` | GDS, LEF, Liberty (SS, FF, TT), routed netlist, scan description, SPEF, the SDC of each mode and the pin files of both levels in `build/handoff/`, with `check-sdc` and `check-pin-order` |
+| `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench, coverage and mutants at both levels and on the patched sources of ECO 1, both levels through placement with the flow's checks, the equivalence proofs, early sign-off, the floorplan targets and the random sweep; prints `N passed, N failed` |
+| `make signoff` | both levels from RTL to GDS, ECO 1 and the hand-off views, the sign-off command on the bank, the top of release 1.1 and the ECO (each run adds its figures to `runs/signoff.csv`), and the project's own checks below on the ECO database |
+| `make handoff` | GDS, LEF, Liberty (SS, FF, TT), routed netlist, scan description, SPEF, the SDC of each mode and the pin files of both levels in `build/handoff/`, the top's from the ECO database except its LEF and pin files, with `check-sdc`, `check-pin-order` and `check-abstract` |
 | `make scan-shift` | flushes a pattern through every chain of the routed top in the simulator, checks each length and compares the scan description |
 | `make check-sdc`, `make check-pin-order` | each mode's SDC read back with the final netlist without a warning, and the pin files against the integration notes and the layout's order |
 | `make flat-timing` | setup at SS and hold at SS and FF across both levels in every mode, against the top's own run |
@@ -163,10 +190,16 @@ records.
 | `make picture-floorplan` | the floorplan picture above: cells, macros, M8 and M9 straps and pin spans of the routed top |
 | `make crosstalk` | coupling capacitance of the top's nets and the longest parallel runs over the banks, from the routed top |
 | `make model` | the two Murphi protocol models |
+| `make eco` | ECO 1 on a copy of the routed top of release 1.1, with the flow's final report and GDS, in `build/flow/rse_eco_1/results` |
+| `make eco-bench`, `make eco-acceptance` | the testbench runs and the acceptance runs on the patched copy of the sources |
+| `make eco-module-cells` | the cells of `rse_bist` and `rse_regs` synthesized alone before and after the patch, from which the ECO's targets come |
+| `make eco-overflow`, `make test-eco-overflow` | global-route overflow of the routed top of release 1.1 and of the ECO, over the die and around the ECO's cells, and the comparison seen to fail on swapped reports |
+| `make check-abstract`, `make test-abstract` | the top's LEF of release 1.1 against the ECO's DEF: outline, pin names and pin shapes |
 
 Each of the project's own checks has a test that plants a fault and sees it fail (`make test-scan-shift`,
-`test-scan-description`, `test-pin-order`, `test-flat-timing`, `test-clock-report`, `test-targets`,
-`test-reset-four-state`, `test-acceptance`). The build folder
+`test-scan-description`, `test-pin-order`, `test-abstract`, `test-flat-timing`, `test-clock-report`, `test-targets`,
+`test-reset-four-state`, `test-acceptance`, `test-eco-overflow`). The checks judge the ECO database; give
+`TOP_CONFIG=rse` to judge the routed top of release 1.1. The build folder
 `build/` is never committed. A stage of the flow is redone when the content of its inputs changes, and the
 layout runs at a fixed eight threads, so a run repeats exactly.
 
