@@ -60,8 +60,7 @@ Release runs
    SIGNOFF PASS rse_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
    signoff run signoff/rse.toml --release
-   (had not ended when this record was committed: lock, design, bench, coverage, mutants, gatesim,
-   equiv, rtl, drc, lvs, slack and the rest had passed, and the constraint audit was still running)
+   SIGNOFF PASS rse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 What is open
 ------------

@@ -45,8 +45,8 @@ not yet run from a clean checkout), and the project's `targets` failed on the to
 reason. Scan shift, flat timing, the four-state reset run, the clock report and the acceptance runs passed
 on the ECO database. The whole sign-off of the ECO in the working build passed every check but `levels`,
 `record` and `goals`, where the ECO misses its own target for nets rerouted (209 against 170, listed in
-signoff/pending, see Open items). `signoff run --release` passed for the bank (28 passed); the release run
-of the top of release 1.1 had not ended when this was committed; none was made for the ECO. The figures of the ECO come from
+signoff/pending, see Open items). `signoff run --release` on that build gave `SIGNOFF PASS rse_bank: 28 passed` and `SIGNOFF PASS rse: 30
+passed`; none was made for the ECO. The figures of the ECO come from
 the working build of commits bb44b8c to e7e4da1 ([runs/eco_1.rst](runs/eco_1.rst)).
 
 ## Release 1.1
