@@ -78,10 +78,9 @@ proc nearest_copy {roots point} {
     return $best
 }
 
-# Start a session of edits whose routes are updated at its end
+# Report the congestion of the routed top before the edits
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_1_congestion_before.rpt
-global_route -start_incremental
 
 # Create a net, a cell, and a cell wired to its nets
 # A net takes eco_1_net_ in place of eco_1_, because a netlist written from the DEF cannot hold a net and
@@ -315,9 +314,150 @@ dict for {y fills} $row_fill {
     dict set row_fill $y [lsort -integer -index 0 $fills]
 }
 
-# Find the free run nearest a point that takes a cell
-proc free_slot {width point} {
-    global row_runs row_height site_width
+# Index the wires that other nets have on M1 and M2, and the vias that reach those layers
+# The router later routes the ECO's nets with every other wire held, so a new cell may only go where its
+# own M2 shapes stay clear of other nets' wires and each of its pins has an M2 track over it that no other
+# net's wire takes.
+set m2 [[$db getTech] findLayer M2]
+set m2_tracks [lsort -integer [[$block findTrackGrid $m2] getGridY]]
+set bucket_x 5000
+set wire_index {}
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            if {[[$via getBottomLayer] getName] ni {M1 M2}} {
+                continue
+            }
+        } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+            continue
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        for {set by [expr {[$shape yMin] / $row_height}]} {$by <= [$shape yMax] / $row_height} {incr by} {
+            for {set bx [expr {[$shape xMin] / $bucket_x}]} {$bx <= [$shape xMax] / $bucket_x} {incr bx} {
+                dict lappend wire_index $bx,$by $box
+            }
+        }
+    }
+}
+puts "eco: [dict size $wire_index] buckets of M1 and M2 wires indexed"
+
+# Check whether a box meets another net's wire on M1 or M2
+proc wire_taken {x0 y0 x1 y1} {
+    global wire_index row_height bucket_x
+    for {set by [expr {$y0 / $row_height}]} {$by <= $y1 / $row_height} {incr by} {
+        for {set bx [expr {$x0 / $bucket_x}]} {$bx <= $x1 / $bucket_x} {incr bx} {
+            if {![dict exists $wire_index $bx,$by]} {
+                continue
+            }
+            foreach box [dict get $wire_index $bx,$by] {
+                lassign $box a b c d
+                if {$a < $x1 && $c > $x0 && $b < $y1 && $d > $y0} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# List the M2 shapes of a placed cell, its pins' and its obstructions', in the design's coordinates
+# Rows are R0 or MX, and the library's cells have their origin at their lower left corner.
+proc cell_m2_boxes {inst} {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} {
+        error "eco: [$inst getName] has orientation $orient, not that of a row"
+    }
+    set shapes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            lappend shapes {*}[$mpin getGeometry]
+        }
+    }
+    set boxes {}
+    foreach box $shapes {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M2"} {
+            continue
+        }
+        if {$orient eq "R0"} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        } else {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + $height - [$box yMax]}] [expr {$x + [$box xMax]}] [expr {$y + $height - [$box yMin]}]]
+        }
+    }
+    return $boxes
+}
+
+# Check that a placed cell leaves other nets' wires alone and has a way into each of its pins
+# Its own M2 shapes need the M2 spacing (18 nm) clear around them, and 36 nm at their ends. A pin on M1
+# alone needs an M2 track over it where the via's M2 end and its spacing fit inside the pin's height and
+# no other wire lies within a track's pitch of the pin on either side.
+proc slot_clear {inst} {
+    global m2_tracks
+    foreach box [cell_m2_boxes $inst] {
+        lassign $box x0 y0 x1 y1
+        if {[wire_taken [expr {$x0 - 36}] [expr {$y0 - 18}] [expr {$x1 + 36}] [expr {$y1 + 18}]]} {
+            return 0
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set on_m2 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+                    set on_m2 1
+                }
+            }
+        }
+        if {$on_m2} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set free 0
+        foreach track $m2_tracks {
+            if {$track < [$box yMin] + 9 || $track > [$box yMax] - 9} {
+                continue
+            }
+            if {![wire_taken [expr {[$box xMin] - 36}] [expr {$track - 27}] [expr {[$box xMax] + 36}] [expr {$track + 27}]]} {
+                set free 1
+                break
+            }
+        }
+        if {!$free} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Find the free run nearest a point that takes a cell clear of other wires
+# Within each run the sites are tried from the one nearest the point outwards.
+proc free_slot {inst point} {
+    global row_runs row_height site_width row_orient
+    set width [[$inst getMaster] getWidth]
     lassign $point x y
     set best {}
     set best_distance inf
@@ -326,22 +466,32 @@ proc free_slot {width point} {
         if {$row_distance >= $best_distance} {
             continue
         }
+        $inst setOrient [dict get $row_orient $row_y]
         foreach run $runs {
             lassign $run low high
             if {$high - $low < $width} {
                 continue
             }
-            set left [expr {min(max($x - $width / 2, $low), $high - $width)}]
-            set left [expr {$low + (($left - $low) / $site_width) * $site_width}]
-            set distance [expr {$row_distance + abs($left + $width / 2 - $x)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best [list $left $row_y]
+            set lefts {}
+            for {set left $low} {$left + $width <= $high} {incr left $site_width} {
+                lappend lefts [list $left [expr {$row_distance + abs($left + $width / 2 - $x)}]]
+            }
+            foreach candidate [lsort -real -index 1 $lefts] {
+                lassign $candidate left distance
+                if {$distance >= $best_distance} {
+                    break
+                }
+                $inst setLocation $left $row_y
+                if {[slot_clear $inst]} {
+                    set best_distance $distance
+                    set best [list $left $row_y]
+                    break
+                }
             }
         }
     }
     if {![llength $best]} {
-        error "eco: no free run of [expr {$width / 1000.0}] um"
+        error "eco: no free run of [expr {$width / 1000.0}] um clear of other wires for [$inst getName]"
     }
     return $best
 }
@@ -388,7 +538,7 @@ proc take_slot {left row_y width} {
 foreach entry $new_cells {
     lassign $entry inst near
     set width [[$inst getMaster] getWidth]
-    lassign [free_slot $width $near] left row_y
+    lassign [free_slot $inst $near] left row_y
     set orient [take_slot $left $row_y $width]
     $inst setOrient $orient
     $inst setLocation $left $row_y
@@ -458,9 +608,14 @@ foreach chain $chains length $lengths {
 }
 close $output
 
-# Reroute the touched nets
-# Wires of an existing net whose pins changed are taken out, so that the router lays it anew. Every other
-# net keeps its wires.
+# Reroute the touched nets with every other wire held
+# Wires of an existing net whose pins changed are taken out, so that the router lays it anew. Left to
+# itself, the router also moves neighbouring wires to clear its violations around new pins (46 nets in a
+# first run), and dont_touch on every other net left its result unchanged (the run record of ECO 1). So
+# for the route every other net becomes special: its wire is set aside and its shapes are copied as
+# special wiring, which the router treats as fixed. Afterwards each held net drops the copy and takes back
+# its own wire, unchanged. The slots chosen above leave the new cells' M2 shapes and pins clear of those
+# wires.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -469,9 +624,61 @@ dict for {name net} $touched {
     puts $changes "net rerouted $name"
 }
 puts "eco: [dict size $new_nets] nets added, [dict size $touched] existing nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_1_congestion_after.rpt
+
+# Find a via's origin, its shape's corner less the corner of the via's own box
+proc via_origin {via shape} {
+    set box [$via getBBox]
+    return [list [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+}
+# Hold every other net as special wiring
+set held {}
+set held_shapes 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $new_nets $net] || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    set wire [$net getWire]
+    $net setSpecial
+    dict set held $net $wire
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [via_origin $via $shape] x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr held_shapes
+    }
+    $wire detach
+}
+puts "eco: [dict size $held] nets held with $held_shapes shapes"
+
+# Route the touched and new nets
+
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_1_congestion_after.rpt
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS_DIR)/eco_1_route_drc.rpt -verbose 1
+
+# Give the held nets back their own wires
+dict for {net wire} $held {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {$wire ne "NULL"} {
+        $wire attach $net
+    }
+}
+puts "eco: [dict size $held] held nets have their own wires again"
 
 # Time the new paths on extracted wires at both corners
 extract_parasitics -ext_model_file $::env(RCX_RULES)
