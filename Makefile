@@ -44,9 +44,11 @@ ci-signoff-bank:
 ci-signoff-top:
 	signoff run signoff/rse.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_top
 
-# The same on the patched copy of ECO 1, at four threads beside the other steps
+# The design files, testbench and coverage of the patched copy of ECO 1, at four threads beside the other steps
+# Its mutant draw took 12 minutes alone and brought CI to 32 minutes against its aim of 20, so it runs in
+# the ECO's whole sign-off (make signoff) and not here.
 ci-signoff-eco: eco-source
-	signoff run signoff/rse_eco_1.toml -j 4 --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_eco_1
+	signoff run signoff/rse_eco_1.toml -j 4 --only lock,design,bench,coverage --out $(BUILD)/ci/signoff_eco_1
 
 test:
 	@bash scripts/ci_steps.sh

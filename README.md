@@ -173,7 +173,7 @@ records.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench, coverage and mutants at both levels and on the patched sources of ECO 1, both levels through placement with the flow's checks, the equivalence proofs, early sign-off, the floorplan targets and the random sweep; prints `N passed, N failed` |
+| `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench, coverage and mutants at both levels, and of the design files, testbench and coverage of the patched sources of ECO 1, both levels through placement with the flow's checks, the equivalence proofs, early sign-off, the floorplan targets and the random sweep; prints `N passed, N failed` |
 | `make signoff` | both levels from RTL to GDS, ECO 1 and the hand-off views, the sign-off command on the bank, the top of release 1.1 and the ECO (each run adds its figures to `runs/signoff.csv`), and the project's own checks below on the ECO database |
 | `make handoff` | GDS, LEF, Liberty (SS, FF, TT), routed netlist, scan description, SPEF, the SDC of each mode and the pin files of both levels in `build/handoff/`, the top's from the ECO database except its LEF and pin files, with `check-sdc`, `check-pin-order` and `check-abstract` |
 | `make scan-shift` | flushes a pattern through every chain of the routed top in the simulator, checks each length and compares the scan description |
