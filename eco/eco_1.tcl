@@ -411,10 +411,12 @@ proc cell_m2_boxes {inst} {
 # Check that a placed cell leaves other nets' wires alone and has a way into each of its pins
 # Its own M2 shapes need the M2 spacing (18 nm) clear around them, and 36 nm at their ends. A pin on M1
 # alone needs an M2 track over it where the via's M2 end and its spacing fit inside the pin's height and
-# no other wire lies within a track's pitch of the pin on either side.
+# no other wire, and none of the cell's own M2 shapes, lies within a track's pitch of the pin on either
+# side.
 proc slot_clear {inst} {
     global m2_tracks
-    foreach box [cell_m2_boxes $inst] {
+    set own [cell_m2_boxes $inst]
+    foreach box $own {
         lassign $box x0 y0 x1 y1
         if {[wire_taken [expr {$x0 - 36}] [expr {$y0 - 18}] [expr {$x1 + 36}] [expr {$y1 + 18}]]} {
             return 0
@@ -441,7 +443,19 @@ proc slot_clear {inst} {
             if {$track < [$box yMin] + 9 || $track > [$box yMax] - 9} {
                 continue
             }
-            if {![wire_taken [expr {[$box xMin] - 36}] [expr {$track - 27}] [expr {[$box xMax] + 36}] [expr {$track + 27}]]} {
+            set x0 [expr {[$box xMin] - 36}]
+            set x1 [expr {[$box xMax] + 36}]
+            if {[wire_taken $x0 [expr {$track - 27}] $x1 [expr {$track + 27}]]} {
+                continue
+            }
+            set own_taken 0
+            foreach shape $own {
+                lassign $shape a b c d
+                if {$a < $x1 && $c > $x0 && $b < $track + 27 && $d > $track - 27} {
+                    set own_taken 1
+                }
+            }
+            if {!$own_taken} {
                 set free 1
                 break
             }
@@ -630,13 +644,64 @@ proc via_origin {via shape} {
     set box [$via getBBox]
     return [list [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
 }
+# List the boxes that keep a clock net's rule spacing around its wire
+# Special wiring carries no non-default rule, so the router would keep only the default spacing to a held
+# clock net. Each segment of a path that follows its rule (TAPER paths near pins don't) is widened on
+# every side by the rule's spacing less the layer's own.
+proc rule_boxes {net wire} {
+    set rule [$net getNonDefaultRule]
+    set boxes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ruled 0
+    set previous {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == 12} {
+            break
+        }
+        switch -- $opcode {
+            0 - 1 - 2 - 3 {
+                set ruled 0
+                set previous {}
+            }
+            11 {
+                set ruled 1
+            }
+            4 - 5 {
+                lassign [$decoder getPoint] x y
+                set layer [$decoder getLayer]
+                if {$ruled && [llength $previous]} {
+                    lassign $previous px py
+                    set layer_rule [$rule getLayerRule $layer]
+                    set reach [expr {[$layer_rule getWidth] / 2 + [$layer_rule getSpacing] - [$layer getSpacing]}]
+                    lappend boxes [list $layer [expr {min($x, $px) - $reach}] [expr {min($y, $py) - $reach}] \
+                        [expr {max($x, $px) + $reach}] [expr {max($y, $py) + $reach}]]
+                }
+                set previous [list $x $y]
+            }
+        }
+    }
+    return $boxes
+}
+
 # Hold every other net as special wiring
+# The route that follows replaces every net's global-route guides, so the held nets' guides are kept
+# and put back with their wires.
 set held {}
 set held_shapes 0
+set held_guides {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $new_nets $net] || [dict exists $touched [$net getName]]} {
         continue
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set held_guides $net $guides
     set wire [$net getWire]
     $net setSpecial
     dict set held $net $wire
@@ -644,6 +709,11 @@ foreach net [$block getNets] {
         continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        foreach box [rule_boxes $net $wire] {
+            odb::dbSBox_create $swire {*}$box NONE
+        }
+    }
     $shapes begin $wire
     while {[$shapes next $shape]} {
         if {[$shape isVia]} {
@@ -666,9 +736,10 @@ puts "eco: [dict size $held] nets held with $held_shapes shapes"
 
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_1_congestion_after.rpt
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/eco_1_route_drc.rpt -verbose 1
+    -output_drc $::env(REPORTS_DIR)/eco_1_held_route_drc.rpt -verbose 1
 
-# Give the held nets back their own wires
+# Give the held nets back their own wires and guides
+set guide_count 0
 dict for {net wire} $held {
     foreach swire [$net getSWires] {
         odb::dbSWire_destroy $swire
@@ -677,8 +748,31 @@ dict for {net wire} $held {
     if {$wire ne "NULL"} {
         $wire attach $net
     }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach guide [dict get $held_guides $net] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested to_term jumper
+        set created [odb::dbGuide_create $net $layer $via_layer [odb::Rect $x0 $y0 $x1 $y1] $congested]
+        $created setIsConnectedToTerm $to_term
+        $created setIsJumper $jumper
+        incr guide_count
+    }
 }
-puts "eco: [dict size $held] held nets have their own wires again"
+puts "eco: [dict size $held] held nets have their own wires again, and $guide_count guides"
+
+# Check the restored wiring
+# The router's own end count includes the widened boxes of held clock nets against their neighbours,
+# which are no metal, so the wiring as it now stands is checked again and must be clean.
+set route_report $::env(REPORTS_DIR)/eco_1_route_drc.rpt
+detailed_route -check_only -output_drc $route_report -verbose 1
+set input [open $route_report]
+set violations [regexp -all -line {^violation type:} [read $input]]
+close $input
+if {$violations} {
+    error "eco: $violations router violations on the restored wiring, see $route_report"
+}
+puts "eco: no router violation on the restored wiring"
 
 # Time the new paths on extracted wires at both corners
 extract_parasitics -ext_model_file $::env(RCX_RULES)
