@@ -154,3 +154,23 @@ test-eco-overflow: eco-overflow
 	@echo "test-eco-overflow: PASS, the comparison failed on the reports swapped"
 
 include $(ECO_DIR)/eco_views.mk
+
+# Hold the ECO's wires to the clock nets' rule spacing
+# The router holds the other nets as special wiring, which carries no rule, so the ECO widens the clock
+# nets' held shapes. Only pairs that release 1.1 does not have count.
+ECO_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+RULE_SPACING = python3 $(PROJECT_DIR)/scripts/rule_spacing.py --lef $(ECO_TECH_LEF)
+
+.PHONY: eco-rule-spacing test-eco-rule-spacing
+eco-rule-spacing: eco
+	$(RULE_SPACING) --def $(ECO_RESULTS)/6_final.def --start $(ECO_START)/6_final.def
+
+# Show that the check fails on a wire beside a clock net's ruled part and passes the one beside its TAPER part
+test-eco-rule-spacing:
+	@mkdir -p $(BUILD)
+	@$(RULE_SPACING) --def $(PROJECT_DIR)/tests/rule_spacing/near.def > $(BUILD)/rule_spacing_test.log 2>&1; \
+	status=$$?; cat $(BUILD)/rule_spacing_test.log; \
+	if [ $$status -ne 1 ] || ! grep -q "data_near runs within" $(BUILD)/rule_spacing_test.log || \
+		grep -q "data_far\|data_taper" $(BUILD)/rule_spacing_test.log; then \
+		echo "test-eco-rule-spacing: FAIL, the check did not fail on exactly the near wire"; exit 1; fi
+	@echo "test-eco-rule-spacing: PASS, the check failed on the near wire alone"

@@ -81,7 +81,8 @@ step_pair signoff-top signoff-eco \
   signoff run signoff/rse_eco_1.toml -j "$top_threads" --record
 
 # Run the project's own checks on the ECO database
-for check in scan-shift flat-timing reset-four-state clock-report targets eco-acceptance; do
+for check in scan-shift flat-timing reset-four-state clock-report targets eco-acceptance eco-rule-spacing \
+  test-eco-rule-spacing; do
   step "$check" make --no-print-directory "$check"
 done
 
