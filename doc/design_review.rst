@@ -566,6 +566,57 @@ ECO, and it did not run the scan shift or sign-off.
        where the ECO builds two. Both are corrected.
      - not applicable
 
+Review of the held route of ECO 1
+---------------------------------
+
+The ECO was later changed to route its nets with every other net held as special wiring, and to place its
+cells where their M2 shapes and pins stay clear of the held wires. A review with no part in that change
+read the script's new slot test and held route at commit 9de7123 and the result of a run of it: the DEF
+against release 1.1's, the router's log and small database queries on copies. It ran no DRC or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - case
+     - severity
+     - finding and fix
+     - covered by
+   * - A new wire beside a held clock net
+     - medium
+     - Special wiring carries no non-default rule, so the router kept only the default spacing to held
+       clock nets. Seven ECO nets ran parallel to five clock nets closer than the rule's spacing
+       (``eco_1_net_load_map_n`` 32 nm from a column clock net on M7 over 8 um, where the rule asks 64).
+       Release 1.1 has none. The ECO now widens each ruled segment of a held clock net by the rule's
+       spacing less the layer's own.
+     - ``make eco-rule-spacing`` (0 pairs), and ``make test-eco-rule-spacing``, which fails on a near wire
+   * - Global-route guides after the held route
+     - medium
+     - The route replaced every net's guides and left only the ECO's 163 nets with any, so a later ECO's
+       incremental route would start without them. The held nets' guides are now kept and put back.
+     - a query of the ECO database: each of the 71,284 wired nets has guides
+   * - Free M2 track over the flop's clock pin
+     - low
+     - The track test of an M1 pin did not look at the cell's own M2 shapes. ``SDFHx1`` has an
+       obstruction on the track over its clock pin, so that track always passed. No placed pin depended on
+       it. The test now rejects a track that the cell's own shapes take.
+     - the router's check of the restored wiring, which must show no violation
+   * - Distance of the map flops from their result bits
+     - low
+     - The slot test moves flops farther: 7.83 um at most (``fail_map[6]``) against 4.86 um under the
+       nearest free slot, and 1.60 um on average against 1.28. New paths keep 206 ps of setup slack or
+       more. No fix.
+     - the ECO's own timing report of the new paths
+   * - Run record, README and integration notes
+     - document fault
+     - They still gave 209 nets rerouted and 46 moved neighbours. All three now describe the held route.
+     - not applicable
+
+The review also found, by the DEF comparison, that only the 58 rewired nets and the 105 new nets differ
+from release 1.1, that no cell moved, that only filler and decap cells were removed, and that no net was
+left special. The copy of a block via (as against a library via) is never taken, since release 1.1's
+signal nets use library vias alone, so that branch is untested.
+
 Memory BIST and parity
 ----------------------
 

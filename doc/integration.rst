@@ -458,9 +458,10 @@ interface, section BIST registers). The RTL, constraints and flow scripts of rel
 are, and make still rebuilds the routed databases of release 1.1 from them. ECO 1 is a script on the routed
 top. It places the new cells in free sites beside the BIST result register and the APB read path, and
 moves or removes no cell except the filler that it takes out to make room, which it lists. It leaves the
-banks untouched and takes the wires off only the nets that it changes. The router then also moves some
-wires of neighbouring nets to clear its own spacing faults (46 nets in ECO 1, listed in its run record). The 18 new flops are scan flops. The RTL and
-testbench changes of the ECO are kept as patches, which make applies to a copy of the sources.
+banks untouched and takes the wires off only the nets that it changes. It routes those nets with every
+other net held in place, so no other wire moves, and it keeps the clock nets' rule spacing and every net's
+global-route guides. The 18 new flops are scan flops. The RTL and testbench changes of the ECO are kept as
+patches, which make applies to a copy of the sources.
 
 ``make eco`` builds the ECO database, which is release 1.2, from the routed top of release 1.1, and
 rebuilds that first if needed. The ECO is signed off on its own, with the top's limits. The run record of
