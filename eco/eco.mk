@@ -37,7 +37,9 @@ eco_make = $(LAYOUT) DESIGN_CONFIG=$(FLOW_DIR)/rse/config.mk WORK_HOME=$(ECO_BUI
 	RESULTS_DIR=$(ECO_BUILD)/results LOG_DIR=$(ECO_BUILD)/logs REPORTS_DIR=$(ECO_BUILD)/reports \
 	OBJECTS_DIR=$(ECO_BUILD)/objects DONT_USE_CELLS="$(FLOW_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS)
 
-ECO_RTL = $(ECO_SOURCE)/rtl/rse_pkg.sv $(filter-out %/rse_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+# The copy's files are named after the release's, since make expands a recipe before the copy exists
+ECO_RTL_NAMES = rtl/rse_pkg.sv $(filter-out rtl/rse_pkg.sv,$(sort $(patsubst $(PROJECT_DIR)/%,%,$(wildcard $(PROJECT_DIR)/rtl/*.sv))))
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(ECO_RTL_NAMES))
 
 .PHONY: eco-synth eco-equivalence
 
@@ -102,7 +104,7 @@ $(ECO_MODULE_BUILD)/$(2)/$(1)/synth/$(1).v: $(ECO_BUILD)/synth/inputs.stamp $(EC
 		LOG_DIR=$(ECO_MODULE_BUILD)/$(2)/$(1)/logs REPORTS_DIR=$(ECO_MODULE_BUILD)/$(2)/$(1)/reports \
 		OBJECTS_DIR=$(ECO_MODULE_BUILD)/$(2)/$(1)/objects DESIGN_NAME=$(1) SYNTH_BLACKBOXES= \
 		EQUIVALENCE_RESETS=rst_n SDC_FILE=$(ECO_DIR)/eco_1_module.sdc \
-		VERILOG_FILES="$(3)/rtl/rse_pkg.sv $$(filter-out %/rse_pkg.sv,$$(sort $$(wildcard $(3)/rtl/*.sv)))" $(SYNTHESIZE) \
+		VERILOG_FILES="$(addprefix $(3)/,$(ECO_RTL_NAMES))" $(SYNTHESIZE) \
 		> $(ECO_MODULE_BUILD)/$(2)/$(1)/synth.log 2>&1 || (tail -30 $(ECO_MODULE_BUILD)/$(2)/$(1)/synth.log; exit 1)
 endef
 $(foreach module,$(ECO_MODULES),$(eval $(call eco_module_synth,$(module),before,$(PROJECT_DIR))))
