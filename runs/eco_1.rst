@@ -3,12 +3,11 @@ ECO 1, the BIST fail map
 
 ECO 1 adds the read-only register ``BIST_FAIL_MAP`` (offset 0x03C) to the routed top of release 1.1. The
 RTL and testbench changes are patches (``eco/eco_1_rtl.patch``, ``eco/eco_1_tb.patch``) that make applies
-to a copy of the sources, and ``eco/eco_1.tcl`` makes the same change on a copy of the routed database. The
-figures below come from the working build of this session at commit bb44b8c, whose routed top of release 1.1
-was rebuilt from scratch by ``make final-top``, and from the sign-off command run on that build
-(``signoff run signoff/rse_eco_1.toml``). A later commit (148fb41) mended the chain lengths that the ECO
-writes into its scan chain report, which changes no cell or wire. Release 1.1's own figures in the same tables come from a run of
-the sign-off command's ``parasitics``, ``slack`` and ``electrical`` checks on the same build.
+to a copy of the sources, and ``eco/eco_1.tcl`` makes the same change on a copy of the routed database.
+The figures below come from the clean-checkout ``make signoff`` of commit 7eb1957, which rebuilt release
+1.1 and applied the ECO, and whose sign-off of the top of release 1.1 and of the ECO gives the before and
+after columns, unless a table says otherwise. The ECO database of that run equals, byte for byte, the one
+of the working build in which the held route was developed (DEF sha256 ``9ee228b514e2885a...``).
 
 Targets from the patch's synthesis
 ----------------------------------
@@ -35,43 +34,80 @@ result bits, ``busy``, the start and ``mbist_en``, the core reset, the leaf cloc
 request and acknowledge, the 18 old D nets of ``reg_rdata`` and the one of ``reg_error``, and the scan
 input and enable of the chain, 56 in all and 60 with a margin. The target for nets rerouted is 170.
 
-What the ECO did
-----------------
+What the ECO does
+-----------------
 
 ::
 
    eco: 12615 registers in the routed top
    eco: nearest copy net15095 (complement), loads 2.3 um away
    eco: nearest copy net15461 (true), loads 37.6 um away
+   eco: 12607 buckets of M1 and M2 wires indexed
    eco: chain 10 takes the map ahead of u_bist.result\[17\]$_DFF_P_ and holds 1175 flops
    eco: 105 nets added, 58 existing nets rerouted
+   eco: 71183 nets held with 1768892 shapes
+   eco: 71183 held nets have their own wires again, and 1476412 guides
+   eco: no router violation on the restored wiring
 
-It took 138 filler and decap cells out to make room, each listed in ``eco_1_changes.txt`` with its
-reason, and placed 101 fillers in what was left of the freed runs. The incremental global route of the
-163 nets ended with one gcell edge 1 track over its adjusted capacity, with free tracks on it
-(``clknet_5_4__f_clk_tap_column_registers10060`` at 155, 24 um), and detailed routing went from 81
-violations in its first pass to none in its fourth.
+It takes 138 filler and decap cells out to make room, each listed in ``eco_1_changes.txt`` with its
+reason, and places 133 fillers in what is left of the freed runs. The new cells sit between x 108.8 and
+179.0 um and y 1.4 and 41.6 um. A map flop lies at most 7.8 um from its result bit (``fail_map[6]``), 1.6
+um on average.
 
-================  ======  ========================================
+The 163 nets that the ECO adds or rewires are routed with every other net held. For the route each other
+net becomes special, its wire is set aside, and its shapes are copied as special wiring, which the router
+does not move. Each ruled segment of a held clock net is copied widened by its rule's extra spacing, so
+that new wires keep the rule's spacing to it. After the route every held net takes back its own wire and
+its global-route guides. The global route of the 163 nets ended with 4 gcell edges over their adjusted
+capacity by one track each, with free tracks on each. Detailed routing went from 29 violations in its
+first round to none in its sixth. Its end count of 4,315 lies wholly between held nets (the widened boxes
+against their neighbours, which are no metal), and the router's check of the restored wiring counts none.
+
+================  ======  ======
 frozen figure     target  ECO 1
-================  ======  ========================================
+================  ======  ======
 cells added       110     105
 cells removed     0       0
 cells resized     0       0
 cells moved       0       0
-nets rerouted     170     209, missed
-================  ======  ========================================
+nets rerouted     170     163
+================  ======  ======
 
 The ``frozen`` check, which keeps ports, pins, pin order, outline and placement of the routed top of
-release 1.1, passes. The target for nets rerouted is missed. The ECO takes the wires off only the 163 nets
-that it adds or rewires, but the detailed router then moved 46 more nets to clear the spacing faults and
-shorts that the new cells' pins and wires made on M2 to M4 (the first pass had 37 spacing faults and 18
-shorts on M2 alone). The 46 nets are ``_000556_``, ``_012865_``, ``_012890_``, ``_014442_``, ``_015753_``,
-``_022499_``, ``_034232_``, ``_055122_``, ``_055831_``, ``_056392_``, ``_056414_``,
-``clknet_2_1__f_pclk``, ``clknet_leaf_35_clk_tap_column_registers10060`` and 33 nets named ``netN``. Most
-lie within 1 um of a new cell, and the farthest 25 um away. Two are clock nets, one of each clock. Holding
-their wires, for example by routing the ECO in a session in which every other net is special, was not
-tried. The miss stands in signoff/pending.
+release 1.1, passes, and so does ``goals`` on every figure above. A comparison of the two DEFs finds the 58
+rewired nets and the 105 new ones changed, and no other net.
+
+How the other wires came to be held
+-----------------------------------
+
+The first version of the ECO (commit e7e4da1) took the wires off its 163 nets and let the router route
+them. The router moved 46 neighbouring nets as well, two clock nets among them, to clear 81 spacing
+faults and shorts around the new cells, and the ECO rerouted 209 nets against its target of 170. The
+tries that followed are these, each on the working build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - try
+     - result
+   * - dont_touch on the 71,183 other nets
+     - a DEF equal byte for byte to the first version's, 209 nets rerouted
+   * - other nets held, slots as before
+     - the route stopped at once, since a repeater's input pin (``eco_1_result_buffer_1/A``) lay under
+       four held M2 wires
+   * - slots with a free M2 track over each M1 pin
+     - 26 violations left after 21 rounds, shorts between held M2 wires and the M2 pins and obstructions
+       of the new scan flops
+   * - slots that also keep each cell's M2 shapes clear of held wires
+     - no violation from the sixth round, 163 nets rerouted (commit 9de7123)
+   * - held clock nets widened by their rule's extra spacing, held guides put back
+     - seven pairs of a clock net and an ECO net closer than the rule's spacing before, none after, and
+       1,476,412 guides kept (commit bd7a9e9)
+
+The review of the held route found the lost rule spacing and guides. The design review, section Review
+of the held route of ECO 1, gives its cases. ``make eco-rule-spacing`` checks the rule spacing on the DEF and ``make test-eco-rule-spacing``
+sees it fail on a wire beside a clock net.
 
 A first run named new cells and nets with brackets (``eco_1_map_set[0]``). The DEF then held them
 unescaped, the sign-off extraction read them as bus bits and lost 131 nets (``parasitics`` failed, and
@@ -82,37 +118,43 @@ nets carry ``eco_1_net_``.
 Timing
 ------
 
-Worst slack of the sign-off command, in ps, before (release 1.1) and after (ECO 1):
+Worst slack of the sign-off command, in ps, before (the top of release 1.1) and after (ECO 1), both from
+the clean-checkout run:
 
-======================  ==============  ==============  ==============
+======================  ==============  ==============  =================
 check                   func            bist            shift
-======================  ==============  ==============  ==============
-setup at SS             30.79 / 30.78   30.79 / 30.78   4,254.8 / 4,254.6
+======================  ==============  ==============  =================
+setup at SS             30.79 / 30.80   30.79 / 30.80   4,254.8 / 4,254.2
 hold at SS              41.44 / 41.44   41.44 / 41.44   41.44 / 41.44
+output hold at SS       135.7 / 136.0   135.7 / 136.0   135.7 / 136.0
 setup at FF             326.1 / 326.0   326.1 / 326.0   4,807.6 / 4,807.6
 hold at FF              14.75 / 14.75   14.75 / 14.75   14.75 / 14.75
 output hold at FF       58.02 / 58.09   58.02 / 58.09   58.02 / 58.09
-======================  ==============  ==============  ==============
+======================  ==============  ==============  =================
 
-The worst paths are the same paths before and after. The ECO's own report of the new paths on its
-extracted wires gives their setup slack at 207 ps or more (``top_fe[15]`` through the read decode into
-``reg_rdata[15]`` in the core clock) and their hold slack at 76.8 ps or more at SS (the scan path from
-``fail_map[14]`` into ``result[17]``). Slew, capacitance and fanout pass in every mode (``electrical``),
-and the port registers' skew is 26.4 ps at SS against the bound of 58.8 ps.
+The worst setup path at SS is the same before and after (``event_sol[0]`` into ``fill_pointer[1]`` of
+the store control), and so is the worst hold path. The ECO's own report of the new paths on its extracted
+wires gives their setup slack at 206 ps or more at SS (``top_fe[15]`` through the read decode into
+``reg_rdata[15]``) and their hold slack at 71.4 ps or more at SS and 25.2 ps at FF (the scan path from
+``fail_map[10]`` into ``result[17]``). Slew, capacitance and fanout pass in every mode (``electrical``,
+worst slew 0.277 ns against 0.32), and the port registers' skew is 26.4 ps at SS against the bound of
+58.8 ps.
 
-Flat timing across both levels (``make flat-timing``), before and after:
+Flat timing across both levels (``make flat-timing``), before and after. The before column ran with
+``TOP_CONFIG=rse`` on the working build, whose routed top of release 1.1 equals the clean run's byte for
+byte, and the after column in the clean run:
 
-=================================  ================  ================  ================
+=================================  ================  ================  ==================
 flat figure, ps                    func              bist              shift
-=================================  ================  ================  ================
-setup at SS                        21.56 / 21.62     21.56 / 21.62     4,211.5 / 4,211.0
+=================================  ================  ================  ==================
+setup at SS                        21.56 / 21.61     21.56 / 21.61     4,211.5 / 4,211.0
 hold at SS                         41.87 / 41.87     41.87 / 41.87     41.87 / 41.87
 hold at FF                         13.89 / 13.89     13.35 / 13.35     13.35 / 13.35
-``br_*`` paths, setup at SS        125.09 / 124.93   125.09 / 124.93   8,949.1 / 8,948.9
-=================================  ================  ================  ================
+``br_*`` paths, setup at SS        125.09 / 124.90   125.09 / 124.90   8,949.1 / 8,948.9
+=================================  ================  ================  ==================
 
-Both columns were run in this session on the same build, release 1.1 with ``TOP_CONFIG=rse``. Flat setup
-moves by 0.06 ps and the branch port by 0.16 ps. The cause of these small moves was not traced.
+Flat setup moves by 0.05 ps and the branch port by 0.19 ps. The cause of these small moves was not
+traced.
 
 Congestion
 ----------
@@ -120,45 +162,50 @@ Congestion
 Release 1.1 ends its flow's global route with an overflow of 3,411. On the routed database the router's
 global route keeps the markers of that route and adds none, so ``make eco-overflow`` takes the wires off
 both databases and routes every net again with the flow's layer adjustments. The region is the box of the
-ECO's placed cells with 10 um around it (x 98.8 to 189.4 um, y 0 to 51.6 um):
+ECO's placed cells with 10 um around it (x 98.8 to 189.0 um, y up to 51.6 um). Both routes ran in the
+working build, on databases equal to those of the clean-checkout run:
 
 =============================  ===========  ======
 overflow, tracks               release 1.1  ECO 1
 =============================  ===========  ======
-region around the ECO's cells  1,933        1,912
-whole die                      3,692        3,745
+region around the ECO's cells  1,933        1,905
+whole die                      3,692        3,711
 =============================  ===========  ======
 
-The region loses 21 tracks of overflow. The whole die gains 53 (1.4%), spread over the strip with both
-signs (+27 at x 125 to 150 um, above the region, +28 at x 50 to 100 um, -13 at x 250 to 275 um). The nets
-that the ECO taps run beyond the region (the address bits come from the APB slave 37 um away, and the reset
-and clock nets span the strip), and a global route from scratch also reorders its rip-up and reroute over
-the whole die, so the two effects are not separated here. By this measure the ECO does not add overflow
-in its own region, and adds 1.4% over the die. ``make test-eco-overflow`` gives the comparison the two
-reports the wrong way round and sees it fail.
+The region loses 28 tracks of overflow. The whole die gains 19 (0.5%), spread over the strip with both
+signs (+14 at x 50 to 75 um, +8 at x 125 to 150 um, most of it above the region, -10 at x 250 to 275 um).
+The nets that the ECO taps run beyond the region (the address bits come from the APB slave 37 um away, and
+the reset and clock nets span the strip), and a global route from scratch also reorders its rip-up and
+reroute over the whole die, so the two effects are not separated here. By this measure the ECO does not
+add overflow in its own region, and adds 0.5% over the die. The ECO's own global route, in which every
+other net is held, ends with 4 gcell edges one track over their adjusted capacity. ``make
+test-eco-overflow`` gives the comparison the two reports the wrong way round and sees it fail.
 
 Power, IR drop, DRC and LVS
 ---------------------------
 
-=====================  ==================================================================
-check                  ECO 1
-=====================  ==================================================================
-IR drop                1.06% on VDD, 0.93% on VSS (at most 2%); release 1.1 the same
-power at TT            34.75 mW on the workload run; release 1.1 34.72 mW
-DRC                    0 router violations; the deck passes on 61 of the die's 304 windows
-LVS                    0 opens and 0 shorts of 71,348 nets, every port labelled
-equivalence            ``equiv`` against the synthesized patched RTL and ``rtl`` against the
-                       patched RTL pass
-=====================  ==================================================================
+Both columns come from the clean-checkout run:
 
-The power and IR figures of release 1.1 in this table come from the sign-off command's ``power`` and
-``ir`` checks alone, run on this session's working build of release 1.1. The clean-checkout sign-off of
-release 1.1 in the same session (runs/release_1.2.rst) gave 107.2 mW and 1.55% on VDD for a byte-identical
-layout, as its release record does. The cause of that difference was not traced, so the ECO's figures are
-compared here only with the figures of the working build, and they are not confirmed.
+=====================  ====================================  ====================================
+check                  release 1.1                           ECO 1
+=====================  ====================================  ====================================
+IR drop                1.55% on VDD, 1.52% on VSS            1.55% on VDD, 1.52% on VSS
+power at TT            107.2 mW on the workload run          107.3 mW on the workload run
+DRC                    0 router violations, the deck passes  0 router violations, the deck passes
+                       on 61 of the die's 304 windows        on 61 of the die's 304 windows
+LVS                    0 opens and 0 shorts of 71,243 nets   0 opens and 0 shorts of 71,348 nets
+equivalence            proved against its RTL                ``equiv`` against the synthesized
+                                                             patched RTL and ``rtl`` against the
+                                                             patched RTL pass
+=====================  ====================================  ====================================
+
+The power figures count each bank at the 9.065 mW of the bank's own run in the same build. A run without
+the bank's run in its build counts the banks at what Liberty states, and then reads 34.7 mW and 1.06% on
+VDD for the same layouts, which is what the working build gave earlier.
 
 Not checked
 -----------
 
-The DRC deck ran on a sample of windows, as at every run of the top. The ECO's placement sits under
-existing M2 to M4 wires, and the 46 moved nets above show that the router had to make room.
+The DRC deck ran on a sample of windows, as at every run of the top. The rule-spacing check measures
+wires and patches, not the pads of vias. The branch of the held route that copies a block's own via is
+never taken on this design.

@@ -37,3 +37,7 @@ halo_1,rse,GDS,375.516 x 75.06,0.000,0.000,0.013,0,0,10272.0,60.8,ca2b37a,halo.r
 release_1_1_bank,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.012,0,0,133.0,,5b34acb,release_1.1.rst
 release_1_1_top,rse,GDS,375.516 x 75.06,0.000,0.000,0.015,0,0,10545.9,61.4,5b34acb,release_1.1.rst
 eco_1,rse,GDS (ECO on release 1.1),375.516 x 75.06,0.000,0.000,0.015,3745 (scratch route; 1 edge in the ECO's route),0,10561,61.5,e7e4da1,eco_1.rst
+eco_1_dont_touch,rse,GDS (ECO on release 1.1),375.516 x 75.06,not recorded,not recorded,not recorded,not recorded,0,10561,61.5,uncommitted (e7e4da1 with dont_touch on the other nets),eco_1.rst
+eco_1_held_1,rse,detailed route stopped (pin without access),375.516 x 75.06,not routed,not routed,not routed,5 edges in the ECO's route,not routed,10561,61.5,uncommitted (slots as e7e4da1; other nets held),eco_1.rst
+eco_1_held_2,rse,detailed route (26 violations left),375.516 x 75.06,not recorded,not recorded,not recorded,4 edges in the ECO's route,26,10561,61.5,uncommitted (slots with a free track over each M1 pin),eco_1.rst
+eco_1_held_3,rse,GDS (ECO on release 1.1),375.516 x 75.06,0.000,0.000,0.015,3711 (scratch route; 4 edges in the ECO's route),0,10561,61.5,9de7123,eco_1.rst

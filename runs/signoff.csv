@@ -40,6 +40,14 @@ rse_bank,setup_slack_ns,0.151571
 rse_bank,synth_cells,623
 rse_bank,timed_endpoints,1427
 rse_bank,wire_length_um,6193.99
+rse_eco_1,bench_bist_cycles,5445
+rse_eco_1,bench_cycles,6513
+rse_eco_1,bench_l2_read_beats_per_cycle,1
+rse_eco_1,bench_l2_write_beats_per_cycle,1
+rse_eco_1,bench_mispredict_latency_cycles,4
+rse_eco_1,bench_return_latency_cycles,6
+rse_eco_1,bench_wf_fill_regs_per_cycle,4
+rse_eco_1,bench_wf_spill_regs_per_cycle,4
 rse_eco_1,cell_area_um2,10561
 rse_eco_1,core_area_um2,28186.2
 rse_eco_1,die_area_um2,28186.2
@@ -48,6 +56,8 @@ rse_eco_1,exceptions,11
 rse_eco_1,hold_slack_ns,0.01475
 rse_eco_1,max_delays_ns,11.176
 rse_eco_1,period_ns,1.176
-rse_eco_1,setup_slack_ns,0.030781
+rse_eco_1,power_mw,107.274
+rse_eco_1,setup_slack_ns,0.030795
+rse_eco_1,synth_cells,58205
 rse_eco_1,timed_endpoints,80173
-rse_eco_1,wire_length_um,728323
+rse_eco_1,wire_length_um,728373
