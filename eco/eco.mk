@@ -159,12 +159,14 @@ include $(ECO_DIR)/eco_views.mk
 
 # Hold the ECO's wires to the clock nets' rule spacing
 # The router holds the other nets as special wiring, which carries no rule, so the ECO widens the clock
-# nets' held shapes. Only pairs that release 1.1 does not have count.
+# nets' held shapes. Only pairs that release 1.1 does not have count. The check reads the built DEFs and
+# makes nothing: through make eco it wrote both levels' GDS again after their sign-off, with new dates
+# inside, so that the bank's run no longer judged the bank's GDS.
 ECO_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 RULE_SPACING = python3 $(PROJECT_DIR)/scripts/rule_spacing.py --lef $(ECO_TECH_LEF)
 
 .PHONY: eco-rule-spacing test-eco-rule-spacing
-eco-rule-spacing: eco
+eco-rule-spacing:
 	$(RULE_SPACING) --def $(ECO_RESULTS)/6_final.def --start $(ECO_START)/6_final.def
 
 # Show that the check fails on a wire beside a clock net's ruled part and passes the one beside its TAPER part
