@@ -1,58 +1,56 @@
 Release 1.2
 ===========
 
-Release 1.2 is the design of commit e7e4da1: the routed top of release 1.1 with ECO 1, which adds the
+Release 1.2 is the design of commit 7eb1957: the routed top of release 1.1 with ECO 1, which adds the
 read-only register ``BIST_FAIL_MAP`` (offset 0x03C). The RTL, constraints and flow of release 1.1 are
-unchanged, and runs/eco_1.rst records the ECO, its targets and its figures against release 1.1.
+unchanged. The run record of ECO 1 gives the ECO, its targets and its figures against release 1.1.
 
 Clean-checkout sign-off
 -----------------------
 
-A clean clone of commit e7e4da1, with an empty build folder, ran ``make signoff``: both levels of release
-1.1 from RTL to GDS, ECO 1 on the routed top, the hand-off views, the sign-off command on the bank, the top
-of release 1.1 and the ECO, and the project's own checks on the ECO database.
+A clean clone of commit 7eb1957, beside the folder of the locked limits and with an empty build folder,
+ran ``make signoff``: both levels of release 1.1 from RTL to GDS, ECO 1 on the routed top, the hand-off
+views, the sign-off command on the bank, then on the top of release 1.1 and on the ECO side by side, and
+the project's own checks on the ECO database.
 
 ::
 
-   signoff: step layout passed in 596 s
-   signoff: step signoff-bank passed in 423 s
-   SIGNOFF PASS rse_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
-   signoff: step signoff-top passed in 3824 s
-   SIGNOFF PASS rse: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-   signoff: step signoff-eco FAILED in 3220 s
-   SIGNOFF FAIL rse_eco_1 (not signed off): 16 passed; failed: design, bench, coverage, mutants, gatesim,
-   size, equiv, rtl, macros, power, ir, levels, goals; not applicable: lock, antenna, rebuilt, faults, record
+   signoff: step layout passed in 1005 s
+   signoff: step signoff-bank passed in 497 s
+   SIGNOFF PASS rse_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   signoff: step signoff-top passed in 4338 s
+   SIGNOFF PASS rse: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: step signoff-eco passed in 4073 s
+   SIGNOFF PASS rse_eco_1: 30 passed; not applicable: antenna, rebuilt, faults, record
    signoff: step scan-shift passed in 5 s
-   signoff: step flat-timing passed in 36 s
-   signoff: step reset-four-state passed in 1 s
-   signoff: step clock-report passed in 26 s
-   signoff: step targets FAILED in 7 s
-   signoff: step eco-acceptance passed in 133 s
-   signoff: failed steps: signoff-eco targets
-   8 passed, 2 failed
+   signoff: step flat-timing passed in 40 s
+   signoff: step reset-four-state passed in 0 s
+   signoff: step clock-report passed in 36 s
+   signoff: step targets passed in 10 s
+   signoff: step eco-acceptance passed in 191 s
+   signoff: step eco-rule-spacing passed in 106 s
+   signoff: step test-eco-rule-spacing passed in 1 s
+   signoff: failed steps: none
+   12 passed, 0 failed
 
-Both tops' DEFs equal those of this session's working build byte for byte (release 1.1 sha256
-``afca60a1a4a2323d...``, as in the release record of release 1.1, and the ECO ``27ad2d91faf4600e...``).
+``record`` is not applicable in these runs because each one wrote its figures to runs/signoff.csv, which
+is committed with this record. The routed top of release 1.1 equals that of release 1.1's own release
+record byte for byte (DEF sha256 ``afca60a1a4a2323d...``), and the ECO database equals the working build's
+(``9ee228b514e2885a...``). The ECO's frozen figures are 105 cells added, none removed, resized or moved,
+and 163 nets rerouted, against targets of 110, 0, 0, 0 and 170.
 
-The ECO's sign-off failed because ``make signoff`` did not make the patched copy of the sources and their
-synthesis, which the ECO's configuration names as its design files and its ``files.synth``. The layout
-step built the ECO database through ``make handoff``, which does not need them. Every check that reads the
-sources or the synthesized netlist then stopped on the missing file (``there is no file
-build/flow/rse_eco_1/src/rtl/rse_pkg.sv``), and ``targets`` failed on the top's IR drop, which the same
-run did not reach. The checks that read only the layout passed: ``frozen``, ``slack``, ``electrical``,
-``parasitics``, ``routing``, ``drc``, ``lvs``, ``clocks``, ``sdc``, ``constrained`` and ``exceptions``.
-``goals`` also failed on the listed miss of nets rerouted (209 against 170). Commit 15687c4 adds
-``eco-synth`` to the layout step, which makes both. The whole sign-off of the ECO in the working build, on
-a database made by the same script apart from its scan chain report, passed every check of the command but
-``levels``, ``goals`` (the listed miss) and ``record`` (runs/eco_1.rst). A clean-checkout run with the
-mended step has not been made.
-
-The clone stood outside the folder that holds the locked limits, so the ``lock`` check had nothing to
-compare there and printed N/A. The release runs below ran from a clone of the same commit beside that
-folder, on the same build, and their ``lock`` checks passed.
+Three earlier clean-checkout runs of this session gave no verdict on the tops. The first (commit 425864e)
+was stopped to take in the fixes that the review of the held route asked for (commit bd7a9e9). In the
+second (commit 0fb72ab) the layout step failed, because the file list of the patch's synthesis came from a
+wildcard over a copy that a clean build makes only later, and synthesis read ``rse_pkg.sv`` alone (mended
+in commit 7eb1957). In the third (commit 7eb1957), sign-off processes of the stopped second run were still
+writing into the new build folder, and both tops' sign-off refused it.
 
 Release runs
 ------------
+
+The sign-off command was then run with ``--release`` on the same build, each run with an output folder of
+its own, the bank's while the tops' sign-off of ``make signoff`` ran and the tops' after it:
 
 ::
 
@@ -60,12 +58,36 @@ Release runs
    SIGNOFF PASS rse_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
    signoff run signoff/rse.toml --release
-   SIGNOFF PASS rse: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  levels       0 of 1 items passed
+           fail rse_bank: no run of its own has judged this GDS
+   FAIL  record       22 of 23 items passed
+           fail power_mw: 34.72, recorded as 107.24 (within 2.14)
+   SIGNOFF FAIL rse (not signed off): 28 passed; failed: levels, record
+
+::
+
+   signoff run signoff/rse_eco_1.toml --release
+   FAIL  levels       0 of 1 items passed
+           fail rse_bank: no run of its own has judged this GDS
+   FAIL  record       22 of 23 items passed
+           fail power_mw: 34.753, recorded as 107.27 (within 2.15)
+   SIGNOFF FAIL rse_eco_1 (not signed off): 29 passed; failed: levels, record
+
+Both tops' release runs failed because of the build, not the design. The last step of ``make signoff``,
+the rule-spacing check, depended on ``make eco``, which called the flow's finishing steps of both levels
+again. These wrote the bank's and the top's GDS anew from the same DEFs, after their sign-off and four
+minutes into the release runs. The bank's GDS then no longer had the hash that the bank's run of ``make
+signoff`` had judged (``40bdfee2...`` then, ``661ca5f5...`` after). ``levels``
+then found no run of the bank for its GDS, and without that run the power counts the banks at what
+Liberty states (34.72 mW), which ``record`` holds against the 107.24 mW of the recorded run. The bank's
+own release run had ended before the rewrite. Commit e286a76 makes the check read the built DEFs and
+nothing else.
 
 What is open
 ------------
 
-Release 1.2 is not signed off. The ECO misses its target for nets rerouted (209 against 170, listed in
-signoff/pending), so its sign-off can be OPEN at best and its release run fails, and the clean-checkout
-run of the ECO has to be made again with the mended layout step. No release run of the ECO was made. The
-README, section Open items, lists the rest.
+Release 1.2 is signed off by ``make signoff`` from a clean checkout of commit 7eb1957, with SIGNOFF PASS
+for the bank, the top of release 1.1 and the ECO, and every project step passing. Its release runs are not
+complete: the bank's passed, and the tops' failed on the rewritten GDS above. A clean-checkout ``make
+signoff`` of commit e286a76 or later, followed by the release runs of all three configurations in their
+default folders, remains to be made. The README, section Open items, lists the rest.

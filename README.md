@@ -9,45 +9,46 @@ banks hardened as the partition `rse_bank`.
 
 ![Floorplan of the top level](runs/top_floorplan.png)
 
-The routed top of release 1.2 (ECO 1 on release 1.1, working build of commit e7e4da1) with its signal wires
-hidden, drawn by `make picture-floorplan`: banks and checkpoint macros, standard cells, M8 and M9 straps,
-and the pin spans of each edge.
+The routed top of release 1.2 (ECO 1 on release 1.1) with its signal wires hidden, drawn by `make
+picture-floorplan` from the working build of commit 7eb1957, whose DEF equals the clean-checkout run's:
+banks and checkpoint macros, standard cells, M8 and M9 straps, and the pin spans of each edge.
 
 ## Release 1.2
 
-Release 1.2 is release 1.1 with ECO 1, which adds the read-only register `BIST_FAIL_MAP` (offset 0x03C).
-Bit `m` is set when macro `m` fails at any address of a BIST run, so that a test program sees every
-failing macro of a run at once. No port, pin or other register changes. The change is made the way a
-block owner makes it once the layout is frozen:
+**Release 1.2** is release 1.1 with ECO 1, which adds the read-only register `BIST_FAIL_MAP` (offset
+0x03C). Bit `m` is set when macro `m` fails at any address of a BIST run, so that a test program sees every
+failing macro of a run at once. No port, pin or other register changes. The change is made the way a block
+owner makes it once the layout is frozen:
 
 - The RTL, constraints and flow scripts of release 1.1 are unchanged, and make still rebuilds its routed
   top. The RTL and testbench changes are patches in eco/, which `make eco-source` applies to a copy.
 - `eco/eco_1.tcl` makes the change on a copy of the routed top of release 1.1 (`make eco`). It adds 105
   cells (18 scan flops, their set and clear logic, a leaf clock buffer, two repeaters and the read decode)
-  in free sites beside the BIST result register and the APB read path, takes out 138 filler and decap
-  cells to make room and lists each, stitches the map into scan chain 10 (1,175 flops against 1,157 and
-  1,158), and takes the wires off only the 163 nets that it adds or rewires before the router's
-  incremental global and detailed route.
-- `signoff/rse_eco_1.toml` is the ECO's sign-off configuration, with the top's limits, a `[frozen]` table whose start is the
-  routed top of release 1.1 (ports, pins, pin order, outline and placement unchanged), and the ECO's targets
-  from the patch's synthesis as goals. The project's steps (scan shift, flat timing, clock report, targets,
-  the four-state reset run and the acceptance runs) and the hand-off judge the ECO database. The top's
-  LEF and pin files stay those of release 1.1, and `make handoff` checks them against the ECO's DEF.
-- The review of the change, its cases and the documents that it corrected are in
-  [doc/design_review.rst](doc/design_review.rst), section Review of ECO 1. The run record is
-  [runs/eco_1.rst](runs/eco_1.rst).
+  in free sites beside the BIST result register and the APB read path, where their M2 shapes and pins stay
+  clear of existing wires. It takes out 138 filler and decap cells to make room and lists each, and
+  stitches the map into scan chain 10 (1,175 flops against 1,157 and 1,158). It routes only the 163 nets
+  that it adds or rewires, with every other net held in place, the clock nets' rule spacing kept and every
+  net's global-route guides put back, so that no other wire changes.
+- `signoff/rse_eco_1.toml` is the ECO's sign-off configuration, with the top's limits, a `[frozen]` table
+  whose start is the routed top of release 1.1 (ports, pins, pin order, outline and placement unchanged),
+  and the ECO's targets from the patch's synthesis as goals: 105 cells added against 110 and 163 nets
+  rerouted against 170, none removed, resized or moved. The project's steps (scan shift, flat timing, clock
+  report, targets, the four-state reset run, the acceptance runs and the rule-spacing check) and the
+  hand-off judge the ECO database. The top's LEF and pin files stay those of release 1.1, and `make
+  handoff` checks them against the ECO's DEF.
+- The reviews of the change and of its held route, their cases and the documents that they corrected are
+  in [doc/design_review.rst](doc/design_review.rst), sections Review of ECO 1 and Review of the held route
+  of ECO 1. The run record is [runs/eco_1.rst](runs/eco_1.rst).
 
-**Release 1.2 is not signed off.** Its design is commit e7e4da1, whose clean checkout ran `make signoff`
-([runs/release_1.2.rst](runs/release_1.2.rst)): `SIGNOFF PASS rse_bank` and `SIGNOFF PASS rse` (the top
-of release 1.1, rebuilt byte for byte), but `SIGNOFF FAIL rse_eco_1`, because the layout step did not make
-the patched sources and their synthesis that the ECO's configuration reads (mended in commit 15687c4,
-not yet run from a clean checkout), and the project's `targets` failed on the top's IR drop for the same
-reason. Scan shift, flat timing, the four-state reset run, the clock report and the acceptance runs passed
-on the ECO database. The whole sign-off of the ECO in the working build passed every check but `levels`,
-`record` and `goals`, where the ECO misses its own target for nets rerouted (209 against 170, listed in
-signoff/pending, see Open items). `signoff run --release` on that build gave `SIGNOFF PASS rse_bank: 28 passed` and `SIGNOFF PASS rse: 30
-passed`; none was made for the ECO. The figures of the ECO come from
-the working build of commits bb44b8c to e7e4da1 ([runs/eco_1.rst](runs/eco_1.rst)).
+**Release 1.2 passes `make signoff` from a clean checkout, and its release runs are not complete.** Its
+design is commit 7eb1957, whose clean checkout ran `make signoff` ([runs/release_1.2.rst](runs/release_1.2.rst)):
+`SIGNOFF PASS rse_bank`, `SIGNOFF PASS rse` (the top of release 1.1, rebuilt byte for byte) and `SIGNOFF
+PASS rse_eco_1`, with all eight of the project's steps passing on the ECO database. `signoff run
+--release` on that build gave `SIGNOFF PASS rse_bank: 28 passed`, but the tops' release runs failed
+`levels` and `record`: the last step of `make signoff` wrote both levels' GDS anew after their sign-off,
+so the bank's run no longer judged the bank's GDS. Commit e286a76 mends that step. A clean-checkout run
+of it with the three release runs is still to be made. The figures of the ECO come from the run of
+7eb1957 ([runs/eco_1.rst](runs/eco_1.rst)). Release 1.2 differs from release 1.1 in the fail map alone.
 
 ## Release 1.1
 
@@ -109,21 +110,25 @@ records.
 
 ### Open items
 
-- Release 1.2 misses the ECO's target for nets rerouted: 209 against 170. The ECO takes the wires off only
-  the 163 nets that it adds or rewires, but the detailed router moved 46 neighbouring nets, two clock nets
-  among them, to clear the spacing faults and shorts that the new cells made on M2 to M4. Holding those
-  wires was not tried. The miss stands in signoff/pending, so the ECO's sign-off is SIGNOFF OPEN and not
-  PASS, and its release run fails.
-- Routed again from scratch, the ECO database has 21 tracks less overflow than release 1.1 around the
-  ECO's cells but 53 more (1.4%) over the whole die (3,745 against 3,692), spread with both signs along the
-  strip. The ECO's own incremental route ended with one gcell edge 1 track over its adjusted capacity and
-  free tracks left. The two effects (taps of nets that run beyond the region, and the reordered rip-up of a
-  route from scratch) are not separated.
-- The sign-off command gave the routed top of release 1.1 107.2 mW and 1.55% of IR drop on VDD in the
-  clean-checkout run, as in its release record, but 34.72 mW and 1.06% in a run of only its power and IR
-  checks on the working build of the same layout, and the whole sign-off of the ECO in the working build
-  gave 34.75 mW and 1.06%. The cause was not traced, and the ECO's power and IR figures have not been
-  confirmed from a clean checkout.
+- Release 1.2's release runs of the top and the ECO are not made on a build whose GDS their sign-off
+  judged (see above). `make final-top` also writes both levels' GDS again on every call, since the flow's
+  own make finds its merge out of date, so any step that calls it after sign-off breaks `levels`.
+- Routed again from scratch, the ECO database has 28 tracks less overflow than release 1.1 around the
+  ECO's cells but 19 more (0.5%) over the whole die (3,711 against 3,692), spread with both signs along the
+  strip. The ECO's own global route, with every other net held, ended with 4 gcell edges one track over
+  their adjusted capacity and free tracks left. The two effects (taps of nets that run beyond the region,
+  and the reordered rip-up of a route from scratch) are not separated.
+- The ECO holds every other net as special wiring for its route. The held clock nets are widened by
+  their rule's extra spacing, and `make eco-rule-spacing` checks the rule spacing between wires, but not
+  between a via's pad and a clock wire. The copy of a block's own via (as against a library via) is never
+  taken, since release 1.1's signal nets use library vias alone, so that branch of the ECO is untested.
+- The map flops lie up to 7.8 um from their result bits (1.6 um on average), farther than the nearest free
+  sites, because a slot must keep the flop's M2 shapes clear of the held wires. The new paths keep 206 ps
+  of setup slack or more.
+- The sign-off command counts each bank at the power of the bank's own run where that run is in the same
+  build (9.065 mW a bank), and at what Liberty states where it is not. The top of release 1.1 therefore
+  reads 107.2 mW in a clean-checkout run and 34.7 mW in a run without the bank's, and its IR drop 1.55% and
+  1.06%. Figures here come from clean-checkout runs.
 - The sign-off bench checks the fail map on the two cells of the memory models (macro 11 in the third and
   fourth BIST runs, macro 17 in the fourth), and the cases of three planted macros, a start during a run,
   the last compare of each group and resets at the fail run where the macro checks are bound (`make
@@ -194,11 +199,12 @@ records.
 | `make eco-bench`, `make eco-acceptance` | the testbench runs and the acceptance runs on the patched copy of the sources |
 | `make eco-module-cells` | the cells of `rse_bist` and `rse_regs` synthesized alone before and after the patch, from which the ECO's targets come |
 | `make eco-overflow`, `make test-eco-overflow` | global-route overflow of the routed top of release 1.1 and of the ECO, over the die and around the ECO's cells, and the comparison seen to fail on swapped reports |
+| `make eco-rule-spacing`, `make test-eco-rule-spacing` | the ECO's wires against the clock nets' rule spacing, counting only pairs that release 1.1 lacks, and the check seen to fail on a wire beside a clock net |
 | `make check-abstract`, `make test-abstract` | the top's LEF of release 1.1 against the ECO's DEF: outline, pin names and pin shapes |
 
 Each of the project's own checks has a test that plants a fault and sees it fail (`make test-scan-shift`,
 `test-scan-description`, `test-pin-order`, `test-abstract`, `test-flat-timing`, `test-clock-report`, `test-targets`,
-`test-reset-four-state`, `test-acceptance`, `test-eco-overflow`). The checks judge the ECO database; give
+`test-reset-four-state`, `test-acceptance`, `test-eco-overflow`, `test-eco-rule-spacing`). The checks judge the ECO database; give
 `TOP_CONFIG=rse` to judge the routed top of release 1.1. The build folder
 `build/` is never committed. A stage of the flow is redone when the content of its inputs changes, and the
 layout runs at a fixed eight threads, so a run repeats exactly.
