@@ -42,3 +42,4 @@ eco_1_held_1,rse,detailed route stopped (pin without access),375.516 x 75.06,not
 eco_1_held_2,rse,detailed route (26 violations left),375.516 x 75.06,not recorded,not recorded,not recorded,4 edges in the ECO's route,26,10561,61.5,uncommitted (slots with a free track over each M1 pin),eco_1.rst
 eco_1_held_3,rse,GDS (ECO on release 1.1),375.516 x 75.06,0.000,0.000,0.015,3711 (scratch route; 4 edges in the ECO's route),0,10561,61.5,9de7123,eco_1.rst
 release_1_2_eco,rse,GDS (ECO on release 1.1),375.516 x 75.06,0.000,0.000,0.015,3711 (scratch route; 4 edges in the ECO's route),0,10561,61.5,7eb1957,release_1.2.rst
+release_1_2,rse,GDS (ECO on release 1.1),375.516 x 75.06,0.000,0.000,0.015,3711 (scratch route; 4 edges in the ECO's route),0,10561,61.5,fea8fad,release_1.2.rst

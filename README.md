@@ -10,8 +10,8 @@ banks hardened as the partition `rse_bank`.
 ![Floorplan of the top level](runs/top_floorplan.png)
 
 The routed top of release 1.2 (ECO 1 on release 1.1) with its signal wires hidden, drawn by `make
-picture-floorplan` from the working build of commit 7eb1957, whose DEF equals the clean-checkout run's:
-banks and checkpoint macros, standard cells, M8 and M9 straps, and the pin spans of each edge.
+picture-floorplan` from the working build of commit 7eb1957, whose DEF equals that of the clean-checkout
+runs of 7eb1957 and fea8fad: banks and checkpoint macros, standard cells, M8 and M9 straps, and the pin spans of each edge.
 
 ## Release 1.2
 
@@ -40,15 +40,15 @@ owner makes it once the layout is frozen:
   in [doc/design_review.rst](doc/design_review.rst), sections Review of ECO 1 and Review of the held route
   of ECO 1. The run record is [runs/eco_1.rst](runs/eco_1.rst).
 
-**Release 1.2 passes `make signoff` from a clean checkout, and its release runs are not complete.** Its
-design is commit 7eb1957, whose clean checkout ran `make signoff` ([runs/release_1.2.rst](runs/release_1.2.rst)):
-`SIGNOFF PASS rse_bank`, `SIGNOFF PASS rse` (the top of release 1.1, rebuilt byte for byte) and `SIGNOFF
-PASS rse_eco_1`, with all eight of the project's steps passing on the ECO database. `signoff run
---release` on that build gave `SIGNOFF PASS rse_bank: 28 passed`, but the tops' release runs failed
-`levels` and `record`: the last step of `make signoff` wrote both levels' GDS anew after their sign-off,
-so the bank's run no longer judged the bank's GDS. Commit e286a76 mends that step. A clean-checkout run
-of it with the three release runs is still to be made. The figures of the ECO come from the run of
-7eb1957 ([runs/eco_1.rst](runs/eco_1.rst)). Release 1.2 differs from release 1.1 in the fail map alone.
+**Release 1.2 is commit fea8fad, and it is signed off at every level and for the ECO.** From a clean
+checkout of it, `make signoff` gave `SIGNOFF PASS rse_bank`, `SIGNOFF PASS rse` (the top of release 1.1,
+rebuilt byte for byte) and `SIGNOFF PASS rse_eco_1`, with all eight of the project's steps passing on the
+ECO database, and `signoff run --release` on that build then gave `SIGNOFF PASS rse_bank: 28 passed`,
+`SIGNOFF PASS rse: 30 passed` and `SIGNOFF PASS rse_eco_1: 31 passed` ([runs/release_1.2.rst](runs/release_1.2.rst)).
+Its design is that of commit 7eb1957, whose own clean-checkout run gave the same verdicts and figures but
+whose tops' release runs failed `levels` and `record`, because a later step wrote the GDS anew; commit
+e286a76 mended that step. The figures of the ECO ([runs/eco_1.rst](runs/eco_1.rst)) come from the run of
+7eb1957, whose DEFs equal those of fea8fad. Release 1.2 differs from release 1.1 in the fail map alone.
 
 ## Release 1.1
 
@@ -110,9 +110,13 @@ records.
 
 ### Open items
 
-- Release 1.2's release runs of the top and the ECO are not made on a build whose GDS their sign-off
-  judged (see above). `make final-top` also writes both levels' GDS again on every call, since the flow's
-  own make finds its merge out of date, so any step that calls it after sign-off breaks `levels`.
+- `make final-top` writes both levels' GDS again on every call, since the flow's own make finds its merge
+  out of date, so any step that calls it after sign-off breaks the top's `levels`. No step of `make
+  signoff` calls it after sign-off since commit e286a76. Left as it is, because the flow scripts of
+  release 1.1 stay unchanged under the ECO rules.
+- The ECO's GDS carries 87 new and 13 fewer markers than release 1.1's in the rules that stock blocks break
+  too and that the sign-off command does not judge (53,384 against 53,310 in the same 61 windows), all
+  the new ones inside the ECO's region (runs/release_1.2.rst).
 - Routed again from scratch, the ECO database has 28 tracks less overflow than release 1.1 around the
   ECO's cells but 19 more (0.5%) over the whole die (3,711 against 3,692), spread with both signs along the
   strip. The ECO's own global route, with every other net held, ended with 4 gcell edges one track over
