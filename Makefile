@@ -14,10 +14,9 @@ include scripts/targets.mk
 include scripts/flat_timing.mk
 include scripts/clock_report.mk
 include scripts/crosstalk.mk
-include eco/eco.mk
 
 
-.PHONY: help test sim ci-signoff-bank ci-signoff-top ci-signoff-eco handoff signoff
+.PHONY: help test sim ci-signoff-bank ci-signoff-top handoff signoff
 
 help:
 	@echo "make test          continuous integration: sign-off of function, flow through placement, proofs, early sign-off"
@@ -26,15 +25,14 @@ help:
 	@echo "make place-bank    store bank through detailed placement"
 	@echo "make place-top     top level through detailed placement"
 	@echo "make final-top     both levels through routing to GDS"
-	@echo "make handoff       GDS, LEF, Liberty, netlist, scan chains, SPEF, SDC by mode and pins of both levels (the top from ECO 1) in build/handoff"
-	@echo "make signoff       both levels to GDS with ECO 1, the sign-off command on each and the project's own checks"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, scan chains, SPEF, SDC by mode and pins of both levels in build/handoff"
+	@echo "make signoff       both levels to GDS, the sign-off command on each and the project's own checks"
 	@echo "make scan-shift    shift a pattern through every scan chain of the routed top"
 	@echo "make reset-four-state  no control output unknown after reset, in the four-state simulator"
 	@echo "make targets       target figures that the sign-off command does not measure"
 	@echo "make flat-timing   setup and hold across both levels, every mode, at SS and FF"
 	@echo "make clock-report  clock arrival at the port registers and macros of both levels"
 	@echo "make picture-floorplan  floorplan picture of the routed top in runs/top_floorplan.png"
-	@echo "make eco           ECO 1 on the routed top of release 1.1, the database of release 1.2"
 	@echo "make crosstalk     coupling capacitance and parallel runs over the banks of the routed top"
 
 # Sign-off of the design files, testbench and mutants at each level
@@ -44,21 +42,13 @@ ci-signoff-bank:
 ci-signoff-top:
 	signoff run signoff/rse.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/signoff_top
 
-# The design files, testbench and coverage of the patched copy of ECO 1, at four threads beside the other steps
-# Its mutant draw took 12 minutes alone and brought CI to 32 minutes against its aim of 20, so it runs in
-# the ECO's whole sign-off (make signoff) and not here.
-ci-signoff-eco: eco-source
-	signoff run signoff/rse_eco_1.toml -j 4 --only lock,design,bench,coverage --out $(BUILD)/ci/signoff_eco_1
-
 test:
 	@bash scripts/ci_steps.sh
 
 sim: bench
 
 # Hand-off views of both levels
-# The top's layout, netlist, parasitics, constraints and Liberty come from its final database (TOP_CONFIG,
-# the ECO unless set), while its LEF and pin files stay those of release 1.1, whose outline and pins the ECO
-# keeps. Each mode's SDC is written plain from the final database.
+# Each mode's SDC is written plain from the final database.
 handoff: top-views $(TOP_VIEWS_TARGET)
 	@mkdir -p $(HANDOFF)/rse_bank $(HANDOFF)/rse
 	@rm -f $(HANDOFF)/rse_bank/rse_bank.sdc $(HANDOFF)/rse/rse.sdc $(HANDOFF)/rse/*.lib

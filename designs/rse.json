@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=bist +sram_fault",
+      "+test=bist +sram_fault +regfile_fault",
       "+test=backpressure",
       "+test=registers",
       "+test=core_reset",

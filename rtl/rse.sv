@@ -211,6 +211,7 @@ module rse #(
   logic [4:0]  bist_fail_macro;
   logic [7:0]  bist_fail_row;
   logic [12:0] bist_run_cycles;
+  logic [17:0] bist_fail_map;
   logic [7:0]  bank_bist_valid;
   logic        bist_write;
   logic [7:0]  bist_row;
@@ -231,6 +232,7 @@ module rse #(
     .fail_macro      (bist_fail_macro),
     .fail_row        (bist_fail_row),
     .fail_valid      (bist_fail_valid),
+    .fail_map        (bist_fail_map),
     .run_cycles      (bist_run_cycles),
     .bank_bist_valid (bank_bist_valid),
     .bist_write      (bist_write),
@@ -501,7 +503,8 @@ module rse #(
     .bist_fail_valid       (bist_fail_valid),
     .bist_fail_macro       (bist_fail_macro),
     .bist_fail_row         (bist_fail_row),
-    .bist_run_cycles       (bist_run_cycles)
+    .bist_run_cycles       (bist_run_cycles),
+    .bist_fail_map         (bist_fail_map)
   );
 
   rse_apb u_apb (

@@ -11,6 +11,7 @@ module rse_bist (
   output logic [4:0]  fail_macro,
   output logic [7:0]  fail_row,
   output logic        fail_valid,
+  output logic [17:0] fail_map,
   output logic [12:0] run_cycles,
   output logic [7:0]  bank_bist_valid,
   output logic        bist_write,
@@ -178,6 +179,14 @@ module rse_bist (
   end
 
   assign fail = fail_valid;
+
+  // Collect every failing macro of the run
+  always_ff @(posedge clk) begin
+    if (!rst_n || starting)
+      fail_map <= '0;
+    else if (busy)
+      fail_map <= fail_map | result;
+  end
 
   // Count the cycles of the run
   always_ff @(posedge clk) begin

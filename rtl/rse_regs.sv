@@ -48,7 +48,8 @@ module rse_regs (
   input  logic        bist_fail_valid,
   input  logic [4:0]  bist_fail_macro,
   input  logic [7:0]  bist_fail_row,
-  input  logic [12:0] bist_run_cycles
+  input  logic [12:0] bist_run_cycles,
+  input  logic [17:0] bist_fail_map
 );
 
   // Name the word addresses
@@ -63,6 +64,7 @@ module rse_regs (
   localparam logic [9:0] ADDR_BIST_CONTROL = 10'h00C;
   localparam logic [9:0] ADDR_BIST_STATUS  = 10'h00D;
   localparam logic [9:0] ADDR_BIST_FAIL    = 10'h00E;
+  localparam logic [9:0] ADDR_BIST_FAIL_MAP = 10'h00F;
   localparam logic [9:0] ADDR_TOP_FE       = 10'h010;
   localparam logic [9:0] ADDR_TOP          = 10'h011;
   localparam logic [9:0] ADDR_DIRTY        = 10'h012;
@@ -280,6 +282,7 @@ module rse_regs (
       ADDR_BIST_CONTROL: read_value = 32'd0;
       ADDR_BIST_STATUS:  read_value = {3'd0, bist_run_cycles, 13'd0, bist_fail, bist_done, bist_busy};
       ADDR_BIST_FAIL:    read_value = {bist_fail_valid, 15'd0, bist_fail_row, 3'd0, bist_fail_macro};
+      ADDR_BIST_FAIL_MAP: read_value = {14'd0, bist_fail_map};
       ADDR_TOP_FE:       read_value = {16'd0, stat_top_fe};
       ADDR_TOP:          read_value = {16'd0, stat_top};
       ADDR_DIRTY:        read_value = {16'd0, stat_dirty};

@@ -27,30 +27,12 @@ step() {
   grep -h "^SIGNOFF \|^PASS \|^FAIL \|^OPEN \|EQUIVALENT\|check_floorplan:\|^sweep:" "build/ci/$name.log" | tail -40 || true
 }
 
-# Start the ECO's sign-off of design, bench and mutants beside the other steps, since it takes the longest
-echo "ci: step signoff-eco started in the background: make ci-signoff-eco"
-eco_start=$SECONDS
-make --no-print-directory ci-signoff-eco > build/ci/signoff-eco.log 2>&1 &
-eco_pid=$!
-
 step signoff-bank make --no-print-directory ci-signoff-bank
 step signoff-top make --no-print-directory ci-signoff-top
 step flow-to-placement make --no-print-directory ci-flow
 step signoff-early make --no-print-directory ci-early
 step floorplan-targets make --no-print-directory ci-floorplan
 step random-sweep make --no-print-directory sweep
-
-# Collect the ECO's step
-if wait "$eco_pid"; then
-  passed=$((passed + 1))
-  echo "ci: step signoff-eco passed in $((SECONDS - eco_start)) s"
-else
-  failed=$((failed + 1))
-  failures+=("signoff-eco")
-  echo "ci: step signoff-eco FAILED in $((SECONDS - eco_start)) s; last lines of build/ci/signoff-eco.log:"
-  tail -40 build/ci/signoff-eco.log
-fi
-grep -h "^SIGNOFF \|^PASS \|^FAIL \|^OPEN " build/ci/signoff-eco.log | tail -40 || true
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

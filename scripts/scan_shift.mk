@@ -6,7 +6,7 @@ SCAN_SHIFT_LIMIT ?= 600
 SCAN_DESCRIPTION = $(HANDOFF)/rse/rse_scan.txt
 
 # Shift every chain of a routed top
-# Each chain is compared with the chain report in the top's own results, which an ECO rewrites.
+# Each chain is compared with the chain report in the top's own results.
 # $(1) results folder of the top, $(2) output folder, $(3) scan description to compare, if any
 define scan_shift_run
 tclsh $(SCAN_SHIFT_DIR)/scan_shift.tcl -top $(1) -bank $(call results,rse_bank) -out $(2) \

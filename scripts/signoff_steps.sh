@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
-# Sign-off of both levels, the ECO and the project's own checks
+# Sign-off of both levels and the project's own checks
 
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 threads=${SIGNOFF_THREADS:-8}
-top_threads=${SIGNOFF_TOP_THREADS:-7}
 
 passed=0
 failed=0
@@ -46,43 +45,17 @@ step() {
   count "$1" "$status"
 }
 
-# Run two steps side by side, each with its own log, and count both
-step_pair() {
-  local first=$1 second=$2
-  shift 2
-  local first_command=() second_command=()
-  while [ "$1" != "--" ]; do first_command+=("$1"); shift; done
-  shift
-  second_command=("$@")
-  run_step "$first" "${first_command[@]}" > "build/signoff_logs/$first.summary" 2>&1 &
-  local first_pid=$!
-  run_step "$second" "${second_command[@]}" > "build/signoff_logs/$second.summary" 2>&1 &
-  local second_pid=$!
-  local first_status=0 second_status=0
-  wait "$first_pid" || first_status=$?
-  wait "$second_pid" || second_status=$?
-  cat "build/signoff_logs/$first.summary" "build/signoff_logs/$second.summary"
-  count "$first" "$first_status"
-  count "$second" "$second_status"
-}
+# Build both levels to GDS and write the hand-off views
+step layout make --no-print-directory handoff
 
-# Build both levels to GDS, apply the ECO and write the hand-off views
-# The ECO's sign-off also reads the patched copy of the sources and their synthesis, which the layout
-# does not need, so they are made here.
-step layout make --no-print-directory handoff eco-synth
-
-# Run the sign-off command on the bank, on the top of release 1.1 and on the ECO
-# Both tops read the bank's verdict, so the bank goes first; the two tops then run side by side, each
-# with half the threads (about 12 GB each). Each run adds its row to runs/signoff.csv at its end, which is
-# committed with the layout it judged.
+# Run the sign-off command on the bank, then on the top
+# The top reads the bank's verdict, so the bank goes first. Each run adds its row to runs/signoff.csv at its
+# end, which is committed with the layout it judged.
 step signoff-bank signoff run signoff/rse_bank.toml -j "$threads" --record
-step_pair signoff-top signoff-eco \
-  signoff run signoff/rse.toml -j "$top_threads" --record -- \
-  signoff run signoff/rse_eco_1.toml -j "$top_threads" --record
+step signoff-top signoff run signoff/rse.toml -j "$threads" --record
 
-# Run the project's own checks on the ECO database
-for check in scan-shift flat-timing reset-four-state clock-report targets eco-acceptance eco-rule-spacing \
-  test-eco-rule-spacing; do
+# Run the project's own checks on the routed top
+for check in scan-shift flat-timing reset-four-state clock-report targets test-targets acceptance; do
   step "$check" make --no-print-directory "$check"
 done
 

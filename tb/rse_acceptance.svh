@@ -62,6 +62,7 @@
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
       model.fail("mbist_done or mbist_fail still set after the core reset");
     apb_expect(REG_BIST_FAIL, 0, 32'h8000_0000, "BIST_FAIL valid after the core reset");
+    expect_fail_map(0, "after the core reset");
   endtask
 
   // BIST over every macro with no fault
@@ -80,6 +81,7 @@
     if (status[2:0] != 3'b010 || mbist_fail !== 1'b0)
       model.fail($sformatf("first BIST run did not pass: BIST_STATUS %h, mbist_fail %b", status, mbist_fail));
     apb_expect(REG_BIST_FAIL, 0, 32'h8000_0000, "BIST_FAIL valid after a passing run");
+    expect_fail_map(0, "after the first run");
 
     // Measure the second run between the edges of mbist_done
     $display("cycle %0d: second run measured at mbist_done", cycle);
@@ -100,6 +102,7 @@
     if (status[2:0] != 3'b010 || mbist_fail !== 1'b0)
       model.fail($sformatf("second BIST run did not pass: BIST_STATUS %h, mbist_fail %b", status, mbist_fail));
     apb_expect(REG_BIST_FAIL, 0, 32'h8000_0000, "BIST_FAIL valid after a passing run");
+    expect_fail_map(0, "after the second run");
 
     leave_bist();
     call_chain(40);
@@ -112,7 +115,7 @@
   // BIST over one failing cell
 
   task automatic test_bist_fault();
-    logic [31:0] status, fail_info;
+    logic [31:0] status, fail_info, map;
     int port_cycles, macro, row, expected_macro;
     if (macro_checks_missing())
       return;
@@ -134,10 +137,15 @@
     if (status[2:0] != 3'b110)
       model.fail($sformatf("BIST_STATUS reads %h after a run over a failing cell, expected done and fail", status));
     apb_read(REG_BIST_FAIL, fail_info);
-    $display("cycle %0d: BIST_FAIL %h: valid %b, macro %0d, address %0d", cycle, fail_info, fail_info[31],
-             fail_info[4:0], fail_info[15:8]);
+    read_fail_map(0, "after the run over the failing cell", map);
+    $display("cycle %0d: BIST_FAIL %h: valid %b, macro %0d, address %0d, BIST_FAIL_MAP %h", cycle, fail_info,
+             fail_info[31], fail_info[4:0], fail_info[15:8], map);
     if (fail_info[31] !== 1'b1 || int'(fail_info[4:0]) != expected_macro || int'(fail_info[15:8]) != row)
       model.fail($sformatf("BIST_FAIL reads %h, expected macro %0d at address %0d", fail_info, expected_macro, row));
+
+    // Hold the map to the planted macro, so that +expect_macro changes only the BIST_FAIL check
+    if (map !== 32'd1 << macro)
+      model.fail($sformatf("BIST_FAIL_MAP reads %h, expected only macro %0d (%h)", map, macro, 32'd1 << macro));
 
     leave_bist();
   endtask

@@ -122,15 +122,28 @@ module rse_macro_checks;
     count_march();
   end
 
+  // Hold BIST_STATUS[2] to the fail map in every cycle
+  always @(rse_tb.cycle_done) begin
+    if (rse_tb.dut.u_bist.fail_valid !== (rse_tb.dut.u_bist.fail_map != 18'd0))
+      rse_tb.model.fail($sformatf("BIST_STATUS[2] is %b with the fail map at %h", rse_tb.dut.u_bist.fail_valid,
+                                  rse_tb.dut.u_bist.fail_map));
+  end
+
   // Check that a BIST run gave every macro its whole march
+  // A core reset in BIST mode ends the run without mbist_done, so it clears the counts as well. The core's own
+  // reset is taken too, and its cycles are not counted, because a reset of one cycle at the pin reaches the
+  // core after the run has gone on and the access in the core's reset cycle still belongs to the old run.
   function automatic void count_march();
-    if (rse_tb.mbist_en !== 1'b1 || (previous_done === 1'b1 && rse_tb.mbist_done === 1'b0)) begin
+    if (rse_tb.mbist_en !== 1'b1 || rse_tb.rst_n !== 1'b1 || rse_tb.dut.core_rst_n !== 1'b1 ||
+        (previous_done === 1'b1 && rse_tb.mbist_done === 1'b0)) begin
       foreach (operations[m]) begin
         operations[m] = 0;
         reads[m] = 0;
       end
     end
-    if (rse_tb.mbist_en === 1'b1) begin
+    if (rse_tb.mbist_en === 1'b1 && active != 0 && rse_tb.bist_active_cycle < 0)
+      rse_tb.bist_active_cycle = rse_tb.cycle;
+    if (rse_tb.mbist_en === 1'b1 && rse_tb.dut.core_rst_n === 1'b1) begin
       foreach (operations[m]) begin
         if (active[m])
           operations[m]++;
@@ -186,31 +199,44 @@ module rse_macro_checks;
 
   always @(rse_tb.cycle_done) begin
     if (fault_macro >= 0)
-      plant_cell();
+      plant_cell(fault_macro, fault_row, fault_bit, fault_value[0]);
+    foreach (rse_tb.planted_cells[c])
+      plant_listed(rse_tb.planted_cells[c].macro, rse_tb.planted_cells[c].row, rse_tb.planted_cells[c].bit_index,
+                   rse_tb.planted_cells[c].value, rse_tb.planted_cells[c].after);
   end
 
-  function automatic void plant_cell();
-    logic value;
-    value = fault_value[0];
-    case (fault_macro)
-      0:  rse_tb.dut.u_bank_0.u_sram_low.u_macro.mem[fault_row][fault_bit] = value;
-      1:  rse_tb.dut.u_bank_0.u_sram_high.u_macro.mem[fault_row][fault_bit] = value;
-      2:  rse_tb.dut.u_bank_1.u_sram_low.u_macro.mem[fault_row][fault_bit] = value;
-      3:  rse_tb.dut.u_bank_1.u_sram_high.u_macro.mem[fault_row][fault_bit] = value;
-      4:  rse_tb.dut.u_bank_2.u_sram_low.u_macro.mem[fault_row][fault_bit] = value;
-      5:  rse_tb.dut.u_bank_2.u_sram_high.u_macro.mem[fault_row][fault_bit] = value;
-      6:  rse_tb.dut.u_bank_3.u_sram_low.u_macro.mem[fault_row][fault_bit] = value;
-      7:  rse_tb.dut.u_bank_3.u_sram_high.u_macro.mem[fault_row][fault_bit] = value;
-      8:  rse_tb.dut.u_bank_4.u_sram_low.u_macro.mem[fault_row][fault_bit] = value;
-      9:  rse_tb.dut.u_bank_4.u_sram_high.u_macro.mem[fault_row][fault_bit] = value;
-      10: rse_tb.dut.u_bank_5.u_sram_low.u_macro.mem[fault_row][fault_bit] = value;
-      11: rse_tb.dut.u_bank_5.u_sram_high.u_macro.mem[fault_row][fault_bit] = value;
-      12: rse_tb.dut.u_bank_6.u_sram_low.u_macro.mem[fault_row][fault_bit] = value;
-      13: rse_tb.dut.u_bank_6.u_sram_high.u_macro.mem[fault_row][fault_bit] = value;
-      14: rse_tb.dut.u_bank_7.u_sram_low.u_macro.mem[fault_row][fault_bit] = value;
-      15: rse_tb.dut.u_bank_7.u_sram_high.u_macro.mem[fault_row][fault_bit] = value;
-      16: rse_tb.dut.u_checkpoint_store.u_regfile_low.u_macro.mem[fault_row][fault_bit] = value;
-      17: rse_tb.dut.u_checkpoint_store.u_regfile_high.u_macro.mem[fault_row][fault_bit] = value;
+  // Plant a cell of the bench's list once its macro has had the given operations in the run
+  // A cell that waits for the last March element fails only the last compare of its macro.
+  function automatic void plant_listed(int macro, int row, int bit_index, int value, int after);
+    if (macro < 0 || macro >= MACROS || row < 0 || row >= macro_words(macro) || bit_index < 0 ||
+        bit_index >= (macro < 16 ? 34 : 46)) begin
+      rse_tb.model.fail($sformatf("no such cell to plant: macro %0d row %0d bit %0d", macro, row, bit_index));
+      return;
+    end
+    if (operations[macro] >= after)
+      plant_cell(macro, row, bit_index, value[0]);
+  endfunction
+
+  function automatic void plant_cell(int macro, int row, int bit_index, logic value);
+    case (macro)
+      0:  rse_tb.dut.u_bank_0.u_sram_low.u_macro.mem[row][bit_index] = value;
+      1:  rse_tb.dut.u_bank_0.u_sram_high.u_macro.mem[row][bit_index] = value;
+      2:  rse_tb.dut.u_bank_1.u_sram_low.u_macro.mem[row][bit_index] = value;
+      3:  rse_tb.dut.u_bank_1.u_sram_high.u_macro.mem[row][bit_index] = value;
+      4:  rse_tb.dut.u_bank_2.u_sram_low.u_macro.mem[row][bit_index] = value;
+      5:  rse_tb.dut.u_bank_2.u_sram_high.u_macro.mem[row][bit_index] = value;
+      6:  rse_tb.dut.u_bank_3.u_sram_low.u_macro.mem[row][bit_index] = value;
+      7:  rse_tb.dut.u_bank_3.u_sram_high.u_macro.mem[row][bit_index] = value;
+      8:  rse_tb.dut.u_bank_4.u_sram_low.u_macro.mem[row][bit_index] = value;
+      9:  rse_tb.dut.u_bank_4.u_sram_high.u_macro.mem[row][bit_index] = value;
+      10: rse_tb.dut.u_bank_5.u_sram_low.u_macro.mem[row][bit_index] = value;
+      11: rse_tb.dut.u_bank_5.u_sram_high.u_macro.mem[row][bit_index] = value;
+      12: rse_tb.dut.u_bank_6.u_sram_low.u_macro.mem[row][bit_index] = value;
+      13: rse_tb.dut.u_bank_6.u_sram_high.u_macro.mem[row][bit_index] = value;
+      14: rse_tb.dut.u_bank_7.u_sram_low.u_macro.mem[row][bit_index] = value;
+      15: rse_tb.dut.u_bank_7.u_sram_high.u_macro.mem[row][bit_index] = value;
+      16: rse_tb.dut.u_checkpoint_store.u_regfile_low.u_macro.mem[row][bit_index] = value;
+      17: rse_tb.dut.u_checkpoint_store.u_regfile_high.u_macro.mem[row][bit_index] = value;
       default: ;
     endcase
   endfunction

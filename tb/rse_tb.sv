@@ -20,6 +20,7 @@ module rse_tb;
   localparam logic [11:0] REG_BIST_CONTROL = 12'h030;
   localparam logic [11:0] REG_BIST_STATUS  = 12'h034;
   localparam logic [11:0] REG_BIST_FAIL    = 12'h038;
+  localparam logic [11:0] REG_BIST_FAIL_MAP = 12'h03C;
   localparam logic [11:0] REG_TOP_FE       = 12'h040;
   localparam logic [11:0] REG_TOP          = 12'h044;
   localparam logic [11:0] REG_DIRTY        = 12'h048;
@@ -108,6 +109,18 @@ module rse_tb;
   longint   done_fall_cycle;
   longint   done_rise_cycle;
   bit       bogus_spill;
+
+  // planted cells and the first macro access of a run, for the macro checks where the build binds them
+  typedef struct {
+    int macro;
+    int row;
+    int bit_index;
+    int value;
+    int after;
+  } planted_cell_t;
+
+  planted_cell_t planted_cells[$];
+  longint   bist_active_cycle;
 
   // front-end commands, used once by the next cycle
   bit       cmd_event;
@@ -1380,6 +1393,7 @@ module rse_tb;
   `include "tests/cases/latency_cases.svh"
   `include "tests/cases/review3_cases.svh"
   `include "tests/cases/later_review_cases.svh"
+  `include "tests/cases/fail_map_cases.svh"
 
   // Run
   initial begin
@@ -1394,6 +1408,7 @@ module rse_tb;
     previous_done = 0;
     done_fall_cycle = -1;
     done_rise_cycle = -1;
+    bist_active_cycle = -1;
     bogus_spill = 0;
     cmd_event = 0;
     cmd_drop = 0;

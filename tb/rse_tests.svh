@@ -352,7 +352,8 @@
   // 3. Memory BIST
 
   task automatic test_bist();
-    logic [31:0] status;
+    logic [31:0] status, map;
+    logic [17:0] expected;
     longint enabled, started, guard;
     int run_cycles;
 
@@ -360,6 +361,7 @@
     apb_write(REG_BIST_CONTROL, 1);
     idle(40);
     apb_expect(REG_BIST_STATUS, 0, 32'h7, "BIST_STATUS after a start without mbist_en");
+    expect_fail_map(0, "before any run");
     if (mbist_done !== 1'b0)
       model.fail("mbist_done rose without mbist_en");
 
@@ -378,6 +380,9 @@
     apb_write(REG_WF_SIZE, 32'hC3);
     apb_expect(REG_WF_SIZE, 32'hC3, 32'hFF, "WF_SIZE written during BIST");
     apb_write(REG_BIST_CONTROL, 1);
+    read_fail_map(1, "first run", map);
+    if (map != 0)
+      model.fail($sformatf("BIST_FAIL_MAP reads %h during the first run, expected 0", map));
     guard = 0;
     while (mbist_done !== 1'b1 && guard < 9000) begin
       step();
@@ -394,6 +399,7 @@
     if (status[2:0] != 3'b010)
       model.fail($sformatf("BIST_STATUS reads %h after a passing run", status));
     apb_expect(REG_BIST_FAIL, 0, 32'h8000_0000, "BIST_FAIL valid after a passing run");
+    expect_fail_map(0, "after the first run");
 
     $display("cycle %0d: second run measured at mbist_done", cycle);
     done_fall_cycle = -1;
@@ -420,6 +426,7 @@
       if (int'(status[28:16]) < run_cycles - 8 || int'(status[28:16]) > run_cycles + 8)
         model.fail("BIST_STATUS cycle count disagrees with the run seen at mbist_done");
     end
+    expect_fail_map(0, "after the second run");
 
     // Find the cell that the SRAM model fails from here on
     if ($test$plusargs("sram_fault")) begin
@@ -439,14 +446,43 @@
       apb_expect(REG_BIST_STATUS, 32'h6, 32'h7, "BIST_STATUS after a run over a failing cell");
       apb_expect(REG_BIST_FAIL, 32'h8000_0000 | (32'd77 << 8) | 32'd11, 32'h8000_FF1F,
                  "BIST_FAIL names bank 5's high macro, row 77");
+      expect_fail_map(18'd1 << 11, "after the run over the inverted cell");
       sram_fault_active = 1;
+
+      // Read the map of a fourth run before its second group
+      // Macro 11 is compared only in the second group, which begins 2,560 cycles after the start, so a map
+      // that is not 0 before then was left by the third run.
+      $display("cycle %0d: fourth run, map read before the second group", cycle);
+      start_run(started);
+      read_fail_map(1, "early in the fourth run", map);
+      $display("cycle %0d: BIST_FAIL_MAP %h, %0d cycles after the start was written", cycle, map, cycle - started);
+      if (map != 0)
+        model.fail($sformatf("BIST_FAIL_MAP reads %h early in the fourth run, expected 0", map));
+      if (cycle - started >= 2560)
+        model.fail($sformatf("BIST_FAIL_MAP was read %0d cycles after the start, too late to show the clear",
+                             cycle - started));
+
+      // Expect macro 17 from the register file model in the last compare of this run
+      expected = 18'd1 << 11;
+      if ($test$plusargs("regfile_fault")) begin
+        $display("cycle %0d: the register file model fails macro 17 in the last compare of the run", cycle);
+        expected |= 18'd1 << 17;
+      end
+      poll_run(expected, "fourth run", map);
+      expect_fail_map(expected, "after the fourth run");
+      apb_expect(REG_BIST_STATUS, 32'h6, 32'h7, "BIST_STATUS after the fourth run");
+      apb_expect(REG_BIST_FAIL, 32'h8000_0000 | (32'd77 << 8) | 32'd11, 32'h8000_FF1F,
+                 "BIST_FAIL after the fourth run names macro 11, row 77");
     end
+
+    test_fail_map();
 
     $display("cycle %0d: leaving BIST mode through a core reset", cycle);
     mbist_request = 0;
     core_reset(10);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
       model.fail("mbist_done or mbist_fail still set after the core reset");
+    expect_fail_map(0, "after leaving BIST mode");
     apb_expect(REG_WF_SIZE, 32'h80, 32'hFF, "WF_SIZE after the core reset");
     call_chain(80);
     drain();
@@ -522,6 +558,7 @@
     apb_expect(REG_PARITY_INFO, 0, 32'h8000_0000, "PARITY_INFO");
     apb_expect(REG_BIST_STATUS, 0, 32'h7, "BIST_STATUS");
     apb_expect(REG_BIST_FAIL, 0, 32'h8000_0000, "BIST_FAIL");
+    expect_fail_map(0, "reset value");
     apb_expect(REG_TOP_FE, 0, 32'hFFFF, "TOP_FE");
     apb_expect(REG_TOP, 0, 32'hFFFF, "TOP");
     apb_expect(REG_DIRTY, 0, 32'hFFFF, "DIRTY");
@@ -581,10 +618,18 @@
     apb_write(REG_ERROR_STATUS, 32'h7);
     apb_expect(REG_ERROR_STATUS, 0, 32'h0000_0007, "ERROR_STATUS cleared");
 
+    // Write the read-only map, which completes without pslverr and changes nothing
+    $display("cycle %0d: writes of BIST_FAIL_MAP", cycle);
+    apb_write(REG_BIST_FAIL_MAP, 32'hFFFF_FFFF);
+    expect_fail_map(0, "after writing ones");
+    apb_write(REG_BIST_FAIL_MAP, 32'h0003_FFFF);
+    expect_fail_map(0, "after writing 0003FFFF");
+
     $display("cycle %0d: unmapped addresses", cycle);
     apb_expect_error(0, 12'h008, "read of 0x008");
     apb_expect_error(1, 12'h00C, "write of 0x00C");
-    apb_expect_error(0, 12'h03C, "read of 0x03C");
+    apb_expect_error(0, 12'h07C, "read of 0x07C");
+    apb_expect_error(1, 12'h07C, "write of 0x07C");
     apb_expect_error(0, 12'h054, "read of 0x054");
     apb_expect_error(1, 12'h400, "write of 0x400");
     apb_expect_error(0, 12'hFFC, "read of 0xFFC");
@@ -709,6 +754,7 @@
     apb_expect(REG_PARITY_INFO, 0, 32'hFFFF_FFFF, "PARITY_INFO after the core reset");
     apb_expect(REG_BIST_STATUS, 0, 32'hFFFF_FFFF, "BIST_STATUS after the core reset");
     apb_expect(REG_BIST_FAIL, 0, 32'hFFFF_FFFF, "BIST_FAIL after the core reset");
+    expect_fail_map(0, "after the core reset");
     apb_expect(REG_TOP_FE, 32'(model.fe.top_fe), 32'hFFFF_FFFF, "TOP_FE after the core reset");
     apb_expect(REG_TOP, 32'(model.fe.top_fe), 32'hFFFF_FFFF, "TOP after the core reset");
     apb_expect(REG_DIRTY, 0, 32'hFFFF_FFFF, "DIRTY after the core reset");
@@ -949,9 +995,10 @@
   // 7. APB reset alone in mid-access
 
   // Registers that traffic leaves alone, read before and after each APB reset
-  localparam int KEPT_REGISTERS = 10;
+  localparam int KEPT_REGISTERS = 11;
   localparam logic [11:0] KEPT_ADDRESS [KEPT_REGISTERS] = '{REG_ID, REG_CORE_STATUS, REG_WF_SIZE, REG_BSP_BASE_LO,
-      REG_BSP_BASE_HI, REG_LOW_WATER, REG_CONTROL, REG_PARITY_INFO, REG_BIST_STATUS, REG_BIST_FAIL};
+      REG_BSP_BASE_HI, REG_LOW_WATER, REG_CONTROL, REG_PARITY_INFO, REG_BIST_STATUS, REG_BIST_FAIL,
+      REG_BIST_FAIL_MAP};
 
   task automatic read_kept_registers(output logic [31:0] value [KEPT_REGISTERS]);
     for (int r = 0; r < KEPT_REGISTERS; r++)
