@@ -133,6 +133,7 @@ module rse #(
   ) u_engine (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .accept                (rse_ready),
     .accept_next           (ready_next),
     .cfg_wf_size           (cfg_wf_size),

@@ -6,6 +6,7 @@ module rse_engine #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         accept,
   input  logic         accept_next,
 
@@ -146,6 +147,7 @@ module rse_engine #(
   rse_frontend u_frontend (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .accept               (accept),
     .cfg_wf_size          (wf_size),
     .br_valid             (br_valid),
@@ -220,6 +222,7 @@ module rse_engine #(
   rse_spill_orders u_spill_orders (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .push           (order_valid & order_spill),
     .push_tag       (order_tag),
     .push_commit    (order_commit),
@@ -259,6 +262,7 @@ module rse_engine #(
   rse_spill_input u_spill_input (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .accept_next     (accept_next),
     .wf_spill_valid  (wf_spill_valid),
     .wf_spill_ready  (wf_spill_ready),
@@ -326,6 +330,7 @@ module rse_engine #(
   rse_fill_orders u_fill_orders (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .push            (order_valid & ~order_spill),
     .push_tag        (order_tag),
     .push_commit     (order_commit),
@@ -379,6 +384,7 @@ module rse_engine #(
   rse_fill_output u_fill_output (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .accept         (accept),
     .arrive_valid   (arrive_valid),
     .arrive_mask    (arrive_mask),
@@ -431,6 +437,7 @@ module rse_engine #(
   ) u_l2_port (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .accept         (accept),
     .accept_next    (accept_next),
     .l2_req_valid   (l2_req_valid),
@@ -471,6 +478,7 @@ module rse_engine #(
   rse_store_control u_store_control (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .cfg_bsp_base          (bsp_base),
     .cfg_high_water        (high_water),
     .cfg_low_water         (low_water),

@@ -3,6 +3,7 @@
 module rse_fill_orders (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // new fill order
   input  logic        push,

@@ -5,6 +5,7 @@ module rse_fill_output #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         accept,
 
   // beat from the read crossbar

@@ -5,6 +5,7 @@ module rse_frontend
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         accept,
   input  logic [7:0]   cfg_wf_size,
 

@@ -9,6 +9,7 @@ module rse_l2_port
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 accept,
   input  logic                 accept_next,
 

@@ -5,6 +5,7 @@ module rse_spill_input #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         accept_next,
 
   // working-file spill channel

@@ -3,6 +3,7 @@
 module rse_spill_orders (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // new spill order
   input  logic        push,

@@ -3,6 +3,7 @@
 module rse_store_control (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // setup
   input  logic [47:9]  cfg_bsp_base,

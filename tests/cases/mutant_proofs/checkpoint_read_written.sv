@@ -29,6 +29,7 @@ module checkpoint_read_written (
   rse_frontend u_frontend (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .accept               (accept),
     .cfg_wf_size          (cfg_wf_size),
     .br_valid             (br_valid),

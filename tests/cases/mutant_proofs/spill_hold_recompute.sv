@@ -49,6 +49,7 @@ module spill_hold_recompute (
   rse_frontend u_frontend (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .accept               (1'b1),
     .cfg_wf_size          (cfg_wf_size),
     .br_valid             (br_valid),
@@ -136,6 +137,7 @@ module spill_hold_recompute (
   rse_spill_orders u_orders (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .push           (order_valid & order_spill),
     .push_tag       (order_tag),
     .push_commit    (order_commit),
@@ -161,6 +163,7 @@ module spill_hold_recompute (
   rse_spill_input u_input (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .accept_next     (1'b1),
     .wf_spill_valid  (wf_spill_valid),
     .wf_spill_ready  (),

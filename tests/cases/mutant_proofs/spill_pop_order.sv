@@ -41,6 +41,7 @@ module spill_pop_order (
   rse_spill_orders u_orders (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .push           (push),
     .push_tag       (push_tag),
     .push_commit    (push_commit),
@@ -66,6 +67,7 @@ module spill_pop_order (
   rse_spill_input u_input (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .accept_next     (accept_next),
     .wf_spill_valid  (wf_spill_valid),
     .wf_spill_ready  (),
