@@ -214,9 +214,7 @@ module rse_fill_output #(
       queue_count <= '0;
       for (int e = 0; e < DEPTH; e++) begin
         queue_mask[e]   <= 4'd0;
-        queue_tag[e]    <= 20'd0;
         queue_commit[e] <= 4'd0;
-        queue_last[e]   <= 4'd0;
       end
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
@@ -227,9 +225,7 @@ module rse_fill_output #(
         queue_head <= wrap(queue_head);
       if (tail_free) begin
         queue_mask[queue_tail]   <= arrive_mask_live;
-        queue_tag[queue_tail]    <= arrive_tag;
         queue_commit[queue_tail] <= retired(arrive_tag, arrive_commit, retire_now, retire_tag);
-        queue_last[queue_tail]   <= arrive_last;
       end
       if (push)
         queue_tail <= wrap(queue_tail);
@@ -237,9 +233,46 @@ module rse_fill_output #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tail_free)
-      queue_data[queue_tail] <= arrive_data;
+  // Decode the entry written at the tail
+  logic [DEPTH-1:0] tail_load;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++)
+      tail_load[e] = tail_free & (queue_tail == IW'(e));
+  end
+
+  // Gate each entry at its write
+  // The tag gate also opens in reset, so the reset still clears tag and last.
+  logic [DEPTH-1:0] data_clk;
+  logic [DEPTH-1:0] tag_clk;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    rse_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (tail_load[e]),
+      .test_enable (scan_en),
+      .gclk        (data_clk[e])
+    );
+
+    rse_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (!rst_n | tail_load[e]),
+      .test_enable (scan_en),
+      .gclk        (tag_clk[e])
+    );
+
+    always_ff @(posedge tag_clk[e]) begin
+      if (!rst_n) begin
+        queue_tag[e]  <= 20'd0;
+        queue_last[e] <= 4'd0;
+      end else begin
+        queue_tag[e]  <= arrive_tag;
+        queue_last[e] <= arrive_last;
+      end
+    end
+
+    always_ff @(posedge data_clk[e])
+      queue_data[e] <= arrive_data;
   end
 
   // Reserve space before a read issues
