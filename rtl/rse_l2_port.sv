@@ -120,12 +120,33 @@ module rse_l2_port
 
   assign queue_full = queue_count == BW'(REQUEST_DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (!queue_full || send) begin
-      queue_write[queue_tail] <= push_write;
-      queue_addr[queue_tail]  <= push_addr;
-      queue_mask[queue_tail]  <= push_mask;
-      queue_data[queue_tail]  <= push_write ? push_data : {{(256-INFO_BITS){1'b0}}, push_info};
+  logic                     queue_free;
+  logic [REQUEST_DEPTH-1:0] queue_load;
+
+  assign queue_free = !queue_full || send;
+
+  // Decode the tail entry
+  always_comb begin
+    for (int e = 0; e < REQUEST_DEPTH; e++)
+      queue_load[e] = queue_free && (queue_tail == RW'(e));
+  end
+
+  // Clock each entry on its own gate
+  for (genvar e = 0; e < REQUEST_DEPTH; e++) begin : g_queue
+    logic entry_clk;
+
+    rse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_write[e] <= push_write;
+      queue_addr[e]  <= push_addr;
+      queue_mask[e]  <= push_mask;
+      queue_data[e]  <= push_write ? push_data : {{(256-INFO_BITS){1'b0}}, push_info};
     end
   end
 
@@ -197,9 +218,28 @@ module rse_l2_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (track_push)
-      track_info[track_tail[3:0]] <= queue_data[queue_head][INFO_BITS-1:0];
+  logic [L2_MAX_READS-1:0] track_load;
+
+  // Decode the tail entry
+  always_comb begin
+    for (int e = 0; e < L2_MAX_READS; e++)
+      track_load[e] = track_push && (track_tail[3:0] == 4'(e));
+  end
+
+  // Clock each entry on its own gate
+  for (genvar e = 0; e < L2_MAX_READS; e++) begin : g_track
+    logic entry_clk;
+
+    rse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (track_load[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      track_info[e] <= queue_data[queue_head][INFO_BITS-1:0];
+    end
   end
 
   // Response register
@@ -278,27 +318,64 @@ module rse_l2_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < BUFFER_DEPTH; e++) begin
-        buffer_drop[e]  <= 1'b1;
-        buffer_error[e] <= 1'b0;
-        buffer_info[e]  <= '0;
-      end
+      for (int e = 0; e < BUFFER_DEPTH; e++)
+        buffer_drop[e] <= 1'b1;
     end else begin
       if (cancel_late)
         for (int e = 0; e < BUFFER_DEPTH; e++)
           if (buffer_info[e][1])
             buffer_drop[e] <= 1'b1;
-      if (store_response) begin
-        buffer_drop[buffer_tail]  <= no_read | stale;
-        buffer_error[buffer_tail] <= response_error;
-        buffer_info[buffer_tail]  <= response_info;
-      end
+      if (store_response)
+        buffer_drop[buffer_tail] <= no_read | stale;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_response)
-      buffer_data[buffer_tail] <= response_data;
+  logic [BUFFER_DEPTH-1:0] buffer_load;
+  logic [BUFFER_DEPTH-1:0] buffer_flags_load;
+
+  // Decode the tail entry
+  always_comb begin
+    for (int e = 0; e < BUFFER_DEPTH; e++) begin
+      buffer_load[e]       = store_response && (buffer_tail == IW'(e));
+      buffer_flags_load[e] = !rst_n || buffer_load[e];
+    end
+  end
+
+  // Clock each entry on its own gates
+  // The flag gate also opens during reset, so that the synchronous reset
+  // still acts. The data has no reset and keeps a gate of its own, to stay
+  // as it was through a reset.
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_buffer
+    logic data_clk;
+    logic flags_clk;
+
+    rse_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (buffer_load[e]),
+      .test_enable (scan_en),
+      .gclk        (data_clk)
+    );
+
+    rse_clock_gate u_flags_gate (
+      .clk         (clk),
+      .enable      (buffer_flags_load[e]),
+      .test_enable (scan_en),
+      .gclk        (flags_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      buffer_data[e] <= response_data;
+    end
+
+    always_ff @(posedge flags_clk) begin
+      if (!rst_n) begin
+        buffer_error[e] <= 1'b0;
+        buffer_info[e]  <= '0;
+      end else begin
+        buffer_error[e] <= response_error;
+        buffer_info[e]  <= response_info;
+      end
+    end
   end
 
   // Read the data of the head entry with a one-hot pointer
