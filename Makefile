@@ -25,7 +25,7 @@ help:
 	@echo "make place-bank    store bank through detailed placement"
 	@echo "make place-top     top level through detailed placement"
 	@echo "make final-top     both levels through routing to GDS"
-	@echo "make handoff       GDS, LEF, Liberty, netlist, scan chains, SPEF, SDC by mode and pins of both levels in build/handoff"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, scan chains, SPEF, SDC by mode, pins of both levels and the top's spare cells in build/handoff"
 	@echo "make signoff       both levels to GDS, the sign-off command on each and the project's own checks"
 	@echo "make scan-shift    shift a pattern through every scan chain of the routed top"
 	@echo "make reset-four-state  no control output unknown after reset, in the four-state simulator"

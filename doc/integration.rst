@@ -467,8 +467,72 @@ patches, which make applies to a copy of the sources.
 rebuilds that first if needed. The ECO is signed off on its own, with the top's limits. The run record of
 ECO 1 gives the cells added and the nets rerouted.
 
-The layout carries no spare cells. A change after the base layers are fixed therefore can't be made in
-metal alone, and needs new base layers, as ECO 1 did.
+Releases up to 1.2 carry no spare cells, so ECO 1 needed new base layers. Layouts built from the current
+sources carry spare cells (see Spare cells), so that a later change can be made in metal alone.
+
+Spare cells
+-----------
+
+The top's layout carries groups of spare cells spread evenly over its standard-cell area, in the west end,
+the central column and the bands above and below the banks. Each group contains these cells, all of the
+RVT library (``_ASAP7_75t_R``):
+
+==================  =================  ============================================================
+cell                kind in the name   use
+==================  =================  ============================================================
+``SDFHx1``          ``flop``           scan flop
+``INVx1``           ``inv1``           inverter
+``INVx2``           ``inv2``           inverter
+``BUFx2``           ``buf2``           buffer
+``NAND2x1``         ``nand2``          gate
+``NOR2x1``          ``nor2``           gate
+``AOI21x1``         ``aoi21``          gate
+``OAI21x1``         ``oai21``          gate
+``AO22x1``          ``ao22``           2:1 multiplexer, since the library has no MUX2 cell
+``TIEHIx1``         ``tiehi``          tie high, output open
+``TIELOx1``         ``tielo``          tie low, output open
+``TIELOx1``         ``tie_cell``       drives every input of the group on net ``spare_gNN_tie``
+==================  =================  ============================================================
+
+Cells are named ``spare_gNN_KIND`` (for example ``spare_g07_nand2``), with groups numbered from west to
+east. Every input of a group, the flop's ``D``, ``SI``, ``SE`` and ``CLK`` included, is tied low by the
+group's own tie cell, and every output is left open. The flop's clock is tied low, so it is on no clock
+net and the clock tree does not reach it.
+
+The number of groups is set when the layout is built. 1% of the standard-cell area before placement is taken
+as the spare area, and a square grid of points is laid over the core with its pitch chosen so that the
+points clear of the macros and their halos come nearest to that area. On the floorplanned top of the last
+release this gave 80 groups of 12 cells (1.21 um2 each), 960 cells and 96.8 um2 in all, 1.02% of the 9,449
+um2 of standard cells, on a pitch of 15.0 um.
+
+The groups are placed before the first global placement. Each is a cluster of about 1.5 x 1.6 um on legal,
+free sites within 2.16 um of its grid point, clear of the macro halos, the tap cells, placement blockages
+and the grid's M2 cuts below the M5 straps. The cells are ``FIXED``, and the cells and tie nets are marked
+``dont_touch``, so that placement, timing repair, the clock tree, routing and filler insertion leave them
+as they are. The script stops when a group can't be placed whole. The floorplan check reports the starting
+utilization without the spare cells, as the target counts it, and beside it the figure with them.
+
+The checks treat the spare cells as follows:
+
+=================  =====================================================================================
+check              treatment
+=================  =====================================================================================
+scan               not stitched. Scan insertion, the floorplan check and the scan shift simulation leave
+                   every ``spare_`` cell out, so that chain lengths and balance are those without them.
+LVS                ordinary cells of the netlist
+equivalence        cells without loads, beside the RTL
+=================  =====================================================================================
+
+These points were checked on the floorplanned top of the last release with the spare cells added, taken
+through global and detailed placement, scan insertion, buffer removal and design repair: every spare cell
+stayed in place, ``FIXED`` and free of overlaps, none joined a chain, and no spare pin was reported as an
+unconstrained endpoint. The floorplan check passed with 55.2% starting utilization with the spare cells
+against 54.8% without them. The clock tree, routing, filler insertion and routed repair have not yet been
+run with spare cells, and the LVS and equivalence treatment and the sign-off command's reading of them are
+not yet checked.
+
+``make handoff`` copies the list of spare cells to ``rse_spare_cells.txt``. After a header line it holds one
+line per cell: name, master, x and y of the lower-left corner in um, and group.
 
 Hand-off files
 --------------
@@ -489,6 +553,7 @@ file (top; the bank's are named alike)    contents                              
                                           25 C), one file each
 ``rse.v``                                 scan-inserted, routed netlist                  ECO database
 ``rse_scan.txt``                          scan chains, see Scan description              ECO database
+``rse_spare_cells.txt``                   spare cells, see Spare cells (top only)        top's layout
 ``rse.spef``                              extracted parasitics of the routed level       ECO database
 ``rse_func.sdc``, ``rse_bist.sdc``,       constraints of one mode each, plain SDC        ECO database
 ``rse_shift.sdc``

@@ -71,7 +71,7 @@ define place_level
 $(call take_netlist,$(1))
 $(call refresh_stage,$(1),2_1_floorplan,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scan_swap.tcl $(wildcard $(FLOW_DIR)/$(1)/set_rc.tcl $(FLOW_DIR)/$(1)/macros.tcl))
 $(call refresh_stage,$(1),2_4_floorplan_pdn,$(wildcard $(FLOW_DIR)/$(1)/pdn.tcl))
-$(call refresh_stage,$(1),3_1_place_gp_skip_io,$(FLOW_DIR)/$(1)/config.mk $(if $(filter rse,$(1)),$(PNR_HOOKS)/noise_cures.tcl))
+$(call refresh_stage,$(1),3_1_place_gp_skip_io,$(FLOW_DIR)/$(1)/config.mk $(if $(filter rse,$(1)),$(PNR_HOOKS)/noise_cures.tcl $(FLOW_DIR)/rse/global_place_start.tcl $(FLOW_DIR)/spare_cells.tcl))
 $(call refresh_stage,$(1),3_2_place_iop,$(wildcard $(FLOW_DIR)/$(1)/pin*.tcl))
 $(call refresh_stage,$(1),3_3_place_gp,$(FLOW_DIR)/scan_stitch.tcl $(PNR_HOOKS)/test_nets.tcl)
 $(call refresh_stage,$(1),3_4_place_resized,$(wildcard $(FLOW_DIR)/port_*.tcl))

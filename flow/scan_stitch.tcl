@@ -78,10 +78,16 @@ if {[info exists ::env(SCAN_SEGMENTS)]} {
 }
 
 # Collect the scan flops and the blocks with a segment of their own
+# Spare flops stay off the chains, with their inputs tied low for a later metal change.
 set items {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     if {[string match SDF* $name]} {
         set clock [::scan_clock_root [$inst findITerm CLK]]
         lappend items [list flop $inst 1 $clock {*}[::scan_centre $inst]]
@@ -279,12 +285,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
 global_connect
 
 # Remove buffers and tie cells that drive nothing now
+# The spare buffer and tie cells drive nothing by design and stay.
 set removed 0
 set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|TIE|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|TIE|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         set loads 0
@@ -332,4 +339,4 @@ foreach entry $functional_inputs {
     puts $stream $entry
 }
 close $stream
-puts "scan stitch: $chain_count chains, $total flops, $latches lockup latches, $removed cells removed"
+puts "scan stitch: $chain_count chains, $total flops, $latches lockup latches, $removed cells removed, $spares spare cells left out"

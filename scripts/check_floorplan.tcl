@@ -393,6 +393,9 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
 }
 set flops 0
 foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match SDF* [[$inst getMaster] getName]]} {
         incr flops
         if {![dict exists $chained [$inst getName]]} {
@@ -449,7 +452,8 @@ set synthesized [synthesized_cell_area $::env(CHECK_SYNTH_NETLIST)]
 
 # Check the starting utilization at the top
 # The synthesized cells of every level and all macros over the top's core must make 52%, within 3 points.
-# The flat figure of the placed design, which counts scan flops, port buffers and repair, is reported only.
+# The spare cells are placed after synthesis, so the figure with them is reported only, as is the flat
+# figure of the placed design, which counts scan flops, port buffers and repair.
 if {$level eq "rse"} {
     set bank_cells [read_figure $::env(CHECK_BANK_AREA)]
     set bank_synthesized [read_figure [file join [file dirname $::env(CHECK_BANK_AREA)] synthesized_area.txt]]
@@ -475,6 +479,17 @@ if {$level eq "rse"} {
     } else {
         pass [format "starting utilization %.1f%%" $utilization]
     }
+    set spare_area 0.0
+    set spare_count 0
+    foreach inst $cells {
+        if {[string match spare_* [$inst getName]]} {
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+            incr spare_count
+        }
+    }
+    puts [format "check_floorplan: info starting utilization with spare cells %.1f%% (%d spare cells, %.1f um2)" \
+        [expr {100.0 * ($starting + $spare_area) / $core_area}] $spare_count $spare_area]
     puts [format "check_floorplan: info flat utilization %.1f%% at this placement" $flat]
 } else {
     foreach {name value} [list cell_area.txt $cell_area synthesized_area.txt $synthesized] {

@@ -56,7 +56,12 @@ endef
 $(eval $(call pin_files,rse_bank,$(call results,rse_bank)/6_final.def))
 $(eval $(call pin_files,rse,$(TOP_PIN_DEF)))
 
-HANDOFF_FILES = $(HANDOFF)/rse_bank/rse_bank_scan.txt $(HANDOFF)/rse/rse_scan.txt \
+# Spare cells of the top, as placed before its first global placement
+$(HANDOFF)/rse/rse_spare_cells.txt: $(TOP_RESULTS)/spare_cells.txt $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES = $(HANDOFF)/rse_bank/rse_bank_scan.txt $(HANDOFF)/rse/rse_scan.txt $(HANDOFF)/rse/rse_spare_cells.txt \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc)) \
 	$(HANDOFF)/rse/rse_pins_north.txt $(HANDOFF)/rse_bank/rse_bank_pins_north.txt
 

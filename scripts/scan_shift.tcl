@@ -133,10 +133,11 @@ proc chain_elements {level index names cells segments} {
 }
 
 # Report scan flops that no chain reaches
+# Spare flops are left off the chains on purpose.
 proc unchained {level cells} {
     set missing {}
     dict for {name cell} $cells {
-        if {[regexp {^SDF[HL]x} $cell] && ![dict exists $::on_chain $level $name]} {
+        if {[regexp {^SDF[HL]x} $cell] && ![string match spare_* $name] && ![dict exists $::on_chain $level $name]} {
             lappend missing $name
         }
     }

@@ -59,7 +59,8 @@ export IO_PLACER_V = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/rse/pins.tcl
 
 # Placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PNR_HOOKS)/noise_cures.tcl
+# Spare cells are placed and fixed before the first global placement, at 1% of the synthesized cell area.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/rse/global_place_start.tcl
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(PNR_HOOKS)/test_nets.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
