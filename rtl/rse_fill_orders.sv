@@ -481,27 +481,71 @@ module rse_fill_orders (
       tail           <= 5'd0;
       cursor_highest <= 16'd0;
       cursor_valid   <= 1'b0;
-      for (int e = 0; e < DEPTH; e++)
-        entry[e] <= '0;
       for (int j = 0; j < 4; j++)
         window[j] <= '0;
     end else begin
-      for (int e = 0; e < DEPTH; e++)
-        if (retire_now && entry[e].tag == retire_tag)
-          entry[e].commit <= 1'b1;
-
       head           <= head + 5'(deliver_count);
       issue_pointer  <= issue_pointer_next;
       cursor_highest <= cursor_next;
       cursor_valid   <= cursor_valid_next;
       window         <= window_next;
 
-      if (cancel_any) begin
+      if (cancel_any)
         tail <= new_tail;
-      end else if (push) begin
-        entry[tail[3:0]] <= pushed;
-        tail             <= tail + 5'd1;
+      else if (push)
+        tail <= tail + 5'd1;
+    end
+  end
+
+  // Write the pushed order into its entry
+  // Each entry has a clock gate, which opens on a push at its index and during
+  // reset. The commit bit stays on the free clock, because a retire can set it
+  // in any cycle.
+  logic entry_push;
+
+  assign entry_push = push & ~cancel_any;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_write;
+    logic entry_enable;
+    logic entry_clk;
+
+    assign entry_write  = entry_push & (tail[3:0] == 4'(e));
+    assign entry_enable = ~rst_n | entry_write;
+
+    rse_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        entry[e].low              <= 16'd0;
+        entry[e].high             <= 16'd0;
+        entry[e].highest          <= 16'd0;
+        entry[e].tag              <= 5'd0;
+        entry[e].seq              <= 7'd0;
+        entry[e].after_mispredict <= 1'b0;
+      end else begin
+        entry[e].low              <= pushed.low;
+        entry[e].high             <= pushed.high;
+        entry[e].highest          <= pushed.highest;
+        entry[e].tag              <= pushed.tag;
+        entry[e].seq              <= pushed.seq;
+        entry[e].after_mispredict <= pushed.after_mispredict;
       end
+    end
+
+    // Write the commit bit on a push or a retire
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        entry[e].commit <= 1'b0;
+      else if (entry_write)
+        entry[e].commit <= pushed.commit;
+      else if (retire_now && entry[e].tag == retire_tag)
+        entry[e].commit <= 1'b1;
     end
   end
 
@@ -514,36 +558,62 @@ module rse_fill_orders (
   end
 
   // Register the group
-  always_ff @(posedge clk) begin
+  // Base, low end, sequence, tags and last flags change only on a load, so
+  // they sit behind a clock gate that opens on a load and during reset.
+  logic group_enable;
+  logic group_clk;
+
+  assign group_enable = ~rst_n | load;
+
+  rse_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gclk        (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
-      group_valid  <= 1'b0;
-      group_base   <= 16'd0;
-      group_mask   <= 4'd0;
-      group_commit <= 4'd0;
-      group_last   <= 4'd0;
-      group_low    <= 16'd0;
-      group_seq    <= 7'd0;
+      group_base <= 16'd0;
+      group_last <= 4'd0;
+      group_low  <= 16'd0;
+      group_seq  <= 7'd0;
       for (int i = 0; i < 4; i++)
         group_tag[i] <= 5'd0;
-    end else if (load) begin
-      group_valid  <= found_mask != 4'd0;
-      group_base   <= base;
-      group_mask   <= found_mask;
-      group_commit <= found_commit;
-      group_last   <= lane_last & found_mask;
-      group_low    <= new_cursor;
-      group_seq    <= window_seq[0];
+    end else begin
+      group_base <= base;
+      group_last <= lane_last & found_mask;
+      group_low  <= new_cursor;
+      group_seq  <= window_seq[0];
       for (int i = 0; i < 4; i++)
         group_tag[i] <= window_tag[lane_owner[i]];
       if (extend) begin
-        group_mask <= found_mask | early_lanes;
         group_last <= (lane_last & found_mask) | early_last;
         group_low  <= early_cursor;
         for (int i = 0; i < 4; i++)
-          if (early_lanes[i]) begin
-            group_tag[i]    <= push_tag;
+          if (early_lanes[i])
+            group_tag[i] <= push_tag;
+      end
+    end
+  end
+
+  // Register the lane flags
+  // They stay on the free clock, because a cancel or a retire changes them
+  // between loads.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid  <= 1'b0;
+      group_mask   <= 4'd0;
+      group_commit <= 4'd0;
+    end else if (load) begin
+      group_valid  <= found_mask != 4'd0;
+      group_mask   <= found_mask;
+      group_commit <= found_commit;
+      if (extend) begin
+        group_mask <= found_mask | early_lanes;
+        for (int i = 0; i < 4; i++)
+          if (early_lanes[i])
             group_commit[i] <= push_commit;
-          end
       end
     end else begin
       group_valid  <= |(group_mask & ~group_killed);

@@ -375,14 +375,28 @@ module rse_frontend
   assign cancel_tags = cancel_candidates & {32{mispredict_ok}};
 
   // Keep the live checkpoint tops in flops
+  // Each top has its own clock gate, which opens on a checkpoint write of its
+  // tag and during reset.
   logic [15:0] tops [32];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int t = 0; t < 32; t++)
+  for (genvar t = 0; t < 32; t++) begin : g_top
+    logic top_enable;
+    logic top_clk;
+
+    assign top_enable = ~rst_n | (ckpt_wr_en & (next_tag == 5'(t)));
+
+    rse_clock_gate u_top_gate (
+      .clk         (clk),
+      .enable      (top_enable),
+      .test_enable (scan_en),
+      .gclk        (top_clk)
+    );
+
+    always_ff @(posedge top_clk) begin
+      if (!rst_n)
         tops[t] <= 16'd0;
-    end else if (ckpt_wr_en) begin
-      tops[next_tag] <= top_fe;
+      else
+        tops[t] <= top_fe;
     end
   end
 
@@ -410,17 +424,20 @@ module rse_frontend
   assign restoring = restore_read;
 
   // Update the front-end state
-  logic [15:0] top_fe_next;
+  // Its clock gate opens on a restore, on an accepted event and during reset.
+  logic state_enable;
+  logic state_clk;
 
-  always_comb begin
-    top_fe_next = top_fe;
-    if (restore_read)
-      top_fe_next = ckpt_rd_data[15:0];
-    else if (accepted)
-      top_fe_next = top_fe_new;
-  end
+  assign state_enable = ~rst_n | restore_read | accepted;
 
-  always_ff @(posedge clk) begin
+  rse_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gclk        (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       bof    <= 16'd0;
       sof    <= 7'd0;
@@ -428,17 +445,17 @@ module rse_frontend
       top_fe <= 16'd0;
       offset <= 10'd0;
     end else if (restore_read) begin
-      top_fe <= top_fe_next;
+      top_fe <= ckpt_rd_data[15:0];
       bof    <= ckpt_rd_data[15:0] + {6'd0, ckpt_rd_data[25:16]};
       offset <= ckpt_rd_data[25:16];
       sof    <= ckpt_rd_data[32:26];
       sol    <= ckpt_rd_data[39:33];
-    end else if (accepted) begin
+    end else begin
       bof    <= bof_new;
       sof    <= sof_new;
       sol    <= sol_new;
       offset <= offset_new;
-      top_fe <= top_fe_next;
+      top_fe <= top_fe_new;
     end
   end
 

@@ -264,3 +264,25 @@ module spill_hold_recompute (
     end
 
 endmodule
+
+// Library clock gate for the proof
+// The proof copies only the RTL, so it takes this stand-in for the cell model.
+// The enable is latched while CLK is low, which is the form that the
+// declockgate step of the script turns into register enables.
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
