@@ -298,17 +298,12 @@ module rse_spill_input #(
         fifo_mask[e]   <= 4'd0;
         fifo_commit[e] <= 4'd0;
         fifo_hold[e]   <= 32'd0;
-        for (int i = 0; i < 4; i++)
-          fifo_tag[e][i] <= 5'd0;
       end
     end else begin
       fifo_mask   <= mask_next;
       fifo_commit <= commit_next;
       fifo_hold   <= hold_next;
       fifo_fresh  <= fresh_next;
-      if (!fifo_full)
-        for (int i = 0; i < 4; i++)
-          fifo_tag[tail_index][i] <= input_tag[i];
       if (head_pop)
         fifo_head <= fifo_head + 1'b1;
       if (push)
@@ -317,12 +312,46 @@ module rse_spill_input #(
   end
 
   // Write the tail entry in every cycle that it is free
-  always_ff @(posedge clk) begin
-    if (!fifo_full) begin
-      fifo_group[tail_index] <= group;
-      fifo_seq[tail_index]   <= window_seq[lane_owner[lowest_lane]];
-      fifo_last[tail_index]  <= window_seq[lane_owner[highest_lane]];
-      fifo_data[tail_index]  <= input_data;
+  // Each entry has its own clock gate on the tail decode. The tags keep their
+  // synchronous reset, so their gate also opens while rst_n is low.
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] tag_enable;
+  logic [DEPTH-1:0] entry_clk;
+  logic [DEPTH-1:0] tag_clk;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    assign entry_write[e] = !fifo_full && (tail_index == (PW-1)'(e));
+    assign tag_enable[e]  = !rst_n || entry_write[e];
+
+    rse_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[e])
+    );
+
+    rse_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_enable[e]),
+      .test_enable (scan_en),
+      .gclk        (tag_clk[e])
+    );
+
+    // Load the beat
+    always_ff @(posedge entry_clk[e]) begin
+      fifo_group[e] <= group;
+      fifo_seq[e]   <= window_seq[lane_owner[lowest_lane]];
+      fifo_last[e]  <= window_seq[lane_owner[highest_lane]];
+      fifo_data[e]  <= input_data;
+    end
+
+    // Load the lane tags
+    always_ff @(posedge tag_clk[e]) begin
+      for (int i = 0; i < 4; i++)
+        if (!rst_n)
+          fifo_tag[e][i] <= 5'd0;
+        else
+          fifo_tag[e][i] <= input_tag[i];
     end
   end
 
