@@ -125,6 +125,22 @@ if {[file exists $trunk_script]} {
     mark_clock_network [clock_source_net $::trunk_clock] 0
 }
 
+# Add the nets behind the clock gates
+# The tree builder builds only the nets that it is given, so each gate of the trunk's regions would
+# otherwise drive its few hundred registers without a tree.
+if {[llength $::clock_tree_nets]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+        if {[llength $cell] && [get_property [lindex $cell 0] is_clock_gate]} {
+            set net [output_net $inst]
+            if {$net ne "NULL"} {
+                lappend ::clock_tree_nets [$net getName]
+            }
+        }
+    }
+    puts "clock tree: [llength $::clock_tree_nets] nets for the builder, taps and gate outputs"
+}
+
 # Hand the tree builder its settings
 # The skew limit keeps the builder from trading skew for timing. No root buffer is named, because the
 # builder then put one more stage on every path (the bank's latency went from 128 to 150 ps).
