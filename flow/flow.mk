@@ -177,17 +177,26 @@ test-check-floorplan: place-bank place-top
 		{ echo "test-check-floorplan: the checkpoint macro at 0.27 um from the west edge was not found"; exit 1; }
 	@echo "test-check-floorplan: the check found both planted faults of the top"
 
-# Show that the floorplan check fails on a top whose synthesized netlist lists every cell twice
-test-starting-utilization: place-top
-	@mkdir -p $(FLOW_BUILD)/rse/faults
-	@sed -n '/^ *[A-Za-z][A-Za-z0-9_]* [^ ]* *($$/p' $(call results,rse)/1_2_yosys.v > $(FLOW_BUILD)/rse/faults/doubled.v
-	@cat $(call results,rse)/1_2_yosys.v >> $(FLOW_BUILD)/rse/faults/doubled.v
+# Show that the floorplan check fails on a top whose synthesized cells come half a point over 52%
+# The clean check runs first, and flops are added to its netlist up to 52.5%, a figure that the band of 3
+# points around 52% of earlier releases accepted.
+UTILIZATION_FAULT = $(FLOW_BUILD)/rse/faults/utilization
+test-starting-utilization: place-top check-floorplan-bank
+	@mkdir -p $(UTILIZATION_FAULT)
+	@$(call level_make,rse) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_clean \
+		LOG_DIR=$(UTILIZATION_FAULT) CHECK_LEVEL=rse CHECK_DATABASE=$(call results,rse)/3_place.odb \
+		CHECK_BANK_AREA=$(call results,rse_bank)/cell_area.txt CHECK_SYNTH_NETLIST=$(call results,rse)/1_2_yosys.v \
+		> $(UTILIZATION_FAULT)/clean.log 2>&1 || true
+	python3 $(PROJECT_DIR)/tests/cases/utilization_over.py $(call results,rse)/1_2_yosys.v $(UTILIZATION_FAULT)/clean.log \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(UTILIZATION_FAULT)/over.v
 	@if $(call level_make,rse) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_faults \
-		CHECK_LEVEL=rse CHECK_DATABASE=$(call results,rse)/3_place.odb CHECK_BANK_AREA=$(call results,rse_bank)/cell_area.txt \
-		CHECK_SYNTH_NETLIST=$(FLOW_BUILD)/rse/faults/doubled.v > $(FLOW_BUILD)/rse/faults/check.log 2>&1; then \
-		echo "test-starting-utilization: the check passed a top with twice its synthesized cells"; exit 1; fi
-	@grep "FAIL starting utilization" $(FLOW_BUILD)/rse/faults/check.log
-	@echo "test-starting-utilization: the check failed on the doubled netlist"
+		LOG_DIR=$(UTILIZATION_FAULT) CHECK_LEVEL=rse CHECK_DATABASE=$(call results,rse)/3_place.odb \
+		CHECK_BANK_AREA=$(call results,rse_bank)/cell_area.txt CHECK_SYNTH_NETLIST=$(UTILIZATION_FAULT)/over.v \
+		> $(UTILIZATION_FAULT)/check.log 2>&1; then \
+		echo "test-starting-utilization: the check passed a top at 52.5%"; exit 1; fi
+	@grep "FAIL starting utilization 52.5" $(UTILIZATION_FAULT)/check.log || \
+		{ echo "test-starting-utilization: no failure at 52.5% in $(UTILIZATION_FAULT)/check.log"; exit 1; }
+	@echo "test-starting-utilization: the check failed on the netlist at 52.5%"
 
 # Checks of a level's floorplan, its placement, and its constraints in every mode
 # $(1) level
@@ -239,7 +248,7 @@ ci-early: ci-layout
 		--early $(call results,rse)/3_place.odb.def --out $(FLOW_BUILD)/early_top
 
 # Floorplan and scan targets of both placed levels, and the check's own test
-ci-floorplan: ci-layout test-check-floorplan
+ci-floorplan: ci-layout test-check-floorplan test-starting-utilization
 	$(call check_floorplan,rse_bank)
 	$(call check_floorplan,rse)
 

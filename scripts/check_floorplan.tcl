@@ -451,7 +451,7 @@ proc read_figure {file} {
 set synthesized [synthesized_cell_area $::env(CHECK_SYNTH_NETLIST)]
 
 # Check the starting utilization at the top
-# The synthesized cells of every level and all macros over the top's core must make 52%, within 3 points.
+# The synthesized cells of every level and all macros over the top's core must make at most 52%.
 # The spare cells are placed after synthesis, so the figure with them is reported only, as is the flat
 # figure of the placed design, which counts scan flops, port buffers and repair.
 if {$level eq "rse"} {
@@ -474,10 +474,10 @@ if {$level eq "rse"} {
     set flat [expr {100.0 * ($cell_area + $bank_count * $bank_cells + $macro_area) / $core_area}]
     puts [format "check_floorplan: synthesized %.1f um2 (top %.1f, banks %d x %.1f, macros %.1f) over a core of %.1f um2" \
         $starting $synthesized $bank_count $bank_synthesized $macro_area $core_area]
-    if {abs($utilization - 52.0) > 3.0} {
-        fail [format "starting utilization %.1f%%, expected 52%% within 3 points" $utilization]
+    if {$utilization > 52.0} {
+        fail [format "starting utilization %.2f%%, expected at most 52.0%%" $utilization]
     } else {
-        pass [format "starting utilization %.1f%%" $utilization]
+        pass [format "starting utilization %.2f%%" $utilization]
     }
     set spare_area 0.0
     set spare_count 0
@@ -488,7 +488,7 @@ if {$level eq "rse"} {
             incr spare_count
         }
     }
-    puts [format "check_floorplan: info starting utilization with spare cells %.1f%% (%d spare cells, %.1f um2)" \
+    puts [format "check_floorplan: info starting utilization with spare cells %.2f%% (%d spare cells, %.1f um2)" \
         [expr {100.0 * ($starting + $spare_area) / $core_area}] $spare_count $spare_area]
     puts [format "check_floorplan: info flat utilization %.1f%% at this placement" $flat]
 } else {

@@ -83,7 +83,7 @@ if {[catch {
     foreach entry $lines {
         lassign $entry verdict text
         if {[regexp {^starting utilization ([0-9.]+)%} $text -> figure]} {
-            row "starting utilization, synthesized cells and macros" "52% within 3 points" "$figure%" [expr {$verdict eq "ok"}]
+            row "starting utilization, synthesized cells and macros" "at most 52.0%" "$figure%" [expr {$verdict eq "ok"}]
             set found 1
         }
     }
@@ -91,7 +91,7 @@ if {[catch {
         error "no starting utilization in [option place_log]"
     }
 } problem]} {
-    row "starting utilization, synthesized cells and macros" "52% within 3 points" $problem 0
+    row "starting utilization, synthesized cells and macros" "at most 52.0%" $problem 0
 }
 
 # Outline, pin sides and scan chains of the final top
