@@ -44,6 +44,11 @@ proc is_memory {inst} {
     expr {[llength $cell] && [get_property [lindex $cell 0] is_memory]}
 }
 
+proc is_clock_gate {inst} {
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    expr {[llength $cell] && [get_property [lindex $cell 0] is_clock_gate]}
+}
+
 proc is_clock_buffer {inst} {
     set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
     expr {[llength $cell] && [get_property [lindex $cell 0] is_buffer]}
@@ -130,8 +135,7 @@ if {[file exists $trunk_script]} {
 # otherwise drive its few hundred registers without a tree.
 if {[llength $::clock_tree_nets]} {
     foreach inst [[ord::get_db_block] getInsts] {
-        set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
-        if {[llength $cell] && [get_property [lindex $cell 0] is_clock_gate]} {
+        if {[is_clock_gate $inst]} {
             set net [output_net $inst]
             if {$net ne "NULL"} {
                 lappend ::clock_tree_nets [$net getName]

@@ -50,28 +50,94 @@ if {$edge < [$die xMax]} {
 set centre_line [expr {([$die yMin] + [$die yMax]) / 2}]
 puts "clock trunk: regions [lmap region $regions { lindex $region 0 }]"
 
+# Name the part of the strip that a point lies in
+# A bank row is parted into the band north and the band south of its banks.
+set ::trunk_regions $regions
+set ::centre_line $centre_line
+proc region_key {x y} {
+    foreach region $::trunk_regions {
+        lassign $region name low high top
+        if {$x >= $low && ($x < $high || $high == [[[ord::get_db_block] getDieArea] xMax])} {
+            if {$top ne ""} {
+                return ${name}_[expr {$y >= $::centre_line ? "north" : "south"}]
+            }
+            return $name
+        }
+    }
+    error "clock trunk: no region at ($x $y)"
+}
+
+# Give each clock gate a copy in every region that its registers reach
+# The registers of a wide word follow their pins along the strip, so one gate of a spill buffer entry
+# reached 250 um and its tree came 190 ps later than the register taps. Each copy takes the registers of
+# one region, with the gate's enable and test enable, and stands at their centre.
+set copies 0
+foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} {
+        continue
+    }
+    set out [output_net $gate]
+    set groups {}
+    foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [pin_location $iterm] x y
+            dict lappend groups [region_key $x $y] $iterm
+        }
+    }
+    set keys [lsort -command {apply {{a b} {
+        upvar groups groups
+        expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+    }}} [dict keys $groups]]
+    foreach key $keys {
+        set sinks [dict get $groups $key]
+        set x [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks { lindex [pin_location $iterm] 0 }]] / [llength $sinks])}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap iterm $sinks { lindex [pin_location $iterm] 1 }]] / [llength $sinks])}]
+        if {$key eq [lindex $keys 0]} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$key"]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$out getName]_$key"]
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+}
+if {$copies} {
+    global_connect
+}
+puts "clock trunk: $copies copies of clock gates, one for each further region that a gate's registers reach"
+
 # Sort the registers into the regions, and the bank clock pins into their rows
-# The registers of a bank row are sorted into the band north and the band south of the banks.
+# Clock gates are sorted the same way into taps of their own, so that they are clocked a gate and its
+# tree ahead of the registers that hang on the register taps.
 set clock_net [clock_source_net $::trunk_clock]
 set registers {}
+set gates {}
 set bank_pins {}
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} {
         continue
     }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [pin_location $iterm] x y
+        dict lappend bank_pins [string map {_north "" _south ""} [region_key $x $y]] [pin_name $iterm]
+        continue
+    }
     lassign [pin_location $iterm] x y
-    foreach region $regions {
-        lassign $region name low high top
-        if {$x >= $low && ($x < $high || $high == [$die xMax])} {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                dict lappend bank_pins $name [pin_name $iterm]
-            } elseif {$top ne ""} {
-                dict lappend registers ${name}_[expr {$y >= $centre_line ? "north" : "south"}] [pin_name $iterm]
-            } else {
-                dict lappend registers $name [pin_name $iterm]
-            }
-            break
-        }
+    if {[is_clock_gate $inst]} {
+        dict lappend gates [region_key $x $y] [pin_name $iterm]
+    } else {
+        dict lappend registers [region_key $x $y] [pin_name $iterm]
     }
 }
 
@@ -84,13 +150,15 @@ set ::clock_taps {}
 foreach region $regions {
     lassign $region name low high top bottom
     set x [expr {($low + $high) / 2}]
-    set taps [list $name $centre_line registers]
+    set taps [list $name $centre_line registers $name $centre_line gates]
     if {$top ne ""} {
         set north [expr {$top + [dbu 1.5]}]
-        set taps [list ${name}_north $north registers ${name}_south [expr {$bottom - [dbu 1.5]}] registers $name $north banks]
+        set south [expr {$bottom - [dbu 1.5]}]
+        set taps [list ${name}_north $north registers ${name}_south $south registers $name $north banks \
+            ${name}_north $north gates ${name}_south $south gates]
     }
     foreach {members_of y kind} $taps {
-        set members [expr {$kind eq "banks" ? $bank_pins : $registers}]
+        set members [dict get [dict create registers $registers gates $gates banks $bank_pins] $kind]
         if {![dict exists $members $members_of]} {
             continue
         }
@@ -151,8 +219,6 @@ proc node_positions {from to step} {
 # from the branches only. Nodes stand at most 70 um apart. With longer steps the wire took a larger
 # share of the delay, which the pads of the nearer taps, cells alone, match at the slow corner only.
 # Shorter steps (45 um) added 25 ps of latency and more hold buffers.
-set ::trunk_regions $regions
-set ::centre_line $centre_line
 set ::trunk_cell $trunk_cell
 set step [dbu 70]
 set clock_port [lindex [get_property [get_clocks $::trunk_clock] sources] 0]
@@ -204,10 +270,10 @@ set hub [insert_chain hub [list $hub_x] $fed $hub_loads]
 set root_x [expr {$pin_x + [dbu 2]}]
 insert_chain feed [concat [list $root_x] [lrange [node_positions $root_x $hub_x $step] 0 end-1]] {} [list "[$hub getName]/A"]
 
-# Build trees below the register taps and for the other clocks
+# Build trees below the register and gate taps and for the other clocks
 dict for {name tap} $::clock_taps {
     lassign $tap buffer x kind
-    if {$kind eq "registers"} {
+    if {$kind in {registers gates}} {
         lappend ::clock_tree_nets [[output_net $buffer] getName]
     }
 }
@@ -267,7 +333,7 @@ proc block_latency {iterm scene} {
 }
 
 # Mean clock arrival below a net at one scene, from a sample of at most 100 sinks
-# A bank counts with its own latency added, so that it stands for its registers. Memories follow the
+# The sinks are found through buffers and clock gates. A bank counts with its own latency added, so that it stands for its registers. Memories follow the
 # registers that they hang beside and are left out.
 proc sink_mean {net scene} {
     set sinks {}
@@ -280,7 +346,7 @@ proc sink_mean {net scene} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[is_clock_buffer $inst]} {
+            if {[is_clock_buffer $inst] || [is_clock_gate $inst]} {
                 set next [output_net $inst]
                 if {$next ne "NULL"} {
                     lappend queue $next
