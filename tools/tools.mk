@@ -24,6 +24,24 @@ define EQUIVALENCE
 cd $(realpath $(1)) && eqcheck --config synth/$(2).yaml
 endef
 
+# Proof of one job with a summary of its report
+# $(1) working folder, $(2) job path without .yaml, $(3) label of the summary lines
+# The job's report lies beside it. The summary exits non-zero unless eqcheck proved the job.
+define PROVE
+(folder=$$(realpath -e $(1)) && cd $$folder && { eqcheck --config $(2).yaml > $(2).out 2>&1; status=$$?; \
+	report=$$(sed -n "s/^report_json: '\(.*\)'/\1/p" $(2).yaml); \
+	tclsh $(TOOLS_DIR)/equivalence_summary.tcl '$(3)' $$report $$status; })
+endef
+
+# Equivalence of two netlists of a level, register by register, with clock gates taken as enables
+# $(1) working folder, $(2) job path without .yaml, $(3) golden netlist, $(4) candidate netlist,
+# $(5) folder of the candidate's level, whose synthesis job gives libraries and clocks, $(6) label
+# Paths after the first are relative to the working folder.
+define NETLIST_EQUIVALENCE
+(folder=$$(realpath -e $(1)) && cd $$folder && tclsh $(TOOLS_DIR)/netlist_job.tcl $(2) $(3) $(4) $(5)) && \
+	$(call PROVE,$(1),$(2),$(6))
+endef
+
 # Layout commands for scripts of the flow
 PNR_BATCH = $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS)
 
