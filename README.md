@@ -99,6 +99,7 @@ the hand-off views.
 | cells, about 48,000 | 57,248 synthesized at the top and 623 in each bank; 69,735 at the top after layout, fill and tap cells aside | sign-off `size` |
 | `BUFFER_DEPTH` from 2 to 6 | 4 | [runs/buffer_depth.rst](runs/buffer_depth.rst) |
 | equivalence, RTL to synthesis to placement to the routed netlist | proved at both levels | `make ci-flow`, sign-off `equiv`, `rtl` |
+| function of the top unchanged from release 1.2, with the clock gates of the engine's register groups | proved from reset, `scan_en` low, 12,633 registers paired | `make release-equivalence`, [runs/release_1.3_equivalence.rst](runs/release_1.3_equivalence.rst) |
 
 The record of each run is in [runs/](runs/): [route_2.rst](runs/route_2.rst) has the first whole sign-off
 of the top and the supply-grid fix, [clock_trunk.rst](runs/clock_trunk.rst) the clock trunk against the stock
@@ -190,6 +191,7 @@ records.
 | `make flat-timing` | setup at SS and hold at SS and FF across both levels in every mode, against the top's own run |
 | `make clock-report` | clock arrival at the port registers and the macros of both levels, at SS and FF |
 | `make reset-four-state` | a four-state simulation in which no control output may be unknown after reset |
+| `make release-equivalence` | synthesizes the top of release 1.2 from the checkout's history and proves the current RTL equal to it, through both synthesized netlists; `make test-release-equivalence` shows that the proof fails on a planted fault in a gated group |
 | `make targets` | the target figures that the sign-off command does not measure |
 | `make sim`, `make bench-four-state` | the twelve testbench runs in Verilator, and again in the four-state simulator |
 | `make mutant-proofs` | the proofs that two surviving mutants change nothing at the ports, and the check of a third to a depth of 13 cycles |
