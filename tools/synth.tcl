@@ -33,6 +33,11 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
     set blackboxes $::env(SYNTH_BLACKBOXES)
 }
 set rtl_options [list -top $top -unit_per_file]
+
+# Keep the named modules apart, for an area breakdown by module
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP_MODULES)
+}
 foreach box $blackboxes {
     lappend rtl_options -blackbox $box
 }
