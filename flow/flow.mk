@@ -287,3 +287,25 @@ timing-top: place-top
 
 equivalence-top: synth-top
 	$(call EQUIVALENCE,$(FLOW_BUILD)/rse,equivalence)
+
+# Area of the synthesized top by module and by kind of cell
+# The engine's units and the top's other modules are kept apart in a synthesis of their own, so that each
+# unit's flops, hold multiplexers, clock gates, buffers and other logic can be counted. The top's own
+# synthesis flattens them, so its total differs by a few percent.
+AREA_BUILD = $(FLOW_BUILD)/area_breakdown
+AREA_MODULES = rse_engine rse_frontend rse_spill_orders rse_spill_input rse_fill_orders rse_fill_output rse_l2_port \
+	rse_store_control rse_bist rse_regs rse_apb rse_checkpoint_store
+AREA_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[LR]_1x_220121a.lef)
+
+.PHONY: area-breakdown
+area-breakdown: bank-views synth-top
+	@mkdir -p $(AREA_BUILD)
+	$(LAYOUT) DESIGN_CONFIG=$(FLOW_DIR)/rse/config.mk WORK_HOME=$(AREA_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
+		RESULTS_DIR=$(AREA_BUILD)/results LOG_DIR=$(AREA_BUILD)/logs REPORTS_DIR=$(AREA_BUILD)/reports \
+		OBJECTS_DIR=$(AREA_BUILD)/objects DONT_USE_CELLS="$(FLOW_DONT_USE)" SYNTH_KEEP_MODULES="$(AREA_MODULES)" \
+		$(SYNTHESIZE) > $(AREA_BUILD)/synth.log 2>&1 || (tail -30 $(AREA_BUILD)/synth.log; exit 1)
+	python3 $(PROJECT_DIR)/scripts/area_breakdown.py --netlist $(AREA_BUILD)/synth/rse.v --top rse \
+		--lef $(AREA_LEFS) --macros rse_bank fakeregfile_32x46 | tee $(AREA_BUILD)/breakdown.txt
+	@echo "area-breakdown: the top's own synthesis, flat"
+	python3 $(PROJECT_DIR)/scripts/area_breakdown.py --netlist $(FLOW_BUILD)/rse/synth/rse.v --top rse \
+		--lef $(AREA_LEFS) --macros rse_bank fakeregfile_32x46 | tail -2 | tee -a $(AREA_BUILD)/breakdown.txt
