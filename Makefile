@@ -26,6 +26,7 @@ help:
 	@echo "make place-bank    store bank through detailed placement"
 	@echo "make place-top     top level through detailed placement"
 	@echo "make area-breakdown  area of the synthesized top by module and by kind of cell"
+	@echo "make congestion-map  map of the top's global-route congestion, as text"
 	@echo "make final-top     both levels through routing to GDS"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, scan chains, SPEF, SDC by mode, pins of both levels and the top's spare cells in build/handoff"
 	@echo "make signoff       both levels to GDS, the sign-off command on each and the project's own checks"

@@ -309,3 +309,11 @@ area-breakdown: bank-views synth-top
 	@echo "area-breakdown: the top's own synthesis, flat"
 	python3 $(PROJECT_DIR)/scripts/area_breakdown.py --netlist $(FLOW_BUILD)/rse/synth/rse.v --top rse \
 		--lef $(AREA_LEFS) --macros rse_bank fakeregfile_32x46 | tail -2 | tee -a $(AREA_BUILD)/breakdown.txt
+
+# Map of the top's global-route congestion, from the router's report of its first global route
+# CONGESTION_REPORT may name another build's report.
+CONGESTION_REPORT ?= $(FLOW_BUILD)/rse/reports/congestion.rpt
+
+.PHONY: congestion-map
+congestion-map:
+	python3 $(PROJECT_DIR)/scripts/congestion_map.py $(CONGESTION_REPORT)
