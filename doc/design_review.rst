@@ -617,6 +617,105 @@ from release 1.1, that no cell moved, that only filler and decap cells were remo
 left special. The copy of a block via (as against a library via) is never taken, since release 1.1's
 signal nets use library vias alone, so that branch is untested.
 
+Review of the clock gates and spare cells of release 1.3
+--------------------------------------------------------
+
+Release 1.3 clocks the wide registers and array entries of five engine units (``rse_l2_port``,
+``rse_fill_output``, ``rse_fill_orders``, ``rse_frontend`` and ``rse_spill_input``) through
+``rse_clock_gate``, with ``scan_en`` as the gates' test enable, and adds fixed spare cell groups to the top.
+A review that had no part in the change read the commits from be31700 to eacb1b0, the last of which hands
+the tree builder the output net of every gate. It compared each gated group with the enable multiplexer it
+replaced, ran the sign-off bench (16 of 16 items pass), ``make reset-four-state`` (passes), the mutant
+proofs with and without their planted faults, and three hand mutants of the gated RTL in a copy. It read the
+tree logs and reports of two layouts of the top, one built from 8572da0 and one from eacb1b0, and on the
+second it ran the scan shift simulation and the sign-off command's ``structure`` and ``electrical`` checks,
+which pass. Its ``clocks`` and ``constrained`` checks had not finished when this was written. An
+induction proof of the old against the new ``rse_fill_output`` did not close within 15 minutes and is not
+counted. The review did not run ``make flat-timing``, equivalence, LVS or a whole sign-off, and it did not
+re-derive the specification's budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - case
+     - severity
+     - finding and fix
+     - covered by
+   * - Clock tree of the top built from 8572da0
+     - high
+     - The tree builder builds only the nets it is given, which were the trunk's register taps. Thirteen
+       ``ICGx1`` gates drove their registers with no tree, 256 to 304 clock pins each (the L2 request
+       queue, fill buffer and fill output queue entries). The slew at a register reached 4,288 ps, the
+       column tap's registers arrived at 1,663 to 1,929 ps, the trunk padded every other tap to about
+       1,960 ps with 73 to 100 buffers each, and setup missed by 468 ps after the tree. Fixed by eacb1b0,
+       which adds each gate's output net to the builder's nets. The trees behind the gates then have 1 to 5
+       levels, 45 to 180 ps of latency and at most 37.5 ps of slew at a register.
+     - the tree step's log of the layout built from eacb1b0 (``CTS-0901`` lines)
+   * - Registers behind a gate against the free registers of the same tap
+     - medium
+     - The trunk sorts a gate's clock pin into a register tap as if it were a register, so the registers
+       behind the gate are clocked a gate and a tree later than the free registers of that tap. In the
+       layout built from eacb1b0, ``u_engine.u_spill_input.fifo_data[2][60]`` is clocked at 713 ps and
+       ``u_engine.u_store_control.bank_data[515]`` at 359 ps (setup skew 368 ps, hold skew 396 ps).
+       After the tree 8,915 ends missed hold, the worst by 252 ps at the scan input of
+       ``u_spill_input.fifo_data[0][231]``, which chain 2 reaches from the free flop
+       ``u_store_control.deferred_data[101]``, because chains are ordered by location. The repair stopped
+       at its limit of 12,271 buffers with 5 ends still short (worst -167 ps), and after global routing it
+       added 10,357 more for 5,934 ends. The routed top holds 27,771 timing repair buffers, where the trunk's
+       run record counts 1,678 hold buffers. After global routing, setup missed by 188 ps at
+       ``u_spill_input.head_last_seq[6]`` before repair, and the final top meets it by 5.9 ps. The
+       sign-off timing reports read (``func`` at SS and FF, ``shift`` and ``bist`` at SS) meet hold, the
+       worst by 7.9 ps in ``func`` at FF, so the cost is the skew and the buffers. Open. The
+       proposed fix gives the gates of each region a tap of their own, fed ahead of the register taps, and
+       lets the tap balance measure the registers through the gates, so that gated and free registers of a
+       region reach the same target within the builder's 10 ps. The tree and hold repair must then be run
+       again and their hold buffers counted against the figure above.
+     - the finish report's clock skew and the repair lines of the tree and global-route logs; ``make
+       clock-report`` and ``make flat-timing`` on the next layout
+   * - Specification, Clocks and Clock tree
+     - document fault
+     - The Clocks section still places clock gates only in the banks, and the Clock tree section says
+       nothing of the gates at the top. Neither names the gated groups, their enables, or the groups whose
+       enable adds ``!rst_n`` so that their synchronous reset still acts. Open. A table of the gated groups
+       with their enables, and the way the trunk and the tree builder treat a gate, belong in those
+       sections.
+     - not applicable
+   * - Integration notes, Spare cells, count of groups
+     - document weakness
+     - The notes give 80 groups as 1.02% of 9,449 um2. The layout built from eacb1b0 logs ``48881 cells of
+       8484.6 um2, 1% is 84.8 um2, 70 groups of 1.210 um2 wanted`` and then ``960 cells in 80 groups, 96.81
+       um2, 1.14% of the standard cells``. The script counts the floorplanned netlist after the scan swap,
+       not the synthesized cells that its comment names, and a square grid over the 5:1 strip changes its
+       count a whole row or column of points at a time. Open. The notes should give the basis and the figure
+       as the script measures it.
+     - the spare-cell lines of the global placement log
+   * - Planted faults of the mutant proofs
+     - test weakness
+     - With ``MUTANT_PROOF_PLANT=1``, ``spill_pop_order`` and ``checkpoint_read_written`` end as
+       ``DONE (UNKNOWN)``: the base case passes to depth 4 and only the induction step fails, which shows
+       no trace of the fault. The make step counts any result other than a pass as caught. The same holds
+       at be31700, so the release did not cause it. Open. The planted run should require ``DONE (FAIL)``
+       from the base case, with a depth that reaches the fault.
+     - ``make -f tb/bench.mk mutant-proofs MUTANT_PROOF_PLANT=1``
+
+The review found sound: the load condition of each gated group (the request queue, read tracking, fill buffer
+data and fill buffer flags of the L2 port, the fill output queue data and tags, the fill order entries and
+group register, the checkpoint tops and front-end state, and the spill input entries and their tags), which
+equals the old enable in every cycle, with reset winning over a load as before and the data without reset
+loaded in exactly the cycles that it was; the commit bits and lane flags left on the free clock, because a
+retire or a cancel changes them between loads; enables that come from registers, the synchronized reset and
+the static ``mbist_en`` alone, none from a port of the working file or the L2 channel, and no gated register
+on a timing exception; and the gates' test enable, with every chain shifting through the gated flops in the
+scan shift simulation of the routed top. A hand mutant that drops the send term from the request queue's load
+fails four of the twelve runs. Two others, which drop ``!rst_n`` from the spill input tag gates and the write
+strobe from the checkpoint top gates, pass the bench (the first also passes ``make reset-four-state``),
+because the tags of an empty entry and the top of a tag that is not live are never read. In the layout built
+from eacb1b0, the 960 spare cells stand ``FIXED`` at the places that ``spare_cells.txt`` lists, none of them
+is on a chain, the 12 chains hold 1,158 or 1,159 flops each, and the sign-off structure check passes with no
+constant output, unread input or undriven pin reported. The treatment of the spare cells by equivalence, the
+RTL comparison and LVS is still unchecked.
+
 Memory BIST and parity
 ----------------------
 
