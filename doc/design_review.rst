@@ -666,13 +666,15 @@ re-derive the specification's budgets.
        run record counts 1,678 hold buffers. After global routing, setup missed by 188 ps at
        ``u_spill_input.head_last_seq[6]`` before repair, and the final top meets it by 5.9 ps. The
        sign-off timing reports read (``func`` at SS and FF, ``shift`` and ``bist`` at SS) meet hold, the
-       worst by 7.9 ps in ``func`` at FF, so the cost is the skew and the buffers. Open. The
-       proposed fix gives the gates of each region a tap of their own, fed ahead of the register taps, and
-       lets the tap balance measure the registers through the gates, so that gated and free registers of a
-       region reach the same target within the builder's 10 ps. The tree and hold repair must then be run
-       again and their hold buffers counted against the figure above.
-     - the finish report's clock skew and the repair lines of the tree and global-route logs; ``make
-       clock-report`` and ``make flat-timing`` on the next layout
+       worst by 7.9 ps in ``func`` at FF, so the cost is the skew and the buffers. Fixed by 0f699f3, which
+       gives the gates of each region taps of their own and has the tap balance measure the registers
+       through the gates. A gate whose registers reach further regions gets a copy in each (37 copies),
+       because one spill buffer gate reached 250 um and its tap came 190 ps after the others. In the
+       layout of 0f699f3 the tap means at SS lie between 303 and 386 ps before padding, the taps take 0 to
+       5 pad buffers, setup after the tree is +37.0 ps, and hold repair inserts 4,403 buffers after the
+       tree and 2,199 after global routing (6,602 against 22,628).
+     - the tap balance and repair lines of the tree and global-route logs of the layout of 0f699f3;
+       ``make clock-report`` and ``make flat-timing`` in the release sign-off
    * - Specification, Clocks and Clock tree
      - document fault
      - The Clocks section still places clock gates only in the banks, and the Clock tree section says
