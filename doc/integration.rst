@@ -499,11 +499,13 @@ east. Every input of a group, the flop's ``D``, ``SI``, ``SE`` and ``CLK`` inclu
 group's own tie cell, and every output is left open. The flop's clock is tied low, so it is on no clock
 net and the clock tree does not reach it.
 
-The number of groups is set when the layout is built. 1% of the standard-cell area before placement is taken
-as the spare area, and a square grid of points is laid over the core with its pitch chosen so that the
-points clear of the macros and their halos come nearest to that area. On the floorplanned top of the last
-release this gave 80 groups of 12 cells (1.21 um2 each), 960 cells and 96.8 um2 in all, 1.02% of the 9,449
-um2 of standard cells, on a pitch of 15.0 um.
+The number of groups is set when the layout is built. The spare area is 1% of the standard-cell area of
+the floorplanned netlist, after the scan flops have replaced the plain ones, and a square grid of points is
+laid over the core with its pitch chosen so that the points clear of the macros and their halos come nearest
+to that area. Because the grid is square over a 5:1 strip, its count moves by a row or a column of points at
+a time. On the top of release 1.3 the script logs ``48881 cells of 8484.6 um2, 1% is 84.8 um2, 70 groups of
+1.210 um2 wanted`` and places 80 groups of 12 cells on a pitch of 15.0 um: 960 cells and 96.8 um2, 1.14% of
+that area.
 
 The groups are placed before the first global placement. Each is a cluster of about 1.5 x 1.6 um on legal,
 free sites within 2.16 um of its grid point, clear of the macro halos, the tap cells, placement blockages

@@ -694,7 +694,38 @@ Clocks
 ``clk`` clocks the whole block except the APB slave, which runs on ``pclk``. ``pclk`` is asynchronous to
 ``clk`` in ``func`` and ``bist``. In ``shift`` both run at 10 ns from the tester and are timed together.
 Clock gates are ``rse_clock_gate`` instances, also enabled by ``scan_en`` so that shift reaches the
-flops behind them. In each bank the request and read registers are gated with their valid bits.
+flops behind them. In each bank the request and read registers are gated with their valid bits. In the
+engine, the wide registers and array entries that load under a condition are gated with that condition in
+place of a hold multiplexer, because the library has no flip-flop with an enable:
+
+=================================  ======================================  =====================================
+unit and group                     bits                                    gate enable
+=================================  ======================================  =====================================
+L2 port, request queue entry       5 x 304 (write, address, mask, data)    ``(!queue_full | send)`` and the
+                                                                           tail is the entry
+L2 port, read tracking entry       16 x 40                                 ``send & head_read`` and the track
+                                                                           tail is the entry
+L2 port, fill buffer data          4 x 256                                 ``store_response`` and the buffer
+                                                                           tail is the entry
+L2 port, fill buffer flags         4 x 41 (error, information)             as the data, or ``!rst_n``
+fill output, queue entry data      4 x 260                                 the tail is free and is the entry
+fill output, queue entry tag       4 x 24 (tag, last)                      as the data, or ``!rst_n``
+fill orders, order entry           16 x 61                                 ``push`` without a cancel and the
+                                                                           tail is the entry, or ``!rst_n``
+fill orders, group register        63                                      the group is empty or issues, or
+                                                                           ``!rst_n``
+front end, checkpoint top          32 x 16                                 ``ckpt_wr_en`` for the tag, or
+                                                                           ``!rst_n``
+front end, stack state             56 (``bof``, ``sof``, ``sol``,          ``restore_read | accepted``, or
+                                   ``top_fe``, ``offset``)                 ``!rst_n``
+spill input, buffer entry          4 x 288 (group, sequence, last, data)   not full and the tail is the entry
+spill input, buffer entry tags     4 x 20                                  as the entry, or ``!rst_n``
+=================================  ======================================  =====================================
+
+A group with a synchronous reset has ``!rst_n`` in its gate's enable, so that the reset still acts. Every
+enable is computed from registers, the synchronized reset and the static ``mbist_en``, and none from a port
+of the working file, the L2 channel or the branch port, since a gate checks its enable a gate and a tree
+before the registers behind it are clocked. Port registers stay on the free clock.
 
 Resets
 ~~~~~~
@@ -885,11 +916,16 @@ Clock tree
 runs along that line to a hub midway between the outermost taps, and from the hub one branch runs west and
 one east. Where a bank row covers the centre line, the nodes stand just north of the banks. Each region has
 a tap for its registers (the west end, the bands of each bank row and the central column), and each bank row
-has one more tap for the clock pins of its four banks. The tree builder builds only below the register
-taps.
+has one more tap for the clock pins of its four banks. The clock gates of each region, or of each band of
+a bank row, hang on a gate tap of their own, fed from the same trunk node as the register tap. A gate
+whose registers reach into further regions (the registers of a wide word follow their pins along the
+strip) is copied once for each such region, with the same enable and test enable, and each copy stands at
+the centre of its region's registers. The tree builder builds below the register and gate taps and behind
+every gate.
 
 Once the trees stand, each tap is padded with buffers until its registers reach the latest tap at the slow
-corner. A bank tap counts each bank's own clock latency from its timing view, so that the bank's registers
+corner. A gate tap is measured at the registers behind its gates, so that gated and free registers are
+clocked together. A bank tap counts each bank's own clock latency from its timing view, so that the bank's registers
 and the top's registers see the same edge. The two outermost taps sit at the ends of branches of equal
 length, so the pads of the nearer taps stay short and the balance also holds at the fast corner. All
 nets and buffers of the clock networks are kept out of timing repair.
