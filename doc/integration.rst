@@ -391,12 +391,11 @@ stops it without setting done.
 Scan
 ----
 
-The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``. In release 1.1 each holds 1,157 or 1,158
-flops. Each bank carries one segment of 159 flops on one of the top's chains: chain 5 holds banks 3 to 7
-and chain 6 banks 0 to 2. In release 1.2, ECO 1 adds the 18 flops of the BIST fail map to chain 10, the
-chain of the nearest BIST register, which then holds 1,175 flops, 1.6% above the shortest chain and within
-the 5% balance. The scan description of the
-hand-off gives the order of every chain.
+The block has 12 chains from ``scan_in[i]`` to ``scan_out[i]``. In release 1.3 each holds 1,158 or 1,159
+flops, the 18 flops of the BIST fail map included. Each bank carries one segment of 159 flops on chain 5
+or chain 6. The registers behind the engine's clock gates shift like any other, because ``scan_en`` opens
+every gate. The spare flops are on no chain. The scan description of the hand-off gives the order of
+every chain.
 Chain 0 begins with the flops of the APB slave and passes to ``clk`` through one lockup latch. Every scan
 flop of the kit drives its next scan input from QN, so a chain inverts when it holds an odd number of
 flops.
@@ -453,22 +452,11 @@ simulation of the routed netlist measures.
 Release database
 ----------------
 
-Release 1.2 is the routed top of release 1.1 with ECO 1, which adds the BIST fail map (the Centralia-RSE
-interface, section BIST registers). The RTL, constraints and flow scripts of release 1.1 are kept as they
-are, and make still rebuilds the routed databases of release 1.1 from them. ECO 1 is a script on the routed
-top. It places the new cells in free sites beside the BIST result register and the APB read path, and
-moves or removes no cell except the filler that it takes out to make room, which it lists. It leaves the
-banks untouched and takes the wires off only the nets that it changes. It routes those nets with every
-other net held in place, so no other wire moves, and it keeps the clock nets' rule spacing and every net's
-global-route guides. The 18 new flops are scan flops. The RTL and testbench changes of the ECO are kept as
-patches, which make applies to a copy of the sources.
-
-``make eco`` builds the ECO database, which is release 1.2, from the routed top of release 1.1, and
-rebuilds that first if needed. The ECO is signed off on its own, with the top's limits. The run record of
-ECO 1 gives the cells added and the nets rerouted.
-
-Releases up to 1.2 carry no spare cells, so ECO 1 needed new base layers. Layouts built from the current
-sources carry spare cells (see Spare cells), so that a later change can be made in metal alone.
+Release 1.3 is built from its own sources: make rebuilds both levels from RTL to GDS. It has the
+function of release 1.2, whose BIST fail map (the Centralia-RSE interface, section BIST registers) was an
+ECO on the routed top of release 1.1 and is now part of the RTL, on the same outline, pins and pin order.
+Its layout is new: the engine's wide registers load on clock gates, and the top carries spare cells (see
+Spare cells), so that a later change can be made in metal alone.
 
 Spare cells
 -----------
@@ -539,27 +527,25 @@ line per cell: name, master, x and y of the lower-left corner in um, and group.
 Hand-off files
 --------------
 
-``make handoff`` builds the ECO database and the bank's routed database and writes the files below to
-``build/handoff/rse`` and ``build/handoff/rse_bank``. The top's files cover the whole block. Most of them
-come from the ECO database. The LEF and the pin files stay those of release 1.1, because ECO 1 changes no
-pin, port or outline. The bank is the same in both releases, so all of its files come from its own routed
-database. The bank's files are needed only if you time or check the top with the banks as separate blocks.
+``make handoff`` builds both routed databases and writes the files below to ``build/handoff/rse`` and
+``build/handoff/rse_bank``. The top's files cover the whole block. The bank's files are needed only if you
+time or check the top with the banks as separate blocks.
 
 ========================================  =============================================  ==========================
 file (top; the bank's are named alike)    contents                                       top's file taken from
 ========================================  =============================================  ==========================
-``rse.gds``                               layout with the banks merged                   ECO database
-``rse.lef``                               abstract with pins, blockages and supplies     routed top of release 1.1
-``rse_slow.lib``, ``rse_fast.lib``,       timing model of the ports at SS (0.63 V,       ECO database
+``rse.gds``                               layout with the banks merged                   routed top
+``rse.lef``                               abstract with pins, blockages and supplies     routed top
+``rse_slow.lib``, ``rse_fast.lib``,       timing model of the ports at SS (0.63 V,       routed top
 ``rse_typical.lib``                       100 C), FF (0.77 V, 0 C) and TT (0.70 V,
                                           25 C), one file each
-``rse.v``                                 scan-inserted, routed netlist                  ECO database
-``rse_scan.txt``                          scan chains, see Scan description              ECO database
-``rse_spare_cells.txt``                   spare cells, see Spare cells (top only)        top's layout
-``rse.spef``                              extracted parasitics of the routed level       ECO database
-``rse_func.sdc``, ``rse_bist.sdc``,       constraints of one mode each, plain SDC        ECO database
+``rse.v``                                 scan-inserted, routed netlist                  routed top
+``rse_scan.txt``                          scan chains, see Scan description              routed top
+``rse_spare_cells.txt``                   spare cells, see Spare cells (top only)        routed top
+``rse.spef``                              extracted parasitics of the routed level       routed top
+``rse_func.sdc``, ``rse_bist.sdc``,       constraints of one mode each, plain SDC        routed top
 ``rse_shift.sdc``
-``rse_pins_north.txt``,                   pins of each edge in order, with layer and     routed top of release 1.1
+``rse_pins_north.txt``,                   pins of each edge in order, with layer and     routed top
 ``rse_pins_south.txt``,                   position in um
 ``rse_pins_west.txt``
 ========================================  =============================================  ==========================
