@@ -39,11 +39,16 @@ puts ""
 puts "clock report: $level at the $corner corner in mode $mode"
 
 # Arrival at a clock pin, midway between early and late
+# A pin behind a clock gate whose enable the mode's constants hold at 0 gets no edge, which the timer
+# gives as an infinite arrival. It returns "shut".
 proc arrival {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {![string is double -strict $early] || ![string is double -strict $late]} {
         return ""
+    }
+    if {abs($early) > 1e12 || abs($late) > 1e12 || $early != $early || $late != $late} {
+        return shut
     }
     expr {($early + $late) / 2.0}
 }
@@ -92,6 +97,7 @@ puts ""
 puts [format "%-8s %9s %9s %9s %9s %9s %9s" clock registers "min ps" "mean ps" "max ps" "skew ps" "bound ps"]
 set clock_names {}
 set sinks {}
+set shut {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set times {}
@@ -102,6 +108,10 @@ foreach clock [all_clocks] {
         set time [arrival $pin]
         if {$time eq ""} {
             fail "register clock pin [get_full_name $pin] has no arrival of $name"
+            continue
+        }
+        if {$time eq "shut"} {
+            dict incr shut $name
             continue
         }
         lappend times $time
@@ -117,6 +127,9 @@ foreach clock [all_clocks] {
     dict set clock_bounds $name [bound $period]
     lappend clock_names $name
     puts [format "%-8s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $name $count $low $mean $high [expr {$high - $low}] [bound $period]]
+    if {[dict exists $shut $name]} {
+        puts "clock report: $name: [dict get $shut $name] registers behind clock gates that the constants of mode $mode hold shut, left out"
+    }
 }
 
 # Keep the mean latency behind each clock port for the level above
@@ -207,7 +220,7 @@ foreach name $clock_names {
     set misses {}
     foreach label [dict get $port_groups $name] {
         set time [arrival [dict get $port_registers $label]]
-        if {$time eq ""} {
+        if {$time eq "" || $time eq "shut"} {
             fail "port register $label has no arrival of $name"
             continue
         }
@@ -379,7 +392,7 @@ foreach instance [get_cells *] {
         }
         set name [get_name [lindex $clocks 0]]
         set time [arrival $pin]
-        if {$time eq "" || $name ni $clock_names} {
+        if {$time in {"" shut} || $name ni $clock_names} {
             fail "macro clock pin $label has no arrival of $name or $name has no mean"
             continue
         }
