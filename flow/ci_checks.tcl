@@ -1,5 +1,69 @@
 # Checks of a floorplan or a placed level
 
+# Whether a register's clock stops at a clock gate, so that it has no clock in this mode
+proc gate_held_shut {inst} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+        return 0
+    }
+    set net [$clock_pin getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        set cell [get_lib_cells -quiet */[[$source getMaster] getName]]
+        if {![llength $cell]} {
+            return 0
+        }
+        if {[get_property [lindex $cell 0] is_clock_gate]} {
+            set gate_pin [sta::find_pin "[$source getName]/CLK"]
+            return [expr {[llength [get_property $gate_pin clocks]] > 0 && ![llength [get_property [sta::find_pin "[$inst getName]/CLK"] clocks]]}]
+        }
+        if {![get_property [lindex $cell 0] is_buffer] && ![get_property [lindex $cell 0] is_inverter]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
+}
+
+# Whether an untimed endpoint belongs to such a register, or is the scan input fed by one
+proc behind_shut_gate {name} {
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    if {[gate_held_shut $inst]} {
+        return 1
+    }
+    if {$pin_name ne "SI"} {
+        return 0
+    }
+    set net [[$inst findITerm SI] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[[$source getMaster] isSequential]} {
+            return [gate_held_shut $source]
+        }
+        set input [$source findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
 source $::env(SCRIPTS_DIR)/util.tcl
 set stage $::env(CHECK_STAGE)
 if {$stage ni {floorplan placement constraints}} {
@@ -97,9 +161,27 @@ if {$stage eq "constraints"} {
     # Look for unconstrained endpoints
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
+    # A register behind a clock gate that the mode's constants hold shut has no clock, so its data and scan
+    # inputs, and the scan input of the flop after it in a chain, are left untimed. Those are counted apart.
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
-    if {[regexp -nocase {unconstrained} $text]} {
-        fail "unconstrained endpoints in mode $mode:\n[string range $text 0 2000]"
+    set untimed {}
+    set shut 0
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {$name eq "" || [regexp -nocase {unconstrained endpoints} $name]} {
+            continue
+        }
+        if {[behind_shut_gate $name]} {
+            incr shut
+        } else {
+            lappend untimed $name
+        }
+    }
+    if {$shut} {
+        puts "ci_checks: info $shut endpoints of registers behind clock gates that the constants of mode $mode hold shut"
+    }
+    if {[llength $untimed]} {
+        fail "unconstrained endpoints in mode $mode:\n[join [lrange $untimed 0 40] \n]"
     } else {
         pass "every endpoint is constrained in mode $mode"
     }

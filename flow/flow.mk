@@ -248,7 +248,7 @@ ci-early: ci-layout
 		--early $(call results,rse)/3_place.odb.def --out $(FLOW_BUILD)/early_top
 
 # Floorplan and scan targets of both placed levels, and the check's own test
-ci-floorplan: ci-layout test-check-floorplan test-starting-utilization
+ci-floorplan: ci-layout test-check-floorplan test-starting-utilization test-ci-constraints
 	$(call check_floorplan,rse_bank)
 	$(call check_floorplan,rse)
 
@@ -317,3 +317,17 @@ CONGESTION_REPORT ?= $(FLOW_BUILD)/rse/reports/congestion.rpt
 .PHONY: congestion-map
 congestion-map:
 	python3 $(PROJECT_DIR)/scripts/congestion_map.py $(CONGESTION_REPORT)
+
+# Show that the constraint check still fails on an untimed register that no clock gate holds shut
+# The planted constraints leave out the APB clock, in mode bist, where 1,282 endpoints behind gates held
+# shut by mbist_en are counted apart.
+test-ci-constraints: place-top
+	@mkdir -p $(FLOW_BUILD)/rse/faults
+	bash $(PROJECT_DIR)/tests/cases/constraints_no_pclk.sh $(PROJECT_DIR)/constraints/rse.sdc $(FLOW_BUILD)/rse/faults/no_pclk.sdc
+	@if SIGNOFF_MODE=bist $(call level_make,rse) run RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_constraints_fault \
+		CHECK_STAGE=constraints CHECK_DATABASE=$(call results,rse)/3_place.odb SDC_FILE=$(FLOW_BUILD)/rse/faults/no_pclk.sdc \
+		> $(FLOW_BUILD)/rse/faults/ci_constraints.log 2>&1; then \
+		echo "test-ci-constraints: the check passed constraints without the APB clock"; exit 1; fi
+	@grep -q "ci_checks: FAIL unconstrained endpoints in mode bist" $(call results,rse)/../logs/ci_constraints_fault.log || \
+		{ echo "test-ci-constraints: no unconstrained endpoint reported"; exit 1; }
+	@echo "test-ci-constraints: PASS, the check failed on the untimed APB registers"
