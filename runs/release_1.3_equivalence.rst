@@ -3,7 +3,7 @@ Equivalence of release 1.3 with release 1.2
 
 Release 1.3 clocks the large register groups of the engine (the L2 port's request queue, read tracking
 and fill buffer, the fill output queue, the fill order queue, and the front end's checkpoint tops and
-state) on clock gates of their own in place of enable multiplexers. The function at the ports must stay
+state, and the spill input buffer) on clock gates of their own in place of enable multiplexers. The function at the ports must stay
 that of release 1.2, whose RTL is commit 2b84181. ``make release-equivalence`` proves it, and you can run
 it from any checkout that holds that commit.
 
@@ -48,27 +48,33 @@ release 1.3 behaves from reset as the RTL of release 1.2 does, and as its own RT
 
 ::
 
-   release-equivalence 1.2: proved (exit 0) in 28 s
+   release-equivalence 1.2: proved (exit 0) in 31 s
    release-equivalence 1.2: 1609 of 1609 points compared, 0 differences
-   release-equivalence 1.3: proved (exit 0) in 27 s
-   release-equivalence 1.3: 1870 of 1870 points compared, 0 differences
-   release-equivalence 1.2-1.3: proved (exit 0) in 11 s
-   release-equivalence 1.2-1.3: 12633 registers paired, 6026 of them under another cell name, unpaired 0 in the golden and 87 in the candidate, clock gates taken as enables 0 and 87
+   release-equivalence 1.3: proved (exit 0) in 26 s
+   release-equivalence 1.3: 1894 of 1894 points compared, 0 differences
+   release-equivalence 1.2-1.3: proved (exit 0) in 22 s
+   release-equivalence 1.2-1.3: 12633 registers paired, 7258 of them under another cell name, unpaired 0 in the golden and 95 in the candidate, clock gates taken as enables 0 and 95
    release-equivalence 1.2-1.3: 26875 of 26875 points compared, 0 differences
    release-equivalence: PASS, the top of release 1.3 is proved equal to that of release 1.2 from reset, with scan_en low
 
 ======================================  ============  ============  ===========  ======  ======
 Step                                    Golden        Candidate     Points       Result  Time
 ======================================  ============  ============  ===========  ======  ======
-release 1.2 RTL to its netlist          RTL           58,215 cells  1,609        proved  28 s
-release 1.3 RTL to its netlist          RTL           48,162 cells  1,870        proved  27 s
-release 1.2 to release 1.3, netlists    12,633 regs   12,633 regs   26,875       proved  11 s
+release 1.2 RTL to its netlist          RTL           58,215 cells  1,609        proved  31 s
+release 1.3 RTL to its netlist          RTL           48,801 cells  1,894        proved  26 s
+release 1.2 to release 1.3, netlists    12,633 regs   12,633 regs   26,875       proved  22 s
 ======================================  ============  ============  ===========  ======  ======
 
-The whole target took 2 min 21 s on 8 threads, the synthesis of release 1.2 included (release 1.3's
-netlist was current, and its synthesis takes 1 min 43 s on 4 threads). The 6,026 registers under another
-cell name are those that lost their enable cell to a clock gate, and the 87 registers of the candidate
-without a partner are the clock gates themselves.
+These figures are from a run at commit 9400d9c on 4 threads, whose RTL is that of the release (7216a62). The 7,258 registers
+under another cell name are those that lost their enable cell to a clock gate, and the 95 registers of
+the candidate without a partner are the clock gates themselves. An earlier run, before the spill input
+was gated, found 6,026 and 87.
+
+What the proof leaves out: glitches on clocks and resets (``control_rule: off``), the scan path through
+the gates' test enable (``scan_en`` is held low, and the scan shift simulation of the routed top covers
+shift), and reads past the end of the five-entry queues, where the first two steps let the netlist hold
+any value. The copies of clock gates that the clock trunk makes in layout come after these netlists; the
+sign-off command's ``equiv`` check compares the synthesized netlist with the routed one, copies included.
 
 Planted fault
 -------------

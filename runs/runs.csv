@@ -43,3 +43,8 @@ eco_1_held_2,rse,detailed route (26 violations left),375.516 x 75.06,not recorde
 eco_1_held_3,rse,GDS (ECO on release 1.1),375.516 x 75.06,0.000,0.000,0.015,3711 (scratch route; 4 edges in the ECO's route),0,10561,61.5,9de7123,eco_1.rst
 release_1_2_eco,rse,GDS (ECO on release 1.1),375.516 x 75.06,0.000,0.000,0.015,3711 (scratch route; 4 edges in the ECO's route),0,10561,61.5,7eb1957,release_1.2.rst
 release_1_2,rse,GDS (ECO on release 1.1),375.516 x 75.06,0.000,0.000,0.015,3711 (scratch route; 4 edges in the ECO's route),0,10561,61.5,fea8fad,release_1.2.rst
+final_2,rse,GDS (gates and spare cells without gate taps),375.516 x 75.06,0.006,0.000,0.010,3931,0,,,eacb1b0,release_1.3.rst
+x1_density60,rse,global route (placement density 0.60),375.516 x 75.06,,,,4532,not routed,,,eacb1b0 with PLACE_DENSITY=0.60,release_1.3.rst
+x2_gatetaps,rse,global route (gate taps without copies),375.516 x 75.06,,,,3331,not routed,,,uncommitted,release_1.3.rst
+x3_m6pitch,rse,global route (M6 straps at 10.8 um),375.516 x 75.06,,,,3311,not routed,,,uncommitted,release_1.3.rst
+release_1_3,rse,GDS,375.516 x 75.06,0.000,0.000,0.013,3435,0,10196,,7216a62,release_1.3.rst
