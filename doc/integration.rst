@@ -502,24 +502,23 @@ and the grid's M2 cuts below the M5 straps. The cells are ``FIXED``, and the cel
 as they are. The script stops when a group can't be placed whole. The floorplan check reports the starting
 utilization without the spare cells, as the target counts it, and beside it the figure with them.
 
-The checks treat the spare cells as follows:
+The checks treat the spare cells as follows, as seen in the sign-off of release 1.3:
 
 =================  =====================================================================================
 check              treatment
 =================  =====================================================================================
 scan               not stitched. Scan insertion, the floorplan check and the scan shift simulation leave
                    every ``spare_`` cell out, so that chain lengths and balance are those without them.
-LVS                ordinary cells of the netlist
-equivalence        cells without loads, beside the RTL
+LVS                ordinary cells of the netlist and the layout; the sign-off command's ``lvs`` passes
+equivalence        cells without loads: the placed netlist is proved equal to the synthesized one, and
+                   the sign-off command's ``equiv`` passes on the routed netlist
+structure          the sign-off command's ``structure`` check passes: the tie cells' constant outputs
+                   drive spare inputs alone, and no open output is reported
+timing             the flop's clock is tied low, so it is on no clock; its pins are not endpoints
 =================  =====================================================================================
 
-These points were checked on the floorplanned top of the last release with the spare cells added, taken
-through global and detailed placement, scan insertion, buffer removal and design repair: every spare cell
-stayed in place, ``FIXED`` and free of overlaps, none joined a chain, and no spare pin was reported as an
-unconstrained endpoint. The floorplan check passed with 55.2% starting utilization with the spare cells
-against 54.8% without them. The clock tree, routing, filler insertion and routed repair have not yet been
-run with spare cells, and the LVS and equivalence treatment and the sign-off command's reading of them are
-not yet checked.
+In the routed top of release 1.3 all 960 spare cells stand ``FIXED`` at the places of ``spare_cells.txt``
+after the clock tree, routing, filler insertion and the routed repair, and none is on a chain.
 
 ``make handoff`` copies the list of spare cells to ``rse_spare_cells.txt``. After a header line it holds one
 line per cell: name, master, x and y of the lower-left corner in um, and group.
