@@ -7,19 +7,19 @@ rse,bench_mispredict_latency_cycles,4
 rse,bench_return_latency_cycles,6
 rse,bench_wf_fill_regs_per_cycle,4
 rse,bench_wf_spill_regs_per_cycle,4
-rse,cell_area_um2,10545.9
+rse,cell_area_um2,10195.7
 rse,core_area_um2,28186.2
 rse,die_area_um2,28186.2
 rse,excepted_endpoints,704
 rse,exceptions,11
-rse,hold_slack_ns,0.01475
+rse,hold_slack_ns,0.012979
 rse,max_delays_ns,11.176
 rse,period_ns,1.176
-rse,power_mw,107.241
-rse,setup_slack_ns,0.030785
-rse,synth_cells,57248
-rse,timed_endpoints,80065
-rse,wire_length_um,727400
+rse,power_mw,99.1106
+rse,setup_slack_ns,0.033889
+rse,synth_cells,48791
+rse,timed_endpoints,79271
+rse,wire_length_um,672605
 rse_bank,bench_bist_cycles,5445
 rse_bank,bench_cycles,6513
 rse_bank,bench_l2_read_beats_per_cycle,1
