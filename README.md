@@ -194,7 +194,7 @@ records.
 
 Each of the project's own checks has a test that plants a fault and sees it fail (`make test-scan-shift`,
 `test-scan-description`, `test-pin-order`, `test-abstract`, `test-flat-timing`, `test-clock-report`, `test-targets`,
-`test-reset-four-state`, `test-acceptance`, `test-starting-utilization`, `test-release-equivalence`). The build folder
+`test-reset-four-state`, `test-acceptance`, `test-starting-utilization`, `test-ci-constraints`, `test-release-equivalence`). The build folder
 `build/` is never committed. A stage of the flow is redone when the content of its inputs changes, and the
 layout runs at a fixed eight threads, so a run repeats exactly.
 
