@@ -163,9 +163,11 @@ fields with ``wf_fill_valid``, ``l2_req_addr``, ``l2_req_data`` and the other re
 can be unknown in simulation. ``scan_out`` is defined only while ``scan_en`` is high.
 
 A reset of the core domain alone clears all store, front-end and checkpoint state, the L2 port and every
-core-domain register (setup values return to their reset values). The store's contents are not cleared,
-but nothing refers to them afterwards. An APB access to a core-domain register that finds the core domain in
-reset completes with ``apb_pslverr`` and changes nothing.
+core-domain register (setup values return to their reset values). The store's contents are not cleared, but
+nothing refers to them afterwards. An APB access to a core-domain register that finds the core domain in reset
+completes with ``apb_pslverr`` and changes nothing. An access that completes without ``apb_pslverr`` was
+performed, before or after a core reset that overlaps it, so write the setup values again once
+``CORE_STATUS[0]`` is set after a core reset.
 
 A reset of the APB domain alone (``presetn`` low) resets only the APB slave. It aborts the access in
 progress: a write that the core side has already taken completes there, and one that it has not taken is
@@ -236,10 +238,11 @@ fill.
 Tags
 ~~~~
 
-Branches, calls and returns allocate tags in order: ``br_tag`` must be the next tag, one above the last
-one allocated (modulo 32). The first tag after a core reset is 0. At most 32 tags are live. A frame marker allocates no tag. It carries the tag of
-the newest allocated branch, which it uses only for cancellation. A retire (``br_retire``) names the oldest
-live tag and frees it. Work of a retired tag is *committed*: it is older than every live tag and no
+Branches, calls and returns allocate tags in order: ``br_tag`` must be the next tag, one above the last one
+allocated (modulo 32). The first tag after a core reset is 0. At most 32 tags are live. A frame marker
+allocates no tag. It carries the tag of the newest allocated branch (the tag one below the next tag to
+allocate, so 31 before the first), which it uses only for cancellation. A retire (``br_retire``) names the
+oldest live tag and frees it. Work of a retired tag is *committed*: it is older than every live tag and no
 mispredict cancels it. The *age* of a live tag is its distance above the oldest live tag.
 
 Mispredict
@@ -277,12 +280,13 @@ not on the port: both sides derive them from the order of the stream.
 Spill stream
 ~~~~~~~~~~~~
 
-The working file sends the registers of each spill order in program order, each order in rising
-positions. Registers of consecutive orders share a beat when they are consecutive positions of one group,
-so a run of calls moves four registers a cycle. Each lane carries the tag of its order's event and its
-commit bit. A register may be presented from the second cycle after its event, and not before every
-earlier fill of its position has delivered it. The block checks every lane against its orders. A lane that
-matches no order, or whose tag differs from the order's, is dropped and logged as protocol error 1.
+The working file sends the registers of each spill order in program order, each order in rising positions.
+Registers of consecutive orders share a beat when they are consecutive positions of one group, so a run of
+calls moves four registers a cycle. The working file may also split them over more beats and leave cycles
+between beats. Each lane carries the tag of its order's event and its commit bit. A register may be presented
+from the second cycle after its event, and not before every earlier fill of its position has delivered it. The
+block checks every lane against its orders. A lane that matches no order, or whose tag differs from the
+order's, is dropped and logged as protocol error 1.
 
 A spill beat can wait inside the block, in a buffer of four beats behind the input register, before its
 registers are written into the store. You see the following reasons only as back-pressure, once that buffer
@@ -306,15 +310,15 @@ four registers a cycle whatever their frame sizes and alignment. A fill order of
 mispredict never shares a beat with a fill order of an event before that mispredict.
 
 Let ``s`` be one above the highest position that the stream has still to send: the top of the oldest fill
-order that is not yet complete, less the registers of that order already received. A fill beat holds
-positions ``s-4`` to ``s-1``, and lane ``i`` holds the one of them whose low two bits are ``i``, which is
-``s-1 - ((s-1-i) mod 4)``. The mask marks the positions sent, and they always run down from ``s-1``
-without a gap, apart from lanes removed by the discard rule. A beat stops short of four lanes where the
-order ends and no younger order continues it, where the store does not yet hold the next position (it
-lies below ``bottom``), or where a mispredict separates the orders. A younger order continues a beat only
-if the block knows it before it reads that beat from the store. A return presented in the cycle after the
-return that it continues always is in time, and so is one that arrives while the older order's beats
-wait. A later one can find the beat already read, and then starts a new beat. The working file keeps ``s`` from its
+order that is not yet complete, less the registers of that order already received. A fill beat holds positions
+``s-4`` to ``s-1``, and lane ``i`` holds the one of them whose low two bits are ``i``, which is
+``s-1 - ((s-1-i) mod 4)``. The mask marks the positions sent, and they always run down from ``s-1`` without a
+gap, apart from lanes removed by the discard rule. A beat stops short of four lanes where the order ends and
+no younger order continues it, where the store does not yet hold the next position (it lies below ``bottom``),
+or where a mispredict separates the orders. A younger order continues a beat only if the block knows it before
+it reads that beat from the store. A return presented in the cycle after a return whose frame is in the store
+and that meets no other work is in time, and so is one that arrives while the older order's beats wait. A
+later one can find the beat already read, and then starts a new beat. The working file keeps ``s`` from its
 own fill orders, so it knows the position of every lane without a position on the port.
 
 For example, ``top_fe`` is 245 (``4k+1`` with ``k`` = 61) and a return orders a fill of positions 239 to
@@ -327,12 +331,12 @@ first   245    244 (``4k``)    241 (``4k-3``)  242 (``4k-2``)  243 (``4k-1``)  1
 second  241    240 (``4k-4``)  237, not sent   238, not sent   239 (``4k-5``)  1001
 ======  =====  ==============  ==============  ==============  ==============  ======
 
-A return whose frame is in the store and that meets no other work delivers its four highest registers, or
-its whole frame when it holds fewer, in its first beat, which it shows in cycle ``c+6`` when it is
-presented in cycle ``c``. If part of the order lies below ``bottom``, the block first reads it
-from L2 into the store, and the beats follow when it arrives. Such a read of position ``q`` waits while a
-live checkpoint older than the return holds a ``top_fe`` above ``q + 2048``. A parity error in a register
-read for the fill sets that register's NaT bit as delivered.
+A return whose frame is in the store and that meets no other work delivers its four highest registers, or its
+whole frame when it holds fewer, in its first beat, which it shows in cycle ``c+6`` when it is presented in
+cycle ``c``. Background spill and fill don't delay it. If part of the order lies below ``bottom``, the block
+first reads it from L2 into the store, and the beats follow when it arrives. Such a read of position ``q``
+waits while a live checkpoint older than the return holds a ``top_fe`` above ``q + 2048``. A parity error in a
+register read for the fill sets that register's NaT bit as delivered.
 
 The block's fill output queue absorbs every beat in flight when ``wf_fill_ready`` falls, so ready may be
 held low for any time.
@@ -420,11 +424,12 @@ takes that word again (from its own copy or by a read) before it writes any more
 
 Background fill reads registers below ``bottom`` from L2, highest first, and lowers ``bottom`` as they are
 written into the store. It runs while ``top - bottom`` is below ``LOW_WATER``, ``bottom`` is above 0 and
-background work is enabled. A fill that enters a group reads its collection word first, unless the group is
-the one being spilled, whose word is not yet in memory and is taken from the spill's copy. A fill takes the
+background work is enabled. Where the store's size binds, it stops at the last beat that fits, up to three
+registers short of 2,048. A fill that enters a group reads its collection word first, unless the group is the
+one being spilled, whose word is not yet in memory and is taken from the spill's copy. A fill takes the
 collection word again after ``dirty`` moves down. A background fill to position ``q`` waits while any live
-checkpoint holds a ``top_fe`` above ``q + 2048``. If a spill needs a slot that an outstanding background
-fill will write, the block cancels every outstanding background-fill read and keeps ``bottom`` above them.
+checkpoint holds a ``top_fe`` above ``q + 2048``. If a spill needs a slot that an outstanding background fill
+will write, the block cancels every outstanding background-fill read and keeps ``bottom`` above them.
 
 The block moves at most one 32-byte beat a cycle in each direction. With the working-file port idle it
 sustains one beat a cycle of background spill or fill against an L2 with a 14-cycle round trip.
@@ -466,12 +471,13 @@ Where requests meet
 Registers
 ---------
 
-APB uses a 12-bit byte address and 32-bit registers at word addresses. An unmapped or misaligned address completes with
-``apb_pslverr``, and a write to a read-only register is ignored. ``ID`` and ``CORE_STATUS`` live in the APB domain and always answer. The others live in the
+APB uses a 12-bit byte address and 32-bit registers at word addresses. An unmapped or misaligned address
+completes with ``apb_pslverr``, and a write to a read-only register completes without ``apb_pslverr`` and
+changes nothing. ``ID`` and ``CORE_STATUS`` live in the APB domain and always answer. The others live in the
 core domain, are reset only by ``rst_n``, and are reached through a request/acknowledge handshake with held
 data, so ``apb_pready`` stays low for a few cycles of each clock. After a core reset, wait for
-``CORE_STATUS[0]`` before you access them, because the handshake answers with ``apb_pslverr`` until the
-core domain's state has reached the APB domain.
+``CORE_STATUS[0]`` before you access them, because the handshake answers with ``apb_pslverr`` until the core
+domain's state has reached the APB domain.
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +525,8 @@ core domain's state has reached the APB domain.
      - ``ERROR_STATUS``
      - RW1C
      - [0] parity error, [1] L2 response error, [2] protocol error, all sticky. [15:8] parity errors seen,
-       saturating at 255, cleared with bit 0. [19:16] code of the first protocol error since bit 2 was
-       cleared.
+       saturating at 255, cleared with bit 0. [19:16] code of the first protocol error since bit 2 was cleared
+       (0 while there is none).
    * - 0x02C
      - ``PARITY_INFO``
      - RO
@@ -563,7 +569,7 @@ core domain's state has reached the APB domain.
    * - 0x050
      - ``TAGS``
      - RO
-     - [4:0] oldest live tag, [12:8] next tag, [21:16] live count
+     - [4:0] oldest live tag (the next tag while none is live), [12:8] next tag, [21:16] live count
 
 BIST registers
 ~~~~~~~~~~~~~~
