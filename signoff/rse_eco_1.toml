@@ -1,0 +1,149 @@
+# Sign-off of ECO 1 on the routed top
+
+include = "signoff/rse.limits.toml"
+design = "designs/rse_eco_1.json"
+patience = 4
+
+# Layout build folder, which CI gives with -D
+[vars]
+build = "build/flow"
+
+[files]
+synth = "$build/rse_eco_1/synth/rse.v"
+def = "$build/rse_eco_1/results/6_final.def"
+gds = "$build/rse_eco_1/results/6_final.gds"
+
+# Routed top of release 1.1 as the start
+[frozen]
+start = "$build/rse/results/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["$build/rse_eco_1/src/rtl/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["$build/rse_eco_1/src/rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "rse_bank"
+lef = "$build/rse_bank/views/rse_bank.lef"
+gds = "$build/rse_bank/results/6_final.gds"
+lib = { slow = "$build/rse_bank/views/rse_bank_slow.lib", fast = "$build/rse_bank/views/rse_bank_fast.lib", typical = "$build/rse_bank/views/rse_bank_typical.lib" }
+
+# Scan flops are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, "u_bank_*/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement, through each bank's own segment"
+
+# Lockup latches where a chain passes from the APB clock to the core clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a scan chain that changes clock needs a lockup latch, which holds the last bit of the first clock's segment for half a cycle"
+
+# Crossings between clk and pclk, which scan shift times together
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "each reset passes the rse_reset_sync of its domain, whose scan bypass test_mode holds off"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.reg_req", "u_regs.reg_ack", "u_regs.core_ready"]
+modes = ["func", "bist"]
+reason = "the APB request, its acknowledge and the core's ready flag each pass a two-stage rse_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.reg_addr", "u_apb.reg_wdata", "u_apb.reg_write"]
+modes = ["func", "bist"]
+reason = "the APB slave holds address, data and direction while its request is up, and the core takes them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata", "u_regs.reg_error"]
+modes = ["func", "bist"]
+reason = "the core holds read data and error while its acknowledge is up, and the APB slave takes them only after the synchronized acknowledge"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rse.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rse.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rse.sdc"]
+
+# West-edge status outputs, timed as far as the branch port
+[[timing.port]]
+name = ["rse_ready", "mbist_done", "mbist_fail"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.64]
+
+# Scan ports, a quarter of the core period outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.294]
+output_ns = [0.0, 0.294]
+
+# Scan shift at 10 ns, with the functional ports at their own budgets
+[[timing.port]]
+name = "wf_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["br_*", "rse_ready", "mbist_done", "mbist_fail"]
+modes = ["shift"]
+input_ns = [0.0, 0.64]
+output_ns = [0.0, 0.64]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Test controls and resets in shift, a quarter of the shift period outside
+[[timing.port]]
+name = ["test_mode", "scan_en", "mbist_en", "scan_in*", "scan_out*", "rst_n", "presetn"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Targets of the ECO, derived from the patch's synthesis in the run record of ECO 1
+[[goal]]
+figure = "cells_added"
+max = 110
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 170

@@ -55,7 +55,11 @@ release 1.3.
   signed off at every level and for the ECO ([runs/release_1.2.rst](runs/release_1.2.rst),
   [runs/eco_1.rst](runs/eco_1.rst)). Its testbench is now the locked testbench of the project, with ECO 1's
   changes in the files themselves, so the lock check of its own commit (`signoff lock`, the `lock` check of
-  its sign-off) fails on the testbench files; the rest of its build and sign-off are unchanged.
+  its sign-off) fails on the testbench files; the rest of its build and sign-off are unchanged. The ECO's
+  script, patches, make include, design file and sign-off configuration (`eco/`, `designs/rse_eco_1.json`,
+  `signoff/rse_eco_1.toml`, with `scripts/rule_spacing.py` and `scripts/route_overflow.py`) stay in the
+  tree for reference. They run at commit fea8fad, where the Makefile includes them; the current build and
+  CI don't use them.
 - **Release 1.1** is commit 5b34acb ([runs/release_1.1.rst](runs/release_1.1.rst)), which fixed the
   review finding N2: a fill beat holds the four positions below the point that the fill stream has
   reached, so a return delivers its first four registers at cycle 6 at every alignment.
