@@ -99,7 +99,7 @@ Checkpoint store
 The checkpoints sit in two ``fakeregfile_32x46`` macros, one 92-bit entry for each tag, with both clocks of
 each macro tied to ``clk``. The checkpoint store takes 90 bits from the engine, writes bits 44:0 into the
 low macro and bits 89:45 into the high macro, and adds an even parity bit to each half in bit 45. An entry
-holds the front-end state from before its event in 56 of the 90 bits:
+holds the front-end state from before its event in 63 of the 90 bits:
 
 ================  =======  ================================================================
 field             bits     meaning
@@ -109,7 +109,8 @@ field             bits     meaning
 ``sof``           32:26    size of frame
 ``sol``           39:33    size of locals
 ``top_fe - 1``    55:40    highest position of a fast return read (see Store access)
-                  89:56    written as 0
+``seq``           62:56    sequence counter, the number of the next order (see Orders)
+                  89:63    written as 0
 ================  =======  ================================================================
 
 The backing-store address of ``top_fe`` is not stored. The engine derives the slot of any position ``p``
@@ -176,11 +177,32 @@ Orders
 An event that needs work places a spill or fill order in one of two queues, one for spills and one for
 fills. At most eight spill orders and sixteen fill orders are outstanding, each limit of its own, and the
 front end drops an event that would need one more, as the Centralia-RSE interface describes under Protocol
-errors. An order holds its range of positions, its tag, a commit bit and a 7-bit sequence number, and the
-sequence numbers keep program order between the two queues. Orders are carried out in program order. A fill
-of positions that an earlier spill writes therefore delivers the spilled values. The spill queue keeps its
-orders in program order from its first entry and shifts completed orders out, so that the lane match reads
-the four oldest orders straight from registers.
+errors. An order holds its range of positions, its tag, a commit bit and a 7-bit sequence number, which
+the front end takes from a counter, and the sequence numbers keep program order between the two queues.
+Orders are carried out in program order. A fill of positions that an earlier spill writes therefore
+delivers the spilled values. The spill queue keeps its orders in program order from its first entry and
+shifts completed orders out, so that the lane match reads the four oldest orders straight from registers.
+
+Two sequence numbers are compared by their difference modulo 128, which orders them correctly while they lie
+fewer than 64 apart. Each checkpoint keeps the counter, and a mispredict restores it together with ``top_fe``,
+so the numbers of cancelled orders are given out again. Committed orders come before every live checkpoint, so
+a restore never gives out their numbers. The orders that are left therefore hold consecutive numbers up to one
+below the counter, however many orders have been placed and cancelled. Only orders that are not yet carried
+out at the store take part in a compare. These are the youngest orders, because orders are carried out in
+program order, and there are at most 40 of them:
+
+=====================================================================  ======
+orders not yet carried out                                             at most
+=====================================================================  ======
+spill orders in the queue, whose last lane has not crossed the port    8
+spill orders whose lanes have all crossed, in the spill buffer         16
+fill orders not yet read from the store                                16
+=====================================================================  ======
+
+The spill buffer holds four beats of four lanes, so at most 16 orders wait in it alone. A pending top
+repair holds the number of the first order after it, which is at most the counter. A spill compares with a
+copy of the oldest unread fill order that is one cycle old. Every number in a compare therefore lies at
+most 41 below the counter, and program order holds for any number of orders.
 
 A spill beat passes three steps before the store:
 
@@ -193,8 +215,12 @@ A spill beat passes three steps before the store:
 
 A beat of a cancelled event can cross the port at the mispredict's edge and enter the buffer before the
 cancel is decoded. Its lanes are cleared a cycle later, and the empty entry is removed in the cycle after
-that. Only entries that still hold lanes count as spill work, so such an entry holds back no fill and no
-fast return read.
+that. Only entries that still hold lanes count as spill work, so such an entry holds back no fast return
+read. An entry emptied behind a held beat is removed when it reaches the head, and it keeps the sequence
+number of a cancelled order, which a later order can take again. While it is at the head and other spill
+work is pending, fill orders and a pending top repair therefore wait for that one cycle. A beat whose
+youngest lanes a cancel clears is marked trimmed, because its youngest-lane number is then also that of a
+cancelled order.
 
 ``wf_spill_ready`` is registered, and it is high only while the buffer has room for every beat that can still
 arrive. A lane can therefore cross the port while its store write is held, as the interface allows. A spill
@@ -315,7 +341,8 @@ compares a tag, against the mispredicted tag and the oldest live tag. At a mispr
 #. E2: the checkpoint entry ``T`` is read. Every uncommitted order, store access and fill lane whose age is
    at or above that of ``T`` is cancelled, whether it is queued, in the store pipeline or in the fill
    output queue.
-#. E3: the front-end state is restored from the entry, and tags ``T`` and above are freed.
+#. E3: the front-end state and the sequence counter are restored from the entry, and tags ``T`` and above
+   are freed.
 
 A mispredict of the tag that the previous cycle's event allocated is valid, because the decision sees that
 allocation. Work of older events goes on. The cancel covers the work of ``T`` itself. A mispredicted call or
@@ -334,20 +361,22 @@ presented while no tag is live is committed at once.
 Top repair after a mispredict
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Cancelled work may already have moved ``top``, for example a wrong-path spill that has been written into
-the store. At E3 the engine records the restored ``top_fe`` and the sequence number of the next order. It
-sets ``top`` to that value once no older spill or fill order is left, which can be at once, and clamps
-``dirty`` and ``bottom`` as usual. Cancelled work can have moved ``top`` only when all older work was done,
-so no repair is needed while older work is pending. The repair writes absolute positions, and a later
-mispredict replaces a repair that is still pending. A pending repair is held from a later mispredict's
-cycle until that mispredict's restore, because the later cancel can remove the orders that held the
-repair a cycle before the restore replaces it, and the old value must not apply in between.
+Cancelled work may already have moved ``top``, for example a wrong-path spill that has been written into the
+store. At E3 the engine records the restored ``top_fe`` and the restored sequence counter, which is the number
+that the next order takes. It sets ``top`` to the restored ``top_fe`` once no older spill or fill order is
+left, which can be at once, and clamps ``dirty`` and ``bottom`` as usual. Cancelled work can have moved
+``top`` only when all older work was done, so no repair is needed while older work is pending. The repair
+writes absolute positions, and a later mispredict replaces a repair that is still pending. A pending repair is
+held from a later mispredict's cycle until that mispredict's restore, because the later cancel can remove the
+orders that held the repair a cycle before the restore replaces it, and the old value must not apply in
+between.
 
 A spill beat can carry the last lanes of an order before a pending repair and the first lanes of an order
 after it. Its positions are contiguous, so the restored ``top_fe`` is where the older lanes end, and the
 repair would change nothing between them. The beat is written as one store access, and the repair is
 folded into it and dropped, so that it can't lower ``top`` below the younger lanes afterwards. The spill
-buffer keeps the sequence number of each beat's youngest lane for this test.
+buffer keeps the sequence number of each beat's youngest lane for this test. A trimmed beat is never
+folded, because the lanes left in it all come before the repair that its cancel records.
 
 After a cancelled spill the working file is again said to hold those registers, which is why it keeps
 spilled registers recoverable until the spilling tag retires. After a cancelled fill the registers are
@@ -425,8 +454,6 @@ Known limits
 * A request credit returned in cycle ``c`` is counted at edge ``c+2`` and can carry a request presented in
   cycle ``c+3``, one cycle later than the interface allows. The limit of 16 outstanding reads counts a read
   from the cycle in which its request is sent.
-* Sequence numbers are compared by their difference, which is correct while fewer than 64 orders are
-  placed during the life of any one order.
 * After a mispredict, ``top_fe`` is restored at edge ``c+4``. The store's ``top`` follows once older work
   is done, at edge ``c+6`` at the earliest when a cancelled spill has moved it.
 

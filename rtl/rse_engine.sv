@@ -253,6 +253,7 @@ module rse_engine #(
   logic [259:0] spill_data;
   logic [6:0]   spill_seq;
   logic [6:0]   spill_last_seq;
+  logic         spill_trimmed;
   logic         spill_held;
   logic [15:0]  spill_low;
   logic [15:0]  spill_high;
@@ -293,6 +294,7 @@ module rse_engine #(
     .head_data       (spill_data),
     .head_seq        (spill_seq),
     .head_last_seq   (spill_last_seq),
+    .head_trimmed    (spill_trimmed),
     .head_held       (spill_held),
     .head_low        (spill_low),
     .head_high       (spill_high),
@@ -301,9 +303,13 @@ module rse_engine #(
   );
 
   logic       spill_pending;
+  logic       spill_head_empty;
   logic [6:0] spill_oldest_seq;
 
+  // A head whose lanes a mispredict has cleared keeps the number of a cancelled
+  // order, which the restored counter gives out again, so it orders nothing.
   assign spill_pending    = (spill_order_count != 4'd0) | spill_busy;
+  assign spill_head_empty = spill_valid & (spill_mask == 4'd0);
   assign spill_oldest_seq = spill_valid ? spill_seq : spill_window_seq[0];
 
   // Fill orders
@@ -350,6 +356,7 @@ module rse_engine #(
     .cancel_any      (cancel_any),
     .bottom          (bottom_position),
     .spill_pending   (spill_pending),
+    .spill_head_empty (spill_head_empty),
     .spill_seq       (spill_oldest_seq),
     .repair_pending  (repair_pending),
     .repair_seq      (repair_seq),
@@ -508,6 +515,7 @@ module rse_engine #(
     .spill_data            (spill_data),
     .spill_seq             (spill_seq),
     .spill_last_seq        (spill_last_seq),
+    .spill_trimmed         (spill_trimmed),
     .spill_held            (spill_held),
     .spill_low             (spill_low),
     .spill_high            (spill_high),

@@ -31,6 +31,7 @@ module rse_fill_orders (
   // program order and store state
   input  logic [15:0] bottom,
   input  logic        spill_pending,
+  input  logic        spill_head_empty,
   input  logic [6:0]  spill_seq,
   input  logic        repair_pending,
   input  logic [6:0]  repair_seq,
@@ -160,8 +161,10 @@ module rse_fill_orders (
 
   assign base = position_below[3];
 
+  // Wait while an emptied spill beat is at the head. Its number may have been
+  // given out again, and it leaves in the same cycle.
   assign eligible = window_valid[0]
-                  & (~spill_pending | older(window_seq[0], spill_seq))
+                  & (~spill_pending | (~spill_head_empty & older(window_seq[0], spill_seq)))
                   & (~repair_pending | older(window_seq[0], repair_seq));
 
   // Measure each order and bottom from the highest position

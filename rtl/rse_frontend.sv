@@ -278,17 +278,19 @@ module rse_frontend
   assign order_top_count = (fill_size >= 7'd4) ? 3'd4 : fill_size[2:0];
 
   // Write the checkpoint
-  // The entry also keeps the position below top_fe for a return right after a restore.
+  // The entry also keeps the position below top_fe for a return right after a
+  // restore, and the sequence counter, so that a mispredict takes back the
+  // numbers of the orders that it cancels.
   assign ckpt_wr_en   = accepted & allocating;
   assign ckpt_wr_tag  = next_tag;
-  assign ckpt_wr_data = {34'd0, top_fe_below, sol, sof, offset, top_fe};
+  assign ckpt_wr_data = {27'd0, seq, top_fe_below, sol, sof, offset, top_fe};
 
   // Read the checkpoint of a mispredict
-  logic [33:0] ckpt_spare_unused;
+  logic [26:0] ckpt_spare_unused;
 
   assign ckpt_rd_en        = mispredict_ok;
   assign ckpt_rd_tag       = mispredict_tag;
-  assign ckpt_spare_unused = ckpt_rd_data[89:56];
+  assign ckpt_spare_unused = ckpt_rd_data[89:63];
 
   // Compute the next tag state
   logic [31:0] allocate_onehot;
@@ -315,7 +317,9 @@ module rse_frontend
       next_tag    <= next_tag_next;
       live_count  <= count_next;
       live_vector <= live_next;
-      if (order_valid)
+      if (restoring)
+        seq <= ckpt_rd_data[62:56];
+      else if (order_valid)
         seq <= seq + 7'd1;
     end
   end

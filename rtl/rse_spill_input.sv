@@ -44,6 +44,7 @@ module rse_spill_input #(
   output logic [259:0] head_data,
   output logic [6:0]   head_seq,
   output logic [6:0]   head_last_seq,
+  output logic         head_trimmed,
   output logic         head_held,
   output logic [15:0]  head_low,
   output logic [15:0]  head_high,
@@ -187,6 +188,7 @@ module rse_spill_input #(
   logic [6:0]   fifo_last   [DEPTH];
   logic [31:0]  fifo_hold   [DEPTH];
   logic [DEPTH-1:0] fifo_fresh;
+  logic [DEPTH-1:0] fifo_trimmed;
   logic [PW-1:0] fifo_head;
   logic [PW-1:0] fifo_tail;
   logic [PW-1:0] fifo_count;
@@ -251,6 +253,9 @@ module rse_spill_input #(
   end
 
   // Compute the next state of every entry
+  // A beat whose youngest lanes a cancel has cleared is marked trimmed, because
+  // its youngest-lane number then belongs to a cancelled order, and the restore
+  // gives that number out again.
   logic [3:0]       mask_next   [DEPTH];
   logic [3:0]       commit_next [DEPTH];
   logic [31:0]      hold_next   [DEPTH];
@@ -258,6 +263,7 @@ module rse_spill_input #(
   logic [6:0]       seq_next    [DEPTH];
   logic [6:0]       last_next   [DEPTH];
   logic [DEPTH-1:0] fresh_next;
+  logic [DEPTH-1:0] trimmed_next;
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
@@ -267,21 +273,23 @@ module rse_spill_input #(
         commit_next[e][i] = committed;
         mask_next[e][i]   = fifo_mask[e][i] & ~(cancel_tags[fifo_tag[e][i]] & ~committed);
       end
-      hold_next[e]  = fifo_hold[e] & ~retire_onehot & ~cancel_tags;
-      fresh_next[e] = fifo_fresh[e];
-      group_next[e] = fifo_group[e];
-      seq_next[e]   = fifo_seq[e];
-      last_next[e]  = fifo_last[e];
+      hold_next[e]    = fifo_hold[e] & ~retire_onehot & ~cancel_tags;
+      fresh_next[e]   = fifo_fresh[e];
+      trimmed_next[e] = fifo_trimmed[e] | (mask_next[e] != fifo_mask[e]);
+      group_next[e]   = fifo_group[e];
+      seq_next[e]     = fifo_seq[e];
+      last_next[e]    = fifo_last[e];
     end
     if (hold_valid) begin
       hold_next[hold_index]  = hold_vector;
       fresh_next[hold_index] = 1'b0;
     end
     if (!fifo_full) begin
-      mask_next[tail_index]  = lane_ok & ~lane_cancel;
-      group_next[tail_index] = group;
-      seq_next[tail_index]   = window_seq[lane_owner[lowest_lane]];
-      last_next[tail_index]  = window_seq[lane_owner[highest_lane]];
+      mask_next[tail_index]    = lane_ok & ~lane_cancel;
+      group_next[tail_index]   = group;
+      seq_next[tail_index]     = window_seq[lane_owner[lowest_lane]];
+      last_next[tail_index]    = window_seq[lane_owner[highest_lane]];
+      trimmed_next[tail_index] = (lane_ok & lane_cancel) != 4'd0;
       for (int i = 0; i < 4; i++)
         commit_next[tail_index][i] = lane_commit[i] | window_commit[lane_owner[i]];
     end
@@ -291,19 +299,21 @@ module rse_spill_input #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_head  <= '0;
-      fifo_tail  <= '0;
-      fifo_fresh <= '0;
+      fifo_head    <= '0;
+      fifo_tail    <= '0;
+      fifo_fresh   <= '0;
+      fifo_trimmed <= '0;
       for (int e = 0; e < DEPTH; e++) begin
         fifo_mask[e]   <= 4'd0;
         fifo_commit[e] <= 4'd0;
         fifo_hold[e]   <= 32'd0;
       end
     end else begin
-      fifo_mask   <= mask_next;
-      fifo_commit <= commit_next;
-      fifo_hold   <= hold_next;
-      fifo_fresh  <= fresh_next;
+      fifo_mask    <= mask_next;
+      fifo_commit  <= commit_next;
+      fifo_hold    <= hold_next;
+      fifo_fresh   <= fresh_next;
+      fifo_trimmed <= trimmed_next;
       if (head_pop)
         fifo_head <= fifo_head + 1'b1;
       if (push)
@@ -399,6 +409,7 @@ module rse_spill_input #(
       head_mask     <= 4'd0;
       head_seq      <= 7'd0;
       head_last_seq <= 7'd0;
+      head_trimmed  <= 1'b0;
       head_held     <= 1'b0;
       head_low      <= 16'd0;
       head_high     <= 16'd0;
@@ -408,6 +419,7 @@ module rse_spill_input #(
       head_mask     <= mask_next[second_index];
       head_seq      <= seq_next[second_index];
       head_last_seq <= last_next[second_index];
+      head_trimmed  <= trimmed_next[second_index];
       head_held     <= (|hold_next[second_index]) | fresh_next[second_index];
       head_low      <= entry_low[second_index];
       head_high     <= entry_high[second_index];
@@ -417,6 +429,7 @@ module rse_spill_input #(
       head_mask     <= mask_next[head_index];
       head_seq      <= seq_next[head_index];
       head_last_seq <= last_next[head_index];
+      head_trimmed  <= trimmed_next[head_index];
       head_held     <= (|hold_next[head_index]) | fresh_next[head_index];
       head_low      <= entry_low[head_index];
       head_high     <= entry_high[head_index];

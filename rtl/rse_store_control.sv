@@ -39,6 +39,7 @@ module rse_store_control (
   input  logic [259:0] spill_data,
   input  logic [6:0]   spill_seq,
   input  logic [6:0]   spill_last_seq,
+  input  logic         spill_trimmed,
   input  logic         spill_held,
   input  logic [15:0]  spill_low,
   input  logic [15:0]  spill_high,
@@ -392,6 +393,7 @@ module rse_store_control (
   logic       background_in_flight;
   logic       repair_apply;
   logic       repair_folded;
+  logic       spill_head_empty;
 
   // Read the first group of a return from the front-end top. A pending top
   // repair is then folded into the read, because it would have set top to the
@@ -403,13 +405,15 @@ module rse_store_control (
 
   assign fill_go = ~deferred_valid & ~mispredict_now & fill_valid & reserve_ok;
 
+  assign spill_head_empty = spill_valid & (spill_mask == 4'd0);
+
   assign spill_ready = spill_valid & (spill_mask != 4'd0) & ~spill_held & ~mispredict_now
                      & (~fill_unissued_q | older(spill_seq, fill_unissued_seq_q))
                      & (~repair_pending | older(spill_seq, repair_seq));
   assign spill_room  = {1'b0, spill_high} <= {1'b0, dirty} + 17'd2048;
   assign spill_go    = ~deferred_valid & ~fill_go & spill_ready & spill_room;
   assign room_wait   = spill_ready & ~spill_room;
-  assign spill_pop   = spill_go | (spill_valid & (spill_mask == 4'd0));
+  assign spill_pop   = spill_go | spill_head_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -452,14 +456,18 @@ module rse_store_control (
                               | (stage[0].valid & ~stage[0].to_wf) | (stage[1].valid & ~stage[1].to_wf)
                               | (stage[2].valid & ~stage[2].to_wf);
 
+  // An emptied spill beat at the head holds the repair for its one cycle there,
+  // because its number may belong to an order placed after the repair.
   assign repair_apply = repair_pending & ~restore_busy & ~fast_real
-                      & ~(spill_pending & older(spill_oldest_seq, repair_seq))
+                      & ~(spill_pending & (spill_head_empty | older(spill_oldest_seq, repair_seq)))
                       & ~(fill_unissued & older(fill_unissued_seq, repair_seq));
 
   // Fold a pending top repair into a spill beat that also carries younger lanes
   // Such a beat is contiguous across the repair, so the restored top is where
-  // its older lanes end, and the repair would have changed nothing.
-  assign repair_folded = spill_go & repair_pending & ~older(spill_last_seq, repair_seq);
+  // its older lanes end, and the repair would have changed nothing. A trimmed
+  // beat is never folded, because its lanes all come before the repair that
+  // its cancel records.
+  assign repair_folded = spill_go & repair_pending & ~spill_trimmed & ~older(spill_last_seq, repair_seq);
 
   assign fill_grant   = fill_go;
   assign read_issue   = {1'b0, fast_real} + {1'b0, fill_go};

@@ -98,6 +98,7 @@ module spill_pop_order (
     .head_data       (),
     .head_seq        (),
     .head_last_seq   (),
+    .head_trimmed    (),
     .head_held       (),
     .head_low        (),
     .head_high       (),
