@@ -291,7 +291,10 @@ with no order work pending and room in the fill output queue, loads the four pos
 bit 2:0 of ``top_fe - 1`` takes the row of ``top_fe - 1``, and the others the row below it, by an 8-bit
 decrement. During a restore ``top_fe - 1`` comes from the checkpoint entry instead. At E0 each of the four
 positions is also judged against ``bottom``, from one 17-bit difference of ``top_fe - 1`` and
-``bottom``. The read is speculative. In E1 the return's size, capped at four, picks the lanes and the
+``bottom``. A write from the fill buffer that waits in the deferred request register has already lowered
+``bottom``, but it reaches the banks after the fast read. While the register holds such a write, each
+position is therefore also judged against the ``bottom`` from before it, by a second difference in
+parallel. The read is speculative. In E1 the return's size, capped at four, picks the lanes and the
 judgement, and it is ``sol - offset`` of the front end, a 7-bit difference of two registers. The read is
 kept only if the event is accepted as a fill and every position that it delivers lies at or above
 ``bottom``. Otherwise its data is dropped and the order is served like any other.
@@ -301,7 +304,9 @@ in the banks that it has read. The beat therefore stays open for one cycle. A re
 which is the next event and so continues the positions, adds its lanes to the beat as the beat passes from
 the first to the second read stage, as far as the four positions and ``bottom`` allow, and its order is
 taken as a fast one from there. The extension is refused in the cycle of a mispredict, of a restore and
-while a top repair is pending. An access chosen in the same cycle waits one cycle in a deferred request register. A pending
+while a top repair is pending. An access chosen in the same cycle as a fast read waits in a deferred request
+register until a cycle without one, and no other access starts while it waits. A fast read needs no spill
+or fill order pending, so only a write from the fill buffer or a background-spill read is ever deferred. A pending
 top repair is folded into a fast read, because it would have set ``top`` to the same restored ``top_fe``.
 
 Background spill and fill

@@ -209,7 +209,17 @@ module rse_store_control (
 
   // Find which of the four positions below top_fe lie at or above bottom
   // The return's size is known only in E1, so each depth is judged here and the size picks one there.
-  assign fast_span = {1'b0, fast_below} - {1'b0, bottom};
+  // A fill-buffer write held in the deferred request has already lowered bottom, but it reaches the
+  // banks after this read, so its positions are judged against the bottom from before it as well.
+  logic        deferred_valid;
+  logic        deferred_write;
+  logic [15:0] deferred_end;
+  logic        fast_write_held;
+  logic [16:0] fast_held_span;
+
+  assign fast_span       = {1'b0, fast_below} - {1'b0, bottom};
+  assign fast_held_span  = {1'b0, fast_below} - {1'b0, deferred_end};
+  assign fast_write_held = deferred_valid & deferred_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -222,7 +232,8 @@ module rse_store_control (
       fast_below_q  <= fast_below;
       fast_lowest_q <= fast_below - 16'd3;
       for (int k = 0; k < 4; k++)
-        fast_in_store[k] <= ~fast_span[16] & (fast_span[15:0] >= 16'(k));
+        fast_in_store[k] <= ~fast_span[16] & (fast_span[15:0] >= 16'(k))
+                          & (~fast_write_held | (~fast_held_span[16] & (fast_held_span[15:0] >= 16'(k))));
     end
   end
 
@@ -259,8 +270,6 @@ module rse_store_control (
   read_stage_t request_stage;
 
   // Access displaced by a fast read
-  logic         deferred_valid;
-  logic         deferred_write;
   logic [10:0]  deferred_base;
   logic [3:0]   deferred_lanes;
   logic [259:0] deferred_data;
@@ -546,6 +555,7 @@ module rse_store_control (
       deferred_data   <= access_data;
       deferred_poison <= access_poison;
       deferred_stage  <= issue_stage;
+      deferred_end    <= bottom;
     end
   end
 
