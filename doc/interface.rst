@@ -400,7 +400,9 @@ Responses
 The L2 may present a response (``l2_rsp_valid`` for one cycle) only while it holds a response credit. It
 starts with ``BUFFER_DEPTH`` credits (a parameter of the block, 4 by default, from 2 to 6), and the block
 returns one with an ``l2_rsp_credit`` pulse in the cycle after it moves the response from its fill buffer
-into the store. A response with no outstanding read or no credit is logged as protocol error 6 and dropped.
+into the store. A response with no outstanding read or no credit is logged as protocol error 6 and dropped,
+and it changes no other state. A response with no outstanding read still uses its credit, which the block
+returns as for any dropped response, and a response with no credit returns none.
 ``l2_rsp_error`` marks a beat whose data can't be trusted: every register taken from it gets its NaT bit
 set, and if the beat holds a collection word, every register of that group filled with that word gets its
 NaT bit set too. The error is logged in ``ERROR_STATUS``. Responses to reads that were cancelled, because a

@@ -669,7 +669,10 @@ lose a credit while the other is still in reset. Reads are issued while request 
 ``L2_MAX_READS`` (16) outstanding, which covers an L2 round trip of 14 cycles at one beat a cycle.
 
 A response passes the response register next to the pins and is written into a free fill-buffer entry. When
-the entry is read into the store, its credit goes back to the L2. The flags and information of the head
+the entry is read into the store, its credit goes back to the L2. A response with no outstanding read also
+takes an entry, marked to be dropped, so that its credit returns in the same way. The entry gets empty
+information instead of that of the read-tracking head, which belongs to an earlier read, so the engine
+counts no returned fill read when it pops the entry. A response with no credit is not stored. The flags and information of the head
 entry are kept in a register of their own, because the engine decodes them in front of its store
 arbitration, and the head's data is read through a one-hot pointer. With an L2 that can present a response in
 the cycle after it receives a credit, one response credit goes round this loop:

@@ -280,6 +280,13 @@ module rse_l2_port
   assign stale          = response_info[1] & (response_info[3:2] != fill_epoch);
   assign store_response = response_valid & ~no_credit;
 
+  // Give a response with no read empty information
+  // The tracking head belongs to an earlier read, which the engine would
+  // count a second time when it pops the entry.
+  logic [INFO_BITS-1:0] stored_info;
+
+  assign stored_info = no_read ? '0 : response_info;
+
   // Fill buffer
   logic [255:0]         buffer_data  [BUFFER_DEPTH];
   logic                 buffer_error [BUFFER_DEPTH];
@@ -373,7 +380,7 @@ module rse_l2_port
         buffer_info[e]  <= '0;
       end else begin
         buffer_error[e] <= response_error;
-        buffer_info[e]  <= response_info;
+        buffer_info[e]  <= stored_info;
       end
     end
   end
@@ -405,7 +412,7 @@ module rse_l2_port
     if (refill_from_response) begin
       next_error = response_error;
       next_drop  = no_read | stale;
-      next_info  = response_info;
+      next_info  = stored_info;
     end else if (head_pop) begin
       next_error = buffer_error[second];
       next_drop  = buffer_drop[second] | (cancel_late & buffer_info[second][1]);
