@@ -208,6 +208,8 @@ module rse_tb;
   bit        error_next_read;
   bit        extra_credit;
   bit        extra_credit_now;
+  bit        unexpected_response;
+  bit        unexpected_response_now;
   longint    last_l2_request_cycle;
   int        l2_errors_injected;
 
@@ -632,6 +634,7 @@ module rse_tb;
     l2_rsp_data = 0;
     l2_rsp_error = 0;
     extra_credit_now = 0;
+    unexpected_response_now = 0;
     if (!in_service)
       return;
     if (extra_credit && credit_due.size() == 0) begin
@@ -655,6 +658,15 @@ module rse_tb;
       if (responses[0].error)
         take_error_response(responses[0]);
       void'(responses.pop_front());
+    end
+
+    // Present a response with no read outstanding once the L2 is idle
+    if (unexpected_response && !l2_rsp_valid && !response_hold && reads_outstanding == 0 && responses.size() == 0 &&
+        response_credits > 0) begin
+      l2_rsp_valid = 1;
+      l2_rsp_data = {4{64'h0BAD_F00D_0BAD_F00D}};
+      unexpected_response = 0;
+      unexpected_response_now = 1;
     end
   endfunction
 
@@ -681,8 +693,10 @@ module rse_tb;
     response_t response;
     if (l2_rsp_valid) begin
       response_credits--;
-      reads_outstanding--;
-      l2_read_beats_total++;
+      if (!unexpected_response_now) begin
+        reads_outstanding--;
+        l2_read_beats_total++;
+      end
     end
     if (l2_req_valid === 1'b1) begin
       last_l2_request_cycle = cycle;
@@ -1381,6 +1395,7 @@ module rse_tb;
     withhold_min = 0;
     withhold_max = 0;
     error_next_read = 0;
+    unexpected_response = 0;
     model.spill_delay = 0;
     model.nat_permille = 150;
     model.modify_permille = 500;
@@ -1417,6 +1432,8 @@ module rse_tb;
     events_in_reset = 0;
     extra_credit = 0;
     extra_credit_now = 0;
+    unexpected_response = 0;
+    unexpected_response_now = 0;
     cmd_retire = 0;
     cmd_mispredict = 0;
     cmd_tag = -1;
@@ -1461,7 +1478,8 @@ module rse_tb;
 
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
                             "parity", "random", "review", "review2", "bist_macros", "bist_fault",
-                            "latency_banks", "sweep_faults", "survivors", "review3", "later_review"})) begin
+                            "latency_banks", "sweep_faults", "survivors", "review3", "later_review",
+                            "port_faults"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1489,5 +1507,6 @@ module rse_tb;
   initial begin wait (started); if (test_name == "survivors")    begin test_survivors();    finish_run(); end end
   initial begin wait (started); if (test_name == "review3")      begin test_review3();      finish_run(); end end
   initial begin wait (started); if (test_name == "later_review") begin test_later_review(); finish_run(); end end
+  initial begin wait (started); if (test_name == "port_faults")  begin test_port_faults();  finish_run(); end end
 
 endmodule
