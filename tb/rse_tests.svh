@@ -663,6 +663,9 @@
     retire_all();
     unwind_to(20, 40);
     check_quiet();
+
+    // Cases of the faults seen at the ports
+    test_port_faults();
   endtask
 
   // Fill an order queue with held work, then present events that would overflow it
@@ -1818,6 +1821,382 @@
     check_quiet();
     unwind_to(model.fe.bof > 300 ? model.fe.bof - 300 : 0, 60);
     check_quiet();
+    case_end();
+  endtask
+
+  // 13. Cases of the faults seen at the ports
+
+  task automatic test_port_faults();
+    unexpected_responses_leave_no_trace();
+    fast_return_behind_fill_write();
+    write_across_short_core_reset();
+    access_after_short_core_reset();
+    spill_for_room_past_64_orders();
+    program_order_past_64_orders();
+    if (cases_failed > 0)
+      $display("%0d port fault cases failed", cases_failed);
+  endtask
+
+  // Wait for every ordered transfer, and report work that is left after a number of cycles
+  task automatic wait_for_work(int limit, string what, output bit done);
+    longint start = cycle;
+    while (work_pending() && cycle - start < limit)
+      step();
+    done = !work_pending();
+    if (!done) begin
+      model.fail($sformatf("%s: work still outstanding after %0d cycles, %0d orders, %0d spill lanes, %0d fill lanes",
+                           what, limit, model.outstanding(), model.spill_queue.size(), model.fill_queue.size()));
+      dump_store_state();
+    end
+  endtask
+
+  // Return down to a position in returns of up to 100 registers, with no more fill orders than the limit
+  task automatic unwind_within(int position, int limit, string what, output bit done);
+    longint start = cycle;
+    while (model.fe.bof > position && cycle - start < limit) begin
+      int size = model.fe.bof - position < 100 ? model.fe.bof - position : 100;
+      if (model.outstanding(KIND_FILL) >= MAX_FILL_ORDERS) begin
+        step();
+        continue;
+      end
+      if (model.live.size() > 8)
+        cmd_retire = 1;
+      return_to(124, size);
+    end
+    wait_for_work(limit, what, done);
+  endtask
+
+  // L2 responses with no read outstanding are dropped, and demand fills still read L2 after each one
+  task automatic unexpected_responses_leave_no_trace();
+    int top, dirty, bottom;
+    logic [31:0] status;
+    bit done;
+
+    case_begin("unexpected_responses_leave_no_trace");
+    fresh_start();
+    for (int round = 0; round < 3; round++) begin
+      // Fill the store, so that spills move bottom and cancel the fill reads
+      call_chain((3040 - model.fe.top_fe) / 4);
+      drain();
+      retire_all();
+      settle_l2();
+      idle(20);
+      if (block_credits != REQUEST_CREDITS || response_credits != RESPONSE_CREDITS || reads_outstanding != 0)
+        model.fail($sformatf("L2 not at rest before the response: %0d request and %0d response credits, %0d reads",
+                             block_credits, response_credits, reads_outstanding));
+
+      // Present one response with no read outstanding
+      unexpected_response = 1;
+      while (unexpected_response)
+        step();
+      idle(20);
+      apb_read(REG_ERROR_STATUS, status);
+      $display("cycle %0d: response %0d with no read outstanding, ERROR_STATUS %h", cycle, round + 1, status);
+      if (status[2] !== 1'b1 || status[19:16] != 4'd6)
+        model.fail($sformatf("ERROR_STATUS reads %h after a response with no read, expected protocol error 6", status));
+      if (response_credits != RESPONSE_CREDITS)
+        model.fail($sformatf("%0d of %0d response credits back after a response with no read", response_credits,
+                             RESPONSE_CREDITS));
+      apb_write(REG_ERROR_STATUS, 32'h7);
+
+      // Return to 300 below bottom, which only a demand fill can serve
+      read_store_state(top, dirty, bottom);
+      unwind_within(bottom > 300 ? bottom - 300 : 0, 4000,
+                    $sformatf("return to %0d after response %0d with no read", bottom - 300, round + 1), done);
+      if (!done)
+        break;
+      retire_all();
+    end
+    if (done) begin
+      check_quiet();
+      unwind_to(20, 60);
+      check_quiet();
+    end
+    case_end();
+  endtask
+
+  // A background-fill write that a fast return read displaces still reaches the store before a read of its slots
+  // The store is full and slot 220 holds position 2,268, while L2 holds position 220. With top and bottom at
+  // 221, a response of positions 217 to 220 is released a swept number of cycles before two returns, one of
+  // which fills position 220 from the store.
+  task automatic fast_return_behind_fill_write();
+    longint beat_address;
+    longint release_cycle;
+    bit done;
+
+    case_begin("fast_return_behind_fill_write");
+    for (int offset = 0; offset <= 5; offset++) begin
+      fresh_start();
+      call_chain(580);
+      drain();
+      retire_all();
+      settle_l2();
+
+      // Bring top and bottom to 221 with background fill off
+      apb_write(REG_LOW_WATER, 0);
+      unwind_within(221, 8000, "return to 221", done);
+      if (!done)
+        break;
+      retire_all();
+      settle_l2();
+      idle(20);
+
+      // Hold the background-fill reads below 221 at L2, and release the words ahead of positions 217 to 220
+      beat_address = position_address(model.bsp_base, 217);
+      response_hold = 1;
+      apb_write(REG_LOW_WATER, 4);
+      idle(60);
+      apb_write(REG_LOW_WATER, 0);
+      while (responses.size() > 0 && responses[0].address != beat_address) begin
+        response_hold = 0;
+        step();
+        response_hold = 1;
+        idle(10);
+      end
+      if (responses.size() == 0) begin
+        model.fail("no background-fill read of positions 217 to 220 was held at L2");
+        response_hold = 0;
+        break;
+      end
+      idle(20);
+
+      // Release the beat and present the two returns around its write
+      response_hold = 0;
+      step();
+      response_hold = 1;
+      release_cycle = cycle;
+      if (offset > 0)
+        idle(offset);
+      return_to(124, 0);
+      return_to(124, 1);
+      $display("cycle %0d: beat of 217 to 220 released in cycle %0d, returns in cycles %0d and %0d", cycle,
+               release_cycle, last_event_cycle - 1, last_event_cycle);
+      response_hold = 0;
+      wait_for_work(2000, "fill of position 220", done);
+      if (!done)
+        break;
+      retire_all();
+    end
+    response_hold = 0;
+    if (done) begin
+      settle_l2();
+      check_quiet();
+    end
+    case_end();
+  endtask
+
+  // Wait for the core domain after a reset, as software does
+  task automatic wait_core_domain();
+    int guard = 0;
+    while (!in_service && guard < 200) begin
+      step();
+      guard++;
+    end
+    wait_core_status();
+  endtask
+
+  // A write that meets a short core reset ends with pslverr and changes nothing, or is performed
+  // rst_n falls 0 to 8 cycles after the setup phase and stays low for 4 or 12 cycles. The write is performed
+  // either before the reset, which then sets the register back to 512, or after it.
+  task automatic write_across_short_core_reset();
+    logic [31:0] value, written;
+    bit error;
+    int refused, placements;
+
+    case_begin("write_across_short_core_reset");
+    fresh_start();
+    refused = 0;
+    placements = 0;
+    for (int width = 0; width < 2; width++) begin
+      int low_cycles = width == 0 ? 4 : 12;
+      for (int phase = 0; phase < 3; phase++)
+        for (int delay = 0; delay <= 8; delay++) begin
+          written = 32'h100 + 32'(placements);
+          idle(1 + 3 * phase);
+          apb_start(1, REG_HIGH_WATER, written);
+          while (apb_psel !== 1'b1)
+            step();
+          idle(delay);
+          reset_request = low_cycles;
+          apb_wait();
+          error = apb_response_error;
+          wait_core_domain();
+          apb_read(REG_HIGH_WATER, value);
+          if (error)
+            refused++;
+          if (trace)
+            $display("cycle %0d: write of %0d, rst_n low %0d cycles from %0d cycles after setup: pslverr %0b, reads %0d",
+                     cycle, written[11:0], low_cycles, delay, error, value[11:0]);
+          if (error && value[11:0] != 12'd512)
+            model.fail($sformatf("HIGH_WATER reads %0d after a write of %0d that ended with pslverr, expected 512 (rst_n low %0d cycles from %0d cycles after the setup phase)",
+                                 value[11:0], written[11:0], low_cycles, delay));
+          if (!error && value[11:0] != 12'd512 && value[11:0] != written[11:0])
+            model.fail($sformatf("HIGH_WATER reads %0d after a write of %0d that completed, expected 512 or the written value (rst_n low %0d cycles from %0d cycles after the setup phase)",
+                                 value[11:0], written[11:0], low_cycles, delay));
+          placements++;
+        end
+    end
+    $display("cycle %0d: %0d writes across a short core reset, %0d ended with pslverr", cycle, placements, refused);
+    call_chain(20);
+    drain();
+    retire_all();
+    unwind_to(20, 40);
+    check_quiet();
+    case_end();
+  endtask
+
+  // An access in the first cycle after a short core reset ends with pslverr and changes nothing, or is served
+  task automatic access_after_short_core_reset();
+    logic [31:0] value, written;
+    bit error;
+    int refused, placements;
+
+    case_begin("access_after_short_core_reset");
+    fresh_start();
+    refused = 0;
+    placements = 0;
+    for (int width = 0; width < 2; width++) begin
+      int low_cycles = width == 0 ? 4 : 12;
+      for (int phase = 0; phase < 9; phase++) begin
+        written = 32'h080 + 32'(placements);
+        idle(1 + phase);
+        reset_request = low_cycles;
+        while (reset_request > 0)
+          step();
+        apb_start(1, REG_LOW_WATER, written);
+        apb_wait();
+        error = apb_response_error;
+        wait_core_domain();
+        apb_read(REG_LOW_WATER, value);
+        if (error)
+          refused++;
+        if (value[11:0] != (error ? 12'd256 : written[11:0]))
+          model.fail($sformatf("LOW_WATER reads %0d after a write of %0d in the first cycle after a %0d-cycle core reset, pslverr %0b",
+                               value[11:0], written[11:0], low_cycles, error));
+        placements++;
+      end
+    end
+    $display("cycle %0d: %0d writes in the first cycle after a short core reset, %0d ended with pslverr", cycle,
+             placements, refused);
+    call_chain(20);
+    drain();
+    retire_all();
+    unwind_to(20, 40);
+    check_quiet();
+    case_end();
+  endtask
+
+  // Fills wait for older spills of their positions however many orders are placed meanwhile
+  // A spill of 960 to 967 crosses the port and is held in the block by an older checkpoint. Rounds of
+  // calls and returns behind a branch that is then mispredicted place about 16 orders each, and every
+  // return fills positions whose spills wait at the port behind the held spill.
+  task automatic program_order_past_64_orders();
+    int branch_tag, orders_before, rounds;
+    bit done;
+
+    case_begin("program_order_past_64_orders");
+    fresh_start();
+    call_chain(276);
+    drain();
+    while (model.fe.bof > 1000)
+      return_to(124, model.fe.bof - 1000 < 100 ? model.fe.bof - 1000 : 100);
+    drain();
+    retire_all();
+    idle(20);
+
+    // Hold the spill of 960 to 967 behind the branch's checkpoint
+    branch();
+    return_to(124, 40);
+    call(96, 8);
+    idle(40);
+    $display("cycle %0d: top_fe %0d, spill of 960 to 967 held, %0d orders placed", cycle, model.fe.top_fe,
+             model.next_order);
+    orders_before = model.next_order;
+
+    rounds = 0;
+    for (int round = 0; round < 10 && model.errors == case_errors; round++) begin
+      branch();
+      branch_tag = last_event_tag;
+      for (int n = 0; n < MAX_SPILL_ORDERS && model.order_fits(OP_CALL, 96, 5 + n % 4); n++)
+        call(96, 5 + n % 4);
+      while (model.fe.bof >= 124 && model.order_fits(OP_RETURN, 124, 124))
+        return_to(124, 124);
+      idle(30);
+      mispredict(branch_tag);
+      idle(10);
+      rounds++;
+      $display("cycle %0d: round %0d ends with %0d orders placed after the held spill", cycle, rounds,
+               model.next_order - orders_before);
+    end
+
+    // Release the held spill and check every position
+    if (model.errors == case_errors) begin
+      retire_all();
+      wait_for_work(4000, "work after the rounds", done);
+      if (done) begin
+        check_quiet();
+        unwind_to(20, 100);
+        check_quiet();
+      end
+    end
+    case_end();
+  endtask
+
+  // A committed spill that waits for room keeps its place ahead of top repairs and fills placed after it
+  // The L2 holds its request credits, so that no register is clean. Rounds of returns behind a branch that is
+  // then mispredicted each leave a top repair pending, and a return after the last mispredict orders a fill.
+  task automatic spill_for_room_past_64_orders();
+    int branch_tag, orders_before, rounds, top, dirty, bottom;
+    bit done;
+
+    case_begin("spill_for_room_past_64_orders");
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 4095);
+    call_chain(530);
+    drain();
+    retire_all();
+
+    // Spill into the full store with every request credit held at L2
+    credit_withhold = 1;
+    idle(200);
+    for (int n = 0; n < 12; n++) begin
+      orders_before = model.next_order;
+      call(124, 4);
+      idle(20);
+      read_store_state(top, dirty, bottom);
+      if (top < model.fe.top_fe)
+        break;
+    end
+    retire_all();
+    if (top == model.fe.top_fe)
+      model.fail("no spill waits for room with the request credits held");
+    $display("cycle %0d: spill of %0d to %0d waits for room, wf_spill_ready %b", cycle, top, model.fe.top_fe - 1,
+             wf_spill_ready);
+
+    rounds = 0;
+    while (model.next_order - orders_before < 100 && rounds < 20 && model.errors == case_errors) begin
+      branch();
+      branch_tag = last_event_tag;
+      for (int n = 0; n < 8 && model.fe.bof >= 124; n++)
+        return_to(124, 124);
+      idle(10);
+      mispredict(branch_tag);
+      idle(10);
+      rounds++;
+    end
+    return_to(124, 20);
+    $display("cycle %0d: %0d rounds, %0d orders placed after the spill, request credits back", cycle, rounds,
+             model.next_order - orders_before);
+    credit_withhold = 0;
+    wait_for_work(4000, "spill, top repair and fill after the credits came back", done);
+    if (done) begin
+      retire_all();
+      apb_write(REG_HIGH_WATER, 512);
+      check_quiet();
+      unwind_to(model.fe.bof > 2300 ? model.fe.bof - 2300 : 0, 100);
+      check_quiet();
+    end
+    credit_withhold = 0;
     case_end();
   endtask
 
