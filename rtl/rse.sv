@@ -464,7 +464,8 @@ module rse #(
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        reg_error;
-  logic        core_ready;
+  logic        core_reset_flag;
+  logic        core_reset_taken;
 
   rse_regs u_regs (
     .clk                   (clk),
@@ -476,7 +477,8 @@ module rse #(
     .reg_ack               (reg_ack),
     .reg_rdata             (reg_rdata),
     .reg_error             (reg_error),
-    .core_ready            (core_ready),
+    .core_reset_flag       (core_reset_flag),
+    .core_reset_taken      (core_reset_taken),
     .cfg_wf_size           (cfg_wf_size),
     .cfg_bsp_base          (cfg_bsp_base),
     .cfg_high_water        (cfg_high_water),
@@ -509,25 +511,26 @@ module rse #(
   );
 
   rse_apb u_apb (
-    .pclk        (pclk),
-    .presetn     (presetn),
-    .test_mode   (test_mode),
-    .apb_psel    (apb_psel),
-    .apb_penable (apb_penable),
-    .apb_pwrite  (apb_pwrite),
-    .apb_paddr   (apb_paddr),
-    .apb_pwdata  (apb_pwdata),
-    .apb_prdata  (apb_prdata),
-    .apb_pready  (apb_pready),
-    .apb_pslverr (apb_pslverr),
-    .reg_req     (reg_req),
-    .reg_write   (reg_write),
-    .reg_addr    (reg_addr),
-    .reg_wdata   (reg_wdata),
-    .reg_ack     (reg_ack),
-    .reg_rdata   (reg_rdata),
-    .reg_error   (reg_error),
-    .core_ready  (core_ready)
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .test_mode        (test_mode),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .reg_error        (reg_error),
+    .core_reset_flag  (core_reset_flag),
+    .core_reset_taken (core_reset_taken)
   );
 
 endmodule

@@ -21,7 +21,8 @@ module rse_apb (
   input  logic        reg_ack,
   input  logic [31:0] reg_rdata,
   input  logic        reg_error,
-  input  logic        core_ready
+  input  logic        core_reset_flag,
+  output logic        core_reset_taken
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5253_4501;
@@ -38,6 +39,7 @@ module rse_apb (
 
   // Synchronize the core side
   logic ack;
+  logic core_reset;
   logic ready;
 
   rse_sync #(
@@ -49,16 +51,29 @@ module rse_apb (
     .q     (ack)
   );
 
-  // Keep following core_ready through an APB reset, so that the first access
-  // after presetn rises finds the core side ready.
+  // Keep following the core's reset flag through an APB reset, so that the
+  // first access after presetn rises finds the core side ready.
   rse_sync #(
     .WIDTH (1)
-  ) u_ready_sync (
+  ) u_reset_flag_sync (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     (core_ready),
-    .q     (ready)
+    .d     (core_reset_flag),
+    .q     (core_reset)
   );
+
+  // Take each core reset
+  // Raise the taken flag one cycle after the request has fallen and hold it
+  // until the core's flag clears, so that the core sees the request low
+  // before it answers again.
+  always_ff @(posedge pclk) begin
+    if (!rst_n)
+      core_reset_taken <= 1'b0;
+    else
+      core_reset_taken <= core_reset && (core_reset_taken || !reg_req);
+  end
+
+  assign ready = !core_reset && !core_reset_taken;
 
   // Decode the access phase
   logic        access_phase;
@@ -90,7 +105,7 @@ module rse_apb (
           apb_pready  <= 1'b1;
           apb_pslverr <= reg_error;
           apb_prdata  <= reg_rdata;
-        end else if (!ready) begin
+        end else if (core_reset) begin
           reg_req     <= 1'b0;
           apb_pready  <= 1'b1;
           apb_pslverr <= 1'b1;

@@ -12,7 +12,8 @@ module rse_regs (
   output logic        reg_ack,
   output logic [31:0] reg_rdata,
   output logic        reg_error,
-  output logic        core_ready,
+  output logic        core_reset_flag,
+  input  logic        core_reset_taken,
 
   // setup
   output logic [7:0]  cfg_wf_size,
@@ -71,8 +72,9 @@ module rse_regs (
   localparam logic [9:0] ADDR_BOTTOM       = 10'h013;
   localparam logic [9:0] ADDR_TAGS         = 10'h014;
 
-  // Synchronize the request
+  // Synchronize the request and the taken flag
   logic request;
+  logic reset_taken;
 
   rse_sync #(
     .WIDTH (1)
@@ -83,39 +85,33 @@ module rse_regs (
     .q     (request)
   );
 
-  // Wait for the synchronizer to show the real request after reset
-  logic settled;
+  rse_sync #(
+    .WIDTH (1)
+  ) u_reset_taken_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (core_reset_taken),
+    .q     (reset_taken)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settled    <= 1'b0;
-      core_ready <= 1'b0;
-    end else begin
-      settled    <= 1'b1;
-      core_ready <= settled;
-    end
-  end
-
-  // Arm once the request has been seen low
-  // A request already high when reset ends began before the reset, so it is
-  // answered with an error and changes nothing.
-  logic armed;
-
+  // Hold the reset flag until the APB side has taken it
+  // Clear the flag only in a cycle that shows the request low. The APB side
+  // keeps its request low from before it takes the flag until it sees the
+  // flag clear, so a request that was high when the reset ended is never
+  // answered.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      armed <= 1'b0;
-    else if (core_ready && !request)
-      armed <= 1'b1;
+      core_reset_flag <= 1'b1;
+    else if (reset_taken && !request)
+      core_reset_flag <= 1'b0;
   end
 
   // Acknowledge each request once
   logic access;
-  logic perform;
   logic write_enable;
 
-  assign access       = core_ready && request && !reg_ack;
-  assign perform      = access && armed;
-  assign write_enable = perform && reg_write;
+  assign access       = !core_reset_flag && request && !reg_ack;
+  assign write_enable = access && reg_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -292,13 +288,14 @@ module rse_regs (
     endcase
   end
 
-  // Hold the response until the request falls
-  // These registers have no reset, so a core reset never changes them under
-  // an acknowledge that the APB side is still sampling.
+  // Hold the response until the next answer
+  // These registers have no reset and load only when the core answers, so
+  // they stay stable while the APB side may still take them, across a core
+  // reset as well.
   always_ff @(posedge clk) begin
     if (access) begin
-      reg_rdata <= perform ? read_value : 32'd0;
-      reg_error <= !(perform && mapped);
+      reg_rdata <= read_value;
+      reg_error <= !mapped;
     end
   end
 
