@@ -928,6 +928,7 @@
     check_quiet();
 
     scan_test_resets();
+    apb_read_across_short_core_reset();
   endtask
 
   // In test_mode both resets bypass their synchronizers, and only the output register delays rse_ready
@@ -993,6 +994,46 @@
     retire_all();
     unwind_to(20, 40);
     check_quiet();
+  endtask
+
+  // Read BIST_STATUS with a core reset of four cycles placed at each cycle after the request is launched
+  // From about 15 cycles on, rst_n falls some 16 ns after the core's acknowledge, while the APB side is still
+  // synchronizing it and the request is still high when the reset ends.
+  task automatic apb_read_across_short_core_reset();
+    logic [31:0] value;
+    int served = 0;
+    int refused = 0;
+
+    case_begin("apb_read_across_short_core_reset");
+    for (int delay = 0; delay < 24; delay++) begin
+      apb_start(0, REG_BIST_STATUS, 0);
+      wait (apb_penable === 1'b1);
+      @(posedge pclk);
+      repeat (delay) step();
+      reset_request = 4;
+      apb_wait();
+      if (!apb_done) begin
+        model.fail($sformatf("read of BIST_STATUS with a core reset %0d cycles after launch did not complete", delay));
+        break;
+      end
+      $display("cycle %0d: read of BIST_STATUS, core reset %0d cycles after launch: pslverr %0b, data %h", cycle,
+               delay, apb_response_error, apb_response_data);
+      if (apb_response_error)
+        refused++;
+      else
+        served++;
+      if (!apb_response_error && apb_response_data !== 32'd0)
+        model.fail($sformatf("BIST_STATUS read across a core reset gave %h without pslverr", apb_response_data));
+
+      // Serve the next access once CORE_STATUS is set
+      while (!in_service)
+        step();
+      wait_core_status();
+      apb_write(REG_HIGH_WATER, 32'(delay + 1));
+      apb_expect(REG_HIGH_WATER, 32'(delay + 1), 32'hFFF, "HIGH_WATER written after the core reset");
+    end
+    $display("cycle %0d: %0d reads served and %0d refused across a core reset", cycle, served, refused);
+    case_end();
   endtask
 
   // 7. APB reset alone in mid-access
