@@ -478,8 +478,8 @@ completes with ``apb_pslverr``, and a write to a read-only register completes wi
 changes nothing. ``ID`` and ``CORE_STATUS`` live in the APB domain and always answer. The others live in the
 core domain, are reset only by ``rst_n``, and are reached through a request/acknowledge handshake with held
 data, so ``apb_pready`` stays low for a few cycles of each clock. After a core reset, wait for
-``CORE_STATUS[0]`` before you access them, because the handshake answers with ``apb_pslverr`` until the core
-domain's state has reached the APB domain.
+``CORE_STATUS[0]`` before you access them, because the handshake answers with ``apb_pslverr`` until the APB
+slave has seen the reset and the core domain has left it.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +496,7 @@ domain's state has reached the APB domain.
    * - 0x004
      - ``CORE_STATUS``
      - RO
-     - [0] core domain out of reset
+     - [0] core domain out of reset, and its last reset seen by the APB slave
    * - 0x010
      - ``WF_SIZE``
      - RW
@@ -577,8 +577,9 @@ BIST registers
 ~~~~~~~~~~~~~~
 
 A BIST run and its result use the fields below. Every field but ``CORE_STATUS[0]`` lives in the core
-domain and returns to its reset value on a core reset. ``CORE_STATUS[0]`` follows the core domain's reset
-state through a synchronizer and is not reset by ``presetn``.
+domain and returns to its reset value on a core reset. ``CORE_STATUS[0]`` falls after every core reset,
+however short, and rises once the core domain is out of reset and the APB slave has seen that reset. It is
+not reset by ``presetn``.
 
 .. list-table::
    :header-rows: 1

@@ -787,8 +787,16 @@ No port accepts a transfer while the logic behind it is in reset. ``rse_ready`` 
 in which the core domain is out of reset and ``mbist_en`` is low. While it is low, ``wf_spill_ready``,
 ``wf_fill_valid``, ``l2_req_valid`` and ``l2_rsp_credit`` are low, and branch/frame events, retires and
 mispredicts are ignored. An APB access to a core-domain register while the core domain is in reset
-completes with ``apb_pslverr`` and changes nothing. The APB slave learns the core domain's reset state
-through a synchronizer, which also drives ``CORE_STATUS``.
+completes with ``apb_pslverr`` and changes nothing.
+
+The APB slave learns of every core reset, however short, through a reset flag. The core domain's reset
+sets the flag, and the core domain clears it only in a cycle in which it sees both the APB slave's taken
+flag and the request low. While the flag is set the core domain answers no request. When the APB slave
+sees the flag, it ends a request that still waits for its acknowledge with ``apb_pslverr`` and drops it.
+One cycle after its request is low it raises the taken flag, and it keeps the request low until the reset
+flag clears. ``CORE_STATUS[0]`` reads 1 while neither flag is set. A request launched before the APB
+slave saw the reset is therefore never performed, one launched after it is served, and a request that was
+high when the core reset ended is never answered.
 
 Setup values
 ~~~~~~~~~~~~
@@ -801,24 +809,28 @@ Crossings
 ~~~~~~~~~
 
 Every signal that crosses between ``clk`` and ``pclk`` passes an ``rse_sync`` or is data held stable under
-a synchronized request.
+a synchronized request or acknowledge.
 
 ==================================  =============  ==========================================================
 crossing                            direction      scheme
 ==================================  =============  ==========================================================
 APB access to a core-domain         ``pclk`` to    request level through ``rse_sync``, address and write data
 register                            ``clk``        held in ``pclk`` registers while the request is high
-acknowledge and read data           ``clk`` to     acknowledge level through ``rse_sync``, read data held in a
-                                    ``pclk``       ``clk`` register while the acknowledge is high
-core domain out of reset            ``clk`` to     ``rse_sync``
-                                    ``pclk``
+acknowledge and read data           ``clk`` to     acknowledge level through ``rse_sync``, read data in a
+                                    ``pclk``       ``clk`` register that loads only when the core answers
+core reset flag                     ``clk`` to     level through ``rse_sync``, held until the APB slave has
+                                    ``pclk``       taken it
+reset taken                         ``pclk`` to    level through ``rse_sync``, held until the reset flag
+                                    ``clk``        clears
 ``rst_n``, ``presetn``              pin to domain  ``rse_reset_sync``
 ``mbist_en``, ``test_mode``         pin to both    not synchronized, held static in each mode
 ==================================  =============  ==========================================================
 
-The handshake has four phases, and a new request waits until the last acknowledge has fallen. The held data
-settles long before the synchronized request arrives, so the constraints bound each crossing path by one
-core period instead of timing it as a synchronous path. ``mbist_en`` is set by case analysis in
+The handshake has four phases, and a new request waits until the last acknowledge has fallen. The read
+data and error have no reset, so a core reset leaves them as they are, and the core answers again only
+after the APB slave has dropped the request that they answer. The held data settles long before the
+synchronized request or acknowledge arrives, so the constraints bound each crossing path by one core period
+instead of timing it as a synchronous path. ``mbist_en`` is set by case analysis in
 each mode, and the block is taken out of BIST mode through a core reset.
 
 Memory BIST
