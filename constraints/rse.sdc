@@ -26,8 +26,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Clock crossings
 if {$mode ne "shift"} {
-    # clk and pclk are asynchronous outside scan. Every crossing passes rse_sync or data held under a
-    # synchronized request, so the data only has to settle within one core period.
+    # clk and pclk are asynchronous outside scan. Every crossing passes rse_sync or is data held under a
+    # synchronized request or acknowledge, so the data only has to settle within one core period.
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
     set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
     # Hold has no meaning between asynchronous clocks

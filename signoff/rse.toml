@@ -49,21 +49,21 @@ reason = "each reset passes the rse_reset_sync of its domain, whose scan bypass 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.reg_req", "u_regs.reg_ack", "u_regs.core_ready"]
+from = ["u_apb.reg_req", "u_regs.reg_ack", "u_regs.core_reset_flag", "u_apb.core_reset_taken"]
 modes = ["func", "bist"]
-reason = "the APB request, its acknowledge and the core's ready flag each pass a two-stage rse_sync"
+reason = "the APB request, its acknowledge, the core's reset flag and the APB slave's taken flag each pass a two-stage rse_sync, and each is a level that stays until the other side has answered it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.reg_addr", "u_apb.reg_wdata", "u_apb.reg_write"]
 modes = ["func", "bist"]
-reason = "the APB slave holds address, data and direction while its request is up, and the core takes them only after the synchronized request"
+reason = "the APB slave loads address, data and direction only when it launches a request, which waits until the core has seen the last request fall, and the core takes them only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.reg_rdata", "u_regs.reg_error"]
 modes = ["func", "bist"]
-reason = "the core holds read data and error while its acknowledge is up, and the APB slave takes them only after the synchronized acknowledge"
+reason = "read data and error have no reset and load only when the core answers, which after an answer or a core reset waits until the core has seen the request fall, so they hold until the APB slave has taken or dropped the answer, and the APB slave takes them only after the synchronized acknowledge"
 
 [[mode]]
 name = "func"
