@@ -89,28 +89,38 @@ module rse_regs (
     .WIDTH (1)
   ) u_reset_taken_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_reset_taken),
     .q     (reset_taken)
   );
 
   // Hold the reset flag until the APB side has taken it
-  // Clear the flag only in a cycle that shows the request low. The APB side
-  // keeps its request low from before it takes the flag until it sees the
-  // flag clear, so a request that was high when the reset ended is never
-  // answered.
+  // A core reset can come while the taken flag of the reset before is still
+  // up. The flag then rises only once the taken flag has fallen, so that the
+  // APB side sees every reset as a new rise of the flag and no old taken flag
+  // clears it. The taken synchronizer keeps running through a core reset for
+  // the same reason.
+  logic blocked;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      core_reset_flag <= 1'b1;
-    else if (reset_taken && !request)
-      core_reset_flag <= 1'b0;
+    if (!rst_n) begin
+      blocked         <= 1'b1;
+      core_reset_flag <= core_reset_flag || !reset_taken;
+    end else if (blocked) begin
+      if (!core_reset_flag && !reset_taken)
+        core_reset_flag <= 1'b1;
+      else if (core_reset_flag && reset_taken && !request) begin
+        core_reset_flag <= 1'b0;
+        blocked         <= 1'b0;
+      end
+    end
   end
 
   // Acknowledge each request once
   logic access;
   logic write_enable;
 
-  assign access       = !core_reset_flag && request && !reg_ack;
+  assign access       = !blocked && request && !reg_ack;
   assign write_enable = access && reg_write;
 
   always_ff @(posedge clk) begin
