@@ -1873,6 +1873,7 @@
     write_across_short_core_reset();
     access_after_short_core_reset();
     spill_for_room_past_64_orders();
+    spill_for_room_behind_later_repair();
     program_order_past_64_orders();
     if (cases_failed > 0)
       $display("%0d port fault cases failed", cases_failed);
@@ -2238,6 +2239,111 @@
       check_quiet();
     end
     credit_withhold = 0;
+    case_end();
+  endtask
+
+  // Place rounds of returns behind a branch that is then mispredicted, until a number of orders is placed
+  task automatic cancelled_rounds(int orders_until);
+    int branch_tag;
+    while (model.next_order < orders_until && model.errors == case_errors) begin
+      branch();
+      branch_tag = last_event_tag;
+      for (int n = 0; n < 8 && model.next_order < orders_until && model.fe.bof >= 124; n++)
+        return_to(124, 124);
+      idle(10);
+      mispredict(branch_tag);
+      idle(10);
+    end
+  endtask
+
+  // A committed spill that waits for room is written once background spill makes room
+  // The spill waits with the request credits held at L2. A return 40 orders after it waits for it, and
+  // cancelled rounds of returns bring the last top repair 72 orders after the spill and 32 after the return.
+  // The block hangs if the spill takes the repair as older, because the repair waits for the older return.
+  task automatic spill_for_room_behind_later_repair();
+    int spill_order, fill_order, top, dirty, bottom, spill_low, spill_high;
+    logic [31:0] top_fe;
+    longint quiet_since;
+    bit done;
+
+    case_begin("spill_for_room_behind_later_repair");
+    fresh_start();
+    apb_write(REG_HIGH_WATER, 4095);
+    call_chain(530);
+    drain();
+    retire_all();
+
+    // Spill into the full store with every request credit held at L2
+    credit_withhold = 1;
+    idle(200);
+    for (int n = 0; n < 12; n++) begin
+      call(124, 4);
+      idle(20);
+      read_store_state(top, dirty, bottom);
+      if (top < model.fe.top_fe)
+        break;
+    end
+    retire_all();
+    spill_order = -1;
+    foreach (model.orders[id])
+      if (model.orders[id].kind == KIND_SPILL && !model.orders[id].cancelled && model.orders[id].lo <= top &&
+          top < model.orders[id].hi) begin
+        spill_order = id;
+        spill_low = model.orders[id].lo;
+        spill_high = model.orders[id].hi - 1;
+      end
+    if (top == model.fe.top_fe || spill_order < 0) begin
+      model.fail("no spill waits for room with the request credits held");
+      credit_withhold = 0;
+      case_end();
+      return;
+    end
+    $display("cycle %0d: spill of %0d to %0d (order %0d) waits for room", cycle, spill_low, spill_high, spill_order);
+
+    // Place the return that waits for the spill, then the rounds that end with the last top repair
+    cancelled_rounds(spill_order + 40);
+    return_to(124, 124);
+    fill_order = last_event_order;
+    cancelled_rounds(spill_order + 72);
+    $display("cycle %0d: return (order %0d) and top repair (next order %0d) wait behind the spill", cycle,
+             fill_order, model.next_order);
+
+    // Release the credits, retire every tag, and let background spill run at 512 and then at 0
+    credit_withhold = 0;
+    retire_all();
+    quiet_since = cycle;
+    for (int attempt = 0; attempt < 2 && work_pending(); attempt++) begin
+      longint start = cycle;
+      apb_write(REG_HIGH_WATER, attempt == 0 ? 512 : 0);
+      while (work_pending() && cycle - start < 3000) begin
+        step();
+        if ((wf_spill_valid && wf_spill_ready === 1'b1) || (wf_fill_valid === 1'b1 && wf_fill_ready) ||
+            l2_req_valid === 1'b1 || l2_rsp_valid || l2_rsp_credit === 1'b1 || l2_req_credit)
+          quiet_since = cycle;
+      end
+      if (work_pending()) begin
+        apb_read(REG_TOP_FE, top_fe);
+        read_store_state(top, dirty, bottom);
+        $display("cycle %0d: with HIGH_WATER %0d, TOP_FE %0d, no transfer at any port for %0d cycles", cycle,
+                 attempt == 0 ? 512 : 0, top_fe[15:0], cycle - quiet_since);
+      end
+    end
+    done = !work_pending();
+    if (!done) begin
+      string message;
+      message = $sformatf("block hangs with no transfer at any port for %0d cycles: TOP %0d DIRTY %0d BOTTOM %0d ",
+                          cycle - quiet_since, top, dirty, bottom);
+      message = {message, $sformatf("TOP_FE %0d, the committed spill of %0d to %0d never written, ", top_fe[15:0],
+                                    spill_low, spill_high)};
+      message = {message, "expected the spill, the top repair and the return's fill to complete"};
+      model.fail(message);
+    end
+    else begin
+      apb_write(REG_HIGH_WATER, 512);
+      check_quiet();
+      unwind_to(model.fe.bof > 2300 ? model.fe.bof - 2300 : 0, 100);
+      check_quiet();
+    end
     case_end();
   endtask
 
