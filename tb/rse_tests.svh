@@ -1871,6 +1871,7 @@
     unexpected_responses_leave_no_trace();
     fast_return_behind_fill_write();
     write_across_short_core_reset();
+    write_late_across_short_core_reset();
     access_after_short_core_reset();
     spill_for_room_past_64_orders();
     spill_for_room_behind_later_repair();
@@ -2079,6 +2080,99 @@
         end
     end
     $display("cycle %0d: %0d writes across a short core reset, %0d ended with pslverr", cycle, placements, refused);
+    call_chain(20);
+    drain();
+    retire_all();
+    unwind_to(20, 40);
+    check_quiet();
+    case_end();
+  endtask
+
+  // A write that meets a short core reset late in its access, or after it, is checked by its outcome
+  // rst_n falls 10 to 24 cycles after the setup phase, or 0 to 2 cycles after the access has completed. A write
+  // that completed normally was performed, so HIGH_WATER reads 512 when the reset came after it and the
+  // written value otherwise. The reset came after it for sure when rst_n fell after the completion or when
+  // the access completed before rst_n rose, so then it must read 512.
+  task automatic write_late_across_short_core_reset();
+    logic [31:0] value, written;
+    longint fall, rise, completed;
+    bit error, after_reset;
+    int refused, kept, cleared, placements;
+    string place;
+
+    case_begin("write_late_across_short_core_reset");
+    fresh_start();
+    refused = 0;
+    kept = 0;
+    cleared = 0;
+    placements = 0;
+    for (int width = 0; width < 2; width++) begin
+      int low_cycles = width == 0 ? 4 : 12;
+      for (int phase = 0; phase < 3; phase++)
+        for (int delay = 10; delay <= 27; delay++) begin
+          bit after_completion = delay > 24;
+          written = 32'h200 + 32'(placements);
+          idle(1 + 3 * phase);
+          apb_start(1, REG_HIGH_WATER, written);
+          while (apb_psel !== 1'b1)
+            step();
+
+          // Place the reset in the access or after its completion
+          completed = -1;
+          if (after_completion) begin
+            while (!apb_done) begin
+              step();
+              if (completed < 0 && apb_phase == 3)
+                completed = cycle;
+            end
+            idle(delay - 25);
+          end
+          else begin
+            idle(delay);
+          end
+          reset_request = low_cycles;
+          fall = cycle + 1;
+          rise = fall + low_cycles;
+          while (!apb_done) begin
+            step();
+            if (completed < 0 && apb_phase == 3)
+              completed = cycle;
+          end
+          error = apb_response_error;
+
+          // Wait for the reset itself before CORE_STATUS, which still reads 1 while rst_n is yet to fall
+          while (reset_request > 0)
+            step();
+          wait_core_domain();
+          apb_read(REG_HIGH_WATER, value);
+
+          // Check the outcome
+          after_reset = !error && completed >= rise;
+          if (error)
+            refused++;
+          else if (value[11:0] == written[11:0])
+            kept++;
+          else
+            cleared++;
+          place = after_completion ? $sformatf("%0d cycles after the access completed", delay - 25)
+                                   : $sformatf("%0d cycles after the setup phase", delay);
+          if (trace)
+            $display("cycle %0d: write of %0d, rst_n low %0d cycles from %s, completed %0d cycles after the fall: pslverr %0b, reads %0d",
+                     cycle, written[11:0], low_cycles, place, completed - fall, error, value[11:0]);
+          if (error && value[11:0] != 12'd512)
+            model.fail($sformatf("HIGH_WATER reads %0d after a write of %0d that ended with pslverr, expected 512 (rst_n low %0d cycles from %s)",
+                                 value[11:0], written[11:0], low_cycles, place));
+          if (!error && !after_reset && value[11:0] != 12'd512)
+            model.fail($sformatf("HIGH_WATER reads %0d after a write of %0d that completed %0d cycles from the fall of rst_n, before the reset ended, expected 512 (rst_n low %0d cycles from %s)",
+                                 value[11:0], written[11:0], completed - fall, low_cycles, place));
+          if (after_reset && value[11:0] != 12'd512 && value[11:0] != written[11:0])
+            model.fail($sformatf("HIGH_WATER reads %0d after a write of %0d that completed after the core reset, expected 512 or the written value (rst_n low %0d cycles from %s)",
+                                 value[11:0], written[11:0], low_cycles, place));
+          placements++;
+        end
+    end
+    $display("cycle %0d: %0d writes with a short core reset late or after them: %0d ended with pslverr, %0d completed and left their value, %0d completed and left 512",
+             cycle, placements, refused, kept, cleared);
     call_chain(20);
     drain();
     retire_all();
