@@ -577,9 +577,9 @@ BIST registers
 ~~~~~~~~~~~~~~
 
 A BIST run and its result use the fields below. Every field but ``CORE_STATUS[0]`` lives in the core
-domain and returns to its reset value on a core reset. ``CORE_STATUS[0]`` falls after every core reset,
-however short, and rises once the core domain is out of reset and the APB slave has seen that reset. It is
-not reset by ``presetn``.
+domain and returns to its reset value on a core reset. ``CORE_STATUS[0]`` reads 0 from at most three
+``pclk`` cycles after the core domain enters reset, however short the reset, until the core domain is out of
+reset and the APB slave has seen that reset. It is not reset by ``presetn``.
 
 .. list-table::
    :header-rows: 1

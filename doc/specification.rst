@@ -789,17 +789,19 @@ in which the core domain is out of reset and ``mbist_en`` is low. While it is lo
 mispredicts are ignored. An APB access to a core-domain register while the core domain is in reset
 completes with ``apb_pslverr`` and changes nothing.
 
-The APB slave learns of every core reset, however short, through a reset flag. A core reset blocks the
-core domain's answers and sets the flag, or, while the APB slave's taken flag from an earlier reset is still
-up, sets it as soon as the taken flag has fallen. The core domain clears the flag, and stops blocking, only
-in a cycle in which it sees both the taken flag and the request low, so a taken flag left from an earlier
-reset never ends the handshake of a new one. The taken flag reaches the core domain through a synchronizer
-that the core reset leaves running. While it is blocked the core domain answers no request. When the APB slave
-sees the flag, it ends a request that still waits for its acknowledge with ``apb_pslverr`` and drops it.
-One cycle after its request is low it raises the taken flag, and it keeps the request low until the reset
-flag clears. ``CORE_STATUS[0]`` reads 1 while neither flag is set. A request launched before the APB
-slave saw the reset is therefore never performed, one launched after it is served, and a request that was
-high when the core reset ended is never answered.
+The APB slave learns of every core reset, however short, through a reset flag. A core reset blocks the core
+domain's answers and sets the flag, or, while the APB slave's taken flag from an earlier reset is still up,
+sets it as soon as the taken flag has fallen. The core domain clears the flag, and stops blocking, only in a
+cycle in which it sees the taken flag high and the request low, so a taken flag left from an earlier reset
+never ends the handshake of a new one. The taken flag reaches the core domain through a synchronizer that the
+core reset leaves running. When the APB slave sees the flag, it ends a request that still waits for its
+acknowledge with ``apb_pslverr`` and drops it. One cycle after its request is low it raises the taken flag,
+and it keeps the request low until the reset flag clears. ``CORE_STATUS[0]`` reads 1 while neither flag is set
+and three cycles have passed since the taken flag fell, the time that the flag of a reset which came meanwhile
+takes to reach the slave. A request launched after a core reset began and before the APB slave saw it is
+therefore never performed, one launched after that is served, and a request that was high when the core reset
+ended is never answered. A request that the core answered before the reset began was performed, and the reset
+undoes a write.
 
 Setup values
 ~~~~~~~~~~~~

@@ -41,6 +41,7 @@ module rse_apb (
   logic ack;
   logic core_reset;
   logic ready;
+  logic core_status;
 
   rse_sync #(
     .WIDTH (1)
@@ -73,7 +74,25 @@ module rse_apb (
       core_reset_taken <= core_reset && (core_reset_taken || !reg_req);
   end
 
-  assign ready = !core_reset && !core_reset_taken;
+  // Show the core domain ready three cycles after the taken flag falls
+  // A core reset that comes while the taken flag is up raises its flag only
+  // once the core has seen the taken flag fall, so CORE_STATUS[0] waits for
+  // the time that the flag takes to reach the slave. A request launched in
+  // that time is safe, because the core holds it until the slave has taken
+  // the flag and then the slave ends it with an error.
+  logic [1:0] settle;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n)
+      settle <= 2'd0;
+    else if (core_reset_taken && !core_reset)
+      settle <= 2'd3;
+    else if (settle != 2'd0)
+      settle <= settle - 2'd1;
+  end
+
+  assign ready       = !core_reset && !core_reset_taken;
+  assign core_status = ready && (settle == 2'd0);
 
   // Decode the access phase
   logic        access_phase;
@@ -85,7 +104,7 @@ module rse_apb (
   assign access_phase   = apb_psel && apb_penable && !apb_pready;
   assign aligned        = apb_paddr[1:0] == 2'd0;
   assign local_register = aligned && (apb_paddr[11:3] == 9'd0);
-  assign local_value    = apb_paddr[2] ? {31'd0, ready} : ID_VALUE;
+  assign local_value    = apb_paddr[2] ? {31'd0, core_status} : ID_VALUE;
   assign launch         = rst_n && access_phase && !reg_req && aligned && !local_register && ready && !ack;
 
   // Answer locally or run the handshake

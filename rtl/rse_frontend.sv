@@ -280,17 +280,25 @@ module rse_frontend
   // Write the checkpoint
   // The entry also keeps the position below top_fe for a return right after a
   // restore, and the sequence counter, so that a mispredict takes back the
-  // numbers of the orders that it cancels.
+  // numbers of the orders that it cancels. The counter is written three
+  // times, because a restore takes the entry as read even after a parity
+  // error, and a wrong number could order a fill and a spill the wrong way.
   assign ckpt_wr_en   = accepted & allocating;
   assign ckpt_wr_tag  = next_tag;
-  assign ckpt_wr_data = {27'd0, seq, top_fe_below, sol, sof, offset, top_fe};
+  assign ckpt_wr_data = {13'd0, seq, seq, seq, top_fe_below, sol, sof, offset, top_fe};
 
   // Read the checkpoint of a mispredict
-  logic [26:0] ckpt_spare_unused;
+  logic [12:0] ckpt_spare_unused;
+  logic [6:0]  seq_restored;
 
   assign ckpt_rd_en        = mispredict_ok;
   assign ckpt_rd_tag       = mispredict_tag;
-  assign ckpt_spare_unused = ckpt_rd_data[89:63];
+  assign ckpt_spare_unused = ckpt_rd_data[89:77];
+
+  // Vote over the three copies of the counter
+  assign seq_restored = (ckpt_rd_data[62:56] & ckpt_rd_data[69:63]) |
+                        (ckpt_rd_data[62:56] & ckpt_rd_data[76:70]) |
+                        (ckpt_rd_data[69:63] & ckpt_rd_data[76:70]);
 
   // Compute the next tag state
   logic [31:0] allocate_onehot;
@@ -318,7 +326,7 @@ module rse_frontend
       live_count  <= count_next;
       live_vector <= live_next;
       if (restoring)
-        seq <= ckpt_rd_data[62:56];
+        seq <= seq_restored;
       else if (order_valid)
         seq <= seq + 7'd1;
     end

@@ -104,12 +104,13 @@ module rse_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      blocked         <= 1'b1;
-      core_reset_flag <= core_reset_flag || !reset_taken;
-    end else if (blocked) begin
-      if (!core_reset_flag && !reset_taken)
+      blocked <= 1'b1;
+      if (!reset_taken)
         core_reset_flag <= 1'b1;
-      else if (core_reset_flag && reset_taken && !request) begin
+    end else if (blocked) begin
+      if (!reset_taken)
+        core_reset_flag <= 1'b1;
+      else if (core_reset_flag && !request) begin
         core_reset_flag <= 1'b0;
         blocked         <= 1'b0;
       end

@@ -51,13 +51,13 @@ reason = "each reset passes the rse_reset_sync of its domain, whose scan bypass 
 scheme = "synchroniser"
 from = ["u_apb.reg_req", "u_regs.reg_ack", "u_regs.core_reset_flag", "u_apb.core_reset_taken"]
 modes = ["func", "bist"]
-reason = "the APB request, its acknowledge, the core's reset flag and the APB slave's taken flag each pass a two-stage rse_sync, and each is a level that stays until the other side has answered it"
+reason = "the APB request, its acknowledge, the core's reset flag and the APB slave's taken flag each pass a two-stage rse_sync as a level, and only the reset of the sending side drops the request or the acknowledge before the other side has answered it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.reg_addr", "u_apb.reg_wdata", "u_apb.reg_write"]
 modes = ["func", "bist"]
-reason = "the APB slave loads address, data and direction only when it launches a request, which waits until the core has seen the last request fall, and the core takes them only after the synchronized request"
+reason = "the APB slave loads address, data and direction only when it launches a request, and holds them while the request is up; the core takes them only after the synchronized request, and after an APB reset the slave launches no new request for at least two pclk cycles (its reset synchronizer), far longer than the three clk cycles in which the core acts on a request that it saw"
 
 [[crossing]]
 scheme = "qualified"
