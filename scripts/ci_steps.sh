@@ -33,6 +33,7 @@ step flow-to-placement make --no-print-directory ci-flow
 step signoff-early make --no-print-directory ci-early
 step floorplan-targets make --no-print-directory ci-floorplan
 step random-sweep make --no-print-directory sweep
+step four-state-bench make --no-print-directory bench-four-state
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
