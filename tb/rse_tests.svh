@@ -929,6 +929,7 @@
 
     scan_test_resets();
     apb_read_across_short_core_reset();
+    apb_write_across_second_core_reset();
   endtask
 
   // In test_mode both resets bypass their synchronizers, and only the output register delays rse_ready
@@ -1033,6 +1034,94 @@
       apb_expect(REG_HIGH_WATER, 32'(delay + 1), 32'hFFF, "HIGH_WATER written after the core reset");
     end
     $display("cycle %0d: %0d reads served and %0d refused across a core reset", cycle, served, refused);
+    case_end();
+  endtask
+
+  // Write HIGH_WATER back to back while a second core reset of four cycles follows a first one
+  // The second rst_n falls 16 to 63 cycles after the first, in steps of one cycle from the same pclk phase.
+  // This spans the end of the first reset's handshake, where the core has cleared its reset flag and the APB
+  // slave still holds its taken flag. Writes start 20 cycles after the first rst_n, once the slave refuses
+  // them at once. A write that waited for the core domain and ended with pslverr must leave HIGH_WATER at
+  // 512, and one started after the second rst_n fell that completed must be performed.
+  task automatic apb_write_across_second_core_reset();
+    logic [31:0] value, written;
+    longint first_fall, second_fall, started;
+    int writes, waiting, guard;
+    bit busy, answered, stop, refused;
+    int refusals = 0;
+    int completions = 0;
+
+    case_begin("apb_write_across_second_core_reset");
+    for (int delay = 16; delay < 64; delay++) begin
+      @(posedge pclk);
+      step();
+      reset_request = 4;
+      first_fall = cycle + 1;
+      second_fall = -1;
+
+      // Issue the second reset on time and each write as soon as the one before has ended
+      writes = 0;
+      busy = 0;
+      stop = 0;
+      guard = 0;
+      while (!stop && guard < 1000) begin
+        step();
+        guard++;
+        if (cycle + 1 == first_fall + delay) begin
+          reset_request = 4;
+          second_fall = cycle + 1;
+        end
+        if (busy && !answered && apb_psel === 1'b1 && apb_penable === 1'b1) begin
+          if (apb_pready === 1'b1)
+            answered = 1;
+          else
+            waiting++;
+        end
+
+        // Stop at a write that reached the core domain and was refused, or at one served after the second reset
+        if (busy && apb_done) begin
+          busy = 0;
+          writes++;
+          refused = apb_response_error;
+          if (second_fall >= 0 && refused && waiting * period_ns > 10.0)
+            stop = 1;
+          if (second_fall >= 0 && started >= second_fall && !refused)
+            stop = 1;
+        end
+        if (!busy && !stop && cycle >= first_fall + 20) begin
+          written = 32'h800 | (32'(delay) << 5) | 32'(writes % 32);
+          apb_start(1, REG_HIGH_WATER, written);
+          started = cycle;
+          waiting = 0;
+          answered = 0;
+          busy = 1;
+        end
+      end
+      if (!stop) begin
+        model.fail($sformatf("writes of HIGH_WATER with a second core reset %0d cycles after the first did not end", delay));
+        break;
+      end
+
+      // Read HIGH_WATER once CORE_STATUS is set
+      wait_core_domain();
+      apb_read(REG_HIGH_WATER, value);
+      $display("cycle %0d: second rst_n %0d cycles after the first, write %0d of %0d: pslverr %0b after %0d waiting cycles, HIGH_WATER reads %0d",
+               cycle, delay, writes, written[11:0], refused, waiting, value[11:0]);
+      if (refused) begin
+        refusals++;
+        if (value[11:0] != 12'd512)
+          model.fail($sformatf("HIGH_WATER reads %0d after a write of %0d that ended with pslverr, expected 512 (second rst_n %0d cycles after the first)",
+                               value[11:0], written[11:0], delay));
+      end
+      else begin
+        completions++;
+        if (value[11:0] != written[11:0])
+          model.fail($sformatf("HIGH_WATER reads %0d after a write of %0d that completed after the second core reset (second rst_n %0d cycles after the first)",
+                               value[11:0], written[11:0], delay));
+      end
+    end
+    $display("cycle %0d: %0d placements ended on a write refused after waiting, %0d on a write served", cycle,
+             refusals, completions);
     case_end();
   endtask
 
