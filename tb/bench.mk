@@ -8,7 +8,7 @@ BENCH_SOURCES := tb/rse_model.sv tb/rse_tb.sv
 BENCH_BINARY  := $(BENCH_DIR)/obj/Vrse_tb
 
 # Checks that look inside the design, bound into the bench only by this build
-BENCH_CHECKS  := tb/rse_macro_checks.sv tb/rse_order_checks.sv tb/rse_apb_checks.sv
+BENCH_CHECKS  := tb/rse_macro_checks.sv tb/rse_order_checks.sv tb/rse_apb_checks.sv tb/rse_checkpoint_upset.sv
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CHECKS) tb/rse_tests.svh tb/rse_model_cases.svh tb/rse_acceptance.svh $(wildcard tests/cases/*.svh)
 	@mkdir -p $(BENCH_DIR)

@@ -1479,7 +1479,7 @@ module rse_tb;
     if (!(test_name inside {"workload", "latency", "bist", "backpressure", "registers", "core_reset", "apb_reset",
                             "parity", "random", "review", "review2", "bist_macros", "bist_fault",
                             "latency_banks", "sweep_faults", "survivors", "review3", "later_review",
-                            "port_faults"})) begin
+                            "port_faults", "checkpoint_upset"})) begin
       model.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1508,5 +1508,6 @@ module rse_tb;
   initial begin wait (started); if (test_name == "review3")      begin test_review3();      finish_run(); end end
   initial begin wait (started); if (test_name == "later_review") begin test_later_review(); finish_run(); end end
   initial begin wait (started); if (test_name == "port_faults")  begin test_port_faults();  finish_run(); end end
+  initial begin wait (started); if (test_name == "checkpoint_upset") begin test_checkpoint_upset(); finish_run(); end end
 
 endmodule

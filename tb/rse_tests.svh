@@ -2530,4 +2530,96 @@
     case_end();
   endtask
 
+  // Checkpoint upset
+  // B1's checkpoint holds a call's spill of 960 to 967 in the block. A branch B2 behind it is mispredicted with
+  // one bit of its entry inverted where the build binds the upset, and a return then fills the held positions.
+  // Every copy of the sequence counter is written, so no single bit may change the restored counter.
+  bit     checkpoint_upset_bound = 0;
+  int     checkpoint_upset_tag = -1;
+  longint checkpoint_upset_cycle = -1;
+
+  task automatic test_checkpoint_upset();
+    int entry_bit, first_branch, second_branch;
+    longint start, quiet_since;
+    bit armed;
+
+    case_begin("checkpoint_upset");
+    entry_bit = -1;
+    armed = $value$plusargs("checkpoint_upset=%d", entry_bit);
+    if (armed && !checkpoint_upset_bound) begin
+      model.fail("+checkpoint_upset needs the upset bound into this build (tb/rse_checkpoint_upset.sv)");
+      case_end();
+      return;
+    end
+
+    // Grow the stack to 1,100 and return to 1,000
+    fresh_start();
+    call_chain(276);
+    drain();
+    while (model.fe.bof > 1000)
+      return_to(124, model.fe.bof - 1000 < 100 ? model.fe.bof - 1000 : 100);
+    drain();
+    retire_all();
+    idle(20);
+
+    // Hold the spill of 960 to 967 behind B1
+    branch();
+    first_branch = last_event_tag;
+    return_to(124, 40);
+    call(96, 8);
+    idle(40);
+    branch();
+    second_branch = last_event_tag;
+    idle(10);
+    $display("cycle %0d: B1 tag %0d, B2 tag %0d, top_fe %0d, spill of 960 to 967 held", cycle, first_branch,
+             second_branch, model.fe.top_fe);
+
+    // Mispredict B2 with its entry upset
+    checkpoint_upset_tag = second_branch;
+    mispredict(second_branch);
+    idle(10);
+    checkpoint_upset_tag = -1;
+    if (armed && checkpoint_upset_cycle < 0)
+      model.fail($sformatf("no read of checkpoint %0d was upset", second_branch));
+
+    // Check the parity log
+    if (armed) begin
+      apb_expect(REG_ERROR_STATUS, 32'h0000_0101, 32'h0000_FF07, "ERROR_STATUS after the upset checkpoint read");
+      apb_expect(REG_PARITY_INFO, 32'h8001_0000 | 32'(second_branch), 32'h8001_07FF,
+                 "PARITY_INFO after the upset checkpoint read");
+      apb_write(REG_ERROR_STATUS, 1);
+      apb_expect(REG_ERROR_STATUS, 0, 32'h0000_FF07, "ERROR_STATUS after clearing the parity error");
+      apb_expect(REG_PARITY_INFO, 0, 32'h8000_0000, "PARITY_INFO after clearing the parity error");
+    end
+    else begin
+      apb_expect(REG_ERROR_STATUS, 0, 32'h0000_FF07, "ERROR_STATUS after a clean checkpoint read");
+      apb_expect(REG_PARITY_INFO, 0, 32'h8000_0000, "PARITY_INFO after a clean checkpoint read");
+    end
+
+    // Fill the held positions and release the spill
+    return_to(124, 124);
+    retire_all();
+
+    // Wait for the spill and the fill, and stop on a hang
+    start = cycle;
+    quiet_since = cycle;
+    while (work_pending() && cycle - quiet_since < 4000 && cycle - start < 20000) begin
+      step();
+      if (last_transfer_cycle > quiet_since)
+        quiet_since = last_transfer_cycle;
+    end
+    if (work_pending()) begin
+      model.fail({$sformatf("block hangs with no working-file transfer for %0d cycles: ", cycle - quiet_since),
+                  $sformatf("%0d orders, %0d spill lanes and %0d fill lanes outstanding", model.outstanding(),
+                            model.spill_queue.size(), model.fill_queue.size())});
+      dump_store_state();
+    end
+    else begin
+      check_quiet();
+      unwind_to(20, 100);
+      check_quiet();
+    end
+    case_end();
+  endtask
+
 `include "tb/rse_model_cases.svh"
