@@ -34,6 +34,7 @@ step signoff-early make --no-print-directory ci-early
 step floorplan-targets make --no-print-directory ci-floorplan
 step random-sweep make --no-print-directory sweep
 step four-state-bench make --no-print-directory bench-four-state
+step checkpoint-upsets make --no-print-directory bench-checkpoint-upset
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

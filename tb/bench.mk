@@ -157,6 +157,28 @@ test-acceptance: $(BENCH_BINARY)
 	fi
 	@echo "test-acceptance: PASS"
 
+# Checkpoint upsets
+# The scenario runs once clean and then once for each bit of the three copies of the sequence counter in the
+# mispredicted branch's checkpoint entry (bits 62:56, 69:63 and 76:70), each run from its own reset.
+CHECKPOINT_UPSET_DIR  = $(BENCH_DIR)/checkpoint_upset
+CHECKPOINT_UPSET_BITS ?= $(shell seq 56 76)
+
+.PHONY: bench-checkpoint-upset
+bench-checkpoint-upset: $(BENCH_BINARY)
+	@mkdir -p $(CHECKPOINT_UPSET_DIR)
+	@passed=0; failed=0; start=$$(date +%s); \
+	for bit in none $(CHECKPOINT_UPSET_BITS); do \
+	  if [ $$bit = none ]; then arguments="+test=checkpoint_upset"; name="no upset"; \
+	  else arguments="+test=checkpoint_upset +checkpoint_upset=$$bit"; name="bit $$bit"; fi; \
+	  log="$(CHECKPOINT_UPSET_DIR)/$$bit.log"; \
+	  $(call acceptance_run,$$arguments,"$$log"); \
+	  if [ $$verdict = PASS ]; then passed=$$((passed + 1)); echo "PASS $$name"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$name, see $$log: $$(grep -m1 ERROR "$$log")"; fi; \
+	done; \
+	echo "checkpoint upsets took $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Proofs for surviving mutants that no stimulus can catch
 # Each proof runs on copies of the RTL, by induction or to the depth of its .sby file. MUTANT_PROOF_PLANT=1
 # first applies the fault of the proof's .plant file (an RTL file and a sed substitution) to the copy, and
