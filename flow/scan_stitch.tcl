@@ -45,6 +45,30 @@ proc ::scan_clock_root {iterm} {
     return ""
 }
 
+# Tell whether a flop's clock comes through a clock gate
+proc ::scan_gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        set driver [::scan_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 proc ::scan_output_net {iterm name} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -216,6 +240,34 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set ranked [lmap item $chain { list [dict get $rank [lindex $item 1]] $item }]
     lappend chains [lmap entry [lsort -integer -index 0 $ranked] { lindex $entry 1 }]
 }
+
+# Put a flop of the free clock at each end of a chain
+# The first and last flops of a chain are port registers of the scan ports, and a flop behind a clock gate
+# can be clocked 70 ps from the mean of the port registers, past their skew bound. Each gated end trades
+# places with the nearest flop of the same clock that no gate drives.
+set moved 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set last [expr {[llength $chain] - 1}]
+    foreach {end step} [list 0 1 $last -1] {
+        set item [lindex $chain $end]
+        if {[lindex $item 0] ne "flop" || ![::scan_gated [lindex $item 1]]} {
+            continue
+        }
+        for {set other [expr {$end + $step}]} {$other >= 0 && $other <= $last} {incr other $step} {
+            set candidate [lindex $chain $other]
+            if {[lindex $candidate 0] eq "flop" && [lindex $candidate 3] eq [lindex $item 3] &&
+                ![::scan_gated [lindex $candidate 1]]} {
+                lset chain $end $candidate
+                lset chain $other $item
+                incr moved
+                break
+            }
+        }
+    }
+    lset chains $index $chain
+}
+puts "scan stitch: $moved chain ends moved to flops of the free clock"
 
 # Free the chain outputs from what the RTL left on them
 for {set index 0} {$index < $chain_count} {incr index} {
