@@ -99,7 +99,7 @@ Checkpoint store
 The checkpoints sit in two ``fakeregfile_32x46`` macros, one 92-bit entry for each tag, with both clocks of
 each macro tied to ``clk``. The checkpoint store takes 90 bits from the engine, writes bits 44:0 into the
 low macro and bits 89:45 into the high macro, and adds an even parity bit to each half in bit 45. An entry
-holds the front-end state from before its event in 63 of the 90 bits:
+holds the front-end state from before its event in 77 of the 90 bits:
 
 ================  =======  ================================================================
 field             bits     meaning
@@ -110,7 +110,9 @@ field             bits     meaning
 ``sol``           39:33    size of locals
 ``top_fe - 1``    55:40    highest position of a fast return read (see Store access)
 ``seq``           62:56    sequence counter, the number of the next order (see Orders)
-                  89:63    written as 0
+``seq``           69:63    second copy of the counter
+``seq``           76:70    third copy of the counter
+                  89:77    written as 0
 ================  =======  ================================================================
 
 The backing-store address of ``top_fe`` is not stored. The engine derives the slot of any position ``p``
@@ -118,7 +120,9 @@ from the position alone, as ``p + floor(p / 63)`` slots above ``BSP_BASE``. ``bo
 which is at most 255 because the working file holds ``[top_fe, bof + sof)`` and at most ``WF_SIZE``
 registers after each call and frame marker, and a return only lowers ``bof``. ``top_fe - 1`` is stored so
 that a return presented in the first cycle allowed after a mispredict can take the fast return read, which
-starts before the restored ``top_fe`` reaches its register.
+starts before the restored ``top_fe`` reaches its register. A restore takes the entry as read even after a
+parity error, so the counter is written three times and restored as the bitwise majority of the copies. A
+single-bit error, the kind that parity detects, then leaves the counter as it was written.
 
 A flop copy of ``top_fe`` for each of the 32 tags (512 flops) serves the hold rules, because those compare
 against every live checkpoint in the same cycle.

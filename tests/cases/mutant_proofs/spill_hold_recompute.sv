@@ -108,19 +108,19 @@ module spill_hold_recompute (
   );
 
   // Checkpoint store
-  // Only the 63 bits that a restore reads are kept. A read never meets a write, because no event is
+  // Only the 77 bits that a restore reads are kept. A read never meets a write, because no event is
   // accepted in the cycle of a mispredict.
-  logic [62:0] checkpoint [32];
-  logic [62:0] checkpoint_read;
+  logic [76:0] checkpoint [32];
+  logic [76:0] checkpoint_read;
 
   always_ff @(posedge clk) begin
     if (ckpt_wr_en)
-      checkpoint[ckpt_wr_tag] <= ckpt_wr_data[62:0];
+      checkpoint[ckpt_wr_tag] <= ckpt_wr_data[76:0];
     if (ckpt_rd_en)
       checkpoint_read <= checkpoint[ckpt_rd_tag];
   end
 
-  assign ckpt_rd_data = {27'd0, checkpoint_read};
+  assign ckpt_rd_data = {13'd0, checkpoint_read};
 
   // Spill orders and spill input
   logic [3:0]  window_valid;
