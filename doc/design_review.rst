@@ -718,6 +718,71 @@ is on a chain, the 12 chains hold 1,158 or 1,159 flops each, and the sign-off st
 constant output, unread input or undriven pin reported. The treatment of the spare cells by equivalence, the
 RTL comparison and LVS is still unchecked.
 
+Review of the repairs of release 1.4
+------------------------------------
+
+Release 1.4 repairs four faults that were seen at the ports of release 1.3: program order lost once 64 or
+more orders were placed during one order's life, a fast return read that overtook a fill-buffer write
+waiting in the deferred request register, an L2 response with no read outstanding that was counted as a
+returned fill read, and the APB handshake across a short core reset. Each has a case in the testbench
+(``+test=port_faults``, at the end of ``+test=registers``, described in tb/README.rst) that fails on the
+RTL of release 1.3 and passes on release 1.4.
+
+A review that had no part in the repairs read the commits from 2de2642 to 90d583b, worked cases through the
+RTL cycle by cycle, ran ``make bench`` (12 of 12 pass), and ran scratch tests in Verilator and in the
+four-state simulator, which are not part of the project. It did not run the layout, equivalence or a
+whole sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - failing case
+     - severity
+     - fix
+     - test or run
+   * - A checkpoint read with one flipped bit in the saved sequence counter (bit 56 of a branch's entry,
+       after a spill held by an older branch's checkpoint)
+     - serious
+     - The restore took the counter as read after the parity error, gave a new fill the number of the held
+       spill, and the two waited on each other with no transfer for 4,000 cycles (bit 58: a fill passed the
+       spill and delivered old values). Fixed by 3bf51cf, which writes the counter three times in bits
+       76:56 and restores the majority, so a single-bit error, the only kind that parity detects, leaves it
+       unchanged.
+     - ``make bench-checkpoint-upset``
+   * - Power-up in the four-state simulator with ``rst_n`` rising before the APB reset's taken flag has
+       passed its synchronizer
+     - test fault
+     - The core reset flag was set from its own value and stayed unknown, so every core-domain access
+       hung. Fixed by 3bf51cf, which sets the flag while the taken flag reads low without reading the flag
+       back. ``make bench-four-state`` fails on all twelve runs at 90d583b and passes at 3bf51cf.
+     - ``make bench-four-state``, now in CI
+   * - A second core reset 4 to 6 ``clk`` cycles after the core clears the flag of a first one, while the
+       APB slave's taken flag is still up
+     - low
+     - ``CORE_STATUS[0]`` read 1 for about two ``pclk`` cycles while the second reset was unseen, and a
+       write launched then ended with ``apb_pslverr`` (and changed nothing). Fixed by 3bf51cf, which holds
+       ``CORE_STATUS[0]`` low for three cycles after the taken flag falls.
+     - ``apb_status_across_second_core_reset``
+   * - The specification said that the core clears the flag on seeing the taken flag and the request low,
+       and that a request launched before the APB slave saw the reset is never performed
+     - document fault
+     - The taken flag must be high, and a request that the core answered before the reset began was
+       performed and then undone. Corrected in 3bf51cf, with the crossing reasons of the sign-off
+       configuration for the request levels and the held address.
+     - not applicable
+
+The review found sound: the counter restore at E3 with no event accepted at E1 or E2, checkpoints holding
+the counter from before their own order, cancelled orders always a suffix of the numbers, committed orders
+and frame markers below every live checkpoint, back-to-back mispredicts and a mispredict of the tag that the
+previous cycle allocated, the one-cycle copy of the oldest unread fill order, the guard of an emptied spill
+buffer head and of trimmed beats, a pending repair replaced by a later mispredict, and the bound of 40
+outstanding orders (41 for the copy); the fast read's extension lanes, which take the judgement of the
+original read, and no other read of a slot passing a pending write to it; the response with no read
+outstanding, which leaves no trace in the fill-read count, the epochs, read tracking, collection-word loads or
+the L2 error bit, and the response with no credit; and merged core resets, a long ``presetn``,
+``test_mode``, BIST and a core reset during an APB reset in the handshake, with no deadlock.
+
 Memory BIST and parity
 ----------------------
 
