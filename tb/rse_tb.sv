@@ -276,6 +276,16 @@ module rse_tb;
 
   initial forever #5.0 pclk = ~pclk;
 
+  // Record when rst_n last fell and when the APB slave last answered
+  realtime reset_fall_time;
+  realtime apb_answer_time;
+
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
+
+  always @(posedge apb_pready)
+    apb_answer_time = $realtime;
+
   initial begin
     #400_000;
     $display("ERROR watchdog: simulation time limit reached in cycle %0d", cycle);

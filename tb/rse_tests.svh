@@ -930,6 +930,7 @@
     scan_test_resets();
     apb_read_across_short_core_reset();
     apb_write_across_second_core_reset();
+    apb_status_across_second_core_reset();
   endtask
 
   // In test_mode both resets bypass their synchronizers, and only the output register delays rse_ready
@@ -1122,6 +1123,104 @@
     end
     $display("cycle %0d: %0d placements ended on a write refused after waiting, %0d on a write served", cycle,
              refusals, completions);
+    case_end();
+  endtask
+
+  // Poll CORE_STATUS while a second core reset of four cycles follows a first one
+  // The second rst_n falls 16 to 63 cycles after the first, as in apb_write_across_second_core_reset. The core
+  // domain enters reset at most 3 clk cycles after rst_n falls, and CORE_STATUS[0] must read 0 from three pclk
+  // cycles (30 ns) after that. A read returns the value at the pclk edge that raises apb_pready, so every read
+  // answered 3 clk cycles plus 30 ns after the second rst_n fell, or later, must read 0 until one reads 1.
+  // HIGH_WATER must then read 512 and take a write without pslverr, and CORE_STATUS must still read 1.
+  // Back-to-back reads are answered at every fourth pclk edge, so the first reset is moved against them by the
+  // delay modulo 4 pclk cycles, and four placements in a row read at each pclk phase.
+  task automatic apb_status_across_second_core_reset();
+    logic [31:0] value, written, ignored;
+    longint first_fall, second_fall;
+    realtime bound, seen;
+    realtime earliest = 1.0e9;
+    realtime latest = 0.0;
+    int zeros, guard;
+    bit busy, stop, refused;
+
+    case_begin("apb_status_across_second_core_reset");
+    for (int delay = 16; delay < 64; delay++) begin
+      // Start the reads, then the first reset 0 to 3 pclk cycles later
+      @(posedge pclk);
+      apb_start(0, REG_CORE_STATUS, 0);
+      repeat (delay % 4)
+        @(posedge pclk);
+      step();
+      reset_request = 4;
+      first_fall = cycle + 1;
+      second_fall = first_fall + delay;
+
+      // Issue the second reset on time and read CORE_STATUS back to back
+      bound = 0.0;
+      zeros = 0;
+      busy = 1;
+      stop = 0;
+      guard = 0;
+      while (!stop && guard < 1000) begin
+        step();
+        guard++;
+        if (cycle + 1 == second_fall)
+          reset_request = 4;
+        if (cycle == second_fall)
+          bound = reset_fall_time + 3.0 * period_ns + 30.0;
+        if (busy && apb_done) begin
+          busy = 0;
+          if (cycle > second_fall && apb_answer_time >= bound) begin
+            if (apb_response_data[0] === 1'b1) begin
+              stop = 1;
+              seen = apb_answer_time - reset_fall_time;
+            end
+            else if (apb_response_data[0] === 1'b0)
+              zeros++;
+            else
+              model.fail($sformatf("CORE_STATUS reads %h after the second core reset", apb_response_data));
+          end
+        end
+        if (!busy && !stop) begin
+          apb_start(0, REG_CORE_STATUS, 0);
+          busy = 1;
+        end
+      end
+      if (!stop) begin
+        model.fail($sformatf("CORE_STATUS did not read 1 after a second core reset %0d cycles after the first", delay));
+        break;
+      end
+      $display("cycle %0d: second rst_n %0d cycles after the first: CORE_STATUS read 0 %0d times from the bound, then 1 at %0.1f ns after rst_n fell",
+               cycle, delay, zeros, seen);
+      if (seen < earliest)
+        earliest = seen;
+      if (seen > latest)
+        latest = seen;
+
+      // Read and write HIGH_WATER at once
+      apb_access(0, REG_HIGH_WATER, 0, value, refused);
+      if (refused) begin
+        model.fail($sformatf("HIGH_WATER read ended with pslverr after CORE_STATUS read 1 (second rst_n %0d cycles after the first)",
+                             delay));
+        wait_core_domain();
+        continue;
+      end
+      if (value[11:0] != 12'd512)
+        model.fail($sformatf("HIGH_WATER reads %0d after the second core reset, expected 512 (second rst_n %0d cycles after the first)",
+                             value[11:0], delay));
+      written = 32'h400 | 32'(delay);
+      apb_access(1, REG_HIGH_WATER, written, ignored, refused);
+      if (refused)
+        model.fail($sformatf("HIGH_WATER write ended with pslverr after CORE_STATUS read 1 (second rst_n %0d cycles after the first)",
+                             delay));
+      apb_access(0, REG_HIGH_WATER, 0, value, refused);
+      if (refused || value[11:0] != written[11:0])
+        model.fail($sformatf("HIGH_WATER read back %0d with pslverr %0b after a write of %0d (second rst_n %0d cycles after the first)",
+                             value[11:0], refused, written[11:0], delay));
+      apb_expect(REG_CORE_STATUS, 32'd1, 32'd1, "CORE_STATUS after HIGH_WATER was written");
+    end
+    $display("cycle %0d: CORE_STATUS read 1 for good from %0.1f to %0.1f ns after the second rst_n fell", cycle,
+             earliest, latest);
     case_end();
   endtask
 
