@@ -48,3 +48,6 @@ x1_density60,rse,global route (placement density 0.60),375.516 x 75.06,,,,4532,n
 x2_gatetaps,rse,global route (gate taps without copies),375.516 x 75.06,,,,3331,not routed,,,uncommitted,release_1.3.rst
 x3_m6pitch,rse,global route (M6 straps at 10.8 um),375.516 x 75.06,,,,3311,not routed,,,uncommitted,release_1.3.rst
 release_1_3,rse,GDS,375.516 x 75.06,0.000,0.000,0.013,3435,0,10196,,7216a62,release_1.3.rst
+repair_1,rse,GDS (repairs before the review; chain ends behind clock gates),375.516 x 75.06,0.000,0.000,0.013,1370,0,10286,,987316b,release_1.4.rst
+release_1_4,rse,GDS,375.516 x 75.06,0.000,0.000,0.004,2920,0,10017,,94cda4a,release_1.4.rst
+release_1_4,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.017,0,0,133.6,,94cda4a,release_1.4.rst
