@@ -9,48 +9,42 @@ banks hardened as the partition `rse_bank`.
 
 ![Floorplan of the top level](runs/top_floorplan.png)
 
-The routed top of release 1.3 with its signal wires hidden, drawn by `make picture-floorplan` from the
-build of commit 7216a62, whose DEF equals that of the clean-checkout run: banks and checkpoint macros,
+The routed top of release 1.4 with its signal wires hidden, drawn by `make picture-floorplan` from the
+build of commit 94cda4a, whose DEF equals that of the clean-checkout run: banks and checkpoint macros,
 standard cells, M8 and M9 straps, and the pin spans of each edge.
 
-## Release 1.3
+## Release 1.4
 
-**Release 1.3 is not signed off.** From a clean checkout, `make signoff` gives `SIGNOFF PASS rse_bank`
-and, for the top, every check but one: the sign-off command's RTL comparison cannot read the RTL's gated
-arrays (see Open items), which stands in `signoff/pending` as a tool item, so the top's verdict is
-`SIGNOFF OPEN`, and `signoff run --release`, which fails on any open item, was not run. The last run, in a
-clean clone at commit 5b4aea2, gave `SIGNOFF PASS rse_bank: 27 passed`, `SIGNOFF OPEN rse: 28 passed;
-open: rtl`, and all seven of the project's own steps passed. The global-route overflow target is
+**Release 1.4 is not signed off.** From a clean checkout of commit 94cda4a, `make signoff` gives
+`SIGNOFF PASS rse_bank: 27 passed` and `SIGNOFF OPEN rse: 28 passed; open: rtl`, and all ten of the
+project's own steps pass. The top's only open check is the sign-off command's RTL comparison, whose reader
+cannot read the RTL's gated arrays. It stands in `signoff/pending` as a tool item, so
+`signoff run --release`, which fails on any open item, was not run. The global-route overflow target is
 missed. Both are listed under Open items.
 
-Release 1.3 is a new base of the top with the function of release 1.2 on the same outline, pins and pin
-order. The fail map of ECO 1 (`BIST_FAIL_MAP`, offset 0x03C) is now part of the RTL, and the ECO's
-configuration, patches and make steps are retired.
+Release 1.4 is release 1.3 with four faults repaired that were seen at its ports, on the same outline, pins
+and pin order:
 
-- Clock gates in the engine. The library has no flip-flop with an enable, so every enabled register bit
-  paid a hold multiplexer, 1,143 um2 of the top's 8,602 um2 of synthesized cells. The request queue, read
-  tracking and fill buffer of the L2 port, the fill output queue, the fill orders, the front end's
-  checkpoint tops and state, and the spill input buffer now load on clock gates (`rse_clock_gate`, test
-  enable `scan_en`), whose enables are the old load conditions. The synthesized top falls to 7,554 um2, and
-  the starting utilization from 55.1% to 51.39%, within the specification's 52%. The specification,
-  section Clocks, lists the gated groups.
-- The clock trunk gives the gates taps of their own, copies a gate into each region that its registers
-  reach, and balances the taps through the gates, so gated and free registers are clocked together.
-- Spare cells. 80 fixed groups of 12 cells (96.8 um2, about 1% of the cells) are spread over the top's
-  standard-cell area for later metal-only changes, outside the scan chains. The integration notes,
-  section Spare cells, and the hand-off file `rse_spare_cells.txt` give their mix and places.
-- The design is proved equal to release 1.2 from reset by `make release-equivalence`, through both
-  releases' synthesized netlists with every register paired.
-- The global-route overflow of the top stays at 3,435 tracks against the 959 asked for. The cause is the
-  number of nets that cross the column's west mouth beside bank 3, more than the tracks there
-  (runs/release_1.3.rst, section Congestion).
+- Program order of spill and fill orders is kept for any number of orders. Each checkpoint saves the
+  7-bit sequence counter, in three copies, and a mispredict restores it, so cancelled orders give their
+  numbers back (specification, Orders).
+- A fast return read no longer overtakes a fill-buffer write that waits in the deferred request register.
+- An L2 response with no read outstanding leaves no trace, so fill reads go on after it.
+- The APB slave learns of every core reset, however short, through a reset flag that the core holds until
+  the slave has taken it. An access that ends with `apb_pslverr` changed nothing (specification, Resets).
 
-The run record is [runs/release_1.3.rst](runs/release_1.3.rst), the review of the change is in
-[doc/design_review.rst](doc/design_review.rst), section Review of the clock gates and spare cells of
-release 1.3.
+Each repair has a case in the testbench that fails on release 1.3 (tb/README.rst). A review of the repairs
+found three more faults, repaired in the same release (doc/design_review.rst, section Review of the
+repairs of release 1.4). The scan stitch now ends every chain on a flop of the free clock, which brought
+the port registers of the top to within 15.5 ps of their mean. The run record is
+[runs/release_1.4.rst](runs/release_1.4.rst).
 
 ## Earlier releases
 
+- **Release 1.3** is commit 2de2642 ([runs/release_1.3.rst](runs/release_1.3.rst)): a new base of the
+  top with clock gates in the engine and spare cells, proved equal to release 1.2 by the proof of
+  `scripts/release_equivalence.mk`, which the current Makefile no longer includes and which runs at that
+  commit. It was not signed off, for the same tool item as release 1.4.
 - **Release 1.2** is commit fea8fad: release 1.1 with ECO 1, the BIST fail map, made on the routed top and
   signed off at every level and for the ECO ([runs/release_1.2.rst](runs/release_1.2.rst),
   [runs/eco_1.rst](runs/eco_1.rst)). Its testbench is now the locked testbench of the project, with ECO 1's
@@ -67,8 +61,9 @@ release 1.3.
 
 ## Targets and results
 
-The figures below come from the sign-off of release 1.3 from a clean checkout of commit 7216a62 and the working build of the same commit, whose DEFs are identical. Both levels are built from RTL to GDS at full size on the outline
-of RTL freeze, 375.516 x 75.06 um: scan (12 chains), the designed clock trunk, detailed routing with no
+The figures below come from the sign-off of release 1.4 from a clean checkout of commit 94cda4a and the
+working build of the same commit, whose DEFs are identical. Both levels are built from RTL to GDS at full
+size on the outline of RTL freeze, 375.516 x 75.06 um: scan (12 chains), the designed clock trunk, detailed routing with no
 router violation, the routed repair stage and the hand-off views.
 
 | target (the specification's) | measured | where it comes from |
@@ -79,26 +74,25 @@ router violation, the routed repair stage and the hand-off views.
 | mispredict restore and cancel, at most 5 cycles | 4, from every bank | sign-off `goals`, `make acceptance` |
 | full BIST run, at most 6,500 cycles, at most 8 macros active | 5,445; 8 at most | sign-off `goals`, `make acceptance` |
 | BIST finds a failing cell in each of the 18 macros, fail map | 18 of 18, macro and row read over APB; the fail map of one and of three macros | `make acceptance` |
-| clock 850 MHz (1.176 ns), setup at SS, every mode | bank +151.6 ps, top +33.9 ps (`func` and `bist`), +4,586 ps in `shift` | sign-off `slack` |
-| hold at SS, TT and FF, every mode | bank +12.2 ps, top +12.98 ps (FF) | sign-off `slack` |
-| setup and hold across both levels (flat) | +24.69 ps setup (`bist`), +13.12 ps hold (FF) | `make flat-timing` |
-| every path from a `br_*` pin, at least 60 ps of setup slack at SS | +158.5 ps | `make flat-timing` |
-| port registers within 5% of the period of their clock's mean | top 45.5 ps at SS, bank 6.9 ps (bound 58.8 ps) | `make clock-report`, sign-off `clocks` |
-| IR drop, 2% in the top and 1% in each bank | top 1.557% (`VDD`), bank 0.18%, 1.74% together | sign-off `ir`, `make targets` |
+| clock 850 MHz (1.176 ns), setup at SS, every mode | bank +128.2 ps, top +27.8 ps (`func`), +4,437 ps in `shift` (flat) | sign-off `slack`, `make flat-timing` |
+| hold at SS, TT and FF, every mode | bank +17.1 ps, top +3.55 ps (FF, from `l2_rsp_data[128]`) | sign-off `slack` |
+| setup and hold across both levels (flat) | +16.15 ps setup (`func`), +3.76 ps hold (FF) | `make flat-timing` |
+| every path from a `br_*` pin, at least 60 ps of setup slack at SS | +138.4 ps | `make flat-timing` |
+| port registers within 5% of the period of their clock's mean | top 15.5 ps at SS, bank 8.6 ps (bound 58.8 ps) | `make clock-report`, sign-off `clocks` |
+| IR drop, 2% in the top and 1% in each bank | top 1.551% (`VDD`), bank 0.191%, 1.749% together | sign-off `ir`, `make targets` |
 | DRC and LVS | 0 router violations; deck and LVS pass at both levels (the top's deck on a sample of windows, see open items) | sign-off `drc`, `lvs` |
-| power at TT on the workload run | 99.11 mW (release 1.2: 107.24 mW) | sign-off `power` |
+| power at TT on the workload run | 99.79 mW (release 1.3: 99.11 mW) | sign-off `power` |
 | mutants caught, at least 26 of 30 and 14 of 20 | top 26 and 14, at the bars (release 1.1: 27 and 16), bank 26 and 19 | sign-off `mutants` |
-| lines and branches covered, 90% each | top 98.8% and 97.9%, bank 100% and 100% | sign-off `coverage` |
+| lines and branches covered, 90% each | top 99.2% and 98.4%, bank 100% and 100% | sign-off `coverage` |
 | random test with seeds 1 to 400, backpressure test with seeds 1 to 100 | all 500 pass | `make sweep` |
-| scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,158 to 1,159 flops, all pass | `make scan-shift`, `make targets` |
+| scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,160 to 1,161 flops, all pass | `make scan-shift`, `make targets` |
 | no control output unknown after reset | pass | `make reset-four-state` |
-| outline 5:1 at 52% starting utilization, at most 28,187 um2 | 375.516 x 75.06 um, 28,186 um2; 51.39% of synthesized cells and macros (51.73% with the spare cells); every macro 0.54 um or more inside the edge | sign-off `goals`, `make targets` |
-| global-route overflow at most 959 (release 1.0's) | 3,435, missed (see open items) | the router's first global route, `make congestion-map` |
+| outline 5:1 at 52% starting utilization, at most 28,187 um2 | 375.516 x 75.06 um, 28,186 um2; 51.26% of synthesized cells and macros (51.60% with the spare cells); every macro 0.54 um or more inside the edge | sign-off `goals`, `make targets` |
+| global-route overflow at most 959 (release 1.0's) | 2,920, missed (see open items) | the router's first global route, `make congestion-map` |
 | SLVT at most 25% of cells | 0% (LVT and RVT only) | `make targets` |
-| cells, about 48,000 | 48,791 synthesized at the top and 623 in each bank; 67,479 placed at the top, fill and tap cells aside | sign-off `size` |
+| cells, about 48,000 | 48,200 synthesized at the top and 623 in each bank; 65,266 placed at the top, fill and tap cells aside | sign-off `size` |
 | `BUFFER_DEPTH` from 2 to 6 | 4 | [runs/buffer_depth.rst](runs/buffer_depth.rst) |
 | equivalence, RTL to synthesis to placement to the routed netlist | proved at both levels for synthesis, placement and the routed netlist; the sign-off command's RTL comparison of the top cannot read the gated arrays (open items) | `make ci-flow`, sign-off `equiv`, `rtl` |
-| function of the top unchanged from release 1.2, with the clock gates of the engine's register groups | proved from reset, `scan_en` low, 12,633 registers paired | `make release-equivalence`, [runs/release_1.3_equivalence.rst](runs/release_1.3_equivalence.rst) |
 
 The record of each run is in [runs/](runs/): [route_2.rst](runs/route_2.rst) has the first whole sign-off
 of the top and the supply-grid fix, [clock_trunk.rst](runs/clock_trunk.rst) the clock trunk against the stock
@@ -110,35 +104,42 @@ records.
 
 ### Open items
 
-- The global-route overflow of the top is 3,435 tracks against the 959 of release 1.0 that the release
-  asks for. 80% of it lies at the column's west mouth beside bank 3, where 1,637 nets cross a line over
-  which the horizontal layers leave about 1,600 tracks after the platform's adjustment, the cell rails
-  and the M6 straps. A lower placement density and M6 straps at twice the pitch did not move it beyond
-  the spread of the runs. A floorplan with fewer nets across one cut changes the specification's
-  floorplan and is not done. Detailed routing ends with no violation.
+- The global-route overflow of the top is 2,920 tracks against the 959 of release 1.0 that the release
+  asks for. 2,531 of them lie at the column's west mouth beside bank 3 (x from 125 to 150 um), where, in
+  release 1.3, 1,637 nets crossed a line over which the horizontal layers leave about 1,600 tracks after
+  the platform's adjustment, the cell rails and the M6 straps. A lower placement density and M6 straps at
+  twice the pitch did not move it beyond the spread of the runs (runs/release_1.3.rst). A floorplan with
+  fewer nets across one cut changes the specification's floorplan and is not done. Detailed routing ends
+  with no violation.
+- The top's worst hold path at FF, from `l2_rsp_data[128]` to its capture register, meets hold by 3.55 ps,
+  against 12.98 ps in release 1.3.
 - The spill orders, the fill orders' window and the port registers keep their hold multiplexers: their
-  enables come late, or their skew is bounded. 212.6 um2 of hold multiplexers remain in the top.
+  enables come late, or their skew is bounded. 212.6 um2 of hold multiplexers remained in the top of
+  release 1.3, and this was not measured again.
 - The planted faults of two mutant proofs (`spill_pop_order`, `checkpoint_read_written`) fail only in the
   induction step, which shows no trace of the fault, and the make step counts that as caught
-  (doc/design_review.rst). This was so before release 1.3.
+  (doc/design_review.rst). This was so before release 1.3 and was not checked again.
 - Two hand mutants of the gated RTL survive the bench (the `!rst_n` term of the spill input tag gates, the
   write strobe of the checkpoint top gates), because the values that they change are never read
   (doc/design_review.rst).
-- The sign-off command's RTL comparison (`rtl`) of the top cannot read the RTL of release 1.3. Its reader
-  makes each array whose entries load on clock gates of their own (the L2 port's request queue, for
-  example) one memory with a write port for each gate's clock, which Yosys's `memory_map` does not map
-  ("write clock 1 is incompatible with other clocks"), and the check stops. It is listed in
-  `signoff/pending` as a tool item, so the top's verdict is SIGNOFF OPEN and the release runs were not
-  made. The project's proof of the RTL against the synthesized netlist (`make equivalence-top`, in `make
-  test`) and the command's own `equiv` check of that netlist against the routed one, which passes, stand
-  in. Writing the gated arrays as packed arrays reads as registers there, but changes the registers'
-  names in the netlists and with them the pairing of the proof against release 1.2; it is not done.
-- The top's mutant draw on the RTL of release 1.3 catches 26 of 30 and 14 of 20, the bars exactly. Three
-  new survivors are reset branches of registers behind gates whose reset value is never read; they are
-  listed with the others in tb/README.rst, section Mutants that survive.
-- The port registers' clock lies up to 45.5 ps from the mean at SS (bound 58.8 ps), against 25.2 ps in
-  release 1.2, and the registers of the top spread over 166 ps, because the taps are padded to the gate
-  taps' latency.
+- The sign-off command's RTL comparison (`rtl`) of the top cannot read the RTL, and was tried again on
+  release 1.4 with the same result. Its reader makes each array whose entries load on clock gates of their
+  own (the L2 port's request queue, for example) one memory with a write port for each gate's clock, which
+  Yosys's `memory_map` does not map ("write clock 1 is incompatible with other clocks"), and the check
+  stops. It is listed in `signoff/pending` as a tool item, so the top's verdict is SIGNOFF OPEN and the
+  release runs were not made. The project's proof of the RTL against the synthesized netlist (`make
+  equivalence-top`, in `make test`) and the command's own `equiv` check of that netlist against the routed
+  one, which passes, stand in. Packed arrays read as registers there in a small test, but the RTL was not
+  rewritten that way.
+- The top's mutant draw catches 26 of 30 and 14 of 20, the bars exactly. Its survivors are listed in
+  tb/README.rst, section Mutants that survive, one of them (91, in `rse_apb`) new with the core reset flag
+  and judged equivalent by reading only.
+- Weaknesses of the new cases: `write_late_across_short_core_reset` never sees a write that completes
+  normally and keeps its value, so that branch of its check is not exercised.
+  `apb_status_across_second_core_reset` reads `CORE_STATUS` at one `pclk` phase a placement, and caught
+  the fault it was written for in 5 of 48 placements (14 with every phase, in a trial that was not
+  committed). The fault of a second core reset cleared by an old taken flag shows only in the bound APB
+  handshake checks, which the sign-off bench leaves out, not at the ports.
 - The sign-off command's DRC of the top runs its deck on a sample of windows (61 of 304 a run). Windows
   that no draw reached were not checked by the deck, though the router reports no violation on the whole
   die.
@@ -146,7 +147,7 @@ records.
   out of date, so a step that calls it after sign-off breaks the top's `levels`. No step of `make
   signoff` calls it after sign-off.
 - The sign-off command counts each bank at the power of the bank's own run where that run is in the same
-  build (9.065 mW a bank), and at what Liberty states where it is not. Figures here come from
+  build (9.069 mW a bank), and at what Liberty states where it is not. Figures here come from
   clean-checkout runs, which hold both.
 - The router's crosstalk cures are off at the top, and sign-off runs no noise or crosstalk delay
   analysis, so timing counts coupling as capacitance to ground. `make crosstalk` measures the coupling,
@@ -174,7 +175,7 @@ records.
 
 | command | what it does |
 |---|---|
-| `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench, coverage and mutants at both levels, both levels through placement with the flow's checks, the equivalence proofs, early sign-off, the floorplan targets with the test of the starting utilization, and the random sweep; prints `N passed, N failed` |
+| `make test` | the continuous-integration run (`.ci/run` calls it): sign-off of the design files, testbench, coverage and mutants at both levels, both levels through placement with the flow's checks, the equivalence proofs, early sign-off, the floorplan targets with the test of the starting utilization, the random sweep, the four-state bench and the checkpoint upsets; prints `N passed, N failed` |
 | `make signoff` | both levels from RTL to GDS and the hand-off views, the sign-off command on the bank and then on the top (each run adds its figures to `runs/signoff.csv`), and the project's own checks below on the routed top |
 | `make handoff` | GDS, LEF, Liberty (SS, FF, TT), routed netlist, scan description, SPEF, the SDC of each mode and the pin files of both levels and the top's spare cells in `build/handoff/`, with `check-sdc`, `check-pin-order` and `check-abstract` |
 | `make scan-shift` | flushes a pattern through every chain of the routed top in the simulator, checks each length and compares the scan description |
@@ -182,7 +183,7 @@ records.
 | `make flat-timing` | setup at SS and hold at SS and FF across both levels in every mode, against the top's own run |
 | `make clock-report` | clock arrival at the port registers and the macros of both levels, at SS and FF |
 | `make reset-four-state` | a four-state simulation in which no control output may be unknown after reset |
-| `make release-equivalence` | synthesizes the top of release 1.2 from the checkout's history and proves the current RTL equal to it, through both synthesized netlists; `make test-release-equivalence` shows that the proof fails on a planted fault in a gated group |
+| `make bench-checkpoint-upset` | the checkpoint upset case once without an upset and once for each bit of the three copies of the sequence counter |
 | `make targets` | the target figures that the sign-off command does not measure |
 | `make area-breakdown` | the synthesized top's area by unit and by kind of cell: flops, hold multiplexers, clock gates, buffers and other logic |
 | `make congestion-map` | the top's global-route overflow over the strip, as a text map |
@@ -198,7 +199,7 @@ records.
 
 Each of the project's own checks has a test that plants a fault and sees it fail (`make test-scan-shift`,
 `test-scan-description`, `test-pin-order`, `test-abstract`, `test-flat-timing`, `test-clock-report`, `test-targets`,
-`test-reset-four-state`, `test-acceptance`, `test-starting-utilization`, `test-ci-constraints`, `test-release-equivalence`). The build folder
+`test-reset-four-state`, `test-acceptance`, `test-starting-utilization`, `test-ci-constraints`). The build folder
 `build/` is never committed. A stage of the flow is redone when the content of its inputs changes, and the
 layout runs at a fixed eight threads, so a run repeats exactly.
 
