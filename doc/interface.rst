@@ -317,9 +317,10 @@ gap, apart from lanes removed by the discard rule. A beat stops short of four la
 no younger order continues it, where the store does not yet hold the next position (it lies below ``bottom``),
 or where a mispredict separates the orders. A younger order continues a beat only if the block knows it before
 it reads that beat from the store. A return presented in the cycle after a return whose frame is in the store
-and that meets no other work is in time, and so is one that arrives while the older order's beats wait. A
-later one can find the beat already read, and then starts a new beat. The working file keeps ``s`` from its
-own fill orders, so it knows the position of every lane without a position on the port.
+and that meets no other work is in time, and so is one presented at least eight cycles before the block shows
+that beat. Each cycle that a mispredict or back-pressure on ``wf_fill_ready`` holds that beat up adds one
+cycle to the lead. Another return can find the beat already read, and then starts a new beat. The working file
+keeps ``s`` from its own fill orders, so it knows the position of every lane without a position on the port.
 
 For example, ``top_fe`` is 245 (``4k+1`` with ``k`` = 61) and a return orders a fill of positions 239 to
 244:
