@@ -75,7 +75,7 @@ module rse_fill_orders (
   } order_t;
 
   // Orders stay in place, and the pointers have one bit more than the index
-  order_t      entry [DEPTH];
+  order_t [DEPTH-1:0] entry;
   logic [4:0]  head;
   logic [4:0]  issue_pointer;
   logic [4:0]  tail;

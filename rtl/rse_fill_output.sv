@@ -120,11 +120,11 @@ module rse_fill_output #(
                         + 3'(delivered_last[2]) + 3'(delivered_last[3]);
 
   // Queue behind the output pair
-  logic [3:0]    queue_mask   [DEPTH];
-  logic [19:0]   queue_tag    [DEPTH];
-  logic [3:0]    queue_commit [DEPTH];
-  logic [3:0]    queue_last   [DEPTH];
-  logic [259:0]  queue_data   [DEPTH];
+  logic [DEPTH-1:0][3:0]   queue_mask;
+  logic [DEPTH-1:0][19:0]  queue_tag;
+  logic [DEPTH-1:0][3:0]   queue_commit;
+  logic [DEPTH-1:0][3:0]   queue_last;
+  logic [DEPTH-1:0][259:0] queue_data;
   logic [IW-1:0] queue_head;
   logic [IW-1:0] queue_tail;
   logic [PW-1:0] queue_count;

@@ -389,7 +389,7 @@ module rse_frontend
   // Keep the live checkpoint tops in flops
   // Each top has its own clock gate, which opens on a checkpoint write of its
   // tag and during reset.
-  logic [15:0] tops [32];
+  logic [31:0][15:0] tops;
 
   for (genvar t = 0; t < 32; t++) begin : g_top
     logic top_enable;

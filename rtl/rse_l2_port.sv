@@ -64,10 +64,10 @@ module rse_l2_port
   localparam int REQUEST_DEPTH = BUFFER_DEPTH + 1;
   localparam int RW = $clog2(REQUEST_DEPTH);
 
-  logic         queue_write [REQUEST_DEPTH];
-  logic [42:0]  queue_addr  [REQUEST_DEPTH];
-  logic [3:0]   queue_mask  [REQUEST_DEPTH];
-  logic [255:0] queue_data  [REQUEST_DEPTH];
+  logic [REQUEST_DEPTH-1:0]         queue_write;
+  logic [REQUEST_DEPTH-1:0][42:0]   queue_addr;
+  logic [REQUEST_DEPTH-1:0][3:0]    queue_mask;
+  logic [REQUEST_DEPTH-1:0][255:0]  queue_data;
   logic [BW-1:0] queue_count;
   logic [RW-1:0] queue_head;
   logic [RW-1:0] queue_tail;
@@ -194,7 +194,7 @@ module rse_l2_port
   // A read counts from its request to the cycle after its response, and the
   // response of this cycle already frees its place, so that 16 places cover
   // an L2 round trip of 14 cycles at one read a cycle.
-  logic [INFO_BITS-1:0] track_info [L2_MAX_READS];
+  logic [L2_MAX_READS-1:0][INFO_BITS-1:0] track_info;
   logic [4:0]           track_head;
   logic [4:0]           track_tail;
   logic [4:0]           track_count;
@@ -288,10 +288,10 @@ module rse_l2_port
   assign stored_info = no_read ? '0 : response_info;
 
   // Fill buffer
-  logic [255:0]         buffer_data  [BUFFER_DEPTH];
-  logic                 buffer_error [BUFFER_DEPTH];
-  logic                 buffer_drop  [BUFFER_DEPTH];
-  logic [INFO_BITS-1:0] buffer_info  [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0][255:0]         buffer_data;
+  logic [BUFFER_DEPTH-1:0]                buffer_error;
+  logic [BUFFER_DEPTH-1:0]                buffer_drop;
+  logic [BUFFER_DEPTH-1:0][INFO_BITS-1:0] buffer_info;
   logic [IW-1:0]        buffer_head;
   logic [IW-1:0]        buffer_tail;
   logic [BW-1:0]        buffer_count;

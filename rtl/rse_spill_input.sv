@@ -179,14 +179,14 @@ module rse_spill_input #(
   end
 
   // Matched beat FIFO
-  logic [13:0]  fifo_group  [DEPTH];
-  logic [3:0]   fifo_mask   [DEPTH];
-  logic [4:0]   fifo_tag    [DEPTH][4];
-  logic [3:0]   fifo_commit [DEPTH];
-  logic [259:0] fifo_data   [DEPTH];
-  logic [6:0]   fifo_seq    [DEPTH];
-  logic [6:0]   fifo_last   [DEPTH];
-  logic [31:0]  fifo_hold   [DEPTH];
+  logic [DEPTH-1:0][13:0]     fifo_group;
+  logic [DEPTH-1:0][3:0]      fifo_mask;
+  logic [DEPTH-1:0][3:0][4:0] fifo_tag;
+  logic [DEPTH-1:0][3:0]      fifo_commit;
+  logic [DEPTH-1:0][259:0]    fifo_data;
+  logic [DEPTH-1:0][6:0]      fifo_seq;
+  logic [DEPTH-1:0][6:0]      fifo_last;
+  logic [DEPTH-1:0][31:0]     fifo_hold;
   logic [DEPTH-1:0] fifo_fresh;
   logic [DEPTH-1:0] fifo_trimmed;
   logic [PW-1:0] fifo_head;
@@ -256,12 +256,12 @@ module rse_spill_input #(
   // A beat whose youngest lanes a cancel has cleared is marked trimmed, because
   // its youngest-lane number then belongs to a cancelled order, and the restore
   // gives that number out again.
-  logic [3:0]       mask_next   [DEPTH];
-  logic [3:0]       commit_next [DEPTH];
-  logic [31:0]      hold_next   [DEPTH];
-  logic [13:0]      group_next  [DEPTH];
-  logic [6:0]       seq_next    [DEPTH];
-  logic [6:0]       last_next   [DEPTH];
+  logic [DEPTH-1:0][3:0]  mask_next;
+  logic [DEPTH-1:0][3:0]  commit_next;
+  logic [DEPTH-1:0][31:0] hold_next;
+  logic [DEPTH-1:0][13:0] group_next;
+  logic [DEPTH-1:0][6:0]  seq_next;
+  logic [DEPTH-1:0][6:0]  last_next;
   logic [DEPTH-1:0] fresh_next;
   logic [DEPTH-1:0] trimmed_next;
 
