@@ -14,6 +14,7 @@ include scripts/targets.mk
 include scripts/flat_timing.mk
 include scripts/clock_report.mk
 include scripts/crosstalk.mk
+include scripts/packed_equivalence.mk
 
 
 .PHONY: help test sim ci-signoff-bank ci-signoff-top handoff signoff
@@ -36,6 +37,7 @@ help:
 	@echo "make clock-report  clock arrival at the port registers and macros of both levels"
 	@echo "make picture-floorplan  floorplan picture of the routed top in runs/top_floorplan.png"
 	@echo "make crosstalk     coupling capacitance and parallel runs over the banks of the routed top"
+	@echo "make packed-equivalence  proof of the top against release 1.4 across the packed gated arrays"
 
 # Sign-off of the design files, testbench and mutants at each level
 ci-signoff-bank:
