@@ -715,8 +715,8 @@ strobe from the checkpoint top gates, pass the bench (the first also passes ``ma
 because the tags of an empty entry and the top of a tag that is not live are never read. In the layout built
 from eacb1b0, the 960 spare cells stand ``FIXED`` at the places that ``spare_cells.txt`` lists, none of them
 is on a chain, the 12 chains hold 1,158 or 1,159 flops each, and the sign-off structure check passes with no
-constant output, unread input or undriven pin reported. The treatment of the spare cells by equivalence, the
-RTL comparison and LVS is still unchecked.
+constant output, unread input or undriven pin reported. The sign-off command's equivalence check, RTL
+comparison and LVS pass with the spare cells in the routed top of release 1.5.
 
 Review of the repairs of release 1.4
 ------------------------------------

@@ -51,3 +51,5 @@ release_1_3,rse,GDS,375.516 x 75.06,0.000,0.000,0.013,3435,0,10196,,7216a62,rele
 repair_1,rse,GDS (repairs before the review; chain ends behind clock gates),375.516 x 75.06,0.000,0.000,0.013,1370,0,10286,,987316b,release_1.4.rst
 release_1_4,rse,GDS,375.516 x 75.06,0.000,0.000,0.004,2920,0,10017,,94cda4a,release_1.4.rst
 release_1_4,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.017,0,0,133.6,,94cda4a,release_1.4.rst
+release_1_5,rse,GDS,375.516 x 75.06,0.000,0.000,0.013,1792,0,10104,,c8f1fa2,release_1.5.rst
+release_1_5,rse_bank,GDS,25.92 x 48.06,0.000,0.000,0.017,0,0,133.6,,c8f1fa2,release_1.5.rst

@@ -7,19 +7,19 @@ rse,bench_mispredict_latency_cycles,4
 rse,bench_return_latency_cycles,6
 rse,bench_wf_fill_regs_per_cycle,4
 rse,bench_wf_spill_regs_per_cycle,4
-rse,cell_area_um2,10017.2
+rse,cell_area_um2,10104.4
 rse,core_area_um2,28186.2
 rse,die_area_um2,28186.2
 rse,excepted_endpoints,708
 rse,exceptions,11
-rse,hold_slack_ns,0.003551
+rse,hold_slack_ns,0.012516
 rse,max_delays_ns,11.176
 rse,period_ns,1.176
-rse,power_mw,99.7933
-rse,setup_slack_ns,0.027848
-rse,synth_cells,48200
-rse,timed_endpoints,79475
-rse,wire_length_um,680884
+rse,power_mw,99.3848
+rse,setup_slack_ns,0.039047
+rse,synth_cells,47654
+rse,timed_endpoints,79429
+rse,wire_length_um,652442
 rse_bank,bench_bist_cycles,5445
 rse_bank,bench_cycles,6505
 rse_bank,bench_l2_read_beats_per_cycle,1

@@ -9,42 +9,36 @@ banks hardened as the partition `rse_bank`.
 
 ![Floorplan of the top level](runs/top_floorplan.png)
 
-The routed top of release 1.4 with its signal wires hidden, drawn by `make picture-floorplan` from the
-build of commit 94cda4a, whose DEF equals that of the clean-checkout run: banks and checkpoint macros,
-standard cells, M8 and M9 straps, and the pin spans of each edge.
+The routed top of release 1.5 with its signal wires hidden, drawn by `make picture-floorplan` from the
+working build of commit c8f1fa2, whose DEF equals that of the clean-checkout run: banks and checkpoint
+macros, standard cells, M8 and M9 straps, and the pin spans of each edge.
 
-## Release 1.4
+## Release 1.5
 
-**Release 1.4 is not signed off.** From a clean checkout of commit 94cda4a, `make signoff` gives
-`SIGNOFF PASS rse_bank: 27 passed` and `SIGNOFF OPEN rse: 28 passed; open: rtl`, and all ten of the
-project's own steps pass. The top's only open check is the sign-off command's RTL comparison, whose reader
-cannot read the RTL's gated arrays. It stands in `signoff/pending` as a tool item, so
-`signoff run --release`, which fails on any open item, was not run. The global-route overflow target is
-missed. Both are listed under Open items.
+**Release 1.5 is signed off at both levels.** From a clean checkout of commit c8f1fa2, `make signoff` gives
+`SIGNOFF PASS rse_bank: 27 passed` and `SIGNOFF PASS rse: 29 passed`, and all ten of the project's own
+steps pass. `signoff run --release` on that build gives `SIGNOFF PASS rse_bank: 28 passed` and
+`SIGNOFF PASS rse: 30 passed`. The global-route overflow target is still missed (Open items).
 
-Release 1.4 is release 1.3 with four faults repaired that were seen at its ports, on the same outline, pins
-and pin order:
-
-- Program order of spill and fill orders is kept for any number of orders. Each checkpoint saves the
-  7-bit sequence counter, in three copies, and a mispredict restores it, so cancelled orders give their
-  numbers back (specification, Orders).
-- A fast return read no longer overtakes a fill-buffer write that waits in the deferred request register.
-- An L2 response with no read outstanding leaves no trace, so fill reads go on after it.
-- The APB slave learns of every core reset, however short, through a reset flag that the core holds until
-  the slave has taken it. An access that ends with `apb_pslverr` changed nothing (specification, Resets).
-
-Each repair has a case in the testbench that fails on release 1.3 (tb/README.rst). A review of the repairs
-found three more faults, repaired in the same release (doc/design_review.rst, section Review of the
-repairs of release 1.4). The scan stitch now ends every chain on a flop of the free clock, which brought
-the port registers of the top to within 15.5 ps of their mean. The run record is
-[runs/release_1.4.rst](runs/release_1.4.rst).
+Release 1.5 is release 1.4 with the arrays behind per-entry clock gates declared as packed arrays, on the
+same outline, pins and pin order. Open readers took each such array for one memory with a write port for
+each gate's clock, which Yosys could not lower, so the sign-off command's RTL comparison could not read the
+top. It now reads it and passes. The hardware is the same: `make packed-equivalence` proves the
+synthesized top equal to that of release 1.4 register by register. The top was laid out again, and the
+bank is unchanged. The interface's rule for a return that continues a beat now gives the lead that the RTL
+needs (interface, section Fill stream). The run record is [runs/release_1.5.rst](runs/release_1.5.rst).
 
 ## Earlier releases
 
+- **Release 1.4** is commit 94cda4a ([runs/release_1.4.rst](runs/release_1.4.rst)): release 1.3 with
+  four faults repaired that were seen at its ports (program order past 64 orders, a fast read behind a
+  deferred fill-buffer write, L2 responses with no read outstanding, and the APB handshake across a short
+  core reset), and the three faults that a review of those repairs found (doc/design_review.rst). It was not
+  signed off, because the sign-off command's RTL comparison could not read its gated arrays.
 - **Release 1.3** is commit 2de2642 ([runs/release_1.3.rst](runs/release_1.3.rst)): a new base of the
   top with clock gates in the engine and spare cells, proved equal to release 1.2 by the proof of
   `scripts/release_equivalence.mk`, which the current Makefile no longer includes and which runs at that
-  commit. It was not signed off, for the same tool item as release 1.4.
+  commit. It was not signed off, for the same reason as release 1.4.
 - **Release 1.2** is commit fea8fad: release 1.1 with ECO 1, the BIST fail map, made on the routed top and
   signed off at every level and for the ECO ([runs/release_1.2.rst](runs/release_1.2.rst),
   [runs/eco_1.rst](runs/eco_1.rst)). Its testbench is now the locked testbench of the project, with ECO 1's
@@ -61,7 +55,7 @@ the port registers of the top to within 15.5 ps of their mean. The run record is
 
 ## Targets and results
 
-The figures below come from the sign-off of release 1.4 from a clean checkout of commit 94cda4a and the
+The figures below come from the sign-off of release 1.5 from a clean checkout of commit c8f1fa2 and the
 working build of the same commit, whose DEFs are identical. Both levels are built from RTL to GDS at full
 size on the outline of RTL freeze, 375.516 x 75.06 um: scan (12 chains), the designed clock trunk, detailed routing with no
 router violation, the routed repair stage and the hand-off views.
@@ -74,25 +68,25 @@ router violation, the routed repair stage and the hand-off views.
 | mispredict restore and cancel, at most 5 cycles | 4, from every bank | sign-off `goals`, `make acceptance` |
 | full BIST run, at most 6,500 cycles, at most 8 macros active | 5,445; 8 at most | sign-off `goals`, `make acceptance` |
 | BIST finds a failing cell in each of the 18 macros, fail map | 18 of 18, macro and row read over APB; the fail map of one and of three macros | `make acceptance` |
-| clock 850 MHz (1.176 ns), setup at SS, every mode | bank +128.2 ps, top +27.8 ps (`func`), +4,437 ps in `shift` (flat) | sign-off `slack`, `make flat-timing` |
-| hold at SS, TT and FF, every mode | bank +17.1 ps, top +3.55 ps (FF, from `l2_rsp_data[128]`) | sign-off `slack` |
-| setup and hold across both levels (flat) | +16.15 ps setup (`func`), +3.76 ps hold (FF) | `make flat-timing` |
-| every path from a `br_*` pin, at least 60 ps of setup slack at SS | +138.4 ps | `make flat-timing` |
-| port registers within 5% of the period of their clock's mean | top 15.5 ps at SS, bank 8.6 ps (bound 58.8 ps) | `make clock-report`, sign-off `clocks` |
+| clock 850 MHz (1.176 ns), setup at SS, every mode | bank +128.2 ps, top +39.05 ps (`func`), +4,546 ps in `shift` (flat) | sign-off `slack`, `make flat-timing` |
+| hold at SS, TT and FF, every mode | bank +17.1 ps, top +12.52 ps (FF, a scan-in path from `fill_word_stored[37]`) | sign-off `slack` |
+| setup and hold across both levels (flat) | +23.59 ps setup (`func`), +12.93 ps hold (FF) | `make flat-timing` |
+| every path from a `br_*` pin, at least 60 ps of setup slack at SS | +144.19 ps | `make flat-timing` |
+| port registers within 5% of the period of their clock's mean | top 10.3 ps at SS, bank 8.6 ps (bound 58.8 ps) | `make clock-report`, sign-off `clocks` |
 | IR drop, 2% in the top and 1% in each bank | top 1.551% (`VDD`), bank 0.191%, 1.749% together | sign-off `ir`, `make targets` |
 | DRC and LVS | 0 router violations; deck and LVS pass at both levels (the top's deck on a sample of windows, see open items) | sign-off `drc`, `lvs` |
-| power at TT on the workload run | 99.79 mW (release 1.3: 99.11 mW) | sign-off `power` |
-| mutants caught, at least 26 of 30 and 14 of 20 | top 26 and 14, at the bars (release 1.1: 27 and 16), bank 26 and 19 | sign-off `mutants` |
+| power at TT on the workload run | 99.38 mW (release 1.4: 99.79 mW) | sign-off `power` |
+| mutants caught, at least 26 of 30 and 14 of 20 | top 27 and 16, with one more of each proved equivalent (release 1.4: 26 and 14), bank 26 and 19 | sign-off `mutants` |
 | lines and branches covered, 90% each | top 99.2% and 98.4%, bank 100% and 100% | sign-off `coverage` |
 | random test with seeds 1 to 400, backpressure test with seeds 1 to 100 | all 500 pass | `make sweep` |
 | scan, 12 chains within 5%, each flushed in the routed netlist | 12 chains of 1,160 to 1,161 flops, all pass | `make scan-shift`, `make targets` |
 | no control output unknown after reset | pass | `make reset-four-state` |
-| outline 5:1 at 52% starting utilization, at most 28,187 um2 | 375.516 x 75.06 um, 28,186 um2; 51.26% of synthesized cells and macros (51.60% with the spare cells); every macro 0.54 um or more inside the edge | sign-off `goals`, `make targets` |
-| global-route overflow at most 959 (release 1.0's) | 2,920, missed (see open items) | the router's first global route, `make congestion-map` |
+| outline 5:1 at 52% starting utilization, at most 28,187 um2 | 375.516 x 75.06 um, 28,186 um2; 51.23% of synthesized cells and macros (51.57% with the spare cells); every macro 0.54 um or more inside the edge | sign-off `goals`, `make targets` |
+| global-route overflow at most 959 (release 1.0's) | 1,792, missed (see open items) | the router's first global route, `make congestion-map` |
 | SLVT at most 25% of cells | 0% (LVT and RVT only) | `make targets` |
-| cells, about 48,000 | 48,200 synthesized at the top and 623 in each bank; 65,266 placed at the top, fill and tap cells aside | sign-off `size` |
+| cells, about 48,000 | 47,654 synthesized at the top and 623 in each bank; 66,766 placed at the top, fill and tap cells aside | sign-off `size` |
 | `BUFFER_DEPTH` from 2 to 6 | 4 | [runs/buffer_depth.rst](runs/buffer_depth.rst) |
-| equivalence, RTL to synthesis to placement to the routed netlist | proved at both levels for synthesis, placement and the routed netlist; the sign-off command's RTL comparison of the top cannot read the gated arrays (open items) | `make ci-flow`, sign-off `equiv`, `rtl` |
+| equivalence, RTL to synthesis to placement to the routed netlist | proved at both levels for synthesis, placement and the routed netlist; the sign-off command's RTL comparison passes at both levels, 2 of the top's 39,571 compare points by random simulation only (open items) | `make ci-flow`, sign-off `equiv`, `rtl` |
 
 The record of each run is in [runs/](runs/): [route_2.rst](runs/route_2.rst) has the first whole sign-off
 of the top and the supply-grid fix, [clock_trunk.rst](runs/clock_trunk.rst) the clock trunk against the stock
@@ -104,15 +98,13 @@ records.
 
 ### Open items
 
-- The global-route overflow of the top is 2,920 tracks against the 959 of release 1.0 that the release
-  asks for. 2,531 of them lie at the column's west mouth beside bank 3 (x from 125 to 150 um), where, in
+- The global-route overflow of the top is 1,792 tracks against the 959 of release 1.0 that the release
+  asks for. 1,495 of them lie at the column's west mouth beside bank 3 (x from 125 to 150 um), where, in
   release 1.3, 1,637 nets crossed a line over which the horizontal layers leave about 1,600 tracks after
   the platform's adjustment, the cell rails and the M6 straps. A lower placement density and M6 straps at
   twice the pitch did not move it beyond the spread of the runs (runs/release_1.3.rst). A floorplan with
   fewer nets across one cut changes the specification's floorplan and is not done. Detailed routing ends
   with no violation.
-- The top's worst hold path at FF, from `l2_rsp_data[128]` to its capture register, meets hold by 3.55 ps,
-  against 12.98 ps in release 1.3.
 - The spill orders, the fill orders' window and the port registers keep their hold multiplexers: their
   enables come late, or their skew is bounded. 212.6 um2 of hold multiplexers remained in the top of
   release 1.3, and this was not measured again.
@@ -122,20 +114,15 @@ records.
 - Two hand mutants of the gated RTL survive the bench (the `!rst_n` term of the spill input tag gates, the
   write strobe of the checkpoint top gates), because the values that they change are never read
   (doc/design_review.rst).
-- The sign-off command's RTL comparison (`rtl`) of the top cannot read the RTL, and was tried again on
-  release 1.4 with the same result. Its reader makes each array whose entries load on clock gates of their
-  own (the L2 port's request queue, for example) one memory with a write port for each gate's clock, which
-  Yosys's `memory_map` does not map ("write clock 1 is incompatible with other clocks"), and the check
-  stops. It is listed in `signoff/pending` as a tool item, so the top's verdict is SIGNOFF OPEN and the
-  release runs were not made. The project's proof of the RTL against the synthesized netlist (`make
-  equivalence-top`, in `make test`) and the command's own `equiv` check of that netlist against the routed
-  one, which passes, stand in. Packed arrays read as registers there in a small test, but the RTL was not
-  rewritten that way.
-- The top's mutant draw catches 26 of 30 and 14 of 20, the bars exactly. Its survivors are listed in
-  tb/README.rst, section Mutants that survive, one of them (91, in `rse_apb`) new with the core reset flag
-  and judged equivalent by reading only.
-- Weaknesses of the new cases: `write_late_across_short_core_reset` never sees a write that completes
-  normally and keeps its value, so that branch of its check is not exercised.
+- The sign-off command's RTL comparison of the top proves 39,569 of its 39,571 compare points. The other
+  two, the parity input `wdata_in[45]` of the low checkpoint register file and the flop
+  `ckpt_parity_event`, rest on 64 random runs of 20,000 cycles with no difference, as the command notes,
+  and are not proved.
+- The top's mutant draw catches 27 of 30 and 16 of 20, and sign-off proves one more of each equivalent. Its
+  seven survivors are listed in tb/README.rst, section Mutants that survive. Survivor 91 (in `rse_apb`) is
+  judged equivalent by reading only.
+- Weaknesses of the cases of release 1.4: `write_late_across_short_core_reset` never sees a write that
+  completes normally and keeps its value, so that branch of its check is not exercised.
   `apb_status_across_second_core_reset` reads `CORE_STATUS` at one `pclk` phase a placement, and caught
   the fault it was written for in 5 of 48 placements (14 with every phase, in a trial that was not
   committed). The fault of a second core reset cleared by an old taken flag shows only in the bound APB
@@ -159,8 +146,6 @@ records.
 - The acceptance runs plant their failing cell and count active macros through a checker that reaches
   into the design, so they run on the RTL only. Functional cycles reach ten active macros (a store access
   and both checkpoint writes), which the specification gives as the functional peak; BIST keeps to eight.
-- The top's mutant draw leaves survivors, listed with the case, proof or reading for each in
-  tb/README.rst.
 
 ## What you need
 
@@ -194,12 +179,14 @@ records.
 | `make picture-final` | a picture of the routed top with its wires, in `runs/top_final.png` |
 | `make picture-floorplan` | the floorplan picture above: cells, macros, M8 and M9 straps and pin spans of the routed top |
 | `make crosstalk` | coupling capacitance of the top's nets and the longest parallel runs over the banks, from the routed top |
+| `make packed-equivalence` | the proof of the synthesized top against that of release 1.4 (commit 4e784fe), register by register, with the registers of the old unpacked arrays renamed to the packed arrays' bits |
 | `make model` | the two Murphi protocol models |
 | `make check-abstract`, `make test-abstract` | the top's LEF against its DEF: outline, pin names and pin shapes |
 
 Each of the project's own checks has a test that plants a fault and sees it fail (`make test-scan-shift`,
 `test-scan-description`, `test-pin-order`, `test-abstract`, `test-flat-timing`, `test-clock-report`, `test-targets`,
-`test-reset-four-state`, `test-acceptance`, `test-starting-utilization`, `test-ci-constraints`). The build folder
+`test-reset-four-state`, `test-acceptance`, `test-starting-utilization`, `test-ci-constraints`,
+`test-packed-equivalence`). The build folder
 `build/` is never committed. A stage of the flow is redone when the content of its inputs changes, and the
 layout runs at a fixed eight threads, so a run repeats exactly.
 
